@@ -1,0 +1,165 @@
+==========================
+Blowhole-DUC design review
+==========================
+
+Before design work, the plan was reviewed against the requirements alone. Each finding below was shown with a
+concrete failing case and checked against the plan and the ASAP7 views. The plan was fixed as stated, and the
+specification carries the fixes. A status of "planned" means that the test or run is defined but has
+not yet passed. A test named test=NAME is a run of the top-level testbench ``tb/tb_blowhole_duc.sv``.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The CORDIC gain was folded into the odd phase of the half-band only, while the centre phase stayed a plain
+       delay. A constant input of 16,384 then comes out as 16,384 on even samples and 26,981 on odd ones. The
+       alternating gain puts an image at fs/2 about 12 dB below the carrier and clips odd samples above -4.3 dBFS.
+     - high
+     - Both phases carry the gain compensation, and the centre tap is a constant listed with the odd phase in the
+       specification (its value was corrected again by the second review).
+     - test=tone: a constant and a single tone on one carrier, NCO at 0 and at +200 MHz,
+       bit-exact against the model, with the image at fs/2 at the stopband level
+     - planned
+   * - R2
+     - Carrier 1 is disabled after an output of (9000, -4000). Its gated registers hold that value, and the combiner
+       adds it as an offset to every carrier-0 sample. When carrier 1 is enabled again, 16 stale inputs in its delay
+       line spoil 32 outputs.
+     - medium
+     - The combiner adds only enabled carriers, and an enable clears the carrier's delay line, pipeline and NCO
+       phase first.
+     - test=carrier_toggle: carrier 1 disabled and enabled again in mid-traffic, against the model
+     - planned
+   * - R3
+     - After rst_core_n alone, the return port opened about one cycle after release, while the settings arrived
+       20 to 250 ns later, so tens of transfers ran on the default NCO words. After rst_fh_n, packets in the first
+       25 to 38 ns used the default eAxC map. After rst_cfg_n alone, readback showed defaults while the carriers ran
+       on the old words, and a later core reset applied the defaults without notice.
+     - high
+     - A domain's ports stay closed until its first complete settings transfer after reset has landed. A clk_cfg
+       reset returns every domain to defaults and sends the defaults to all of them.
+     - test=reset_alone: each reset alone in mid-traffic with data offered in the first cycle after release,
+       against the model with the programmed settings. test=registers: rst_cfg_n, readback, then rst_core_n.
+     - planned
+   * - R4
+     - The output FIFO is empty with both pointers at 10. rst_core_n zeroes the write pointer, and a clk_smp edge
+       captures the new Gray value before the reset notice. The read side sees 0 against 10, reads a stale word of
+       the previous lap and raises ``dac_valid``. The same race sent a stale PRB to the IFFT engine after rst_fh_n
+       and could tear a status word on its way to clk_cfg.
+     - high
+     - The far side sees the other side's reset pin through a notice and stops reading, writing and capturing.
+       The reset side holds its pointers for 16 of its own cycles before zeroing them. A reset never changes the
+       held data of a settings or status channel.
+     - test=reset_transfer_sweep: each reset with its assertion swept over every phase of the far clock, store
+       empty and not empty, with an assertion that no valid appears after the other side's pin falls beyond the
+       closing window. test=reset_min_length.
+     - planned
+   * - R5
+     - rst_fh_n falls 1.0 ns after a clk_fh edge. ``fh_tready`` is still high at the next edge, the MAC completes a
+       beat, and the ingress drops it as it resets. The same happened at ``ifft_rx_ready``, and at the far side of a
+       store for the whole synchronizer delay.
+     - medium
+     - Every ready and valid output is gated after its flop by its own domain's reset, the far-side notice of its
+       store and the settings-applied flag. The specification states the delay from each reset pin to each port
+       closing and opening.
+     - The handshake checker in test=reset_alone, test=reset_min_length and test=reset_transfer_sweep, which flags
+       any handshake completed while the port's own reset is asserted, or more than 3 edges of the port's clock
+       after a far pin falls.
+     - planned
+   * - R6
+     - startPrbu = 520 with a 9-bit index wrote PRBs 8 to 11 over valid ones. startPrbu = 260 with numPrbu = 20 sent
+       PRBs 273 to 279 into guard bins. A tlast 10 bytes into a PRB let the next packet's headers complete it. After
+       rst_fh_n a first beat in mid-packet was parsed as a header.
+     - medium
+     - The PRB index is computed with 11 bits and checked against PRB_COUNT, and the excess is dropped and counted.
+       On tlast a partial PRB is discarded and the aligner cleared. After an fh reset, beats are discarded up to and
+       including the first tlast.
+     - test=malformed, with one trace in ``tests/cases/`` for each of these cases
+     - planned
+   * - R7
+     - The ASAP7 scan flop keeps its setup and hold arcs on D, so holding scan_en at 1 does not remove D checks. In
+       shift, a pointer bit launched on a 150 ps tree and captured on a 350 ps tree misses hold by about 108 ps, on
+       about 170 D pins into clk_core. Holding scan_en constant also left its tree and every SE pin untimed.
+     - medium
+     - In shift only test_mode is held (at 1), and scan_en is a timed input on scan_clk with the 5 ns budget.
+       scan_clk reaches each tree through a balance delay, and the remaining paths between trees get hold buffers,
+       counted as the crossing class.
+     - ``constraints/blowhole_duc_shift.sdc`` and the shift-mode timing run at SS, TT and FF, with the hold endpoints
+       split into D, SI and SE
+     - planned
+   * - R8
+     - A 40 ps early offset of the macro clock pins, set at FF, becomes 65 to 78 ps at SS, because clock buffers are
+       1.6 to 1.95 times slower there. Offset plus flop spread then exceeds 80 ps over all sinks of the domain, and
+       counting skew over flip-flops alone would relax the target.
+     - high
+     - No designed offset. Macro clock pins are balanced with their flops, skew is measured over all sinks, and the
+       50 ps macro input hold is met by one hold cell on each of the 796 macro inputs.
+     - ``scripts/clock_skew.tcl`` at SS over every sink of each domain, and hold at FF on the macro pins in the
+       timing runs
+     - planned
+   * - R9
+     - IR drop was judged at TT. 3 mW per macro is 4.29 mA at 0.70 V but 4.76 mA at 0.63 V, and 2% is 14.0 mV at TT
+       but 12.6 mV at SS, so a node at 1.9% at TT reads about 2.35% at SS.
+     - medium
+     - The locked limits judge power and IR drop at SS, and the straps over the south-west macros are sized for
+       about 38 mA.
+     - signoff's ir check at SS
+     - planned
+   * - R10
+     - The hold-buffer classes summed to 4.0 + 1.5 + 1.0 + 0.5 + 1.0 = 8.0%, exactly the limit that must not be
+       reached, with no reserve, and two classes did not match the plan's own design.
+     - medium
+     - Scan 3.5%, macro inputs 0.9%, ports 0.7%, crossings 0.8% and other paths 0.6%, which add up to 6.5% and
+       leave 1.5% in reserve.
+     - ``scripts/hold_buffer_share.tcl``, whose split by class is reported in every run record in both modes
+     - planned
+
+Second review of the plan
+=========================
+
+The fixed plan was reviewed again in the same way. Three cases were found, and each was fixed in the specification
+and in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 33 14 8
+
+   * - ID
+     - Failing case
+     - Disposition
+     - Covered by
+     - Status
+   * - S1
+     - The far side took the other side's reset pin through a reset synchronizer that asserts asynchronously. A
+       reset of clk_fh could then drop ``ifft_tx_valid`` 100 ps before a clk_core edge, so the IFFT engine could
+       sample a runt pulse or go metastable, and the far side's own logic was cut off at an arbitrary phase.
+     - The notice now goes through a two-flop synchronizer on assertion too, and the port closes from a flop within
+       3 edges of its clock. So that the far side still stops before it can see a zeroed pointer, the reset side
+       holds its pointers for 16 of its own cycles.
+     - test=reset_transfer_sweep, test=reset_min_length
+     - planned
+   * - S2
+     - The tag carried a start-of-symbol flag with no rule for setting it. When the first PRB of a symbol was dropped
+       or discarded, when a symbol spanned packets, or after a reset, the IFFT engine could start a symbol on the
+       wrong PRB or not at all.
+     - Per carrier, sos is set on the first entry written whose symbol key differs from that of the carrier's last
+       written entry. It stays pending across dropped PRBs, and is set on the first entry after rst_fh_n or after
+       rst_core_n has emptied the buffer.
+     - test=formats, test=malformed, test=reset_alone
+     - planned
+   * - S3
+     - The centre tap of 0.5 / 1.6468, with the odd phase summed to the same value, left out the interpolator's gain
+       of two. A constant of 16,384 came out at 8,192, so the path from the renormalizer to the combiner lost 6 dB.
+     - The centre tap is 39,796 / 2\ :sup:`16` (about 1 / 1.6468) and the odd phase sums to the same value, so the
+       path has unity gain.
+     - test=tone
+     - planned

@@ -1,0 +1,668 @@
+======================================
+Blowhole-DUC interface specification
+======================================
+
+Blowhole-DUC receives compressed resource blocks from the eCPRI MAC, sends the expanded resource elements to the IFFT
+engine, takes the time-domain samples back and streams the upconverted result to the DAC transport. It is set up
+through a 32-bit register port with a four-phase handshake. Everything seen at the pins is given here, so that you
+can verify the block from this document and the specification, which holds the arithmetic and the behaviour at
+reset.
+
+Ports
+=====
+
+The 360 north pins are listed west to east in the order that the neighbours face the block. All other pins are on
+the south edge. Every input is driven by BUFx4_ASAP7_75t_R. The budgets count from the mean arrival of the port's
+clock at its registers. For an input, max and min are the external delay after the clock edge. For an output, max is
+the time that the neighbour needs before the next edge, and hold is how long after the edge the output must stay
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 10 11 11 8
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Max
+     - Min or hold
+     - Load
+   * - ``fh_tdata``
+     - in
+     - 64
+     - clk_fh
+     - 1,280 ps
+     - 30 ps
+     - 5 fF
+   * - ``fh_tkeep``
+     - in
+     - 8
+     - clk_fh
+     - 1,280 ps
+     - 30 ps
+     - 5 fF
+   * - ``fh_tvalid``, ``fh_tlast``, ``fh_tuser``
+     - in
+     - 1 each
+     - clk_fh
+     - 1,280 ps
+     - 30 ps
+     - 5 fF
+   * - ``fh_tready``
+     - out
+     - 1
+     - clk_fh
+     - 1,280 ps
+     - 30 ps
+     - 5 fF
+   * - ``ifft_tx_data``
+     - out
+     - 128
+     - clk_core
+     - 425 ps
+     - 20 ps
+     - 5 fF
+   * - ``ifft_tx_carrier``
+     - out
+     - 1
+     - clk_core
+     - 425 ps
+     - 20 ps
+     - 5 fF
+   * - ``ifft_tx_prb``
+     - out
+     - 9
+     - clk_core
+     - 425 ps
+     - 20 ps
+     - 5 fF
+   * - ``ifft_tx_group``
+     - out
+     - 2
+     - clk_core
+     - 425 ps
+     - 20 ps
+     - 5 fF
+   * - ``ifft_tx_sos``, ``ifft_tx_valid``
+     - out
+     - 1 each
+     - clk_core
+     - 425 ps
+     - 20 ps
+     - 5 fF
+   * - ``ifft_tx_ready``
+     - in
+     - 1
+     - clk_core
+     - 375 ps
+     - 25 ps
+     - 5 fF
+   * - ``ifft_rx_c0_data``, ``ifft_rx_c1_data``
+     - in
+     - 32 each
+     - clk_core
+     - 375 ps
+     - 25 ps
+     - 5 fF
+   * - ``ifft_rx_c0_exp``, ``ifft_rx_c1_exp``
+     - in
+     - 4 each
+     - clk_core
+     - 375 ps
+     - 25 ps
+     - 5 fF
+   * - ``ifft_rx_sos``, ``ifft_rx_valid``
+     - in
+     - 1 each
+     - clk_core
+     - 375 ps
+     - 25 ps
+     - 5 fF
+   * - ``ifft_rx_ready``
+     - out
+     - 1
+     - clk_core
+     - 425 ps
+     - 20 ps
+     - 5 fF
+   * - ``dac_data``
+     - out
+     - 64
+     - clk_smp
+     - 1,000 ps
+     - 20 ps
+     - 5 fF
+   * - ``dac_valid``
+     - out
+     - 1
+     - clk_smp
+     - 1,000 ps
+     - 20 ps
+     - 5 fF
+   * - ``dac_ready``
+     - in
+     - 1
+     - clk_smp
+     - 1,000 ps
+     - 20 ps
+     - 5 fF
+   * - ``cfg_req``, ``cfg_write``
+     - in
+     - 1 each
+     - clk_cfg
+     - 5 ns
+     - 0
+     - 10 fF
+   * - ``cfg_addr``
+     - in
+     - 8
+     - clk_cfg
+     - 5 ns
+     - 0
+     - 10 fF
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - clk_cfg
+     - 5 ns
+     - 0
+     - 10 fF
+   * - ``cfg_ack``
+     - out
+     - 1
+     - clk_cfg
+     - 5 ns
+     - 0
+     - 10 fF
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - clk_cfg
+     - 5 ns
+     - 0
+     - 10 fF
+   * - ``clk_core``, ``clk_fh``, ``clk_smp``, ``clk_cfg``
+     - in
+     - 1 each
+     -
+     -
+     -
+     - 10 fF
+   * - ``rst_core_n``, ``rst_fh_n``, ``rst_smp_n``, ``rst_cfg_n``
+     - in
+     - 1 each
+     - asynchronous
+     -
+     -
+     - 10 fF
+   * - ``scan_clk``, ``test_mode``
+     - in
+     - 1 each
+     -
+     -
+     -
+     - 10 fF
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - 5 ns (shift)
+     - 0
+     - 10 fF
+   * - ``scan_in``
+     - in
+     - 8
+     - scan_clk
+     - 5 ns (shift)
+     - 0
+     - 10 fF
+   * - ``scan_out``
+     - out
+     - 8
+     - scan_clk
+     - 5 ns (shift)
+     - 0
+     - 10 fF
+
+In functional operation test_mode and scan_en must be 0, and scan_out is then 0. The resets are active low.
+
+Fronthaul input
+===============
+
+The fronthaul port is AXI4-Stream, 8 bytes a beat. A beat is taken at a clk_fh edge that samples ``fh_tvalid`` and
+``fh_tready`` high. Byte 0 (``fh_tdata[7:0]``) is first on the wire, and multi-byte header fields are big-endian.
+``fh_tkeep`` is read only on the tlast beat, where the valid bytes are the ones counted from bit 0 upwards until the
+first zero (so 0x0F gives four bytes, 0x0B gives two, and 0x00 none). A beat without tlast is always taken as full.
+
+Packet format
+-------------
+
+.. list-table:: Common header
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Byte
+     - Field
+     - Rule
+   * - 0
+     - eCPRI revision [7:4], reserved [3:1], C bit [0]
+     - revision must be 1, the rest is ignored
+   * - 1
+     - eCPRI message type
+     - must be 0x00 (IQ data)
+   * - 2 to 3
+     - eCPRI payload size
+     - ignored (tlast delimits the packet)
+   * - 4 to 5
+     - ecpriPcid (eAxC ID)
+     - must map to a carrier
+   * - 6 to 7
+     - ecpriSeqid
+     - ignored
+   * - 8
+     - dataDirection [7], payloadVersion [6:4], filterIndex [3:0]
+     - direction must be 1 (downlink), version must be 1, filterIndex is ignored
+   * - 9
+     - frameId
+     - used for the start of symbol
+   * - 10 to 11
+     - subframeId [15:12], slotId [11:6], symbolId [5:0]
+     - used for the start of symbol
+
+One or more sections follow until tlast. Each starts with a 6-byte section header and holds numPrbu PRBs.
+
+.. list-table:: Section
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Size (bytes)
+     - Field
+     - Rule
+   * - 4
+     - sectionId [31:20], rb [19], symInc [18], startPrbu [17:8], numPrbu [7:0]
+     - rb must be 0, sectionId and symInc are ignored
+   * - 1
+     - udCompHdr: udIqWidth [7:4], udCompMeth [3:0]
+     - method 1 (BFP) with width 8, 9 or 10, or method 3 (mu-law) with width 8
+   * - 1
+     - reserved
+     - ignored
+   * - per PRB
+     - udCompParam (1 byte), then the payload
+     - payload of 24 (BFP8, mu-law), 27 (BFP9) or 30 (BFP10) bytes
+
+udCompParam[3:0] is the exponent (BFP) or the shift (mu-law). numPrbu = 0 means prb_count - startPrbu PRBs, or none
+if startPrbu >= prb_count. PRB i of a section (i = 0 to n - 1) has the index startPrbu + i, computed with 11 bits.
+
+Carrier map
+-----------
+
+With the mask from EAXC_MASK, a packet goes to carrier 0 if (pcid AND mask) = (eAxC of carrier 0 AND mask), and
+otherwise to carrier 1 if (pcid AND mask) = (eAxC of carrier 1 AND mask). Carrier 0 wins when both match. A packet's
+carrier is decided once, when its common header is complete.
+
+Acceptance and drop rules
+-------------------------
+
+Every PRB whose first byte (udCompParam) has been taken is counted exactly once, in PRB_WRITTEN, PRB_DROPPED or
+PRB_DISCARDED. PACKET_DROPPED counts a packet at most once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Case
+     - Outcome
+     - Counted in
+   * - PRB complete with index < prb_count
+     - written as one entry
+     - PRB_WRITTEN
+   * - PRB complete with index >= prb_count
+     - not written, its bytes are consumed so that parsing stays in step
+     - PRB_DROPPED
+   * - Revision, message type, direction or payload version wrong, or the eAxC maps to no carrier
+     - the packet is discarded up to and including tlast
+     - PACKET_DROPPED
+   * - A section header with rb = 1 or an unsupported udCompHdr
+     - the rest of the packet is discarded up to and including tlast, PRBs of earlier sections stay written
+     - PACKET_DROPPED
+   * - tuser = 1 on any beat
+     - the PRB in progress at the start of that beat is discarded, no byte of the beat is used, and the rest of
+       the packet up to and including tlast is discarded
+     - PRB_DISCARDED (if a PRB was in progress) and PACKET_DROPPED
+   * - tlast inside a PRB
+     - the partial PRB is discarded, the aligner is cleared and the next beat starts a packet
+     - PRB_DISCARDED
+   * - tlast inside a section header, or inside the common header
+     - the packet ends, nothing is written
+     - nothing
+   * - tlast exactly at the end of a PRB
+     - the packet ends normally
+     - nothing more
+   * - Bytes after the last complete PRB that do not form a full section header
+     - ignored
+     - nothing
+   * - Beats after rst_fh_n up to and including the first tlast
+     - discarded, because the first beat can be in mid-packet
+     - nothing
+
+The common header is checked when its 12 bytes are complete, and each section header when its 6 bytes are complete.
+A complete but unsupported section header drops the packet even if no PRB follows it.
+
+When a completed PRB cannot be written because its carrier's buffer already holds 128 entries, ``fh_tready`` goes
+low and parsing stalls until there is room. The fill level is judged on the synchronized read pointer, so the room
+appears 2 to 3 clk_fh edges after the decompressor reads an entry. No data is ever dropped for lack of space.
+
+Start of symbol
+---------------
+
+Each carrier keeps the symbol key (frameId, subframeId, slotId, symbolId) of its last written entry. An entry is
+written with sos = 1 when its packet's key differs from that one. The flag stays pending across dropped and
+discarded PRBs until an entry is written. After rst_fh_n, and after rst_core_n has emptied the entry buffer, the
+first entry written for each carrier has sos = 1.
+
+IFFT out
+========
+
+Each entry gives three transfers, group 0, 1 and 2 in that order, back to back as far as ``ifft_tx_ready`` allows.
+A transfer completes at a clk_core edge that samples ``ifft_tx_valid`` and ``ifft_tx_ready`` high. Once valid is
+high, it and the data stay unchanged until the transfer completes, except at a reset (the specification, Resets).
+Entries are never interleaved, and at most one entry is read every three cycles, so the port can carry one transfer
+every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Content
+   * - ``ifft_tx_data[32k+15:32k]``
+     - I of resource element 4 x group + k (k = 0 to 3)
+   * - ``ifft_tx_data[32k+31:32k+16]``
+     - Q of the same resource element
+   * - ``ifft_tx_carrier``
+     - carrier of the entry
+   * - ``ifft_tx_prb``
+     - PRB index from the tag
+   * - ``ifft_tx_group``
+     - 0, 1 or 2
+   * - ``ifft_tx_sos``
+     - tag sos, on all three transfers of the entry
+
+The carriers are served round robin by entry among those whose buffer is not empty. After an entry of carrier c,
+carrier 1 - c has priority, and after rst_core_n carrier 0 has it. ENTRY_SENT counts an entry when its group 2
+transfer completes.
+
+IFFT return
+===========
+
+A return transfer is accepted at a clk_core edge that samples ``ifft_rx_valid`` and ``ifft_rx_ready`` high. It
+carries one sample of each carrier, with I in ``ifft_rx_cN_data[15:0]`` and Q in ``ifft_rx_cN_data[31:16]``.
+``ifft_rx_sos`` = 1 marks the first sample of a symbol, and the exponents ``ifft_rx_cN_exp`` are then latched for
+both carriers and apply from that transfer on.
+
+``ifft_rx_ready`` is a flop output. It is high in a cycle only if the port is open (core out of reset, settings
+applied and no clk_smp reset notice), no transfer was accepted in the previous cycle, and the output FIFO has at
+least one free word. Free words are 128 less the occupancy from the synchronized read pointer less the words in
+flight. Ready is therefore never high in the cycle after an acceptance. Each accepted transfer gives exactly one
+FIFO word, written a fixed latency later, so the FIFO never overflows.
+
+DAC transport
+=============
+
+The DAC stream is idle until the FIFO occupancy seen by the read side reaches the start threshold T. T is
+FIFO_THRESHOLD, with 0 taken as 1 and values above 128 taken as 128. The stream starts running at the first cycle in
+which ``dac_valid`` is high, at most 6 clk_smp edges after the clk_core edge that writes word T. While it runs,
+``dac_valid`` is high whenever a word is available in the output register, and ``dac_data`` holds that word. A word
+moves on at a clk_smp edge that samples ``dac_valid`` and ``dac_ready`` high, and the data stay unchanged until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dac_data`` bits
+     - Content
+   * - [15:0], [31:16]
+     - I and Q of the earlier sample
+   * - [47:32], [63:48]
+     - I and Q of the later sample
+
+An underflow is a clk_smp cycle in which the stream is running, ``dac_ready`` is high and ``dac_valid`` is low. It
+increments UNDERFLOW_COUNT, sets STATUS.underflow, and returns the stream to idle until the occupancy reaches T again.
+A change of FIFO_THRESHOLD takes effect at the next start. The DAC transport takes one word per clk_smp cycle, which
+is 983.04 Msps, and the core can supply one sample per core cycle, so a sustained workload shows no underflow.
+
+Register port
+=============
+
+The register port uses a four-phase request and acknowledge handshake (the convention of the GenBuf example in
+"Introduction to Formal Verification using Rulebase").
+
+1. In idle, ``cfg_req`` and ``cfg_ack`` are 0.
+2. You raise ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, and keep them stable until you
+   see ``cfg_ack`` high.
+3. At the first clk_cfg edge that samples req = 1 with ack = 0, the block performs the access once and sets
+   ack = 1. The read data is valid on ``cfg_rdata`` with ack, and is held until the next read completes.
+4. You drop ``cfg_req``. At the first clk_cfg edge that samples req = 0, the block drops ack.
+5. You may raise req again once you have seen ack low.
+
+Writes to read-only or unmapped addresses are ignored, reads of unmapped addresses return 0, and every access is
+acknowledged. Bits outside a register's fields are not stored and read 0. ``cfg_rdata`` is 0 after rst_cfg_n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 6 30 12 8
+
+   * - Addr
+     - Name
+     - Access
+     - Fields
+     - Reset
+     - Domain
+   * - 0x00
+     - ID
+     - RO
+     - 0x0D0C_0001
+     -
+     -
+   * - 0x01
+     - CONTROL
+     - RW
+     - [0] carrier 0 enable, [1] carrier 1 enable
+     - 0
+     - core
+   * - 0x02
+     - PRB_COUNT
+     - RW
+     - [8:0] PRBs per carrier
+     - 273
+     - fh
+   * - 0x03
+     - EAXC_MAP
+     - RW
+     - [15:0] carrier 0 eAxC, [31:16] carrier 1 eAxC
+     - 0x0001_0000
+     - fh
+   * - 0x04
+     - EAXC_MASK
+     - RW
+     - [15:0]
+     - 0xFFFF
+     - fh
+   * - 0x05
+     - RENORM_REF
+     - RW
+     - [3:0] carrier 0, [11:8] carrier 1
+     - 0
+     - core
+   * - 0x06
+     - NCO_FREQ_C0
+     - RW
+     - [31:0]
+     - 0
+     - core
+   * - 0x07
+     - NCO_FREQ_C1
+     - RW
+     - [31:0]
+     - 0
+     - core
+   * - 0x08
+     - NCO_PHASE_C0
+     - RW
+     - [31:0]
+     - 0
+     - core
+   * - 0x09
+     - NCO_PHASE_C1
+     - RW
+     - [31:0]
+     - 0
+     - core
+   * - 0x0A
+     - FIFO_THRESHOLD
+     - RW
+     - [7:0]
+     - 32
+     - smp
+   * - 0x10
+     - SETTINGS_STATUS
+     - RO
+     - [0] fh, [1] core, [2] smp
+     -
+     - cfg
+   * - 0x11
+     - STATUS
+     - RO
+     - [0] underflow seen (smp), [1] overflow seen (core), [2] stream running (smp)
+     -
+     -
+   * - 0x12
+     - PRB_WRITTEN
+     - RO
+     - [15:0] entries written
+     -
+     - fh
+   * - 0x13
+     - PRB_DROPPED
+     - RO
+     - [15:0] PRBs past prb_count
+     -
+     - fh
+   * - 0x14
+     - PRB_DISCARDED
+     - RO
+     - [15:0] partial or errored PRBs
+     -
+     - fh
+   * - 0x15
+     - PACKET_DROPPED
+     - RO
+     - [15:0] dropped packets
+     -
+     - fh
+   * - 0x16
+     - UNDERFLOW_COUNT
+     - RO
+     - [15:0]
+     -
+     - smp
+   * - 0x17
+     - ENTRY_SENT
+     - RO
+     - [15:0] entries sent to the IFFT port
+     -
+     - core
+
+Counters are 16 bits wide, wrap, and are cleared only by their own domain's reset. STATUS.underflow and
+STATUS.overflow stay set until their own domain's reset, and STATUS.running shows the stream live.
+
+Settings
+--------
+
+A read of an RW register returns the last written value at once. The value reaches its domain by a settings
+transfer, which carries all of that domain's registers and is applied there at one edge. SETTINGS_STATUS bit D is 0
+from the edge of any write to a register of domain D until a transfer that carries that write has been applied, and
+while D, or the register file, is in reset or waiting for its first transfer after reset. When you read it as 1, the
+values that you read back are the ones that D uses.
+
+Status
+------
+
+Each of fh, core and smp keeps sending snapshots of its counters and flags to the register file. A read returns the
+latest snapshot that has landed. Its value is one that the counter held at an edge of its own clock no more than
+120 ns (12 clk_cfg cycles) before the edge at which ``cfg_ack`` rises, and is never torn.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A register write during a settings transfer of its own domain
+     - The transfer in flight keeps its data. The domain is marked again, and a second transfer follows with all of
+       its registers, so the last written value always lands. Readback returns the new value at once, and
+       SETTINGS_STATUS shows 0 until the second transfer has been applied.
+   * - Several writes to one domain in quick succession
+     - They may land in one transfer or in several, so an intermediate mix of old and new values can be applied for
+       a while. The order is free, and the last written values always land.
+   * - A write to a domain that is in reset
+     - The register file takes it at once, and it lands with the domain's first transfer after the reset.
+   * - A counter read while it counts
+     - A recent value as given under Status, never a torn one. Successive reads never go back, except when the
+       counter wraps or its domain is reset.
+   * - A counter read during its own domain's reset
+     - The last snapshot from before the reset, until snapshots from after the release land and show the cleared
+       count.
+   * - Entry buffer full and read at once
+     - The read happens first. The ingress sees the free slot 2 to 3 clk_fh edges later and then writes the waiting
+       PRB. No entry is lost or overwritten.
+   * - Entry buffer empty and written at once
+     - The decompressor sees the entry 2 to 3 clk_core edges after the write.
+   * - Output FIFO full and read at once
+     - The read happens first. Admission sees the free word 2 to 3 clk_core edges later, and ``ifft_rx_ready`` can
+       rise on the edge after that. The FIFO never overflows, and STATUS.overflow stays 0.
+   * - An IFFT return transfer accepted in the same cycle as the FIFO fills
+     - The transfer is already counted in flight when it is accepted, so the word has its place. Ready is low in the
+       next cycle anyway and stays low until a word has been read and seen.
+   * - Both carriers have entries
+     - Entries alternate between the carriers. If the other carrier is empty when the next entry is chosen, the same
+       carrier is served again. Whether an entry that becomes visible in the cycle of the choice is taken by it is
+       free.
+   * - Carrier enable rising with traffic
+     - The core applies CONTROL at one clk_core edge E (visible on the top-level ``carrier_enable`` signal). The
+       carrier's delay line, pipeline and NCO phase are cleared at E. The first transfer that goes through the
+       carrier is the first one accepted after E. It is n = 0 and gives samples t = 0 and 1. A transfer accepted at
+       E is not part of the carrier.
+   * - Carrier enable falling with traffic
+     - A carrier contributes to a sample only if it stayed enabled from the transfer's acceptance to the edge at
+       which that sample is combined. The two samples of a word are combined on their own edges, at fixed offsets
+       from the acceptance given in the specification, Latency, so a disable can remove the carrier from the second
+       sample of a word only.
+   * - A change of NCO_FREQ, NCO_PHASE or RENORM_REF with traffic
+     - It applies at one sample (NCO) or transfer (RENORM_REF) boundary after the edge at which the core applies
+       it, and no sample mixes old and new values. The phase accumulator is not reset.
+   * - A change of PRB_COUNT, EAXC_MAP or EAXC_MASK with traffic
+     - PRB_COUNT applies to every PRB that starts after it has been applied, and the map to every packet whose
+       common header completes after that. For a PRB or header in progress at that edge the order is free.
+   * - A register request raised while ack is still high
+     - The block must first sample req = 0 at a clk_cfg edge, which drops ack. The request that rose meanwhile is
+       then performed at the next edge that samples req = 1 with ack = 0. If req was never sampled low, the block
+       sees one continuous request, and no second access happens.
+   * - A register request at the release of rst_cfg_n
+     - It is performed at the third clk_cfg edge after the pin rises, or the fourth if the first sample is
+       metastable.
+   * - tuser and tlast on the same beat
+     - As for tuser. The packet counts once in PACKET_DROPPED, and a PRB in progress counts once in PRB_DISCARDED.
+   * - ``ifft_rx_sos`` on a transfer while a carrier is disabled
+     - The exponent of that carrier is latched anyway.
+
+Resets
+======
+
+What each reset does, how soon each port closes and opens, and the minimum reset length of 80 ns are given in the
+specification, Resets. A testbench must also allow for two things there. A transfer accepted within 3 edges of the
+port's clock after a far reset pin falls is processed, but the data written from it is lost with the store. At a
+reset, ``ifft_tx_valid`` and ``dac_valid`` can fall before their transfer completes.

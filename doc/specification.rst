@@ -1,0 +1,678 @@
+==========================
+Blowhole-DUC specification
+==========================
+
+Blowhole-DUC is the fronthaul decompressor and digital upconverter of one polarization of the radio unit. It takes
+the split-7.2 U-plane of two 400 MHz NR carriers (120 kHz spacing, 273 PRBs, 4096-point IFFT at 491.52 Msps) from
+the eCPRI MAC, expands the compressed resource elements for the IFFT engine next door, and turns the time-domain
+samples that come back into one 983.04 Msps stream for the DAC transport. It is built on ASAP7 as one flat block
+named ``blowhole_duc`` of about 50,000 cells and ten SRAM macros, so hold across its four clock domains is judged in
+one timing view. The two carrier chains are one module instantiated twice.
+
+The ports, the packet format and the register map are given in the interface specification.
+
+Data path
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Unit (module)
+     - Clock
+     - Function
+   * - ``duc_ingress``
+     - clk_fh
+     - AXI4-Stream input register, eCPRI and O-RAN U-plane header parser, eAxC to carrier map, PRB byte aligner
+       and 256-bit entry assembly
+   * - ``duc_entry_buffer``
+     - clk_fh write, clk_core read
+     - Eight ``duc_sram_128x64``, four per carrier, so that one entry spans four macros. Each carrier is a
+       128-entry circular buffer with Gray pointers.
+   * - ``duc_decompressor``
+     - clk_core
+     - Carrier arbiter, one entry read every three cycles, unpacker, exponent shifters and mu-law expander, and
+       four resource elements a cycle to the IFFT port through a skid buffer
+   * - ``duc_carrier`` (two)
+     - clk_core
+     - ``duc_renorm`` (per-symbol exponent), ``duc_halfband`` (interpolation by two, parameter ``TAPS``),
+       ``duc_nco`` (32-bit phase) and ``duc_cordic`` (rotation)
+   * - ``duc_combiner``
+     - clk_core
+     - Sum of the enabled carriers, saturation to 16-bit I and Q, and pairing of samples into 64-bit words
+   * - ``duc_output_fifo``
+     - clk_core write, clk_smp read
+     - Two ``duc_sram_64x64`` used as alternating banks, Gray pointers, start threshold, underflow and overflow
+       flags
+   * - ``duc_dac_tx``
+     - clk_smp
+     - One 64-bit word (two samples) a cycle to the DAC transport
+   * - ``duc_regs``
+     - clk_cfg
+     - Four-phase register port, register file, status snapshots and the settings transfers to the other domains
+
+The ingress writes one 256-bit entry for each PRB that it receives, holding the PRB's mantissas as received and a
+16-bit tag. The decompressor reads an entry at most every third cycle and sends resource elements 0 to 3, 4 to 7 and
+8 to 11 on three transfers. The two carriers are served round robin by entry.
+
+The IFFT engine returns one time-domain sample per carrier per transfer, with a 4-bit exponent per symbol for each
+carrier. Each carrier chain renormalizes the sample against a programmed reference, interpolates by two in a
+fixed-coefficient half-band filter and rotates the result by its own NCO. The combiner adds the enabled carriers and
+writes pairs of samples into the output FIFO, which feeds the DAC transport.
+
+Each return transfer yields two output samples, so the chain takes at most one transfer every other cycle and can
+deliver one sample per core cycle. The DAC needs 1062.5 / 983.04 = 1.081 core cycles per sample, which leaves 8% of
+margin. Admission is decided once, at the return port, from the output FIFO's free space less the words in flight.
+Nothing after the return port stalls, so its latency is fixed.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Domain
+   * - clk_core
+     - 1062.5 MHz
+     - 941.176 ps
+     - decompressor, carriers, combiner, entry-buffer read side, FIFO write side
+   * - clk_fh
+     - 390.625 MHz
+     - 2,560 ps
+     - ingress, entry-buffer write side
+   * - clk_smp
+     - 491.52 MHz
+     - 2,034.505 ps
+     - FIFO read side, DAC port
+   * - clk_cfg
+     - 100 MHz
+     - 10 ns
+     - register port, register file
+   * - scan_clk
+     - 100 MHz
+     - 10 ns
+     - all four trees in shift mode
+
+The functional clocks are mutually asynchronous. Each goes through a ``duc_clock_mux`` near the south edge whose
+select is ``test_mode``, so scan_clk drives every tree in test. The block has two modes, each with its own SDC,
+timed at SS, TT and FF. In ``func``, test_mode and scan_en are held at 0 by case analysis. In ``shift``, only
+test_mode is held (at 1), and scan_en is a timed input on scan_clk, so the scan enable tree and every SE pin are
+timed. The ASAP7 scan flop keeps its setup and hold arcs on D in shift, so paths into D pins are timed as well, and
+paths between trees become same-clock paths.
+
+Every crossing between domains goes through ``duc_sync`` or a Gray pointer and is constrained with ``set_max_delay
+-ignore_clock_latency`` and ``set_false_path -hold``. Settings cross from clk_cfg by a four-phase request and
+acknowledge handshake with the data held, and status returns the same way. Clock gates (``duc_clock_gate``, whose
+test enable is scan_en) gate the entry read register, the half-band delay lines and idle carriers.
+
+The four resets are described under `Resets`_.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Size (um)
+     - Write clock
+     - Read clock
+   * - entry buffer
+     - fakeregfile_128x64
+     - 8
+     - 8.36 x 33.6
+     - clk_fh
+     - clk_core
+   * - output FIFO
+     - fakeregfile_64x64
+     - 2
+     - 8.36 x 28.0
+     - clk_core
+     - clk_smp
+
+Only the ``duc_sram_128x64`` and ``duc_sram_64x64`` wrappers instantiate macros. Entries and words are always
+written whole, so the wrappers tie wmask high. The simulation models are the project's own: a write happens on the
+rising edge of wclk when wen_in is high, and a read on the rising edge of rclk when ren_in is high, with one cycle
+of latency and rdata_out held otherwise. The macros have a typical view only (clock to output 218 ps, input setup
+and hold 50 ps). They are derated by 10%, and every figure that rests on them is an estimate.
+
+Macro m (0 to 3) of a carrier holds entry bits [64m+63:64m] at the entry's slot address. Output word k goes to bank
+k mod 2 at address floor(k / 2) mod 64.
+
+Ports
+=====
+
+The block has 462 pins. The north edge carries 360 wide-interface pins and the south edge 102. Every port is driven
+by BUFx4_ASAP7_75t_R and loaded with 5 fF on the north edge and 10 fF elsewhere. The interface specification lists
+each port with its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Prefix
+     - Clock
+     - Pins
+     - Edge
+   * - Fronthaul AXI4-Stream
+     - ``fh_``
+     - clk_fh
+     - 76
+     - north
+   * - IFFT out
+     - ``ifft_tx_``
+     - clk_core
+     - 143
+     - north
+   * - IFFT return
+     - ``ifft_rx_``
+     - clk_core
+     - 75
+     - north
+   * - DAC transport
+     - ``dac_``
+     - clk_smp
+     - 66
+     - north
+   * - Register port
+     - ``cfg_``
+     - clk_cfg
+     - 75
+     - south
+   * - Clocks, resets and test
+     - ``clk_``, ``rst_``, ``scan_``, ``test_mode``
+     -
+     - 27
+     - south
+
+Floorplan
+=========
+
+The outline is 2:1 with the long edge north and is sized for 53% utilization of cells and macros together. The
+macros take 8 x 8.36 x 33.6 + 2 x 8.36 x 28.0 = 2,715 um\ :sup:`2`. The cells are estimated at 50,000 after scan and
+repair, at an average of 0.13 um\ :sup:`2`, or 6,500 um\ :sup:`2`. The core area is then (6,500 + 2,715) / 0.53 =
+17,390 um\ :sup:`2`, which at 2:1 is about 187 x 93 um. The exact outline follows from the first synthesis and is
+rounded to the row and site grid, so you should take these figures as the plan's. At 187 um the north edge gives the
+360 pins an average pitch of 0.52 um.
+
+The data flows west to east under the north pins:
+
+* The eight entry-buffer macros stand in the south-west corner as four columns of two, carrier 0 above carrier 1,
+  flush with the west and south core edges. Their pins sit on one long edge on M4, so they stay unrotated (R0 or MY)
+  and face each other in pairs across two channels about 12 um wide, which hold the write-data and read-capture
+  registers. The block is 4 x 8.36 + 2 x 12 = 57 um wide and 2 x 33.6 = 67 um tall.
+* The ingress is placed north of these macros under the ``fh_`` pins. The decompressor is placed east of them under
+  the ``ifft_tx_`` pins, with its output registers within 20 um of those pins.
+* The carrier chains fill the centre and east under the ``ifft_rx_`` pins, carrier 0 in the north half and carrier 1
+  in the south half, and meet at the combiner.
+* The two output-FIFO macros stand against the east core edge with their pins facing west, and ``duc_dac_tx`` sits
+  between them and the ``dac_`` pins.
+* ``duc_regs`` is placed at the south centre by the ``cfg_`` pins, and the clock muxes by the clock pins.
+* A keep-out band about 5 um deep along the north edge holds only port registers and buffers, so that the wide buses
+  stay clear of the pin escape.
+
+Signals are routed on M1 to M7. M8 and M9 belong to the top's grid.
+
+Clock trees
+===========
+
+One tree is built per domain from its mux output, with the clock wire modelled on M5. Every domain must have at most
+80 ps of skew at SS over all its sinks, macro clock pins included. clk_core and clk_smp must have at most 350 ps of
+insertion delay at SS. The macro clock pins are balanced with the flops that drive them, with no designed offset,
+because an offset set at FF grows by 1.6 to 1.95 times at SS and alone would use up the skew limit.
+
+The 50 ps hold requirement of the macro inputs is met by one hold cell (HB1xp67 to HB4xp67, which are taken off the
+don't-use list for this purpose) on each macro input. With wmask tied there are 8 x 80 + 2 x 78 = 796 such inputs.
+
+In shift mode scan_clk drives all four trees, whose insertion delays differ. scan_clk reaches each tree's mux
+through a balance delay chosen so that the four insertion delays measured from scan_clk agree within 80 ps. The hold
+violations that remain between trees are fixed with hold buffers, counted in the crossing class below.
+
+Power grid
+==========
+
+The grid uses M1 rails along the rows, M5 and M6 straps, and M7 straps that are the block's supply pins for the
+top's M8 and M9 grid. The macros get M5 straps over their M4 supply pins.
+
+Static IR drop is judged at SS (0.63 V, 100 C), where the targets are stated. The limit is 2% of 0.63 V, or 12.6 mV
+on each rail. This is the block's share, because the drop in the top's grid adds to it. Each macro is taken at 3 mW,
+which is 3 / 0.63 = 4.76 mA. The eight entry-buffer macros then draw 38 mA from the south-west corner, so the straps
+over them are sized for that current. The supply is fed where an assumed top M8 strap pitch crosses the M7 pins.
+
+Hold buffers
+============
+
+Hold must be met at SS, TT and FF in both modes, with hold buffers under 8% of standard-cell area (about 520 um\
+:sup:`2` at 6,500 um\ :sup:`2`). The allocation below guides the work. Every run record gives the measured split by
+class in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold class
+     - Share of cell area
+     - Area at 6,500 um\ :sup:`2`
+   * - Scan (chain hops, lockups, SE)
+     - 3.5%
+     - 228 um\ :sup:`2`
+   * - Macro inputs (796 inputs, about one HB2xp67 each)
+     - 0.9%
+     - 58 um\ :sup:`2`
+   * - Ports
+     - 0.7%
+     - 46 um\ :sup:`2`
+   * - Crossings (paths between trees, timed in shift)
+     - 0.8%
+     - 52 um\ :sup:`2`
+   * - Other functional paths
+     - 0.6%
+     - 39 um\ :sup:`2`
+   * - Total of the classes
+     - 6.5%
+     - 423 um\ :sup:`2`
+   * - Reserve below the limit
+     - 1.5%
+     - 98 um\ :sup:`2`
+
+The classes add up to 6.5%, so the reserve is margin to the limit and is not a budget to be spent. This split
+replaces the plan's first allocation, which summed to exactly 8.0% (the design review, R10).
+
+Scan
+====
+
+The block has 8 scan chains, balanced within 10% in length and stitched by placement after the first global
+placement. A chain keeps to one tree where the counts allow, and has a lockup latch wherever it changes tree,
+because the four trees have unequal insertion delay from scan_clk. No chain ends on the first stage of a
+synchronizer. The reset synchronizer flops stay off the chains, and test_mode holds their outputs released. scan_en
+has its own buffer tree. The scan outputs are gated by test_mode, so they are constant in func mode. Until the
+chains are stitched, scan_out is 0.
+
+Size and timing plan
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate)
+   * - Ingress
+     - 4,000
+   * - Entry buffer control and pointers
+     - 1,000
+   * - Decompressor
+     - 9,000
+   * - Two carriers (renormalizer, half-band at 31 taps, NCO, CORDIC)
+     - 24,000
+   * - Combiner and output FIFO
+     - 2,000
+   * - Register file and settings transfer
+     - 4,000
+   * - Clock, reset and test wrappers
+     - 500
+   * - Total, before scan and repair
+     - 44,500
+
+The estimate is replaced by the figures of the first synthesis. ``TAPS`` is then set to the allowed value (23, 27,
+31, 35 or 39) that brings the block nearest 50,000 cells, and the outline is fixed from the result.
+
+The library is ASAP7 with LVT and RVT cells, and SLVT only where a path needs it, at most 35% of cells. The long
+paths are the macro read data into the unpacker, the exponent fan-out to the eight lane shifters (the exponent
+register is duplicated per lane group), the half-band adder trees and the CORDIC's chained add and sign. Each is
+pipelined in the RTL until placed slack at SS, with scan, clock gates, OCV and uncertainty, is within 5% of the
+period.
+
+Entry format
+============
+
+The ingress writes one 256-bit entry per PRB. Bits [8j+7:8j] hold payload byte j (j = 0 to 29), not including the
+udCompParam byte. Bytes beyond the payload length are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [239:0]
+     - payload bytes 0 to 29
+   * - [243:240]
+     - exponent (BFP) or shift (mu-law), from udCompParam[3:0]
+   * - [245:244]
+     - format: 0 BFP8, 1 BFP9, 2 BFP10, 3 mu-law 8
+   * - [254:246]
+     - PRB index
+   * - [255]
+     - start of symbol (sos)
+
+The payload is 24 bytes for BFP8 and mu-law, 27 for BFP9 and 30 for BFP10. The sos rule is given in the interface
+specification, Start of symbol.
+
+Decompression
+=============
+
+The 24 values of a PRB (I0, Q0, I1, Q1 and so on to Q11) are packed MSB first. Value v of width w occupies bitstream
+positions v x w to v x w + w - 1, and bitstream position s is bit 7 - (s mod 8) of payload byte floor(s / 8).
+
+For BFP (w = 8, 9 or 10), m is the value as a two's complement number and e the tag exponent (0 to 15). The output
+is sat16(m x 2\ :sup:`e`).
+
+For mu-law (w = 8), the code c is split into a sign s = c[7], a segment x = c[6:4] and a step t = c[3:0]. The
+magnitude is ((2t + 33) << x) - 33, from 0 to 8,031. The value is the magnitude, negated when s is 1, and the output
+is sat16(value x 2\ :sup:`shift`) with the tag shift (0 to 15).
+
+Here and below, sat16(v) = min(max(v, -32768), 32767), and floor rounds towards minus infinity.
+
+Transfer group g (0, 1, 2) of an entry carries resource elements 4g to 4g + 3. Lane k (0 to 3) of the transfer holds
+the I value of resource element 4g + k in ``ifft_tx_data[32k+15:32k]`` and its Q value in
+``ifft_tx_data[32k+31:32k+16]``.
+
+Return path arithmetic
+======================
+
+Every stage below works on one carrier, N = 0 or 1, with 16-bit signed I and Q.
+
+Renormalization
+---------------
+
+The carrier's latched exponent E (reset to 0) takes ``ifft_rx_cN_exp`` on every transfer with ``ifft_rx_sos`` = 1,
+and the new value already applies to that transfer. It latches whether or not the carrier is enabled. With the
+reference ref from RENORM_REF, the shift is s = E - ref, from -15 to 15. Each of I and Q (x) becomes:
+
+* sat16(x x 2\ :sup:`s`) for s >= 0,
+* sat16(floor((x + 2\ :sup:`-s-1`) / 2\ :sup:`-s`)) for s < 0.
+
+Half-band interpolator
+----------------------
+
+The filter has ``TAPS`` = 4K + 3 taps and is built as a polyphase pair: an odd phase of P = 2K + 2 symmetric taps c\
+:sub:`0` to c\ :sub:`P-1`, and a centre tap C = 39,796. Let x[n] be the renormalized input of transfer n of the
+carrier counted from its enable, with x[n] = 0 for n < 0, so the delay line starts cleared. Transfer n gives two
+outputs, in this order:
+
+* z\ :sub:`first` = sat16(floor((sum over k = 0 to P-1 of c\ :sub:`k` x[n-k] + 2\ :sup:`15`) / 2\ :sup:`16`))
+* z\ :sub:`second` = sat16(floor((C x[n-K] + 2\ :sup:`15`) / 2\ :sup:`16`))
+
+The coefficients are a Kaiser-windowed (beta 6) ideal half-band, with the odd phase normalized to sum to C, rounded,
+and the innermost pair adjusted so that the sum is exact. The generator ``model/halfband_coefficients.py`` writes
+``rtl/duc_halfband_coefficients.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 5 5 72 10
+
+   * - TAPS
+     - K
+     - P
+     - Odd phase c\ :sub:`0` to c\ :sub:`P-1`
+     - Centre C
+   * - 23
+     - 5
+     - 12
+     - -34, 296, -1053, 2795, -6862, 24756, 24756, -6862, 2795, -1053, 296, -34
+     - 39796
+   * - 27
+     - 6
+     - 14
+     - 29, -197, 630, -1542, 3332, -7288, 24934, 24934, -7288, 3332, -1542, 630, -197, 29
+     - 39796
+   * - 31
+     - 7
+     - 16
+     - -25, 141, -415, 954, -1930, 3708, -7561, 25026, 25026, -7561, 3708, -1930, 954, -415, 141, -25
+     - 39796
+   * - 35
+     - 8
+     - 18
+     - 22, -106, 292, -640, 1236, -2232, 3980, -7750, 25096, 25096, -7750, 3980, -2232, 1236, -640, 292, -106, 22
+     - 39796
+   * - 39
+     - 9
+     - 20
+     - -20, 84, -216, 454, -848, 1471, -2466, 4179, -7885, 25145, 25145, -7885, 4179, -2466, 1471, -848, 454,
+       -216, 84, -20
+     - 39796
+
+``TAPS`` is 31 until the first synthesis sets it. Both phases carry the compensation of the CORDIC gain G =
+1.6467602578654548. In a plain half-band the centre tap is 0.5 and the odd phase sums to 0.5, but an interpolator by
+two must have a gain of two to keep the level of the zero-stuffed input, so each phase must sum to 1 / G. C is
+round(2\ :sup:`16` / G) - 1 = 39,796, the even value next to 39,796.93, so that the odd phase sums to C with a
+symmetric set. The path from the renormalizer to the combiner then has a gain of 39,796 / 2\ :sup:`16` x G =
+0.99998. A constant input of 16,384 gives z\ :sub:`second` = 9,949 and an output of 16,384 after the CORDIC. The
+plan's centre tap of 0.5 / G left out the interpolator's gain of two and would have halved the passband level.
+
+NCO
+---
+
+The output samples of a carrier are numbered t = 0, 1, 2 and so on from its enable, so z\ :sub:`first` of transfer n
+is sample 2n and z\ :sub:`second` is sample 2n + 1. The phase starts at phase\ :sub:`0` = 0 and advances by phase\
+:sub:`t+1` = (phase\ :sub:`t` + NCO_FREQ) mod 2\ :sup:`32`. The angle is theta\ :sub:`t` = (phase\ :sub:`t` +
+NCO_PHASE) mod 2\ :sup:`32`, and the rotator takes its top 18 bits, a = theta\ :sub:`t` >> 14 (one turn is 2\
+:sup:`18`). A new NCO_FREQ applies from the next sample. Only an enable resets the accumulator, never a frequency
+change. A positive frequency word shifts the carrier up by NCO_FREQ / 2\ :sup:`32` x 983.04 MHz (for example
+873,813,333 for 200 MHz).
+
+CORDIC
+------
+
+The rotator turns (x, y) counter-clockwise by 2 pi a / 2\ :sup:`18`, which multiplies the sample by e\ :sup:`+j 2 pi
+a / 2^18` with the gain G.
+
+1. Split the angle into a quadrant and a remainder: a' = (a + 2\ :sup:`15`) mod 2\ :sup:`18`, q = a' >> 16, and
+   r = a - q x 2\ :sup:`16` taken as a signed 18-bit value, from -2\ :sup:`15` to 2\ :sup:`15` - 1.
+2. Pre-rotate by q x 90 degrees: q = 0 gives (x, y), 1 gives (-y, x), 2 gives (-x, -y) and 3 gives (y, -x).
+3. Scale by four: X = 4x, Y = 4y, z = r. Signed widths of 22 bits for X and Y and 19 bits for z never overflow.
+4. For i = 0 to 15, when z >= 0 set (X, Y, z) to (X - (Y >>> i), Y + (X >>> i), z - atan\ :sub:`i`), and
+   otherwise to (X + (Y >>> i), Y - (X >>> i), z + atan\ :sub:`i`). The shift >>> is arithmetic (floor).
+5. Round: I = sat16(floor((X + 2) / 4)) and Q = sat16(floor((Y + 2) / 4)).
+
+The angle table atan\ :sub:`i` = round(2\ :sup:`18` atan(2\ :sup:`-i`) / 2 pi) is 32768, 19344, 10221, 5188, 2604,
+1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1. Sixteen iterations are done two per cycle, with the direction bits
+computed from the angle ahead of the X and Y data.
+
+Combiner and word packing
+-------------------------
+
+A sample of the stream is sat16 of the sum of the contributing carriers' I values, and sat16 of the sum of their Q
+values. A disabled carrier contributes 0, whatever its gated registers hold, and with both carriers disabled words
+of zero are still written. Each transfer gives one 64-bit word from its two samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word bits
+     - Content
+   * - [15:0]
+     - I of the z\ :sub:`first` sample
+   * - [31:16]
+     - Q of the z\ :sub:`first` sample
+   * - [47:32]
+     - I of the z\ :sub:`second` sample
+   * - [63:48]
+     - Q of the z\ :sub:`second` sample
+
+When CONTROL bit N changes from 0 to 1 in the core domain, the carrier's delay line, pipeline registers and NCO
+phase are cleared at that edge, and nothing else. The exact rules for which transfers and words a carrier takes part
+in are given in the interface specification, Where requests meet.
+
+Latency
+=======
+
+The latency runs from the clk_core edge at which ``ifft_rx_valid`` and ``ifft_rx_ready`` are sampled high to the
+edge at which the macro write of that transfer's word happens, with the half-band group delay ((``TAPS`` - 1) / 2
+output samples) excluded. It is fixed and must be at most 26 cycles, because the radio's transmit timing is
+calibrated to that bound. z\ :sub:`first` and z\ :sub:`second` stay in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage after the return port
+     - Core cycles (plan)
+   * - Input register
+     - 1
+   * - Renormalize
+     - 2
+   * - Half-band: pre-add, constant products, adder tree, round and saturate
+     - 6
+   * - CORDIC: quadrant map, eight double iterations, round
+     - 10
+   * - Combine and saturate
+     - 1
+   * - Pair into a word and write the FIFO
+     - 2
+   * - Total (limit 26)
+     - 22
+
+The figures are the plan's. The measured stage counts of the RTL, and the offsets from acceptance of the two edges
+at which a word's samples are combined (used by the carrier enable rule), are entered here when the RTL is measured.
+The project's latency script checks the bound.
+
+Resets
+======
+
+The pins ``rst_core_n``, ``rst_fh_n``, ``rst_smp_n`` and ``rst_cfg_n`` are active low and asserted asynchronously.
+Each goes through a ``duc_reset_sync`` in its own domain, which asserts at once and releases on the second edge of
+the domain's clock after the pin rises (the third if the first sample is metastable). test_mode forces its output
+released. Datapath flops use a synchronous reset from that output, because no ASAP7 scan flop has an asynchronous
+one.
+
+You can reset any domain alone at any time and in any order with the others, and the other domains keep running. The
+far side of a two-clock store sees the other side's reset pin through a ``duc_sync`` in its own clock, which asserts
+and releases synchronously. This is the far-side notice.
+
+What one reset does
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - In its own domain
+     - Elsewhere
+   * - rst_fh_n
+     - Clears the ingress and the counters PRB_WRITTEN, PRB_DROPPED, PRB_DISCARDED and PACKET_DROPPED. The applied fh
+       settings return to defaults. After release the ingress discards beats up to and including the first tlast,
+       and the first entry written for each carrier has sos = 1.
+     - Empties both carriers' entry buffers. Within 3 clk_core edges the decompressor stops reading, closes
+       ``ifft_tx_valid`` and abandons the entry it was sending. The carriers, the FIFO and the DAC stream go on.
+   * - rst_core_n
+     - Clears the decompressor, both carriers (latched exponents included), the combiner, ENTRY_SENT and
+       STATUS.overflow. The applied core settings return to defaults, so both carriers are disabled until the
+       settings land. The arbiter starts with carrier 0.
+     - Empties the entry buffers and the output FIFO. Within 3 clk_fh edges the ingress stops writing and closes
+       ``fh_tready``. It keeps its parsing state and goes on after the notice ends, and the first entry then written
+       for each carrier has sos = 1. Within 3 clk_smp edges the DAC side closes ``dac_valid`` and the stream returns
+       to idle without counting an underflow.
+   * - rst_smp_n
+     - Clears the read side, UNDERFLOW_COUNT, STATUS.underflow and the stream. The applied threshold returns to 32.
+     - Empties the output FIFO. Within 3 clk_core edges the core closes ``ifft_rx_ready``. Words that reach the FIFO
+       write while the notice is up are dropped without setting STATUS.overflow. The carriers keep their state.
+   * - rst_cfg_n
+     - Returns the register file to its defaults and closes ``cfg_ack``. Status snapshots read 0 until the first
+       snapshot of each domain lands after release.
+     - Within 3 edges of each domain's clock, its applied settings return to defaults and its ports close. A
+       transfer in progress waits and goes on when its port opens again. After release the defaults are sent to
+       every domain, so readback equals what is applied. Counters, stores and
+       carrier state are kept. A stream that was running returns to idle without counting an underflow, and starts
+       again from the words in the FIFO once the threshold is met.
+
+The reset side of a store keeps its own Gray pointers unchanged for 16 cycles of its own clock after entering reset
+and zeroes them on the next edge. The far side stops within 3 of its own edges, which is always sooner (at most 7.7
+ns against at least 15.1 ns), so it never sees a zeroed pointer while it is still running. On its notice the far
+side zeroes its own pointer and holds it at zero until the notice ends. Beats or transfers accepted in the closing
+window, at most 3 cycles of the port's clock after the far pin falls, are processed normally, but the entries and
+words written from them are lost with the store.
+
+A settings or status channel is cleared at both ends while either end is in reset, as seen through a two-flop
+synchronizer at each end. The held data of a channel is loaded only when its sender starts a transfer, and a reset
+does not change it. Otherwise a status snapshot could be captured while the sending domain's reset clears it, and a
+read would return a torn value.
+
+Port closing and opening
+------------------------
+
+Each ready or valid output is its flop ANDed with the own domain's reset_sync output, with NOT of the far-side
+notice of the store behind it and with the domain's settings-applied flag. An own reset therefore closes the port
+combinationally, with no clock edge, and the port accepts no transfer at an edge after the pin has fallen by more
+than that gate delay. A far reset or a clk_cfg reset closes it from a flop, within 3 edges of the port's clock. A
+reset that is not listed for a port leaves it alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Own reset (combinational)
+     - Closed within 3 edges of the port's clock by
+     - Opens after the last of these is released
+   * - ``fh_tready``
+     - rst_fh_n
+     - rst_core_n (entry buffer), rst_cfg_n
+     - at most 100 ns after rst_fh_n or rst_cfg_n, 3 clk_fh edges after rst_core_n
+   * - ``ifft_tx_valid``
+     - rst_core_n
+     - rst_fh_n (entry buffer), rst_cfg_n
+     - at most 100 ns after rst_core_n or rst_cfg_n, 3 clk_core edges after rst_fh_n
+   * - ``ifft_rx_ready``
+     - rst_core_n
+     - rst_smp_n (output FIFO), rst_cfg_n
+     - at most 100 ns after rst_core_n or rst_cfg_n, 4 clk_core edges after rst_smp_n
+   * - ``dac_valid``
+     - rst_smp_n
+     - rst_core_n (output FIFO), rst_cfg_n
+     - at most 100 ns after rst_smp_n or rst_cfg_n, 3 clk_smp edges after rst_core_n
+   * - ``cfg_ack``
+     - rst_cfg_n
+     -
+     - third clk_cfg edge after the pin rises (fourth if metastable)
+
+After the own reset or a clk_cfg reset, a port opens when its domain's first settings transfer has landed. The worst
+case is the clk_fh domain: 30 ns for clk_cfg to see the release, 10 ns to raise the request, 7.7 ns for clk_fh to
+see it and 2.6 ns to apply it, about 51 ns in all. The bound of 100 ns leaves margin for the RTL's register stages.
+``ifft_rx_ready`` takes one more edge than the notice because it is a flop that also checks the previous cycle.
+Whether ``ifft_tx_valid`` or ``dac_valid`` then rises depends on the data in the store.
+
+Minimum reset length
+--------------------
+
+You must hold every reset pin low for at least 80 ns (8 clk_cfg cycles), with all clocks running. The needs below
+come from the pointer hold counters, the far-side notices and the channel synchronizers. A pin that is watched by a
+two-flop synchronizer must be low for 3 periods of the watching clock, so that at least one clean sample is taken
+and acted on. After the reset side zeroes its pointer at the 17th own edge, the zero must pass the far side's
+pointer synchronizer (3 far periods) before the far notice can end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 20 16
+
+   * - Reset
+     - Longest need
+     - Derivation
+     - Need
+   * - rst_fh_n
+     - pointer hold and zero (17 clk_fh), then the clk_core pointer synchronizer
+     - 17 x 2.56 + 3 x 0.941
+     - 46.3 ns
+   * - rst_core_n
+     - clk_cfg must see it to clear the channels and resend the settings (pointer need 17 x 0.941 + 3 x 2.56 =
+       23.7 ns)
+     - 3 x 10
+     - 30.0 ns
+   * - rst_smp_n
+     - pointer hold and zero (17 clk_smp), then the clk_core pointer synchronizer
+     - 17 x 2.035 + 3 x 0.941
+     - 37.4 ns
+   * - rst_cfg_n
+     - every domain must see it to clear its channel half and its applied settings
+     - 3 x 2.56
+     - 7.7 ns
+
+Each of fh, core and smp also needs clk_cfg to see its reset (30 ns), or the settings would never be resent and the
+domain's ports would stay closed. The own domain needs no more, because its reset_sync holds the logic in reset for
+two edges after release. The longest need is 46.3 ns. The 80 ns minimum covers it with 33.7 ns (13 clk_fh cycles) to
+spare for register stages that the RTL places between the hold counter and the pointer synchronizers, and one value
+for every pin keeps the chip's reset controller simple. The same 80 ns drains the return pipeline (26 core cycles,
+24.5 ns) while a clk_smp notice is up, so no word from before an smp reset is written after it.
