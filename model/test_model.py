@@ -1,0 +1,93 @@
+"""Reference model unit tests"""
+
+import math
+
+import duc_model as model
+
+
+def test_cordic_dc_at_zero_and_quarter_turn():
+    gain = model.CORDIC_GAIN
+    assert model.cordic(16384, 0, 0) == (round(16384 * gain), 0)
+    assert model.cordic(16384, 0, 1 << 16) == (0, round(16384 * gain))
+    i_value, q_value = model.cordic(16384, 0, 1 << 15)
+    assert abs(i_value - 16384 * gain / math.sqrt(2)) <= 2
+    assert abs(q_value - 16384 * gain / math.sqrt(2)) <= 2
+
+
+def test_cordic_saturates():
+    assert model.cordic(32767, 32767, 1 << 15)[1] == 32767
+
+
+def test_odd_phase_sums_to_centre_tap():
+    assert model.CENTRE_TAP == 39796
+    for taps, coefficients in model.HALFBAND_ODD_PHASE.items():
+        assert len(coefficients) == (taps + 1) // 2
+        assert sum(coefficients) == model.CENTRE_TAP
+        assert coefficients == coefficients[::-1]
+
+
+def test_unity_gain_dc():
+    for taps in model.HALFBAND_ODD_PHASE:
+        path = model.ReturnPath(taps)
+        path.enable(0, True)
+        transfer = ((20000 & 0xFFFF) | ((-12000 & 0xFFFF) << 16), 0, 0, 0, 1)
+        for _ in range(40):
+            word, _ = path.step(transfer)
+        for i_value, q_value in model.word_samples(word):
+            assert abs(i_value - 20000) <= 2
+            assert abs(q_value + 12000) <= 2
+
+
+def test_mulaw_end_points():
+    assert model.mulaw_expand(0x00) == 0
+    assert model.mulaw_expand(0x7F) == 8031
+    assert model.mulaw_expand(0xFF) == -8031
+    assert model.mulaw_expand(0x80) == 0
+    assert model.mulaw_expand(0x10) == 33
+
+
+def test_renormalize_rounds_and_saturates():
+    assert model.renormalize(3, 0, 1) == 2
+    assert model.renormalize(-3, 0, 1) == -1
+    assert model.renormalize(-32768, 0, 15) == -1
+    assert model.renormalize(20000, 3, 0) == 32767
+    assert model.renormalize(-20000, 3, 0) == -32768
+
+
+def test_bfp_unpack_and_saturate():
+    payload = bytes([0x80] + [0x00] * 23)
+    entry = model.Entry(0, 5, model.FORMAT_BFP8, 15, payload, 0, 0)
+    values = model.expand_entry(entry)
+    assert values[0] == -32768
+    assert values[1:] == [0] * 23
+    payload = bytes([0x7F, 0xC0] + [0] * 25)
+    entry = model.Entry(0, 5, model.FORMAT_BFP9, 2, payload, 0, 0)
+    assert model.expand_entry(entry)[:2] == [255 * 4, -256 * 4]
+
+
+def test_sos_pending_across_discarded_prb():
+    settings = model.Settings()
+    ingress = model.Ingress(settings)
+    ingress.discard = False
+    prb = (0x00, bytes(range(24)))
+    key = model.symbol_key(1, 0, 0, 0)
+    first = model.build_packet(0, key, [(0, 4, 8, 1, [prb], 0)])[:12 + 6 + 10]
+    second = model.build_packet(0, key, [(53, 1, 8, 1, [prb], 0)])
+    for packet in (first, second):
+        for index, (data, keep, last, user) in enumerate(model.packet_beats(packet)):
+            ingress.beat(data, keep, last, user, index)
+    assert [(e.prb, e.sos) for e in ingress.entries] == [(53, 1)]
+    assert ingress.counters["PRB_DISCARDED"] == 1
+
+
+def test_prb_index_past_count_is_dropped():
+    settings = model.Settings()
+    ingress = model.Ingress(settings)
+    ingress.discard = False
+    prb = (0x01, bytes(27))
+    packet = model.build_packet(0, model.symbol_key(0, 0, 0, 1),
+                                [(260, 20, 9, 1, [prb] * 20, 0)])
+    for index, (data, keep, last, user) in enumerate(model.packet_beats(packet)):
+        ingress.beat(data, keep, last, user, index)
+    assert [e.prb for e in ingress.entries] == list(range(260, 273))
+    assert ingress.counters["PRB_DROPPED"] == 7

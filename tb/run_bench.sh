@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# Testbench runs in Verilator, and optionally in Poppy
+set -u
+cd "$(dirname "$0")/.."
+root=$(pwd)
+build=${BUILD:-/var/cache/blowhole_duc/tb}
+mkdir -p "$build"
+
+# Runs, as listed in design.json
+runs=(
+  "+test=workload"
+  "+test=capacity"
+  "+test=formats"
+  "+test=backpressure +seed=1"
+  "+test=malformed"
+  "+test=registers"
+  "+test=carrier"
+  "+test=reset_alone +seed=1"
+  "+test=reset_alone +seed=2"
+  "+test=reset_together"
+  "+test=reset_transfer"
+)
+
+# Model the kit cells that the RTL instantiates, from their Liberty functions
+cat > "$build/kit_cells.sv" <<'CELLS'
+module ICGx1_ASAP7_75t_R(output wire GCLK, input wire ENA, input wire SE, input wire CLK);
+  logic state0;
+  always @(edge CLK or edge ENA or edge SE) if (!CLK) state0 <= ENA | SE;
+  assign GCLK = CLK & state0;
+endmodule
+module INVx1_ASAP7_75t_R(output wire Y, input wire A);
+  assign Y = ~A;
+endmodule
+module AO22x2_ASAP7_75t_R(output wire Y, input wire A1, input wire A2, input wire B1, input wire B2);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+CELLS
+
+files=(rtl/*.sv rtl/models/*.sv "$build/kit_cells.sv" tb/tb_port_guard.sv tb/tb_blowhole_duc.sv)
+printf '%s\n' "${files[@]}" > "$build/files.f"
+
+# Check the vectors are those the generator writes now
+echo "checking vectors"
+PYTHONDONTWRITEBYTECODE=1 python3 tests/cases/make_vectors.py --out "$build/vectors" > /dev/null
+if ! diff -rq "$build/vectors" tests/cases/vectors > /dev/null; then
+  echo "vectors in tests/cases/vectors are stale: run tests/cases/make_vectors.py"
+  exit 1
+fi
+
+simulator=verilator
+if [ "${1:-}" = "--poppy" ]; then
+  simulator=poppy
+fi
+
+# Build
+if [ $simulator = verilator ]; then
+  echo "building the testbench in $build/obj"
+  verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    --x-initial unique --x-assign unique --top-module tb_blowhole_duc --Mdir "$build/obj" \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -o bench -f "$build/files.f" > "$build/build.log" 2>&1 \
+    || { grep %Error "$build/build.log" | head; echo "0 passed, ${#runs[@]} failed"; exit 1; }
+fi
+
+# Run
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+  log="$build/$name.log"
+  start=$(date +%s.%N)
+  if [ $simulator = verilator ]; then
+    timeout 120 "$build/obj/bench" +verilator+seed+1 $run +period_ns=0.941176 > "$log" 2>&1
+  else
+    timeout 600 poppy sim -f "$build/files.f" --top tb_blowhole_duc --threads 4 $run +period_ns=0.941176 > "$log" 2>&1
+  fi
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  if [ "$(grep '^BENCH' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+    printf 'PASS %-28s %6.2f s %s\n' "$name" "$seconds" "$(grep -h '^FIGURE' "$log")"
+  else
+    failed=$((failed + 1))
+    printf 'FAIL %-28s %6.2f s  %s\n' "$name" "$seconds" "$(grep -m1 ERROR "$log" | cut -c1-150)"
+  fi
+done
+printf 'all runs %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+
+# Random start state: all four resets at the minimum length from a random state
+if [ $simulator = poppy ]; then
+  log="$build/random_start.log"
+  timeout 600 poppy sim -f "$build/files.f" --top tb_blowhole_duc --threads 4 --two-state=random:7 \
+    --two-state-module blowhole_duc +test=reset_together +period_ns=0.941176 > "$log" 2>&1
+  if [ "$(grep '^BENCH' "$log" | tail -1)" = "BENCH PASS" ]; then
+    passed=$((passed + 1))
+    echo "PASS random start (reset_together)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL random start (reset_together)  $(grep -m1 ERROR "$log" | cut -c1-150)"
+  fi
+fi
+echo "$passed passed, $failed failed"

@@ -1,0 +1,1674 @@
+// Blowhole-DUC top-level testbench
+`timescale 1ns/1ps
+
+module tb_blowhole_duc;
+
+  // Register map
+  localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] CONTROL = 8'h01;
+  localparam logic [7:0] PRB_COUNT = 8'h02;
+  localparam logic [7:0] EAXC_MAP = 8'h03;
+  localparam logic [7:0] EAXC_MASK = 8'h04;
+  localparam logic [7:0] RENORM_REF = 8'h05;
+  localparam logic [7:0] NCO_FREQ_C0 = 8'h06;
+  localparam logic [7:0] NCO_PHASE_C0 = 8'h08;
+  localparam logic [7:0] FIFO_THRESHOLD = 8'h0A;
+  localparam logic [7:0] SETTINGS_STATUS = 8'h10;
+  localparam logic [7:0] STATUS = 8'h11;
+  localparam logic [7:0] PRB_WRITTEN = 8'h12;
+  localparam logic [7:0] PRB_DROPPED = 8'h13;
+  localparam logic [7:0] PRB_DISCARDED = 8'h14;
+  localparam logic [7:0] PACKET_DROPPED = 8'h15;
+  localparam logic [7:0] UNDERFLOW_COUNT = 8'h16;
+  localparam logic [7:0] ENTRY_SENT = 8'h17;
+
+  localparam int DEPTH = 8192;
+  localparam real RESET_NS = 80.0;
+
+  // Clocks and resets
+  logic clk_core = 0;
+  logic clk_fh = 0;
+  logic clk_smp = 0;
+  logic clk_cfg = 0;
+  logic scan_clk = 0;
+  logic rst_core_n = 1;
+  logic rst_fh_n = 1;
+  logic rst_smp_n = 1;
+  logic rst_cfg_n = 1;
+
+  // Design ports
+  logic [63:0] fh_tdata = 0;
+  logic [7:0] fh_tkeep = 0;
+  logic fh_tvalid = 0;
+  logic fh_tlast = 0;
+  logic fh_tuser = 0;
+  logic fh_tready;
+  logic [127:0] ifft_tx_data;
+  logic ifft_tx_carrier;
+  logic [8:0] ifft_tx_prb;
+  logic [1:0] ifft_tx_group;
+  logic ifft_tx_sos;
+  logic ifft_tx_valid;
+  logic ifft_tx_ready = 0;
+  logic [31:0] ifft_rx_c0_data = 0;
+  logic [31:0] ifft_rx_c1_data = 0;
+  logic [3:0] ifft_rx_c0_exp = 0;
+  logic [3:0] ifft_rx_c1_exp = 0;
+  logic ifft_rx_sos = 0;
+  logic ifft_rx_valid = 0;
+  logic ifft_rx_ready;
+  logic [63:0] dac_data;
+  logic dac_valid;
+  logic dac_ready = 0;
+  logic cfg_req = 0;
+  logic cfg_write = 0;
+  logic [7:0] cfg_addr = 0;
+  logic [31:0] cfg_wdata = 0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic [7:0] scan_out;
+
+  blowhole_duc dut (
+    .fh_tdata(fh_tdata), .fh_tkeep(fh_tkeep), .fh_tvalid(fh_tvalid), .fh_tlast(fh_tlast),
+    .fh_tuser(fh_tuser), .fh_tready(fh_tready),
+    .ifft_tx_data(ifft_tx_data), .ifft_tx_carrier(ifft_tx_carrier), .ifft_tx_prb(ifft_tx_prb),
+    .ifft_tx_group(ifft_tx_group), .ifft_tx_sos(ifft_tx_sos), .ifft_tx_valid(ifft_tx_valid),
+    .ifft_tx_ready(ifft_tx_ready),
+    .ifft_rx_c0_data(ifft_rx_c0_data), .ifft_rx_c1_data(ifft_rx_c1_data),
+    .ifft_rx_c0_exp(ifft_rx_c0_exp), .ifft_rx_c1_exp(ifft_rx_c1_exp), .ifft_rx_sos(ifft_rx_sos),
+    .ifft_rx_valid(ifft_rx_valid), .ifft_rx_ready(ifft_rx_ready),
+    .dac_data(dac_data), .dac_valid(dac_valid), .dac_ready(dac_ready),
+    .cfg_req(cfg_req), .cfg_write(cfg_write), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack), .cfg_rdata(cfg_rdata),
+    .clk_core(clk_core), .clk_fh(clk_fh), .clk_smp(clk_smp), .clk_cfg(clk_cfg),
+    .rst_core_n(rst_core_n), .rst_fh_n(rst_fh_n), .rst_smp_n(rst_smp_n), .rst_cfg_n(rst_cfg_n),
+    .scan_clk(scan_clk), .scan_en(1'b0), .test_mode(1'b0), .scan_in(8'h00), .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  string vector_dir;
+  int seed;
+  int errors;
+  int flip;
+  real core_period;
+  real fh_period;
+  real smp_period;
+  real cfg_period;
+  real watchdog_ns;
+  bit guards_on;
+  bit finished;
+
+  // Port guards for the reset checks
+  int guard_errors [5];
+
+  tb_port_guard #(.NAME("fh_tready")) fh_guard (
+    .window(3),
+    .clk(clk_fh), .enable(guards_on), .port_out(fh_tready), .own_rst_n(rst_fh_n),
+    .far_rst_n(rst_core_n), .errors(guard_errors[0]));
+  tb_port_guard #(.NAME("ifft_tx_valid")) tx_guard (
+    .clk(clk_core), .enable(guards_on), .window(flip == 3 ? 0 : 3), .port_out(ifft_tx_valid), .own_rst_n(rst_core_n),
+    .far_rst_n(rst_fh_n), .errors(guard_errors[1]));
+  tb_port_guard #(.NAME("ifft_rx_ready")) rx_guard (
+    .window(3),
+    .clk(clk_core), .enable(guards_on), .port_out(ifft_rx_ready), .own_rst_n(rst_core_n),
+    .far_rst_n(rst_smp_n), .errors(guard_errors[2]));
+  tb_port_guard #(.NAME("dac_valid")) dac_guard (
+    .clk(clk_smp), .enable(guards_on), .window(3), .port_out(dac_valid), .own_rst_n(flip == 4 ? 1'b0 : rst_smp_n),
+    .far_rst_n(rst_core_n), .errors(guard_errors[3]));
+  tb_port_guard #(.NAME("cfg_ack")) cfg_guard (
+    .window(3),
+    .clk(clk_cfg), .enable(guards_on), .port_out(cfg_ack), .own_rst_n(rst_cfg_n),
+    .far_rst_n(1'b1), .errors(guard_errors[4]));
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0t ns: %s", $realtime, message);
+    if (errors >= 30) begin
+      finish_bench();
+    end
+  endtask
+
+  task automatic finish_bench();
+    int total;
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    total = errors;
+    foreach (guard_errors[i]) begin
+      total += guard_errors[i];
+    end
+    $display("%0t ns: %s done, %0d errors", $realtime, test_name, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Clocks
+  initial begin
+    #($urandom_range(900) / 1000.0);
+    forever #(core_period / 2) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #($urandom_range(2500) / 1000.0);
+    forever #(fh_period / 2) clk_fh = ~clk_fh;
+  end
+
+  initial begin
+    #($urandom_range(2000) / 1000.0);
+    forever #(smp_period / 2) clk_smp = ~clk_smp;
+  end
+
+  initial begin
+    #($urandom_range(9000) / 1000.0);
+    forever #(cfg_period / 2) clk_cfg = ~clk_cfg;
+  end
+
+  // Vectors
+  logic [79:0] fh_mem [0:DEPTH];
+  logic [159:0] tx_mem [0:DEPTH];
+  logic [63:0] counter_mem [0:15];
+  logic [39:0] fh_cfg_mem [0:15];
+  logic [39:0] rx_cfg_mem [0:15];
+  logic [79:0] rx_mem [0:DEPTH];
+  logic [127:0] dac_mem [0:DEPTH];
+  logic [31:0] check_mem [0:8];
+  string fh_set;
+  string rx_set;
+
+  // Register port master, four-phase
+  bit cfg_busy;
+  int cfg_requests;
+  int cfg_acks;
+
+  task automatic cfg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, input int hold = 0);
+    int wait_count;
+    while (cfg_busy) begin
+      @(posedge clk_cfg);
+    end
+    cfg_busy = 1;
+    @(posedge clk_cfg);
+    #0.1;
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cfg_req = 1;
+    cfg_requests++;
+    wait_count = 0;
+    do begin
+      @(posedge clk_cfg);
+      #0.1;
+      wait_count++;
+    end while (!cfg_ack && wait_count < 200 && rst_cfg_n);
+    if (!rst_cfg_n) begin
+      cfg_req = 0;
+      wait (rst_cfg_n);
+      cfg_busy = 0;
+      return;
+    end
+    if (!cfg_ack) begin
+      fail($sformatf("register access to 0x%02x not acknowledged", addr));
+    end
+    rdata = cfg_rdata;
+    repeat (hold) @(posedge clk_cfg);
+    #0.1;
+    cfg_req = 0;
+    cfg_write = $urandom_range(1);
+    cfg_addr = $urandom;
+    cfg_wdata = $urandom;
+    wait_count = 0;
+    do begin
+      @(posedge clk_cfg);
+      #0.1;
+      wait_count++;
+    end while (cfg_ack && wait_count < 200);
+    cfg_busy = 0;
+  endtask
+
+  task automatic cfg_write_register(input logic [7:0] addr, input logic [31:0] value);
+    logic [31:0] unused;
+    cfg_access(1, addr, value, unused);
+  endtask
+
+  task automatic cfg_read_register(input logic [7:0] addr, output logic [31:0] value);
+    cfg_access(0, addr, 0, value);
+  endtask
+
+  task automatic expect_register(input logic [7:0] addr, input logic [31:0] value);
+    logic [31:0] seen;
+    cfg_read_register(addr, seen);
+    if (seen !== value) begin
+      fail($sformatf("register 0x%02x read 0x%08x, expected 0x%08x", addr, seen, value));
+    end
+  endtask
+
+  task automatic wait_settings(input logic [2:0] domains);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      cfg_read_register(SETTINGS_STATUS, value);
+      polls++;
+    end while ((value[2:0] & domains) != domains && polls < 100);
+    if ((value[2:0] & domains) != domains) begin
+      fail($sformatf("SETTINGS_STATUS stuck at 0x%0x", value));
+    end
+  endtask
+
+  task automatic apply_cfg(input logic [39:0] writes [0:15]);
+    for (int i = 1; i <= int'(writes[0]); i++) begin
+      cfg_write_register(writes[i][39:32], writes[i][31:0]);
+    end
+  endtask
+
+  // Register port protocol monitor
+  logic cfg_req_seen;
+  logic cfg_ack_seen;
+  logic cfg_write_seen;
+  logic [31:0] cfg_rdata_held;
+  bit cfg_rdata_valid;
+
+  always @(posedge clk_cfg) begin
+    if (rst_cfg_n && guards_on) begin
+      if (cfg_ack && !cfg_ack_seen && !cfg_req_seen) begin
+        fail("cfg_ack rose without a request");
+      end
+      if (!cfg_ack && cfg_ack_seen && cfg_req_seen) begin
+        fail("cfg_ack fell while cfg_req was still high");
+      end
+      if (cfg_ack && !cfg_ack_seen) begin
+        cfg_acks++;
+        if (!cfg_write_seen) begin
+          cfg_rdata_held = flip == 5 ? ~cfg_rdata : cfg_rdata;
+          cfg_rdata_valid = 1;
+        end
+      end else if (cfg_rdata_valid && cfg_rdata !== cfg_rdata_held) begin
+        fail($sformatf("cfg_rdata changed from 0x%08x to 0x%08x between reads", cfg_rdata_held,
+                       cfg_rdata));
+      end
+    end else begin
+      cfg_rdata_valid = 0;
+    end
+    cfg_req_seen = cfg_req;
+    cfg_ack_seen = cfg_ack;
+    cfg_write_seen = cfg_write;
+  end
+
+  // Fronthaul driver
+  int fh_total;
+  int fh_next;
+  int fh_gap_percent;
+  bit fh_enable;
+  int fh_marker_cleared;
+  real fh_accept_time [0:DEPTH];
+  int fh_tlast_after_reset;
+  bit fh_reset_seen;
+
+  task automatic fh_reset_driver();
+    fh_total = int'(fh_mem[0]);
+    fh_next = 0;
+    fh_marker_cleared = -1;
+    fh_tlast_after_reset = -1;
+  endtask
+
+  function automatic logic [79:0] beat(input int index);
+    return fh_mem[index + 1];
+  endfunction
+
+  always @(posedge clk_fh) begin
+    logic [79:0] word;
+    logic present;
+    if (fh_tvalid && fh_tready) begin
+      fh_accept_time[fh_next] = $realtime;
+      if (fh_reset_seen && fh_tlast) begin
+        fh_tlast_after_reset = fh_next;
+        fh_reset_seen = 0;
+      end
+      fh_next++;
+      present = 0;
+    end else begin
+      present = fh_tvalid;
+    end
+    if (!present && fh_enable && fh_next < fh_total) begin
+      word = beat(fh_next);
+      present = (!word[74] || fh_marker_cleared == fh_next) && $urandom_range(99) >= fh_gap_percent;
+    end
+    if (present) begin
+      word = beat(fh_next);
+      fh_tdata <= word[63:0];
+      fh_tkeep <= word[71:64];
+      fh_tlast <= word[72];
+      fh_tuser <= word[73];
+    end else begin
+      fh_tdata <= {$urandom, $urandom};
+      fh_tkeep <= $urandom;
+      fh_tlast <= $urandom;
+      fh_tuser <= $urandom;
+    end
+    fh_tvalid <= present;
+  end
+
+  always @(negedge rst_fh_n) begin
+    fh_reset_seen = 1;
+  end
+
+  // IFFT engine: checks ifft_tx against the expected entries
+  int tx_total;
+  real tx_skip_until;
+  int tx_queue [2][$];
+  int tx_pointer [2];
+  int tx_seen;
+  int tx_groups_seen;
+  int tx_ready_percent;
+  int tx_stall_cycles;
+  bit tx_force_sos [2];
+  int tx_resync [2];
+  real core_rise_time;
+  real core_fall_time;
+  int fh_beats_before_reset;
+  logic [1:0] tx_last_group;
+  logic tx_last_carrier;
+  logic [8:0] tx_last_prb;
+  logic tx_held;
+  logic [140:0] tx_held_word;
+  int tx_carrier_order [$];
+
+  localparam int RESYNC_NONE = 0;
+  localparam int RESYNC_FH = 1;
+  localparam int RESYNC_CORE = 2;
+  localparam int RESYNC_SKIP = 3;
+
+  task automatic tx_reset_checker();
+    tx_total = int'(tx_mem[0]);
+    tx_queue[0].delete();
+    tx_queue[1].delete();
+    for (int i = 1; i <= tx_total; i++) begin
+      tx_queue[tx_mem[i][140]].push_back(i);
+    end
+    tx_pointer[0] = 0;
+    tx_pointer[1] = 0;
+    tx_seen = 0;
+    tx_last_group = 2;
+    tx_force_sos[0] = 0;
+    tx_force_sos[1] = 0;
+    tx_resync[0] = RESYNC_NONE;
+    tx_resync[1] = RESYNC_NONE;
+    tx_carrier_order.delete();
+  endtask
+
+  function automatic bit tx_matches(input int index, input bit any_sos);
+    logic [159:0] expected;
+    expected = tx_mem[index];
+    return ifft_tx_data == expected[127:0] && ifft_tx_prb == expected[136:128]
+      && ifft_tx_group == expected[138:137] && (any_sos || ifft_tx_sos == expected[139]);
+  endfunction
+
+  function automatic string tx_describe(input int index);
+    logic [159:0] expected;
+    expected = tx_mem[index];
+    return $sformatf("seen carrier %0d prb %0d group %0d sos %0d data %032x, expected prb %0d group %0d sos %0d data %032x",
+                     ifft_tx_carrier, ifft_tx_prb, ifft_tx_group, ifft_tx_sos, ifft_tx_data,
+                     expected[136:128], expected[138:137], expected[139], expected[127:0]);
+  endfunction
+
+  // Find where a carrier's stream continues after a reset
+  function automatic int tx_find_resync(input int carrier);
+    int kind;
+    kind = tx_resync[carrier];
+    for (int p = tx_pointer[carrier]; p < tx_queue[carrier].size(); p++) begin
+      logic [159:0] expected;
+      int beat_index;
+      expected = tx_mem[tx_queue[carrier][p]];
+      beat_index = int'(expected[159:144]);
+      if (expected[138:137] != 0) begin
+        continue;
+      end
+      if (kind == RESYNC_FH && fh_tlast_after_reset >= 0 && beat_index > fh_tlast_after_reset) begin
+        return p;
+      end
+      // Entries from beats taken in the closing window may be kept or lost
+      if (kind == RESYNC_CORE && beat_index < fh_next && fh_accept_time[beat_index] > core_fall_time
+          && (fh_accept_time[beat_index] > core_rise_time || tx_matches(tx_queue[carrier][p], 1))) begin
+        return p;
+      end
+      if (kind == RESYNC_SKIP && tx_matches(tx_queue[carrier][p], 1)) begin
+        return p;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic tx_check();
+    int carrier;
+    int index;
+    bit any_sos;
+    any_sos = 0;
+    carrier = ifft_tx_carrier;
+    tx_groups_seen++;
+    if (tx_last_group != 2 && (ifft_tx_carrier != tx_last_carrier || ifft_tx_prb != tx_last_prb
+                               || ifft_tx_group != tx_last_group + 1)) begin
+      fail($sformatf("IFFT transfer interleaved: carrier %0d prb %0d group %0d after carrier %0d prb %0d group %0d",
+                     ifft_tx_carrier, ifft_tx_prb, ifft_tx_group, tx_last_carrier, tx_last_prb,
+                     tx_last_group));
+    end
+    if (tx_last_group == 2 && ifft_tx_group != 0) begin
+      fail($sformatf("IFFT entry starts with group %0d", ifft_tx_group));
+    end
+    tx_last_group = ifft_tx_group;
+    tx_last_carrier = ifft_tx_carrier;
+    tx_last_prb = ifft_tx_prb;
+    if (ifft_tx_group == 0) begin
+      tx_carrier_order.push_back(flip == 10 ? 0 : carrier);
+    end
+
+    // Continue an entry of the old stream, or find where the stream picks up
+    if (tx_resync[carrier] != RESYNC_NONE) begin
+      bit continues;
+      continues = 0;
+      if (tx_resync[carrier] == RESYNC_FH && tx_pointer[carrier] < tx_queue[carrier].size()) begin
+        index = tx_queue[carrier][tx_pointer[carrier]];
+        continues = tx_matches(index, 0) && int'(tx_mem[index][159:144]) < fh_beats_before_reset;
+      end
+      if (!continues) begin
+        int position;
+        position = tx_find_resync(carrier);
+        if (position < 0) begin
+          fail($sformatf("IFFT transfer after a reset fits no expected entry: carrier %0d prb %0d group %0d sos %0d, next expected prb %0d",
+                         ifft_tx_carrier, ifft_tx_prb, ifft_tx_group, ifft_tx_sos,
+                         tx_mem[tx_queue[carrier][tx_pointer[carrier]]][136:128]));
+          for (int p = tx_pointer[carrier]; p < tx_pointer[carrier] + 30 && p < tx_queue[carrier].size(); p += 3) begin
+            int beat_index;
+            beat_index = int'(tx_mem[tx_queue[carrier][p]][159:144]);
+            $display("    entry prb %0d beat %0d taken at %0t ns%s", tx_mem[tx_queue[carrier][p]][136:128],
+                     beat_index, beat_index < fh_next ? fh_accept_time[beat_index] : -1.0,
+                     tx_matches(tx_queue[carrier][p], 1) ? " matches" : "");
+          end
+          tx_seen++;
+          return;
+        end
+        begin
+          int beat_index;
+          beat_index = int'(tx_mem[tx_queue[carrier][position]][159:144]);
+          $display("%0t ns: carrier %0d resumes at prb %0d (entry %0d, beat %0d taken at %0t ns), skipping %0d entries",
+                   $realtime, carrier, tx_mem[tx_queue[carrier][position]][136:128], position / 3,
+                   beat_index, fh_accept_time[beat_index], (position - tx_pointer[carrier]) / 3);
+        end
+        tx_pointer[carrier] = position;
+        tx_force_sos[carrier] = tx_resync[carrier] != RESYNC_SKIP;
+        tx_resync[carrier] = RESYNC_NONE;
+        if (!tx_force_sos[carrier]) begin
+          any_sos = 1;
+        end
+      end
+    end
+
+    // While the eAxC map is at its defaults whole packets may go missing
+    if (tx_resync[carrier] == RESYNC_NONE && $realtime < tx_skip_until && ifft_tx_group == 0
+        && (tx_pointer[carrier] >= tx_queue[carrier].size() || !tx_matches(tx_queue[carrier][tx_pointer[carrier]], 1))) begin
+      int position;
+      tx_resync[carrier] = RESYNC_SKIP;
+      position = tx_find_resync(carrier);
+      tx_resync[carrier] = RESYNC_NONE;
+      if (position >= 0) begin
+        $display("%0t ns: carrier %0d skips to prb %0d, %0d entries lost while the map was at defaults",
+                 $realtime, carrier, tx_mem[tx_queue[carrier][position]][136:128],
+                 (position - tx_pointer[carrier]) / 3);
+        tx_pointer[carrier] = position;
+        any_sos = 1;
+      end
+    end
+
+    if (tx_pointer[carrier] >= tx_queue[carrier].size()) begin
+      fail($sformatf("unexpected IFFT transfer: carrier %0d prb %0d group %0d", ifft_tx_carrier,
+                     ifft_tx_prb, ifft_tx_group));
+      return;
+    end
+    index = tx_queue[carrier][tx_pointer[carrier]];
+    if (!tx_matches(index, 1) || (!any_sos && ifft_tx_sos != (tx_mem[index][139] | tx_force_sos[carrier]))) begin
+      fail($sformatf("IFFT transfer %0d of carrier %0d: %s%s", tx_pointer[carrier], carrier,
+                     tx_describe(index), tx_force_sos[carrier] ? " (sos 1 after reset)" : ""));
+    end
+    if (ifft_tx_group == 2) begin
+      tx_force_sos[carrier] = 0;
+    end
+    tx_pointer[carrier]++;
+    tx_seen++;
+  endtask
+
+
+  always @(posedge clk_core) begin
+    if (ifft_tx_valid && ifft_tx_ready && rst_core_n && guards_on) begin
+      tx_check();
+    end
+
+    // Valid and its data must hold until taken
+    if (tx_held && rst_core_n && rst_fh_n) begin
+      if (!ifft_tx_valid) begin
+        fail("ifft_tx_valid fell before the transfer was taken");
+      end else if ({ifft_tx_carrier, ifft_tx_sos, ifft_tx_group, ifft_tx_prb, ifft_tx_data} !== tx_held_word) begin
+        fail("ifft_tx data changed before the transfer was taken");
+      end
+    end
+    tx_held = ifft_tx_valid && !ifft_tx_ready && rst_core_n && rst_fh_n && guards_on;
+    tx_held_word = {ifft_tx_carrier, ifft_tx_sos, ifft_tx_group, ifft_tx_prb, ifft_tx_data};
+
+    // Ready pattern, with optional long stalls
+    if (tx_stall_cycles > 0) begin
+      tx_stall_cycles--;
+      ifft_tx_ready <= 0;
+    end else begin
+      ifft_tx_ready <= $urandom_range(99) < tx_ready_percent;
+    end
+  end
+
+  // DAC sink state
+  int dac_total;
+  int dac_pointer;
+  int dac_seen;
+  int dac_ready_percent;
+  int dac_stall_cycles;
+  bit dac_gap_check;
+  bit dac_started;
+  bit dac_switched;
+  int dac_alt_from;
+  bit dac_wait_smp;
+  bit dac_zero_mode;
+  bit dac_zeroed;
+  bit dac_restart;
+  bit dac_check_on;
+  bit dac_steady_mode;
+  logic [63:0] dac_steady_word;
+  int dac_steady_seen;
+  logic dac_held;
+  logic [63:0] dac_held_word;
+  int dac_threshold;
+  int rx_at_segment;
+  bit dac_first_pending;
+  logic [63:0] dac_words [0:DEPTH];
+  bit dac_drop_at_end;
+
+  // IFFT engine: return transfers
+  int rx_total;
+  int rx_next;
+  int rx_accepted;
+  bit rx_enable;
+  bit rx_pause;
+  bit rx_loop;
+  bit rx_force_sos;
+  int rx_gap_percent;
+  int rx_action_done;
+  bit rx_taken_last;
+  bit rx_wait_after_smp;
+  int rx_index_of [0:DEPTH];
+  longint core_cycles;
+
+  function automatic logic [79:0] rx_word(input int index);
+    return rx_mem[index + 1];
+  endfunction
+
+  always @(posedge clk_core) begin
+    logic [79:0] word;
+    logic present;
+    core_cycles++;
+    if (rx_taken_last && ifft_rx_ready && guards_on) begin
+      fail("ifft_rx_ready high in the cycle after an accepted transfer");
+    end
+    rx_taken_last = ifft_rx_valid && ifft_rx_ready;
+    if (ifft_rx_valid && ifft_rx_ready) begin
+      if (rx_wait_after_smp && rst_smp_n) begin
+        dac_pointer = rx_next;
+        rx_wait_after_smp = 0;
+        dac_wait_smp = 0;
+      end
+      rx_accepted++;
+      rx_next++;
+      if (rx_loop && rx_next >= rx_total) begin
+        rx_next = 0;
+      end
+      present = 0;
+    end else begin
+      present = ifft_rx_valid;
+    end
+    if (!present && rx_enable && !rx_pause && rx_next < rx_total) begin
+      word = rx_word(rx_next);
+      present = (word[75:73] != 2 || rx_action_done >= rx_next) && $urandom_range(99) >= rx_gap_percent;
+    end
+    if (present) begin
+      word = rx_word(rx_next);
+      ifft_rx_c0_data <= word[31:0];
+      ifft_rx_c1_data <= word[63:32];
+      ifft_rx_c0_exp <= word[67:64];
+      ifft_rx_c1_exp <= word[71:68];
+      ifft_rx_sos <= word[72] | rx_force_sos;
+    end else begin
+      ifft_rx_c0_data <= $urandom;
+      ifft_rx_c1_data <= $urandom;
+      ifft_rx_c0_exp <= $urandom;
+      ifft_rx_c1_exp <= $urandom;
+      ifft_rx_sos <= $urandom;
+    end
+    ifft_rx_valid <= present;
+  end
+
+  // DAC sink: checks words against the model
+
+  task automatic dac_check(input logic [63:0] word);
+    logic [127:0] expected;
+    logic [63:0] primary;
+    logic [63:0] alternative;
+    if (dac_steady_mode) begin
+      if (dac_check_on) begin
+        dac_steady_seen++;
+        if (word !== dac_steady_word) begin
+          fail($sformatf("DAC word %016x, expected steady %016x", word, dac_steady_word));
+        end
+      end
+      return;
+    end
+    if (dac_wait_smp) begin
+      fail($sformatf("DAC word %016x before any transfer was accepted after rst_smp_n", word));
+      return;
+    end
+    if (dac_zero_mode && word == 0) begin
+      dac_zeroed = 1;
+      return;
+    end
+    if (dac_restart) begin
+      if (word == 0) begin
+        return;
+      end
+      dac_restart = 0;
+      dac_zero_mode = 0;
+      dac_pointer = 0;
+    end else if (dac_zero_mode && dac_zeroed) begin
+      fail($sformatf("DAC word %016x after the carriers were disabled", word));
+      return;
+    end
+    if (dac_pointer >= dac_total) begin
+      fail($sformatf("unexpected DAC word %016x", word));
+      return;
+    end
+    expected = dac_mem[dac_pointer + 1];
+    primary = expected[63:0];
+    alternative = expected[127:64];
+    if (word === primary && !dac_switched && dac_pointer < dac_alt_from) begin
+      // expected value
+    end else if (word === alternative) begin
+      if (alternative !== primary) begin
+        dac_switched = 1;
+      end
+    end else begin
+      fail($sformatf("DAC word %0d: seen %016x, expected %016x%s", dac_pointer, word, primary,
+                     alternative !== primary ? $sformatf(" or %016x", alternative) : ""));
+    end
+    dac_words[dac_pointer] = word;
+    dac_pointer++;
+  endtask
+
+  always @(posedge clk_smp) begin
+    if (dac_valid && dac_ready && guards_on && rst_smp_n) begin
+      if (dac_first_pending) begin
+        dac_first_pending = 0;
+        // Words in flight and the pointer crossing allow at most 24 more
+        if (rx_accepted - rx_at_segment < dac_threshold || rx_accepted - rx_at_segment > dac_threshold + 24) begin
+          fail($sformatf("DAC stream started after %0d transfers, threshold %0d",
+                         rx_accepted - rx_at_segment, dac_threshold));
+        end else begin
+          $display("%0t ns: DAC stream started after %0d transfers, threshold %0d", $realtime,
+                   rx_accepted - rx_at_segment, dac_threshold);
+        end
+      end
+      dac_started = 1;
+      dac_seen++;
+      dac_check(dac_data);
+    end
+    if (dac_gap_check && dac_started && dac_ready && !dac_valid && dac_pointer < dac_total) begin
+      fail($sformatf("gap in the DAC stream after word %0d", dac_pointer));
+    end
+    if (dac_held && rst_smp_n && rst_core_n) begin
+      if (!dac_valid) begin
+        fail("dac_valid fell before the word was taken");
+      end else if (dac_data !== dac_held_word) begin
+        fail("dac_data changed before the word was taken");
+      end
+    end
+    dac_held = dac_valid && !dac_ready && rst_smp_n && rst_core_n && guards_on;
+    dac_held_word = dac_data;
+    if (dac_drop_at_end && dac_pointer >= dac_total) begin
+      dac_ready <= 0;
+    end else if (dac_stall_cycles > 0) begin
+      dac_stall_cycles--;
+      dac_ready <= 0;
+    end else begin
+      dac_ready <= $urandom_range(99) < dac_ready_percent;
+    end
+  end
+
+  // Vector sets
+  task automatic load_fh_set(input string name, input bit skip_flush = 0);
+    fh_set = name;
+    fh_enable = 0;
+    $readmemh({vector_dir, name, "_fh.hex"}, fh_mem);
+    $readmemh({vector_dir, name, "_tx.hex"}, tx_mem);
+    $readmemh({vector_dir, name, "_counters.hex"}, counter_mem);
+    if (flip == 8) begin
+      counter_mem[1][32] = ~counter_mem[1][32];
+    end
+    $readmemh({vector_dir, name, "_cfg.hex"}, fh_cfg_mem);
+    if (flip == 1) begin
+      tx_mem[5][7] = ~tx_mem[5][7];
+    end
+    fh_reset_driver();
+    tx_reset_checker();
+
+    // The leading tlast beat only serves an ingress that has just left reset
+    if (skip_flush) begin
+      fh_next = 1;
+    end
+    $display("%0t ns: fronthaul set %s, %0d beats, %0d transfers", $realtime, name,
+             fh_total, tx_total);
+  endtask
+
+  task automatic load_rx_set(input string name);
+    rx_set = name;
+    $readmemh({vector_dir, name, "_rx.hex"}, rx_mem);
+    $readmemh({vector_dir, name, "_dac.hex"}, dac_mem);
+    $readmemh({vector_dir, name, "_cfg.hex"}, rx_cfg_mem);
+    $readmemh({vector_dir, name, "_check.hex"}, check_mem);
+    if (flip == 2) begin
+      dac_mem[40][3] = ~dac_mem[40][3];
+      dac_mem[40][67] = ~dac_mem[40][67];
+    end
+    rx_total = int'(rx_mem[0]);
+    dac_total = int'(dac_mem[0]) + (flip == 9 ? 5 : 0);
+    $display("%0t ns: return set %s, %0d transfers", $realtime, name, rx_total);
+  endtask
+
+  // Resets
+  task automatic pulse_reset(input logic [3:0] which, input real length);
+    if (which[0]) rst_fh_n = 0;
+    if (which[1]) rst_core_n = 0;
+    if (which[2]) rst_smp_n = 0;
+    if (which[3]) rst_cfg_n = 0;
+    #(length);
+    if (which[0]) rst_fh_n = 1;
+    if (which[1]) rst_core_n = 1;
+    if (which[2]) rst_smp_n = 1;
+    if (which[3]) rst_cfg_n = 1;
+  endtask
+
+  // Start the return path on a set: carriers off, settings, carriers on
+  task automatic start_rx_set(input string name, input int threshold = -1);
+    rx_pause = 1;
+    cfg_write_register(CONTROL, 0);
+    wait_settings(3'b111);
+    load_rx_set(name);
+    rx_next = 0;
+    rx_action_done = -1;
+    dac_pointer = 0;
+    dac_switched = 0;
+    dac_alt_from = 1 << 30;
+    apply_cfg(rx_cfg_mem);
+    dac_threshold = 32;
+    for (int i = 1; i <= int'(rx_cfg_mem[0]); i++) begin
+      if (rx_cfg_mem[i][39:32] == FIFO_THRESHOLD) begin
+        dac_threshold = rx_cfg_mem[i][7:0];
+      end
+    end
+    if (threshold >= 0) begin
+      cfg_write_register(FIFO_THRESHOLD, threshold);
+      dac_threshold = threshold;
+    end
+    dac_threshold = dac_threshold == 0 ? 1 : (dac_threshold > 128 ? 128 : dac_threshold);
+    wait_settings(3'b111);
+    rx_at_segment = rx_accepted;
+    if (flip == 11) begin
+      dac_threshold += 30;
+    end
+    dac_first_pending = 1;
+    rx_enable = 1;
+    rx_pause = 0;
+  endtask
+
+  // Carry out the actions marked in the return set
+  task automatic rx_actions();
+    for (int i = 0; i < rx_total; i++) begin
+      logic [2:0] action;
+      action = rx_word(i)[75:73];
+      if (action == 1) begin
+        wait (rx_next >= i);
+        $display("%0t ns: carrier 1 disabled in mid-traffic at transfer %0d", $realtime, rx_next);
+        cfg_write_register(CONTROL, 1);
+        wait_settings(3'b010);
+        dac_alt_from = flip == 12 ? 0 : rx_next;
+        $display("%0t ns: carrier 1 disable seen landed by transfer %0d", $realtime, rx_next);
+      end else if (action == 2) begin
+        wait (rx_next >= i);
+        repeat (40) @(posedge clk_core);
+        cfg_write_register(CONTROL, 3);
+        wait_settings(3'b010);
+        $display("%0t ns: carrier 1 enabled again before transfer %0d", $realtime, rx_next);
+        rx_action_done = i;
+      end
+    end
+  endtask
+
+  task automatic wait_rx_words(input real limit_ns);
+    real start;
+    start = $realtime;
+    while (dac_pointer < dac_total && $realtime - start < limit_ns) begin
+      @(posedge clk_smp);
+    end
+    if (dac_pointer < dac_total) begin
+      fail($sformatf("return set %s: %0d of %0d words seen", rx_set, dac_pointer, dac_total));
+    end
+  endtask
+
+  function automatic bit tx_done();
+    return tx_pointer[0] >= tx_queue[0].size() && tx_pointer[1] >= tx_queue[1].size();
+  endfunction
+
+  task automatic wait_tx_done(input real limit_ns);
+    real start;
+    start = $realtime;
+    while (!tx_done() && $realtime - start < limit_ns) begin
+      @(posedge clk_core);
+    end
+    if (!tx_done()) begin
+      fail($sformatf("fronthaul set %s: IFFT streams stopped at %0d of %0d and %0d of %0d transfers",
+                     fh_set, tx_pointer[0], tx_queue[0].size(), tx_pointer[1], tx_queue[1].size()));
+    end
+  endtask
+
+  // Counters run on from earlier sets unless their domain was reset
+  logic [15:0] counter_base [4];
+  logic [15:0] entry_sent_base;
+
+  task automatic snapshot_counters();
+    logic [31:0] value;
+    for (int c = 0; c < 4; c++) begin
+      cfg_read_register(PRB_WRITTEN + c, value);
+      counter_base[c] = value[15:0];
+    end
+    cfg_read_register(ENTRY_SENT, value);
+    entry_sent_base = value[15:0];
+  endtask
+
+  task automatic check_counters(input int checkpoint);
+    logic [63:0] expected;
+    expected = counter_mem[checkpoint + 1];
+    for (int c = 0; c < 4; c++) begin
+      logic [15:0] sum;
+      sum = counter_base[c] + expected[16 * c +: 16];
+      expect_register(PRB_WRITTEN + c, {16'h0, sum});
+    end
+  endtask
+
+  task automatic check_entry_sent();
+    logic [15:0] sum;
+    sum = entry_sent_base + 16'(tx_total / 3);
+    expect_register(ENTRY_SENT, {16'h0, sum});
+  endtask
+
+  // Drive the fronthaul set, pulsing rst_fh_n where it is marked
+  task automatic run_fh_set();
+    int checkpoint;
+    checkpoint = 0;
+    fh_enable = 1;
+    for (int i = 0; i < fh_total; i++) begin
+      if (beat(i)[74]) begin
+        int entries_before;
+        entries_before = 0;
+        for (int t = 1; t <= tx_total; t++) begin
+          if (int'(tx_mem[t][159:144]) < i) begin
+            entries_before++;
+          end
+        end
+        wait (fh_next >= i);
+        while (tx_seen < entries_before) begin
+          @(posedge clk_core);
+        end
+        #500;
+        check_counters(checkpoint);
+        checkpoint++;
+        counter_base = '{0, 0, 0, 0};
+        fh_beats_before_reset = fh_next;
+        $display("%0t ns: rst_fh_n pulsed before beat %0d, mid-packet", $realtime, i);
+        @(posedge clk_fh);
+        #($urandom_range(2500) / 1000.0);
+        fh_marker_cleared = i;
+        pulse_reset(4'b0001, RESET_NS);
+      end
+    end
+    wait (fh_next >= fh_total);
+  endtask
+
+  task automatic bring_up(input bit long_reset = 1);
+    guards_on = 0;
+    #(20 + $urandom_range(20));
+    pulse_reset(4'b1111, long_reset ? 200.0 : RESET_NS);
+    guards_on = 1;
+    wait_settings(3'b111);
+  endtask
+
+  task automatic program_fh();
+    apply_cfg(fh_cfg_mem);
+    wait_settings(3'b001);
+  endtask
+
+  // Checks that need the whole run at the end
+  task automatic check_no_underflow();
+    logic [31:0] value;
+    cfg_read_register(UNDERFLOW_COUNT, value);
+    if (value != 0) begin
+      fail($sformatf("UNDERFLOW_COUNT %0d", value));
+    end
+    cfg_read_register(STATUS, value);
+    if (value[1:0] != 0) begin
+      fail($sformatf("STATUS 0x%0x shows underflow or overflow", value));
+    end
+  endtask
+
+  // Runs
+  task automatic test_workload();
+    bring_up();
+    load_fh_set("traffic");
+    program_fh();
+    start_rx_set("mix");
+    tx_ready_percent = 100;
+    dac_ready_percent = 100;
+    dac_gap_check = 1;
+    dac_drop_at_end = 1;
+    fork
+      run_fh_set();
+    join_none
+    wait_tx_done(40000);
+    wait_rx_words(40000);
+    #200;
+    check_no_underflow();
+    check_counters(0);
+    check_entry_sent();
+  endtask
+
+  task automatic test_capacity();
+    longint start_cycles;
+    int start_accepted;
+    int start_words;
+    real start_time;
+    real figure;
+    real dac_figure;
+    bring_up();
+    start_rx_set("mix", 1);
+    dac_ready_percent = 100;
+    wait (rx_accepted - rx_at_segment >= 1000);
+    start_cycles = core_cycles;
+    start_accepted = rx_accepted;
+    start_words = dac_seen;
+    start_time = $realtime;
+    wait (rx_accepted - rx_at_segment >= 4000);
+    figure = real'(core_cycles - start_cycles) / (2.0 * real'(rx_accepted - start_accepted));
+    dac_figure = ($realtime - start_time) / core_period / (2.0 * real'(dac_seen - start_words));
+    $display("%0t ns: %0d transfers in %0d core cycles, DAC side %.4f cycles a sample",
+             $realtime, rx_accepted - start_accepted, core_cycles - start_cycles, dac_figure);
+    $display("FIGURE core_cycles_per_sample %.4f", figure);
+    if (dac_figure > figure * 1.02 || dac_figure < figure * 0.98) begin
+      fail("DAC side rate differs from the return port rate");
+    end
+    wait_rx_words(20000);
+  endtask
+
+  task automatic test_formats();
+    bring_up();
+    load_fh_set("formats");
+    program_fh();
+    tx_ready_percent = 70;
+    run_fh_set();
+    wait_tx_done(20000);
+    #300;
+    check_counters(0);
+    check_entry_sent();
+  endtask
+
+  task automatic test_malformed();
+    bring_up();
+    load_fh_set("malformed");
+    program_fh();
+    tx_ready_percent = 100;
+    fh_gap_percent = 20;
+    run_fh_set();
+    wait_tx_done(20000);
+    #500;
+    check_counters(int'(counter_mem[0]) - 1);
+  endtask
+
+  // Round robin: entries written before a long stall must come out alternating
+  task automatic check_round_robin(input real release_time);
+    int available [2];
+    int limit;
+    available[0] = 0;
+    available[1] = 0;
+    for (int c = 0; c < 2; c++) begin
+      for (int p = 0; p < tx_queue[c].size(); p++) begin
+        int beat_index;
+        beat_index = int'(tx_mem[tx_queue[c][p]][159:144]);
+        if (tx_mem[tx_queue[c][p]][138:137] == 0 && beat_index < fh_next
+            && fh_accept_time[beat_index] < release_time - 200) begin
+          available[c]++;
+        end
+      end
+    end
+    limit = 2 * (available[0] < available[1] ? available[0] : available[1]);
+    $display("%0t ns: %0d and %0d entries waiting after the stall, checking %0d for round robin",
+             $realtime, available[0], available[1], limit);
+    if (limit < 20) begin
+      fail("stall too short to check round robin");
+    end
+    wait (tx_carrier_order.size() >= limit);
+    $display("%0t ns: carriers of the first entries after the stall: %p", $realtime, tx_carrier_order[0:11]);
+
+    // The first few entries may have been read ahead before both buffers held data
+    for (int i = 5; i < limit; i++) begin
+      if (tx_carrier_order[i] == tx_carrier_order[i - 1]) begin
+        fail($sformatf("entry %0d after the stall repeats carrier %0d with both buffers full", i,
+                       tx_carrier_order[i]));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_backpressure();
+    real release_time;
+    bring_up();
+    load_fh_set("traffic");
+    program_fh();
+    start_rx_set("mix");
+    tx_ready_percent = 0;
+    dac_ready_percent = 40;
+    fork
+      run_fh_set();
+    join_none
+
+    // Hold the IFFT side off until both buffers hold many entries
+    #3000;
+    release_time = $realtime;
+    tx_ready_percent = 60;
+    check_round_robin(release_time);
+    repeat (8) begin
+      #($urandom_range(1500) + 200);
+      tx_stall_cycles = $urandom_range(400);
+      dac_stall_cycles = $urandom_range(300);
+    end
+    tx_ready_percent = 90;
+    dac_ready_percent = 70;
+    wait_tx_done(60000);
+    wait_rx_words(60000);
+    #200;
+    check_counters(0);
+    begin
+      logic [31:0] value;
+      cfg_read_register(STATUS, value);
+      if (value[1]) begin
+        fail("STATUS shows an output FIFO overflow");
+      end
+    end
+  endtask
+
+  // Return path sets with their own checks
+  task automatic image_check();
+    int skip;
+    real omega;
+    real desired_re, desired_im, image_re, image_im;
+    real level;
+    real limit;
+    int count;
+    skip = int'(check_mem[7]);
+    omega = 2.0 * 3.14159265358979 * real'(check_mem[2]) / 4294967296.0;
+    limit = real'($signed(check_mem[3])) / 100.0 - (flip == 6 ? 200.0 : 0.0);
+    desired_re = 0;
+    desired_im = 0;
+    image_re = 0;
+    image_im = 0;
+    count = 2 * (dac_total - skip);
+    for (int n = skip; n < dac_total; n++) begin
+      for (int half = 0; half < 2; half++) begin
+        real i_value, q_value, weight, phase;
+        int t;
+        t = 2 * (n - skip) + half;
+        i_value = real'($signed(dac_words[n][32 * half +: 16]));
+        q_value = real'($signed(dac_words[n][32 * half + 16 +: 16]));
+        weight = 0.5 - 0.5 * $cos(2.0 * 3.14159265358979 * (real'(t) + 0.5) / real'(count));
+        phase = omega * real'(t);
+        desired_re += weight * (i_value * $cos(phase) + q_value * $sin(phase));
+        desired_im += weight * (q_value * $cos(phase) - i_value * $sin(phase));
+        phase = phase + 3.14159265358979 * real'(t);
+        image_re += weight * (i_value * $cos(phase) + q_value * $sin(phase));
+        image_im += weight * (q_value * $cos(phase) - i_value * $sin(phase));
+      end
+    end
+    level = 10.0 * $log10((image_re * image_re + image_im * image_im + 1e-9)
+                          / (desired_re * desired_re + desired_im * desired_im + 1e-9));
+    $display("%0t ns: %s image at fs/2 from the carrier: %.1f dB, stopband level %.1f dB",
+             $realtime, rx_set, level, limit);
+    if (level > limit) begin
+      fail($sformatf("%s image at fs/2 %.1f dB above the stopband level %.1f dB", rx_set, level, limit));
+    end
+  endtask
+
+  task automatic unity_check();
+    int skip;
+    int ideal_i, ideal_q, tolerance;
+    skip = int'(check_mem[7]);
+    ideal_i = $signed(check_mem[4]);
+    ideal_q = $signed(check_mem[5]);
+    tolerance = flip == 7 ? -1 : int'(check_mem[6]);
+    for (int n = skip; n < dac_total; n++) begin
+      for (int half = 0; half < 2; half++) begin
+        int i_value, q_value;
+        i_value = $signed(dac_words[n][32 * half +: 16]);
+        q_value = $signed(dac_words[n][32 * half + 16 +: 16]);
+        if (i_value - ideal_i > tolerance || ideal_i - i_value > tolerance
+            || q_value - ideal_q > tolerance || ideal_q - q_value > tolerance) begin
+          fail($sformatf("%s gain: sample (%0d, %0d), ideal (%0d, %0d)", rx_set, i_value, q_value,
+                         ideal_i, ideal_q));
+          return;
+        end
+      end
+    end
+    $display("%0t ns: %s unity gain within %0d LSB of (%0d, %0d)", $realtime, rx_set, tolerance,
+             ideal_i, ideal_q);
+  endtask
+
+  task automatic run_rx_check_set(input string name);
+    $display("%0t ns: set %s", $realtime, name);
+    start_rx_set(name);
+    fork
+      rx_actions();
+    join_none
+    wait_rx_words(30000);
+    if (check_mem[1] == 1) begin
+      image_check();
+    end else if (check_mem[1] == 2) begin
+      unity_check();
+    end
+  endtask
+
+  task automatic test_carrier();
+    bring_up();
+    dac_ready_percent = 100;
+    run_rx_check_set("dc");
+    run_rx_check_set("tone");
+    run_rx_check_set("unity0");
+    run_rx_check_set("unity90");
+    run_rx_check_set("toggle");
+    if (!dac_switched) begin
+      fail("carrier 1 disable never showed in the DAC words");
+    end
+  endtask
+
+  // Registers: reset values, masks, read-only, unmapped, protocol, counters in flight
+  task automatic test_registers();
+    logic [31:0] reset_value [0:10];
+    logic [31:0] mask [0:10];
+    logic [31:0] value;
+    logic [31:0] last_written;
+    logic [31:0] last_entry_sent;
+    logic [31:0] unmapped [$];
+    reset_value = '{32'h0D0C_0001, 0, 273, 32'h0001_0000, 32'h0000_FFFF, 0, 0, 0, 0, 0, 32};
+    mask = '{0, 32'h3, 32'h1FF, 32'hFFFF_FFFF, 32'hFFFF, 32'hF0F, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+             32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFF};
+    bring_up();
+
+    $display("%0t ns: reset values and status after reset", $realtime);
+    for (int a = 0; a <= 10; a++) begin
+      expect_register(a[7:0], reset_value[a]);
+    end
+    expect_register(SETTINGS_STATUS, 7);
+    for (int a = 8'h12; a <= 8'h17; a++) begin
+      expect_register(a[7:0], 0);
+    end
+
+    $display("%0t ns: write and read back every register", $realtime);
+    for (int a = 1; a <= 10; a++) begin
+      logic [31:0] pattern [4];
+      pattern = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, $urandom};
+      foreach (pattern[p]) begin
+        cfg_write_register(a[7:0], pattern[p]);
+        expect_register(a[7:0], pattern[p] & mask[a]);
+      end
+      cfg_write_register(a[7:0], reset_value[a]);
+    end
+    wait_settings(3'b111);
+
+    $display("%0t ns: read-only and unmapped addresses", $realtime);
+    unmapped = '{8'h0B, 8'h0C, 8'h0F, 8'h18, 8'h1F, 8'h20, 8'h41, 8'h7F, 8'h80, 8'hC3, 8'hFF};
+    foreach (unmapped[u]) begin
+      cfg_write_register(unmapped[u][7:0], 32'hFFFF_FFFF);
+      expect_register(unmapped[u][7:0], 0);
+    end
+    for (int a = 8'h10; a <= 8'h17; a++) begin
+      cfg_write_register(a[7:0], 32'hFFFF_FFFF);
+    end
+    cfg_write_register(ID, 0);
+    for (int a = 0; a <= 10; a++) begin
+      expect_register(a[7:0], reset_value[a]);
+    end
+    expect_register(SETTINGS_STATUS, 7);
+    expect_register(PRB_WRITTEN, 0);
+
+    $display("%0t ns: request held long after acknowledge", $realtime);
+    cfg_access(1, RENORM_REF, 32'h0000_0305, value, 7);
+    cfg_access(0, RENORM_REF, 0, value, 5);
+    if (value != 32'h0305) begin
+      fail($sformatf("RENORM_REF read 0x%0x after a long request", value));
+    end
+    cfg_write_register(RENORM_REF, 0);
+
+    // A write during a transfer: only the last value may land
+    $display("%0t ns: writes during a settings transfer", $realtime);
+    snapshot_counters();
+    load_fh_set("lastwrite");
+    cfg_write_register(PRB_COUNT, 100);
+    apply_cfg(fh_cfg_mem);
+    wait_settings(3'b001);
+    tx_ready_percent = 100;
+    run_fh_set();
+    wait_tx_done(20000);
+    #300;
+    check_counters(0);
+
+    // The core's last write must land: NCO phase decides the unity words
+    cfg_write_register(NCO_PHASE_C0, 32'h4000_0000);
+    cfg_write_register(NCO_PHASE_C0, 32'h2000_0000);
+    dac_ready_percent = 100;
+    run_rx_check_set("unity0");
+
+    $display("%0t ns: counters read while counting", $realtime);
+    snapshot_counters();
+    load_fh_set("traffic", 1);
+    program_fh();
+    start_rx_set("mix");
+    tx_ready_percent = 90;
+    fork
+      run_fh_set();
+    join_none
+    last_written = 0;
+    last_entry_sent = 0;
+    repeat (25) begin
+      int low_written;
+      int low_sent;
+      int high_written;
+      int high_sent;
+      real start;
+      start = $realtime;
+      low_written = entries_written_before(start - 300.0);
+      low_sent = tx_seen / 3 - 100;
+      cfg_read_register(PRB_WRITTEN, value);
+      value = 32'(16'(value - counter_base[0]));
+      high_written = entries_written_before($realtime);
+      if (value < last_written || value < low_written || value > high_written) begin
+        fail($sformatf("PRB_WRITTEN read %0d, previous %0d, expected %0d to %0d", value,
+                       last_written, low_written, high_written));
+      end
+      last_written = value;
+      cfg_read_register(ENTRY_SENT, value);
+      value = 32'(16'(value - entry_sent_base));
+      high_sent = (tx_seen + 2) / 3;
+      if (value < last_entry_sent || value > high_sent || int'(value) < low_sent) begin
+        fail($sformatf("ENTRY_SENT read %0d, previous %0d, at most %0d", value, last_entry_sent,
+                       high_sent));
+      end
+      last_entry_sent = value;
+      #($urandom_range(300));
+    end
+    wait_tx_done(40000);
+    wait_rx_words(40000);
+    #300;
+    check_counters(0);
+    check_entry_sent();
+    if (cfg_acks != cfg_requests) begin
+      fail($sformatf("%0d requests, %0d acknowledges", cfg_requests, cfg_acks));
+    end
+  endtask
+
+  function automatic int entries_written_before(input real limit);
+    int count;
+    count = 0;
+    for (int t = 1; t <= tx_total; t += 3) begin
+      int beat_index;
+      beat_index = int'(tx_mem[t][159:144]);
+      if (beat_index < fh_next && fh_accept_time[beat_index] <= limit) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Resets in mid-traffic
+  task automatic reset_fh_alone();
+    fh_beats_before_reset = fh_next;
+    tx_resync[0] = RESYNC_FH;
+    tx_resync[1] = RESYNC_FH;
+    pulse_reset(4'b0001, RESET_NS);
+  endtask
+
+  task automatic reset_core_alone();
+    rst_core_n = 0;
+    core_fall_time = $realtime;
+    tx_resync[0] = RESYNC_CORE;
+    tx_resync[1] = RESYNC_CORE;
+    tx_last_group = 2;
+    tx_force_sos[0] = 0;
+    tx_force_sos[1] = 0;
+    fork
+      begin
+        repeat (3) @(posedge clk_smp);
+        #0.01;
+        dac_pointer = 0;
+        dac_switched = 0;
+      end
+    join_none
+    rx_next = 0;
+    #(RESET_NS);
+    rst_core_n = 1;
+    core_rise_time = $realtime;
+    dac_first_pending = 0;
+  endtask
+
+  task automatic reset_smp_alone();
+    dac_wait_smp = 1;
+    rx_wait_after_smp = 1;
+    rst_smp_n = 0;
+    #(RESET_NS);
+    rst_smp_n = 1;
+  endtask
+
+  task automatic reset_cfg_alone();
+    logic [31:0] value;
+    dac_zero_mode = 1;
+    dac_zeroed = 0;
+    tx_skip_until = 1.0e9;
+    pulse_reset(4'b1000, RESET_NS);
+
+    // Register file and every domain at defaults
+    expect_register(CONTROL, 0);
+    expect_register(EAXC_MAP, 32'h0001_0000);
+    expect_register(NCO_FREQ_C0, 0);
+    expect_register(FIFO_THRESHOLD, 32);
+    wait_settings(3'b111);
+    #400;
+    if (!dac_zeroed) begin
+      fail("carriers still on after rst_cfg_n");
+    end
+
+    // Program again and restart the return stream
+    program_fh();
+    tx_skip_until = $realtime + 1000.0;
+    rx_pause = 1;
+    repeat (40) @(posedge clk_core);
+    dac_restart = 1;
+    apply_cfg(rx_cfg_mem);
+    wait_settings(3'b111);
+    rx_next = 0;
+    rx_pause = 0;
+  endtask
+
+  task automatic reset_at_random_phase(input int which);
+    real period;
+    case (which)
+      0: begin
+        @(posedge clk_fh);
+        period = fh_period;
+      end
+      1: begin
+        @(posedge clk_core);
+        period = core_period;
+      end
+      2: begin
+        @(posedge clk_smp);
+        period = smp_period;
+      end
+      default: begin
+        @(posedge clk_cfg);
+        period = cfg_period;
+      end
+    endcase
+    #(period * real'($urandom_range(999) + 1) / 1000.0);
+    case (which)
+      0: reset_fh_alone();
+      1: reset_core_alone();
+      2: reset_smp_alone();
+      default: reset_cfg_alone();
+    endcase
+  endtask
+
+  task automatic test_reset_alone();
+    int order [$];
+    string names [4];
+    names = '{"rst_fh_n", "rst_core_n", "rst_smp_n", "rst_cfg_n"};
+    order = '{0, 1, 2, 3};
+    order.shuffle();
+    bring_up();
+    load_fh_set("traffic");
+    program_fh();
+    start_rx_set("mix");
+    tx_ready_percent = 95;
+    dac_ready_percent = 100;
+    fork
+      run_fh_set();
+    join_none
+    foreach (order[i]) begin
+      #(1000 + $urandom_range(1000));
+      $display("%0t ns: %s alone in mid-traffic, %0d ns", $realtime, names[order[i]], int'(RESET_NS));
+      reset_at_random_phase(order[i]);
+    end
+    wait_tx_done(60000);
+    wait_rx_words(60000);
+  endtask
+
+  // All four resets at the minimum length, from whatever state the design starts in
+  task automatic test_reset_together();
+    guards_on = 0;
+    #(300 + $urandom_range(200));
+    $display("%0t ns: all four resets together at %0d ns, first time since start", $realtime,
+             int'(RESET_NS));
+    fork
+      begin #($urandom_range(3000) / 1000.0); rst_fh_n = 0; end
+      begin #($urandom_range(3000) / 1000.0); rst_core_n = 0; end
+      begin #($urandom_range(3000) / 1000.0); rst_smp_n = 0; end
+      begin #($urandom_range(3000) / 1000.0); rst_cfg_n = 0; end
+    join
+    guards_on = 1;
+    #(RESET_NS);
+    rst_fh_n = 1;
+    rst_core_n = 1;
+    rst_smp_n = 1;
+    rst_cfg_n = 1;
+    wait_settings(3'b111);
+    expect_register(CONTROL, 0);
+    expect_register(PRB_WRITTEN, 0);
+    expect_register(UNDERFLOW_COUNT, 0);
+    load_fh_set("formats");
+    program_fh();
+    start_rx_set("unity90");
+    tx_ready_percent = 80;
+    dac_ready_percent = 100;
+    run_fh_set();
+
+    // Again in mid-traffic, all together, data offered on the first cycle after release
+    #($urandom_range(300));
+    $display("%0t ns: all four resets together in mid-traffic", $realtime);
+    guards_on = 1;
+    tx_resync[0] = RESYNC_SKIP;
+    tx_resync[1] = RESYNC_SKIP;
+    rx_pause = 1;
+    pulse_reset(4'b1111, RESET_NS);
+    wait_settings(3'b111);
+    for (int a = 8'h12; a <= 8'h17; a++) begin
+      expect_register(a[7:0], 0);
+    end
+    load_fh_set("formats");
+    program_fh();
+    start_rx_set("mix");
+    run_fh_set();
+    wait_tx_done(20000);
+    wait_rx_words(30000);
+    #300;
+    check_counters(0);
+  endtask
+
+  // Resets during a settings transfer, at every offset
+  task automatic steady_window(input logic [63:0] word, input string what);
+    dac_steady_word = word ^ 64'(flip == 13);
+    #600;
+    dac_steady_seen = 0;
+    dac_check_on = 1;
+    #100;
+    dac_check_on = 0;
+    if (dac_steady_seen < 20) begin
+      fail($sformatf("%s: only %0d DAC words in the window", what, dac_steady_seen));
+    end
+  endtask
+
+  task automatic test_reset_transfer();
+    logic [63:0] steady [2];
+    logic [31:0] phase [2];
+    bring_up();
+    load_rx_set("unity90");
+    steady[1] = dac_mem[dac_total][63:0];
+    load_rx_set("unity0");
+    steady[0] = dac_mem[dac_total][63:0];
+    phase = '{32'h0000_0000, 32'h4000_0000};
+    apply_cfg(rx_cfg_mem);
+    wait_settings(3'b111);
+    dac_steady_mode = 1;
+    dac_ready_percent = 100;
+    rx_loop = 1;
+    rx_force_sos = 1;
+    rx_next = 0;
+    rx_enable = 1;
+    rx_pause = 0;
+    steady_window(steady[0], "start");
+
+    // rst_core_n and rst_cfg_n swept across a core settings transfer
+    for (int which = 0; which < 2; which++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        int pick;
+        pick = (offset + which) % 2;
+        fork
+          cfg_write_register(NCO_PHASE_C0, phase[pick]);
+          begin
+            @(posedge cfg_req);
+            #(5.0 * real'(offset) + real'($urandom_range(999)) / 1000.0);
+            pulse_reset(which == 0 ? 4'b0010 : 4'b1000, RESET_NS);
+          end
+        join
+        if (which == 1) begin
+          expect_register(NCO_PHASE_C0, 0);
+          expect_register(CONTROL, 0);
+          wait_settings(3'b111);
+          steady_window(0, "after rst_cfg_n");
+          apply_cfg(rx_cfg_mem);
+          cfg_write_register(NCO_PHASE_C0, phase[pick]);
+        end
+        wait_settings(3'b111);
+        expect_register(NCO_PHASE_C0, phase[pick]);
+        steady_window(steady[pick], $sformatf("%s %0d ns into a transfer",
+                                              which == 0 ? "rst_core_n" : "rst_cfg_n", 5 * offset));
+      end
+    end
+
+    // rst_smp_n swept across a threshold transfer; the stream must restart
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        cfg_write_register(FIFO_THRESHOLD, 8 + offset);
+        begin
+          @(posedge cfg_req);
+          #(5.0 * real'(offset) + real'($urandom_range(999)) / 1000.0);
+          pulse_reset(4'b0100, RESET_NS);
+        end
+      join
+      wait_settings(3'b111);
+      expect_register(FIFO_THRESHOLD, 8 + offset);
+      steady_window(steady[0], $sformatf("rst_smp_n %0d ns into a transfer", 5 * offset));
+    end
+
+    // rst_cfg_n, readback, then rst_core_n: applied must stay equal to readback
+    $display("%0t ns: rst_cfg_n, readback, rst_core_n", $realtime);
+    cfg_write_register(NCO_PHASE_C0, phase[1]);
+    wait_settings(3'b111);
+    steady_window(steady[1], "before rst_cfg_n");
+    pulse_reset(4'b1000, RESET_NS);
+    expect_register(NCO_PHASE_C0, 0);
+    expect_register(CONTROL, 0);
+    expect_register(RENORM_REF, 0);
+    wait_settings(3'b111);
+    steady_window(0, "after rst_cfg_n");
+    pulse_reset(4'b0010, RESET_NS);
+    wait_settings(3'b111);
+    expect_register(CONTROL, 0);
+    steady_window(0, "after rst_cfg_n then rst_core_n");
+    apply_cfg(rx_cfg_mem);
+    wait_settings(3'b111);
+    steady_window(steady[0], "programmed again");
+  endtask
+
+  // Watchdog
+  initial begin
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
+      watchdog_ns = 150000.0;
+    end
+    #(watchdog_ns);
+    fail($sformatf("watchdog: %s still running", test_name));
+    finish_bench();
+  end
+
+  // Test selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("vectors=%s", vector_dir)) begin
+      vector_dir = "tests/cases/vectors/";
+    end
+    if (!$value$plusargs("flip=%d", flip)) begin
+      flip = 0;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.941176;
+    end
+    fh_period = 2.56;
+    smp_period = test_name == "capacity" ? 1.6 : 2.034505;
+    cfg_period = 10.0;
+    $timeformat(-9, 1, "", 8);
+    void'($urandom(seed));
+    tx_ready_percent = 100;
+    dac_ready_percent = 100;
+    counter_base = '{0, 0, 0, 0};
+    entry_sent_base = 0;
+    $display("%0t ns: run %s, seed %d, vectors from %s", $realtime, test_name, seed, vector_dir);
+    case (test_name)
+      "workload": test_workload();
+      "capacity": test_capacity();
+      "formats": test_formats();
+      "backpressure": test_backpressure();
+      "malformed": test_malformed();
+      "registers": test_registers();
+      "carrier": test_carrier();
+      "reset_alone": test_reset_alone();
+      "reset_together": test_reset_together();
+      "reset_transfer": test_reset_transfer();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
