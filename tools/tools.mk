@@ -1,0 +1,18 @@
+# Tool commands for make
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# Give the placement scripts a batch session with pinned threads
+PNR_RUN = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
+
+# Synthesize into OUT_DIR with its log there, and show the end of the log
+# without the test_mode notes on failure: $(call synthesize,OUT_DIR,FILE_LIST,SDC)
+synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(THREADS) > $(1)/synth.log 2>&1 \
+	|| { grep -v SV-265 $(1)/synth.log | tail -n 30; exit 1; }
+
+# Prove a netlist against the RTL: $(call prove,NETLIST,STAGES_DIR,WORK_DIR,FILE_LIST)
+EQCHECK_BUDGET ?= 600
+prove = EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) tools/eqcheck.sh $(1) $(2) $(3) $(4) $(THREADS) $(EQCHECK_BUDGET)
