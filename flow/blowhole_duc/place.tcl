@@ -1,0 +1,33 @@
+# Blowhole-DUC placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results/${design}_floorplan.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# Spread the cells, weighted by timing
+global_placement -timing_driven -density $place_density
+
+# Buffer the ports and keep the north ones in the band
+estimate_parasitics -placement
+buffer_ports
+set plan [read_pin_plan $block_dir/pins.csv]
+fill_port_band north_band [port_cells [lmap pin [dict get $plan north] { lindex $pin 1 }]]
+
+# Repair slew, load and fanout, then legalize
+repair_design
+detailed_placement
+check_placement
+
+# Report setup at the slow corner
+estimate_parasitics -placement
+report_clock_slack
+report_checks -path_group clk_core -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_group clk_core -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {capacitance slew fanout} > $results/${design}_place_clk_core.rpt
+
+save_stage $results ${design}_place

@@ -1,0 +1,52 @@
+# Blowhole-DUC setup
+
+set design blowhole_duc
+set block_dir [file normalize [file dirname [info script]]]
+set flow_dir [file dirname $block_dir]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set results $::env(RESULTS)
+foreach library {scan pins band report} { source $flow_dir/lib/$library.tcl }
+
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# Technology and cells
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+  read_lef $platform_dir/lef/$macro.lef
+}
+
+# Slow corner
+set liberty_dir $platform_dir/lib/NLDM
+foreach flavor {RVT LVT SLVT} {
+  read_liberty $liberty_dir/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz
+  read_liberty $liberty_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
+  read_liberty $liberty_dir/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
+  read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
+  read_liberty $liberty_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+  read_liberty $liberty_dir/$macro.lib
+}
+
+# Floorplan
+set target_utilization 0.53
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 20
+set macro_halo 1.08
+set entry_channel 12.0
+set band_depth_rows 19
+set pin_layer M5
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set clock_wire_layer M5
+set supply_pin_layer M7
+
+# Placement
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*}

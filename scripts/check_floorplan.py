@@ -1,0 +1,313 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import argparse
+import csv
+import re
+import sys
+
+ENTRY_MACRO = "fakeregfile_128x64"
+FIFO_MACRO = "fakeregfile_64x64"
+PLAIN_FLOPS = re.compile(r"^(DFFHQNx[123]|DFFHQx4)_ASAP7_75t_")
+SCAN_FLOPS = re.compile(r"^SDFHx\d_ASAP7_75t_")
+BAND_CELLS = re.compile(r"^(SDFH|DFFH|BUF|INV|HB)")
+FIXED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def statements(text, section):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        return []
+    return [part.strip() for part in re.split(r";\s*\n", match.group(1)) if part.strip().startswith("-")]
+
+
+def read_def(path):
+    with open(path) as stream:
+        text = stream.read()
+    design = {"units": float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    scale = design["units"]
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, _ = match.groups()
+        rows.append((int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale))
+    design["rows"] = rows
+
+    components = {}
+    for entry in statements(text, "COMPONENTS"):
+        words = entry.split()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        components[words[1]] = {
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for entry in statements(text, "PINS"):
+        name = entry.split()[1]
+        use = re.search(r"\+ USE (\S+)", entry)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        shapes = [(layer, tuple(int(v) / scale for v in box)) for layer, *box in
+                  re.findall(r"\+ LAYER (\S+)(?: \+ \S+ \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)]
+        pins[name] = {
+            "use": use.group(1) if use else "SIGNAL",
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "layers": sorted({layer for layer, _ in shapes}),
+            "shapes": shapes,
+        }
+    design["pins"] = pins
+
+    regions = {}
+    for entry in statements(text, "REGIONS"):
+        boxes = [tuple(int(v) / scale for v in box) for box in
+                 re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)]
+        kind = re.search(r"\+ TYPE (\S+)", entry)
+        regions[entry.split()[1]] = {"boxes": boxes, "type": kind.group(1) if kind else None}
+    design["regions"] = regions
+
+    groups = {}
+    for entry in statements(text, "GROUPS"):
+        words = entry.replace("\n", " ").split()
+        region = re.search(r"\+ REGION (\S+)", entry)
+        members = [word for word in words[2:] if not word.startswith("+")]
+        if region:
+            members = [word for word in members if word != region.group(1)]
+        groups[words[1]] = {"members": set(members), "region": region.group(1) if region else None}
+    design["groups"] = groups
+
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|\+ SHAPE \S+)?\s(M\d+)\s", special.group(1))) if special else set()
+    return design
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def expect(self, condition, label, detail=""):
+        status = "PASS" if condition else "FAIL"
+        print(f"{status} {label}" + (f": {detail}" if detail else ""), flush=True)
+        if not condition:
+            self.failures += 1
+
+
+def core_box(design):
+    rows = design["rows"]
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def layer_range(text):
+    match = re.fullmatch(r"(M\d)-(M\d)", text or "")
+    return (LAYERS.index(match.group(1)), LAYERS.index(match.group(2))) if match else None
+
+
+def check_utilization(check, floorplan, sizes, target, tolerance):
+    x1, y1, x2, y2 = core_box(floorplan)
+    used = 0.0
+    for component in floorplan["components"].values():
+        width, height = sizes[component["master"]]
+        used += width * height
+    utilization = used / ((x2 - x1) * (y2 - y1))
+    check.expect(abs(utilization - target) <= tolerance, "utilization at the floorplan",
+                 f"{100 * utilization:.1f}% of a {x2 - x1:.2f} x {y2 - y1:.2f} um core, target {100 * target:.0f}%")
+    die = floorplan["die"]
+    ratio = (x2 - x1) / (y2 - y1)
+    check.expect(abs(ratio - 2.0) < 0.01, "core 2:1 with the long edge north", f"{ratio:.3f}")
+    check.expect(all(abs(v / 0.054 - round(v / 0.054)) < 1e-6 for v in (x1 - die[0], x2 - x1)) and
+                 all(abs(v / 0.27 - round(v / 0.27)) < 1e-6 for v in (y1 - die[1], y2 - y1)),
+                 "core on the site and row grid")
+
+
+def check_band(check, placed, sizes):
+    x1, y1, x2, y2 = core_box(placed)
+    region = placed["regions"].get("north_band")
+    check.expect(region is not None and region["type"] == "FENCE", "north band is a fence region")
+    if region is None:
+        return
+    bx1, by1, bx2, by2 = region["boxes"][0]
+    depth = by2 - by1
+    check.expect(abs(by2 - y2) < 1e-3 and abs(bx1 - x1) < 1e-3 and abs(bx2 - x2) < 1e-3 and 4.5 <= depth <= 5.5,
+                 "north band spans the core's north edge", f"{depth:.2f} um deep")
+    members = set()
+    for group in placed["groups"].values():
+        if group["region"] == "north_band":
+            members |= group["members"]
+    strangers = []
+    misplaced = []
+    for name, component in placed["components"].items():
+        master = component["master"]
+        if component["x"] is None or FIXED_CELLS.match(master):
+            continue
+        width, height = sizes[master]
+        inside = component["y"] + height > by1 + 1e-3 and component["y"] < by2
+        if inside and name not in members:
+            strangers.append(name)
+        if name in members and (not inside or not BAND_CELLS.match(master)):
+            misplaced.append(name)
+    check.expect(members and not strangers, "only port cells in the north band",
+                 f"{len(members)} port cells, {len(strangers)} others" + (f" such as {strangers[0]}" if strangers else ""))
+    check.expect(not misplaced, "port cells are registers or buffers inside the band",
+                 f"{len(misplaced)} not" + (f", such as {misplaced[0]}" if misplaced else ""))
+
+
+def check_pins(check, placed, plan_path):
+    die = placed["die"]
+    with open(plan_path) as stream:
+        plan = list(csv.DictReader(stream))
+    pins = {name: pin for name, pin in placed["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    planned = {row["port"] for row in plan}
+    check.expect(set(pins) == planned, "every port is in the pin plan",
+                 f"{len(pins)} ports, {len(planned)} planned; unplanned {sorted(set(pins) - planned)[:3]}, "
+                 f"missing {sorted(planned - set(pins))[:3]}")
+    for edge in ("north", "south"):
+        rows = sorted((row for row in plan if row["edge"] == edge), key=lambda row: int(row["order"]))
+        edge_y = die[3] if edge == "north" else die[1]
+        wrong_side = []
+        wrong_layer = []
+        for row in rows:
+            pin = pins.get(row["port"])
+            if pin is None or pin["y"] is None:
+                wrong_side.append(row["port"])
+                continue
+            tops = [box[3] + pin["y"] for _, box in pin["shapes"]]
+            bottoms = [box[1] + pin["y"] for _, box in pin["shapes"]]
+            touches = any(abs(v - edge_y) < 1e-3 for v in (tops if edge == "north" else bottoms))
+            if not touches:
+                wrong_side.append(row["port"])
+            if pin["layers"] != [row["layer"]]:
+                wrong_layer.append(row["port"])
+        check.expect(not wrong_side, f"{edge} pins on the {edge} edge",
+                     f"{len(rows)} pins" + (f", {len(wrong_side)} off it such as {wrong_side[0]}" if wrong_side else ""))
+        check.expect(not wrong_layer, f"{edge} pins on their planned layer",
+                     f"{len(wrong_layer)} not" + (f", such as {wrong_layer[0]}" if wrong_layer else ""))
+        placed_order = [name for name in sorted((row["port"] for row in rows if row["port"] in pins),
+                                                 key=lambda name: pins[name]["x"])]
+        planned_order = [row["port"] for row in rows]
+        first = next((i for i, (a, b) in enumerate(zip(placed_order, planned_order)) if a != b), None)
+        check.expect(placed_order == planned_order, f"{edge} pin order west to east",
+                     "as planned" if first is None else f"position {first}: {placed_order[first]} where "
+                     f"{planned_order[first]} is planned")
+
+
+def check_macros(check, placed, sizes):
+    x1, y1, x2, y2 = core_box(placed)
+    macros = {name: c for name, c in placed["components"].items() if c["master"] in (ENTRY_MACRO, FIFO_MACRO)}
+    bad_orient = [name for name, c in macros.items() if c["orient"] not in ("N", "FN")]
+    check.expect(len(macros) == 10 and not bad_orient, "ten macros, unrotated (R0 or MY)",
+                 f"{len(macros)} macros" + (f", {bad_orient[0]} turned {macros[bad_orient[0]]['orient']}" if bad_orient else ""))
+    check.expect(all(c["status"] == "FIXED" for c in macros.values()), "macros fixed")
+
+    entry = [c for c in macros.values() if c["master"] == ENTRY_MACRO]
+    width, height = sizes[ENTRY_MACRO]
+    columns = sorted({round(c["x"], 3) for c in entry})
+    levels = sorted({round(c["y"], 3) for c in entry})
+    check.expect(len(entry) == 8 and len(columns) == 4 and len(levels) == 2,
+                 "entry buffer as four columns of two", f"columns at {columns}, rows at {levels}")
+    if len(columns) == 4 and len(levels) == 2:
+        check.expect(abs(columns[0] - x1) < 1e-3 and abs(levels[0] - y1) < 1e-3,
+                     "entry buffer flush with the west and south core edges")
+        check.expect(abs(levels[1] - levels[0] - height) < 1e-3, "entry buffer rows abut")
+        facing = all(c["orient"] == ("FN" if columns.index(round(c["x"], 3)) in (0, 2) else "N") for c in entry)
+        check.expect(facing, "entry buffer pins face across the channels (MY, R0, MY, R0)")
+        channels = [columns[1] - columns[0] - width, columns[3] - columns[2] - width]
+        check.expect(all(10.0 <= value <= 15.0 for value in channels) and abs(columns[2] - columns[1] - width) < 1e-3,
+                     "entry buffer channels", ", ".join(f"{value:.2f} um" for value in channels))
+
+    fifo = [c for c in macros.values() if c["master"] == FIFO_MACRO]
+    fifo_width = sizes[FIFO_MACRO][0]
+    check.expect(len(fifo) == 2 and all(abs(c["x"] + fifo_width - x2) < 1e-3 and c["orient"] == "N" for c in fifo),
+                 "output FIFO against the east core edge, pins facing west")
+
+
+def check_settings(check, settings, placed):
+    signal = layer_range(settings.get("signal_layers"))
+    clock = layer_range(settings.get("clock_layers"))
+    check.expect(signal is not None and signal[1] <= LAYERS.index("M7"), "signal routing within M1 to M7",
+                 settings.get("signal_layers", "not set"))
+    check.expect(clock is not None and clock[1] <= LAYERS.index("M7"), "clock routing within M1 to M7",
+                 settings.get("clock_layers", "not set"))
+    supply = {name: pin for name, pin in placed["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    uses = {pin["use"] for pin in supply.values()}
+    layers = {layer for pin in supply.values() for layer in pin["layers"]}
+    check.expect(settings.get("supply_pin_layer") == "M7" and uses == {"POWER", "GROUND"} and layers == {"M7"},
+                 "supply pins on M7", f"{sorted(supply)} on {sorted(layers)}")
+    above = sorted(layer for layer in placed["special_layers"] if LAYERS.index(layer) > LAYERS.index("M7"))
+    check.expect(not above, "no supply wiring above M7", ", ".join(above) or "none")
+
+
+def check_scan(check, placed):
+    masters = [c["master"] for c in placed["components"].values()]
+    plain = [m for m in masters if PLAIN_FLOPS.match(m)]
+    scan = [m for m in masters if SCAN_FLOPS.match(m)]
+    kept = [m for m in masters if m.startswith("DFFASRHQN")]
+    check.expect(scan and not plain, "flops swapped for scan flops",
+                 f"{len(scan)} scan, {len(plain)} plain, {len(kept)} reset synchronizer flops kept")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
+    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--pins", required=True, help="pin plan (CSV)")
+    parser.add_argument("--settings", required=True, help="the block's setup.tcl")
+    parser.add_argument("--lef", required=True, nargs="+", help="cell and macro LEFs")
+    parser.add_argument("--tolerance", type=float, default=0.01, help="utilization tolerance, absolute")
+    args = parser.parse_args()
+
+    check = Checker()
+    print("reading views", flush=True)
+    sizes = read_lef_sizes(args.lef)
+    settings = read_settings(args.settings)
+    floorplan = read_def(args.floorplan)
+    placed = read_def(args.placed)
+    target = float(settings.get("target_utilization", "nan"))
+
+    check_utilization(check, floorplan, sizes, target, args.tolerance)
+    check_band(check, placed, sizes)
+    check_pins(check, placed, args.pins)
+    check_macros(check, placed, sizes)
+    check_settings(check, settings, placed)
+    check_scan(check, placed)
+
+    if check.failures:
+        print(f"check_floorplan: {check.failures} failed", flush=True)
+        return 1
+    print("check_floorplan: all passed", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
