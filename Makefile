@@ -1,0 +1,103 @@
+# Blowhole-DUC build
+
+TOP := blowhole_duc
+THREADS ?= 4
+BUILD := build
+CONFIG := signoff/$(TOP).toml
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+SDC_PORTS := constraints/$(TOP)_ports.sdc
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# The layout stages give these
+PLACED_DEF ?= $(BUILD)/flow/$(TOP)_place.def
+PLACED_NETLIST ?= $(BUILD)/flow/$(TOP)_place.v
+
+# Rewrite a stamp only when the content of its inputs changes, so that a
+# stage is redone for new content and not for a new date
+stamp = $(shell mkdir -p $(BUILD)/stamps && { sha256sum /dev/null $(2); echo '$(3)'; } | sha256sum > $(BUILD)/stamps/$(1).new && { cmp -s $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1) && rm -f $(BUILD)/stamps/$(1).new || mv -f $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1); }; echo $(BUILD)/stamps/$(1))
+
+.PHONY: all synth equivalence equivalence-place early early-synth bench mutants ci signoff clean
+
+all: synth
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(call stamp,synth,$(RTL) $(SDC_FUNC) $(SDC_PORTS) tools/synth.tcl tools/tools.mk Makefile)
+	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
+	@# Keep a copy of the sources, so that equivalence reads what was synthesized
+	@cp $(RTL) $(SYNTH_DIR)/rtl/
+	@printf '%s\n' $(abspath $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL)))) > $(SYNTH_DIR)/files.f
+	@echo "synth: $(words $(RTL)) sources, $(THREADS) threads, log in $(SYNTH_DIR)/synth.log"
+	@$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/files.f,$(SDC_FUNC))
+	@awk '$$1 ~ /_ASAP7_75t_|^fakeregfile_/ && NF == 3 { name = $$2; sub(/^\\/, "", name); \
+		split(name, part, "."); unit = (part[2] == "" ? "(top)" : part[1]); \
+		count[unit]++; total++; if ($$1 ~ /_SL$$/) slvt++ } \
+		END { for (unit in count) printf "%-24s %7d\n", unit, count[unit] | "sort"; close("sort"); \
+		printf "%-24s %7d\n%-24s %6.1f%%\n", "total", total, "SLVT share", 100 * slvt / total }' \
+		$(SYNTH_NETLIST) > $(SYNTH_DIR)/cells_by_unit.txt
+	@cat $(SYNTH_DIR)/cells_by_unit.txt $(SYNTH_DIR)/slack_by_clock.rpt
+
+# Equivalence of the synthesized and the placed netlists with the RTL
+equivalence: $(BUILD)/equivalence/synth/passed
+
+$(BUILD)/equivalence/synth/passed: $(SYNTH_NETLIST)
+	@rm -f $@ && mkdir -p $(BUILD)/equivalence
+	@echo "equivalence: $(notdir $(patsubst %/passed,%,$@)) netlist, log in $(BUILD)/equivalence/$(notdir $(patsubst %/passed,%,$@)).log"
+	@$(call prove,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(BUILD)/equivalence/synth,$(SYNTH_DIR)/files.f) \
+		> $(BUILD)/equivalence/synth.log 2>&1 || { tail -n 20 $(BUILD)/equivalence/synth.log; exit 1; }
+	@tail -n 1 $(BUILD)/equivalence/synth.log
+	@touch $@
+
+equivalence-place: $(BUILD)/equivalence/place/passed
+
+$(BUILD)/equivalence/place/passed: $(call stamp,equivalence-place,$(wildcard $(PLACED_NETLIST) $(SYNTH_NETLIST))) | place
+	@rm -f $@ && mkdir -p $(BUILD)/equivalence
+	@echo "equivalence: $(notdir $(patsubst %/passed,%,$@)) netlist, log in $(BUILD)/equivalence/$(notdir $(patsubst %/passed,%,$@)).log"
+	@$(call prove,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(BUILD)/equivalence/place,$(SYNTH_DIR)/files.f) \
+		> $(BUILD)/equivalence/place.log 2>&1 || { tail -n 20 $(BUILD)/equivalence/place.log; exit 1; }
+	@tail -n 1 $(BUILD)/equivalence/place.log
+	@touch $@
+
+# Sign-off runs
+early: place
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(CONFIG) -j $(THREADS) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early-synth
+
+bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff/mutants
+
+signoff: synth place
+	signoff run $(CONFIG) -j $(THREADS)
+
+# Everything that CI runs, in order. Each step is tried even after a failure,
+# and the last line counts them.
+CI_STEPS := bench mutants synth equivalence floorplan place check-floorplan equivalence-place early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+		else result=FAILED; failed=$$((failed + 1)); fi; \
+		echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/stamps $(BUILD)/signoff $(FLOW_BUILD)

@@ -1,0 +1,54 @@
+include = "signoff/blowhole_duc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/blowhole_duc.v"
+def = "build/flow/blowhole_duc_final.def"
+gds = "build/flow/blowhole_duc_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/blowhole_duc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/blowhole_duc_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fh_n", "rst_smp_n", "rst_cfg_n"]
+reason = "asynchronous reset pins, released through duc_reset_sync in their own domain and seen by the far domains through duc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_entry_buffer.write_gray", "u_entry_buffer.read_gray_core", "u_output_fifo.write_gray", "u_output_fifo.read_gray"]
+reason = "Gray pointers of the two-clock stores, each taken by a two-flop duc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_*_settings_tx.req", "u_regs.u_*_settings_rx.ack", "u_regs.u_*_status_tx.req", "u_regs.u_*_status_rx.ack"]
+reason = "four-phase request and acknowledge of the settings and status channels, each taken by a two-flop duc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_*_settings_tx.held", "u_regs.u_*_status_tx.held"]
+to = ["u_regs.u_*_settings_rx.settings", "u_regs.u_*_status_rx.status"]
+reason = "held buses of the settings and status channels, loaded on the far side only once the synchronized request is seen"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement"
