@@ -135,8 +135,8 @@ The MAC
 
 The IFFT engine
   takes three transfers per PRB from ``ifft_tx_`` and may hold them off with ``ifft_tx_ready``. It must accept
-  ``ifft_tx_valid`` falling without a transfer at a reset. After a core or fh reset the rest of that PRB is never
-  sent, and after a clk_cfg reset the same transfer comes again once the port opens. It returns one sample per carrier
+  ``ifft_tx_valid`` falling without a transfer at a reset. After a core reset the rest of that PRB is never sent,
+  and after a clk_cfg reset the same transfer comes again once the port opens. An fh reset never cuts a PRB short. It returns one sample per carrier
   per transfer on ``ifft_rx_``, with sos and both exponents on the first transfer of each symbol, and holds each
   transfer until ``ifft_rx_ready`` takes it. The block takes at most one return transfer every other cycle. To keep
   the DAC fed, the engine must deliver 491.52 million transfers a second on average, one every 2.16 core cycles.

@@ -665,4 +665,6 @@ Resets
 What each reset does, how soon each port closes and opens, and the minimum reset length of 80 ns are given in the
 specification, Resets. A testbench must also allow for two things there. A transfer accepted within 3 edges of the
 port's clock after a far reset pin falls is processed, but the data written from it is lost with the store. At a
-reset, ``ifft_tx_valid`` and ``dac_valid`` can fall before their transfer completes.
+reset, ``ifft_tx_valid`` and ``dac_valid`` can fall before their transfer completes. After an fh reset pin falls, at
+most three entries already read from the entry buffer still start on ``ifft_tx_``, each with all three groups, and
+no entry starts after them until the fh side is running again and new entries are written.

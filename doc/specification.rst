@@ -557,8 +557,10 @@ What one reset does
      - Clears the ingress and the counters PRB_WRITTEN, PRB_DROPPED, PRB_DISCARDED and PACKET_DROPPED. The applied fh
        settings return to defaults. After release the ingress discards beats up to and including the first tlast,
        and the first entry written for each carrier has sos = 1.
-     - Empties both carriers' entry buffers. Within 3 clk_core edges the decompressor stops reading, closes
-       ``ifft_tx_valid`` and abandons the entry it was sending. The carriers, the FIFO and the DAC stream go on.
+     - Empties both carriers' entry buffers. Within 3 clk_core edges the decompressor stops reading. Entries that
+       it read before that, at most three, are still sent whole, so the IFFT engine never sees an entry cut short.
+       They were written before the reset and are genuine, because the fh side keeps its write pointers for 16
+       cycles. The carriers, the FIFO and the DAC stream go on.
    * - rst_core_n
      - Clears the decompressor, both carriers (latched exponents included), the combiner, ENTRY_SENT and
        STATUS.overflow. The applied core settings return to defaults, so both carriers are disabled until the
@@ -614,8 +616,8 @@ reset that is not listed for a port leaves it alone.
      - at most 100 ns after rst_fh_n or rst_cfg_n, 3 clk_fh edges after rst_core_n
    * - ``ifft_tx_valid``
      - rst_core_n
-     - rst_fh_n (entry buffer), rst_cfg_n
-     - at most 100 ns after rst_core_n or rst_cfg_n, 3 clk_core edges after rst_fh_n
+     - rst_cfg_n (rst_fh_n stops new reads only, see below)
+     - at most 100 ns after rst_core_n or rst_cfg_n
    * - ``ifft_rx_ready``
      - rst_core_n
      - rst_smp_n (output FIFO), rst_cfg_n
@@ -633,6 +635,8 @@ After the own reset or a clk_cfg reset, a port opens when its domain's first set
 case is the clk_fh domain: 30 ns for clk_cfg to see the release, 10 ns to raise the request, 7.7 ns for clk_fh to
 see it and 2.6 ns to apply it, about 51 ns in all. The bound of 100 ns leaves margin for the RTL's register stages.
 ``ifft_rx_ready`` takes one more edge than the notice because it is a flop that also checks the previous cycle.
+``ifft_tx_valid`` is an output of data already read, so the fh notice does not close it. The notice stops new reads
+of the entry buffer within 3 clk_core edges, and the at most three entries already read go out whole.
 Whether ``ifft_tx_valid`` or ``dac_valid`` then rises depends on the data in the store.
 
 Minimum reset length
