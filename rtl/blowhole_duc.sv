@@ -46,6 +46,9 @@ module blowhole_duc (
   output logic [7:0]   scan_out
 );
 
+  // Half-band length, set by the first synthesis to come nearest the planned size
+  localparam int HalfbandTaps = 39;
+
   // Clock selection
   logic core_clk;
   logic fh_clk;
@@ -343,7 +346,9 @@ module blowhole_duc (
   logic [15:0] c1_i;
   logic [15:0] c1_q;
 
-  duc_carrier u_carrier_0 (
+  duc_carrier #(
+    .TAPS (HalfbandTaps)
+  ) u_carrier_0 (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .test_enable (scan_en),
@@ -359,7 +364,9 @@ module blowhole_duc (
     .out_q       (c0_q)
   );
 
-  duc_carrier u_carrier_1 (
+  duc_carrier #(
+    .TAPS (HalfbandTaps)
+  ) u_carrier_1 (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .test_enable (scan_en),

@@ -153,7 +153,7 @@ def constant_transfers(rng, count, sample, exponent):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=31)
+    parser.add_argument("--taps", type=int, default=39)
     parser.add_argument("--out", type=Path, default=HERE / "vectors")
     arguments = parser.parse_args()
     taps = arguments.taps
