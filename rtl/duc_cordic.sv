@@ -110,24 +110,78 @@ module duc_cordic (
   logic signed [WIDTH-1:0] x_stage [1:9];
   logic signed [WIDTH-1:0] y_stage [1:9];
   logic signed [ANGLE_WIDTH-1:0] z_stage [1:7];
-  logic [1:0] direction_stage [1:8];
 
-  // Run the angle two iterations ahead to give the direction bits a stage of their own
-  logic signed [ANGLE_WIDTH-1:0] residue;
-  logic signed [ANGLE_WIDTH-1:0] angle_1;
-  logic signed [ANGLE_WIDTH-1:0] angle_2;
-  logic signed [ANGLE_WIDTH-1:0] angle_3;
+  // Directions of a double iteration, with their match. A copy goes to each
+  // half of the x and y lanes, so that no direction flop drives more than a
+  // dozen gates.
+  localparam int HALF = WIDTH / 2;
 
-  assign residue = ANGLE_WIDTH'(signed'(angle[15:0]));
-  assign angle_1 = first_direction ? residue - arctangent(0) : residue + arctangent(0);
-  assign angle_2 = angle_1 >= 0 ? angle_1 - arctangent(1) : angle_1 + arctangent(1);
-  assign angle_3 = angle_2 >= 0 ? angle_2 - arctangent(2) : angle_2 + arctangent(2);
+  typedef struct packed {
+    logic first_up;
+    logic second_up;
+    logic same;
+  } turn_t;
+
+  turn_t [1:0] x_turn [1:7];
+  turn_t [1:0] y_turn [1:7];
+  logic [1:0] x_last_up;
+  logic [1:0] y_last_up;
 
   always_ff @(posedge clk) begin
     x_stage[1] <= WIDTH'(signed'({first_x, 2'b00}));
     y_stage[1] <= WIDTH'(signed'({first_y, 2'b00}));
-    direction_stage[1] <= {angle_1 >= 0, angle_2 >= 0};
-    z_stage[1] <= angle_3;
+  end
+
+  // Take iteration 0 (atan 2^15) by flipping bit 15 of the residue
+  logic signed [ANGLE_WIDTH-3:0] angle_start;
+
+  assign angle_start = {{2{~angle[15]}}, angle[14:0]};
+
+  // Run the angle one stage ahead of x and y, two iterations a stage. Both
+  // outcomes of the second iteration are summed beside the first, so only a
+  // select follows the sign of the first. For every input angle the residue
+  // entering stage s fits 19 - 2s bits, so each stage sums on that width only
+  // and sign-extends its result.
+  for (genvar stage = 1; stage <= 7; stage++) begin : angle_pair
+    localparam int SPAN = ANGLE_WIDTH - 2 * stage;
+    localparam logic signed [SPAN-1:0] FIRST_ANGLE = SPAN'(arctangent(2 * stage - 1));
+    localparam logic signed [SPAN-1:0] SECOND_ANGLE = SPAN'(arctangent(2 * stage));
+    logic signed [SPAN-1:0] angle_in;
+    logic below;
+    logic signed [SPAN-1:0] angle_middle;
+    logic middle_below;
+
+    // Keep both outcomes as sums of their own. Synthesis would otherwise
+    // move the select ahead of one shared adder and chain the two carries.
+    (* keep *) logic signed [SPAN-1:0] angle_lower;
+    (* keep *) logic signed [SPAN-1:0] angle_upper;
+
+    if (stage == 1) begin : from_start
+      assign angle_in = SPAN'(angle_start);
+    end else begin : from_stage
+      assign angle_in = SPAN'(z_stage[stage - 1]);
+    end
+
+    assign below = angle_in[SPAN-1];
+    assign angle_middle = angle_in + (below ? FIRST_ANGLE : -FIRST_ANGLE);
+    assign angle_lower = angle_in + (below ? FIRST_ANGLE - SECOND_ANGLE : -FIRST_ANGLE - SECOND_ANGLE);
+    assign angle_upper = angle_in + (below ? FIRST_ANGLE + SECOND_ANGLE : SECOND_ANGLE - FIRST_ANGLE);
+    assign middle_below = angle_middle[SPAN-1];
+
+    turn_t turn;
+
+    assign turn = '{first_up: !below, second_up: !middle_below, same: below == middle_below};
+
+    always_ff @(posedge clk) begin
+      x_turn[stage] <= {2{turn}};
+      y_turn[stage] <= {2{turn}};
+      z_stage[stage] <= ANGLE_WIDTH'(middle_below ? angle_upper : angle_lower);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x_last_up <= {2{z_stage[7] >= 0}};
+    y_last_up <= {2{z_stage[7] >= 0}};
   end
 
   // Double iterations 1-2 through 13-14
@@ -137,89 +191,104 @@ module duc_cordic (
     localparam int CROSS = (FIRST + SECOND < WIDTH) ? FIRST + SECOND : WIDTH - 1;
     logic signed [WIDTH-1:0] x_prior;
     logic signed [WIDTH-1:0] y_prior;
-    logic first_up;
-    logic second_up;
+    logic signed [WIDTH-1:0] x_shifted;
+    logic signed [WIDTH-1:0] y_shifted;
+    logic signed [WIDTH-1:0] x_first_up;
+    logic signed [WIDTH-1:0] x_second_up;
+    logic signed [WIDTH-1:0] x_same;
+    logic signed [WIDTH-1:0] y_first_up;
+    logic signed [WIDTH-1:0] y_second_up;
+    logic signed [WIDTH-1:0] y_same;
 
     assign x_prior = x_stage[stage - 1];
     assign y_prior = y_stage[stage - 1];
-    logic first_down;
-    logic second_down;
-    logic x_correction;
-    logic y_correction;
+    assign x_shifted = x_prior >>> FIRST;
+    assign y_shifted = y_prior >>> FIRST;
 
-    assign first_up = direction_stage[stage - 1][1];
-    assign second_up = direction_stage[stage - 1][0];
-    assign first_down = ~first_up;
-    assign second_down = ~second_up;
+    // Spread each direction copy over its half of the lane
+    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : spread
+      turn_t x_copy;
+      turn_t y_copy;
+
+      assign x_copy = x_turn[stage - 1][bit_index / HALF];
+      assign y_copy = y_turn[stage - 1][bit_index / HALF];
+      assign x_first_up[bit_index] = x_copy.first_up;
+      assign x_second_up[bit_index] = x_copy.second_up;
+      assign x_same[bit_index] = x_copy.same;
+      assign y_first_up[bit_index] = y_copy.first_up;
+      assign y_second_up[bit_index] = y_copy.second_up;
+      assign y_same[bit_index] = y_copy.same;
+    end
 
     // Keep the first iteration as addends: x1 = x + x_addend + first_up, y1 = y + y_addend + !first_up
     logic [WIDTH-1:0] x_addend;
     logic [WIDTH-1:0] y_addend;
 
-    assign x_addend = first_up ? ~(y_prior >>> FIRST) : (y_prior >>> FIRST);
-    assign y_addend = first_up ? (x_prior >>> FIRST) : ~(x_prior >>> FIRST);
+    assign x_addend = y_shifted ^ x_first_up;
+    assign y_addend = x_shifted ^ ~y_first_up;
 
-    // Find the carry out of the bits that the second shift drops, so the floor stays exact
+    // Find the carry out of the bits that the second shift drops, so the floor
+    // stays exact. Both directions are summed from the flops and the direction
+    // only selects, to keep its fanout off the carry chain.
+    logic x_low_carry_up;
+    logic x_low_carry_down;
+    logic y_low_carry_up;
+    logic y_low_carry_down;
     logic x_low_carry;
     logic y_low_carry;
 
-    assign x_low_carry = 1'(({1'b0, x_prior[SECOND-1:0]} + {1'b0, x_addend[SECOND-1:0]} + (SECOND + 1)'(first_up)) >> SECOND);
-    assign y_low_carry = 1'(({1'b0, y_prior[SECOND-1:0]} + {1'b0, y_addend[SECOND-1:0]} + (SECOND + 1)'(first_down)) >> SECOND);
+    assign x_low_carry_up = 1'(({1'b0, x_prior[SECOND-1:0]} + {1'b0, ~y_shifted[SECOND-1:0]} + (SECOND + 1)'(1)) >> SECOND);
+    assign x_low_carry_down = 1'(({1'b0, x_prior[SECOND-1:0]} + {1'b0, y_shifted[SECOND-1:0]}) >> SECOND);
+    assign y_low_carry_up = 1'(({1'b0, y_prior[SECOND-1:0]} + {1'b0, x_shifted[SECOND-1:0]}) >> SECOND);
+    assign y_low_carry_down = 1'(({1'b0, y_prior[SECOND-1:0]} + {1'b0, ~x_shifted[SECOND-1:0]} + (SECOND + 1)'(1)) >> SECOND);
+    assign x_low_carry = y_first_up[0] ? x_low_carry_up : x_low_carry_down;
+    assign y_low_carry = x_first_up[0] ? y_low_carry_up : y_low_carry_down;
 
     // Add both iterations in one carry-propagate adder
     logic [WIDTH-1:0] x_second_shift;
     logic [WIDTH-1:0] x_cross_shift;
     logic [WIDTH-1:0] y_second_shift;
     logic [WIDTH-1:0] y_cross_shift;
+    logic x_correction;
+    logic y_correction;
     logic signed [WIDTH-1:0] x_next;
     logic signed [WIDTH-1:0] y_next;
 
-    assign x_second_shift = second_up ? ~(y_prior >>> SECOND) : (y_prior >>> SECOND);
-    assign x_cross_shift = (first_up == second_up) ? ~(x_prior >>> CROSS) : (x_prior >>> CROSS);
-    assign y_second_shift = second_up ? (x_prior >>> SECOND) : ~(x_prior >>> SECOND);
-    assign y_cross_shift = (first_up == second_up) ? ~(y_prior >>> CROSS) : (y_prior >>> CROSS);
-    assign x_correction = second_up ^ y_low_carry;
-    assign y_correction = second_down ^ x_low_carry;
+    assign x_second_shift = (y_prior >>> SECOND) ^ x_second_up;
+    assign x_cross_shift = (x_prior >>> CROSS) ^ x_same;
+    assign y_second_shift = (x_prior >>> SECOND) ^ ~y_second_up;
+    assign y_cross_shift = (y_prior >>> CROSS) ^ y_same;
+    assign x_correction = x_second_up[0] ^ y_low_carry;
+    assign y_correction = !y_second_up[0] ^ x_low_carry;
     assign x_next = x_prior + x_addend + x_second_shift + x_cross_shift
-                  + WIDTH'(first_up) + WIDTH'(second_up) + WIDTH'(x_correction);
+                  + WIDTH'(x_first_up[0]) + WIDTH'(x_second_up[0]) + WIDTH'(x_correction);
     assign y_next = y_prior + y_addend + y_second_shift + y_cross_shift
-                  + WIDTH'(first_down) + WIDTH'(second_down) + WIDTH'(y_correction);
+                  + WIDTH'(!y_first_up[0]) + WIDTH'(!y_second_up[0]) + WIDTH'(y_correction);
 
     always_ff @(posedge clk) begin
       x_stage[stage] <= x_next;
       y_stage[stage] <= y_next;
     end
-
-    // Direction bits for the next stage
-    if (stage < 8) begin : angle_ahead
-      logic signed [ANGLE_WIDTH-1:0] angle_middle;
-      logic signed [ANGLE_WIDTH-1:0] angle_next;
-
-      assign angle_middle = z_stage[stage - 1] >= 0 ? z_stage[stage - 1] - arctangent(2 * stage - 1)
-                                                    : z_stage[stage - 1] + arctangent(2 * stage - 1);
-      assign angle_next = angle_middle >= 0 ? angle_middle - arctangent(2 * stage)
-                                            : angle_middle + arctangent(2 * stage);
-
-      always_ff @(posedge clk) begin
-        direction_stage[stage] <= {z_stage[stage - 1] >= 0, angle_middle >= 0};
-        z_stage[stage] <= angle_next;
-      end
-    end else begin : angle_last
-      always_ff @(posedge clk) begin
-        direction_stage[stage] <= {z_stage[stage - 1] >= 0, 1'b0};
-      end
-    end
   end
 
   // Last iteration with the rounding half added
+  logic signed [WIDTH-1:0] x_last_mask;
+  logic signed [WIDTH-1:0] y_last_mask;
+
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : last_spread
+    assign x_last_mask[bit_index] = x_last_up[bit_index / HALF];
+    assign y_last_mask[bit_index] = !y_last_up[bit_index / HALF];
+  end
+
+  logic [WIDTH-1:0] x_last_addend;
+  logic [WIDTH-1:0] y_last_addend;
+
+  assign x_last_addend = (y_stage[8] >>> 15) ^ x_last_mask;
+  assign y_last_addend = (x_stage[8] >>> 15) ^ y_last_mask;
+
   always_ff @(posedge clk) begin
-    if (direction_stage[8][1]) begin
-      x_stage[9] <= x_stage[8] - (y_stage[8] >>> 15) + WIDTH'(2);
-      y_stage[9] <= y_stage[8] + (x_stage[8] >>> 15) + WIDTH'(2);
-    end else begin
-      x_stage[9] <= x_stage[8] + (y_stage[8] >>> 15) + WIDTH'(2);
-      y_stage[9] <= y_stage[8] - (x_stage[8] >>> 15) + WIDTH'(2);
-    end
+    x_stage[9] <= x_stage[8] + x_last_addend + WIDTH'(x_last_up[0]) + WIDTH'(2);
+    y_stage[9] <= y_stage[8] + y_last_addend + WIDTH'(!y_last_up[0]) + WIDTH'(2);
   end
 
   function automatic logic [15:0] saturate(input logic [WIDTH-3:0] value);

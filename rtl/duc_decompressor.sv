@@ -76,6 +76,7 @@ module duc_decompressor (
   transfer_t    scale_q;
   logic         skid_valid;
   transfer_t    skid_q;
+  logic         port_clk;
   logic         port_valid;
   transfer_t    port_q;
   logic         push;
@@ -198,14 +199,10 @@ module duc_decompressor (
     end
   end
 
-  // Scale and fold mu-law steps ahead of the adder, sign-extend BFP mantissas
+  // Pass mu-law codes on as they are, sign-extend BFP mantissas
   for (genvar lane = 0; lane < 8; lane++) begin : g_unpack_lane_value
-    logic [7:0]  code;
-    logic [12:0] scaled;
-
-    assign code = lane_raw[lane][7:0];
-    assign scaled = 13'({1'b1, code[3:0], 1'b1}) << code[6:4];
-    assign lane_magnitude[lane] = (entry_q[245:244] == 2'd3) ? ({1'b0, scaled} ^ {14{code[7]}}) : {{4{lane_raw[lane][9]}}, lane_raw[lane]};
+    assign lane_magnitude[lane] = (entry_q[245:244] == 2'd3) ? {6'b0, lane_raw[lane][7:0]}
+                                                             : {{4{lane_raw[lane][9]}}, lane_raw[lane]};
   end
 
   always_ff @(posedge clk_core) begin
@@ -220,16 +217,23 @@ module duc_decompressor (
     end
   end
 
-  // Expand mu-law codes. The folded step is scaled or ~scaled, so one adder
-  // forms scaled - 33 or 33 - scaled = ~scaled + 34.
+  // Expand mu-law codes segment by segment. In segment x the magnitude is
+  // (t << (x + 1)) + 33 * (2^x - 1), and a negative value is taken as
+  // ~(magnitude - 1), so each segment adds only a constant to t and no carry
+  // runs across the whole value.
+  function automatic logic [13:0] expand_mulaw(input logic [7:0] code);
+    logic [13:0] value;
+    value = '0;
+    for (int segment = 0; segment < 8; segment++) begin
+      if (code[6:4] == 3'(segment)) begin
+        value = (14'(code[3:0]) << (segment + 1)) + 14'(33 * ((1 << segment) - 1)) - 14'(code[7]);
+      end
+    end
+    return value ^ {14{code[7]}};
+  endfunction
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_expand_lane
-    logic        sign;
-    logic [13:0] expanded;
-
-    assign sign = unpack_magnitude[lane][13];
-    assign expanded = unpack_magnitude[lane] + (sign ? 14'd34 : 14'h3FDF);
-
-    assign lane_value[lane] = unpack_mulaw ? expanded : unpack_magnitude[lane];
+    assign lane_value[lane] = unpack_mulaw ? expand_mulaw(unpack_magnitude[lane][7:0]) : unpack_magnitude[lane];
   end
 
   // Mark the value bits that must match the sign for the shift to fit
@@ -321,16 +325,26 @@ module duc_decompressor (
     end
   end
 
+  // Load the skid register on every push. While it holds a transfer the
+  // pipeline stalls, so nothing overwrites it, and ifft_tx_ready stays out of
+  // its enable.
   always_ff @(posedge clk_core) begin
-    if (port_load) begin
-      port_q <= skid_valid ? skid_q : scale_q;
+    if (push) begin
+      skid_q <= scale_q;
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!port_load && push) begin
-      skid_q <= scale_q;
-    end
+  // Load the port register through a clock gate. ifft_tx_ready then reaches
+  // one enable pin, not the enables of every port flop.
+  duc_clock_gate u_port_gate (
+    .clk         (clk_core),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_q <= skid_valid ? skid_q : scale_q;
   end
 
   // Drive the IFFT port from flops

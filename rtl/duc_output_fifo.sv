@@ -87,16 +87,18 @@ module duc_output_fifo (
     end
   end
 
-  // Words stored or in flight; an overflowed word leaves the count
+  // Words stored or in flight; an overflowed word leaves the count. An
+  // admission arrives here one cycle after its acceptance, so the free-word
+  // check adds the one still on its way.
   always_ff @(posedge clk_core) begin
     if (write_clear) begin
       admitted <= '0;
-    end else if (write_open) begin
+    end else begin
       admitted <= admitted + 8'(word_admit) - 8'(overflow);
     end
   end
 
-  assign word_space = 8'(admitted - read_pointer_core) < 8'd128;
+  assign word_space = 8'(admitted + 8'(word_admit) - read_pointer_core) < 8'd128;
 
   // Words arrive at most every other cycle, so a registered full flag is current
   always_ff @(posedge clk_core) begin

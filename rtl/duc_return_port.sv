@@ -27,7 +27,6 @@ module duc_return_port (
   assign open = rst_n & ~smp_reset & settings_valid;
   assign ifft_rx_ready = ready & open;
   assign accept = ifft_rx_valid & ifft_rx_ready;
-  assign word_admit = accept;
 
   // Offer a slot every other cycle while a FIFO word is free
   always_ff @(posedge clk) begin
@@ -40,6 +39,11 @@ module duc_return_port (
     rx_c0_sample <= ifft_rx_c0_data;
     rx_c1_sample <= ifft_rx_c1_data;
   end
+
+  // Hand the admission to the FIFO count from the input register, a cycle
+  // late, so that ifft_rx_valid drives no adder. The FIFO adds it back into
+  // the free-word check in that cycle.
+  assign word_admit = rx_valid;
 
   // Latch the symbol exponents; the new value applies to its own transfer
   always_ff @(posedge clk) begin
