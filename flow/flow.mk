@@ -28,22 +28,49 @@ define flow_stage
 		|| { tail -n 30 $(FLOW_BUILD)/$(FLOW_BLOCK)_$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan place layout-picture check-floorplan
+# Rewrite a stage's checksum only when the content of its inputs or its
+# command changes, so that the stage is redone for new content and not for a
+# new date. The checksum is taken when the inputs have been made.
+FLOW_SUMS = $(FLOW_BUILD)/sums
+define flow_sum
+	@mkdir -p $(FLOW_SUMS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+endef
+
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/floorplan.tcl \
+	flow/$(FLOW_BLOCK)/pins.csv
+PLACE_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_floorplan.odb $(FLOW_CONSTRAINTS) $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/place.tcl \
+	flow/$(FLOW_BLOCK)/pins.csv
+PICTURE_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_place.def $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/picture.tcl
+
+.PHONY: floorplan place layout-picture check-floorplan flow-sums
 
 floorplan: $(FLOW_BUILD)/$(FLOW_BLOCK)_floorplan.odb
 place: $(FLOW_BUILD)/$(FLOW_BLOCK)_place.odb $(FLOW_BUILD)/$(FLOW_BLOCK)_place.png
+flow-sums:
 
-$(FLOW_BUILD)/$(FLOW_BLOCK)_floorplan.odb: $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(FLOW_SCRIPTS) \
-		flow/$(FLOW_BLOCK)/floorplan.tcl flow/$(FLOW_BLOCK)/pins.csv
+$(FLOW_SUMS)/floorplan: $(FLOORPLAN_INPUTS) flow-sums
+	$(call flow_sum,$(FLOORPLAN_INPUTS),$(PNR_RUN) $(FLOW_ENV))
+
+$(FLOW_SUMS)/place: $(PLACE_INPUTS) flow-sums
+	$(call flow_sum,$(PLACE_INPUTS),$(PNR_RUN) $(FLOW_ENV))
+
+$(FLOW_SUMS)/picture: $(PICTURE_INPUTS) flow-sums
+	$(call flow_sum,$(PICTURE_INPUTS),$(OPENROAD))
+
+$(FLOW_BUILD)/$(FLOW_BLOCK)_floorplan.odb: $(FLOW_SUMS)/floorplan
 	$(call flow_stage,floorplan)
 
-$(FLOW_BUILD)/$(FLOW_BLOCK)_place.odb: $(FLOW_BUILD)/$(FLOW_BLOCK)_floorplan.odb $(FLOW_CONSTRAINTS) $(FLOW_SCRIPTS) \
-		flow/$(FLOW_BLOCK)/place.tcl
+$(FLOW_BUILD)/$(FLOW_BLOCK)_place.odb: $(FLOW_SUMS)/place
 	$(call flow_stage,place)
 	@grep -A4 "^clock .*WNS" $(FLOW_BUILD)/$(FLOW_BLOCK)_place.log
 
+# The DEF comes with the database
+$(FLOW_BUILD)/$(FLOW_BLOCK)_place.def: $(FLOW_BUILD)/$(FLOW_BLOCK)_place.odb
+
 # Draw the placed layout from its DEF
-$(FLOW_BUILD)/$(FLOW_BLOCK)_place.png: $(FLOW_BUILD)/$(FLOW_BLOCK)_place.odb flow/$(FLOW_BLOCK)/picture.tcl
+$(FLOW_BUILD)/$(FLOW_BLOCK)_place.png: $(FLOW_SUMS)/picture
 	@QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FLOW_BUILD)/$(FLOW_BLOCK)_place.def) IMAGE=$(abspath $@) \
 		RESULTS=$(abspath $(FLOW_BUILD)) FLOW_HOME=$(FLOW_HOME) \
 		$(OPENROAD) -no_init -exit flow/$(FLOW_BLOCK)/picture.tcl > $(FLOW_BUILD)/$(FLOW_BLOCK)_picture.log 2>&1 \
@@ -56,3 +83,5 @@ check-floorplan: $(FLOW_BUILD)/$(FLOW_BLOCK)_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/$(FLOW_BLOCK)_floorplan.def \
 		--placed $(FLOW_BUILD)/$(FLOW_BLOCK)_place.def --pins flow/$(FLOW_BLOCK)/pins.csv \
 		--settings flow/$(FLOW_BLOCK)/setup.tcl --lef $(FLOW_LEF)
+
+-include flow/route.mk

@@ -13,20 +13,37 @@ SCAN_FLOPS = re.compile(r"^SDFHx\d_ASAP7_75t_")
 BAND_CELLS = re.compile(r"^(SDFH|DFFH|BUF|INV|HB)")
 FIXED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+SCAN_CHAINS = 8
+SCAN_BALANCE = 0.10
+CLOCK_PORTS = {"clk_core", "clk_fh", "clk_smp", "clk_cfg"}
+LOCKUPS = re.compile(r"^DLLx\d_ASAP7_75t_")
+CLOCK_GATES = re.compile(r"^ICGx\d")
+REPEATERS = re.compile(r"^(BUF|INV|HB)")
+SYNC_STAGE = "sync_stage"
+RESET_SYNC = "sync_release"
+# Fan-out above which a net of the scan enable counts as unbuffered
+SCAN_ENABLE_FANOUT = 128
 
 
-def read_lef_sizes(paths):
+def read_lef(paths):
     sizes = {}
+    outputs = {}
     for path in paths:
         name = None
+        pin = None
         with open(path) as stream:
             for line in stream:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     name = words[1]
+                    outputs[name] = set()
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
+                elif name and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                    outputs[name].add(pin)
+    return sizes, outputs
 
 
 def statements(text, section):
@@ -96,6 +113,11 @@ def read_def(path):
             members = [word for word in members if word != region.group(1)]
         groups[words[1]] = {"members": set(members), "region": region.group(1) if region else None}
     design["groups"] = groups
+
+    nets = {}
+    for entry in statements(text, "NETS"):
+        nets[entry.split()[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+    design["nets"] = nets
 
     special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
     design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|\+ SHAPE \S+)?\s(M\d+)\s", special.group(1))) if special else set()
@@ -277,6 +299,211 @@ def check_scan(check, placed):
                  f"{len(scan)} scan, {len(plain)} plain, {len(kept)} reset synchronizer flops kept")
 
 
+class Netlist:
+    def __init__(self, design, outputs):
+        self.masters = {name: c["master"] for name, c in design["components"].items()}
+        self.outputs = outputs
+        self.pins = {}
+        self.cell_pins = {}
+        self.loads = {}
+        self.ports = {}
+        self.port_net = {}
+        for net, pins in design["nets"].items():
+            for owner, pin in pins:
+                if owner == "PIN":
+                    self.ports.setdefault(net, []).append(pin)
+                    self.port_net[pin] = net
+                else:
+                    self.pins[(owner, pin)] = net
+                    self.cell_pins.setdefault(owner, {})[pin] = net
+                    if pin not in outputs.get(self.masters.get(owner), ()):
+                        self.loads.setdefault(net, []).append((owner, pin))
+        self.drivers = {}
+        for (owner, pin), net in self.pins.items():
+            if pin in outputs.get(self.masters[owner], ()):
+                self.drivers[net] = (owner, pin)
+
+    def output_net(self, owner):
+        for pin in self.outputs.get(self.masters[owner], ()):
+            if (owner, pin) in self.pins:
+                return self.pins[(owner, pin)]
+        return None
+
+    def clock_tree(self, net, cache):
+        """Clock port at the mux that heads the tree of a clock net"""
+        seen = []
+        while net is not None and net not in cache:
+            seen.append(net)
+            driver = self.drivers.get(net)
+            if driver is None:
+                net = None
+                break
+            owner = driver[0]
+            master = self.masters[owner]
+            if CLOCK_GATES.match(master):
+                net = self.pins.get((owner, "CLK"))
+            elif REPEATERS.match(master):
+                net = self.pins.get((owner, "A"))
+            else:
+                ports = [port for pin, input_net in self.cell_pins[owner].items()
+                         if pin not in self.outputs.get(master, ()) for port in self.ports.get(input_net, [])
+                         if port in CLOCK_PORTS]
+                cache[net] = ports[0] if len(ports) == 1 else None
+        tree = cache.get(net) if net is not None else None
+        for name in seen:
+            cache[name] = tree
+        return tree
+
+
+def check_scan_chains(check, placed, outputs):
+    netlist = Netlist(placed, outputs)
+    masters = netlist.masters
+    scan_flops = {name for name, master in masters.items() if SCAN_FLOPS.match(master)}
+
+    # Find the gate in front of each scan output
+    gates = {}
+    gated = []
+    for port in (name for name in placed["pins"] if name.startswith("scan_out[")):
+        net = netlist.port_net.get(port)
+        driver = netlist.drivers.get(net)
+        while driver and REPEATERS.match(masters[driver[0]]):
+            driver = netlist.drivers.get(netlist.pins.get((driver[0], "A")))
+        if driver:
+            gates[driver[0]] = port
+            inputs = [netlist.pins.get((driver[0], pin)) for pin in ("A", "B")]
+            gated.append(any("test_mode" in netlist.ports.get(net, []) for net in inputs))
+        else:
+            gated.append(False)
+
+    def scan_loads(net):
+        found = []
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for owner, pin in netlist.loads.get(current, []):
+                master = masters[owner]
+                if pin == "SI" and owner in scan_flops:
+                    found.append(("flop", owner))
+                elif pin == "D" and LOCKUPS.match(master):
+                    found.append(("lockup", owner))
+                elif owner in gates:
+                    found.append(("gate", owner))
+                elif REPEATERS.match(master):
+                    stack.append(netlist.output_net(owner))
+        return found
+
+    # Trace each chain from its scan input
+    chains = {}
+    broken = []
+    inputs = sorted((name for name in placed["pins"] if name.startswith("scan_in[")),
+                    key=lambda name: int(re.search(r"\[(\d+)\]", name).group(1)))
+    for port in inputs:
+        index = port[len("scan_in"):]
+        net = netlist.port_net.get(port)
+        cells = []
+        visited = set()
+        while True:
+            loads = scan_loads(net)
+            if len(loads) != 1:
+                broken.append(f"{port} after {len(cells)} cells: {len(loads)} scan loads")
+                break
+            kind, owner = loads[0]
+            if kind == "gate":
+                if gates[owner] != "scan_out" + index:
+                    broken.append(f"{port} ends on {gates[owner]}")
+                else:
+                    chains[port] = cells
+                break
+            if owner in visited:
+                broken.append(f"{port} loops at {owner}")
+                break
+            visited.add(owner)
+            cells.append((kind, owner))
+            net = netlist.pins.get((owner, "QN" if kind == "flop" else "Q"))
+    check.expect(len(inputs) == SCAN_CHAINS and len(chains) == SCAN_CHAINS and not broken,
+                 f"{SCAN_CHAINS} scan chains from scan_in[i] to scan_out[i]",
+                 f"{len(chains)} of {len(inputs)} traced" + (f", {broken[0]}" if broken else ""))
+    check.expect(len(gated) == SCAN_CHAINS and all(gated), "scan outputs gated by test_mode",
+                 f"{sum(gated)} of {len(gated)}")
+    if not chains:
+        return
+
+    on_chains = [owner for cells in chains.values() for kind, owner in cells if kind == "flop"]
+    check.expect(len(on_chains) == len(set(on_chains)) and set(on_chains) == scan_flops,
+                 "every scan flop on exactly one chain",
+                 f"{len(set(on_chains))} of {len(scan_flops)} scan flops on chains")
+
+    lengths = [sum(kind == "flop" for kind, _ in cells) for cells in chains.values()]
+    spread = (max(lengths) - min(lengths)) / max(lengths)
+    check.expect(spread <= SCAN_BALANCE, f"chain lengths within {100 * SCAN_BALANCE:.0f}%",
+                 f"{min(lengths)} to {max(lengths)} flops, {100 * spread:.1f}%")
+
+    # Each change of tree passes a lockup latch clocked by the launching tree
+    cache = {}
+    def tree(owner):
+        return netlist.clock_tree(netlist.pins.get((owner, "CLK")), cache)
+    faults = []
+    changes = 0
+    for port, cells in chains.items():
+        previous = None
+        latches = []
+        for kind, owner in cells:
+            if kind == "lockup":
+                latches.append(owner)
+                continue
+            if tree(owner) is None:
+                faults.append(f"{owner} on no clock tree")
+            if previous is not None:
+                launch, capture = tree(previous), tree(owner)
+                if launch != capture:
+                    changes += 1
+                    if not latches:
+                        faults.append(f"{port}: {launch} to {capture} at {owner} without a lockup")
+                    elif any(tree(latch) != launch for latch in latches):
+                        faults.append(f"{port}: lockup {latches[0]} not on the launching tree {launch}")
+                elif latches:
+                    faults.append(f"{port}: lockup {latches[0]} within {launch}")
+            previous = owner
+            latches = []
+    lockups = sum(kind == "lockup" for cells in chains.values() for kind, _ in cells)
+    check.expect(not faults, "a lockup latch at each change of clock tree",
+                 f"{changes} changes, {lockups} lockups" + (f", {faults[0]}" if faults else ""))
+
+    # A synchronizer stage may drive only the next stage and scan inputs
+    ends = [cells[-1][1] for cells in chains.values() if cells]
+    ends += [before for cells in chains.values() for (_, before), (kind, _) in zip(cells, cells[1:])
+             if kind == "lockup"]
+    first_stages = [owner for owner in ends if SYNC_STAGE in owner]
+    check.expect(len(chains) and all(chains.values()) and not first_stages,
+                 "no chain ends, or meets a lockup, on a synchronizer stage",
+                 first_stages[0].replace("\\", "") if first_stages else "")
+    resets = [owner for cells in chains.values() for _, owner in cells if RESET_SYNC in owner]
+    check.expect(not resets, "reset synchronizers off the chains", resets[0].replace("\\", "") if resets else "")
+
+    # The scan enable reaches only SE pins, through buffers of its own
+    stack = [netlist.port_net.get("scan_en")]
+    widest = 0
+    strangers = []
+    sinks = 0
+    while stack:
+        net = stack.pop()
+        loads = netlist.loads.get(net, [])
+        widest = max(widest, len(loads))
+        for owner, pin in loads:
+            if REPEATERS.match(masters[owner]):
+                stack.append(netlist.output_net(owner))
+            elif pin == "SE":
+                sinks += 1
+            else:
+                strangers.append(f"{owner}/{pin}")
+    check.expect(not strangers and widest <= SCAN_ENABLE_FANOUT, "scan_en has its own buffer tree",
+                 f"{sinks} SE pins, largest fan-out {widest}" + (f", also drives {strangers[0]}" if strangers else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
@@ -289,7 +516,7 @@ def main():
 
     check = Checker()
     print("reading views", flush=True)
-    sizes = read_lef_sizes(args.lef)
+    sizes, outputs = read_lef(args.lef)
     settings = read_settings(args.settings)
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
@@ -301,6 +528,7 @@ def main():
     check_macros(check, placed, sizes)
     check_settings(check, settings, placed)
     check_scan(check, placed)
+    check_scan_chains(check, placed, outputs)
 
     if check.failures:
         print(f"check_floorplan: {check.failures} failed", flush=True)

@@ -51,4 +51,9 @@ reason = "held buses of the settings and status channels, loaded on the far side
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after the first global placement"
+reason = "the layout stitches the scan chains after the first global placement, with a lockup latch at each change of clock tree, and gates each scan_out with test_mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at each change of clock tree in a scan chain, transparent while the launching clock is low, so the capturing tree may be early or late by half a period"

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_verilog $::env(NETLIST)
 link_design $design
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 
 # Swap scan flops first, so that the outline is sized with them
 swap_scan_flops scan_en
@@ -81,6 +81,7 @@ foreach name $fifo_macros bank {0 1} {
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
 }
 set fifo_left [expr {$core_right - $fifo_width}]
+check_macros {R0 MY}
 
 # Place the north pins in plan order at ten M5 tracks where they fit
 set plan [read_pin_plan $block_dir/pins.csv]
@@ -136,5 +137,6 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -off
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
+check_supplies VDD VSS floorplan
 
 save_stage $results ${design}_floorplan

@@ -5,7 +5,7 @@ set block_dir [file normalize [file dirname [info script]]]
 set flow_dir [file dirname $block_dir]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set results $::env(RESULTS)
-foreach library {scan pins band report} { source $flow_dir/lib/$library.tcl }
+foreach library {scan pins band report checks} { source $flow_dir/lib/$library.tcl }
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
@@ -50,3 +50,15 @@ set supply_pin_layer M7
 # Placement
 set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*}
+
+# Scan
+set scan_chains 8
+set scan_balance 0.10
+set scan_band 2.16
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
+# A lockup makes a path between two trees in functional mode too, through
+# the next flop's SI. Change trees only where the functional constraints bound
+# the crossing, which leaves out clk_fh and clk_smp.
+set scan_lockup_pairs {{clk_core clk_fh} {clk_core clk_smp} {clk_core clk_cfg} {clk_fh clk_cfg} {clk_smp clk_cfg}}
+set scan_end_excluded *sync_stage*
