@@ -1,0 +1,37 @@
+Runs
+====
+
+One row a run that decided something. WNS and TNS are setup figures at SS with
+5% OCV and 3% uncertainty, clk_core first. Hold, overflow and DRC come with the
+clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `Half-band length from the first synthesis <2026-12-25-taps-sweep.rst>`_
+     - 3bb797a
+     - synthesis
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 36,965 to 41,175 cells
+   * - `First placement at the real clock <2026-12-25-first-placement.rst>`_
+     - 28dc7e4
+     - global placement
+     - +40.2 (all clocks met)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 44,425 cells, 54.5%
