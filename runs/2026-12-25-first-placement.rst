@@ -68,9 +68,9 @@ Figures of this run:
    * - Placed standard cells
      - 44,425, plus 3,014 taps and end caps and 10 macros
    * - Core
-     - 191.16 x 95.58 um (2:1)
+     - 196.56 x 98.28 um (2:1), die 198.72 x 102.60 um
    * - Utilization at floorplan and after placement
-     - 53.2% and 54.5%
+     - 52.8% and 54.5%
    * - Scan chains
      - 8 of 1,411 to 1,412 flops, 3 lockup latches
    * - scan_en tree

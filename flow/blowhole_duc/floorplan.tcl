@@ -55,8 +55,12 @@ set entry_height 33.6
 set entry_macros [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? [$inst getName] : [continue]}
 }]]
+# The fourth column moves 0.08 um east, so that its pin edge lies 28.8 um (200 M4
+# pin pitches) from the second column's and its pins meet the M3 and M5 tracks
+# as the second column's do. Without it the router shorts M4 wires to the
+# macro's supply stripes.
 set column_x [list 0.0 [expr {$entry_width + $entry_channel}] \
-  [expr {2 * $entry_width + $entry_channel}] [expr {3 * $entry_width + 2 * $entry_channel}]]
+  [expr {2 * $entry_width + $entry_channel}] [expr {3 * $entry_width + 2 * $entry_channel + 0.08}]]
 set column_orientation {MY R0 MY R0}
 foreach name $entry_macros index {0 1 2 3 4 5 6 7} {
   set carrier [expr {$index / 4}]

@@ -1,0 +1,71 @@
+# Clock tree, routing and finishing stages
+
+SHIFT_SDC ?= constraints/$(FLOW_BLOCK)_shift.sdc
+ROUTE_THREADS ?= $(THREADS)
+KLAYOUT ?= klayout
+FINAL = $(FLOW_BUILD)/$(FLOW_BLOCK)_final
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LAYOUT_ENV = $(FLOW_ENV) SHIFT_SDC=$(abspath $(SHIFT_SDC))
+LAYOUT_SCRIPTS = $(FLOW_SCRIPTS) $(SHIFT_SDC)
+
+# Run one stage with the given thread count and keep its log
+define layout_stage
+	@mkdir -p $(FLOW_BUILD)
+	@echo "flow: $(1) of $(FLOW_BLOCK), $(2) threads, log in $(FLOW_BUILD)/$(FLOW_BLOCK)_$(1).log"
+	@$(LAYOUT_ENV) FLOW_THREADS=$(2) $(PNR_RUN) flow/$(FLOW_BLOCK)/$(1).tcl > $(FLOW_BUILD)/$(FLOW_BLOCK)_$(1).log 2>&1 \
+		|| { tail -n 30 $(FLOW_BUILD)/$(FLOW_BLOCK)_$(1).log; exit 1; }
+endef
+
+.PHONY: clock route finish layout clock-skew hold-buffer-share
+
+clock: $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb
+route: $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb
+finish: $(FINAL).odb $(FINAL).gds $(FINAL).png
+layout: finish
+
+$(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb: $(FLOW_BUILD)/$(FLOW_BLOCK)_place.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) \
+		flow/$(FLOW_BLOCK)/clock.tcl
+	$(call layout_stage,clock,$(THREADS))
+	@sed -n '/^scene /,/^shift_fast /p' $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.log
+
+$(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb: $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) \
+		flow/$(FLOW_BLOCK)/route.tcl
+	$(call layout_stage,route,$(ROUTE_THREADS))
+	@sed -n '/^scene /,/^shift_fast /p' $(FLOW_BUILD)/$(FLOW_BLOCK)_route.log | tail -n 5
+
+$(FINAL).odb $(FINAL).def $(FINAL).v: $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb flow/$(FLOW_BLOCK)/setup.tcl \
+		flow/$(FLOW_BLOCK)/finish.tcl
+	$(call layout_stage,finish,$(THREADS))
+
+# Merge the cell layouts into the final DEF. The register files have no drawn
+# view and stay empty cells.
+$(FINAL).gds: $(FINAL).def flow/lib/merge_gds.py
+	@echo "flow: GDS of $(FLOW_BLOCK), log in $(FLOW_BUILD)/$(FLOW_BLOCK)_gds.log"
+	@$(KLAYOUT) -zz -rd def_file=$(abspath $(FINAL).def) -rd top=$(FLOW_BLOCK) -rd out=$(abspath $@) \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fakeregfile_.*' \
+		-rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_LEF)" \
+		-rd gds="$(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)" \
+		-r flow/lib/merge_gds.py > $(FLOW_BUILD)/$(FLOW_BLOCK)_gds.log 2>&1 \
+		|| { tail -n 20 $(FLOW_BUILD)/$(FLOW_BLOCK)_gds.log; exit 1; }
+	@tail -n 1 $(FLOW_BUILD)/$(FLOW_BLOCK)_gds.log
+
+# Draw the final layout from its DEF
+$(FINAL).png: $(FINAL).def flow/$(FLOW_BLOCK)/picture.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FINAL).def) IMAGE=$(abspath $@) \
+		RESULTS=$(abspath $(FLOW_BUILD)) FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -no_init -exit flow/$(FLOW_BLOCK)/picture.tcl > $(FLOW_BUILD)/$(FLOW_BLOCK)_final_picture.log 2>&1 \
+		|| { tail -n 20 $(FLOW_BUILD)/$(FLOW_BLOCK)_final_picture.log; exit 1; }
+	@echo "flow: picture in $@"
+
+# Measure skew and insertion delay, and the hold-buffer share, on a layout
+MEASURE_DEF ?= $(FINAL).def
+
+clock-skew:
+	@$(LAYOUT_ENV) DEF=$(abspath $(MEASURE_DEF)) $(PNR_RUN) scripts/clock_skew.tcl \
+		> $(FLOW_BUILD)/$(FLOW_BLOCK)_clock_skew.log 2>&1; status=$$?; \
+		grep -E '^(tree|cfg|core|fh|smp) |^clock_skew:' $(FLOW_BUILD)/$(FLOW_BLOCK)_clock_skew.log; exit $$status
+
+hold-buffer-share:
+	@$(LAYOUT_ENV) DEF=$(abspath $(MEASURE_DEF)) $(PNR_RUN) scripts/hold_buffer_share.tcl \
+		> $(FLOW_BUILD)/$(FLOW_BLOCK)_hold_buffer_share.log 2>&1; status=$$?; \
+		grep -E '^(mode|func|shift|overall) |^hold_buffer_share:' $(FLOW_BUILD)/$(FLOW_BLOCK)_hold_buffer_share.log; exit $$status

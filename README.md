@@ -30,8 +30,8 @@ done yet.
 | Size | about 50,000 cells | 40,991 synthesized at TAPS = 39 (the longest allowed) | first placement, 28dc7e4 |
 | Sustained output | at most 1.08 core cycles per sample | 1.000 | bench run `test=capacity`, 28dc7e4 |
 | Return port to FIFO write | at most 26 core cycles | 22 by design | RTL, 28dc7e4 |
-| Utilization | 53% at the floorplan | 53.2% (54.5% placed) | first placement, 28dc7e4 |
-| Outline | 2:1, long edge north | core 191.16 x 95.58 um | first placement, 28dc7e4 |
+| Utilization | 53% at the floorplan | 52.8% (54.5% placed) | first placement, 28dc7e4 |
+| Outline | 2:1, long edge north | core 196.56 x 98.28 um | first placement, 28dc7e4 |
 | SLVT share | at most 35% of cells | 3.1% synthesized, 4.0% placed | first placement, 28dc7e4 |
 | Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockups | first placement, 28dc7e4 |
 | Skew per domain at SS | 80 ps | not measured (no clock tree yet) | |
