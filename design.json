@@ -27,7 +27,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10,
       "target_ns": 10
     }
   ],
@@ -75,6 +75,7 @@
       "+test=carrier",
       "+test=reset_alone +seed=1",
       "+test=reset_alone +seed=2",
+      "+test=reset_sweep",
       "+test=reset_together",
       "+test=reset_transfer"
     ]

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Testbench runs in Verilator, and optionally in Poppy
+# Testbench runs in Verilator, and optionally in the four-state simulator of tools/
 set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
@@ -17,6 +17,7 @@ runs=(
   "+test=carrier"
   "+test=reset_alone +seed=1"
   "+test=reset_alone +seed=2"
+  "+test=reset_sweep"
   "+test=reset_together"
   "+test=reset_transfer"
 )
@@ -48,8 +49,8 @@ if ! diff -rq "$build/vectors" tests/cases/vectors > /dev/null; then
 fi
 
 simulator=verilator
-if [ "${1:-}" = "--poppy" ]; then
-  simulator=poppy
+if [ "${1:-}" = "--four-state" ]; then
+  simulator=four-state
 fi
 
 # Build
@@ -72,7 +73,7 @@ for run in "${runs[@]}"; do
   if [ $simulator = verilator ]; then
     timeout 120 "$build/obj/bench" +verilator+seed+1 $run +period_ns=0.941176 > "$log" 2>&1
   else
-    timeout 600 poppy sim -f "$build/files.f" --top tb_blowhole_duc --threads 4 $run +period_ns=0.941176 > "$log" 2>&1
+    tools/simulate.sh "$build/files.f" tb_blowhole_duc "$log" $run +period_ns=0.941176
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   if [ "$(grep '^BENCH' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
@@ -86,10 +87,10 @@ done
 printf 'all runs %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
 
 # Random start state: all four resets at the minimum length from a random state
-if [ $simulator = poppy ]; then
+if [ $simulator = four-state ]; then
   log="$build/random_start.log"
-  timeout 600 poppy sim -f "$build/files.f" --top tb_blowhole_duc --threads 4 --two-state=random:7 \
-    --two-state-module blowhole_duc +test=reset_together +period_ns=0.941176 > "$log" 2>&1
+  tools/simulate.sh --random-start 7 blowhole_duc "$build/files.f" tb_blowhole_duc "$log" \
+    +test=reset_together +period_ns=0.941176
   if [ "$(grep '^BENCH' "$log" | tail -1)" = "BENCH PASS" ]; then
     passed=$((passed + 1))
     echo "PASS random start (reset_together)"

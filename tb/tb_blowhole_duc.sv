@@ -31,6 +31,7 @@ module tb_blowhole_duc;
   logic clk_smp = 0;
   logic clk_cfg = 0;
   logic scan_clk = 0;
+  logic test_mode = 0;
   logic rst_core_n = 1;
   logic rst_fh_n = 1;
   logic rst_smp_n = 1;
@@ -82,7 +83,7 @@ module tb_blowhole_duc;
     .cfg_ack(cfg_ack), .cfg_rdata(cfg_rdata),
     .clk_core(clk_core), .clk_fh(clk_fh), .clk_smp(clk_smp), .clk_cfg(clk_cfg),
     .rst_core_n(rst_core_n), .rst_fh_n(rst_fh_n), .rst_smp_n(rst_smp_n), .rst_cfg_n(rst_cfg_n),
-    .scan_clk(scan_clk), .scan_en(1'b0), .test_mode(1'b0), .scan_in(8'h00), .scan_out(scan_out)
+    .scan_clk(scan_clk), .scan_en(1'b0), .test_mode(test_mode), .scan_in(8'h00), .scan_out(scan_out)
   );
 
   // Run settings
@@ -102,24 +103,28 @@ module tb_blowhole_duc;
   // Port guards for the reset checks
   int guard_errors [5];
 
+  // Earliest opening: a far notice ends after two flops, ifft_rx_ready takes one edge more, and
+  // clk_cfg must see a release and raise the settings request on its third edge
   tb_port_guard #(.NAME("fh_tready")) fh_guard (
-    .window(3),
-    .clk(clk_fh), .enable(guards_on), .port_out(fh_tready), .own_rst_n(rst_fh_n),
-    .far_rst_n(rst_core_n), .errors(guard_errors[0]));
+    .clk(clk_fh), .cfg_clk(clk_cfg), .enable(guards_on), .window(3), .open_edges(3), .settle_edges(3),
+    .port_out(fh_tready), .own_rst_n(rst_fh_n), .far_rst_n(rst_core_n && rst_cfg_n), .cfg_rst_n(rst_cfg_n),
+    .errors(guard_errors[0]));
   tb_port_guard #(.NAME("ifft_tx_valid")) tx_guard (
-    .clk(clk_core), .enable(guards_on), .window(flip == 3 ? 0 : 3), .port_out(ifft_tx_valid), .own_rst_n(rst_core_n),
-    .far_rst_n(rst_fh_n), .errors(guard_errors[1]));
+    .clk(clk_core), .cfg_clk(clk_cfg), .enable(guards_on), .window(3), .open_edges(3), .settle_edges(3),
+    .port_out(ifft_tx_valid), .own_rst_n(rst_core_n), .far_rst_n(rst_cfg_n), .cfg_rst_n(rst_cfg_n),
+    .errors(guard_errors[1]));
   tb_port_guard #(.NAME("ifft_rx_ready")) rx_guard (
-    .window(3),
-    .clk(clk_core), .enable(guards_on), .port_out(ifft_rx_ready), .own_rst_n(rst_core_n),
-    .far_rst_n(rst_smp_n), .errors(guard_errors[2]));
+    .clk(clk_core), .cfg_clk(clk_cfg), .enable(guards_on), .window(3), .open_edges(flip == 16 ? 40 : 4),
+    .settle_edges(3), .port_out(ifft_rx_ready), .own_rst_n(rst_core_n), .far_rst_n(rst_smp_n && rst_cfg_n),
+    .cfg_rst_n(rst_cfg_n), .errors(guard_errors[2]));
   tb_port_guard #(.NAME("dac_valid")) dac_guard (
-    .clk(clk_smp), .enable(guards_on), .window(3), .port_out(dac_valid), .own_rst_n(flip == 4 ? 1'b0 : rst_smp_n),
-    .far_rst_n(rst_core_n), .errors(guard_errors[3]));
+    .clk(clk_smp), .cfg_clk(clk_cfg), .enable(guards_on), .window(3), .open_edges(3),
+    .settle_edges(flip == 17 ? 30 : 3), .port_out(dac_valid), .own_rst_n(flip == 4 ? 1'b0 : rst_smp_n),
+    .far_rst_n(rst_core_n && rst_cfg_n), .cfg_rst_n(rst_cfg_n), .errors(guard_errors[3]));
   tb_port_guard #(.NAME("cfg_ack")) cfg_guard (
-    .window(3),
-    .clk(clk_cfg), .enable(guards_on), .port_out(cfg_ack), .own_rst_n(rst_cfg_n),
-    .far_rst_n(1'b1), .errors(guard_errors[4]));
+    .clk(clk_cfg), .cfg_clk(clk_cfg), .enable(guards_on), .window(3), .open_edges(0), .settle_edges(0),
+    .port_out(cfg_ack), .own_rst_n(rst_cfg_n), .far_rst_n(1'b1), .cfg_rst_n(rst_cfg_n),
+    .errors(guard_errors[4]));
 
   task automatic fail(input string message);
     errors++;
@@ -167,6 +172,13 @@ module tb_blowhole_duc;
   initial begin
     #($urandom_range(9000) / 1000.0);
     forever #(cfg_period / 2) clk_cfg = ~clk_cfg;
+  end
+
+  // scan_clk runs in step with clk_cfg, so the register port master serves in test mode too
+  always @(clk_cfg) begin
+    if (test_mode && flip != 18) begin
+      scan_clk = clk_cfg;
+    end
   end
 
   // Vectors
@@ -356,6 +368,7 @@ module tb_blowhole_duc;
 
   always @(negedge rst_fh_n) begin
     fh_reset_seen = 1;
+    fh_tlast_after_reset = -1;
   end
 
   // IFFT engine: checks ifft_tx against the expected entries
@@ -372,6 +385,10 @@ module tb_blowhole_duc;
   real core_rise_time;
   real core_fall_time;
   int fh_beats_before_reset;
+  int tx_fh_edges = 0;
+  int tx_fh_late_starts = 0;
+  real tx_last_time = 0;
+  bit tx_fh_new_seen = 0;
   logic [1:0] tx_last_group;
   logic tx_last_carrier;
   logic [8:0] tx_last_prb;
@@ -475,6 +492,23 @@ module tb_blowhole_duc;
         index = tx_queue[carrier][tx_pointer[carrier]];
         continues = tx_matches(index, 0) && int'(tx_mem[index][159:144]) < fh_beats_before_reset;
       end
+
+      // Entries read before the fronthaul notice go out whole, at most three after the window
+      if (continues && ifft_tx_group == 0) begin
+        if (tx_fh_new_seen) begin
+          fail($sformatf("IFFT entry carrier %0d prb %0d from before rst_fh_n starts after new entries",
+                         carrier, ifft_tx_prb));
+        end
+        if (tx_fh_edges > 3) begin
+          tx_fh_late_starts++;
+          $display("%0t ns: carrier %0d entry prb %0d read before rst_fh_n starts %0d core edges after the pin fell",
+                   $realtime, carrier, ifft_tx_prb, tx_fh_edges);
+          if (tx_fh_late_starts > (flip == 3 ? 0 : 3)) begin
+            fail($sformatf("%0d entries started on ifft_tx more than 3 core edges after rst_fh_n fell",
+                           tx_fh_late_starts));
+          end
+        end
+      end
       if (!continues) begin
         int position;
         position = tx_find_resync(carrier);
@@ -500,6 +534,9 @@ module tb_blowhole_duc;
                    beat_index, fh_accept_time[beat_index], (position - tx_pointer[carrier]) / 3);
         end
         tx_pointer[carrier] = position;
+        if (tx_resync[carrier] == RESYNC_FH) begin
+          tx_fh_new_seen = 1;
+        end
         tx_force_sos[carrier] = tx_resync[carrier] != RESYNC_SKIP;
         tx_resync[carrier] = RESYNC_NONE;
         if (!tx_force_sos[carrier]) begin
@@ -542,20 +579,32 @@ module tb_blowhole_duc;
   endtask
 
 
+  always @(negedge rst_fh_n) begin
+    tx_fh_edges = 0;
+    tx_fh_late_starts = 0;
+    tx_fh_new_seen = 0;
+  end
+
   always @(posedge clk_core) begin
+    if (tx_fh_edges < 1000000) begin
+      tx_fh_edges++;
+    end
     if (ifft_tx_valid && ifft_tx_ready && rst_core_n && guards_on) begin
       tx_check();
     end
+    if (ifft_tx_valid && ifft_tx_ready) begin
+      tx_last_time = $realtime;
+    end
 
-    // Valid and its data must hold until taken
-    if (tx_held && rst_core_n && rst_fh_n) begin
+    // Valid and its data must hold until taken, through a fronthaul reset too
+    if (tx_held && rst_core_n && rst_cfg_n) begin
       if (!ifft_tx_valid) begin
         fail("ifft_tx_valid fell before the transfer was taken");
       end else if ({ifft_tx_carrier, ifft_tx_sos, ifft_tx_group, ifft_tx_prb, ifft_tx_data} !== tx_held_word) begin
         fail("ifft_tx data changed before the transfer was taken");
       end
     end
-    tx_held = ifft_tx_valid && !ifft_tx_ready && rst_core_n && rst_fh_n && guards_on;
+    tx_held = ifft_tx_valid && !ifft_tx_ready && rst_core_n && rst_cfg_n && guards_on;
     tx_held_word = {ifft_tx_carrier, ifft_tx_sos, ifft_tx_group, ifft_tx_prb, ifft_tx_data};
 
     // Ready pattern, with optional long stalls
@@ -605,6 +654,8 @@ module tb_blowhole_duc;
   int rx_action_done;
   bit rx_taken_last;
   bit rx_wait_after_smp;
+  int rx_budget = -1;
+  real rx_accept_time = 0;
   int rx_index_of [0:DEPTH];
   longint core_cycles;
 
@@ -627,6 +678,10 @@ module tb_blowhole_duc;
         dac_wait_smp = 0;
       end
       rx_accepted++;
+      rx_accept_time = $realtime;
+      if (rx_budget > 0) begin
+        rx_budget--;
+      end
       rx_next++;
       if (rx_loop && rx_next >= rx_total) begin
         rx_next = 0;
@@ -635,7 +690,7 @@ module tb_blowhole_duc;
     end else begin
       present = ifft_rx_valid;
     end
-    if (!present && rx_enable && !rx_pause && rx_next < rx_total) begin
+    if (!present && rx_enable && !rx_pause && rx_budget != 0 && rx_next < rx_total) begin
       word = rx_word(rx_next);
       present = (word[75:73] != 2 || rx_action_done >= rx_next) && $urandom_range(99) >= rx_gap_percent;
     end
@@ -731,14 +786,14 @@ module tb_blowhole_duc;
     if (dac_gap_check && dac_started && dac_ready && !dac_valid && dac_pointer < dac_total) begin
       fail($sformatf("gap in the DAC stream after word %0d", dac_pointer));
     end
-    if (dac_held && rst_smp_n && rst_core_n) begin
+    if (dac_held && rst_smp_n && rst_core_n && rst_cfg_n) begin
       if (!dac_valid) begin
         fail("dac_valid fell before the word was taken");
       end else if (dac_data !== dac_held_word) begin
         fail("dac_data changed before the word was taken");
       end
     end
-    dac_held = dac_valid && !dac_ready && rst_smp_n && rst_core_n && guards_on;
+    dac_held = dac_valid && !dac_ready && rst_smp_n && rst_core_n && rst_cfg_n && guards_on;
     dac_held_word = dac_data;
     if (dac_drop_at_end && dac_pointer >= dac_total) begin
       dac_ready <= 0;
@@ -1198,6 +1253,163 @@ module tb_blowhole_duc;
     end
   endtask
 
+  // Underflow seen from the pins: a running stream, dac_ready high and dac_valid low
+  bit uf_model_on = 0;
+  bit uf_running = 0;
+  int uf_expected = 0;
+  real dac_rise_time = 0;
+
+  always @(posedge dac_valid) begin
+    dac_rise_time = $realtime;
+  end
+
+  always @(posedge clk_smp) begin
+    if (uf_model_on) begin
+      if (dac_valid) begin
+        uf_running = 1;
+      end else if (uf_running && dac_ready) begin
+        uf_running = 0;
+        uf_expected++;
+      end
+    end
+  end
+
+  task automatic expect_status_counter(input logic [7:0] addr, input logic [15:0] value, input string what);
+    logic [31:0] seen;
+    int polls;
+    polls = 0;
+    do begin
+      #50;
+      cfg_read_register(addr, seen);
+      polls++;
+    end while (seen[15:0] !== value && polls < 8);
+    if (seen !== {16'h0, value}) begin
+      fail($sformatf("%s read 0x%0x, expected 0x%0x", what, seen, value));
+    end
+  endtask
+
+  // Offer a burst of return transfers and time the stream start from the first acceptance
+  task automatic offer_burst(input int count, output real accept_time);
+    int accepted_before;
+    accepted_before = rx_accepted;
+    rx_budget = count;
+    wait (rx_accepted > accepted_before);
+    accept_time = rx_accept_time;
+    wait (rx_budget == 0);
+  endtask
+
+  task automatic wait_stream_idle();
+    real start;
+    start = $realtime;
+    while ((uf_running || dac_valid) && $realtime - start < 3000) begin
+      @(posedge clk_smp);
+    end
+    #(20 + $urandom_range(40));
+  endtask
+
+  task automatic test_underflow_latency();
+    logic [31:0] value;
+    logic [15:0] base;
+    real bound;
+    real delay [$];
+    real shortest;
+    real longest;
+    int trials;
+    bound = 26.0 * core_period + 6.0 * smp_period;
+
+    $display("%0t ns: DAC starvation, threshold and return latency", $realtime);
+    rx_budget = 0;
+    start_rx_set("mix", 1);
+    #300;
+    cfg_read_register(UNDERFLOW_COUNT, value);
+    base = value[15:0];
+    uf_expected = flip == 19 ? 1 : 0;
+    uf_running = 0;
+    uf_model_on = 1;
+
+    // Threshold 1: each burst starts the stream, which underflows once it has drained
+    trials = 24;
+    for (int trial = 0; trial < trials; trial++) begin
+      real accepted;
+      real seen;
+      dac_ready_percent = trial % 3 == 2 ? 60 : 100;
+      offer_burst(1 + $urandom_range(3), accepted);
+      wait (dac_rise_time > accepted || $realtime - accepted > bound + 50.0);
+      seen = dac_rise_time - accepted + (flip == 15 && trial % 2 == 1 ? core_period : 0.0);
+      if (dac_rise_time <= accepted || seen > bound) begin
+        fail($sformatf("DAC stream not started %.3f ns after the acceptance, bound %.3f ns", seen, bound));
+      end
+      delay.push_back(seen);
+      dac_ready_percent = 100;
+      wait_stream_idle();
+    end
+
+    // A fixed write latency leaves only the clk_smp phase: every start lies within one period
+    shortest = delay.min()[0];
+    longest = delay.max()[0];
+    $display("%0t ns: stream start %.3f to %.3f ns after acceptance over %0d bursts", $realtime, shortest,
+             longest, trials);
+    if (longest - shortest >= smp_period) begin
+      fail($sformatf("stream start spread %.3f ns exceeds one clk_smp period: return latency not fixed",
+                     longest - shortest));
+    end
+    for (int latency = 1; latency <= 26; latency++) begin
+      for (int edges = 0; edges <= 6; edges++) begin
+        real low;
+        low = real'(latency) * core_period + real'(edges) * smp_period;
+        if (shortest > low && longest <= low + smp_period) begin
+          $display("%0t ns: starts fit a latency of %0d core cycles and %0d more clk_smp edges", $realtime,
+                   latency, edges);
+        end
+      end
+    end
+
+    // Below the threshold the stream must stay idle
+    for (int threshold = 3; threshold <= 6; threshold += 3) begin
+      real accepted;
+      real last;
+      cfg_write_register(FIFO_THRESHOLD, threshold);
+      wait_settings(3'b100);
+      offer_burst(threshold - 1, accepted);
+      #(bound + 100.0);
+      if (dac_rise_time > accepted) begin
+        fail($sformatf("DAC stream started with %0d words, threshold %0d", threshold - 1, threshold));
+      end
+      offer_burst(1, last);
+      wait (dac_rise_time > last || $realtime - last > bound + 50.0);
+      if (dac_rise_time <= last || dac_rise_time - last > bound) begin
+        fail($sformatf("DAC stream not started at threshold %0d", threshold));
+      end
+      wait_stream_idle();
+    end
+    expect_status_counter(UNDERFLOW_COUNT, base + 16'(uf_expected), "UNDERFLOW_COUNT");
+    #150;
+    expect_register(STATUS, 32'h1);
+
+    // A sustained stream runs without underflow, and shows as running
+    cfg_write_register(FIFO_THRESHOLD, 16);
+    wait_settings(3'b100);
+    rx_budget = -1;
+    #1500;
+    cfg_read_register(STATUS, value);
+    if (value[2:0] !== 3'b101) begin
+      fail($sformatf("STATUS 0x%0x while the stream runs, expected 0x5", value));
+    end
+    rx_pause = 1;
+    wait_stream_idle();
+    expect_status_counter(UNDERFLOW_COUNT, base + 16'(uf_expected), "UNDERFLOW_COUNT after the sustained stream");
+    $display("%0t ns: %0d underflows counted", $realtime, uf_expected);
+    uf_model_on = 0;
+
+    // rst_smp_n clears the count and the flag
+    reset_smp_alone();
+    wait_settings(3'b111);
+    expect_status_counter(UNDERFLOW_COUNT, 0, "UNDERFLOW_COUNT after rst_smp_n");
+    expect_register(STATUS, 0);
+    rx_pause = 0;
+    wait_rx_words(20000);
+  endtask
+
   task automatic test_carrier();
     bring_up();
     dac_ready_percent = 100;
@@ -1209,6 +1421,8 @@ module tb_blowhole_duc;
     if (!dac_switched) begin
       fail("carrier 1 disable never showed in the DAC words");
     end
+    run_rx_check_set("boundary");
+    test_underflow_latency();
   endtask
 
   // Registers: reset values, masks, read-only, unmapped, protocol, counters in flight
@@ -1334,6 +1548,21 @@ module tb_blowhole_duc;
     if (cfg_acks != cfg_requests) begin
       fail($sformatf("%0d requests, %0d acknowledges", cfg_requests, cfg_acks));
     end
+
+    // In test mode scan_clk clocks every domain: each settings transfer must land
+    $display("%0t ns: test mode, settings to every domain on scan_clk", $realtime);
+    guards_on = 0;
+    rx_pause = 1;
+    fh_enable = 0;
+    #500;
+    @(negedge clk_cfg);
+    test_mode = 1;
+    cfg_write_register(PRB_COUNT, 200);
+    cfg_write_register(CONTROL, 2);
+    cfg_write_register(FIFO_THRESHOLD, 20);
+    wait_settings(3'b111);
+    expect_register(PRB_COUNT, 200);
+    expect_register(FIFO_THRESHOLD, 20);
   endtask
 
   function automatic int entries_written_before(input real limit);
@@ -1351,7 +1580,7 @@ module tb_blowhole_duc;
 
   // Resets in mid-traffic
   task automatic reset_fh_alone();
-    fh_beats_before_reset = fh_next;
+    fh_beats_before_reset = flip == 14 ? 0 : fh_next;
     tx_resync[0] = RESYNC_FH;
     tx_resync[1] = RESYNC_FH;
     pulse_reset(4'b0001, RESET_NS);
@@ -1522,7 +1751,226 @@ module tb_blowhole_duc;
     check_counters(0);
   endtask
 
+  // One-sided resets of the two-clock stores, swept over the far clock's phase
+  localparam int SWEEP_PHASES = 8;
+
+  task automatic wait_far_phase(input int far, input int step);
+    real period;
+    case (far)
+      0: begin
+        @(posedge clk_fh);
+        period = fh_period;
+      end
+      1: begin
+        @(posedge clk_core);
+        period = core_period;
+      end
+      default: begin
+        @(posedge clk_smp);
+        period = smp_period;
+      end
+    endcase
+    #(period * (real'(step) + 0.37) / real'(SWEEP_PHASES));
+  endtask
+
+  task automatic wait_tx_quiet(input real quiet_ns);
+    real start;
+    start = $realtime;
+    while ($realtime - tx_last_time < quiet_ns && $realtime - start < 20000) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_dac_quiet(input real quiet_ns);
+    real start;
+    real last;
+    start = $realtime;
+    last = $realtime;
+    while ($realtime - last < quiet_ns && $realtime - start < 20000) begin
+      @(posedge clk_smp);
+      if (dac_valid) begin
+        last = $realtime;
+      end
+    end
+  endtask
+
+  // Stop the source of a store and let it drain
+  task automatic empty_entry_buffer();
+    fh_enable = 0;
+    tx_ready_percent = 100;
+    wait (!fh_tvalid);
+    wait_tx_quiet(150);
+  endtask
+
+  task automatic empty_output_fifo();
+    rx_pause = 1;
+    dac_ready_percent = 100;
+    wait (!ifft_rx_valid);
+    wait_dac_quiet(150);
+  endtask
+
+  // Stall the sink of a store until it holds many words
+  task automatic fill_entry_buffer();
+    fh_enable = 1;
+    tx_ready_percent = 0;
+    #(400 + $urandom_range(300));
+  endtask
+
+  task automatic fill_output_fifo();
+    rx_pause = 0;
+    dac_ready_percent = 0;
+    #(400 + $urandom_range(100));
+  endtask
+
+  // Offer data again shortly before the reset pin rises, so it is there at the first edge after
+  task automatic offer_before_release(input real fall_time);
+    #(RESET_NS - 4.0 - ($realtime - fall_time));
+    fh_enable = 1;
+    rx_pause = 0;
+    tx_ready_percent = 100;
+    dac_ready_percent = 100;
+  endtask
+
+  function automatic string fill_state(input bit full);
+    string state;
+    state = "empty";
+    if (full) begin
+      state = "holding data";
+    end
+    return state;
+  endfunction
+
+  task automatic sweep_fh_reset(input int step, input int state);
+    real fall_time;
+    string what [3];
+    what = '{"empty", "draining", "stalled"};
+    if (state == 0) begin
+      empty_entry_buffer();
+      load_fh_set("traffic");
+    end else begin
+      fill_entry_buffer();
+      if (state == 1) begin
+        tx_ready_percent = 100;
+        #($urandom_range(20));
+      end
+    end
+    wait_far_phase(1, step);
+    $display("%0t ns: rst_fh_n at core phase %0d/%0d, entry buffer %s", $realtime, step, SWEEP_PHASES,
+             what[state]);
+    fall_time = $realtime;
+    fork
+      reset_fh_alone();
+      begin
+        if (state == 2) begin
+          tx_ready_percent = 0;
+        end
+        offer_before_release(fall_time);
+        if (state == 2) begin
+          tx_ready_percent = 0;
+          #(100 + $urandom_range(100));
+          tx_ready_percent = 100;
+        end
+      end
+    join
+  endtask
+
+  task automatic sweep_core_reset(input int step, input int store, input bit full);
+    real fall_time;
+    if (!full) begin
+      if (store == 0) begin
+        empty_entry_buffer();
+      end else begin
+        empty_output_fifo();
+      end
+    end else if (store == 0) begin
+      fill_entry_buffer();
+      tx_ready_percent = step % 2 == 0 ? 100 : 0;
+    end else begin
+      fill_output_fifo();
+      dac_ready_percent = step % 2 == 0 ? 100 : 0;
+    end
+    wait_far_phase(store == 0 ? 0 : 2, step);
+    if (store == 0) begin
+      $display("%0t ns: rst_core_n at fh phase %0d/%0d, entry buffer %s", $realtime, step, SWEEP_PHASES,
+               fill_state(full));
+    end else begin
+      $display("%0t ns: rst_core_n at smp phase %0d/%0d, output FIFO %s", $realtime, step, SWEEP_PHASES,
+               fill_state(full));
+    end
+    fall_time = $realtime;
+    fork
+      reset_core_alone();
+      offer_before_release(fall_time);
+    join
+  endtask
+
+  task automatic sweep_smp_reset(input int step, input bit full);
+    real fall_time;
+    if (!full) begin
+      empty_output_fifo();
+    end else begin
+      fill_output_fifo();
+      dac_ready_percent = step % 2 == 0 ? 100 : 0;
+    end
+    wait_far_phase(1, step);
+    $display("%0t ns: rst_smp_n at core phase %0d/%0d, output FIFO %s", $realtime, step, SWEEP_PHASES,
+             fill_state(full));
+    fall_time = $realtime;
+    fork
+      reset_smp_alone();
+      offer_before_release(fall_time);
+    join
+  endtask
+
+  task automatic test_reset_sweep();
+    bring_up();
+    load_fh_set("traffic");
+    program_fh();
+    start_rx_set("mix");
+    tx_ready_percent = 100;
+    dac_ready_percent = 100;
+    fh_enable = 1;
+    #500;
+    for (int step = 0; step < SWEEP_PHASES; step++) begin
+      for (int state = 0; state < 3; state++) begin
+        sweep_fh_reset(step, state);
+        wait_settings(3'b111);
+        #300;
+      end
+      for (int store = 0; store < 2; store++) begin
+        for (int full = 0; full < 2; full++) begin
+          sweep_core_reset(step, store, full);
+          wait_settings(3'b111);
+          #300;
+        end
+      end
+      for (int full = 0; full < 2; full++) begin
+        sweep_smp_reset(step, full);
+        wait_settings(3'b111);
+        #300;
+      end
+    end
+
+    // Both streams must run to the end after the last reset
+    fh_enable = 1;
+    rx_pause = 0;
+    tx_ready_percent = 100;
+    dac_ready_percent = 100;
+    wait_tx_done(60000);
+    wait_rx_words(60000);
+    $display("%0t ns: %0d IFFT transfers and %0d DAC words checked", $realtime, tx_seen, dac_seen);
+  endtask
+
   // Resets during a settings transfer, at every offset
+  function automatic int rx_cfg_mem_threshold();
+    for (int i = 1; i <= int'(rx_cfg_mem[0]); i++) begin
+      if (rx_cfg_mem[i][39:32] == FIFO_THRESHOLD) begin
+        return int'(rx_cfg_mem[i][7:0]);
+      end
+    end
+    return 32;
+  endfunction
+
   task automatic steady_window(input logic [63:0] word, input string what);
     dac_steady_word = word ^ 64'(flip == 13);
     #600;
@@ -1583,19 +2031,51 @@ module tb_blowhole_duc;
       end
     end
 
-    // rst_smp_n swept across a threshold transfer; the stream must restart
-    for (int offset = 0; offset < 8; offset++) begin
+    // rst_smp_n swept across a threshold transfer; the stream restarts on the last threshold written
+    for (int offset = 0; offset < 16; offset++) begin
+      int threshold;
+      threshold = offset % 2 == 0 ? 100 : 4;
       fork
-        cfg_write_register(FIFO_THRESHOLD, 8 + offset);
+        cfg_write_register(FIFO_THRESHOLD, threshold);
         begin
           @(posedge cfg_req);
           #(5.0 * real'(offset) + real'($urandom_range(999)) / 1000.0);
           pulse_reset(4'b0100, RESET_NS);
+          rx_at_segment = rx_accepted;
+          dac_threshold = threshold;
+          dac_first_pending = 1;
         end
       join
       wait_settings(3'b111);
-      expect_register(FIFO_THRESHOLD, 8 + offset);
+      expect_register(FIFO_THRESHOLD, threshold);
       steady_window(steady[0], $sformatf("rst_smp_n %0d ns into a transfer", 5 * offset));
+    end
+    cfg_write_register(FIFO_THRESHOLD, rx_cfg_mem_threshold());
+
+    // rst_fh_n swept across a fronthaul transfer; the last PRB_COUNT written decides what is dropped
+    load_fh_set("lastwrite");
+    program_fh();
+    tx_ready_percent = 100;
+    for (int offset = 0; offset < 16; offset++) begin
+      cfg_write_register(PRB_COUNT, 100);
+      wait_settings(3'b001);
+      fork
+        cfg_write_register(PRB_COUNT, 50);
+        begin
+          @(posedge cfg_req);
+          #(5.0 * real'(offset) + real'($urandom_range(999)) / 1000.0);
+          pulse_reset(4'b0001, RESET_NS);
+        end
+      join
+      wait_settings(3'b111);
+      expect_register(PRB_COUNT, 50);
+      load_fh_set("lastwrite");
+      counter_base = '{0, 0, 0, 0};
+      run_fh_set();
+      wait_tx_done(5000);
+      #300;
+      $display("%0t ns: rst_fh_n %0d ns into a transfer, %0d IFFT transfers", $realtime, 5 * offset, tx_seen);
+      check_counters(0);
     end
 
     // rst_cfg_n, readback, then rst_core_n: applied must stay equal to readback
@@ -1620,8 +2100,12 @@ module tb_blowhole_duc;
 
   // Watchdog
   initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) begin
+      name = "workload";
+    end
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
-      watchdog_ns = 150000.0;
+      watchdog_ns = name == "reset_sweep" ? 400000.0 : 150000.0;
     end
     #(watchdog_ns);
     fail($sformatf("watchdog: %s still running", test_name));
@@ -1664,6 +2148,7 @@ module tb_blowhole_duc;
       "registers": test_registers();
       "carrier": test_carrier();
       "reset_alone": test_reset_alone();
+      "reset_sweep": test_reset_sweep();
       "reset_together": test_reset_together();
       "reset_transfer": test_reset_transfer();
       default: fail($sformatf("no run named %s", test_name));

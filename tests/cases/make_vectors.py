@@ -151,6 +151,45 @@ def constant_transfers(rng, count, sample, exponent):
             for n in range(count)]
 
 
+def boundary_transfers(rng, count, segment=40):
+    """DC levels whose half-band sums sit exactly on the rounding point: C x 8192 = 4974.5 x 2^16."""
+    levels = (8192, -8192, 24576, -24576)
+    transfers = []
+    for n in range(count):
+        if n % segment == 0:
+            exponents = (rng.randrange(3), rng.randrange(3))
+            values = [rng.choice(levels) for _ in range(4)]
+        c0 = (values[0] >> exponents[0], values[1] >> exponents[0])
+        c1 = (values[2] >> exponents[1], values[3] >> exponents[1])
+        transfers.append((c0, c1, exponents[0], exponents[1], int(n % segment == 0), 0))
+    return transfers
+
+
+def rounding_amplitudes(coefficient, residues=(32766, 32767, 32768, 32769)):
+    """Impulse heights A with coefficient x A at a given residue mod 2^16, next to the rounding point."""
+    heights = []
+    for residue in residues:
+        divisor = math.gcd(coefficient, 1 << 16)
+        if residue % divisor:
+            continue
+        modulus = (1 << 16) // divisor
+        height = (residue // divisor) * pow(coefficient // divisor, -1, modulus) % modulus
+        heights += [h for h in range(height - (1 << 16), 1 << 16, modulus) if -32767 <= h <= 32767][:1]
+    return heights
+
+
+def impulse_transfers(rng, taps, spacing=24):
+    """Single impulses whose odd-phase products land one or two LSB from the rounding point."""
+    heights = sorted({h for c in model.halfband_taps(taps) for h in rounding_amplitudes(c)})
+    lanes = [rng.sample(heights, len(heights)) for _ in range(4)]
+    transfers = []
+    for index in range(len(heights)):
+        for n in range(spacing):
+            values = [lane[index] if n == 0 else 0 for lane in lanes]
+            transfers.append(((values[0], values[1]), (values[2], values[3]), 0, 0, int(n == 0), 0))
+    return transfers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--taps", type=int, default=39)
@@ -222,6 +261,15 @@ def main():
     primary = both[:enable_at] + again[enable_at:]
     alternative = alone[:enable_at] + again[enable_at:]
     return_set(folder, "toggle", taps, toggle, transfers, primary, alternative)
+
+    # DC levels on the rounding point of both half-band phases, then impulses beside it
+    boundary = default_settings(FIFO_THRESHOLD=16)
+    count = 640
+    transfers = boundary_transfers(rng, count)
+    transfers += impulse_transfers(rng, taps)
+    count = len(transfers)
+    words = run_path(taps, boundary, transfers, [[1] * count] * 2)
+    return_set(folder, "boundary", taps, boundary, transfers, words)
 
 
 if __name__ == "__main__":
