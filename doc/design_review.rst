@@ -4,8 +4,11 @@ Blowhole-DUC design review
 
 Before design work, the plan was reviewed against the requirements alone. Each finding below was shown with a
 concrete failing case and checked against the plan and the ASAP7 views. The plan was fixed as stated, and the
-specification carries the fixes. A status of "planned" means that the test or run is defined but has
-not yet passed. A test named test=NAME is a run of the top-level testbench ``tb/tb_blowhole_duc.sv``.
+specification carries the fixes. A test named test=NAME is a run of the top-level testbench
+``tb/tb_blowhole_duc.sv`` with +test=NAME. Every run has the port guards of ``tb/tb_port_guard.sv`` on the five
+handshake outputs (``fh_tready``, ``ifft_tx_valid``, ``ifft_rx_ready``, ``dac_valid`` and ``cfg_ack``), and every
+reset that a run tests is 80 ns long, the specification's minimum. A status of "covered" means that the named runs
+exist and pass on the current RTL, and "planned" means that the run or script comes with the clock tree and routing.
 
 Findings
 ========
@@ -27,18 +30,20 @@ Findings
      - high
      - Both phases carry the gain compensation, and the centre tap is a constant listed with the odd phase in the
        specification (its value was corrected again by the second review).
-     - test=tone: a constant and a single tone on one carrier, NCO at 0 and at +200 MHz,
-       bit-exact against the model, with the image at fs/2 at the stopband level
-     - planned
+     - test=carrier, sets dc (a constant, NCO at 0) and tone (a tone moved to +200 MHz) on carrier 0 with the
+       image at fs/2 below the stopband level, and sets unity0 and unity90 (unity gain within 3 LSB), all
+       bit-exact against the model
+     - covered
    * - R2
      - Carrier 1 is disabled after an output of (9000, -4000). Its gated registers hold that value, and the combiner
        adds it as an offset to every carrier-0 sample. When carrier 1 is enabled again, 16 stale inputs in its delay
        line spoil 32 outputs.
      - medium
-     - The combiner adds only enabled carriers, and an enable clears the carrier's delay line, pipeline and NCO
-       phase first.
-     - test=carrier_toggle: carrier 1 disabled and enabled again in mid-traffic, against the model
-     - planned
+     - The combiner adds only enabled carriers, every carrier output is masked by its valid, and an enable clears
+       the carrier's delay line, NCO phase and valid bits first.
+     - test=carrier, sets toggle (carrier 1 disabled and enabled again in mid-traffic) and dc (carrier 1 disabled
+       but fed), against the model
+     - covered
    * - R3
      - After rst_core_n alone, the return port opened about one cycle after release, while the settings arrived
        20 to 250 ns later, so tens of transfers ran on the default NCO words. After rst_fh_n, packets in the first
@@ -47,9 +52,11 @@ Findings
      - high
      - A domain's ports stay closed until its first complete settings transfer after reset has landed. A clk_cfg
        reset returns every domain to defaults and sends the defaults to all of them.
-     - test=reset_alone: each reset alone in mid-traffic with data offered in the first cycle after release,
-       against the model with the programmed settings. test=registers: rst_cfg_n, readback, then rst_core_n.
-     - planned
+     - test=reset_alone +seed=1 and +seed=2: each reset alone at a random phase in mid-traffic, with data offered
+       throughout, against the model with the programmed settings. test=reset_transfer: rst_core_n and rst_cfg_n
+       at 16 offsets across a core settings transfer, rst_smp_n and rst_fh_n across their own, then rst_cfg_n,
+       readback and rst_core_n.
+     - covered
    * - R4
      - The output FIFO is empty with both pointers at 10. rst_core_n zeroes the write pointer, and a clk_smp edge
        captures the new Gray value before the reset notice. The read side sees 0 against 10, reads a stale word of
@@ -59,10 +66,11 @@ Findings
      - The far side sees the other side's reset pin through a notice and stops reading, writing and capturing.
        The reset side holds its pointers for 16 of its own cycles before zeroing them. A reset never changes the
        held data of a settings or status channel.
-     - test=reset_transfer_sweep: each reset with its assertion swept over every phase of the far clock, store
-       empty and not empty, with an assertion that no valid appears after the other side's pin falls beyond the
-       closing window. test=reset_min_length.
-     - planned
+     - test=reset_sweep: rst_fh_n, rst_core_n (against either store) and rst_smp_n, each falling at 8 phases of
+       the far clock with the store empty or holding data and data offered just before release, checked against
+       the model and by the port guards. test=reset_together: all four resets at once, from the start state and
+       in mid-traffic. test=registers: counters read while they count are never torn and never go back.
+     - covered
    * - R5
      - rst_fh_n falls 1.0 ns after a clk_fh edge. ``fh_tready`` is still high at the next edge, the MAC completes a
        beat, and the ingress drops it as it resets. The same happened at ``ifft_rx_ready``, and at the far side of a
@@ -71,10 +79,11 @@ Findings
      - Every ready and valid output is gated after its flop by its own domain's reset, the far-side notice of its
        store and the settings-applied flag. The specification states the delay from each reset pin to each port
        closing and opening.
-     - The handshake checker in test=reset_alone, test=reset_min_length and test=reset_transfer_sweep, which flags
-       any handshake completed while the port's own reset is asserted, or more than 3 edges of the port's clock
-       after a far pin falls.
-     - planned
+     - The port guards, which flag a port that is high at an edge while its own reset is asserted, still high 10 ps
+       after its own pin falls, high at the fourth or a later edge of its clock after a far pin falls, or open
+       before its far notice and first settings transfer can have ended. test=reset_alone, test=reset_sweep,
+       test=reset_together and test=reset_transfer exercise them.
+     - covered
    * - R6
      - startPrbu = 520 with a 9-bit index wrote PRBs 8 to 11 over valid ones. startPrbu = 260 with numPrbu = 20 sent
        PRBs 273 to 279 into guard bins. A tlast 10 bytes into a PRB let the next packet's headers complete it. After
@@ -83,8 +92,9 @@ Findings
      - The PRB index is computed with 11 bits and checked against PRB_COUNT, and the excess is dropped and counted.
        On tlast a partial PRB is discarded and the aligner cleared. After an fh reset, beats are discarded up to and
        including the first tlast.
-     - test=malformed, with one trace in ``tests/cases/`` for each of these cases
-     - planned
+     - test=malformed, whose traffic (``tests/cases/fronthaul_cases.py``) holds one case for each of these, with the
+       counters and IFFT transfers checked against the model
+     - covered
    * - R7
      - The ASAP7 scan flop keeps its setup and hold arcs on D, so holding scan_en at 1 does not remove D checks. In
        shift, a pointer bit launched on a 150 ps tree and captured on a 350 ps tree misses hold by about 108 ps, on
@@ -145,8 +155,8 @@ and in the RTL.
      - The notice now goes through a two-flop synchronizer on assertion too, and the port closes from a flop within
        3 edges of its clock. So that the far side still stops before it can see a zeroed pointer, the reset side
        holds its pointers for 16 of its own cycles.
-     - test=reset_transfer_sweep, test=reset_min_length
-     - planned
+     - test=reset_sweep, test=reset_together
+     - covered
    * - S2
      - The tag carried a start-of-symbol flag with no rule for setting it. When the first PRB of a symbol was dropped
        or discarded, when a symbol spanned packets, or after a reset, the IFFT engine could start a symbol on the
@@ -155,11 +165,11 @@ and in the RTL.
        written entry. It stays pending across dropped PRBs, and is set on the first entry after rst_fh_n or after
        rst_core_n has emptied the buffer.
      - test=formats, test=malformed, test=reset_alone
-     - planned
+     - covered
    * - S3
      - The centre tap of 0.5 / 1.6468, with the odd phase summed to the same value, left out the interpolator's gain
        of two. A constant of 16,384 came out at 8,192, so the path from the renormalizer to the combiner lost 6 dB.
      - The centre tap is 39,796 / 2\ :sup:`16` (about 1 / 1.6468) and the odd phase sums to the same value, so the
        path has unity gain.
-     - test=tone
-     - planned
+     - test=carrier, sets unity0 and unity90
+     - covered

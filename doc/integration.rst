@@ -4,9 +4,9 @@ Blowhole-DUC integration notes
 
 Blowhole-DUC sits in the row below the eCPRI MAC, the IFFT engine and the DAC transport, and all its wide interfaces
 face them on the north edge. The radio unit carries two of these blocks, one per polarization, each feeding one DAC
-with two 400 MHz carriers. The block is a flat ASAP7 hard macro of about 187 x 93 um (the exact outline follows
-from the first synthesis) that uses M1 to M7 and leaves M8 and M9 to your grid. These notes say what the block
-needs from the chip around it. The ports and registers are specified in the interface specification.
+with two 400 MHz carriers. The block is a flat ASAP7 hard macro with a die of 198.72 x 102.60 um that uses M1 to M7
+and leaves M8 and M9 to your grid. These notes say what the block needs from the chip around it. The ports and
+registers are specified in the interface specification.
 
 Clocks
 ======
@@ -131,13 +131,15 @@ What the block expects of its neighbours
 The MAC
   sends the U-plane as AXI4-Stream on clk_fh and holds a beat until ``fh_tready`` takes it. It marks an errored
   packet with tuser, and keeps tkeep contiguous from byte 0 on the tlast beat. It must accept ``fh_tready`` low for
-  as long as a carrier's entry buffer is full, and ``fh_tready`` falling without a beat at a reset.
+  as long as a carrier's entry buffer is full, typically for one or two beats at each packet boundary, and
+  ``fh_tready`` falling without a beat at a reset.
 
 The IFFT engine
   takes three transfers per PRB from ``ifft_tx_`` and may hold them off with ``ifft_tx_ready``. It must accept
   ``ifft_tx_valid`` falling without a transfer at a reset. After a core reset the rest of that PRB is never sent,
-  and after a clk_cfg reset the same transfer comes again once the port opens. An fh reset never cuts a PRB short. It returns one sample per carrier
-  per transfer on ``ifft_rx_``, with sos and both exponents on the first transfer of each symbol, and holds each
+  and after a clk_cfg reset the same transfer comes again once the port opens. An fh reset never cuts a PRB short,
+  and up to three entries already read still arrive whole after it. The engine returns one sample per carrier per
+  transfer on ``ifft_rx_``, with sos and both exponents on the first transfer of each symbol, and holds each
   transfer until ``ifft_rx_ready`` takes it. The block takes at most one return transfer every other cycle. To keep
   the DAC fed, the engine must deliver 491.52 million transfers a second on average, one every 2.16 core cycles.
 

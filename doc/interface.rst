@@ -350,9 +350,16 @@ PRB_DISCARDED. PACKET_DROPPED counts a packet at most once.
 The common header is checked when its 12 bytes are complete, and each section header when its 6 bytes are complete.
 A complete but unsupported section header drops the packet even if no PRB follows it.
 
-When a completed PRB cannot be written because its carrier's buffer already holds 128 entries, ``fh_tready`` goes
-low and parsing stalls until there is room. The fill level is judged on the synchronized read pointer, so the room
-appears 2 to 3 clk_fh edges after the decompressor reads an entry. No data is ever dropped for lack of space.
+Beats pass through an input register and a skid register into a 40-byte aligner window, from which the parser
+takes one item (6 header bytes or one PRB) at a time. ``fh_tready`` is high while the skid register is empty and
+the port is open. A beat moves into the window only when at most 32 bytes remain there after the item being taken,
+and a beat of a new packet only once the previous packet has left the window. With packets sent back to back,
+``fh_tready`` therefore falls at each packet boundary, typically for one or two beats.
+
+When a completed PRB cannot be written because its carrier's buffer holds 128 entries, counting writes in flight,
+parsing stalls with the PRB in the window. ``fh_tready`` falls once the window and both registers are full, which
+can be two or three beats after that PRB, and no data is ever dropped for lack of space. The fill level is judged on
+the synchronized read pointer, so the room appears 3 to 4 clk_fh edges after the decompressor reads an entry.
 
 Start of symbol
 ---------------
@@ -405,16 +412,20 @@ both carriers and apply from that transfer on.
 applied and no clk_smp reset notice), no transfer was accepted in the previous cycle, and the output FIFO has at
 least one free word. Free words are 128 less the occupancy from the synchronized read pointer less the words in
 flight. Ready is therefore never high in the cycle after an acceptance. Each accepted transfer gives exactly one
-FIFO word, written a fixed latency later, so the FIFO never overflows.
+FIFO word, written a fixed latency later, so the FIFO never overflows. A word that did arrive with the FIFO full
+would be dropped, taken off the admission count and flagged in STATUS.overflow.
 
 DAC transport
 =============
 
-The DAC stream is idle until the FIFO occupancy seen by the read side reaches the start threshold T. T is
-FIFO_THRESHOLD, with 0 taken as 1 and values above 128 taken as 128. The stream starts running at the first cycle in
-which ``dac_valid`` is high, at most 6 clk_smp edges after the clk_core edge that writes word T. While it runs,
-``dac_valid`` is high whenever a word is available in the output register, and ``dac_data`` holds that word. A word
-moves on at a clk_smp edge that samples ``dac_valid`` and ``dac_ready`` high, and the data stay unchanged until then.
+The read side fetches words from the FIFO ahead of the stream into the macro output and then into the output
+register, whose word is ``dac_data``. The occupancy is the number of words in the FIFO, seen through the
+synchronized write pointer, plus the up to two words already fetched. The start threshold T is FIFO_THRESHOLD, with 0
+taken as 1 and values above 128 taken as 128. The stream is idle until a clk_smp edge at which the output register
+holds a word and the occupancy is at least T. It starts running at that edge and ``dac_valid`` rises with it, at most
+6 clk_smp edges after the clk_core edge that writes word T (7 if the first sample of the pointer is metastable). While
+it runs, ``dac_valid`` is high whenever the output register holds a word. A word moves on at a clk_smp edge that
+samples ``dac_valid`` and ``dac_ready`` high, and the data stay unchanged until then.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +438,10 @@ moves on at a clk_smp edge that samples ``dac_valid`` and ``dac_ready`` high, an
      - I and Q of the later sample
 
 An underflow is a clk_smp cycle in which the stream is running, ``dac_ready`` is high and ``dac_valid`` is low. It
-increments UNDERFLOW_COUNT, sets STATUS.underflow, and returns the stream to idle until the occupancy reaches T again.
+increments UNDERFLOW_COUNT, sets STATUS.underflow, and returns the stream to idle until the start condition holds
+again. Because ``dac_valid`` rises with the start, starting never counts an underflow. A clk_cfg reset withdraws the
+applied smp settings until the defaults have landed again. Meanwhile ``dac_valid`` is low, and a running stream
+returns to idle without counting an underflow. No word is dropped, and the stream starts again from the words held.
 A change of FIFO_THRESHOLD takes effect at the next start. The DAC transport takes one word per clk_smp cycle, which
 is 983.04 Msps, and the core can supply one sample per core cycle, so a sustained workload shows no underflow.
 
@@ -617,12 +631,12 @@ Where requests meet
      - The last snapshot from before the reset, until snapshots from after the release land and show the cleared
        count.
    * - Entry buffer full and read at once
-     - The read happens first. The ingress sees the free slot 2 to 3 clk_fh edges later and then writes the waiting
+     - The read happens first. The ingress sees the free slot 3 to 4 clk_fh edges later and then writes the waiting
        PRB. No entry is lost or overwritten.
    * - Entry buffer empty and written at once
-     - The decompressor sees the entry 2 to 3 clk_core edges after the write.
+     - The decompressor sees the entry 3 to 4 clk_core edges after the write.
    * - Output FIFO full and read at once
-     - The read happens first. Admission sees the free word 2 to 3 clk_core edges later, and ``ifft_rx_ready`` can
+     - The read happens first. Admission sees the free word 3 to 4 clk_core edges later, and ``ifft_rx_ready`` can
        rise on the edge after that. The FIFO never overflows, and STATUS.overflow stays 0.
    * - An IFFT return transfer accepted in the same cycle as the FIFO fills
      - The transfer is already counted in flight when it is accepted, so the word has its place. Ready is low in the
@@ -632,15 +646,15 @@ Where requests meet
        carrier is served again. Whether an entry that becomes visible in the cycle of the choice is taken by it is
        free.
    * - Carrier enable rising with traffic
-     - The core applies CONTROL at one clk_core edge E (visible on the top-level ``carrier_enable`` signal). The
-       carrier's delay line, pipeline and NCO phase are cleared at E. The first transfer that goes through the
-       carrier is the first one accepted after E. It is n = 0 and gives samples t = 0 and 1. A transfer accepted at
-       E is not part of the carrier.
+     - The core applies CONTROL at one clk_core edge E, where the top-level ``carrier_enable`` signal rises. The
+       carrier's delay line, NCO phase and valid bits are cleared at the next edge. The first transfer that goes
+       through the carrier is the first one accepted after E. It is n = 0 and gives samples t = 0 and 1. A transfer
+       accepted at E is not part of the carrier.
    * - Carrier enable falling with traffic
-     - A carrier contributes to a sample only if it stayed enabled from the transfer's acceptance to the edge at
-       which that sample is combined. The two samples of a word are combined on their own edges, at fixed offsets
-       from the acceptance given in the specification, Latency, so a disable can remove the carrier from the second
-       sample of a word only.
+     - A carrier contributes to the word of a transfer accepted at edge A only if ``carrier_enable`` is high in
+       every cycle from edge A - 1 to edge A + 21, that is, if it rose at A - 1 or earlier and falls at A + 21 or
+       later. Both samples of the word are summed at A + 21 (the specification, Latency), so a carrier contributes
+       to both samples of a word or to neither.
    * - A change of NCO_FREQ, NCO_PHASE or RENORM_REF with traffic
      - It applies at one sample (NCO) or transfer (RENORM_REF) boundary after the edge at which the core applies
        it, and no sample mixes old and new values. The phase accumulator is not reset.

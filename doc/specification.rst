@@ -6,7 +6,7 @@ Blowhole-DUC is the fronthaul decompressor and digital upconverter of one polari
 the split-7.2 U-plane of two 400 MHz NR carriers (120 kHz spacing, 273 PRBs, 4096-point IFFT at 491.52 Msps) from
 the eCPRI MAC, expands the compressed resource elements for the IFFT engine next door, and turns the time-domain
 samples that come back into one 983.04 Msps stream for the DAC transport. It is built on ASAP7 as one flat block
-named ``blowhole_duc`` of about 50,000 cells and ten SRAM macros, so hold across its four clock domains is judged in
+named ``blowhole_duc`` of about 41,000 cells and ten SRAM macros, so hold across its four clock domains is judged in
 one timing view. The two carrier chains are one module instantiated twice.
 
 The ports, the packet format and the register map are given in the interface specification.
@@ -23,16 +23,19 @@ Data path
      - Function
    * - ``duc_ingress``
      - clk_fh
-     - AXI4-Stream input register, eCPRI and O-RAN U-plane header parser, eAxC to carrier map, PRB byte aligner
-       and 256-bit entry assembly
+     - AXI4-Stream input and skid registers, eCPRI and O-RAN U-plane header parser, eAxC to carrier map, 40-byte
+       PRB aligner and 256-bit entry assembly
    * - ``duc_entry_buffer``
      - clk_fh write, clk_core read
      - Eight ``duc_sram_128x64``, four per carrier, so that one entry spans four macros. Each carrier is a
        128-entry circular buffer with Gray pointers.
    * - ``duc_decompressor``
      - clk_core
-     - Carrier arbiter, one entry read every three cycles, unpacker, exponent shifters and mu-law expander, and
-       four resource elements a cycle to the IFFT port through a skid buffer
+     - Carrier arbiter, entry capture register, unpacker (a fixed AND-OR selection per lane), exponent shifters
+       and mu-law expander, and four resource elements a cycle to the IFFT port through a skid register
+   * - ``duc_return_port``
+     - clk_core
+     - Return port register, exponent latch and ``ifft_rx_ready``
    * - ``duc_carrier`` (two)
      - clk_core
      - ``duc_renorm`` (per-symbol exponent), ``duc_halfband`` (interpolation by two, parameter ``TAPS``),
@@ -42,18 +45,19 @@ Data path
      - Sum of the enabled carriers, saturation to 16-bit I and Q, and pairing of samples into 64-bit words
    * - ``duc_output_fifo``
      - clk_core write, clk_smp read
-     - Two ``duc_sram_64x64`` used as alternating banks, Gray pointers, start threshold, underflow and overflow
-       flags
+     - Two ``duc_sram_64x64`` used as alternating banks, Gray pointers, admission count and overflow flag
    * - ``duc_dac_tx``
      - clk_smp
-     - One 64-bit word (two samples) a cycle to the DAC transport
+     - Prefetch and output register, start threshold, underflow count, and one 64-bit word (two samples) a
+       cycle to the DAC transport
    * - ``duc_regs``
      - clk_cfg
      - Four-phase register port, register file, status snapshots and the settings transfers to the other domains
 
 The ingress writes one 256-bit entry for each PRB that it receives, holding the PRB's mantissas as received and a
-16-bit tag. The decompressor reads an entry at most every third cycle and sends resource elements 0 to 3, 4 to 7 and
-8 to 11 on three transfers. The two carriers are served round robin by entry.
+16-bit tag. The decompressor starts a read only when no read is pending and the previous macro output has been
+captured, which allows at most one read every three cycles. It sends resource elements 0 to 3, 4 to 7 and 8 to 11
+of the entry on three transfers. The two carriers are served round robin by entry.
 
 The IFFT engine returns one time-domain sample per carrier per transfer, with a 4-bit exponent per symbol for each
 carrier. Each carrier chain renormalizes the sample against a programmed reference, interpolates by two in a
@@ -106,7 +110,8 @@ paths between trees become same-clock paths.
 Every crossing between domains goes through ``duc_sync`` or a Gray pointer and is constrained with ``set_max_delay
 -ignore_clock_latency`` and ``set_false_path -hold``. Settings cross from clk_cfg by a four-phase request and
 acknowledge handshake with the data held, and status returns the same way. Clock gates (``duc_clock_gate``, whose
-test enable is scan_en) gate the entry read register, the half-band delay lines and idle carriers.
+test enable is scan_en) gate the decompressor's entry capture register and its IFFT port register, each half-band
+delay line, and each carrier, which is clocked while it is enabled and for one cycle after.
 
 The four resets are described under `Resets`_.
 
@@ -193,12 +198,13 @@ each port with its budget.
 Floorplan
 =========
 
-The outline is 2:1 with the long edge north and is sized for 53% utilization of cells and macros together. The
-macros take 8 x 8.36 x 33.6 + 2 x 8.36 x 28.0 = 2,715 um\ :sup:`2`. The cells are estimated at 50,000 after scan and
-repair, at an average of 0.13 um\ :sup:`2`, or 6,500 um\ :sup:`2`. The core area is then (6,500 + 2,715) / 0.53 =
-17,390 um\ :sup:`2`, which at 2:1 is about 187 x 93 um. The exact outline follows from the first synthesis and is
-rounded to the row and site grid, so you should take these figures as the plan's. At 187 um the north edge gives the
-360 pins an average pitch of 0.52 um.
+The outline is 2:1 with the long edge north. The floorplan flow sizes the core for 53% utilization of cells and
+macros together, from the synthesized cell area after the flops have been swapped for scan flops. The macros take 8
+x 8.36 x 33.6 + 2 x 8.36 x 28.0 = 2,715 um\ :sup:`2`, and the 40,991 synthesized cells take 7,478 um\ :sup:`2` after
+the swap. The core area is then (7,478 + 2,715) / 0.53 = 19,233 um\ :sup:`2`. Each row is 0.27 um high and adds 0.54
+um of width, which keeps the core at exactly 2:1, so 364 rows are needed and the core is 196.56 x 98.28 um. Margins
+of 1.08 um east and west and 2.16 um north and south keep the sites and rows on the routing grid, and the die is
+198.72 x 102.60 um. The 360 north pins are placed at a pitch of 0.48 um (ten M5 tracks), centred on the edge.
 
 The data flows west to east under the north pins:
 
@@ -247,37 +253,37 @@ over them are sized for that current. The supply is fed where an assumed top M8 
 Hold buffers
 ============
 
-Hold must be met at SS, TT and FF in both modes, with hold buffers under 8% of standard-cell area (about 520 um\
-:sup:`2` at 6,500 um\ :sup:`2`). The allocation below guides the work. Every run record gives the measured split by
-class in both modes.
+Hold must be met at SS, TT and FF in both modes, with hold buffers under 8% of standard-cell area (about 598 um\
+:sup:`2` at the 7,478 um\ :sup:`2` of the synthesized cells after the scan swap). The allocation below guides the
+work. Every run record gives the measured split by class in both modes.
 
 .. list-table::
    :header-rows: 1
 
    * - Hold class
      - Share of cell area
-     - Area at 6,500 um\ :sup:`2`
+     - Area at 7,478 um\ :sup:`2`
    * - Scan (chain hops, lockups, SE)
      - 3.5%
-     - 228 um\ :sup:`2`
+     - 262 um\ :sup:`2`
    * - Macro inputs (796 inputs, about one HB2xp67 each)
      - 0.9%
-     - 58 um\ :sup:`2`
+     - 67 um\ :sup:`2`
    * - Ports
      - 0.7%
-     - 46 um\ :sup:`2`
+     - 52 um\ :sup:`2`
    * - Crossings (paths between trees, timed in shift)
      - 0.8%
-     - 52 um\ :sup:`2`
+     - 60 um\ :sup:`2`
    * - Other functional paths
      - 0.6%
-     - 39 um\ :sup:`2`
+     - 45 um\ :sup:`2`
    * - Total of the classes
      - 6.5%
-     - 423 um\ :sup:`2`
+     - 486 um\ :sup:`2`
    * - Reserve below the limit
      - 1.5%
-     - 98 um\ :sup:`2`
+     - 112 um\ :sup:`2`
 
 The classes add up to 6.5%, so the reserve is margin to the limit and is not a budget to be spent. This split
 replaces the plan's first allocation, which summed to exactly 8.0% (the design review, R10).
@@ -285,46 +291,88 @@ replaces the plan's first allocation, which summed to exactly 8.0% (the design r
 Scan
 ====
 
-The block has 8 scan chains, balanced within 10% in length and stitched by placement after the first global
-placement. A chain keeps to one tree where the counts allow, and has a lockup latch wherever it changes tree,
-because the four trees have unequal insertion delay from scan_clk. No chain ends on the first stage of a
-synchronizer. The reset synchronizer flops stay off the chains, and test_mode holds their outputs released. scan_en
-has its own buffer tree. The scan outputs are gated by test_mode, so they are constant in func mode. Until the
-chains are stitched, scan_out is 0.
+Every flop except the reset synchronizers is replaced by an SDFH scan flop before the floorplan. After the first
+global placement the 11,293 scan flops are stitched by placement into 8 chains of 1,411 or 1,412 flops, within the
+required 10% balance. A chain keeps to one tree where the counts allow. Because the four trees have unequal
+insertion delay from scan_clk, a lockup latch (DLLx1) is placed wherever a chain changes tree, which happens 3 times.
+No chain, and no tree segment of a chain, ends on a synchronizer flop. The ASAP7 SDFH has only a QN output, so every
+hop goes through QN and the data is inverted at each flop of a chain, which your test patterns must allow for.
+scan_out[i] is the QN of the last flop of chain i ANDed with test_mode, so it is constant in func mode. In the RTL,
+scan_out is 0 until the chains are stitched.
 
-Size and timing plan
-====================
+The reset synchronizer flops (DFFASRHQN, the only flops with an asynchronous reset) stay off the chains, and
+test_mode holds their outputs released. scan_en has its own buffer tree to the 11,293 SE pins of the flops and the 6
+clock gates.
+
+Size and timing
+===============
+
+The plan estimated 44,500 cells before scan and repair, and let the half-band length bring the block nearest 50,000.
+Whole-design synthesis at the real clock gave these sizes for the allowed lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - 23
+     - 27
+     - 31
+     - 35
+     - 39
+   * - Cells
+     - 36,965
+     - 37,813
+     - 38,821
+     - 38,909
+     - 41,175
+
+``TAPS`` is therefore 39, the longest allowed (``HalfbandTaps`` in ``blowhole_duc``). The block is smaller than
+planned because its function needs fewer cells, and no logic is added to reach the planned size. The current
+synthesis gives 40,991 cells:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells (estimate)
+     - Plan (31 taps)
+     - Design (39 taps)
    * - Ingress
      - 4,000
+     - 3,361
    * - Entry buffer control and pointers
      - 1,000
+     - 1,196
    * - Decompressor
      - 9,000
-   * - Two carriers (renormalizer, half-band at 31 taps, NCO, CORDIC)
+     - 4,400
+   * - Two carriers (renormalizer, half-band, NCO, CORDIC)
      - 24,000
-   * - Combiner and output FIFO
+     - 27,157
+   * - Return port, combiner, output FIFO and DAC stage
      - 2,000
+     - 1,439
    * - Register file and settings transfer
      - 4,000
+     - 2,606
    * - Clock, reset and test wrappers
      - 500
+     - 50
+   * - Top-level logic outside the units
+     -
+     - 782
    * - Total, before scan and repair
      - 44,500
+     - 40,991
 
-The estimate is replaced by the figures of the first synthesis. ``TAPS`` is then set to the allowed value (23, 27,
-31, 35 or 39) that brings the block nearest 50,000 cells, and the outline is fixed from the result.
+The decompressor needs half its estimate because the unpacker is a fixed AND-OR selection per lane rather than a
+barrel shifter. At 31 taps the two carriers came to 25,047 cells, 4% above the plan.
 
-The library is ASAP7 with LVT and RVT cells, and SLVT only where a path needs it, at most 35% of cells. The long
-paths are the macro read data into the unpacker, the exponent fan-out to the eight lane shifters (the exponent
-register is duplicated per lane group), the half-band adder trees and the CORDIC's chained add and sign. Each is
-pipelined in the RTL until placed slack at SS, with scan, clock gates, OCV and uncertainty, is within 5% of the
-period.
+The library is ASAP7 with LVT and RVT cells, and SLVT only where a path needs it, at most 35% of cells (3.1% in the
+current synthesis). The long paths are the macro read data into the unpacker, the exponent fan-out to the eight lane
+shifters (the shift is registered once per lane and the saturation limit once per resource element), the half-band
+adder trees and the CORDIC's chained add and sign (the angle of each double iteration is summed for both outcomes of
+the second step, and the sign after the first step selects one). Each is pipelined in the RTL until placed slack at
+SS, with scan, clock gates, OCV and uncertainty, is within 5% of the period.
 
 Entry format
 ============
@@ -436,7 +484,7 @@ and the innermost pair adjusted so that the sum is exact. The generator ``model/
        -216, 84, -20
      - 39796
 
-``TAPS`` is 31 until the first synthesis sets it. Both phases carry the compensation of the CORDIC gain G =
+``TAPS`` is 39 (see Size and timing). Both phases carry the compensation of the CORDIC gain G =
 1.6467602578654548. In a plain half-band the centre tap is 0.5 and the odd phase sums to 0.5, but an interpolator by
 two must have a gain of two to keep the level of the zero-stuffed input, so each phase must sum to 1 / G. C is
 round(2\ :sup:`16` / G) - 1 = 39,796, the even value next to 39,796.93, so that the odd phase sums to C with a
@@ -494,41 +542,59 @@ of zero are still written. Each transfer gives one 64-bit word from its two samp
    * - [63:48]
      - Q of the z\ :sub:`second` sample
 
-When CONTROL bit N changes from 0 to 1 in the core domain, the carrier's delay line, pipeline registers and NCO
-phase are cleared at that edge, and nothing else. The exact rules for which transfers and words a carrier takes part
-in are given in the interface specification, Where requests meet.
+CONTROL bit N reaches the carrier as ``carrier_enable[N]``, a clk_core flop of the applied core settings. At the
+edge after it rises, the carrier clears its delay line, its NCO phase and every valid bit of its pipeline, and
+nothing else. The other pipeline registers keep stale values, which no output uses, because every output of the
+carrier is masked by its valid. The carrier's clock stops one cycle after the enable falls, once the valid bits have
+been cleared. The exact rules for which transfers and words a carrier takes part in are given in the interface
+specification, Where requests meet.
 
 Latency
 =======
 
-The latency runs from the clk_core edge at which ``ifft_rx_valid`` and ``ifft_rx_ready`` are sampled high to the
+The latency runs from the clk_core edge E0 at which ``ifft_rx_valid`` and ``ifft_rx_ready`` are sampled high to the
 edge at which the macro write of that transfer's word happens, with the half-band group delay ((``TAPS`` - 1) / 2
-output samples) excluded. It is fixed and must be at most 26 cycles, because the radio's transmit timing is
-calibrated to that bound. z\ :sub:`first` and z\ :sub:`second` stay in order.
+output samples) excluded. It is fixed at exactly 22 cycles and must be at most 26, because the radio's transmit
+timing is calibrated to that bound. z\ :sub:`first` and z\ :sub:`second` stay in order.
 
 .. list-table::
    :header-rows: 1
+   :widths: 15 85
 
-   * - Stage after the return port
-     - Core cycles (plan)
-   * - Input register
-     - 1
-   * - Renormalize
-     - 2
-   * - Half-band: pre-add, constant products, adder tree, round and saturate
-     - 6
-   * - CORDIC: quadrant map, eight double iterations, round
-     - 10
-   * - Combine and saturate
-     - 1
-   * - Pair into a word and write the FIFO
-     - 2
-   * - Total (limit 26)
-     - 22
+   * - Edge
+     - Registered at that edge
+   * - E0
+     - Input register and exponent latch
+   * - E1
+     - Renormalizer shift amount
+   * - E2
+     - Renormalizer shift, clamped to 18 bits
+   * - E3
+     - Renormalizer rounding and saturation
+   * - E4
+     - Half-band pre-add of the symmetric taps (the delay line shifts)
+   * - E5 to E7
+     - CSD partial products and carry-save tree
+   * - E8
+     - Carry-propagate add
+   * - E9
+     - Saturation and z\ :sub:`first` out of the half-band, NCO angle
+   * - E10
+     - CORDIC quadrant map and iteration 0
+   * - E11 to E17
+     - Seven double iterations (1 and 2 to 13 and 14)
+   * - E18
+     - Iteration 15 and rounding
+   * - E19
+     - Saturation and z\ :sub:`first` out of the carrier (z\ :sub:`second` follows at E20)
+   * - E21
+     - Combiner sum of both samples and word register
+   * - E22
+     - FIFO macro write
 
-The figures are the plan's. The measured stage counts of the RTL, and the offsets from acceptance of the two edges
-at which a word's samples are combined (used by the carrier enable rule), are entered here when the RTL is measured.
-The project's latency script checks the bound.
+Both samples of a word are summed at the same edge, E21, so a carrier takes part in a word as a whole. The
+testbench checks the latency in test=carrier, where the DAC stream must start within 26 core cycles and 6 clk_smp
+cycles of an acceptance, and the start times of 24 bursts must spread by less than one clk_smp period.
 
 Resets
 ======
@@ -678,5 +744,5 @@ Each of fh, core and smp also needs clk_cfg to see its reset (30 ns), or the set
 domain's ports would stay closed. The own domain needs no more, because its reset_sync holds the logic in reset for
 two edges after release. The longest need is 46.3 ns. The 80 ns minimum covers it with 33.7 ns (13 clk_fh cycles) to
 spare for register stages that the RTL places between the hold counter and the pointer synchronizers, and one value
-for every pin keeps the chip's reset controller simple. The same 80 ns drains the return pipeline (26 core cycles,
-24.5 ns) while a clk_smp notice is up, so no word from before an smp reset is written after it.
+for every pin keeps the chip's reset controller simple. The same 80 ns drains the return pipeline (22 core cycles,
+20.7 ns) while a clk_smp notice is up, so no word from before an smp reset is written after it.
