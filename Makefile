@@ -80,8 +80,55 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff/mutants
 
-signoff: synth place
-	signoff run $(CONFIG) -j $(THREADS)
+# The whole sign-off: the command, then the own scripts on the same build.
+# Both always run, and either failing fails the target.
+signoff: layout
+	@start=$$(date +%s); signoff run $(CONFIG) -j $(THREADS); command=$$?; \
+	echo "signoff: command exited with $$command in $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
+	test $$command -eq 0 && test $$scripts -eq 0
+
+# Own sign-off scripts, on the existing build. Each prints a PASS or FAIL line
+# with its figure and exits non-zero on a failure.
+SIGNOFF_SCRIPTS := clock-skew hold-buffer-share scan-shift x-after-reset slvt-share floorplan-outline pin-order \
+	return-latency
+CHECK_ENV := SIM_THREADS=$(THREADS)
+
+.PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order return-latency
+
+signoff-scripts:
+	@passed=0; failed=0; failures=; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+		start=$$(date +%s); \
+		echo "signoff-scripts: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then result=PASS; passed=$$((passed + 1)); \
+		else result=FAIL; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+		echo "signoff-scripts: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "signoff-scripts: $$passed passed, $$failed failed$$failures"; \
+	test $$failed -eq 0
+
+scan-shift:
+	@$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py --netlist $(FINAL).v --chains $(FLOW_BUILD)/scan_chains.txt \
+		--work $(BUILD)/checks/scan_shift
+
+x-after-reset:
+	@$(CHECK_ENV) $(PYTHON) scripts/x_after_reset.py --netlist $(SYNTH_NETLIST) --work $(BUILD)/checks/x_after_reset
+
+slvt-share:
+	@$(PYTHON) scripts/slvt_share.py --netlist $(FINAL).v
+
+floorplan-outline:
+	@$(PYTHON) scripts/check_floorplan.py --name floorplan_outline --only utilization \
+		--floorplan $(FLOW_BUILD)/$(FLOW_BLOCK)_floorplan.def --placed $(FINAL).def \
+		--settings flow/$(FLOW_BLOCK)/setup.tcl --lef $(FLOW_LEF)
+
+pin-order:
+	@$(PYTHON) scripts/check_floorplan.py --name pin_order --only pins --placed $(FINAL).def \
+		--pins flow/$(FLOW_BLOCK)/pins.csv
+
+return-latency:
+	@$(CHECK_ENV) $(PYTHON) scripts/return_latency.py --work $(BUILD)/checks/return_latency
 
 # Everything that CI runs, in order. Each step is tried even after a failure,
 # and the last line counts them.

@@ -127,12 +127,16 @@ def read_def(path):
 class Checker:
     def __init__(self):
         self.failures = 0
+        self.figures = []
+        self.failed = []
 
     def expect(self, condition, label, detail=""):
         status = "PASS" if condition else "FAIL"
         print(f"{status} {label}" + (f": {detail}" if detail else ""), flush=True)
+        self.figures.append(f"{label}" + (f" {detail}" if detail else ""))
         if not condition:
             self.failures += 1
+            self.failed.append(self.figures[-1])
 
 
 def core_box(design):
@@ -154,6 +158,12 @@ def read_settings(path):
 def layer_range(text):
     match = re.fullmatch(r"(M\d)-(M\d)", text or "")
     return (LAYERS.index(match.group(1)), LAYERS.index(match.group(2))) if match else None
+
+
+def check_outline(check, floorplan, placed):
+    same = core_box(floorplan) == core_box(placed) and floorplan["die"] == placed["die"]
+    die = placed["die"]
+    check.expect(same, "outline kept from the floorplan", f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
 
 
 def check_utilization(check, floorplan, sizes, target, tolerance):
@@ -504,36 +514,64 @@ def check_scan_chains(check, placed, outputs):
                  f"{sinks} SE pins, largest fan-out {widest}" + (f", also drives {strangers[0]}" if strangers else ""))
 
 
+GROUPS = ["utilization", "band", "pins", "macros", "settings", "scan", "chains"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
-    parser.add_argument("--placed", required=True, help="DEF after placement")
-    parser.add_argument("--pins", required=True, help="pin plan (CSV)")
-    parser.add_argument("--settings", required=True, help="the block's setup.tcl")
-    parser.add_argument("--lef", required=True, nargs="+", help="cell and macro LEFs")
+    parser.add_argument("--floorplan", help="DEF after the floorplan")
+    parser.add_argument("--placed", required=True, help="DEF after placement, or the final DEF")
+    parser.add_argument("--pins", help="pin plan (CSV)")
+    parser.add_argument("--settings", help="the block's setup.tcl")
+    parser.add_argument("--lef", nargs="+", default=[], help="cell and macro LEFs")
     parser.add_argument("--tolerance", type=float, default=0.01, help="utilization tolerance, absolute")
+    parser.add_argument("--only", default=",".join(GROUPS), help="comma-separated groups: " + ", ".join(GROUPS))
+    parser.add_argument("--name", default="check_floorplan", help="label of the summary line")
     args = parser.parse_args()
 
-    check = Checker()
-    print("reading views", flush=True)
-    sizes, outputs = read_lef(args.lef)
-    settings = read_settings(args.settings)
-    floorplan = read_def(args.floorplan)
-    placed = read_def(args.placed)
-    target = float(settings.get("target_utilization", "nan"))
+    groups = args.only.split(",")
+    unknown = [group for group in groups if group not in GROUPS]
+    needs = {"floorplan": "utilization" in groups, "pins": "pins" in groups,
+             "settings": bool({"utilization", "settings"} & set(groups)),
+             "lef": bool({"utilization", "band", "macros", "chains"} & set(groups))}
+    missing = [f"--{option}" for option, needed in needs.items() if needed and not getattr(args, option)]
+    if unknown or missing:
+        print(f"{args.name}: FAIL (could not run: unknown groups {unknown}, missing {missing})", flush=True)
+        return 1
 
-    check_utilization(check, floorplan, sizes, target, args.tolerance)
-    check_band(check, placed, sizes)
-    check_pins(check, placed, args.pins)
-    check_macros(check, placed, sizes)
-    check_settings(check, settings, placed)
-    check_scan(check, placed)
-    check_scan_chains(check, placed, outputs)
+    check = Checker()
+    try:
+        print("reading views", flush=True)
+        sizes, outputs = read_lef(args.lef)
+        settings = read_settings(args.settings) if args.settings else {}
+        placed = read_def(args.placed)
+        if "utilization" in groups:
+            floorplan = read_def(args.floorplan)
+            check_utilization(check, floorplan, sizes, float(settings.get("target_utilization", "nan")),
+                              args.tolerance)
+            check_outline(check, floorplan, placed)
+        if "band" in groups:
+            check_band(check, placed, sizes)
+        if "pins" in groups:
+            check_pins(check, placed, args.pins)
+        if "macros" in groups:
+            check_macros(check, placed, sizes)
+        if "settings" in groups:
+            check_settings(check, settings, placed)
+        if "scan" in groups:
+            check_scan(check, placed)
+        if "chains" in groups:
+            check_scan_chains(check, placed, outputs)
+    except (OSError, ValueError, KeyError, AttributeError) as error:
+        print(f"{args.name}: FAIL (could not run: {error!r})", flush=True)
+        return 1
 
     if check.failures:
-        print(f"check_floorplan: {check.failures} failed", flush=True)
+        failed = "; ".join(check.failed)
+        print(f"{args.name}: FAIL {check.failures} of {len(check.figures)} items: {failed}", flush=True)
         return 1
-    print("check_floorplan: all passed", flush=True)
+    summary = "; ".join(check.figures) if len(check.figures) <= 8 else f"all {len(check.figures)} items"
+    print(f"{args.name}: PASS {summary}", flush=True)
     return 0
 
 
