@@ -16,6 +16,12 @@ define layout_stage
 		|| { tail -n 30 $(FLOW_BUILD)/$(FLOW_BLOCK)_$(1).log; exit 1; }
 endef
 
+CLOCK_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_place.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/$(FLOW_BLOCK)/clock.tcl
+ROUTE_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/$(FLOW_BLOCK)/route.tcl
+FINISH_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/finish.tcl
+GDS_INPUTS = $(FINAL).def flow/lib/merge_gds.py
+FINAL_PICTURE_INPUTS = $(FINAL).def $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/picture.tcl
+
 .PHONY: clock route finish layout clock-skew hold-buffer-share
 
 clock: $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb
@@ -23,23 +29,38 @@ route: $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb
 finish: $(FINAL).odb $(FINAL).gds $(FINAL).png
 layout: finish
 
-$(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb: $(FLOW_BUILD)/$(FLOW_BLOCK)_place.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) \
-		flow/$(FLOW_BLOCK)/clock.tcl
+$(FLOW_SUMS)/clock: $(CLOCK_INPUTS) flow-sums
+	$(call flow_sum,$(CLOCK_INPUTS),$(PNR_RUN) $(LAYOUT_ENV) FLOW_THREADS=$(THREADS))
+
+$(FLOW_SUMS)/route: $(ROUTE_INPUTS) flow-sums
+	$(call flow_sum,$(ROUTE_INPUTS),$(PNR_RUN) $(LAYOUT_ENV) FLOW_THREADS=$(ROUTE_THREADS))
+
+$(FLOW_SUMS)/finish: $(FINISH_INPUTS) flow-sums
+	$(call flow_sum,$(FINISH_INPUTS),$(PNR_RUN) $(LAYOUT_ENV))
+
+$(FLOW_SUMS)/gds: $(GDS_INPUTS) flow-sums
+	$(call flow_sum,$(GDS_INPUTS),$(KLAYOUT) $(PLATFORM_DIR) $(FLOW_LEF))
+
+$(FLOW_SUMS)/final-picture: $(FINAL_PICTURE_INPUTS) flow-sums
+	$(call flow_sum,$(FINAL_PICTURE_INPUTS),$(OPENROAD))
+
+$(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb: $(FLOW_SUMS)/clock
 	$(call layout_stage,clock,$(THREADS))
 	@sed -n '/^scene /,/^shift_fast /p' $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.log
 
-$(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb: $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) \
-		flow/$(FLOW_BLOCK)/route.tcl
+$(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb: $(FLOW_SUMS)/route
 	$(call layout_stage,route,$(ROUTE_THREADS))
 	@sed -n '/^scene /,/^shift_fast /p' $(FLOW_BUILD)/$(FLOW_BLOCK)_route.log | tail -n 5
 
-$(FINAL).odb $(FINAL).def $(FINAL).v: $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb flow/$(FLOW_BLOCK)/setup.tcl \
-		flow/$(FLOW_BLOCK)/finish.tcl
+$(FINAL).odb: $(FLOW_SUMS)/finish
 	$(call layout_stage,finish,$(THREADS))
+
+# The DEF and the netlist come with the database
+$(FINAL).def $(FINAL).v: $(FINAL).odb
 
 # Merge the cell layouts into the final DEF. The register files have no drawn
 # view and stay empty cells.
-$(FINAL).gds: $(FINAL).def flow/lib/merge_gds.py
+$(FINAL).gds: $(FLOW_SUMS)/gds
 	@echo "flow: GDS of $(FLOW_BLOCK), log in $(FLOW_BUILD)/$(FLOW_BLOCK)_gds.log"
 	@$(KLAYOUT) -zz -rd def_file=$(abspath $(FINAL).def) -rd top=$(FLOW_BLOCK) -rd out=$(abspath $@) \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fakeregfile_.*' \
@@ -50,7 +71,7 @@ $(FINAL).gds: $(FINAL).def flow/lib/merge_gds.py
 	@tail -n 1 $(FLOW_BUILD)/$(FLOW_BLOCK)_gds.log
 
 # Draw the final layout from its DEF
-$(FINAL).png: $(FINAL).def flow/$(FLOW_BLOCK)/picture.tcl
+$(FINAL).png: $(FLOW_SUMS)/final-picture
 	@QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FINAL).def) IMAGE=$(abspath $@) \
 		RESULTS=$(abspath $(FLOW_BUILD)) FLOW_HOME=$(FLOW_HOME) \
 		$(OPENROAD) -no_init -exit flow/$(FLOW_BLOCK)/picture.tcl > $(FLOW_BUILD)/$(FLOW_BLOCK)_final_picture.log 2>&1 \

@@ -36,11 +36,18 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
   report_clock_latency -scene $scene
 }
 
-# Repair setup, then hold with the hold cells allowed
-set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Repair setup
 repair_timing -setup -setup_margin 10
+
+# Give every macro input one hold cell, sized for its fast-corner miss of the
+# 50 ps macro hold. Delays are the cells' own at FF under a light load.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+set macro_hold_cells {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 28 HB4xp67_ASAP7_75t_R 36}
+insert_macro_hold_cells {func_fast shift_fast} $macro_hold_margin $macro_hold_cells
+
+# Repair hold with the hold cells allowed
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 
 # Legalize

@@ -129,6 +129,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 
 # entry buffer, where pdngen drops the vias to both macro grids
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 5.4 -offset 2.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 5.4 -offset 1.2
+# Add a VDD strap over the output FIFO, midway between the pattern's last VDD
+# and VSS straps. The pattern puts only one VDD strap over the FIFO, and its
+# two macros then drop over 2% along it.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -nets VDD -number_of_straps 1 -offset 193.672
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

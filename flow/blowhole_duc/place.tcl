@@ -21,9 +21,21 @@ global_connect
 
 # Buffer the ports and keep the north ones in the band
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -buffer_cell $port_buffer_cell
 set plan [read_pin_plan $block_dir/pins.csv]
 fill_port_band north_band [port_cells [lmap pin [dict get $plan north] { lindex $pin 1 }]]
+
+# Buffer the scan outputs at their pins. buffer_ports passes them over,
+# because case analysis holds them low in func.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] -location $location \
+    -buffer_name scan_out_buffer_$chain -net_name scan_out_gated_$chain
+}
 
 # Repair slew, load and fanout, then legalize
 repair_design

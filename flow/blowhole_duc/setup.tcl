@@ -47,9 +47,15 @@ set clock_layers M4-M7
 set clock_wire_layer M5
 set supply_pin_layer M7
 
+# Hold. The margins cover the difference between the flow's estimates and
+# extracted wires at FF, more at the macros, whose view is typical only.
+set hold_margin 10
+set macro_hold_margin 15
+
 # Placement
 set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*}
+set port_buffer_cell BUFx3_ASAP7_75t_SL
 
 # Scan
 set scan_chains 8

@@ -75,3 +75,49 @@ proc balance_test_clock {buffer_cell step} {
     puts [format "clock: %-5s tree %6.1f ps from scan_clk, %d delay buffers" $name $arrival $added]
   }
 }
+
+# Worst hold slack at a pin over the given scenes, or nothing if no path ends there
+proc pin_hold_slack {pin scenes} {
+  set paths [find_timing_paths -to $pin -path_delay min -scenes $scenes -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { return "" }
+  get_property [lindex $paths 0] slack
+}
+
+# Put one hold cell in front of every timed input of each macro, at the pin.
+# Each cell is the smallest whose delay, given by cells as {master delay ...}
+# in ascending order, covers the pin's miss of the target in the scenes, and
+# at least the first. The cells are kept from later repairs, which add more
+# only where the largest falls short.
+proc insert_macro_hold_cells {scenes target cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sizes [dict create]
+  set inserted 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set slack [pin_hold_slack [get_pins $pin_name] $scenes]
+      if {$slack eq ""} continue
+      set need [expr {$target - $slack}]
+      set master [lindex $cells end-1]
+      foreach {candidate delay} $cells {
+        if {$delay >= $need} {
+          set master $candidate
+          break
+        }
+      }
+      set box [$iterm getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      set cell [insert_buffer -buffer_cell $master -load_pins [list $pin_name] -location $location \
+        -buffer_name macro_hold -net_name macro_hold]
+      set_dont_touch [get_cells [$cell getName]]
+      dict incr sizes $master
+      incr inserted
+    }
+  }
+  dict for {master count} $sizes { puts "clock: $count macro hold cells $master" }
+  puts "clock: $inserted macro inputs with a hold cell"
+  return $inserted
+}
