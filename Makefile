@@ -75,7 +75,7 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) -j $(THREADS) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early-synth
 
 bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
 mutants:
 	signoff run $(CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff/mutants

@@ -121,7 +121,7 @@ Power
 
 VDD and VSS leave the block as M7 straps, which are its supply pins. Your M8 straps connect to them by vias where
 they cross. Static IR drop inside the block is held under 2% of 0.63 V (12.6 mV per rail) at SS, with 3 mW taken for
-each SRAM macro and the supply assumed at the crossings of an M8 strap pitch. This is the block's share, so the drop
+each SRAM macro and the supply assumed where M8 straps of each net cross the M7 pins every 21.6 um. This is the block's share, so the drop
 in your M8 and M9 grid must be budgeted on top of it. The eight entry-buffer macros in the south-west corner draw
 about 38 mA together, so that corner needs M8 straps close by.
 

@@ -248,7 +248,9 @@ top's M8 and M9 grid. The macros get M5 straps over their M4 supply pins.
 Static IR drop is judged at SS (0.63 V, 100 C), where the targets are stated. The limit is 2% of 0.63 V, or 12.6 mV
 on each rail. This is the block's share, because the drop in the top's grid adds to it. Each macro is taken at 3 mW,
 which is 3 / 0.63 = 4.76 mA. The eight entry-buffer macros then draw 38 mA from the south-west corner, so the straps
-over them are sized for that current. The supply is fed where an assumed top M8 strap pitch crosses the M7 pins.
+over them are sized for that current. The supply is fed where the top's M8 straps cross the M7 pins, assumed every
+21.6 um for each net (VSS from y = 2.7 um, VDD from y = 13.5 um). The output FIFO at the east edge gets one VDD M7
+strap more than the regular pattern gives it, because the pattern ends on a VSS strap there.
 
 Hold buffers
 ============
