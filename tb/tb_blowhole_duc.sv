@@ -90,15 +90,15 @@ module tb_blowhole_duc;
   string test_name;
   string vector_dir;
   int seed;
-  int errors;
-  int flip;
+  int errors = 0;
+  int flip = 0;
   real core_period;
   real fh_period;
   real smp_period;
   real cfg_period;
   real watchdog_ns;
-  bit guards_on;
-  bit finished;
+  bit guards_on = 0;
+  bit finished = 0;
 
   // Port guards for the reset checks
   int guard_errors [5];
@@ -194,9 +194,9 @@ module tb_blowhole_duc;
   string rx_set;
 
   // Register port master, four-phase
-  bit cfg_busy;
-  int cfg_requests;
-  int cfg_acks;
+  bit cfg_busy = 0;
+  int cfg_requests = 0;
+  int cfg_acks = 0;
 
   task automatic cfg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input int hold = 0);
@@ -280,11 +280,11 @@ module tb_blowhole_duc;
   endtask
 
   // Register port protocol monitor
-  logic cfg_req_seen;
-  logic cfg_ack_seen;
-  logic cfg_write_seen;
-  logic [31:0] cfg_rdata_held;
-  bit cfg_rdata_valid;
+  logic cfg_req_seen = 0;
+  logic cfg_ack_seen = 0;
+  logic cfg_write_seen = 0;
+  logic [31:0] cfg_rdata_held = 0;
+  bit cfg_rdata_valid = 0;
 
   always @(posedge clk_cfg) begin
     if (rst_cfg_n && guards_on) begin
@@ -313,14 +313,14 @@ module tb_blowhole_duc;
   end
 
   // Fronthaul driver
-  int fh_total;
-  int fh_next;
-  int fh_gap_percent;
-  bit fh_enable;
-  int fh_marker_cleared;
+  int fh_total = 0;
+  int fh_next = 0;
+  int fh_gap_percent = 0;
+  bit fh_enable = 0;
+  int fh_marker_cleared = 0;
   real fh_accept_time [0:DEPTH];
-  int fh_tlast_after_reset;
-  bit fh_reset_seen;
+  int fh_tlast_after_reset = 0;
+  bit fh_reset_seen = 0;
 
   task automatic fh_reset_driver();
     fh_total = int'(fh_mem[0]);
@@ -372,28 +372,28 @@ module tb_blowhole_duc;
   end
 
   // IFFT engine: checks ifft_tx against the expected entries
-  int tx_total;
-  real tx_skip_until;
+  int tx_total = 0;
+  real tx_skip_until = 0;
   int tx_queue [2][$];
-  int tx_pointer [2];
-  int tx_seen;
-  int tx_groups_seen;
-  int tx_ready_percent;
-  int tx_stall_cycles;
-  bit tx_force_sos [2];
-  int tx_resync [2];
-  real core_rise_time;
-  real core_fall_time;
-  int fh_beats_before_reset;
+  int tx_pointer [2] = '{0, 0};
+  int tx_seen = 0;
+  int tx_groups_seen = 0;
+  int tx_ready_percent = 0;
+  int tx_stall_cycles = 0;
+  bit tx_force_sos [2] = '{0, 0};
+  int tx_resync [2] = '{0, 0};
+  real core_rise_time = 0;
+  real core_fall_time = 0;
+  int fh_beats_before_reset = 0;
   int tx_fh_edges = 0;
   int tx_fh_late_starts = 0;
   real tx_last_time = 0;
   bit tx_fh_new_seen = 0;
-  logic [1:0] tx_last_group;
-  logic tx_last_carrier;
-  logic [8:0] tx_last_prb;
-  logic tx_held;
-  logic [140:0] tx_held_word;
+  logic [1:0] tx_last_group = 0;
+  logic tx_last_carrier = 0;
+  logic [8:0] tx_last_prb = 0;
+  logic tx_held = 0;
+  logic [140:0] tx_held_word = 0;
   int tx_carrier_order [$];
 
   localparam int RESYNC_NONE = 0;
@@ -617,47 +617,47 @@ module tb_blowhole_duc;
   end
 
   // DAC sink state
-  int dac_total;
-  int dac_pointer;
-  int dac_seen;
-  int dac_ready_percent;
-  int dac_stall_cycles;
-  bit dac_gap_check;
-  bit dac_started;
-  bit dac_switched;
-  int dac_alt_from;
-  bit dac_wait_smp;
-  bit dac_zero_mode;
-  bit dac_zeroed;
-  bit dac_restart;
-  bit dac_check_on;
-  bit dac_steady_mode;
-  logic [63:0] dac_steady_word;
-  int dac_steady_seen;
-  logic dac_held;
-  logic [63:0] dac_held_word;
-  int dac_threshold;
-  int rx_at_segment;
-  bit dac_first_pending;
+  int dac_total = 0;
+  int dac_pointer = 0;
+  int dac_seen = 0;
+  int dac_ready_percent = 0;
+  int dac_stall_cycles = 0;
+  bit dac_gap_check = 0;
+  bit dac_started = 0;
+  bit dac_switched = 0;
+  int dac_alt_from = 0;
+  bit dac_wait_smp = 0;
+  bit dac_zero_mode = 0;
+  bit dac_zeroed = 0;
+  bit dac_restart = 0;
+  bit dac_check_on = 0;
+  bit dac_steady_mode = 0;
+  logic [63:0] dac_steady_word = 0;
+  int dac_steady_seen = 0;
+  logic dac_held = 0;
+  logic [63:0] dac_held_word = 0;
+  int dac_threshold = 0;
+  int rx_at_segment = 0;
+  bit dac_first_pending = 0;
   logic [63:0] dac_words [0:DEPTH];
-  bit dac_drop_at_end;
+  bit dac_drop_at_end = 0;
 
   // IFFT engine: return transfers
-  int rx_total;
-  int rx_next;
-  int rx_accepted;
-  bit rx_enable;
-  bit rx_pause;
-  bit rx_loop;
-  bit rx_force_sos;
+  int rx_total = 0;
+  int rx_next = 0;
+  int rx_accepted = 0;
+  bit rx_enable = 0;
+  bit rx_pause = 0;
+  bit rx_loop = 0;
+  bit rx_force_sos = 0;
   int rx_gap_percent;
-  int rx_action_done;
-  bit rx_taken_last;
-  bit rx_wait_after_smp;
+  int rx_action_done = 0;
+  bit rx_taken_last = 0;
+  bit rx_wait_after_smp = 0;
   int rx_budget = -1;
   real rx_accept_time = 0;
   int rx_index_of [0:DEPTH];
-  longint core_cycles;
+  longint core_cycles = 0;
 
   function automatic logic [79:0] rx_word(input int index);
     return rx_mem[index + 1];
@@ -942,8 +942,8 @@ module tb_blowhole_duc;
   endtask
 
   // Counters run on from earlier sets unless their domain was reset
-  logic [15:0] counter_base [4];
-  logic [15:0] entry_sent_base;
+  logic [15:0] counter_base [4] = '{0, 0, 0, 0};
+  logic [15:0] entry_sent_base = 0;
 
   task automatic snapshot_counters();
     logic [31:0] value;
@@ -2136,6 +2136,7 @@ module tb_blowhole_duc;
     void'($urandom(seed));
     tx_ready_percent = 100;
     dac_ready_percent = 100;
+    rx_gap_percent = 0;
     counter_base = '{0, 0, 0, 0};
     entry_sent_base = 0;
     $display("%0t ns: run %s, seed %d, vectors from %s", $realtime, test_name, seed, vector_dir);

@@ -17,7 +17,7 @@ module tb_port_guard #(
   output int   errors
 );
 
-  int far_edges;
+  int far_edges = 0;
   int far_release_edges = 1000;
   int settle_cfg_edges = 1000;
 
