@@ -157,21 +157,31 @@ estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 30 58
 
    * - View
+     - Written by ``make handoff`` to build/handoff/
      - Content
    * - GDS
+     - blowhole_duc.gds
      - the routed layout with the standard cells merged. The SRAM macros are references to their abstracts, because
        the kit gives no layout for them.
    * - LEF
+     - blowhole_duc.lef
      - the abstract with the outline, the pin shapes and order of the pin plan, the M7 supply pins and the
        obstructions on M1 to M7
    * - Liberty
-     - timing models at SS, TT and FF in func mode
+     - blowhole_duc_ss.lib, blowhole_duc_tt.lib, blowhole_duc_ff.lib
+     - timing models at SS, TT and FF in func mode, each written with its own corner alone and without the input
+       ports' driving cells
    * - Netlist
+     - blowhole_duc.v
      - the routed Verilog netlist with the scan chains stitched
    * - SPEF
-     - parasitics extracted from the routed layout at each corner
+     - blowhole_duc_ss.spef, blowhole_duc_tt.spef, blowhole_duc_ff.spef
+     - parasitics extracted from the routed layout at each corner. ASAP7 has one set of extraction rules, so the
+       three files differ only in rounding.
    * - SDC
-     - constraints for func mode and for shift mode
+     - blowhole_duc_func.sdc, blowhole_duc_shift.sdc
+     - constraints for func mode and for shift mode as sign-off reads them, written out with the port budgets'
+       reference pins chosen on the final layout

@@ -90,3 +90,5 @@ hold-buffer-share:
 	@$(LAYOUT_ENV) DEF=$(abspath $(MEASURE_DEF)) $(PNR_RUN) scripts/hold_buffer_share.tcl \
 		> $(FLOW_BUILD)/$(FLOW_BLOCK)_hold_buffer_share.log 2>&1; status=$$?; \
 		grep -E '^(mode|func|shift|overall) |^hold_buffer_share:' $(FLOW_BUILD)/$(FLOW_BLOCK)_hold_buffer_share.log; exit $$status
+
+-include flow/handoff.mk
