@@ -1,37 +1,12 @@
 # Clock skew and insertion delay
 
-set repo [file dirname [file dirname [file normalize [info script]]]]
-source $repo/flow/blowhole_duc/setup.tcl
-foreach library {modes clock} { source $flow_dir/lib/$library.tcl }
-
 set skew_limit 80.0
 set insertion_limit {core 350.0 smp 350.0}
 
 # Load the layout and time it in func mode at each corner
-if {![file readable $::env(DEF)]} {
-  puts "clock_skew: FAIL, cannot read $::env(DEF)"
-  exit 1
-}
-puts "clock_skew: reading $::env(DEF)"
-read_def $::env(DEF)
-define_mode_scenes func {slow SS typical TT fast FF}
-set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC)
-source $platform_dir/setRC.tcl
-
-# Extract a routed layout, estimate a placed one as the flow does
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} { set routed 1; break }
-}
-if {$routed} {
-  puts "clock_skew: extracting routed wires"
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-} else {
-  puts "clock_skew: no routed wires, estimating from the placement"
-  set_wire_rc -clock -layer $clock_wire_layer
-  estimate_parasitics -placement
-}
+set check clock_skew
+set mode_sdcs [list func $::env(SDC)]
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
 
 # Rising arrival at a pin, midway between early and late
 proc arrival_at {pin scene clock} {

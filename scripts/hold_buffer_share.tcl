@@ -1,38 +1,12 @@
 # Hold-buffer share by class
 
-set repo [file dirname [file dirname [file normalize [info script]]]]
-source $repo/flow/blowhole_duc/setup.tcl
-foreach library {modes clock} { source $flow_dir/lib/$library.tcl }
-
 set share_limit 8.0
 set classes {crossing macro port scan other}
 
 # Load the layout and time both modes at every corner
-if {![file readable $::env(DEF)]} {
-  puts "hold_buffer_share: FAIL, cannot read $::env(DEF)"
-  exit 1
-}
-puts "hold_buffer_share: reading $::env(DEF)"
-read_def $::env(DEF)
-define_mode_scenes {func shift} {slow SS typical TT fast FF}
-set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
-source $platform_dir/setRC.tcl
-
-# Extract a routed layout, estimate a placed one as the flow does
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} { set routed 1; break }
-}
-if {$routed} {
-  puts "hold_buffer_share: extracting routed wires"
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-} else {
-  puts "hold_buffer_share: no routed wires, estimating from the placement"
-  set_wire_rc -clock -layer $clock_wire_layer
-  estimate_parasitics -placement
-}
+set check hold_buffer_share
+set mode_sdcs [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
 
 # Standard-cell area without fill, taps and decaps, and the hold buffers in it:
 # hold cells, and the buffers that hold repair names hold<N>

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Return port to output FIFO latency on the RTL"""
 
-import argparse
 import os
 import re
 import shutil
@@ -94,14 +93,8 @@ def check(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--design", default="design.json")
-    parser.add_argument("--work", default="build/checks/return_latency")
-    parser.add_argument("--simulate", default=simulation.SIMULATE, help="simulation script")
-    parser.add_argument("--timeout", type=int, default=600, help="seconds")
-    parser.add_argument("--self-test", action="store_true", help="run on the RTL with the word valid delayed")
-    args = parser.parse_args()
-    return simulation.guarded(NAME, lambda: check(args))
+    options = {"--design": "design.json", "--work": "build/checks/return_latency"}
+    return simulation.main(NAME, __doc__, check, options, 600, "run on the RTL with the word valid delayed")
 
 
 if __name__ == "__main__":

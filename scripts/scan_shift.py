@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Scan shift simulation of the final netlist"""
 
-import argparse
 import os
 import re
 import sys
@@ -274,15 +273,9 @@ def check(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", default="build/flow/blowhole_duc_final.v")
-    parser.add_argument("--chains", default="build/flow/scan_chains.txt")
-    parser.add_argument("--work", default="build/checks/scan_shift")
-    parser.add_argument("--simulate", default=simulation.SIMULATE, help="simulation script")
-    parser.add_argument("--timeout", type=int, default=900, help="seconds")
-    parser.add_argument("--self-test", action="store_true", help="run on a netlist with one chain hop bypassed")
-    args = parser.parse_args()
-    return simulation.guarded(NAME, lambda: check(args))
+    options = {"--netlist": "build/flow/blowhole_duc_final.v", "--chains": "build/flow/scan_chains.txt",
+               "--work": "build/checks/scan_shift"}
+    return simulation.main(NAME, __doc__, check, options, 900, "run on a netlist with one chain hop bypassed")
 
 
 if __name__ == "__main__":

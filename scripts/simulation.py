@@ -1,5 +1,6 @@
 """Simulation helpers for the own sign-off scripts"""
 
+import argparse
 import glob
 import json
 import os
@@ -83,3 +84,15 @@ def guarded(name, body):
         return body()
     except Exception as error:
         return finish(name, False, f"(could not run: {error})")
+
+
+def main(name, description, check, options, timeout, self_test, timeout_help="seconds"):
+    """Read a check's own options (a dict of defaults), then the common ones, and run it"""
+    parser = argparse.ArgumentParser(description=description)
+    for option, default in options.items():
+        parser.add_argument(option, default=default)
+    parser.add_argument("--simulate", default=SIMULATE, help="simulation script")
+    parser.add_argument("--timeout", type=int, default=timeout, help=timeout_help)
+    parser.add_argument("--self-test", action="store_true", help=self_test)
+    args = parser.parse_args()
+    return guarded(name, lambda: check(args))

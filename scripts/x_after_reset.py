@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Four-state check of the control outputs after reset"""
 
-import argparse
 import os
 import shutil
 import sys
@@ -105,15 +104,10 @@ def check(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--design", default="design.json")
-    parser.add_argument("--netlist", default="build/synth/blowhole_duc.v")
-    parser.add_argument("--work", default="build/checks/x_after_reset")
-    parser.add_argument("--simulate", default=simulation.SIMULATE, help="simulation script")
-    parser.add_argument("--timeout", type=int, default=900, help="seconds a view")
-    parser.add_argument("--self-test", action="store_true", help="run on the RTL with one reset left out")
-    args = parser.parse_args()
-    return simulation.guarded(NAME, lambda: check(args))
+    options = {"--design": "design.json", "--netlist": "build/synth/blowhole_duc.v",
+               "--work": "build/checks/x_after_reset"}
+    return simulation.main(NAME, __doc__, check, options, 900, "run on the RTL with one reset left out",
+                           timeout_help="seconds a view")
 
 
 if __name__ == "__main__":

@@ -8,58 +8,8 @@ module tb_x_after_reset;
   localparam realtime ResetLength = 100ns;
   localparam realtime Grid = 0.1ns;
 
-  // Clocks
-  logic clk_core = 1'b0;
-  logic clk_fh = 1'b0;
-  logic clk_smp = 1'b0;
-  logic clk_cfg = 1'b0;
-
-  always #(0.941176ns / 2) clk_core = ~clk_core;
-  always #(2.56ns / 2) clk_fh = ~clk_fh;
-  always #(2.034505ns / 2) clk_smp = ~clk_smp;
-  always #(10ns / 2) clk_cfg = ~clk_cfg;
-
-  // Ports
-  logic         rst_core_n = 1'b0;
-  logic         rst_fh_n = 1'b0;
-  logic         rst_smp_n = 1'b0;
-  logic         rst_cfg_n = 1'b0;
-  logic [63:0]  fh_tdata = '0;
-  logic [7:0]   fh_tkeep = '0;
-  logic         fh_tvalid = 1'b0;
-  logic         fh_tlast = 1'b0;
-  logic         fh_tuser = 1'b0;
-  wire          fh_tready;
-  wire  [127:0] ifft_tx_data;
-  wire          ifft_tx_carrier;
-  wire  [8:0]   ifft_tx_prb;
-  wire  [1:0]   ifft_tx_group;
-  wire          ifft_tx_sos;
-  wire          ifft_tx_valid;
-  logic         ifft_tx_ready = 1'b1;
-  logic [31:0]  ifft_rx_c0_data = '0;
-  logic [31:0]  ifft_rx_c1_data = '0;
-  logic [3:0]   ifft_rx_c0_exp = '0;
-  logic [3:0]   ifft_rx_c1_exp = '0;
-  logic         ifft_rx_sos = 1'b0;
-  logic         ifft_rx_valid = 1'b0;
-  wire          ifft_rx_ready;
-  wire  [63:0]  dac_data;
-  wire          dac_valid;
-  logic         dac_ready = 1'b1;
-  logic         cfg_req = 1'b0;
-  logic         cfg_write = 1'b0;
-  logic [7:0]   cfg_addr = '0;
-  logic [31:0]  cfg_wdata = '0;
-  wire          cfg_ack;
-  wire  [31:0]  cfg_rdata;
-  logic         scan_clk = 1'b0;
-  logic         scan_en = 1'b0;
-  logic         test_mode = 1'b0;
-  logic [7:0]   scan_in = '0;
-  wire  [7:0]   scan_out;
-
-  blowhole_duc dut (.*);
+  // Clocks, ports and register access
+  `include "tests/check_harness.svh"
 
   // Sample the controls on a fine grid once every reset pin is released
   wire [Controls-1:0] controls = {scan_out, cfg_ack, dac_valid, ifft_rx_ready, ifft_tx_valid, fh_tready};
@@ -108,29 +58,10 @@ module tb_x_after_reset;
   logic [39:0] settings [0:63];
   logic [79:0] beats [0:8191];
 
-  // Register access, four-phase
-  task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data);
-    @(negedge clk_cfg);
-    cfg_write = write;
-    cfg_addr = address;
-    cfg_wdata = data;
-    cfg_req = 1'b1;
-    while (cfg_ack !== 1'b1) begin
-      @(negedge clk_cfg);
-    end
-    cfg_req = 1'b0;
-    while (cfg_ack !== 1'b0) begin
-      @(negedge clk_cfg);
-    end
-  endtask
-
   initial begin
     // Hold every reset for the minimum length and a margin
     #(ResetLength);
-    rst_core_n = 1'b1;
-    rst_fh_n = 1'b1;
-    rst_smp_n = 1'b1;
-    rst_cfg_n = 1'b1;
+    release_resets();
     released = 1'b1;
     $display("x_after_reset: resets released at %0.1f ns", $realtime);
 
