@@ -36,8 +36,17 @@ clock tree and routing.
      - not run
      - 44,425 cells, 54.5%
    * - `First sign-off of the routed block <2026-12-25-first-signoff.rst>`_
-     - b2e623b and the flow changes of the record
+     - aa0ca36 (the flow changes of the record)
      - GDS and sign-off (FAIL: gatesim)
+     - +38.2 (func SS, clk_core)
+     - 0
+     - +4.1 ps (shift FF), hold buffers 1.85%
+     - 0 (3 gcell edges over the adjusted capacity)
+     - 0 router, 0 deck
+     - 47,073 cells, 7,945 um2, 55.6%
+   * - `Whole sign-off after the bench fix <2026-12-25-signoff-pass.rst>`_
+     - d5c4be6
+     - GDS and sign-off (SIGNOFF PASS, own checks 8 of 8)
      - +38.2 (func SS, clk_core)
      - 0
      - +4.1 ps (shift FF), hold buffers 1.85%

@@ -4,60 +4,69 @@ Blowhole-DUC is the fronthaul decompressor and digital upconverter of one
 polarization of an mmWave radio unit. It takes the split-7.2 U-plane of two
 400 MHz NR carriers from the eCPRI MAC, expands block floating point or mu-law
 resource elements for the IFFT engine, and turns the time-domain samples that
-come back into one 983.04 Msps stream for the DAC transport: each carrier is
+come back into one 983.04 Msps stream for the DAC transport. Each carrier is
 renormalized, interpolated by two in a 39-tap half-band filter and shifted by a
 CORDIC rotator on its own NCO, and the two carriers are summed into an output
 FIFO. It is one flat ASAP7 block, `blowhole_duc`, with four asynchronous clock
 domains (clk_core 1062.5 MHz, clk_fh 390.625 MHz, clk_smp 491.52 MHz, clk_cfg
-100 MHz), a scan-shift mode on scan_clk, and ten two-clock SRAM macros.
+100 MHz), a scan-shift mode on scan_clk with eight chains, and ten two-clock
+SRAM macros.
 
-![Placed layout](doc/images/blowhole_duc_place.png)
+![Routed layout](doc/images/blowhole_duc_final.png)
 
-The picture is the placed design of commit 28dc7e4: the eight entry-buffer
-macros stand in the south-west corner, the two output-FIFO macros at the east
-edge, and the north band holds the port registers under the 360 north pins.
+The picture is the routed block: the eight entry-buffer macros stand in the
+south-west corner, the two output-FIFO macros at the east edge, and the north
+band holds the port registers under the 360 north pins.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/` at the commit given. The design is
-**not signed off**: the clock tree, routing and the whole sign-off run are not
-done yet.
+Figures come from the runs recorded in `runs/`. SS is 0.63 V and 100 C, with 5%
+OCV and the specification's uncertainty. **The block is signed off:** `make
+signoff` on a fresh clone of commit d5c4be6 gave SIGNOFF PASS (29 checks passed,
+5 not applicable) and all eight own checks passed ("Whole sign-off after the
+bench fix" in `runs/`). Later commits change no input of the sign-off command;
+the own checks were reorganized after it and give the same figures.
 
-| Target (the specification's) | Limit | Result | Run, commit |
+| Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
-| clk_core setup at SS, placement | WNS no worse than -47 ps | +40.2 ps | first placement, 28dc7e4 |
-| clk_fh, clk_smp, clk_cfg setup at SS, placement | within 5% of the period | +786.1, +485.5, +4,133.7 ps | first placement, 28dc7e4 |
-| Size | about 50,000 cells | 40,991 synthesized at TAPS = 39 (the longest allowed) | first placement, 28dc7e4 |
-| Sustained output | at most 1.08 core cycles per sample | 1.000 | bench run `test=capacity`, 28dc7e4 |
-| Return port to FIFO write | at most 26 core cycles | 22 by design | RTL, 28dc7e4 |
-| Utilization | 53% at the floorplan | 52.8% (54.5% placed) | first placement, 28dc7e4 |
-| Outline | 2:1, long edge north | core 196.56 x 98.28 um | first placement, 28dc7e4 |
-| SLVT share | at most 35% of cells | 3.1% synthesized, 4.0% placed | first placement, 28dc7e4 |
-| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockups | first placement, 28dc7e4 |
-| Skew per domain at SS | 80 ps | not measured (no clock tree yet) | |
-| Insertion delay, clk_core and clk_smp at SS | 350 ps | not measured | |
-| Hold at SS, TT and FF, both modes | met | not measured | |
-| Hold buffers | under 8% of cell area | not measured | |
-| Static IR drop per rail at SS | 2% (12.6 mV) | not judged by sign-off yet | |
-| Signal layers | M1 to M7 | M2 to M7 set in the flow | check_floorplan.py |
+| Setup, func, every clock, SS/TT/FF | met | worst +38.2 ps (clk_core, SS) | sign-off, d5c4be6 |
+| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,953.8 ps | sign-off, d5c4be6 |
+| Hold, func and shift, SS/TT/FF | met | worst +4.1 ps (shift, FF) | sign-off, d5c4be6 |
+| Hold buffers | under 8% of cell area | 1.85% (scan 0.28, macro 0.67, port 0.57, crossing 0.28, other 0.05) | sign-off, d5c4be6 |
+| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 21.2, fh 8.0, smp 8.0, cfg 4.2 ps | sign-off, d5c4be6 |
+| Insertion delay at SS | 350 ps on clk_core and clk_smp | 218.9 and 142.1 ps | sign-off, d5c4be6 |
+| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | sign-off, d5c4be6 |
+| SLVT share | at most 35% of cells | 3.0% | own script, d5c4be6 |
+| Utilization | 53% at the floorplan | 53.2% at the floorplan, 55.6% routed | sign-off, d5c4be6 |
+| Outline | 2:1, long edge north | core 196.56 x 98.28 um, die 198.72 x 102.60 um | sign-off, d5c4be6 |
+| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, d5c4be6 |
+| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity` |
+| Size | about 50,000 cells | 40,981 synthesized at TAPS = 39, the longest allowed; 47,073 placed | sign-off, d5c4be6 |
+| Signal layers | M1 to M7 | M2 to M7 | sign-off routing check |
+| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end | own script |
+| Coverage | 90% of lines and branches | 99.2% and 99.0% | sign-off coverage check |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants check |
+| Power in the workload at SS | (recorded) | 90.7 mW, 71.0 mW of it the macros (estimate) | sign-off, d5c4be6 |
 
 ## Using it
 
-You need the installed tools listed in [tools/README.rst](tools/README.rst),
-OpenROAD, Verilator, Python 3 with NumPy, and the `signoff` command, which is
-the project's sign-off and is required to judge any result.
+You need the tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
+KLayout, Verilator, Python 3 with NumPy, and the `signoff` command, which is the
+project's sign-off: only its SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
-| `make synth` | synthesis into `build/synth` |
-| `make floorplan place` | floorplan and placement into `build/flow` |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make bench` | the testbench runs through `signoff` |
+| `make ci` | the test command: bench with coverage, mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
+| `make layout` | synthesis, floorplan, placement, clock tree, routing and GDS into `build/flow` |
+| `make signoff` | the layout, the whole sign-off run, then the project's own checks |
+| `make signoff-scripts` | the own checks alone on the existing layout |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and the SDC of both modes into `build/handoff` |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that every
 run starts empty. Stages are redone when the content of their inputs changes.
+Synthesis to GDS takes under three minutes on four threads, and the whole
+sign-off run about 30 minutes.
 
 ## Layout of the repository
 
@@ -66,20 +75,32 @@ run starts empty. Stages are redone when the content of their inputs changes.
 | `doc/` | specification, interface, integration notes, design review table |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM simulation models |
 | `model/` | bit-exact reference model and the coefficient generator |
-| `tb/`, `tests/cases/` | testbench, traffic cases and generated vectors |
+| `tb/`, `tests/` | testbench, traffic cases, generated vectors and the benches of the own checks |
 | `constraints/` | one SDC per mode (func, shift) |
-| `flow/`, `scripts/` | layout scripts, pin plan and own checks |
+| `flow/` | layout scripts by stage, the pin plan and the hand-off views |
+| `scripts/` | the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the open items (`signoff/pending`) |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
+
+## RTL freeze
+
+The RTL is frozen at commit dece4de. From then on an RTL change needs a reason
+from a sign-off report, a review finding or a failing test, named in its commit
+message.
 
 ## Closed and open
 
-Closed: specification, reference model and full RTL at full size; testbench of
-eleven runs checked against the model; constraints for both modes passing early
-sign-off; placement at the real clock within 5% of every period at SS.
+Closed: the specification, reference model and full RTL; twelve bench runs
+checked against the model, with mutants and coverage in CI; constraints for
+both modes; the floorplan, pin plan, power grid, eight scan chains, clock trees,
+routing and GDS; the whole sign-off run in both modes at SS, TT and FF with
+SIGNOFF PASS; the own checks in `make signoff`; the hand-off views.
 
-Open, each with its reason in `signoff/pending`: mutants below the bar, one
-reset run whose check must follow the specification, and the reset sweeps that
-the design review asks for. Clock trees, routing, GDS and the whole sign-off
-run come next.
+Open: nothing stands in `signoff/pending`. Weaknesses that pass but deserve
+attention: the hold margin of the scan input path is thin (+4.1 ps in shift at
+FF); power, IR drop and the macro paths rest on the macros' typical-only views
+and are estimates; the IR drop assumes the top's M8 straps every 21.6 um; ASAP7
+has no LVS deck, so LVS traces metal to the cells' pins only, and the register
+files are black boxes in the GDS; the sign-off DRC samples 44 of the 220
+windows.
