@@ -8,7 +8,8 @@ specification carries the fixes. A test named test=NAME is a run of the top-leve
 ``tb/tb_blowhole_duc.sv`` with +test=NAME. Every run has the port guards of ``tb/tb_port_guard.sv`` on the five
 handshake outputs (``fh_tready``, ``ifft_tx_valid``, ``ifft_rx_ready``, ``dac_valid`` and ``cfg_ack``), and every
 reset that a run tests is 80 ns long, the specification's minimum. A status of "covered" means that the named runs
-exist and pass on the current RTL, and "planned" means that the run or script comes with the clock tree and routing.
+exist and pass on the current design. The layout runs are those of the whole sign-off recorded in the runs table
+("Whole sign-off after the bench fix").
 
 Findings
 ========
@@ -103,9 +104,10 @@ Findings
      - In shift only test_mode is held (at 1), and scan_en is a timed input on scan_clk with the 5 ns budget.
        scan_clk reaches each tree through a balance delay, and the remaining paths between trees get hold buffers,
        counted as the crossing class.
-     - ``constraints/blowhole_duc_shift.sdc`` and the shift-mode timing run at SS, TT and FF, with the hold endpoints
-       split into D, SI and SE
-     - planned
+     - ``constraints/blowhole_duc_shift.sdc`` and the sign-off's shift-mode timing at SS, TT and FF (worst hold
+       +4.1 ps at FF, on an SI pin). The hold endpoints are not reported split into D, SI and SE; the hold buffers
+       are split into the crossing (0.28%) and scan (0.28%) classes by ``scripts/hold_buffer_share.tcl``
+     - covered, without the D, SI and SE split
    * - R8
      - A 40 ps early offset of the macro clock pins, set at FF, becomes 65 to 78 ps at SS, because clock buffers are
        1.6 to 1.95 times slower there. Offset plus flop spread then exceeds 80 ps over all sinks of the domain, and
@@ -113,25 +115,26 @@ Findings
      - high
      - No designed offset. Macro clock pins are balanced with their flops, skew is measured over all sinks, and the
        50 ps macro input hold is met by one hold cell on each of the 796 macro inputs.
-     - ``scripts/clock_skew.tcl`` at SS over every sink of each domain, and hold at FF on the macro pins in the
-       timing runs
-     - planned
+     - ``scripts/clock_skew.tcl`` at SS over every sink of each domain with the macro clock pins (clk_core 21.2 ps,
+       macro pins inside the flop spread), and the sign-off's hold at FF on the macro pins
+     - covered
    * - R9
      - IR drop was judged at TT. 3 mW per macro is 4.29 mA at 0.70 V but 4.76 mA at 0.63 V, and 2% is 14.0 mV at TT
        but 12.6 mV at SS, so a node at 1.9% at TT reads about 2.35% at SS.
      - medium
      - The locked limits judge power and IR drop at SS, and the straps over the south-west macros are sized for
        about 38 mA.
-     - signoff's ir check at SS
-     - planned
+     - signoff's ir check at SS (VDD 1.62%, VSS 1.65%)
+     - covered
    * - R10
      - The hold-buffer classes summed to 4.0 + 1.5 + 1.0 + 0.5 + 1.0 = 8.0%, exactly the limit that must not be
        reached, with no reserve, and two classes did not match the plan's own design.
      - medium
      - Scan 3.5%, macro inputs 0.9%, ports 0.7%, crossings 0.8% and other paths 0.6%, which add up to 6.5% and
        leave 1.5% in reserve.
-     - ``scripts/hold_buffer_share.tcl``, whose split by class is reported in every run record in both modes
-     - planned
+     - ``scripts/hold_buffer_share.tcl``, whose split by class is reported in the run records in both modes (1.85%
+       in all)
+     - covered
 
 Second review of the plan
 =========================
