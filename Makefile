@@ -90,8 +90,8 @@ signoff: layout
 
 # Own sign-off scripts, on the existing build. Each prints a PASS or FAIL line
 # with its figure and exits non-zero on a failure.
-SIGNOFF_SCRIPTS := clock-skew hold-buffer-share scan-shift x-after-reset slvt-share floorplan-outline pin-order \
-	return-latency
+SIGNOFF_SCRIPTS := clock-skew hold-buffer-share shift-hold-split scan-shift x-after-reset slvt-share floorplan-outline \
+	pin-order return-latency
 CHECK_ENV := SIM_THREADS=$(THREADS)
 
 .PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order return-latency

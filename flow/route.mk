@@ -1,7 +1,8 @@
 # Clock tree, routing and finishing stages
 
 SHIFT_SDC ?= constraints/$(FLOW_BLOCK)_shift.sdc
-ROUTE_THREADS ?= $(THREADS)
+# Route on a pinned thread count, so that a rebuild repeats the signed-off layout
+ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
 FINAL = $(FLOW_BUILD)/$(FLOW_BLOCK)_final
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -22,7 +23,7 @@ FINISH_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb $(FLOW_SCRIPTS) flow/$(FLO
 GDS_INPUTS = $(FINAL).def flow/lib/merge_gds.py
 FINAL_PICTURE_INPUTS = $(FINAL).def $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/picture.tcl
 
-.PHONY: clock route finish layout clock-skew hold-buffer-share
+.PHONY: clock route finish layout clock-skew hold-buffer-share shift-hold-split
 
 clock: $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb
 route: $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb
@@ -78,7 +79,8 @@ $(FINAL).png: $(FLOW_SUMS)/final-picture
 		|| { tail -n 20 $(FLOW_BUILD)/$(FLOW_BLOCK)_final_picture.log; exit 1; }
 	@echo "flow: picture in $@"
 
-# Measure skew and insertion delay, and the hold-buffer share, on a layout
+# Measure skew and insertion delay, the hold-buffer share and the shift-mode
+# hold by endpoint pin, on a layout
 MEASURE_DEF ?= $(FINAL).def
 
 clock-skew:
@@ -90,5 +92,10 @@ hold-buffer-share:
 	@$(LAYOUT_ENV) DEF=$(abspath $(MEASURE_DEF)) $(PNR_RUN) scripts/hold_buffer_share.tcl \
 		> $(FLOW_BUILD)/$(FLOW_BLOCK)_hold_buffer_share.log 2>&1; status=$$?; \
 		grep -E '^(mode|func|shift|overall) |^hold_buffer_share:' $(FLOW_BUILD)/$(FLOW_BLOCK)_hold_buffer_share.log; exit $$status
+
+shift-hold-split:
+	@$(LAYOUT_ENV) DEF=$(abspath $(MEASURE_DEF)) $(PNR_RUN) scripts/shift_hold_split.tcl \
+		> $(FLOW_BUILD)/$(FLOW_BLOCK)_shift_hold_split.log 2>&1; status=$$?; \
+		grep -E '^(corner|slow|typical|fast) |^shift_hold_split:' $(FLOW_BUILD)/$(FLOW_BLOCK)_shift_hold_split.log; exit $$status
 
 -include flow/handoff.mk
