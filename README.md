@@ -25,13 +25,16 @@ OCV and the specification's uncertainty. **The block is signed off:** `make
 signoff` on a fresh clone of commit d5c4be6 gave SIGNOFF PASS (29 checks passed,
 5 not applicable) and all eight own checks passed ("Whole sign-off after the
 bench fix" in `runs/`). Later commits change no input of the sign-off command;
-the own checks were reorganized after it and give the same figures.
+the own checks were reorganized after it and give the same figures, and a ninth
+check, the split of shift-mode hold endpoints into D, SI and SE pins (R7), was
+added and passes on the same layout.
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
 | Setup, func, every clock, SS/TT/FF | met | worst +38.2 ps (clk_core, SS) | sign-off, d5c4be6 |
 | Setup, shift (scan_clk), SS/TT/FF | met | worst +3,953.8 ps | sign-off, d5c4be6 |
 | Hold, func and shift, SS/TT/FF | met | worst +4.1 ps (shift, FF) | sign-off, d5c4be6 |
+| Shift hold by pin at FF (R7) | met | D +14.1, SI +3.0, SE +24.0 ps in the flow's extraction | own script, 713ff78 |
 | Hold buffers | under 8% of cell area | 1.85% (scan 0.28, macro 0.67, port 0.57, crossing 0.28, other 0.05) | sign-off, d5c4be6 |
 | Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 21.2, fh 8.0, smp 8.0, cfg 4.2 ps | sign-off, d5c4be6 |
 | Insertion delay at SS | 350 ps on clk_core and clk_smp | 218.9 and 142.1 ps | sign-off, d5c4be6 |
