@@ -222,7 +222,8 @@ The data flows west to east under the north pins:
 * A keep-out band about 5 um deep along the north edge holds only port registers and buffers, so that the wide buses
   stay clear of the pin escape.
 
-Signals are routed on M1 to M7. M8 and M9 belong to the top's grid.
+Signals must stay on M1 to M7, because M8 and M9 belong to the top's grid. The flow routes them on M2 to M7 and
+leaves M1 to the cells and rails, because signal wires on M1 left corner-spacing violations by the cells' pins.
 
 Clock trees
 ===========
