@@ -47,8 +47,9 @@ set clock_layers M4-M7
 set clock_wire_layer M5
 set supply_pin_layer M7
 
-# Hold. The margins cover the difference between the flow's estimates and
-# extracted wires at FF, more at the macros, whose view is typical only.
+# Hold. The last repair runs on extracted wires after detailed routing; the
+# margins cover the difference to sign-off's extraction at FF, more at the
+# macros, whose view is typical only.
 set hold_margin 10
 set macro_hold_margin 15
 
