@@ -105,11 +105,11 @@ Findings
        scan_clk reaches each tree through a balance delay, and the remaining paths between trees get hold buffers,
        counted as the crossing class.
      - ``constraints/blowhole_duc_shift.sdc`` and the sign-off's shift-mode timing at SS, TT and FF (worst hold
-       +4.1 ps at FF, on an SI pin). ``scripts/shift_hold_split.tcl`` splits the shift-mode hold endpoints by pin
-       at each corner. At FF the worst hold is +14.1 ps on the 10,283 D pins, +3.0 ps on the 11,293 SI pins,
-       +24.0 ps on the 11,293 SE pins and +23.9 ps on the 1,061 others (macro inputs, latch D, clock gates and
+       +12.9 ps at FF). ``scripts/shift_hold_split.tcl`` splits the shift-mode hold endpoints by pin
+       at each corner. At FF the worst hold is +20.6 ps on the 10,283 D pins, +13.4 ps on the 11,293 SI pins,
+       +25.6 ps on the 11,293 SE pins and +23.9 ps on the 1,061 others (macro inputs, latch D, clock gates and
        outputs), in the flow's own extraction of the signed-off layout. The hold buffers are split into the crossing
-       (0.28%) and scan (0.28%) classes by ``scripts/hold_buffer_share.tcl``
+       (0.32%) and scan (0.62%) classes by ``scripts/hold_buffer_share.tcl``
      - covered
    * - R8
      - A 40 ps early offset of the macro clock pins, set at FF, becomes 65 to 78 ps at SS, because clock buffers are
@@ -135,7 +135,7 @@ Findings
      - medium
      - Scan 3.5%, macro inputs 0.9%, ports 0.7%, crossings 0.8% and other paths 0.6%, which add up to 6.5% and
        leave 1.5% in reserve.
-     - ``scripts/hold_buffer_share.tcl``, whose split by class is reported in the run records in both modes (1.85%
+     - ``scripts/hold_buffer_share.tcl``, whose split by class is reported in the run records in both modes (2.31%
        in all)
      - covered
 

@@ -53,3 +53,12 @@ clock tree and routing.
      - 0 (3 gcell edges over the adjusted capacity)
      - 0 router, 0 deck
      - 47,073 cells, 7,945 um2, 55.6%
+   * - `Hold repair on extracted wires <2026-12-25-hold-after-route.rst>`_
+     - 2ddf25d
+     - GDS and sign-off (SIGNOFF PASS, own checks 9 of 9)
+     - +38.2 (func SS, clk_core)
+     - 0
+     - +12.9 ps (func and shift FF), hold buffers 2.31%
+     - 0 (3 gcell edges over the adjusted capacity)
+     - 0 router, 0 deck
+     - 47,679 cells, 7,980 um2

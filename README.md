@@ -22,34 +22,31 @@ band holds the port registers under the 360 north pins.
 
 Figures come from the runs recorded in `runs/`. SS is 0.63 V and 100 C, with 5%
 OCV and the specification's uncertainty. **The block is signed off:** `make
-signoff` on a fresh clone of commit d5c4be6 gave SIGNOFF PASS (29 checks passed,
-5 not applicable) and all eight own checks passed ("Whole sign-off after the
-bench fix" in `runs/`). Later commits change no input of the sign-off command;
-the own checks were reorganized after it and give the same figures, and a ninth
-check, the split of shift-mode hold endpoints into D, SI and SE pins (R7), was
-added and passes on the same layout.
+signoff` on a fresh copy of commit 2ddf25d gave SIGNOFF PASS (29 checks passed,
+5 not applicable) and all nine own checks passed ("Hold repair on extracted
+wires" in `runs/`). Later commits change no input of the sign-off run.
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func, every clock, SS/TT/FF | met | worst +38.2 ps (clk_core, SS) | sign-off, d5c4be6 |
-| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,953.8 ps | sign-off, d5c4be6 |
-| Hold, func and shift, SS/TT/FF | met | worst +4.1 ps (shift, FF) | sign-off, d5c4be6 |
-| Shift hold by pin at FF (R7) | met | D +14.1, SI +3.0, SE +24.0 ps in the flow's extraction | own script, 713ff78 |
-| Hold buffers | under 8% of cell area | 1.85% (scan 0.28, macro 0.67, port 0.57, crossing 0.28, other 0.05) | sign-off, d5c4be6 |
-| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 21.2, fh 8.0, smp 8.0, cfg 4.2 ps | sign-off, d5c4be6 |
-| Insertion delay at SS | 350 ps on clk_core and clk_smp | 218.9 and 142.1 ps | sign-off, d5c4be6 |
-| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | sign-off, d5c4be6 |
-| SLVT share | at most 35% of cells | 3.0% | own script, d5c4be6 |
-| Utilization | 53% at the floorplan | 53.2% at the floorplan, 55.6% routed | sign-off, d5c4be6 |
-| Outline | 2:1, long edge north | core 196.56 x 98.28 um, die 198.72 x 102.60 um | sign-off, d5c4be6 |
-| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, d5c4be6 |
+| Setup, func, every clock, SS/TT/FF | met | worst +38.2 ps (clk_core, SS) | sign-off, 2ddf25d |
+| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,955.4 ps | sign-off, 2ddf25d |
+| Hold, func and shift, SS/TT/FF | met | worst +12.9 ps (func and shift, FF) | sign-off, 2ddf25d |
+| Shift hold by pin at FF (R7) | met | D +20.6, SI +13.4, SE +25.6 ps in the flow's extraction | own script, 2ddf25d |
+| Hold buffers | under 8% of cell area | 2.31% (scan 0.62, macro 0.66, port 0.60, crossing 0.32, other 0.10) | own script, 2ddf25d |
+| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 21.2, fh 8.0, smp 8.0, cfg 4.2 ps | sign-off, 2ddf25d |
+| Insertion delay at SS | 350 ps on clk_core and clk_smp | 218.9 and 142.1 ps | sign-off, 2ddf25d |
+| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | sign-off, 2ddf25d |
+| SLVT share | at most 35% of cells | 2.9% | own script, 2ddf25d |
+| Utilization | 53% at the floorplan | 53.2% at the floorplan, 55.8% routed | sign-off, 2ddf25d |
+| Outline | 2:1, long edge north | core 196.56 x 98.28 um, die 198.72 x 102.60 um | sign-off, 2ddf25d |
+| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, 2ddf25d |
 | Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity` |
-| Size | about 50,000 cells | 40,981 synthesized at TAPS = 39, the longest allowed; 47,073 placed | sign-off, d5c4be6 |
+| Size | about 50,000 cells | 40,981 synthesized at TAPS = 39, the longest allowed; 47,679 placed | sign-off, 2ddf25d |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off routing check |
 | Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end | own script |
 | Coverage | 90% of lines and branches | 99.2% and 99.0% | sign-off coverage check |
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants check |
-| Power in the workload at SS | (recorded) | 90.7 mW, 71.0 mW of it the macros (estimate) | sign-off, d5c4be6 |
+| Power in the workload at SS | (recorded) | 90.7 mW, 71.0 mW of it the macros (estimate) | sign-off, 2ddf25d |
 
 ## Using it
 
@@ -101,9 +98,10 @@ routing and GDS; the whole sign-off run in both modes at SS, TT and FF with
 SIGNOFF PASS; the own checks in `make signoff`; the hand-off views.
 
 Open: nothing stands in `signoff/pending`. Weaknesses that pass but deserve
-attention: the hold margin of the scan input path is thin (+4.1 ps in shift at
-FF); power, IR drop and the macro paths rest on the macros' typical-only views
-and are estimates; the IR drop assumes the top's M8 straps every 21.6 um; ASAP7
-has no LVS deck, so LVS traces metal to the cells' pins only, and the register
-files are black boxes in the GDS; the sign-off DRC samples 44 of the 220
-windows.
+attention: the post-route hold repair is a single pass whose result the flow
+does not compare with its margin; power, IR drop and the macro paths rest on the
+macros' typical-only views and are estimates; the IR drop assumes the top's M8
+straps every 21.6 um; ASAP7 has no LVS deck, so LVS traces metal to the cells'
+pins only, and the register files are black boxes in the GDS; the sign-off DRC
+samples 44 of the 220 windows; the Liberty views leave out the reset ports'
+maximum-delay bounds, which the top must apply again.
