@@ -198,13 +198,20 @@ each port with its budget.
 Floorplan
 =========
 
-The outline is 2:1 with the long edge north. The floorplan flow sizes the core for 53% utilization of cells and
-macros together, from the synthesized cell area after the flops have been swapped for scan flops. The macros take 8
-x 8.36 x 33.6 + 2 x 8.36 x 28.0 = 2,715 um\ :sup:`2`, and the 40,991 synthesized cells take 7,478 um\ :sup:`2` after
-the swap. The core area is then (7,478 + 2,715) / 0.53 = 19,233 um\ :sup:`2`. Each row is 0.27 um high and adds 0.54
-um of width, which keeps the core at exactly 2:1, so 364 rows are needed and the core is 196.56 x 98.28 um. Margins
-of 1.08 um east and west and 2.16 um north and south keep the sites and rows on the routing grid, and the die is
-198.72 x 102.60 um. The 360 north pins are placed at a pitch of 0.48 um (ten M5 tracks), centred on the edge.
+The outline is 2:1 with the long edge north, and it is fixed at RTL freeze, so that the top can plan against the
+hand-off abstract. It was sized for 53% utilization of cells and macros together, from the synthesized cell area
+after the flops have been swapped for scan flops. The macros take 8 x 8.36 x 33.6 + 2 x 8.36 x 28.0 = 2,715
+um\ :sup:`2`, and the 40,991 synthesized cells took 7,478 um\ :sup:`2` after the swap. The core area is then
+(7,478 + 2,715) / 0.53 = 19,233 um\ :sup:`2`. Each row is 0.27 um high and adds 0.54 um of width, which keeps the
+core at exactly 2:1, so 364 rows are needed and the core is 196.56 x 98.28 um. Margins of 1.08 um east and west and
+2.16 um north and south keep the sites and rows on the routing grid, and the die is 198.72 x 102.60 um (20,389
+um\ :sup:`2`). The 360 north pins are placed at a pitch of 0.48 um (ten M5 tracks), centred on the edge.
+
+The floorplan flow states these numbers and no longer derives them from the netlist. The floorplan check reports
+the utilization that a netlist gives in this core and fails above 56%. The ceiling leaves 3 points, about 590
+um\ :sup:`2` or 8% of the cell area, for changes after freeze. Placement, the clock tree and repair add about 2.6
+points on top of that, so a routed block stays near 59% or below. A larger change needs a new outline, agreed with
+the top.
 
 The data flows west to east under the north pins:
 

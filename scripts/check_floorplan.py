@@ -166,15 +166,20 @@ def check_outline(check, floorplan, placed):
     check.expect(same, "outline kept from the floorplan", f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
 
 
-def check_utilization(check, floorplan, sizes, target, tolerance):
+def check_utilization(check, floorplan, sizes, settings):
     x1, y1, x2, y2 = core_box(floorplan)
+    width = float(settings.get("core_width", "nan"))
+    height = float(settings.get("core_height", "nan"))
+    check.expect(abs(x2 - x1 - width) < 1e-6 and abs(y2 - y1 - height) < 1e-6, "core at the fixed outline",
+                 f"{x2 - x1:.2f} x {y2 - y1:.2f} um, set {width:.2f} x {height:.2f} um")
     used = 0.0
     for component in floorplan["components"].values():
         width, height = sizes[component["master"]]
         used += width * height
     utilization = used / ((x2 - x1) * (y2 - y1))
-    check.expect(abs(utilization - target) <= tolerance, "utilization at the floorplan",
-                 f"{100 * utilization:.1f}% of a {x2 - x1:.2f} x {y2 - y1:.2f} um core, target {100 * target:.0f}%")
+    ceiling = float(settings.get("utilization_ceiling", "nan"))
+    check.expect(utilization <= ceiling, "utilization at the floorplan",
+                 f"{100 * utilization:.1f}% of a {x2 - x1:.2f} x {y2 - y1:.2f} um core, ceiling {100 * ceiling:.0f}%")
     die = floorplan["die"]
     ratio = (x2 - x1) / (y2 - y1)
     check.expect(abs(ratio - 2.0) < 0.01, "core 2:1 with the long edge north", f"{ratio:.3f}")
@@ -524,7 +529,6 @@ def main():
     parser.add_argument("--pins", help="pin plan (CSV)")
     parser.add_argument("--settings", help="the block's setup.tcl")
     parser.add_argument("--lef", nargs="+", default=[], help="cell and macro LEFs")
-    parser.add_argument("--tolerance", type=float, default=0.01, help="utilization tolerance, absolute")
     parser.add_argument("--only", default=",".join(GROUPS), help="comma-separated groups: " + ", ".join(GROUPS))
     parser.add_argument("--name", default="check_floorplan", help="label of the summary line")
     args = parser.parse_args()
@@ -547,8 +551,7 @@ def main():
         placed = read_def(args.placed)
         if "utilization" in groups:
             floorplan = read_def(args.floorplan)
-            check_utilization(check, floorplan, sizes, float(settings.get("target_utilization", "nan")),
-                              args.tolerance)
+            check_utilization(check, floorplan, sizes, settings)
             check_outline(check, floorplan, placed)
         if "band" in groups:
             check_band(check, placed, sizes)

@@ -6,10 +6,10 @@ read_verilog $::env(NETLIST)
 link_design $design
 read_constraints $::env(SDC)
 
-# Swap scan flops first, so that the outline is sized with them
+# Swap scan flops first, so that the utilization counts them
 swap_scan_flops scan_en
 
-# Sum cell and macro area
+# Report the utilization of the fixed core
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -23,14 +23,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-# Size the core at 2:1 for the target utilization. A row of ten sites per
-# row height keeps the width at exactly twice the height (0.54 um per row).
-set rows [expr {int(ceil(sqrt(($cell_area + $macro_area) / $target_utilization / (0.27 * 0.54))))}]
-set core_width [expr {$rows * 0.54}]
-set core_height [expr {$rows * 0.27}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d rows, %.2f x %.2f um" \
-  $cell_area $macro_area $rows $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%% before taps" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # The x margin keeps sites on the M1 and M3 tracks (0.108 um). The y margin
 # keeps rows on the M2 pattern (0.27 um) and puts the pins of macros that

@@ -31,8 +31,11 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
   read_liberty $liberty_dir/$macro.lib
 }
 
-# Floorplan
-set target_utilization 0.53
+# Floorplan. The outline is fixed at RTL freeze, so that the top can plan
+# against the hand-off abstract. The floorplan check fails above the ceiling.
+set core_width 196.56
+set core_height 98.28
+set utilization_ceiling 0.56
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 20
