@@ -81,20 +81,27 @@ mutants:
 	signoff run $(CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff/mutants
 
 # The whole sign-off: the command, then the own scripts on the same build.
-# Both always run, and either failing fails the target.
+# Both always run, and either failing fails the target. RELEASE=1 applies the
+# release bars. RECORD=1 writes the run's figures to runs/signoff.csv, with a
+# last column that names the run (RUN).
+RUN ?= $(shell date +%F) at $(shell git rev-parse --short HEAD)
+SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
+
 signoff: layout
-	@start=$$(date +%s); signoff run $(CONFIG) -j $(THREADS); command=$$?; \
+	@start=$$(date +%s); signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); command=$$?; \
 	echo "signoff: command exited with $$command in $$(( $$(date +%s) - start )) s"; \
+	$(if $(RECORD),awk -v run="$(RUN)" 'BEGIN { FS = OFS = "," } { print $$1, $$2, $$3, (NR == 1 ? "run" : run) }' \
+		runs/signoff.csv > runs/signoff.csv.new && mv runs/signoff.csv.new runs/signoff.csv;) \
 	$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
 	test $$command -eq 0 && test $$scripts -eq 0
 
 # Own sign-off scripts, on the existing build. Each prints a PASS or FAIL line
 # with its figure and exits non-zero on a failure.
 SIGNOFF_SCRIPTS := clock-skew hold-buffer-share shift-hold-split scan-shift x-after-reset slvt-share floorplan-outline \
-	pin-order return-latency
+	pin-order return-latency power-sources
 CHECK_ENV := SIM_THREADS=$(THREADS)
 
-.PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order return-latency
+.PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order return-latency power-sources
 
 signoff-scripts:
 	@passed=0; failed=0; failures=; \
@@ -129,6 +136,15 @@ pin-order:
 
 return-latency:
 	@$(CHECK_ENV) $(PYTHON) scripts/return_latency.py --work $(BUILD)/checks/return_latency
+
+# Supply feed points from the final DEF, compared with the committed ones.
+# WRITE=1 rewrites the committed file instead.
+POWER_SOURCES := signoff/$(TOP).power.toml
+
+power-sources:
+	@mkdir -p $(BUILD)/checks
+	@$(PYTHON) scripts/power_sources.py --def $(FINAL).def \
+		$(if $(WRITE),--out $(POWER_SOURCES),--out $(BUILD)/checks/$(TOP).power.toml --compare $(POWER_SOURCES))
 
 # Everything that CI runs, in order. Each step is tried even after a failure,
 # and the last line counts them.
