@@ -2,14 +2,15 @@
 Blowhole-DUC design review
 ==========================
 
-Before design work, the plan was reviewed against the requirements alone. Each finding below was shown with a
-concrete failing case and checked against the plan and the ASAP7 views. The plan was fixed as stated, and the
-specification carries the fixes. A test named test=NAME is a run of the top-level testbench
-``tb/tb_blowhole_duc.sv`` with +test=NAME. Every run has the port guards of ``tb/tb_port_guard.sv`` on the five
-handshake outputs (``fh_tready``, ``ifft_tx_valid``, ``ifft_rx_ready``, ``dac_valid`` and ``cfg_ack``), and every
-reset that a run tests is 80 ns long, the specification's minimum. A status of "covered" means that the named runs
-exist and pass on the current design. The layout runs are those of the whole sign-off recorded in the runs table
-("Whole sign-off after the bench fix").
+Before design work, the architecture was reviewed against the requirements alone. Each finding below comes with a
+concrete failing case, checked against the architecture and the ASAP7 views. The architecture was corrected as
+stated, and the fixes are part of the specification.
+
+You run a test named test=NAME as the top-level testbench ``tb/tb_blowhole_duc.sv`` with +test=NAME. Each run has
+the port guards of ``tb/tb_port_guard.sv`` on the five handshake outputs (``fh_tready``, ``ifft_tx_valid``,
+``ifft_rx_ready``, ``dac_valid`` and ``cfg_ack``), and each reset that a run tests is 80 ns long, the
+specification's minimum. A status of "covered" means that the named runs exist and pass on the current design. The
+layout figures come from the sign-off run of the run record "Hold repair on extracted wires".
 
 Findings
 ========
@@ -30,7 +31,7 @@ Findings
        alternating gain puts an image at fs/2 about 12 dB below the carrier and clips odd samples above -4.3 dBFS.
      - high
      - Both phases carry the gain compensation, and the centre tap is a constant listed with the odd phase in the
-       specification (its value was corrected again by the second review).
+       specification, Half-band interpolator (its value was corrected again in S3).
      - test=carrier, sets dc (a constant, NCO at 0) and tone (a tone moved to +200 MHz) on carrier 0 with the
        image at fs/2 below the stopband level, and sets unity0 and unity90 (unity gain within 3 LSB), all
        bit-exact against the model
@@ -53,10 +54,10 @@ Findings
      - high
      - A domain's ports stay closed until its first complete settings transfer after reset has landed. A clk_cfg
        reset returns every domain to defaults and sends the defaults to all of them.
-     - test=reset_alone +seed=1 and +seed=2: each reset alone at a random phase in mid-traffic, with data offered
-       throughout, against the model with the programmed settings. test=reset_transfer: rst_core_n and rst_cfg_n
-       at 16 offsets across a core settings transfer, rst_smp_n and rst_fh_n across their own, then rst_cfg_n,
-       readback and rst_core_n.
+     - test=reset_alone with +seed=1 and +seed=2 applies each reset alone at a random phase in mid-traffic, with
+       data offered throughout, and compares with the model under the programmed settings. test=reset_transfer
+       applies rst_core_n and rst_cfg_n at 16 offsets across a core settings transfer, rst_smp_n and rst_fh_n
+       across a transfer of their domains, then rst_cfg_n, readback and rst_core_n.
      - covered
    * - R4
      - The output FIFO is empty with both pointers at 10. rst_core_n zeroes the write pointer, and a clk_smp edge
@@ -64,25 +65,26 @@ Findings
        the previous lap and raises ``dac_valid``. The same race sent a stale PRB to the IFFT engine after rst_fh_n
        and could tear a status word on its way to clk_cfg.
      - high
-     - The far side sees the other side's reset pin through a notice and stops reading, writing and capturing.
-       The reset side holds its pointers for 16 of its own cycles before zeroing them. A reset never changes the
-       held data of a settings or status channel.
-     - test=reset_sweep: rst_fh_n, rst_core_n (against either store) and rst_smp_n, each falling at 8 phases of
-       the far clock with the store empty or holding data and data offered just before release, checked against
-       the model and by the port guards. test=reset_together: all four resets at once, from the start state and
-       in mid-traffic. test=registers: counters read while they count are never torn and never go back.
+     - The far side sees the reset pin of the other side through a notice and stops reading, writing and
+       capturing. The reset side holds its pointers for 16 cycles of its clock before zeroing them. A reset does
+       not change the held data of a settings or status channel.
+     - test=reset_sweep drops rst_fh_n, rst_core_n (against either store) and rst_smp_n at 8 phases of the far
+       clock, with the store empty or holding data and data offered just before release, and checks against the
+       model and by the port guards. test=reset_together applies all four resets at once, from the start state
+       and in mid-traffic. test=registers checks that counters read while they count are not torn and do not go
+       back.
      - covered
    * - R5
      - rst_fh_n falls 1.0 ns after a clk_fh edge. ``fh_tready`` is still high at the next edge, the MAC completes a
        beat, and the ingress drops it as it resets. The same happened at ``ifft_rx_ready``, and at the far side of a
        store for the whole synchronizer delay.
      - medium
-     - Every ready and valid output is gated after its flop by its own domain's reset, the far-side notice of its
-       store and the settings-applied flag. The specification states the delay from each reset pin to each port
-       closing and opening.
-     - The port guards, which flag a port that is high at an edge while its own reset is asserted, still high 10 ps
-       after its own pin falls, high at the fourth or a later edge of its clock after a far pin falls, or open
-       before its far notice and first settings transfer can have ended. test=reset_alone, test=reset_sweep,
+     - Each ready and valid output is gated after its flop by the reset of its domain, the far-side notice of its
+       store and the settings-applied flag. The specification, Port closing and opening, states the delay from
+       each reset pin to each port closing and opening.
+     - The port guards, which flag a port that is high at an edge while the reset of its domain is asserted, still
+       high 10 ps after that pin falls, high at the fourth or a later edge of its clock after a far pin falls, or
+       open before its far notice and first settings transfer can have ended. test=reset_alone, test=reset_sweep,
        test=reset_together and test=reset_transfer exercise them.
      - covered
    * - R6
@@ -104,22 +106,22 @@ Findings
      - In shift only test_mode is held (at 1), and scan_en is a timed input on scan_clk with the 5 ns budget.
        scan_clk reaches each tree through a balance delay, and the remaining paths between trees get hold buffers,
        counted as the crossing class.
-     - ``constraints/blowhole_duc_shift.sdc`` and the sign-off's shift-mode timing at SS, TT and FF (worst hold
-       +12.9 ps at FF). ``scripts/shift_hold_split.tcl`` splits the shift-mode hold endpoints by pin
-       at each corner. At FF the worst hold is +20.6 ps on the 10,283 D pins, +13.4 ps on the 11,293 SI pins,
-       +25.6 ps on the 11,293 SE pins and +23.9 ps on the 1,061 others (macro inputs, latch D, clock gates and
-       outputs), in the flow's own extraction of the signed-off layout. The hold buffers are split into the crossing
-       (0.32%) and scan (0.62%) classes by ``scripts/hold_buffer_share.tcl``
+     - ``constraints/blowhole_duc_shift.sdc`` and the shift-mode timing of sign-off at SS, TT and FF (worst hold
+       +12.9 ps at FF). ``scripts/shift_hold_split.tcl`` splits the shift-mode hold endpoints by pin at each
+       corner. In the extraction of the layout flow, the worst hold at FF is +20.6 ps on the 10,283 D pins, +13.4
+       ps on the 11,293 SI pins, +25.6 ps on the 11,293 SE pins and +23.9 ps on the 1,061 others (macro inputs,
+       latch D, clock gates and outputs). ``scripts/hold_buffer_share.tcl`` puts the hold buffers of the crossing
+       class at 0.32% and of the scan class at 0.62%.
      - covered
    * - R8
      - A 40 ps early offset of the macro clock pins, set at FF, becomes 65 to 78 ps at SS, because clock buffers are
        1.6 to 1.95 times slower there. Offset plus flop spread then exceeds 80 ps over all sinks of the domain, and
        counting skew over flip-flops alone would relax the target.
      - high
-     - No designed offset. Macro clock pins are balanced with their flops, skew is measured over all sinks, and the
-       50 ps macro input hold is met by one hold cell on each of the 796 macro inputs.
-     - ``scripts/clock_skew.tcl`` at SS over every sink of each domain with the macro clock pins (clk_core 21.2 ps,
-       macro pins inside the flop spread), and the sign-off's hold at FF on the macro pins
+     - The specification, Clock trees, drops the offset, balances the macro clock pins with their flops, measures
+       skew over all sinks and meets the 50 ps macro input hold with one hold cell on each macro input.
+     - ``scripts/clock_skew.tcl`` at SS over all sinks of each domain with the macro clock pins (clk_core 21.2 ps,
+       macro pins inside the flop spread), and the hold of sign-off at FF on the macro pins
      - covered
    * - R9
      - IR drop was judged at TT. 3 mW per macro is 4.29 mA at 0.70 V but 4.76 mA at 0.63 V, and 2% is 14.0 mV at TT
@@ -127,23 +129,22 @@ Findings
      - medium
      - The locked limits judge power and IR drop at SS, and the straps over the south-west macros are sized for
        about 38 mA.
-     - signoff's ir check at SS (VDD 1.62%, VSS 1.65%)
+     - The IR drop check of sign-off at SS (VDD 1.62%, VSS 1.65%)
      - covered
    * - R10
-     - The hold-buffer classes summed to 4.0 + 1.5 + 1.0 + 0.5 + 1.0 = 8.0%, exactly the limit that must not be
-       reached, with no reserve, and two classes did not match the plan's own design.
+     - The hold-buffer classes summed to 4.0 + 1.5 + 1.0 + 0.5 + 1.0 = 8.0%, the limit itself, which must not be
+       reached. This left no reserve, and two classes did not match the design.
      - medium
-     - Scan 3.5%, macro inputs 0.9%, ports 0.7%, crossings 0.8% and other paths 0.6%, which add up to 6.5% and
-       leave 1.5% in reserve.
+     - A new allocation of 6.5% leaves 1.5% in reserve (specification, Hold buffers).
      - ``scripts/hold_buffer_share.tcl``, whose split by class is reported in the run records in both modes (2.31%
        in all)
      - covered
 
-Second review of the plan
-=========================
+Second review of the architecture
+=================================
 
-The fixed plan was reviewed again in the same way. Three cases were found, and each was fixed in the specification
-and in the RTL.
+The corrected architecture was reviewed again in the same way. Three cases were found, and each was fixed in the
+specification and in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -157,19 +158,19 @@ and in the RTL.
    * - S1
      - The far side took the other side's reset pin through a reset synchronizer that asserts asynchronously. A
        reset of clk_fh could then drop ``ifft_tx_valid`` 100 ps before a clk_core edge, so the IFFT engine could
-       sample a runt pulse or go metastable, and the far side's own logic was cut off at an arbitrary phase.
+       sample a runt pulse or go metastable, and the logic of the far side was cut off at an arbitrary phase.
      - The notice now goes through a two-flop synchronizer on assertion too, and the port closes from a flop within
        3 edges of its clock. So that the far side still stops before it can see a zeroed pointer, the reset side
-       holds its pointers for 16 of its own cycles.
+       holds its pointers for 16 cycles of its clock.
      - test=reset_sweep, test=reset_together
      - covered
    * - S2
-     - The tag carried a start-of-symbol flag with no rule for setting it. When the first PRB of a symbol was dropped
-       or discarded, when a symbol spanned packets, or after a reset, the IFFT engine could start a symbol on the
-       wrong PRB or not at all.
-     - Per carrier, sos is set on the first entry written whose symbol key differs from that of the carrier's last
-       written entry. It stays pending across dropped PRBs, and is set on the first entry after rst_fh_n or after
-       rst_core_n has emptied the buffer.
+     - The tag carried a start-of-symbol flag with no rule for setting it. When the first PRB of a symbol was
+       dropped or discarded, when a symbol spanned packets, or after a reset, the IFFT engine could start a symbol
+       on the wrong PRB or not at all.
+     - Per carrier, sos is set on the first entry written whose symbol key differs from that of the last entry
+       written for the carrier (interface specification, Start of symbol). It stays pending across dropped PRBs, and
+       is set on the first entry after rst_fh_n or after rst_core_n has emptied the buffer.
      - test=formats, test=malformed, test=reset_alone
      - covered
    * - S3

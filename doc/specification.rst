@@ -4,10 +4,10 @@ Blowhole-DUC specification
 
 Blowhole-DUC is the fronthaul decompressor and digital upconverter of one polarization of the radio unit. It takes
 the split-7.2 U-plane of two 400 MHz NR carriers (120 kHz spacing, 273 PRBs, 4096-point IFFT at 491.52 Msps) from
-the eCPRI MAC, expands the compressed resource elements for the IFFT engine next door, and turns the time-domain
-samples that come back into one 983.04 Msps stream for the DAC transport. It is built on ASAP7 as one flat block
-named ``blowhole_duc`` of about 41,000 cells and ten SRAM macros, so hold across its four clock domains is judged in
-one timing view. The two carrier chains are one module instantiated twice.
+the eCPRI MAC, expands the compressed resource elements for the IFFT engine, and turns the time-domain samples that
+come back into one 983.04 Msps stream for the DAC transport. It is built on ASAP7 as one flat block named
+``blowhole_duc`` of about 41,000 cells and ten SRAM macros. Being flat, it is timed in one view, in which hold
+across its four clock domains is judged together. The two carrier chains are one module instantiated twice.
 
 The ports, the packet format and the register map are given in the interface specification.
 
@@ -38,8 +38,8 @@ Data path
      - Return port register, exponent latch and ``ifft_rx_ready``
    * - ``duc_carrier`` (two)
      - clk_core
-     - ``duc_renorm`` (per-symbol exponent), ``duc_halfband`` (interpolation by two, parameter ``TAPS``),
-       ``duc_nco`` (32-bit phase) and ``duc_cordic`` (rotation)
+     - ``duc_renorm`` (per-symbol exponent), ``duc_halfband`` (interpolation by two, parameter ``TAPS``, with
+       carry-save trees in ``duc_csa_reduce``), ``duc_nco`` (32-bit phase) and ``duc_cordic`` (rotation)
    * - ``duc_combiner``
      - clk_core
      - Sum of the enabled carriers, saturation to 16-bit I and Q, and pairing of samples into 64-bit words
@@ -52,7 +52,8 @@ Data path
        cycle to the DAC transport
    * - ``duc_regs``
      - clk_cfg
-     - Four-phase register port, register file, status snapshots and the settings transfers to the other domains
+     - Four-phase register port, register file, status snapshots (``duc_status_tx`` and ``duc_status_rx``) and the
+       settings transfers to the other domains (``duc_settings_tx`` and ``duc_settings_rx``)
 
 The ingress writes one 256-bit entry for each PRB that it receives, holding the PRB's mantissas as received and a
 16-bit tag. The decompressor starts a read only when no read is pending and the previous macro output has been
@@ -64,10 +65,10 @@ carrier. Each carrier chain renormalizes the sample against a programmed referen
 fixed-coefficient half-band filter and rotates the result by its own NCO. The combiner adds the enabled carriers and
 writes pairs of samples into the output FIFO, which feeds the DAC transport.
 
-Each return transfer yields two output samples, so the chain takes at most one transfer every other cycle and can
-deliver one sample per core cycle. The DAC needs 1062.5 / 983.04 = 1.081 core cycles per sample, which leaves 8% of
-margin. Admission is decided once, at the return port, from the output FIFO's free space less the words in flight.
-Nothing after the return port stalls, so its latency is fixed.
+The return port takes at most one transfer every other cycle. Each transfer yields two output samples, which gives
+one sample per core cycle. The DAC needs one sample every 1062.5 / 983.04 = 1.081 core cycles, which leaves 8% of
+margin. Admission is decided once, at the return port, from the free space of the output FIFO less the words in
+flight. Nothing after the return port stalls, and the latency from it is fixed.
 
 Clocks, modes and resets
 ========================
@@ -101,13 +102,13 @@ Clocks, modes and resets
      - all four trees in shift mode
 
 The functional clocks are mutually asynchronous. Each goes through a ``duc_clock_mux`` near the south edge whose
-select is ``test_mode``, so scan_clk drives every tree in test. The block has two modes, each with its own SDC,
-timed at SS, TT and FF. In ``func``, test_mode and scan_en are held at 0 by case analysis. In ``shift``, only
-test_mode is held (at 1), and scan_en is a timed input on scan_clk, so the scan enable tree and every SE pin are
-timed. The ASAP7 scan flop keeps its setup and hold arcs on D in shift, so paths into D pins are timed as well, and
-paths between trees become same-clock paths.
+select is ``test_mode``. In test, scan_clk drives all four trees. The block has two modes with one SDC each, and
+both are timed at SS, TT and FF. In ``func``, test_mode, scan_en and scan_in are held at 0 by case analysis. In
+``shift``, only test_mode is held (at 1). scan_en is then a timed input on scan_clk, which times the scan enable
+tree and the SE pins. Because the ASAP7 scan flop keeps its setup and hold arcs on D in shift, paths into D pins are
+timed as well, and paths between trees become same-clock paths.
 
-Every crossing between domains goes through ``duc_sync`` or a Gray pointer and is constrained with ``set_max_delay
+Each crossing between domains goes through ``duc_sync`` or a Gray pointer and is constrained with ``set_max_delay
 -ignore_clock_latency`` and ``set_false_path -hold``. Settings cross from clk_cfg by a four-phase request and
 acknowledge handshake with the data held, and status returns the same way. Clock gates (``duc_clock_gate``, whose
 test enable is scan_en) gate the decompressor's entry capture register and its IFFT port register, each half-band
@@ -140,11 +141,12 @@ Memories
      - clk_core
      - clk_smp
 
-Only the ``duc_sram_128x64`` and ``duc_sram_64x64`` wrappers instantiate macros. Entries and words are always
-written whole, so the wrappers tie wmask high. The simulation models are the project's own: a write happens on the
-rising edge of wclk when wen_in is high, and a read on the rising edge of rclk when ren_in is high, with one cycle
-of latency and rdata_out held otherwise. The macros have a typical view only (clock to output 218 ps, input setup
-and hold 50 ps). They are derated by 10%, and every figure that rests on them is an estimate.
+Only the ``duc_sram_128x64`` and ``duc_sram_64x64`` wrappers instantiate macros. The wrappers tie wmask high,
+because entries and words are always written whole. The simulation models of the macros are written for the
+project. A write happens on the rising edge of wclk when wen_in is high, and a read on the rising edge of rclk when
+ren_in is high, with one cycle of latency. rdata_out holds its value otherwise. The macros have a typical view only
+(clock to output 218 ps, input setup and hold 50 ps). They are derated by 10%, and figures that rest on them are
+estimates.
 
 Macro m (0 to 3) of a carrier holds entry bits [64m+63:64m] at the entry's slot address. Output word k goes to bank
 k mod 2 at address floor(k / 2) mod 64.
@@ -152,9 +154,8 @@ k mod 2 at address floor(k / 2) mod 64.
 Ports
 =====
 
-The block has 462 pins. The north edge carries 360 wide-interface pins and the south edge 102. Every port is driven
-by BUFx4_ASAP7_75t_R and loaded with 5 fF on the north edge and 10 fF elsewhere. The interface specification lists
-each port with its budget.
+The block has 462 pins. The north edge carries 360 wide-interface pins and the south edge 102. The interface
+specification, Ports, lists each port with its budget, drive and load.
 
 .. list-table::
    :header-rows: 1
@@ -235,13 +236,14 @@ leaves M1 to the cells and rails, because signal wires on M1 left corner-spacing
 Clock trees
 ===========
 
-One tree is built per domain from its mux output, with the clock wire modelled on M5. Every domain must have at most
+One tree is built per domain from its mux output, with the clock wire modelled on M5. Each domain must have at most
 80 ps of skew at SS over all its sinks, macro clock pins included. clk_core and clk_smp must have at most 350 ps of
 insertion delay at SS. The macro clock pins are balanced with the flops that drive them, with no designed offset,
 because an offset set at FF grows by 1.6 to 1.95 times at SS and alone would use up the skew limit.
 
 The 50 ps hold requirement of the macro inputs is met by one hold cell (HB1xp67 to HB4xp67, which are taken off the
-don't-use list for this purpose) on each macro input. With wmask tied there are 8 x 80 + 2 x 78 = 796 such inputs.
+don't-use list only while hold is repaired) on each macro input. With wmask tied there are 8 x 80 + 2 x 78 = 796
+such inputs.
 
 In shift mode scan_clk drives all four trees, whose insertion delays differ. scan_clk reaches each tree's mux
 through a balance delay chosen so that the four insertion delays measured from scan_clk agree within 80 ps. The hold
@@ -250,22 +252,23 @@ violations that remain between trees are fixed with hold buffers, counted in the
 Power grid
 ==========
 
-The grid uses M1 rails along the rows, M5 and M6 straps, and M7 straps that are the block's supply pins for the
-top's M8 and M9 grid. The macros get M5 straps over their M4 supply pins.
+The grid uses M1 and M2 rails along the rows, M5 and M6 straps, and M7 straps that are the block's supply pins for
+the top's M8 and M9 grid. The macros get M5 straps over their M4 supply pins.
 
 Static IR drop is judged at SS (0.63 V, 100 C), where the targets are stated. The limit is 2% of 0.63 V, or 12.6 mV
-on each rail. This is the block's share, because the drop in the top's grid adds to it. Each macro is taken at 3 mW,
-which is 3 / 0.63 = 4.76 mA. The eight entry-buffer macros then draw 38 mA from the south-west corner, so the straps
-over them are sized for that current. The supply is fed where the top's M8 straps cross the M7 pins, assumed every
-21.6 um for each net (VSS from y = 2.7 um, VDD from y = 13.5 um). The output FIFO at the east edge gets one VDD M7
-strap more than the regular pattern gives it, because the pattern ends on a VSS strap there.
+on each rail. This is the share of the block, because the drop in the top-level grid adds to it. Each macro is taken
+at 3 mW, which is 3 / 0.63 = 4.76 mA. The eight entry-buffer macros then draw 38 mA from the south-west corner, and
+the straps over them are sized for that current. The supply is assumed to be fed where the M8 straps of the top
+cross the M7 pins, every 21.6 um for each net (VSS from y = 2.7 um, VDD from y = 13.5 um). The output FIFO at the
+east edge gets one VDD M7 strap in addition to the regular pattern. The pattern ends on a VSS strap there and leaves
+only one VDD strap over the two macros.
 
 Hold buffers
 ============
 
 Hold must be met at SS, TT and FF in both modes, with hold buffers under 8% of standard-cell area (about 598 um\
-:sup:`2` at the 7,478 um\ :sup:`2` of the synthesized cells after the scan swap). The allocation below guides the
-work. Every run record gives the measured split by class in both modes.
+:sup:`2` at the 7,478 um\ :sup:`2` of the synthesized cells after the scan swap). The allocation below guides hold
+repair, and each run record gives the measured split by class in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -295,30 +298,33 @@ work. Every run record gives the measured split by class in both modes.
      - 1.5%
      - 112 um\ :sup:`2`
 
-The classes add up to 6.5%, so the reserve is margin to the limit and is not a budget to be spent. This split
-replaces the plan's first allocation, which summed to exactly 8.0% (the design review, R10).
+The reserve is margin to the limit and is not a budget to be spent. An earlier allocation summed to 8.0%, the limit
+itself, with no reserve (Blowhole-DUC design review, Findings, R10).
 
 Scan
 ====
 
-Every flop except the reset synchronizers is replaced by an SDFH scan flop before the floorplan. After the first
-global placement the 11,293 scan flops are stitched by placement into 8 chains of 1,411 or 1,412 flops, within the
-required 10% balance. A chain keeps to one tree where the counts allow. Because the four trees have unequal
-insertion delay from scan_clk, a lockup latch (DLLx1) is placed wherever a chain changes tree, which happens 3 times.
-No chain, and no tree segment of a chain, ends on a synchronizer flop. The ASAP7 SDFH has only a QN output, so every
-hop goes through QN and the data is inverted at each flop of a chain, which your test patterns must allow for.
-scan_out[i] is the QN of the last flop of chain i ANDed with test_mode, so it is constant in func mode. In the RTL,
-scan_out is 0 until the chains are stitched.
+All flops except the reset synchronizers are replaced by SDFH scan flops before the floorplan. After the first
+global placement the scan flops are stitched by placement into 8 chains, which must balance within 10%. A chain
+keeps to one tree where the counts allow. Because the four trees have unequal insertion delay from scan_clk, a
+lockup latch (DLLx1) is placed wherever a chain changes tree. No chain, and no tree segment of a chain, ends on a
+synchronizer flop. In the run record "First placement at the real clock", the 11,293 scan flops form chains of 1,411
+or 1,412 flops with 3 lockup latches.
+
+The ASAP7 SDFH has only a QN output. Each hop goes through QN, and the data is inverted at each flop of a chain,
+which your test patterns must allow for. scan_out[i] is the QN of the last flop of chain i ANDed with test_mode,
+which holds it at 0 in func mode. In the RTL, scan_out is 0 until the chains are stitched.
 
 The reset synchronizer flops (DFFASRHQN, the only flops with an asynchronous reset) stay off the chains, and
-test_mode holds their outputs released. scan_en has its own buffer tree to the 11,293 SE pins of the flops and the 6
-clock gates.
+test_mode holds their outputs released. scan_en has a buffer tree of its own to the 11,293 SE pins of the flops and
+the 6 clock gates.
 
 Size and timing
 ===============
 
-The plan estimated 44,500 cells before scan and repair, and let the half-band length bring the block nearest 50,000.
-Whole-design synthesis at the real clock gave these sizes for the allowed lengths:
+The block is sized for about 50,000 cells, estimated at 44,500 before scan and repair, and the half-band length is
+the parameter chosen to come nearest that size. Whole-design synthesis at the real clock gave these sizes for the
+allowed lengths (run record "Half-band length from the first synthesis"):
 
 .. list-table::
    :header-rows: 1
@@ -336,15 +342,15 @@ Whole-design synthesis at the real clock gave these sizes for the allowed length
      - 38,909
      - 41,175
 
-``TAPS`` is therefore 39, the longest allowed (``HalfbandTaps`` in ``blowhole_duc``). The block is smaller than
-planned because its function needs fewer cells, and no logic is added to reach the planned size. The current
-synthesis gives 40,991 cells:
+``TAPS`` is therefore 39, the longest allowed (``HalfbandTaps`` in ``blowhole_duc``). The block comes out below the
+estimate because its function needs fewer cells, and no logic is added to reach it. The synthesis of the run record
+"First placement at the real clock" gives 40,991 cells, 3.1% of them SLVT:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Plan (31 taps)
+     - Estimate (31 taps)
      - Design (39 taps)
    * - Ingress
      - 4,000
@@ -375,20 +381,20 @@ synthesis gives 40,991 cells:
      - 40,991
 
 The decompressor needs half its estimate because the unpacker is a fixed AND-OR selection per lane rather than a
-barrel shifter. At 31 taps the two carriers came to 25,047 cells, 4% above the plan.
+barrel shifter. At 31 taps the two carriers came to 25,047 cells, 4% above the estimate.
 
-The library is ASAP7 with LVT and RVT cells, and SLVT only where a path needs it, at most 35% of cells (3.1% in the
-current synthesis). The long paths are the macro read data into the unpacker, the exponent fan-out to the eight lane
-shifters (the shift is registered once per lane and the saturation limit once per resource element), the half-band
-adder trees and the CORDIC's chained add and sign (the angle of each double iteration is summed for both outcomes of
-the second step, and the sign after the first step selects one). Each is pipelined in the RTL until placed slack at
-SS, with scan, clock gates, OCV and uncertainty, is within 5% of the period.
+The library is ASAP7 with LVT and RVT cells, and SLVT only where a path needs it, at most 35% of cells. The long
+paths are the macro read data into the unpacker, the exponent fan-out to the eight lane shifters (the shift is
+registered once per lane and the saturation limit once per resource element), the half-band adder trees and the
+CORDIC's chained add and sign (the angle of each double iteration is summed for both outcomes of the second step,
+and the sign after the first step selects one). Each is pipelined in the RTL until placed slack at SS, with scan,
+clock gates, OCV and uncertainty, is within 5% of the period.
 
 Entry format
 ============
 
-The ingress writes one 256-bit entry per PRB. Bits [8j+7:8j] hold payload byte j (j = 0 to 29), not including the
-udCompParam byte. Bytes beyond the payload length are 0.
+Bits [8j+7:8j] of an entry hold payload byte j (j = 0 to 29), not including the udCompParam byte. Bytes beyond the
+payload length are 0.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +437,7 @@ the I value of resource element 4g + k in ``ifft_tx_data[32k+15:32k]`` and its Q
 Return path arithmetic
 ======================
 
-Every stage below works on one carrier, N = 0 or 1, with 16-bit signed I and Q.
+Each stage below works on one carrier, N = 0 or 1, with 16-bit signed I and Q.
 
 Renormalization
 ---------------
@@ -494,24 +500,24 @@ and the innermost pair adjusted so that the sum is exact. The generator ``model/
        -216, 84, -20
      - 39796
 
-``TAPS`` is 39 (see Size and timing). Both phases carry the compensation of the CORDIC gain G =
-1.6467602578654548. In a plain half-band the centre tap is 0.5 and the odd phase sums to 0.5, but an interpolator by
-two must have a gain of two to keep the level of the zero-stuffed input, so each phase must sum to 1 / G. C is
-round(2\ :sup:`16` / G) - 1 = 39,796, the even value next to 39,796.93, so that the odd phase sums to C with a
-symmetric set. The path from the renormalizer to the combiner then has a gain of 39,796 / 2\ :sup:`16` x G =
-0.99998. A constant input of 16,384 gives z\ :sub:`second` = 9,949 and an output of 16,384 after the CORDIC. The
-plan's centre tap of 0.5 / G left out the interpolator's gain of two and would have halved the passband level.
+Both phases carry the compensation of the CORDIC gain G = 1.6467602578654548. In a plain half-band the centre tap is
+0.5 and the odd phase sums to 0.5, but an interpolator by two must have a gain of two to keep the level of the
+zero-stuffed input, so each phase must sum to 1 / G. C is round(2\ :sup:`16` / G) - 1 = 39,796, the even value next
+to 39,796.93, so that the odd phase sums to C with a symmetric set. The path from the renormalizer to the combiner
+then has a gain of 39,796 / 2\ :sup:`16` x G = 0.99998. A constant input of 16,384 gives z\ :sub:`second` = 9,949
+and an output of 16,384 after the CORDIC. A centre tap of 0.5 / G would leave out the gain of two of the
+interpolator and halve the passband level.
 
 NCO
 ---
 
 The output samples of a carrier are numbered t = 0, 1, 2 and so on from its enable, so z\ :sub:`first` of transfer n
-is sample 2n and z\ :sub:`second` is sample 2n + 1. The phase starts at phase\ :sub:`0` = 0 and advances by phase\
-:sub:`t+1` = (phase\ :sub:`t` + NCO_FREQ) mod 2\ :sup:`32`. The angle is theta\ :sub:`t` = (phase\ :sub:`t` +
-NCO_PHASE) mod 2\ :sup:`32`, and the rotator takes its top 18 bits, a = theta\ :sub:`t` >> 14 (one turn is 2\
-:sup:`18`). A new NCO_FREQ applies from the next sample. Only an enable resets the accumulator, never a frequency
-change. A positive frequency word shifts the carrier up by NCO_FREQ / 2\ :sup:`32` x 983.04 MHz (for example
-873,813,333 for 200 MHz).
+is sample 2n and z\ :sub:`second` is sample 2n + 1. The phase starts at phase\ :sub:`0` = 0 and advances by
+phase\ :sub:`t+1` = (phase\ :sub:`t` + NCO_FREQ) mod 2\ :sup:`32`. The angle is theta\ :sub:`t` = (phase\ :sub:`t` +
+NCO_PHASE) mod 2\ :sup:`32`, and the rotator takes its top 18 bits, a = theta\ :sub:`t` >> 14 (one turn is
+2\ :sup:`18`). A new NCO_FREQ applies from the next sample. Only an enable resets the accumulator, and a change of
+frequency does not. A positive frequency word shifts the carrier up by NCO_FREQ / 2\ :sup:`32` x 983.04 MHz (for
+example 873,813,333 for 200 MHz).
 
 CORDIC
 ------
@@ -522,21 +528,21 @@ a / 2^18` with the gain G.
 1. Split the angle into a quadrant and a remainder: a' = (a + 2\ :sup:`15`) mod 2\ :sup:`18`, q = a' >> 16, and
    r = a - q x 2\ :sup:`16` taken as a signed 18-bit value, from -2\ :sup:`15` to 2\ :sup:`15` - 1.
 2. Pre-rotate by q x 90 degrees: q = 0 gives (x, y), 1 gives (-y, x), 2 gives (-x, -y) and 3 gives (y, -x).
-3. Scale by four: X = 4x, Y = 4y, z = r. Signed widths of 22 bits for X and Y and 19 bits for z never overflow.
+3. Scale by four: X = 4x, Y = 4y, z = r. Signed widths of 22 bits for X and Y and 19 bits for z do not overflow.
 4. For i = 0 to 15, when z >= 0 set (X, Y, z) to (X - (Y >>> i), Y + (X >>> i), z - atan\ :sub:`i`), and
    otherwise to (X + (Y >>> i), Y - (X >>> i), z + atan\ :sub:`i`). The shift >>> is arithmetic (floor).
 5. Round: I = sat16(floor((X + 2) / 4)) and Q = sat16(floor((Y + 2) / 4)).
 
 The angle table atan\ :sub:`i` = round(2\ :sup:`18` atan(2\ :sup:`-i`) / 2 pi) is 32768, 19344, 10221, 5188, 2604,
-1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1. Sixteen iterations are done two per cycle, with the direction bits
-computed from the angle ahead of the X and Y data.
+1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1. Iterations 1 to 14 are done two per cycle (see Latency), with the
+direction bits computed from the angle ahead of the X and Y data.
 
 Combiner and word packing
 -------------------------
 
-A sample of the stream is sat16 of the sum of the contributing carriers' I values, and sat16 of the sum of their Q
-values. A disabled carrier contributes 0, whatever its gated registers hold, and with both carriers disabled words
-of zero are still written. Each transfer gives one 64-bit word from its two samples:
+A sample of the stream is sat16 of the sum of the I values of the contributing carriers, and sat16 of the sum of
+their Q values. A disabled carrier contributes 0, whatever its gated registers hold, and with both carriers disabled
+words of zero are still written. Each transfer gives one 64-bit word from its two samples:
 
 .. list-table::
    :header-rows: 1
@@ -553,10 +559,10 @@ of zero are still written. Each transfer gives one 64-bit word from its two samp
      - Q of the z\ :sub:`second` sample
 
 CONTROL bit N reaches the carrier as ``carrier_enable[N]``, a clk_core flop of the applied core settings. At the
-edge after it rises, the carrier clears its delay line, its NCO phase and every valid bit of its pipeline, and
-nothing else. The other pipeline registers keep stale values, which no output uses, because every output of the
-carrier is masked by its valid. The carrier's clock stops one cycle after the enable falls, once the valid bits have
-been cleared. The exact rules for which transfers and words a carrier takes part in are given in the interface
+edge after it rises, the carrier clears its delay line, its NCO phase and the valid bits of its pipeline, and
+nothing else. The other pipeline registers keep stale values, which no output uses, because each output of the
+carrier is masked by its valid. The carrier clock stops one cycle after the enable falls, once the valid bits have
+been cleared. The rules for which transfers and words a carrier takes part in are given in the interface
 specification, Where requests meet.
 
 Latency
@@ -564,7 +570,7 @@ Latency
 
 The latency runs from the clk_core edge E0 at which ``ifft_rx_valid`` and ``ifft_rx_ready`` are sampled high to the
 edge at which the macro write of that transfer's word happens, with the half-band group delay ((``TAPS`` - 1) / 2
-output samples) excluded. It is fixed at exactly 22 cycles and must be at most 26, because the radio's transmit
+output samples) excluded. It is fixed at 22 cycles and must be at most 26, because the radio's transmit
 timing is calibrated to that bound. z\ :sub:`first` and z\ :sub:`second` stay in order.
 
 .. list-table::
@@ -602,22 +608,22 @@ timing is calibrated to that bound. z\ :sub:`first` and z\ :sub:`second` stay in
    * - E22
      - FIFO macro write
 
-Both samples of a word are summed at the same edge, E21, so a carrier takes part in a word as a whole. The
-testbench checks the latency in test=carrier, where the DAC stream must start within 26 core cycles and 6 clk_smp
-cycles of an acceptance, and the start times of 24 bursts must spread by less than one clk_smp period.
+Both samples of a word are summed at the same edge, E21, and a carrier therefore takes part in a word as a whole.
+The testbench checks the latency in test=carrier, where the DAC stream must start within 26 core cycles and 6
+clk_smp cycles of an acceptance, and the start times of 24 bursts must spread by less than one clk_smp period.
 
 Resets
 ======
 
 The pins ``rst_core_n``, ``rst_fh_n``, ``rst_smp_n`` and ``rst_cfg_n`` are active low and asserted asynchronously.
-Each goes through a ``duc_reset_sync`` in its own domain, which asserts at once and releases on the second edge of
+Each goes through a ``duc_reset_sync`` in its domain, which asserts at once and releases on the second edge of
 the domain's clock after the pin rises (the third if the first sample is metastable). test_mode forces its output
 released. Datapath flops use a synchronous reset from that output, because no ASAP7 scan flop has an asynchronous
 one.
 
 You can reset any domain alone at any time and in any order with the others, and the other domains keep running. The
-far side of a two-clock store sees the other side's reset pin through a ``duc_sync`` in its own clock, which asserts
-and releases synchronously. This is the far-side notice.
+far side of a two-clock store sees the reset pin of the other side through a ``duc_sync`` on its clock, which
+asserts and releases synchronously. This is the far-side notice.
 
 What one reset does
 -------------------
@@ -627,14 +633,14 @@ What one reset does
    :widths: 12 44 44
 
    * - Reset
-     - In its own domain
+     - In its domain
      - Elsewhere
    * - rst_fh_n
-     - Clears the ingress and the counters PRB_WRITTEN, PRB_DROPPED, PRB_DISCARDED and PACKET_DROPPED. The applied fh
-       settings return to defaults. After release the ingress discards beats up to and including the first tlast,
+     - Clears the ingress and the counters PRB_WRITTEN, PRB_DROPPED, PRB_DISCARDED and PACKET_DROPPED. The applied
+       fh settings return to defaults. After release the ingress discards beats up to and including the first tlast,
        and the first entry written for each carrier has sos = 1.
-     - Empties both carriers' entry buffers. Within 3 clk_core edges the decompressor stops reading. Entries that
-       it read before that, at most three, are still sent whole, so the IFFT engine never sees an entry cut short.
+     - Empties both carriers' entry buffers. Within 3 clk_core edges the decompressor stops reading. Entries that it
+       read before that, at most three, are still sent whole, and the IFFT engine does not see an entry cut short.
        They were written before the reset and are genuine, because the fh side keeps its write pointers for 16
        cycles. The carriers, the FIFO and the DAC stream go on.
    * - rst_core_n
@@ -653,15 +659,15 @@ What one reset does
      - Returns the register file to its defaults and closes ``cfg_ack``. Status snapshots read 0 until the first
        snapshot of each domain lands after release.
      - Within 3 edges of each domain's clock, its applied settings return to defaults and its ports close. A
-       transfer in progress waits and goes on when its port opens again. After release the defaults are sent to
-       every domain, so readback equals what is applied. Counters, stores and
-       carrier state are kept. A stream that was running returns to idle without counting an underflow, and starts
-       again from the words in the FIFO once the threshold is met.
+       transfer in progress waits and goes on when its port opens again. After release the defaults are sent to all
+       domains, and readback then equals what is applied. Counters, stores and carrier state are kept. A stream that
+       was running returns to idle without counting an underflow, and starts again from the words in the FIFO once
+       the threshold is met.
 
-The reset side of a store keeps its own Gray pointers unchanged for 16 cycles of its own clock after entering reset
-and zeroes them on the next edge. The far side stops within 3 of its own edges, which is always sooner (at most 7.7
-ns against at least 15.1 ns), so it never sees a zeroed pointer while it is still running. On its notice the far
-side zeroes its own pointer and holds it at zero until the notice ends. Beats or transfers accepted in the closing
+The reset side of a store holds its Gray pointers unchanged for 16 cycles of its clock after entering reset and
+zeroes them on the next edge. The far side stops within 3 of its edges, which takes at most 7.7 ns against at least
+15.1 ns for the hold. It therefore cannot see a zeroed pointer while it is still running. On its notice the far side
+zeroes its pointer and holds it at zero until the notice ends. Beats or transfers accepted in the closing
 window, at most 3 cycles of the port's clock after the far pin falls, are processed normally, but the entries and
 words written from them are lost with the store.
 
@@ -673,11 +679,11 @@ read would return a torn value.
 Port closing and opening
 ------------------------
 
-Each ready or valid output is its flop ANDed with the own domain's reset_sync output, with NOT of the far-side
-notice of the store behind it and with the domain's settings-applied flag. An own reset therefore closes the port
-combinationally, with no clock edge, and the port accepts no transfer at an edge after the pin has fallen by more
-than that gate delay. A far reset or a clk_cfg reset closes it from a flop, within 3 edges of the port's clock. A
-reset that is not listed for a port leaves it alone.
+Each ready or valid output is the AND of its flop, the reset_sync output of its domain, NOT of the far-side notice
+of the store behind it, and the settings-applied flag of the domain. The reset of the port's own domain therefore
+closes the port combinationally, with no clock edge, and the port accepts no transfer at an edge after the pin has
+fallen by more than that gate delay. A far reset or a clk_cfg reset closes it from a flop, within 3 edges of the
+port's clock. A reset that is not listed for a port leaves it alone.
 
 .. list-table::
    :header-rows: 1
@@ -707,22 +713,22 @@ reset that is not listed for a port leaves it alone.
      -
      - third clk_cfg edge after the pin rises (fourth if metastable)
 
-After the own reset or a clk_cfg reset, a port opens when its domain's first settings transfer has landed. The worst
-case is the clk_fh domain: 30 ns for clk_cfg to see the release, 10 ns to raise the request, 7.7 ns for clk_fh to
-see it and 2.6 ns to apply it, about 51 ns in all. The bound of 100 ns leaves margin for the RTL's register stages.
-``ifft_rx_ready`` takes one more edge than the notice because it is a flop that also checks the previous cycle.
-``ifft_tx_valid`` is an output of data already read, so the fh notice does not close it. The notice stops new reads
-of the entry buffer within 3 clk_core edges, and the at most three entries already read go out whole.
-Whether ``ifft_tx_valid`` or ``dac_valid`` then rises depends on the data in the store.
+After its own reset or a clk_cfg reset, a port opens when the first settings transfer of its domain has landed. The
+clk_fh domain is the slowest. clk_cfg takes 30 ns to see the release and 10 ns to raise the request, and clk_fh
+takes 7.7 ns to see it and 2.6 ns to apply it, about 51 ns in all. The bound of 100 ns leaves margin for the RTL's
+register stages. ``ifft_rx_ready`` takes one more edge than the notice because it is a flop that also checks the
+previous cycle. ``ifft_tx_valid`` is an output of data already read, and the fh notice does not close it. The notice
+stops new reads of the entry buffer within 3 clk_core edges, and the at most three entries already read go out
+whole. Whether ``ifft_tx_valid`` or ``dac_valid`` then rises depends on the data in the store.
 
 Minimum reset length
 --------------------
 
-You must hold every reset pin low for at least 80 ns (8 clk_cfg cycles), with all clocks running. The needs below
+You must hold each reset pin low for at least 80 ns (8 clk_cfg cycles), with all clocks running. The needs below
 come from the pointer hold counters, the far-side notices and the channel synchronizers. A pin that is watched by a
 two-flop synchronizer must be low for 3 periods of the watching clock, so that at least one clean sample is taken
-and acted on. After the reset side zeroes its pointer at the 17th own edge, the zero must pass the far side's
-pointer synchronizer (3 far periods) before the far notice can end.
+and acted on. After the reset side zeroes its pointer at the 17th edge of its clock, the zero must pass the pointer
+synchronizer of the far side (3 far periods) before the far notice can end.
 
 .. list-table::
    :header-rows: 1
@@ -746,13 +752,14 @@ pointer synchronizer (3 far periods) before the far notice can end.
      - 17 x 2.035 + 3 x 0.941
      - 37.4 ns
    * - rst_cfg_n
-     - every domain must see it to clear its channel half and its applied settings
+     - each domain must see it to clear its channel half and its applied settings
      - 3 x 2.56
      - 7.7 ns
 
-Each of fh, core and smp also needs clk_cfg to see its reset (30 ns), or the settings would never be resent and the
-domain's ports would stay closed. The own domain needs no more, because its reset_sync holds the logic in reset for
-two edges after release. The longest need is 46.3 ns. The 80 ns minimum covers it with 33.7 ns (13 clk_fh cycles) to
-spare for register stages that the RTL places between the hold counter and the pointer synchronizers, and one value
-for every pin keeps the chip's reset controller simple. The same 80 ns drains the return pipeline (22 core cycles,
-20.7 ns) while a clk_smp notice is up, so no word from before an smp reset is written after it.
+Each of fh, core and smp also needs clk_cfg to see its reset (30 ns). Otherwise the settings would not be sent
+again, and the ports of the domain would stay closed. The domain of the pin needs no more, because its reset_sync
+holds the logic in reset for two edges after release. The longest need is 46.3 ns. The 80 ns minimum covers it with
+33.7 ns (13 clk_fh cycles) to spare for register stages that the RTL places between the hold counter and the pointer
+synchronizers, and one value for all pins keeps the reset controller of the chip simple. The same 80 ns drains the
+return pipeline (22 core cycles, 20.7 ns) while a clk_smp notice is up, and no word from before an smp reset is
+written after it.
