@@ -5,8 +5,7 @@ Blowhole-DUC integration notes
 Blowhole-DUC sits in the row below the eCPRI MAC, the IFFT engine and the DAC transport, and all its wide interfaces
 face them on the north edge. The radio unit carries two of these blocks, one per polarization, each feeding one DAC
 with two 400 MHz carriers. The block is a flat ASAP7 hard macro with a die of 198.72 x 102.60 um that uses M1 to M7
-and leaves M8 and M9 to your grid. These notes say what the block needs from the chip around it. The ports and
-registers are specified in the interface specification.
+and leaves M8 and M9 to your grid. The ports and registers are specified in the interface specification.
 
 Clocks
 ======
@@ -35,41 +34,133 @@ Clocks
 
 The functional clocks are mutually asynchronous, and the block needs no phase relation between them. Each clock
 that a neighbour shares with the block (clk_fh with the MAC, clk_core with the IFFT engine, clk_smp with the DAC
-transport) must reach the neighbour's port registers with the same latency as the block's registers, because the
-port budgets count from the mean arrival of the clock inside the block. Inside the block, clk_core and clk_smp have
-at most 350 ps of insertion delay at SS, and every tree has at most 80 ps of skew.
+transport) must reach the port registers of the neighbour with the same latency as the registers inside the block,
+because the port budgets count from the mean arrival of the clock inside the block. Balance your trees to the mean
+insertion delays below. Inside the block, clk_core and clk_smp have at most 350 ps of insertion delay at SS, and each
+tree has at most 80 ps of skew.
+
+Insertion delay
+---------------
+
+The insertion delay runs from the clock pin to the clock pins of the registers and register files of a tree. In shift
+mode it runs from scan_clk, through the clock mux and a balance delay of each tree. The figures come from the
+hand-off run ``handoff`` (commit e90359d+changes), each corner on its own extracted wires, and they are
+estimates because the register files have a typical timing view only. Each hand-off repeats them, for its own run,
+in blowhole_duc_clocks.rpt.
+
+.. list-table:: Insertion delay in ps, mean (least to greatest)
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Tree
+     - SS
+     - TT
+     - FF
+   * - func
+     - ``clk_core``
+     - core
+     - 208 (198 to 219)
+     - 155 (146 to 164)
+     - 126 (118 to 135)
+   * - func
+     - ``clk_fh``
+     - fh
+     - 173 (171 to 179)
+     - 131 (128 to 135)
+     - 108 (104 to 111)
+   * - func
+     - ``clk_smp``
+     - smp
+     - 139 (134 to 142)
+     - 103 (100 to 106)
+     - 83 (81 to 85)
+   * - func
+     - ``clk_cfg``
+     - cfg
+     - 130 (127 to 131)
+     - 96 (94 to 98)
+     - 78 (75 to 80)
+   * - shift
+     - ``scan_clk``
+     - core
+     - 249 (239 to 260)
+     - 184 (176 to 193)
+     - 149 (141 to 158)
+   * - shift
+     - ``scan_clk``
+     - fh
+     - 252 (249 to 257)
+     - 184 (181 to 189)
+     - 146 (143 to 150)
+   * - shift
+     - ``scan_clk``
+     - smp
+     - 251 (246 to 254)
+     - 180 (177 to 182)
+     - 140 (137 to 142)
+   * - shift
+     - ``scan_clk``
+     - cfg
+     - 278 (276 to 280)
+     - 195 (193 to 197)
+     - 148 (146 to 150)
 
 Clock muxes and test mode
 -------------------------
 
 Each functional clock passes through a clock mux near the south edge whose select is ``test_mode``. With test_mode
 at 1, scan_clk drives all four trees, the reset synchronizers are held released and ``scan_out`` is enabled. In
-functional operation, tie or drive test_mode and ``scan_en`` to 0. test_mode is static: change it only while the
-clocks are stopped, and reset every domain after returning to functional mode. In shift, scan_en is timed on
-scan_clk with half the period (5 ns) each way, like scan_in and scan_out.
+functional operation, tie or drive test_mode and ``scan_en`` to 0. test_mode is static. Change it only while the
+clocks are stopped, and reset all domains after returning to functional mode. In shift, scan_en is timed on scan_clk
+with half the period (5 ns) each way, like scan_in and scan_out.
 
 Resets
 ======
 
 The four resets (``rst_core_n``, ``rst_fh_n``, ``rst_smp_n``, ``rst_cfg_n``) are active low and asynchronous to
-everything. Each must be held low for at least 80 ns, and its clock, as well as the clocks of the domains around it,
+all clocks. Each must be held low for at least 80 ns, and its clock, as well as the clocks of the domains around it,
 must run during that time, because the datapath flops are reset synchronously and the pointer hold counters count
 clock edges. The specification, Resets, derives this length.
 
 No order is required. You can reset all four together at power-up, or any one alone at any time while the others
-run. A data port closes at once on its own domain's reset and within 3 of its clock edges on the reset of the domain
-behind it or of clk_cfg. It opens again at most 100 ns after the last of those resets is released. The register port
-takes its first request at the third clk_cfg edge after ``rst_cfg_n`` rises.
+run. A data port closes at once on the reset of its domain and within 3 of its clock edges on the reset of the
+domain behind it or of clk_cfg. It opens again at most 100 ns after the last of those resets is released. The
+register port takes its first request at the third clk_cfg edge after ``rst_cfg_n`` rises.
 
 After a reset of clk_cfg the registers hold their defaults, and both carriers are disabled. A typical start writes
 PRB_COUNT, EAXC_MAP, EAXC_MASK, RENORM_REF, the NCO words and FIFO_THRESHOLD, then CONTROL, and polls SETTINGS_STATUS
 until it reads 0x7.
 
+Reset bounds at the top
+-----------------------
+
+Inside the block, each path from a reset pin to a reset synchronizer or a far-side notice flop is bounded to one
+period of the clock that takes it up. The timing models leave these bounds out and keep only a setup arc against
+each clock, which a top would otherwise time as a single-cycle path between unrelated clocks. The hand-off carries
+them in blowhole_duc_reset_bounds.sdc, which is generated from the functional constraints. Read it once per instance
+after your clocks are created, with ``duc_instance`` set to the instance. Where the clock at a clock pin of the block
+has another name in your design, set ``duc_clock`` to that name first, for example:
+
+.. code-block:: tcl
+
+   set duc_instance u_duc_pol0
+   set duc_clock(clk_core) pll_core_clk
+   read_sdc blowhole_duc_reset_bounds.sdc
+
+The bounds ignore clock latency, as inside the block, and are in ps. Note that with the timing models the setup arc
+of a reset pin counts from the clock pin of the block, which makes the bound looser by the insertion delay of the
+capturing clock. Subtract that delay from your reset path where the margin matters, or time the top flat with the
+netlist and SPEF, where the bound is exact.
+
 Pin plan
 ========
 
-The north edge carries 360 pins, west to east in the order in which the neighbours' pins already face the block. The
-east and west edges carry none.
+The north edge carries 360 pins, west to east in the order in which the pins of the neighbours already face the
+block. The east and west edges carry none. Inside each bus, bit 0 is the westernmost pin and the bits ascend
+eastwards, on both edges. blowhole_duc_pins.csv in the hand-off gives each port as built, with its edge, its order
+along the edge from the west, the centre of its pin shape (x and y in um), its layer and its width. ``make handoff``
+fails if the order, edge or layer of any port differs from the plan in flow/blowhole_duc/pins.csv.
 
 .. list-table:: North edge, west to east
    :header-rows: 1
@@ -91,13 +182,13 @@ east and west edges carry none.
      - 66
      - data 64, valid, ready
 
-.. list-table:: South edge
+.. list-table:: South edge, west to east
    :header-rows: 1
    :widths: 20 8 72
 
    * - Group
      - Pins
-     - Ports
+     - Ports in order
    * - Register port (``cfg_``)
      - 75
      - req, write, addr 8, wdata 32, ack, rdata 32
@@ -111,19 +202,69 @@ east and west edges carry none.
      - 19
      - scan_clk, scan_en, test_mode, scan_in 8, scan_out 8
 
-The register port is placed at the centre of the south edge, with the clock and reset pins beside it and the clock
-muxes just inside them. Every port is driven, in the block's timing, by BUFx4_ASAP7_75t_R and loaded with 5 fF on
-the north edge and 10 fF on the south edge, so keep the wires from the neighbours short enough to stay within those
-figures.
+The register port is placed near the centre of the south edge, with the clock, reset and test pins east of it and
+the clock muxes just inside them. The block is timed with each input driven by BUFx4_ASAP7_75t_R and each output
+loaded with 5 fF on the north edge and 10 fF on the south edge. Keep the wires from the neighbours short enough to
+stay within those figures.
+
+Hold margin at the ports
+------------------------
+
+The table gives the worst hold slack at FF of the paths from the input ports and to the output ports of each group,
+against the budgets of the interface specification. It is the skew that you can add between the clock at the
+neighbour and the mean clock inside the block before hold fails, with the clock at the neighbour early for an input
+and late for an output. The figures come from the same run as the insertion delays, with the sign-off constraints,
+and are estimates as well.
+
+.. list-table:: Worst hold slack at FF in ps
+   :header-rows: 1
+
+   * - Group
+     - func, inputs
+     - func, outputs
+     - shift, inputs
+     - shift, outputs
+   * - ``fh_``
+     - 64.3
+     - 69.4
+     - 30.2
+     - 84.1
+   * - ``ifft_tx_``
+     - 59.8
+     - 23.4
+     - 31.6
+     - 43.9
+   * - ``ifft_rx_``
+     - 50.0
+     - 43.8
+     - 21.9
+     - 64.2
+   * - ``dac_``
+     - 65.8
+     - 29.9
+     - 44.9
+     - 27.0
+   * - ``cfg_``
+     - 37.5
+     - 69.2
+     - 29.2
+     - 53.1
+   * - ``scan_``
+     - constant
+     - constant
+     - 25.7
+     - 61.7
 
 Power
 =====
 
 VDD and VSS leave the block as M7 straps, which are its supply pins. Your M8 straps connect to them by vias where
 they cross. Static IR drop inside the block is held under 2% of 0.63 V (12.6 mV per rail) at SS, with 3 mW taken for
-each SRAM macro and the supply assumed where M8 straps of each net cross the M7 pins every 21.6 um. This is the block's share, so the drop
-in your M8 and M9 grid must be budgeted on top of it. The eight entry-buffer macros in the south-west corner draw
-about 38 mA together, so that corner needs M8 straps close by.
+each SRAM macro and the supply assumed where M8 straps of each net cross the M7 pins every 21.6 um, VSS from y = 2.7
+um and VDD from y = 13.5 um. If your grid differs, the feed points must be generated again (``make power-sources
+WRITE=1``) and the drop measured again. The drop in your
+M8 and M9 grid must be budgeted on top of this share. The eight entry-buffer macros in the south-west corner draw
+about 38 mA together, and that corner needs M8 straps close by.
 
 What the block expects of its neighbours
 ========================================
@@ -152,15 +293,19 @@ The DAC transport
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout. Figures that rest on the SRAM macros' typical-only timing are
-estimates.
+``make handoff`` writes the views from the final layout into build/handoff/ (HANDOFF names another folder). It hands
+off the final layout as it stands and builds it only where a final file is missing. After a change to the flow, run
+``make layout`` first. Each view except the GDS begins with a comment that names the run (HANDOFF_RUN, by default the
+name of the build folder) and the commit, marked +changes when the checkout held uncommitted changes. The comment
+also marks the views that rest on the typical-only timing of the register files as estimates.
+blowhole_duc_manifest.txt lists every view with its size and SHA-256, and ``make handoff`` prints the list at the end.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 30 58
 
    * - View
-     - Written by ``make handoff`` to build/handoff/
+     - File
      - Content
    * - GDS
      - blowhole_duc.gds
@@ -172,8 +317,8 @@ estimates.
        obstructions on M1 to M7
    * - Liberty
      - blowhole_duc_ss.lib, blowhole_duc_tt.lib, blowhole_duc_ff.lib
-     - timing models at SS, TT and FF in func mode, each written with its own corner alone and without the input
-       ports' driving cells
+     - timing models at SS, TT and FF in func mode, each written with its own corner alone and without the driving
+       cells of the input ports
    * - Netlist
      - blowhole_duc.v
      - the routed Verilog netlist with the scan chains stitched
@@ -183,5 +328,17 @@ estimates.
        three files differ only in rounding.
    * - SDC
      - blowhole_duc_func.sdc, blowhole_duc_shift.sdc
-     - constraints for func mode and for shift mode as sign-off reads them, written out with the port budgets'
-       reference pins chosen on the final layout
+     - constraints for func mode and for shift mode as sign-off reads them, written out with the reference pins of
+       the port budgets chosen on the final layout
+   * - Reset bounds
+     - blowhole_duc_reset_bounds.sdc
+     - the bounds on the reset pins for your top, described under Resets
+   * - Pin plan
+     - blowhole_duc_pins.csv
+     - each port as built, described under Pin plan. Lines that begin with # are comments.
+   * - Clock report
+     - blowhole_duc_clocks.rpt
+     - insertion delay of each tree at SS, TT and FF in both modes, and the hold slack at each group of ports at FF
+   * - Manifest
+     - blowhole_duc_manifest.txt
+     - size, SHA-256 and content of every other view

@@ -8,17 +8,6 @@ set check clock_skew
 set mode_sdcs [list func $::env(SDC)]
 source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
 
-# Rising arrival at a pin, midway between early and late
-proc arrival_at {pin scene clock} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    return ""
-  }
-  expr {($early + $late) / 2}
-}
-
 # Measure every tree over all of its sinks, macro clock pins included
 set failures {}
 puts [format "%-6s %-8s %6s %7s %7s %7s %7s %8s %8s" tree scene sinks macros "min" "mean" "max" skew "macro"]

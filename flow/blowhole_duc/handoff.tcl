@@ -1,38 +1,11 @@
 # Blowhole-DUC hand-off views
 
-set design blowhole_duc
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set results $::env(RESULTS)
-set handoff $::env(HANDOFF)
-set corner [string toupper $::env(CORNER)]
-set suffix [string tolower $corner]
-set_thread_count $::env(FLOW_THREADS)
-file mkdir $handoff
-
-# Stop the stage on a view that fails its check
-proc fail {message} {
-  puts "handoff: FAIL, $message"
-  exit 1
-}
+source [file join [file dirname [info script]] handoff_read.tcl]
 
 # Report a written view, or stop if it is empty
 proc check_written {file} {
   if {![file exists $file] || [file size $file] == 0} { fail "[file tail $file] is missing or empty" }
   puts "handoff: wrote [file tail $file], [file size $file] bytes"
-}
-
-# Read the final layout and the cells of this corner alone
-read_db $results/${design}_final.odb
-set liberty_dir $platform_dir/lib/NLDM
-foreach flavor {RVT LVT SLVT} {
-  read_liberty $liberty_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
-}
-foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
-  read_liberty $liberty_dir/$macro.lib
 }
 
 # Collect the ports and the layers of their shapes
@@ -90,6 +63,14 @@ foreach file [glob [file dirname $::env(SDC)]/*.sdc] {
   set stream [open $model_sdc_dir/[file tail $file] w]
   puts -nonewline $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
   close $stream
+}
+
+# Stop if a driving cell is left in the copies
+foreach file [glob $model_sdc_dir/*.sdc] {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {[regexp {set_driving_cell} $text]} { fail "[file tail $file] still sets a driving cell" }
 }
 
 # Write the timing view of functional mode

@@ -121,3 +121,14 @@ proc insert_macro_hold_cells {scenes target cells} {
   puts "clock: $inserted macro inputs with a hold cell"
   return $inserted
 }
+
+# Rising arrival at a pin, midway between early and late
+proc arrival_at {pin scene clock} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}

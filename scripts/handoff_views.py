@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Hand-off headers and manifest"""
+
+import argparse
+import hashlib
+import os
+import re
+import sys
+
+# Content of each view, and whether it rests on the register files' typical-only timing
+VIEWS = [
+    (r"\.gds$", "layout with the standard cells merged, register files as empty references", False),
+    (r"\.v$", "routed netlist with the scan chains stitched", False),
+    (r"\.lef$", "abstract with the outline, signal pins, M7 supply pins and obstructions on M1 to M7", False),
+    (r"_(ss|tt|ff)\.lib$", "timing model of func mode at {corner}", True),
+    (r"_(ss|tt|ff)\.spef$", "parasitics extracted from the routed layout, for {corner}", False),
+    (r"_func\.sdc$", "func mode constraints, resolved on the final layout", False),
+    (r"_shift\.sdc$", "shift mode constraints, resolved on the final layout", False),
+    (r"_reset_bounds\.sdc$", "bounds on the reset pins for the top, from the func constraints", False),
+    (r"_pins\.csv$", "pin plan as built (port, edge, order, centre x and y, layer, width)", False),
+    (r"_clocks\.rpt$", "insertion delay per clock at SS, TT and FF, port hold slack at FF", True),
+]
+ESTIMATE = "Estimate: the register files have a typical timing view only, which serves every corner."
+COMMENTS = {".lib": ("/* ", "   ", " */"), ".lef": ("# ", "# ", ""), ".sdc": ("# ", "# ", ""),
+            ".csv": ("# ", "# ", ""), ".rpt": ("# ", "# ", ""), ".spef": ("// ", "// ", ""),
+            ".v": ("// ", "// ", "")}
+
+
+def describe(name):
+    for pattern, text, estimate in VIEWS:
+        match = re.search(pattern, name)
+        if match:
+            corner = match.group(1).upper() if match.groups() else ""
+            return text.format(corner=corner), estimate
+    raise ValueError(f"{name} is no known view")
+
+
+def made_by(run, commit):
+    return f"Made by run {run} from commit {commit}"
+
+
+def header(name, run, commit):
+    text, estimate = describe(name)
+    lines = [f"{name}: {text}", made_by(run, commit)] + ([ESTIMATE] if estimate else [])
+    first, middle, last = COMMENTS[os.path.splitext(name)[1]]
+    return "".join((first if index == 0 else middle) + line + (last if index == len(lines) - 1 else "") + "\n"
+                   for index, line in enumerate(lines))
+
+
+def stamp(args):
+    name = os.path.basename(args.out)
+    with open(args.out + ".new", "w") as out:
+        out.write(header(name, args.run, args.commit))
+        for source in args.sources:
+            with open(source) as stream:
+                for block in iter(lambda: stream.read(1 << 20), ""):
+                    out.write(block)
+    os.replace(args.out + ".new", args.out)
+    print(f"handoff: handed off {name}, {os.path.getsize(args.out)} bytes", flush=True)
+    return 0
+
+
+def manifest(args):
+    rows = []
+    for path in args.files:
+        name = os.path.basename(path)
+        text, estimate = describe(name)
+        if os.path.splitext(name)[1] in COMMENTS:
+            with open(path) as stream:
+                head = [stream.readline() for _ in range(4)]
+            if not any(made_by(args.run, args.commit) in line for line in head):
+                raise ValueError(f"{name} does not say that run {args.run} made it from commit {args.commit}")
+        digest = hashlib.sha256()
+        with open(path, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(block)
+        rows.append((name, os.path.getsize(path), digest.hexdigest(), text + (" (estimate)" if estimate else "")))
+    width = max(len(row[0]) for row in rows)
+    lines = ["# Hand-off of blowhole_duc", f"# {made_by(args.run, args.commit)}",
+             f"{'file':{width}} {'bytes':>10} {'sha256':64} content"]
+    lines += [f"{name:{width}} {size:10d} {digest} {text}" for name, size, digest, text in rows]
+    with open(args.out, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print("\n".join(f"handoff: {line}" for line in lines[2:]), flush=True)
+    print(f"handoff: manifest of {len(rows)} views in {args.out}", flush=True)
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--commit", required=True)
+    commands = parser.add_subparsers(dest="command", required=True)
+    stamping = commands.add_parser("stamp", help="write a view with its header")
+    stamping.add_argument("--out", required=True)
+    stamping.add_argument("sources", nargs="+")
+    listing = commands.add_parser("manifest", help="list the views with size and checksum")
+    listing.add_argument("--out", required=True)
+    listing.add_argument("files", nargs="+")
+    args = parser.parse_args()
+
+    if not re.fullmatch(r"[0-9a-f]{7,}(\+changes)?", args.commit) or not args.run:
+        print(f"handoff: FAIL, no run name or commit ({args.run!r}, {args.commit!r})", flush=True)
+        return 1
+    try:
+        return stamp(args) if args.command == "stamp" else manifest(args)
+    except (OSError, ValueError) as error:
+        print(f"handoff: FAIL, {error}", flush=True)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
