@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $results/${design}_route.odb
+read_db $results/${design}_eco.odb
 
 # Fill the rows after routing with fill of each cell's own threshold voltage.
 # Decap cells are left out, because placed between routed wires they can

@@ -40,18 +40,8 @@ report_scene_slack $scenes
 # is the one that closed the last markers in the entry-buffer channels.
 detailed_route -output_drc $results/${design}_route_drc.rpt -top_routing_layer M7 -or_seed 7
 
-# Repair hold once more on extracted wires and route the added cells. Global
-# routes overstate the long port and scan wires, so the hold cells on them are
-# faster once routed than the repair above took them to be, and scan_in paths
-# at FF lost most of their margin.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-report_scene_slack $scenes
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-detailed_placement
-check_placement
-detailed_route -output_drc $results/${design}_route_drc.rpt -top_routing_layer M7 -or_seed 7
+# Time the routed block on extracted wires. Hold is repaired to its margins
+# in the ECO stage that follows.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_scene_slack $scenes
 

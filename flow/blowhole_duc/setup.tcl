@@ -50,11 +50,13 @@ set clock_layers M4-M7
 set clock_wire_layer M5
 set supply_pin_layer M7
 
-# Hold. The last repair runs on extracted wires after detailed routing; the
+# Hold. The ECO stage repairs on extracted wires after detailed routing, in
+# a bounded number of passes, until every endpoint keeps its margin. The
 # margins cover the difference to sign-off's extraction at FF, more at the
 # macros, whose view is typical only.
 set hold_margin 10
 set macro_hold_margin 15
+set eco_passes 3
 
 # Placement
 set place_density 0.62
