@@ -90,10 +90,17 @@ SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 signoff: layout
 	@start=$$(date +%s); signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); command=$$?; \
 	echo "signoff: command exited with $$command in $$(( $$(date +%s) - start )) s"; \
-	$(if $(RECORD),awk -v run="$(RUN)" 'BEGIN { FS = OFS = "," } { print $$1, $$2, $$3, (NR == 1 ? "run" : run) }' \
-		runs/signoff.csv > runs/signoff.csv.new && mv runs/signoff.csv.new runs/signoff.csv;) \
+	$(if $(RECORD),$(MAKE) --no-print-directory record-run;) \
 	$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
 	test $$command -eq 0 && test $$scripts -eq 0
+
+# Name the run in the last column of the recorded figures
+.PHONY: record-run
+
+record-run:
+	@awk -v run="$(RUN)" 'BEGIN { FS = OFS = "," } { print $$1, $$2, $$3, (NR == 1 ? "run" : run) }' \
+		runs/signoff.csv > runs/signoff.csv.new && mv runs/signoff.csv.new runs/signoff.csv
+	@echo "signoff: figures recorded in runs/signoff.csv for the run $(RUN)"
 
 # Own sign-off scripts, on the existing build. Each prints a PASS or FAIL line
 # with its figure and exits non-zero on a failure.
