@@ -51,6 +51,12 @@ fi
 simulator=verilator
 if [ "${1:-}" = "--four-state" ]; then
   simulator=four-state
+  shift
+fi
+
+# Runs named on the command line replace the list, for example "+test=carrier_reset"
+if [ $# -gt 0 ]; then
+  runs=("$@")
 fi
 
 # Build

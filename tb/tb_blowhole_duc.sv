@@ -632,6 +632,8 @@ module tb_blowhole_duc;
   bit dac_restart = 0;
   bit dac_check_on = 0;
   bit dac_steady_mode = 0;
+  bit dac_step_mode = 0;
+  int dac_step_seen = 0;
   logic [63:0] dac_steady_word = 0;
   int dac_steady_seen = 0;
   logic dac_held = 0;
@@ -717,6 +719,21 @@ module tb_blowhole_duc;
     logic [127:0] expected;
     logic [63:0] primary;
     logic [63:0] alternative;
+
+    // Zero words until a carrier starts in mid-traffic, then its response from a cleared start
+    if (dac_step_mode) begin
+      if (dac_step_seen == 0 && word == 0) begin
+        return;
+      end
+      expected = dac_mem[dac_step_seen < dac_total ? dac_step_seen + 1 : dac_total];
+      if (word !== expected[63:0]) begin
+        fail($sformatf("DAC word %0d of the carrier start: seen %016x, expected %016x", dac_step_seen,
+                       word, expected[63:0]));
+        dac_step_mode = 0;
+      end
+      dac_step_seen++;
+      return;
+    end
     if (dac_steady_mode) begin
       if (dac_check_on) begin
         dac_steady_seen++;
@@ -1422,6 +1439,7 @@ module tb_blowhole_duc;
       fail("carrier 1 disable never showed in the DAC words");
     end
     run_rx_check_set("boundary");
+    run_rx_check_set("overload");
     test_underflow_latency();
   endtask
 
@@ -1983,15 +2001,8 @@ module tb_blowhole_duc;
     end
   endtask
 
-  task automatic test_reset_transfer();
-    logic [63:0] steady [2];
-    logic [31:0] phase [2];
-    bring_up();
-    load_rx_set("unity90");
-    steady[1] = dac_mem[dac_total][63:0];
-    load_rx_set("unity0");
-    steady[0] = dac_mem[dac_total][63:0];
-    phase = '{32'h0000_0000, 32'h4000_0000};
+  // Program the loaded settings and loop the return set at full rate
+  task automatic start_steady_traffic();
     apply_cfg(rx_cfg_mem);
     wait_settings(3'b111);
     dac_steady_mode = 1;
@@ -2001,6 +2012,29 @@ module tb_blowhole_duc;
     rx_next = 0;
     rx_enable = 1;
     rx_pause = 0;
+  endtask
+
+  // Check that the last PRB_COUNT write (50) applies once the settings have landed
+  task automatic expect_last_write();
+    wait_settings(3'b111);
+    expect_register(PRB_COUNT, 50);
+    load_fh_set("lastwrite");
+    counter_base = '{0, 0, 0, 0};
+    run_fh_set();
+    wait_tx_done(5000);
+    #300;
+  endtask
+
+  task automatic test_reset_transfer();
+    logic [63:0] steady [2];
+    logic [31:0] phase [2];
+    bring_up();
+    load_rx_set("unity90");
+    steady[1] = dac_mem[dac_total][63:0];
+    load_rx_set("unity0");
+    steady[0] = dac_mem[dac_total][63:0];
+    phase = '{32'h0000_0000, 32'h4000_0000};
+    start_steady_traffic();
     steady_window(steady[0], "start");
 
     // rst_core_n and rst_cfg_n swept across a core settings transfer
@@ -2067,14 +2101,40 @@ module tb_blowhole_duc;
           pulse_reset(4'b0001, RESET_NS);
         end
       join
-      wait_settings(3'b111);
-      expect_register(PRB_COUNT, 50);
-      load_fh_set("lastwrite");
-      counter_base = '{0, 0, 0, 0};
-      run_fh_set();
-      wait_tx_done(5000);
-      #300;
+      expect_last_write();
       $display("%0t ns: rst_fh_n %0d ns into a transfer, %0d IFFT transfers", $realtime, 5 * offset, tx_seen);
+      check_counters(0);
+    end
+
+    // Pull rst_fh_n 0.4 ns after a PRB_COUNT write that follows another by 3 to 8 edges.
+    // No request passes the clk_fh synchronizer that fast, so the write never reached the
+    // fh side, and SETTINGS_STATUS.fh must read 0 for as long as the pin is low.
+    for (int gap = 3; gap <= 8; gap++) begin
+      logic [31:0] value;
+      wait_settings(3'b111);
+      cfg_access(1, PRB_COUNT, 100, value, gap - 3);
+      fork
+        begin
+          cfg_write_register(PRB_COUNT, 50);
+          repeat (2) begin
+            cfg_read_register(SETTINGS_STATUS, value);
+            if (rst_fh_n) begin
+              fail("SETTINGS_STATUS read after rst_fh_n rose, too late to check");
+            end else if (value[0]) begin
+              fail($sformatf("SETTINGS_STATUS 0x%0x during rst_fh_n, although PRB_COUNT was written %0d edges after the previous write and never reached clk_fh",
+                             value, gap));
+            end
+          end
+        end
+        begin
+          @(posedge cfg_ack);
+          #0.4;
+          pulse_reset(4'b0001, RESET_NS);
+        end
+      join
+      expect_last_write();
+      $display("%0t ns: rst_fh_n after a PRB_COUNT write %0d edges behind another, %0d IFFT transfers", $realtime,
+               gap, tx_seen);
       check_counters(0);
     end
 
@@ -2096,6 +2156,41 @@ module tb_blowhole_duc;
     apply_cfg(rx_cfg_mem);
     wait_settings(3'b111);
     steady_window(steady[0], "programmed again");
+  endtask
+
+  // Carrier 0 enabled again in mid-traffic after rst_core_n stopped it at full rate
+  task automatic test_carrier_reset();
+    logic [63:0] steady;
+    bring_up();
+    load_rx_set("unity0");
+    steady = dac_mem[dac_total][63:0];
+    start_steady_traffic();
+    steady_window(steady, "carrier 0 running");
+    for (int trial = 0; trial < 8; trial++) begin
+      // Reset the core at full rate and keep carrier 0 off after it
+      fork
+        pulse_reset(4'b0010, RESET_NS);
+        begin
+          #5;
+          cfg_write_register(CONTROL, 0);
+        end
+      join
+      wait_settings(3'b111);
+      #(300 + $urandom_range(100));
+
+      // Enable carrier 0 in mid-traffic: every word before its start must be zero
+      dac_step_seen = 0;
+      dac_step_mode = 1;
+      cfg_write_register(CONTROL, 1);
+      wait_settings(3'b010);
+      #700;
+      $display("%0t ns: carrier 0 started again after rst_core_n, %0d words checked", $realtime, dac_step_seen);
+      if (dac_step_seen < 200) begin
+        fail($sformatf("only %0d DAC words after carrier 0 started again", dac_step_seen));
+      end
+      dac_step_mode = 0;
+      steady_window(steady, "carrier 0 running again");
+    end
   endtask
 
   // Watchdog
@@ -2152,6 +2247,7 @@ module tb_blowhole_duc;
       "reset_sweep": test_reset_sweep();
       "reset_together": test_reset_together();
       "reset_transfer": test_reset_transfer();
+      "carrier_reset": test_carrier_reset();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();

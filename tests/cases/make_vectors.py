@@ -190,6 +190,18 @@ def impulse_transfers(rng, taps, spacing=24):
     return transfers
 
 
+def overload_transfers(taps, windows=6, spacing=48):
+    """Windows whose signs follow the odd-phase taps, so that z_first overshoots full scale."""
+    signs = [1 if c > 0 else -1 for c in model.halfband_taps(taps)]
+    transfers = []
+    for window in range(windows):
+        level = 32767 - 1000 * window
+        values = [level * s for s in reversed(signs)] + [0] * (spacing - len(signs))
+        for n, value in enumerate(values):
+            transfers.append(((value, -value), (0, 0), 0, 0, int(n == 0), 0))
+    return transfers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--taps", type=int, default=39)
@@ -270,6 +282,13 @@ def main():
     count = len(transfers)
     words = run_path(taps, boundary, transfers, [[1] * count] * 2)
     return_set(folder, "boundary", taps, boundary, transfers, words)
+
+    # Half-band output driven past full scale in both directions
+    overload = default_settings(CONTROL=1, FIFO_THRESHOLD=16)
+    transfers = overload_transfers(taps)
+    count = len(transfers)
+    words = run_path(taps, overload, transfers, [[1] * count, [0] * count])
+    return_set(folder, "overload", taps, overload, transfers, words)
 
 
 if __name__ == "__main__":
