@@ -562,7 +562,10 @@ CONTROL bit N reaches the carrier as ``carrier_enable[N]``, a clk_core flop of t
 edge after it rises, the carrier clears its delay line, its NCO phase and the valid bits of its pipeline, and
 nothing else. The other pipeline registers keep stale values, which no output uses, because each output of the
 carrier is masked by its valid. The carrier clock stops one cycle after the enable falls, once the valid bits have
-been cleared. The rules for which transfers and words a carrier takes part in are given in the interface
+been cleared. A core reset clears the enable in the same edge as the carrier's enable register, and power-up
+leaves the carrier clock stopped, so in those two cases the valid bits keep stale values until the clear. The
+carrier's output valid is therefore passed only from the edge after the clear, and a carrier enabled in
+mid-traffic adds nothing to the words of transfers accepted before it. The rules for which transfers and words a carrier takes part in are given in the interface
 specification, Where requests meet.
 
 Latency

@@ -84,6 +84,8 @@ module duc_carrier #(
     .angle        (angle)
   );
 
+  logic cordic_valid;
+
   duc_cordic u_cordic (
     .clk       (carrier_clk),
     .keep      (keep),
@@ -91,9 +93,14 @@ module duc_carrier #(
     .in_i      (sample[15:0]),
     .in_q      (sample[31:16]),
     .angle     (angle),
-    .out_valid (out_valid),
+    .out_valid (cordic_valid),
     .out_i     (out_i),
     .out_q     (out_q)
   );
+
+  // Pass the output valid only after the clear cycle. A core reset stops the
+  // gated clock in the same edge as enable falls, and power-up leaves it
+  // stopped, so the valids hold stale values until the first clear.
+  assign out_valid = cordic_valid & keep;
 
 endmodule

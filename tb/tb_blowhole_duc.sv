@@ -2242,7 +2242,10 @@ module tb_blowhole_duc;
       "backpressure": test_backpressure();
       "malformed": test_malformed();
       "registers": test_registers();
-      "carrier": test_carrier();
+      "carrier": begin
+        test_carrier();
+        test_carrier_reset();
+      end
       "reset_alone": test_reset_alone();
       "reset_sweep": test_reset_sweep();
       "reset_together": test_reset_together();

@@ -87,7 +87,10 @@ sign-off run about 30 minutes.
 
 The RTL is frozen at commit dece4de. From then on an RTL change needs a reason
 from a sign-off report, a review finding or a failing test, named in its commit
-message.
+message. One change has been made since: the carrier passes its output valid
+only after the clear that follows an enable, because test=carrier_reset showed
+a pre-reset sample in the first word after carrier 0 was enabled again behind
+rst_core_n. The outline did not move.
 
 ## Closed and open
 
