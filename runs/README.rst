@@ -62,3 +62,12 @@ clock tree and routing.
      - 0 (3 gcell edges over the adjusted capacity)
      - 0 router, 0 deck
      - 47,679 cells, 7,980 um2
+   * - `ECO stage on the routed block <2026-12-25-eco-stage.rst>`_
+     - 7a60c9d (the flow changes of the record)
+     - routing and ECO, no sign-off run
+     - +33.0 (func SS, flow's extraction)
+     - 0
+     - +13.4 ps (func and shift FF, flow's extraction), 606 hold cells in one pass
+     - not judged
+     - 0 router
+     - not judged
