@@ -29,7 +29,7 @@ FINISH_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_eco.odb $(FLOW_SCRIPTS) flow/$(FLOW_
 GDS_INPUTS = $(FINAL).def flow/lib/merge_gds.py
 FINAL_PICTURE_INPUTS = $(FINAL).def $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/picture.tcl
 
-.PHONY: clock route eco finish layout clock-skew hold-buffer-share shift-hold-split
+.PHONY: clock route eco finish layout clock-skew hold-buffer-share shift-hold-split timing-report
 
 clock: $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb
 route: $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb
@@ -114,5 +114,12 @@ shift-hold-split:
 	@$(LAYOUT_ENV) DEF=$(abspath $(MEASURE_DEF)) $(PNR_RUN) scripts/shift_hold_split.tcl \
 		> $(FLOW_BUILD)/$(FLOW_BLOCK)_shift_hold_split.log 2>&1; status=$$?; \
 		grep -E '^(corner|slow|typical|fast) |^shift_hold_split:' $(FLOW_BUILD)/$(FLOW_BLOCK)_shift_hold_split.log; exit $$status
+
+# Setup and hold by clock and scene, the ten worst clk_core setup paths and
+# the worst hold path of each class, for the run record
+timing-report:
+	@$(LAYOUT_ENV) DEF=$(abspath $(MEASURE_DEF)) $(PNR_RUN) scripts/timing_report.tcl \
+		> $(FLOW_BUILD)/$(FLOW_BLOCK)_timing_report.log 2>&1; status=$$?; \
+		sed -n '/^timing_report: setup/,$$p' $(FLOW_BUILD)/$(FLOW_BLOCK)_timing_report.log; exit $$status
 
 -include flow/handoff.mk
