@@ -98,7 +98,7 @@ signoff: layout
 .PHONY: record-run
 
 record-run:
-	@awk -v run="$(RUN)" 'BEGIN { FS = OFS = "," } { print $$1, $$2, $$3, (NR == 1 ? "run" : run) }' \
+	@awk -v run="$(RUN)" 'BEGIN { FS = OFS = "," } { gsub(/"/, "", run); print $$1, $$2, $$3, (NR == 1 ? "run" : "\"" run "\"") }' \
 		runs/signoff.csv > runs/signoff.csv.new && mv runs/signoff.csv.new runs/signoff.csv
 	@echo "signoff: figures recorded in runs/signoff.csv for the run $(RUN)"
 
