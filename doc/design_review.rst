@@ -180,3 +180,67 @@ specification and in the RTL.
        path has unity gain.
      - test=carrier, sets unity0 and unity90
      - covered
+
+Findings after the first sign-off
+=================================
+
+The signed-off block was read once more against the requirements before hand-off. The cases below were found, and
+each was fixed in the flow, the testbench or the RTL. The closure run is recorded as "Closure with the ECO stage".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The last hold repair ran once inside the route stage, and nothing compared its result with the 10 ps margin.
+       On d5c4be6 it left +3.0 ps on a scan-in pin at FF, and the block had no ECO script.
+     - medium
+     - An ECO stage of its own repairs the routed database on extracted wires in up to three passes and fails
+       while any endpoint is under its hold margin or setup is negative. The final views come from its database.
+     - ECO stage record, with a failing run at a 60 ps margin; closure run
+     - covered
+   * - C2
+     - The floorplan sized the core from each netlist's cell area, so any netlist change moved the die, the pins and
+       the grid under a top that plans against the hand-off LEF.
+     - medium
+     - The core and die are fixed numbers (specification, Floorplan), and the floorplan check fails above a
+       utilization of 56%.
+     - make check-floorplan in CI, seen failing with the ceiling at 50%
+     - covered
+   * - C3
+     - Three mutants survived with no record naming them: the fh settings sender starting on the old acknowledge,
+       carrier 0's clock gate held open, and carrier 0's enable register losing the core reset.
+     - low
+     - test=reset_transfer catches the first. The other two led to C6 and are equivalent at the ports once C6 is
+       fixed, as the closure record shows.
+     - mutants check in the closure run
+     - covered
+   * - C4
+     - The IR-drop feed points were 370 typed-in coordinates, which go wrong without notice when the grid moves.
+     - medium
+     - They are generated from the final DEF's M7 supply pins and the assumed M8 straps, and make power-sources
+       fails where a point lies on no pin of its net or differs from the committed file.
+     - make power-sources in make signoff, seen failing on a moved strap and a shortened pin
+     - covered
+   * - C5
+     - The recorded sign-off figures came from d5c4be6 while the README quoted 2ddf25d.
+     - low
+     - make signoff RECORD=1 writes the figures with a column that names the run, and the README and runs table
+       name the run of each figure.
+     - closure run
+     - covered
+   * - C6
+     - A core reset clears ``carrier_enable`` in the same edge as the carrier's enable register, so the carrier
+       clock stops before the cycle that clears the pipeline valids. When carrier 0 was enabled again with
+       traffic running, the first word carried a sample from before the reset (seen d1204e1fd1204e1f, expected
+       000000000008fff6). Power-up leaves the same stale valids.
+     - high
+     - The carrier passes its output valid only after the clear cycle (specification, Combiner and word packing).
+     - test=carrier, which ends with the carrier_reset sequence
+     - covered

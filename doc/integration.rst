@@ -44,7 +44,8 @@ Insertion delay
 
 The insertion delay runs from the clock pin to the clock pins of the registers and register files of a tree. In shift
 mode it runs from scan_clk, through the clock mux and a balance delay of each tree. The figures come from the
-hand-off run ``handoff`` (commit e90359d+changes), each corner on its own extracted wires, and they are
+hand-off of the closure run on commit 6ac2ea0 (runs, "Closure with the ECO stage"), each corner on its own
+extracted wires, and they are
 estimates because the register files have a typical timing view only. Each hand-off repeats them, for its own run,
 in blowhole_duc_clocks.rpt.
 
@@ -60,51 +61,51 @@ in blowhole_duc_clocks.rpt.
    * - func
      - ``clk_core``
      - core
-     - 208 (198 to 219)
-     - 155 (146 to 164)
-     - 126 (118 to 135)
+     - 211 (201 to 225)
+     - 156 (149 to 167)
+     - 126 (121 to 136)
    * - func
      - ``clk_fh``
      - fh
-     - 173 (171 to 179)
-     - 131 (128 to 135)
-     - 108 (104 to 111)
+     - 173 (170 to 182)
+     - 130 (127 to 136)
+     - 106 (104 to 111)
    * - func
      - ``clk_smp``
      - smp
-     - 139 (134 to 142)
-     - 103 (100 to 106)
-     - 83 (81 to 85)
+     - 136 (132 to 141)
+     - 101 (98 to 104)
+     - 82 (80 to 84)
    * - func
      - ``clk_cfg``
      - cfg
-     - 130 (127 to 131)
-     - 96 (94 to 98)
-     - 78 (75 to 80)
+     - 132 (125 to 133)
+     - 97 (92 to 98)
+     - 78 (74 to 79)
    * - shift
      - ``scan_clk``
      - core
-     - 249 (239 to 260)
-     - 184 (176 to 193)
-     - 149 (141 to 158)
+     - 251 (241 to 265)
+     - 184 (178 to 196)
+     - 148 (143 to 158)
    * - shift
      - ``scan_clk``
      - fh
-     - 252 (249 to 257)
-     - 184 (181 to 189)
-     - 146 (143 to 150)
+     - 246 (243 to 255)
+     - 180 (177 to 186)
+     - 142 (139 to 146)
    * - shift
      - ``scan_clk``
      - smp
-     - 251 (246 to 254)
-     - 180 (177 to 182)
-     - 140 (137 to 142)
+     - 268 (264 to 273)
+     - 191 (188 to 194)
+     - 148 (145 to 150)
    * - shift
      - ``scan_clk``
      - cfg
-     - 278 (276 to 280)
-     - 195 (193 to 197)
-     - 148 (146 to 150)
+     - 276 (270 to 278)
+     - 194 (189 to 195)
+     - 146 (143 to 148)
 
 Clock muxes and test mode
 -------------------------
@@ -225,35 +226,35 @@ and are estimates as well.
      - shift, inputs
      - shift, outputs
    * - ``fh_``
-     - 64.3
-     - 69.4
-     - 30.2
-     - 84.1
+     - 61.2
+     - 65.7
+     - 30.7
+     - 78.2
    * - ``ifft_tx_``
-     - 59.8
-     - 23.4
-     - 31.6
+     - 61.3
+     - 24.4
+     - 32.9
      - 43.9
    * - ``ifft_rx_``
-     - 50.0
-     - 43.8
-     - 21.9
-     - 64.2
+     - 45.6
+     - 41.3
+     - 16.4
+     - 60.9
    * - ``dac_``
-     - 65.8
-     - 29.9
-     - 44.9
-     - 27.0
+     - 57.6
+     - 28.9
+     - 27.4
+     - 33.2
    * - ``cfg_``
-     - 37.5
-     - 69.2
-     - 29.2
-     - 53.1
+     - 37.9
+     - 66.2
+     - 28.9
+     - 49.9
    * - ``scan_``
-     - constant
-     - constant
-     - 25.7
-     - 61.7
+     - constant in func
+     - constant in func
+     - 13.4
+     - 63.6
 
 Power
 =====
@@ -293,9 +294,9 @@ The DAC transport
 Hand-off views
 ==============
 
-``make handoff`` writes the views from the final layout into build/handoff/ (HANDOFF names another folder). It hands
-off the final layout as it stands and builds it only where a final file is missing. After a change to the flow, run
-``make layout`` first. Each view except the GDS begins with a comment that names the run (HANDOFF_RUN, by default the
+``make handoff`` writes the views from the final layout into build/handoff/ (HANDOFF names another folder). It brings
+the layout up to date first, so after ``make signoff`` it writes the views of the signed-off layout without building
+anything again. Each view except the GDS begins with a comment that names the run (HANDOFF_RUN, by default the
 name of the build folder) and the commit, marked +changes when the checkout held uncommitted changes. The comment
 also marks the views that rest on the typical-only timing of the register files as estimates.
 blowhole_duc_manifest.txt lists every view with its size and SHA-256, and ``make handoff`` prints the list at the end.

@@ -71,3 +71,12 @@ clock tree and routing.
      - not judged
      - 0 router
      - not judged
+   * - `Closure with the ECO stage <2026-12-25-closure.rst>`_
+     - 6ac2ea0
+     - GDS and sign-off (SIGNOFF PASS, own checks 10 of 10), hand-off
+     - +41.3 (func SS, clk_core)
+     - 0
+     - +10.3 ps (func and shift FF), hold buffers 1.85%, no ECO pass needed
+     - 0 (11 gcell edges over the adjusted capacity, all with free tracks)
+     - 0 router, 0 deck
+     - 47,271 cells, 7,951 um2, 55.7%

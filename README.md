@@ -22,31 +22,34 @@ band holds the port registers under the 360 north pins.
 
 Figures come from the runs recorded in `runs/`. SS is 0.63 V and 100 C, with 5%
 OCV and the specification's uncertainty. **The block is signed off:** `make
-signoff` on a fresh copy of commit 2ddf25d gave SIGNOFF PASS (29 checks passed,
-5 not applicable) and all nine own checks passed ("Hold repair on extracted
-wires" in `runs/`). Later commits change no input of the sign-off run.
+signoff` on a fresh clone of commit 6ac2ea0 with an empty build folder gave
+SIGNOFF PASS (28 checks passed, 6 not applicable) and all ten own checks passed
+(run "Closure with the ECO stage" in `runs/`, whose figures `runs/signoff.csv`
+holds). Later commits add records, documents, the timing report and the
+quoting of the run's name in the recorded figures, which neither the layout nor
+the sign-off checks depend on.
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func, every clock, SS/TT/FF | met | worst +38.2 ps (clk_core, SS) | sign-off, 2ddf25d |
-| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,955.4 ps | sign-off, 2ddf25d |
-| Hold, func and shift, SS/TT/FF | met | worst +12.9 ps (func and shift, FF) | sign-off, 2ddf25d |
-| Shift hold by pin at FF (R7) | met | D +20.6, SI +13.4, SE +25.6 ps in the flow's extraction | own script, 2ddf25d |
-| Hold buffers | under 8% of cell area | 2.31% (scan 0.62, macro 0.66, port 0.60, crossing 0.32, other 0.10) | own script, 2ddf25d |
-| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 21.2, fh 8.0, smp 8.0, cfg 4.2 ps | sign-off, 2ddf25d |
-| Insertion delay at SS | 350 ps on clk_core and clk_smp | 218.9 and 142.1 ps | sign-off, 2ddf25d |
-| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | sign-off, 2ddf25d |
-| SLVT share | at most 35% of cells | 2.9% | own script, 2ddf25d |
-| Utilization | 53% at the floorplan | 53.2% at the floorplan, 55.8% routed | sign-off, 2ddf25d |
-| Outline | 2:1, long edge north | core 196.56 x 98.28 um, die 198.72 x 102.60 um | sign-off, 2ddf25d |
-| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, 2ddf25d |
-| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity` |
-| Size | about 50,000 cells | 40,981 synthesized at TAPS = 39, the longest allowed; 47,679 placed | sign-off, 2ddf25d |
-| Signal layers | M1 to M7 | M2 to M7 | sign-off routing check |
-| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end | own script |
-| Coverage | 90% of lines and branches | 99.2% and 99.0% | sign-off coverage check |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants check |
-| Power in the workload at SS | (recorded) | 90.7 mW, 71.0 mW of it the macros (estimate) | sign-off, 2ddf25d |
+| Setup, func, every clock, SS/TT/FF | met | worst +41.3 ps (clk_core, SS) | closure, 6ac2ea0 |
+| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,934.7 ps | closure, 6ac2ea0 |
+| Hold, func and shift, SS/TT/FF | met | worst +10.3 ps (func and shift, FF) | closure, 6ac2ea0 |
+| Shift hold by pin at FF (R7) | met | D +13.6, SI +10.6, SE +27.6 ps in the flow's extraction | own script, closure, 6ac2ea0 |
+| Hold buffers | under 8% of cell area | 1.85% (crossing 0.26, macro 0.78, port 0.48, scan 0.25, other 0.08) | own script, closure, 6ac2ea0 |
+| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 23.9, fh 12.3, smp 9.9, cfg 7.8 ps | own script, closure, 6ac2ea0 |
+| Insertion delay at SS | 350 ps on clk_core and clk_smp | 225.0 and 141.4 ps (largest) | own script, closure, 6ac2ea0 |
+| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | closure, 6ac2ea0 |
+| SLVT share | at most 35% of cells | 2.8% | own script, closure, 6ac2ea0 |
+| Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed | closure, 6ac2ea0 |
+| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), fixed | closure, 6ac2ea0 |
+| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, closure, 6ac2ea0 |
+| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, closure, 6ac2ea0 |
+| Size | about 50,000 cells | 40,980 synthesized at TAPS = 39, the longest allowed; 47,271 placed | closure, 6ac2ea0 |
+| Signal layers | M1 to M7 | M2 to M7 | routing check, closure, 6ac2ea0 |
+| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end | own script, closure, 6ac2ea0 |
+| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, closure, 6ac2ea0 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, closure, 6ac2ea0 |
+| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | closure, 6ac2ea0 |
 
 ## Using it
 
@@ -58,15 +61,16 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 |---|---|
 | `make ci` | the test command: bench with coverage, mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
 | `make layout` | synthesis, floorplan, placement, clock tree, routing and GDS into `build/flow` |
-| `make signoff` | the layout, the whole sign-off run, then the project's own checks |
+| `make signoff` | the layout (ECO stage included), the whole sign-off run, then the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` records the figures |
 | `make signoff-scripts` | the own checks alone on the existing layout |
-| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and the SDC of both modes into `build/handoff` |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built (checked against the plan), a clock report and a manifest into `build/handoff` |
+| `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths and the worst hold path of each class, for run records |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that every
 run starts empty. Stages are redone when the content of their inputs changes.
 Synthesis to GDS takes under three minutes on four threads, and the whole
-sign-off run about 30 minutes.
+`make signoff` about 27 minutes.
 
 ## Layout of the repository
 
@@ -96,15 +100,17 @@ rst_core_n. The outline did not move.
 
 Closed: the specification, reference model and full RTL; twelve bench runs
 checked against the model, with mutants and coverage in CI; constraints for
-both modes; the floorplan, pin plan, power grid, eight scan chains, clock trees,
-routing and GDS; the whole sign-off run in both modes at SS, TT and FF with
-SIGNOFF PASS; the own checks in `make signoff`; the hand-off views.
+both modes; the fixed outline, pin plan, power grid, eight scan chains, clock
+trees, routing, the ECO stage and GDS; the whole sign-off run in both modes at
+SS, TT and FF with SIGNOFF PASS; the own checks in `make signoff`; the hand-off
+views with the pin plan as built, the reset bounds and the clock figures.
 
 Open: nothing stands in `signoff/pending`. Weaknesses that pass but deserve
-attention: the post-route hold repair is a single pass whose result the flow
-does not compare with its margin; power, IR drop and the macro paths rest on the
-macros' typical-only views and are estimates; the IR drop assumes the top's M8
-straps every 21.6 um; ASAP7 has no LVS deck, so LVS traces metal to the cells'
-pins only, and the register files are black boxes in the GDS; the sign-off DRC
-samples 44 of the 220 windows; the Liberty views leave out the reset ports'
-maximum-delay bounds, which the top must apply again.
+attention: power, IR drop and the macro paths rest on the macros' typical-only
+views and are estimates; the IR drop assumes the top's M8 straps every 21.6 um;
+ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only, and the
+register files are black boxes in the GDS; the sign-off DRC samples 44 of the
+220 windows; the Liberty views leave out the reset ports' maximum-delay bounds,
+which the hand-off gives as an SDC of their own; mutants 15 and 21 survive and
+are argued equivalent in the closure record, not proved; no run enables a
+carrier with traffic running right after power-up.
