@@ -4,18 +4,18 @@ Blowhole-DUC interface specification
 
 Blowhole-DUC receives compressed resource blocks from the eCPRI MAC, sends the expanded resource elements to the IFFT
 engine, takes the time-domain samples back and streams the upconverted result to the DAC transport. It is set up
-through a 32-bit register port with a four-phase handshake. Everything seen at the pins is given here, so that you
-can verify the block from this document and the specification, which holds the arithmetic and the behaviour at
-reset.
+through a 32-bit register port with a four-phase handshake. This document gives everything seen at the pins.
+Together with the specification, which holds the arithmetic and the behaviour at reset, it is enough for you to
+verify the block.
 
 Ports
 =====
 
-The 360 north pins are listed west to east in the order that the neighbours face the block. All other pins are on
-the south edge. Every input is driven by BUFx4_ASAP7_75t_R. The budgets count from the mean arrival of the port's
-clock at its registers. For an input, max and min are the external delay after the clock edge. For an output, max is
-the time that the neighbour needs before the next edge, and hold is how long after the edge the output must stay
-unchanged.
+The table lists the 360 north pins first, from west to east, which is the order in which the neighbours face the
+block. All other pins are on the south edge. Each input is driven by BUFx4_ASAP7_75t_R. The budgets count from the
+mean arrival of the port clock at its registers. For an input, max and min are the external delay after the clock
+edge. For an output, max is the time that the neighbour needs before the next edge, and hold is how long after the
+edge the output must stay unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +233,8 @@ Fronthaul input
 The fronthaul port is AXI4-Stream, 8 bytes a beat. A beat is taken at a clk_fh edge that samples ``fh_tvalid`` and
 ``fh_tready`` high. Byte 0 (``fh_tdata[7:0]``) is first on the wire, and multi-byte header fields are big-endian.
 ``fh_tkeep`` is read only on the tlast beat, where the valid bytes are the ones counted from bit 0 upwards until the
-first zero (so 0x0F gives four bytes, 0x0B gives two, and 0x00 none). A beat without tlast is always taken as full.
+first zero (for example, 0x0F gives four bytes, 0x0B gives two, and 0x00 none). A beat without tlast is always
+taken as full.
 
 Packet format
 -------------
@@ -283,7 +284,7 @@ One or more sections follow until tlast. Each starts with a 6-byte section heade
      - sectionId [31:20], rb [19], symInc [18], startPrbu [17:8], numPrbu [7:0]
      - rb must be 0, sectionId and symInc are ignored
    * - 1
-     - udCompHdr: udIqWidth [7:4], udCompMeth [3:0]
+     - udCompHdr, with udIqWidth [7:4] and udCompMeth [3:0]
      - method 1 (BFP) with width 8, 9 or 10, or method 3 (mu-law) with width 8
    * - 1
      - reserved
@@ -299,13 +300,13 @@ Carrier map
 -----------
 
 With the mask from EAXC_MASK, a packet goes to carrier 0 if (pcid AND mask) = (eAxC of carrier 0 AND mask), and
-otherwise to carrier 1 if (pcid AND mask) = (eAxC of carrier 1 AND mask). Carrier 0 wins when both match. A packet's
-carrier is decided once, when its common header is complete.
+otherwise to carrier 1 if (pcid AND mask) = (eAxC of carrier 1 AND mask). Carrier 0 takes precedence when both
+match. The carrier of a packet is decided once, when its common header is complete.
 
 Acceptance and drop rules
 -------------------------
 
-Every PRB whose first byte (udCompParam) has been taken is counted exactly once, in PRB_WRITTEN, PRB_DROPPED or
+A PRB whose first byte (udCompParam) has been taken is counted once, in one of PRB_WRITTEN, PRB_DROPPED and
 PRB_DISCARDED. PACKET_DROPPED counts a packet at most once.
 
 .. list-table::
@@ -337,7 +338,7 @@ PRB_DISCARDED. PACKET_DROPPED counts a packet at most once.
    * - tlast inside a section header, or inside the common header
      - the packet ends, nothing is written
      - nothing
-   * - tlast exactly at the end of a PRB
+   * - tlast on the last byte of a PRB
      - the packet ends normally
      - nothing more
    * - Bytes after the last complete PRB that do not form a full section header
@@ -356,16 +357,17 @@ the port is open. A beat moves into the window only when at most 32 bytes remain
 and a beat of a new packet only once the previous packet has left the window. With packets sent back to back,
 ``fh_tready`` therefore falls at each packet boundary, typically for one or two beats.
 
-When a completed PRB cannot be written because its carrier's buffer holds 128 entries, counting writes in flight,
-parsing stalls with the PRB in the window. ``fh_tready`` falls once the window and both registers are full, which
-can be two or three beats after that PRB, and no data is ever dropped for lack of space. The fill level is judged on
-the synchronized read pointer, so the room appears 3 to 4 clk_fh edges after the decompressor reads an entry.
+When a completed PRB cannot be written because the entry buffer of its carrier holds 128 entries, counting writes
+in flight, parsing stalls with the PRB in the window. ``fh_tready`` falls once the window and both registers are
+full, which can be two or three beats after that PRB. No data is dropped for lack of space. Because the fill level
+is taken from the synchronized read pointer, the room appears 3 to 4 clk_fh edges after the decompressor reads an
+entry.
 
 Start of symbol
 ---------------
 
 Each carrier keeps the symbol key (frameId, subframeId, slotId, symbolId) of its last written entry. An entry is
-written with sos = 1 when its packet's key differs from that one. The flag stays pending across dropped and
+written with sos = 1 when the key of its packet differs from that one. The flag stays pending across dropped and
 discarded PRBs until an entry is written. After rst_fh_n, and after rst_core_n has emptied the entry buffer, the
 first entry written for each carrier has sos = 1.
 
@@ -375,8 +377,8 @@ IFFT out
 Each entry gives three transfers, group 0, 1 and 2 in that order, back to back as far as ``ifft_tx_ready`` allows.
 A transfer completes at a clk_core edge that samples ``ifft_tx_valid`` and ``ifft_tx_ready`` high. Once valid is
 high, it and the data stay unchanged until the transfer completes, except at a reset (the specification, Resets).
-Entries are never interleaved, and at most one entry is read every three cycles, so the port can carry one transfer
-every cycle.
+Entries are not interleaved. At most one entry is read in three cycles, which lets the port carry one transfer in
+each cycle.
 
 .. list-table::
    :header-rows: 1
@@ -408,24 +410,26 @@ carries one sample of each carrier, with I in ``ifft_rx_cN_data[15:0]`` and Q in
 ``ifft_rx_sos`` = 1 marks the first sample of a symbol, and the exponents ``ifft_rx_cN_exp`` are then latched for
 both carriers and apply from that transfer on.
 
-``ifft_rx_ready`` is a flop output. It is high in a cycle only if the port is open (core out of reset, settings
-applied and no clk_smp reset notice), no transfer was accepted in the previous cycle, and the output FIFO has at
-least one free word. Free words are 128 less the occupancy from the synchronized read pointer less the words in
-flight. Ready is therefore never high in the cycle after an acceptance. Each accepted transfer gives exactly one
-FIFO word, written a fixed latency later, so the FIFO never overflows. A word that did arrive with the FIFO full
-would be dropped, taken off the admission count and flagged in STATUS.overflow.
+``ifft_rx_ready`` comes from a flop and is gated only by the port-open condition (the specification, Port closing
+and opening). It is high in a cycle only if the port is open (core out of reset, settings applied and no clk_smp
+reset notice), no transfer was accepted in the previous cycle, and the output FIFO has at least one free word. Free
+words are 128 less the occupancy from the synchronized read pointer less the words in flight. Each accepted transfer
+gives one FIFO word, written a fixed latency later. Because the words in flight are counted, the FIFO does not
+overflow. A word that did arrive with the FIFO full would be dropped, taken off the admission count and flagged in
+STATUS.overflow.
 
 DAC transport
 =============
 
 The read side fetches words from the FIFO ahead of the stream into the macro output and then into the output
 register, whose word is ``dac_data``. The occupancy is the number of words in the FIFO, seen through the
-synchronized write pointer, plus the up to two words already fetched. The start threshold T is FIFO_THRESHOLD, with 0
-taken as 1 and values above 128 taken as 128. The stream is idle until a clk_smp edge at which the output register
-holds a word and the occupancy is at least T. It starts running at that edge and ``dac_valid`` rises with it, at most
-6 clk_smp edges after the clk_core edge that writes word T (7 if the first sample of the pointer is metastable). While
-it runs, ``dac_valid`` is high whenever the output register holds a word. A word moves on at a clk_smp edge that
-samples ``dac_valid`` and ``dac_ready`` high, and the data stay unchanged until then.
+synchronized write pointer, plus the up to two words already fetched. The start threshold T is FIFO_THRESHOLD, with
+0 taken as 1 and values above 128 taken as 128. A change of FIFO_THRESHOLD takes effect at the next start. The
+stream is idle until a clk_smp edge at which the output register holds a word and the occupancy is at least T. It
+starts running at that edge and ``dac_valid`` rises with it, at most 6 clk_smp edges after the clk_core edge that
+writes word T (7 if the first sample of the pointer is metastable). While it runs, ``dac_valid`` is high whenever
+the output register holds a word. A word moves on at a clk_smp edge that samples ``dac_valid`` and ``dac_ready``
+high, and the data stay unchanged until then.
 
 .. list-table::
    :header-rows: 1
@@ -439,11 +443,13 @@ samples ``dac_valid`` and ``dac_ready`` high, and the data stay unchanged until 
 
 An underflow is a clk_smp cycle in which the stream is running, ``dac_ready`` is high and ``dac_valid`` is low. It
 increments UNDERFLOW_COUNT, sets STATUS.underflow, and returns the stream to idle until the start condition holds
-again. Because ``dac_valid`` rises with the start, starting never counts an underflow. A clk_cfg reset withdraws the
-applied smp settings until the defaults have landed again. Meanwhile ``dac_valid`` is low, and a running stream
-returns to idle without counting an underflow. No word is dropped, and the stream starts again from the words held.
-A change of FIFO_THRESHOLD takes effect at the next start. The DAC transport takes one word per clk_smp cycle, which
-is 983.04 Msps, and the core can supply one sample per core cycle, so a sustained workload shows no underflow.
+again. Because ``dac_valid`` rises with the start, a start does not count an underflow. At one word per clk_smp
+cycle the DAC transport takes 983.04 Msps. The core can supply one sample per core cycle, which is enough for a
+sustained workload to show no underflow.
+
+A clk_cfg reset withdraws the applied smp settings until the defaults have been applied again. Meanwhile
+``dac_valid`` is low, and a running stream returns to idle without counting an underflow. No word is dropped, and
+the stream starts again from the words held.
 
 Register port
 =============
@@ -459,8 +465,8 @@ The register port uses a four-phase request and acknowledge handshake (the conve
 4. You drop ``cfg_req``. At the first clk_cfg edge that samples req = 0, the block drops ack.
 5. You may raise req again once you have seen ack low.
 
-Writes to read-only or unmapped addresses are ignored, reads of unmapped addresses return 0, and every access is
-acknowledged. Bits outside a register's fields are not stored and read 0. ``cfg_rdata`` is 0 after rst_cfg_n.
+Writes to read-only or unmapped addresses are ignored, reads of unmapped addresses return 0, and all accesses are
+acknowledged. Bits outside the fields of a register are not stored and read 0. ``cfg_rdata`` is 0 after rst_cfg_n.
 
 .. list-table::
    :header-rows: 1
@@ -587,14 +593,14 @@ acknowledged. Bits outside a register's fields are not stored and read 0. ``cfg_
      -
      - core
 
-Counters are 16 bits wide, wrap, and are cleared only by their own domain's reset. STATUS.underflow and
-STATUS.overflow stay set until their own domain's reset, and STATUS.running shows the stream live.
+The counters wrap and are cleared only by the reset of their domain. STATUS.underflow and STATUS.overflow stay set
+until the reset of their domain, and STATUS.running is 1 while the stream runs.
 
 Settings
 --------
 
 A read of an RW register returns the last written value at once. The value reaches its domain by a settings
-transfer, which carries all of that domain's registers and is applied there at one edge. SETTINGS_STATUS bit D is 0
+transfer, which carries all registers of that domain and is applied there at one edge. SETTINGS_STATUS bit D is 0
 from the edge of any write to a register of domain D until a transfer that carries that write has been applied, and
 while D, or the register file, is in reset or waiting for its first transfer after reset. When you read it as 1, the
 values that you read back are the ones that D uses.
@@ -602,9 +608,9 @@ values that you read back are the ones that D uses.
 Status
 ------
 
-Each of fh, core and smp keeps sending snapshots of its counters and flags to the register file. A read returns the
-latest snapshot that has landed. Its value is one that the counter held at an edge of its own clock no more than
-120 ns (12 clk_cfg cycles) before the edge at which ``cfg_ack`` rises, and is never torn.
+The fh, core and smp domains send snapshots of their counters and flags to the register file continuously. A read
+returns the latest snapshot that has arrived. Its value is one that the counter held at an edge of its clock no
+more than 120 ns (12 clk_cfg cycles) before the edge at which ``cfg_ack`` rises, and it is not torn.
 
 Where requests meet
 ===================
@@ -615,20 +621,20 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - A register write during a settings transfer of its own domain
-     - The transfer in flight keeps its data. The domain is marked again, and a second transfer follows with all of
-       its registers, so the last written value always lands. Readback returns the new value at once, and
-       SETTINGS_STATUS shows 0 until the second transfer has been applied.
+   * - A register write during a settings transfer of the same domain
+     - The transfer in flight keeps its data. A second transfer follows with all registers of the domain and
+       applies the last written value. SETTINGS_STATUS shows 0 until the second transfer has been applied.
    * - Several writes to one domain in quick succession
-     - They may land in one transfer or in several, so an intermediate mix of old and new values can be applied for
-       a while. The order is free, and the last written values always land.
+     - They can be carried by one transfer or by several, and an intermediate mix of old and new values can then
+       be applied for a while. The order is free, and the last written values are applied in the end.
    * - A write to a domain that is in reset
-     - The register file takes it at once, and it lands with the domain's first transfer after the reset.
+     - The register file takes it at once, and it is applied with the first transfer to the domain after the
+       reset.
    * - A counter read while it counts
-     - A recent value as given under Status, never a torn one. Successive reads never go back, except when the
-       counter wraps or its domain is reset.
-   * - A counter read during its own domain's reset
-     - The last snapshot from before the reset, until snapshots from after the release land and show the cleared
+     - A recent value, as given under Status. Successive reads do not go back, except when the counter wraps or
+       its domain is reset.
+   * - A counter read during the reset of its domain
+     - The last snapshot from before the reset, until snapshots from after the release arrive and show the cleared
        count.
    * - Entry buffer full and read at once
      - The read happens first. The ingress sees the free slot 3 to 4 clk_fh edges later and then writes the waiting
@@ -637,33 +643,35 @@ Where requests meet
      - The decompressor sees the entry 3 to 4 clk_core edges after the write.
    * - Output FIFO full and read at once
      - The read happens first. Admission sees the free word 3 to 4 clk_core edges later, and ``ifft_rx_ready`` can
-       rise on the edge after that. The FIFO never overflows, and STATUS.overflow stays 0.
+       rise on the edge after that. STATUS.overflow stays 0.
    * - An IFFT return transfer accepted in the same cycle as the FIFO fills
-     - The transfer is already counted in flight when it is accepted, so the word has its place. Ready is low in the
-       next cycle anyway and stays low until a word has been read and seen.
+     - The free-word count includes the transfer from its acceptance on, and its word therefore has a place in the
+       FIFO. Ready is low in the next cycle, as after any acceptance, and stays low until a word has been read and
+       seen.
    * - Both carriers have entries
-     - Entries alternate between the carriers. If the other carrier is empty when the next entry is chosen, the same
-       carrier is served again. Whether an entry that becomes visible in the cycle of the choice is taken by it is
-       free.
+     - Entries alternate between the carriers, as given under IFFT out. Whether an entry that becomes visible in
+       the cycle of the choice is taken by it is free.
    * - Carrier enable rising with traffic
      - The core applies CONTROL at one clk_core edge E, where the top-level ``carrier_enable`` signal rises. The
-       carrier's delay line, NCO phase and valid bits are cleared at the next edge. The first transfer that goes
-       through the carrier is the first one accepted after E. It is n = 0 and gives samples t = 0 and 1. A transfer
-       accepted at E is not part of the carrier.
+       delay line, NCO phase and valid bits of the carrier are cleared at the next edge, and its output valid is
+       passed only from the edge after that. The first transfer that goes through the carrier is the first one
+       accepted after E. It is n = 0 and gives samples t = 0 and 1. The carrier adds nothing to the words of
+       transfers accepted at E or earlier. This also holds when E is the first rise after rst_core_n or after
+       power-up.
    * - Carrier enable falling with traffic
      - A carrier contributes to the word of a transfer accepted at edge A only if ``carrier_enable`` is high in
-       every cycle from edge A - 1 to edge A + 21, that is, if it rose at A - 1 or earlier and falls at A + 21 or
-       later. Both samples of the word are summed at A + 21 (the specification, Latency), so a carrier contributes
-       to both samples of a word or to neither.
+       all cycles from edge A - 1 to edge A + 21, that is, if it rose at A - 1 or earlier and falls at A + 21 or
+       later. Both samples of the word are summed at A + 21 (the specification, Latency), and a carrier therefore
+       contributes to both samples of a word or to neither.
    * - A change of NCO_FREQ, NCO_PHASE or RENORM_REF with traffic
      - It applies at one sample (NCO) or transfer (RENORM_REF) boundary after the edge at which the core applies
        it, and no sample mixes old and new values. The phase accumulator is not reset.
    * - A change of PRB_COUNT, EAXC_MAP or EAXC_MASK with traffic
-     - PRB_COUNT applies to every PRB that starts after it has been applied, and the map to every packet whose
+     - PRB_COUNT applies to all PRBs that start after it has been applied, and the map to all packets whose
        common header completes after that. For a PRB or header in progress at that edge the order is free.
    * - A register request raised while ack is still high
      - The block must first sample req = 0 at a clk_cfg edge, which drops ack. The request that rose meanwhile is
-       then performed at the next edge that samples req = 1 with ack = 0. If req was never sampled low, the block
+       then performed at the next edge that samples req = 1 with ack = 0. If no edge sampled req low, the block
        sees one continuous request, and no second access happens.
    * - A register request at the release of rst_cfg_n
      - It is performed at the third clk_cfg edge after the pin rises, or the fourth if the first sample is
@@ -676,9 +684,12 @@ Where requests meet
 Resets
 ======
 
-What each reset does, how soon each port closes and opens, and the minimum reset length of 80 ns are given in the
-specification, Resets. A testbench must also allow for two things there. A transfer accepted within 3 edges of the
-port's clock after a far reset pin falls is processed, but the data written from it is lost with the store. At a
-reset, ``ifft_tx_valid`` and ``dac_valid`` can fall before their transfer completes. After an fh reset pin falls, at
-most three entries already read from the entry buffer still start on ``ifft_tx_``, each with all three groups, and
-no entry starts after them until the fh side is running again and new entries are written.
+What each reset does, how soon each port closes and opens, and the minimum reset length are given in the
+specification, Resets. A testbench must also allow for the following:
+
+* A transfer that a port accepts in the closing window after the reset pin at the other side of its store falls is
+  processed, but the data written from it is lost with the store (the specification, What one reset does).
+* At a reset, ``ifft_tx_valid`` and ``dac_valid`` can fall before their transfer completes.
+* After rst_fh_n falls, at most three entries already read from the entry buffer still start on ``ifft_tx_``, each
+  with all three groups. No entry starts after them until the fh side is running again and new entries are
+  written.
