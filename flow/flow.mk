@@ -4,7 +4,9 @@ FLOW_BLOCK ?= blowhole_duc
 FLOW_BUILD ?= build/flow
 FLOW_NETLIST ?= build/synth/$(FLOW_BLOCK).v
 FLOW_SDC ?= constraints/$(FLOW_BLOCK)_func.sdc
+# Synthesis reads the platform from the environment too
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 THREADS ?= 4
 OPENROAD ?= openroad
 PYTHON ?= python3
