@@ -80,3 +80,12 @@ clock tree and routing.
      - 0 (11 gcell edges over the adjusted capacity, all with free tracks)
      - 0 router, 0 deck
      - 47,271 cells, 7,951 um2, 55.7%
+   * - `Release 1.0 <2026-12-25-release-1.0.rst>`_
+     - 752790c
+     - GDS, sign-off with the release bars (SIGNOFF PASS, own checks 10 of 10), hand-off
+     - +41.3 (func SS, clk_core)
+     - 0
+     - +10.3 ps (func and shift FF), hold buffers 1.85%
+     - 0 (as the closure run, same layout)
+     - 0 router, 0 deck
+     - 47,271 cells, 7,951 um2, 55.7%

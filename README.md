@@ -51,6 +51,15 @@ the sign-off checks depend on.
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, closure, 6ac2ea0 |
 | Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | closure, 6ac2ea0 |
 
+## Release 1.0
+
+Release 1.0 is commit 752790c. `make signoff RELEASE=1` on a fresh clone of it
+with an empty build folder gave SIGNOFF PASS under the release bars (29 checks
+passed, 5 not applicable, nothing open), all ten own checks passed, and the
+whole run took 1,733 s. Its layout is identical to the closure run's, and
+`make handoff` on the same build wrote the fourteen views listed in the run
+record "Release 1.0" in `runs/`. Later commits change documents and CI only.
+
 ## Using it
 
 You need the tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
