@@ -25,9 +25,9 @@ OCV and the specification's uncertainty. **The block is signed off:** `make
 signoff` on a fresh clone of commit 6ac2ea0 with an empty build folder gave
 SIGNOFF PASS (28 checks passed, 6 not applicable) and all ten own checks passed
 (run "Closure with the ECO stage" in `runs/`, whose figures `runs/signoff.csv`
-holds). Later commits add records, documents, the timing report and the
-quoting of the run's name in the recorded figures, which neither the layout nor
-the sign-off checks depend on.
+holds). The release run on 752790c repeated it under the release bars with
+an identical layout (section Release 1.0), so every figure below holds for the
+release as well.
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
