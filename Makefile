@@ -5,7 +5,13 @@ THREADS ?= 4
 BUILD := build
 CONFIG := signoff/$(TOP).toml
 
-RTL := $(sort $(wildcard rtl/*.sv))
+# Release 1.1 is release 1.0 with the patches of eco/ applied to a copy of
+# its RTL and bench, so that rtl/ and tb/ stay as released
+DESIGN := eco/design.json
+SOURCE_DIR := $(BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+RELEASED_SOURCES := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv))
+RTL := $(addprefix $(SOURCE_DIR)/,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SDC_PORTS := constraints/$(TOP)_ports.sdc
@@ -24,14 +30,30 @@ PLACED_NETLIST ?= $(BUILD)/flow/$(TOP)_place.v
 # stage is redone for new content and not for a new date
 stamp = $(shell mkdir -p $(BUILD)/stamps && { sha256sum /dev/null $(2); echo '$(3)'; } | sha256sum > $(BUILD)/stamps/$(1).new && { cmp -s $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1) && rm -f $(BUILD)/stamps/$(1).new || mv -f $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1); }; echo $(BUILD)/stamps/$(1))
 
-.PHONY: all synth equivalence equivalence-place early early-synth bench mutants ci signoff clean
+.PHONY: all sources synth equivalence equivalence-place early early-synth bench mutants ci signoff clean
 
 all: synth
+
+# Sources of the release: copy the released RTL and bench, then apply the
+# patches in order
+sources: $(SOURCE_DIR)/applied
+
+$(SOURCE_DIR)/applied: $(call stamp,sources,$(RELEASED_SOURCES) $(ECO_PATCHES))
+	@rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR)
+	@cp -r rtl tb $(SOURCE_DIR)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "sources: applying $$patch"; \
+		patch -d $(SOURCE_DIR) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	@touch $@
+
+$(RTL): $(SOURCE_DIR)/applied
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(call stamp,synth,$(RTL) $(SDC_FUNC) $(SDC_PORTS) tools/synth.tcl tools/tools.mk Makefile)
+$(SYNTH_NETLIST): $(call stamp,synth,$(RELEASED_SOURCES) $(ECO_PATCHES) $(SDC_FUNC) $(SDC_PORTS) tools/synth.tcl \
+		tools/tools.mk Makefile) $(SOURCE_DIR)/applied
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
 	@# Keep a copy of the sources, so that equivalence reads what was synthesized
 	@cp $(RTL) $(SYNTH_DIR)/rtl/
@@ -74,10 +96,10 @@ early: place
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) -j $(THREADS) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early-synth
 
-bench:
+bench: sources
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
-mutants:
+mutants: sources
 	signoff run $(CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff/mutants
 
 # The whole sign-off: the command, then the own scripts on the same build.
@@ -105,10 +127,11 @@ record-run:
 # Own sign-off scripts, on the existing build. Each prints a PASS or FAIL line
 # with its figure and exits non-zero on a failure.
 SIGNOFF_SCRIPTS := clock-skew hold-buffer-share shift-hold-split scan-shift x-after-reset slvt-share floorplan-outline \
-	pin-order return-latency power-sources
+	pin-order return-latency power-sources patch-function
 CHECK_ENV := SIM_THREADS=$(THREADS)
 
-.PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order return-latency power-sources
+.PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order return-latency power-sources \
+	patch-function
 
 signoff-scripts:
 	@passed=0; failed=0; failures=; \
@@ -123,26 +146,36 @@ signoff-scripts:
 	test $$failed -eq 0
 
 scan-shift:
-	@$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py --netlist $(FINAL).v --chains $(FLOW_BUILD)/scan_chains.txt \
+	@$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py --netlist $(FINAL).v --chains $(BASE_FLOW)/scan_chains.txt \
 		--work $(BUILD)/checks/scan_shift
 
-x-after-reset:
-	@$(CHECK_ENV) $(PYTHON) scripts/x_after_reset.py --netlist $(SYNTH_NETLIST) --work $(BUILD)/checks/x_after_reset
+x-after-reset: sources
+	@$(CHECK_ENV) $(PYTHON) scripts/x_after_reset.py --design $(DESIGN) --netlist $(SYNTH_NETLIST) \
+		--work $(BUILD)/checks/x_after_reset
 
 slvt-share:
 	@$(PYTHON) scripts/slvt_share.py --netlist $(FINAL).v
 
 floorplan-outline:
 	@$(PYTHON) scripts/check_floorplan.py --name floorplan_outline --only utilization \
-		--floorplan $(FLOW_BUILD)/$(FLOW_BLOCK)_floorplan.def --placed $(FINAL).def \
+		--floorplan $(BASE_FLOW)/$(FLOW_BLOCK)_floorplan.def --placed $(FINAL).def \
 		--settings flow/$(FLOW_BLOCK)/setup.tcl --lef $(FLOW_LEF)
 
 pin-order:
 	@$(PYTHON) scripts/check_floorplan.py --name pin_order --only pins --placed $(FINAL).def \
 		--pins flow/$(FLOW_BLOCK)/pins.csv
 
-return-latency:
-	@$(CHECK_ENV) $(PYTHON) scripts/return_latency.py --work $(BUILD)/checks/return_latency
+return-latency: sources
+	@$(CHECK_ENV) $(PYTHON) scripts/return_latency.py --design $(DESIGN) --work $(BUILD)/checks/return_latency
+
+# The final netlist against the one synthesized from the patched RTL, by
+# the function of every register and macro input over random states
+patch-function:
+	@mkdir -p $(BUILD)/checks
+	@$(PYTHON) scripts/netlist_difference.py --compare-only --old $(FINAL).v --new $(SYNTH_NETLIST) \
+		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --ignore 'scan_out*,scan_lockup*' \
+		--pins D,raddr_in,rclk,ren_in,waddr_in,wclk,wdata_in,wen_in,wmask_in > $(BUILD)/checks/patch_function.txt; \
+		status=$$?; grep -v '^  changed' $(BUILD)/checks/patch_function.txt | tail -n 4; exit $$status
 
 # Supply feed points from the final DEF, compared with the committed ones.
 # WRITE=1 rewrites the committed file instead.

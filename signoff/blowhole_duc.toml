@@ -2,12 +2,19 @@
 # integration notes assume under Power, and not along the whole pins, which
 # would hide the drop along them. The points are generated from the final DEF.
 include = ["signoff/blowhole_duc.limits.toml", "signoff/blowhole_duc.power.toml"]
-design = "design.json"
+design = "eco/design.json"
 
 [files]
 synth = "build/synth/blowhole_duc.v"
 def = "build/flow/blowhole_duc_final.def"
 gds = "build/flow/blowhole_duc_final.gds"
+
+# Release 1.1 is the release 1.0 layout with a functional ECO. Every cell of
+# the released routed database keeps its place, and the pins, their order,
+# the outline and the clock trees stay as released.
+[frozen]
+start = "build/base/build/flow/blowhole_duc_eco.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]
 name = "func"
