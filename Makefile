@@ -127,11 +127,11 @@ record-run:
 # Own sign-off scripts, on the existing build. Each prints a PASS or FAIL line
 # with its figure and exits non-zero on a failure.
 SIGNOFF_SCRIPTS := clock-skew hold-buffer-share shift-hold-split scan-shift x-after-reset slvt-share floorplan-outline \
-	pin-order return-latency power-sources patch-function
+	pin-order return-latency power-sources patch-function released-cases
 CHECK_ENV := SIM_THREADS=$(THREADS)
 
 .PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order return-latency power-sources \
-	patch-function
+	patch-function released-cases
 
 signoff-scripts:
 	@passed=0; failed=0; failures=; \
@@ -167,6 +167,22 @@ pin-order:
 
 return-latency: sources
 	@$(CHECK_ENV) $(PYTHON) scripts/return_latency.py --design $(DESIGN) --work $(BUILD)/checks/return_latency
+
+# The cases that the bench patch adds for the faults of release 1.0, run on
+# the released RTL, where each must fail
+RELEASED_CASES := +test=counter_reset +test=header_cut +test=held_prb
+RELEASED_WORK := $(BUILD)/checks/released_cases
+
+released-cases: sources
+	@rm -rf $(RELEASED_WORK) && mkdir -p $(RELEASED_WORK)
+	@cp -r rtl tests model $(RELEASED_WORK)/ && cp -r $(SOURCE_DIR)/tb $(RELEASED_WORK)/
+	@echo "released-cases: the bench of $(SOURCE_DIR) on the released RTL, log in $(RELEASED_WORK)/run.log"
+	@BUILD=$(abspath $(RELEASED_WORK))/work bash $(RELEASED_WORK)/tb/run_bench.sh $(RELEASED_CASES) \
+		> $(RELEASED_WORK)/run.log 2>&1; \
+		grep -E '^(PASS|FAIL) ' $(RELEASED_WORK)/run.log; \
+		cases=$(words $(RELEASED_CASES)); failed=$$(grep -c '^FAIL ' $(RELEASED_WORK)/run.log); \
+		if [ "$$failed" -eq "$$cases" ]; then echo "released-cases: PASS, $$failed of $$cases cases fail on the released RTL"; \
+		else echo "released-cases: FAIL, $$failed of $$cases cases fail on the released RTL"; exit 1; fi
 
 # The final netlist against the one synthesized from the patched RTL, by
 # the function of every register and macro input over random states
