@@ -95,4 +95,24 @@ foreach mode {func shift} {
     puts [format "%-6s %-9s %8.1f  %-60s %s" $mode $class $slack $start $end]
   }
 }
+# Worst setup at SS and hold at FF through each cell of a functional ECO
+puts ""
+puts "timing_report: worst paths through the ECO's cells, func"
+puts [format "%-20s %-5s %8s  %-60s %s" cell check slack start end]
+set_mode func
+set patch_cells [get_cells -quiet eco_f*]
+if {![llength $patch_cells]} { puts "timing_report: no ECO cells in this layout" }
+foreach cell $patch_cells {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  foreach {check scene side} {setup func_slow max hold func_fast min} {
+    set paths [find_timing_paths -through $output -scenes $scene -path_delay $side -group_path_count 1]
+    if {![llength $paths]} {
+      puts [format "%-20s %-5s %8s  %s" [get_full_name $cell] $check - "no timed path"]
+      continue
+    }
+    set path [lindex $paths 0]
+    lassign [path_ends $path] start end
+    puts [format "%-20s %-5s %8.1f  %-60s %s" [get_full_name $cell] $check [get_property $path slack] $start $end]
+  }
+}
 puts "timing_report: done"

@@ -67,3 +67,16 @@ reason = "the layout stitches the scan chains after the first global placement, 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at each change of clock tree in a scan chain, transparent while the launching clock is low, so the capturing tree may be early or late by half a period"
+
+# The ECO's own targets: no released cell moves, goes or changes size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
