@@ -89,3 +89,12 @@ clock tree and routing.
      - 0 (as the closure run, same layout)
      - 0 router, 0 deck
      - 47,271 cells, 7,951 um2, 55.7%
+   * - `Release 1.1 functional ECO <2026-12-25-release-1.1-eco.rst>`_
+     - 1b841c3
+     - release 1.0 rebuilt, functional patch, GDS, sign-off (SIGNOFF PASS, own checks 12 of 12), figures recorded
+     - +41.3 (func SS, clk_core)
+     - 0
+     - +10.3 ps (func and shift FF), hold buffers 1.85%
+     - 0 (20 nets routed again on the released routing)
+     - 0 router, 0 deck
+     - 47,278 cells, 7,951 um2, 7 cells added, none moved
