@@ -244,3 +244,55 @@ each was fixed in the flow, the testbench or the RTL. The closure run is recorde
      - The carrier passes its output valid only after the clear cycle (specification, Combiner and word packing).
      - test=carrier, which ends with the carrier_reset sequence
      - covered
+
+Findings in release 1.0
+=======================
+
+The released RTL was read against the interface specification and the specification after release 1.0. The three
+faults below were traced through the code, each was then written as a testbench case from the documents' text and
+seen to fail on the released RTL before its fix. The fixes are the patches in ``eco/`` and reach the layout as a
+functional ECO on the released routed database (release 1.1). The run is recorded as "Release 1.1 functional ECO".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - PRB_WRITTEN reads 4. rst_fh_n is held low for 200 ns, and a read of 0x12 four or more clk_cfg edges after
+       the fall returns 0, where the interface specification ("Where requests meet") promises the last snapshot
+       from before the reset. The core and smp counters and flags behave the same under their resets.
+     - high
+     - The status receiver clears its snapshot on its own reset only and takes no snapshot while the far reset
+       notice is up.
+     - test=counter_reset, in test=registers
+     - covered
+   * - F2
+     - After the post-reset discard, one tlast beat of 8 bytes with tuser low raises PACKET_DROPPED by one, where
+       the acceptance and drop rules count a packet cut inside its common header in nothing.
+     - high
+     - An end inside a header counts in PACKET_DROPPED only after an error beat.
+     - test=header_cut (packets of 0, 1, 8, 10 and 11 bytes, and three with tuser in the header), in
+       test=malformed
+     - covered
+   * - F3
+     - Carrier 0's buffer is full and PRB k waits in the ingress when rst_core_n falls. The notice clears the full
+       flag, the parser takes PRB k into a write that the entry buffer drops, and the first carrier-0 entry after
+       the reset is PRB k+1.
+     - medium
+     - A PRB is blocked while the core reset notice is up, as when its buffer is full. The bench's check after a
+       core reset now expects every PRB that was not yet written.
+     - test=held_prb, in test=reset_alone
+     - covered
+   * - F4
+     - No run enabled a carrier with traffic running right after power-up, so the power-up state of the carrier
+       pipeline was only seen through the core reset.
+     - low
+     - A run of its own, checked against the model.
+     - test=power_up, in test=carrier
+     - covered

@@ -291,6 +291,39 @@ The DAC transport
   and the stream then waits for the start threshold again. It must accept ``dac_valid`` falling without a transfer at
   a reset.
 
+Changes in release 1.1
+======================
+
+Release 1.1 is release 1.0 with a functional ECO that mends three interface faults (design review, F1 to F3). Every
+cell of release 1.0 keeps its place and size, seven cells are added on free sites, and 20 nets are routed again. The
+outline, the pins and their order are those of release 1.0, and the LEF and the pin plan as built are identical to
+release 1.0's line for line, so a top placed against release 1.0 needs no change of floorplan or routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change from release 1.0
+   * - GDS, netlist
+     - the seven cells ``eco_f1_*``, ``eco_f2_count_idle`` and ``eco_f3_room``, their wires, and 64 input pins of
+       released cells on the new cells' nets
+   * - Liberty, SPEF
+     - written again from the patched layout, to replace the release 1.0 views
+   * - SDC
+     - the same constraints. The reference pins of the port budgets are chosen again on the final layout, so some
+       lines name another register of the same tree.
+   * - Clock report
+     - insertion delay within 0.1 ps of release 1.0, and port hold at FF within 1.4 ps
+   * - LEF, pin plan, reset bounds
+     - unchanged
+
+Three behaviours change at the ports. A read of a counter or flag during the reset of its domain returns the last
+value from before the reset, where release 1.0 returned 0. A packet that ends inside its common header or a
+section header without an error beat no longer counts in PACKET_DROPPED. A PRB that waits in the ingress for room
+when rst_core_n falls is sent after the reset, where release 1.0 lost it. The interface specification describes
+all three, and no register or port was added.
+
 Hand-off views
 ==============
 

@@ -652,7 +652,8 @@ What one reset does
        settings land. The arbiter starts with carrier 0.
      - Empties the entry buffers and the output FIFO. Within 3 clk_fh edges the ingress stops writing and closes
        ``fh_tready``. It keeps its parsing state and goes on after the notice ends, and the first entry then written
-       for each carrier has sos = 1. Within 3 clk_smp edges the DAC side closes ``dac_valid`` and the stream returns
+       for each carrier has sos = 1. A PRB that waits at the front of the window is held, as when its buffer is
+       full, and is the first entry written after the notice. Within 3 clk_smp edges the DAC side closes ``dac_valid`` and the stream returns
        to idle without counting an underflow.
    * - rst_smp_n
      - Clears the read side, UNDERFLOW_COUNT, STATUS.underflow and the stream. The applied threshold returns to 32.
@@ -674,10 +675,12 @@ zeroes its pointer and holds it at zero until the notice ends. Beats or transfer
 window, at most 3 cycles of the port's clock after the far pin falls, are processed normally, but the entries and
 words written from them are lost with the store.
 
-A settings or status channel is cleared at both ends while either end is in reset, as seen through a two-flop
-synchronizer at each end. The held data of a channel is loaded only when its sender starts a transfer, and a reset
-does not change it. Otherwise a status snapshot could be captured while the sending domain's reset clears it, and a
-read would return a torn value.
+The handshake of a settings or status channel is cleared at both ends while either end is in reset, as seen through
+a two-flop synchronizer at each end. The held data of a channel is loaded only when its sender starts a transfer, and
+a reset does not change it. The status receiver keeps its last snapshot through a reset of the sending domain and
+takes none while that domain's notice is up, so a read during that reset returns the last value from before it, and
+the cleared value arrives with the first snapshot after the release. Otherwise a status snapshot could be captured
+while the sending domain's reset clears it, and a read would return a torn value.
 
 Port closing and opening
 ------------------------

@@ -10,46 +10,71 @@ CORDIC rotator on its own NCO, and the two carriers are summed into an output
 FIFO. It is one flat ASAP7 block, `blowhole_duc`, with four asynchronous clock
 domains (clk_core 1062.5 MHz, clk_fh 390.625 MHz, clk_smp 491.52 MHz, clk_cfg
 100 MHz), a scan-shift mode on scan_clk with eight chains, and ten two-clock
-SRAM macros.
+SRAM macros. The current release is 1.1, the layout of release 1.0 with a
+functional ECO that mends three interface faults.
 
 ![Routed layout](doc/images/blowhole_duc_final.png)
 
-The picture is the routed block: the eight entry-buffer macros stand in the
-south-west corner, the two output-FIFO macros at the east edge, and the north
-band holds the port registers under the 360 north pins.
+The picture is the routed block of release 1.1: the eight entry-buffer macros
+stand in the south-west corner, the two output-FIFO macros at the east edge,
+and the north band holds the port registers under the 360 north pins. The
+seven cells of the ECO are too small to show at this scale.
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/`. SS is 0.63 V and 100 C, with 5%
-OCV and the specification's uncertainty. **The block is signed off:** `make
-signoff` on a fresh clone of commit 6ac2ea0 with an empty build folder gave
-SIGNOFF PASS (28 checks passed, 6 not applicable) and all ten own checks passed
-(run "Closure with the ECO stage" in `runs/`, whose figures `runs/signoff.csv`
-holds). The release run on 752790c repeated it under the release bars with
-an identical layout (section Release 1.0), so every figure below holds for the
-release as well.
+OCV and the specification's uncertainty. **Release 1.1 is signed off:** `make
+signoff RECORD=1` on a fresh clone of commit 1b841c3 with an empty build folder
+gave SIGNOFF PASS (29 checks passed, 5 not applicable) and all twelve own checks
+passed (run "Release 1.1 functional ECO" in `runs/`, whose figures
+`runs/signoff.csv` holds). The ECO moved no figure of release 1.0 by more than
+rounding, as that record's before-and-after table shows.
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func, every clock, SS/TT/FF | met | worst +41.3 ps (clk_core, SS) | closure, 6ac2ea0 |
-| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,934.7 ps | closure, 6ac2ea0 |
-| Hold, func and shift, SS/TT/FF | met | worst +10.3 ps (func and shift, FF) | closure, 6ac2ea0 |
-| Shift hold by pin at FF (R7) | met | D +13.6, SI +10.6, SE +27.6 ps in the flow's extraction | own script, closure, 6ac2ea0 |
-| Hold buffers | under 8% of cell area | 1.85% (crossing 0.26, macro 0.78, port 0.48, scan 0.25, other 0.08) | own script, closure, 6ac2ea0 |
-| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 23.9, fh 12.3, smp 9.9, cfg 7.8 ps | own script, closure, 6ac2ea0 |
-| Insertion delay at SS | 350 ps on clk_core and clk_smp | 225.0 and 141.4 ps (largest) | own script, closure, 6ac2ea0 |
-| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | closure, 6ac2ea0 |
-| SLVT share | at most 35% of cells | 2.8% | own script, closure, 6ac2ea0 |
-| Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed | closure, 6ac2ea0 |
-| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), fixed | closure, 6ac2ea0 |
-| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, closure, 6ac2ea0 |
-| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, closure, 6ac2ea0 |
-| Size | about 50,000 cells | 40,980 synthesized at TAPS = 39, the longest allowed; 47,271 placed | closure, 6ac2ea0 |
-| Signal layers | M1 to M7 | M2 to M7 | routing check, closure, 6ac2ea0 |
-| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end | own script, closure, 6ac2ea0 |
-| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, closure, 6ac2ea0 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, closure, 6ac2ea0 |
-| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | closure, 6ac2ea0 |
+| Setup, func, every clock, SS/TT/FF | met | worst +41.3 ps (clk_core, SS) | 1.1 ECO, 1b841c3 |
+| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,935.1 ps | 1.1 ECO, 1b841c3 |
+| Hold, func and shift, SS/TT/FF | met | worst +10.3 ps (func and shift, FF) | 1.1 ECO, 1b841c3 |
+| Shift hold by pin at FF (R7) | met | D +13.6, SI +10.6, SE +27.6 ps in the flow's extraction | own script, 1.1 ECO, 1b841c3 |
+| Hold buffers | under 8% of cell area | 1.85% (crossing 0.26, macro 0.78, port 0.48, scan 0.25, other 0.08) | own script, 1.1 ECO, 1b841c3 |
+| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 23.9, fh 12.3, smp 9.9, cfg 7.8 ps | own script, 1.1 ECO, 1b841c3 |
+| Insertion delay at SS | 350 ps on clk_core and clk_smp | 225.0 and 141.4 ps (largest) | own script, 1.1 ECO, 1b841c3 |
+| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | 1.1 ECO, 1b841c3 |
+| SLVT share | at most 35% of cells | 2.8% | own script, 1.1 ECO, 1b841c3 |
+| Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed | 1.1 ECO, 1b841c3 |
+| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), fixed | 1.1 ECO, 1b841c3 |
+| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, 1.1 ECO, 1b841c3 |
+| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, 1.1 ECO, 1b841c3 |
+| Size | about 50,000 cells | 41,013 synthesized at TAPS = 39, the longest allowed; 47,278 placed | 1.1 ECO, 1b841c3 |
+| Signal layers | M1 to M7 | M2 to M7 | routing check, 1.1 ECO, 1b841c3 |
+| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end, as in release 1.0 | own script, 1.1 ECO, 1b841c3 |
+| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, 1.1 ECO, 1b841c3 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, 1.1 ECO, 1b841c3 |
+| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | 1.1 ECO, 1b841c3 |
+
+## Release 1.1
+
+Release 1.1 mends three faults of release 1.0 that a reading of its RTL against
+the interface specification found (design review, F1 to F3):
+
+- A counter or flag read during the reset of its own domain returned 0. It now
+  returns the last value from before the reset.
+- A packet cut inside its common header counted in PACKET_DROPPED. It now
+  counts in nothing, unless an error beat marked it.
+- A PRB that waited in the ingress when rst_core_n fell was lost. It is now
+  held and sent first after the reset.
+
+Each fault was first written as a bench case from the documents and seen to
+fail on the released RTL. The RTL and bench stay as released in `rtl/` and
+`tb/`: the cases and the fixes are patches in `eco/`, which `make sources`
+applies to a copy. The layout is the routed database of release 1.0, which
+`make base` rebuilds from commit 752790c, with a functional ECO
+(`flow/blowhole_duc/patch.tcl`) that adds seven cells on free sites and routes
+20 nets again, followed by the timing ECO stage and finishing as in release
+1.0. Sign-off's frozen check found no released cell moved, removed or resized,
+and the pins, their order, the outline and the clock trees unchanged. The LEF
+and the pin plan as built equal release 1.0's, and the integration notes list
+what changed for the top.
 
 ## Release 1.0
 
@@ -58,7 +83,8 @@ with an empty build folder gave SIGNOFF PASS under the release bars (29 checks
 passed, 5 not applicable, nothing open), all ten own checks passed, and the
 whole run took 1,733 s. Its layout is identical to the closure run's, and
 `make handoff` on the same build wrote the fourteen views listed in the run
-record "Release 1.0" in `runs/`. Later commits change documents and CI only.
+record "Release 1.0" in `runs/`. `make base` rebuilds this layout from that
+commit.
 
 ## Using it
 
@@ -69,24 +95,28 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench with coverage, mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
-| `make layout` | synthesis, floorplan, placement, clock tree, routing and GDS into `build/flow` |
+| `make layout` | release 1.0 rebuilt from its commit into `build/base` (`make base`), synthesis of the patched RTL, the functional patch, the timing ECO stage, finishing and GDS into `build/flow` |
+| `make sources` | the released RTL and bench with the patches of `eco/` applied, into `build/src` |
+| `make netlist-difference` | the register inputs whose function differs between the released synthesis and the new one, with the signals that they share |
 | `make signoff` | the layout (ECO stage included), the whole sign-off run, then the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` records the figures |
-| `make signoff-scripts` | the own checks alone on the existing layout |
+| `make signoff-scripts` | the own checks alone on the existing layout, among them `patch-function` (the final netlist against the new synthesis) and `released-cases` (the new cases must fail on the released RTL) |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built (checked against the plan), a clock report and a manifest into `build/handoff` |
 | `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths and the worst hold path of each class, for run records |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that every
 run starts empty. Stages are redone when the content of their inputs changes.
-Synthesis to GDS takes under three minutes on four threads, and the whole
-`make signoff` about 27 minutes.
+`make layout` takes about four minutes on four threads, the rebuild of release
+1.0 included, and the whole `make signoff` about 31 minutes. `make base` needs
+the checkout's history, and stops with a message in a shallow clone.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review table |
-| `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM simulation models |
+| `rtl/` | SystemVerilog as released in 1.0, one module per file; `rtl/models/` holds the SRAM simulation models |
+| `eco/` | the patches of release 1.1 to the RTL and bench, applied in order, and the design description that names the patched copy |
 | `model/` | bit-exact reference model and the coefficient generator |
 | `tb/`, `tests/` | testbench, traffic cases, generated vectors and the benches of the own checks |
 | `constraints/` | one SDC per mode (func, shift) |
@@ -103,7 +133,9 @@ from a sign-off report, a review finding or a failing test, named in its commit
 message. One change has been made since: the carrier passes its output valid
 only after the clear that follows an enable, because test=carrier_reset showed
 a pre-reset sample in the first word after carrier 0 was enabled again behind
-rst_core_n. The outline did not move.
+rst_core_n. The outline did not move. The three fixes of release 1.1 are
+patches in `eco/`, each named with its failing run in its commit message, and
+`rtl/` stays as released.
 
 ## Closed and open
 
@@ -112,7 +144,9 @@ checked against the model, with mutants and coverage in CI; constraints for
 both modes; the fixed outline, pin plan, power grid, eight scan chains, clock
 trees, routing, the ECO stage and GDS; the whole sign-off run in both modes at
 SS, TT and FF with SIGNOFF PASS; the own checks in `make signoff`; the hand-off
-views with the pin plan as built, the reset bounds and the clock figures.
+views with the pin plan as built, the reset bounds and the clock figures;
+release 1.1 with the three fixes, the functional ECO on the released layout and
+a run that enables carrier 0 with traffic right after power-up.
 
 Open: nothing stands in `signoff/pending`. Weaknesses that pass but deserve
 attention: power, IR drop and the macro paths rest on the macros' typical-only
@@ -121,5 +155,11 @@ ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only, and the
 register files are black boxes in the GDS; the sign-off DRC samples 44 of the
 220 windows; the Liberty views leave out the reset ports' maximum-delay bounds,
 which the hand-off gives as an SDC of their own; mutants 15 and 21 survive and
-are argued equivalent in the closure record, not proved; no run enables a
-carrier with traffic running right after power-up.
+are argued equivalent in the closure record, not proved. From release 1.1: the
+functional patch finds the released cells by their synthesis names, so it
+serves only the database that `make base` rebuilds, and stops where a cell is
+missing or of another function; STATUS.overflow cannot be set from the pins,
+so its hold through rst_core_n is not really tested; the bench's check after a
+core reset assumes that the ingress writes a PRB within 20 clk_fh cycles, which
+the documents do not state; test=power_up does not check the entries lost
+while the eAxC map is at its defaults.
