@@ -24,8 +24,9 @@ $(FLOW_SUMS)/base: flow-sums
 
 # The checkout must hold the release commit: a shallow clone stops here
 $(BASE_ROUTED): $(FLOW_SUMS)/base
-	@git cat-file -e '$(BASE_COMMIT)^{commit}' 2>/dev/null || { echo "base: FAIL, release 1.0 ($(BASE_COMMIT))\
-		is not in this checkout's history; fetch it (git fetch --unshallow) and run again"; exit 1; }
+	@git cat-file -e '$(BASE_COMMIT)^{commit}' 2>/dev/null || { \
+		echo "base: FAIL, release 1.0 ($(BASE_COMMIT)) is not in this checkout's history"; \
+		echo "base: fetch it (git fetch --unshallow) and run again"; exit 1; }
 	@rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/build
 	@git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
 	@echo "base: release 1.0 ($(BASE_COMMIT)) in $(BASE_DIR), log in $(BASE_DIR)/layout.log"
