@@ -98,3 +98,12 @@ clock tree and routing.
      - 0 (20 nets routed again on the released routing)
      - 0 router, 0 deck
      - 47,278 cells, 7,951 um2, 7 cells added, none moved
+   * - `Release 1.1 <2026-12-26-release-1.1.rst>`_
+     - 6e7ccfc
+     - release 1.0 rebuilt, functional patch, GDS, sign-off with the release bars (SIGNOFF PASS, own checks 12 of 12), hand-off
+     - +41.3 (func SS, clk_core)
+     - 0
+     - +10.3 ps (func and shift FF), hold buffers 1.85%
+     - 0 (as the ECO run, same layout)
+     - 0 router, 0 deck
+     - 47,278 cells, 7,951 um2

@@ -76,6 +76,14 @@ and the pins, their order, the outline and the clock trees unchanged. The LEF
 and the pin plan as built equal release 1.0's, and the integration notes list
 what changed for the top.
 
+Release 1.1 is commit 6e7ccfc. `make signoff RELEASE=1` on a fresh clone of it
+with an empty build folder gave SIGNOFF PASS under the release bars (30 checks
+passed, 4 not applicable, nothing open), all twelve own checks passed, and the
+whole run took 1,866 s. Its layout is identical to the ECO run's, and `make
+handoff` on the same build wrote the fourteen views listed in the run record
+"Release 1.1" in `runs/`. The one later change to a script is the wording of
+`make base`'s message in a shallow clone.
+
 ## Release 1.0
 
 Release 1.0 is commit 752790c. `make signoff RELEASE=1` on a fresh clone of it
