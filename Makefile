@@ -5,13 +5,8 @@ THREADS ?= 4
 BUILD := build
 CONFIG := signoff/$(TOP).toml
 
-# Release 1.1 is release 1.0 with the patches of eco/ applied to a copy of
-# its RTL and bench, so that rtl/ and tb/ stay as released
-DESIGN := eco/design.json
-SOURCE_DIR := $(BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-RELEASED_SOURCES := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv))
-RTL := $(addprefix $(SOURCE_DIR)/,$(sort $(wildcard rtl/*.sv)))
+DESIGN := design.json
+RTL := $(sort $(wildcard rtl/*.sv))
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SDC_PORTS := constraints/$(TOP)_ports.sdc
@@ -30,30 +25,14 @@ PLACED_NETLIST ?= $(BUILD)/flow/$(TOP)_place.v
 # stage is redone for new content and not for a new date
 stamp = $(shell mkdir -p $(BUILD)/stamps && { sha256sum /dev/null $(2); echo '$(3)'; } | sha256sum > $(BUILD)/stamps/$(1).new && { cmp -s $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1) && rm -f $(BUILD)/stamps/$(1).new || mv -f $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1); }; echo $(BUILD)/stamps/$(1))
 
-.PHONY: all sources synth equivalence equivalence-place early early-synth bench mutants ci signoff clean
+.PHONY: all synth equivalence equivalence-place early early-synth bench mutants ci signoff clean
 
 all: synth
-
-# Sources of the release: copy the released RTL and bench, then apply the
-# patches in order
-sources: $(SOURCE_DIR)/applied
-
-$(SOURCE_DIR)/applied: $(call stamp,sources,$(RELEASED_SOURCES) $(ECO_PATCHES))
-	@rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR)
-	@cp -r rtl tb $(SOURCE_DIR)/
-	@for patch in $(ECO_PATCHES); do \
-		echo "sources: applying $$patch"; \
-		patch -d $(SOURCE_DIR) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	@touch $@
-
-$(RTL): $(SOURCE_DIR)/applied
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(call stamp,synth,$(RELEASED_SOURCES) $(ECO_PATCHES) $(SDC_FUNC) $(SDC_PORTS) tools/synth.tcl \
-		tools/tools.mk Makefile) $(SOURCE_DIR)/applied
+$(SYNTH_NETLIST): $(call stamp,synth,$(RTL) $(SDC_FUNC) $(SDC_PORTS) tools/synth.tcl tools/tools.mk Makefile)
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
 	@# Keep a copy of the sources, so that equivalence reads what was synthesized
 	@cp $(RTL) $(SYNTH_DIR)/rtl/
@@ -96,10 +75,10 @@ early: place
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) -j $(THREADS) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early-synth
 
-bench: sources
+bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
-mutants: sources
+mutants:
 	signoff run $(CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff/mutants
 
 # The whole sign-off: the command, then the own scripts on the same build.
@@ -127,11 +106,10 @@ record-run:
 # Own sign-off scripts, on the existing build. Each prints a PASS or FAIL line
 # with its figure and exits non-zero on a failure.
 SIGNOFF_SCRIPTS := clock-skew hold-buffer-share shift-hold-split scan-shift x-after-reset slvt-share floorplan-outline \
-	pin-order return-latency power-sources patch-function released-cases
+	pin-order return-latency power-sources
 CHECK_ENV := SIM_THREADS=$(THREADS)
 
-.PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order return-latency power-sources \
-	patch-function released-cases
+.PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order return-latency power-sources
 
 signoff-scripts:
 	@passed=0; failed=0; failures=; \
@@ -146,10 +124,10 @@ signoff-scripts:
 	test $$failed -eq 0
 
 scan-shift:
-	@$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py --netlist $(FINAL).v --chains $(BASE_FLOW)/scan_chains.txt \
+	@$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py --netlist $(FINAL).v --chains $(FLOW_BUILD)/scan_chains.txt \
 		--work $(BUILD)/checks/scan_shift
 
-x-after-reset: sources
+x-after-reset:
 	@$(CHECK_ENV) $(PYTHON) scripts/x_after_reset.py --design $(DESIGN) --netlist $(SYNTH_NETLIST) \
 		--work $(BUILD)/checks/x_after_reset
 
@@ -158,40 +136,15 @@ slvt-share:
 
 floorplan-outline:
 	@$(PYTHON) scripts/check_floorplan.py --name floorplan_outline --only utilization \
-		--floorplan $(BASE_FLOW)/$(FLOW_BLOCK)_floorplan.def --placed $(FINAL).def \
+		--floorplan $(FLOW_BUILD)/$(FLOW_BLOCK)_floorplan.def --placed $(FINAL).def \
 		--settings flow/$(FLOW_BLOCK)/setup.tcl --lef $(FLOW_LEF)
 
 pin-order:
 	@$(PYTHON) scripts/check_floorplan.py --name pin_order --only pins --placed $(FINAL).def \
 		--pins flow/$(FLOW_BLOCK)/pins.csv
 
-return-latency: sources
+return-latency:
 	@$(CHECK_ENV) $(PYTHON) scripts/return_latency.py --design $(DESIGN) --work $(BUILD)/checks/return_latency
-
-# The cases that the bench patch adds for the faults of release 1.0, run on
-# the released RTL, where each must fail
-RELEASED_CASES := +test=counter_reset +test=header_cut +test=held_prb
-RELEASED_WORK := $(BUILD)/checks/released_cases
-
-released-cases: sources
-	@rm -rf $(RELEASED_WORK) && mkdir -p $(RELEASED_WORK)
-	@cp -r rtl tests model $(RELEASED_WORK)/ && cp -r $(SOURCE_DIR)/tb $(RELEASED_WORK)/
-	@echo "released-cases: the bench of $(SOURCE_DIR) on the released RTL, log in $(RELEASED_WORK)/run.log"
-	@BUILD=$(abspath $(RELEASED_WORK))/work bash $(RELEASED_WORK)/tb/run_bench.sh $(RELEASED_CASES) \
-		> $(RELEASED_WORK)/run.log 2>&1; \
-		grep -E '^(PASS|FAIL) ' $(RELEASED_WORK)/run.log; \
-		cases=$(words $(RELEASED_CASES)); failed=$$(grep -c '^FAIL ' $(RELEASED_WORK)/run.log); \
-		if [ "$$failed" -eq "$$cases" ]; then echo "released-cases: PASS, $$failed of $$cases cases fail on the released RTL"; \
-		else echo "released-cases: FAIL, $$failed of $$cases cases fail on the released RTL"; exit 1; fi
-
-# The final netlist against the one synthesized from the patched RTL, by
-# the function of every register and macro input over random states
-patch-function:
-	@mkdir -p $(BUILD)/checks
-	@$(PYTHON) scripts/netlist_difference.py --compare-only --old $(FINAL).v --new $(SYNTH_NETLIST) \
-		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --ignore 'scan_out*,scan_lockup*' \
-		--pins D,raddr_in,rclk,ren_in,waddr_in,wclk,wdata_in,wen_in,wmask_in > $(BUILD)/checks/patch_function.txt; \
-		status=$$?; grep -v '^  changed' $(BUILD)/checks/patch_function.txt | tail -n 4; exit $$status
 
 # Supply feed points from the final DEF, compared with the committed ones.
 # WRITE=1 rewrites the committed file instead.

@@ -208,7 +208,9 @@ module duc_ingress (
   end
 
   assign prb_in_range = (prb_index < 11'(prb_count));
-  assign prb_blocked = prb_in_range && write_full[packet_carrier];
+  // Hold the PRB while the core reset notice is up, because the entry buffer
+  // takes no write then and its full flag reads clear
+  assign prb_blocked = prb_in_range && (write_full[packet_carrier] || fh_core_reset);
 
   // Decide what to do with the front item
   always_comb begin
@@ -238,12 +240,12 @@ module duc_ingress (
     end
   end
 
-  // End a truncated or errored packet. A packet cut inside its common header
-  // counts as dropped, a PRB cut after at least one byte counts as discarded.
+  // End a truncated or errored packet. A packet cut inside a header counts
+  // as dropped only after an error beat, a PRB cut after at least one byte
+  // counts as discarded.
   assign clear_window = drop_packet || ending;
   assign discard_prb = ending && (state == Prb) && (window_fill != 6'd0);
-  assign count_packet_drop = drop_packet
-                          || (ending && (window_error || state == CommonFirst || state == CommonSecond));
+  assign count_packet_drop = drop_packet || (ending && window_error);
 
   // Advance the parser
   always_ff @(posedge clk_fh) begin

@@ -13,7 +13,6 @@ module duc_status_rx #(
 );
 
   logic req_seen;
-  logic clear;
 
   duc_sync u_req_sync (
     .clk (clk),
@@ -21,18 +20,22 @@ module duc_status_rx #(
     .q   (req_seen)
   );
 
-  assign clear = !rst_n || far_reset;
-
-  // Take a snapshot once per request
+  // Take a snapshot once per request. The snapshot is kept through a reset
+  // of the far domain, so that a read then returns the last count from
+  // before it, and no capture is made while the far side is in reset.
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (!rst_n || far_reset) begin
       ack <= 1'b0;
-      status <= '0;
     end else begin
       ack <= req_seen;
-      if (req_seen && !ack) begin
-        status <= held;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status <= '0;
+    end else if (req_seen && !ack && !far_reset) begin
+      status <= held;
     end
   end
 
