@@ -88,7 +88,7 @@ mutants:
 RUN ?= $(shell date +%F) at $(shell git rev-parse --short HEAD)
 SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
-signoff: layout
+signoff: layout base
 	@start=$$(date +%s); signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); command=$$?; \
 	echo "signoff: command exited with $$command in $$(( $$(date +%s) - start )) s"; \
 	$(if $(RECORD),$(MAKE) --no-print-directory record-run;) \

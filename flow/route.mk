@@ -11,10 +11,7 @@ LAYOUT_SCRIPTS = $(FLOW_SCRIPTS) $(SHIFT_SDC)
 # Hold margin and pass count of the ECO, empty for the settings' own
 ECO_HOLD_MARGIN ?=
 ECO_PASSES ?=
-# The timing ECO starts from the functional patch of the released layout;
-# ECO_START=route runs it on a layout routed from scratch
-ECO_START ?= patch
-ECO_ENV = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PASSES=$(ECO_PASSES) ECO_START=$(ECO_START)
+ECO_ENV = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PASSES=$(ECO_PASSES)
 
 # Run one stage with the given thread count and further environment, and
 # keep its log
@@ -27,7 +24,7 @@ endef
 
 CLOCK_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_place.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/$(FLOW_BLOCK)/clock.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/$(FLOW_BLOCK)/route.tcl
-ECO_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_$(ECO_START).odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/$(FLOW_BLOCK)/eco.tcl
+ECO_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/$(FLOW_BLOCK)/eco.tcl
 FINISH_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_eco.odb $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/finish.tcl
 GDS_INPUTS = $(FINAL).def flow/lib/merge_gds.py
 FINAL_PICTURE_INPUTS = $(FINAL).def $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/picture.tcl
@@ -125,5 +122,5 @@ timing-report:
 		> $(FLOW_BUILD)/$(FLOW_BLOCK)_timing_report.log 2>&1; status=$$?; \
 		sed -n '/^timing_report: setup/,$$p' $(FLOW_BUILD)/$(FLOW_BLOCK)_timing_report.log; exit $$status
 
--include flow/patch.mk
+-include flow/base.mk
 -include flow/handoff.mk

@@ -9,12 +9,11 @@ synth = "build/synth/blowhole_duc.v"
 def = "build/flow/blowhole_duc_final.def"
 gds = "build/flow/blowhole_duc_final.gds"
 
-# Release 1.1 is the release 1.0 layout with a functional ECO. Every cell of
-# the released routed database keeps its place, and the pins, their order,
-# the outline and the clock trees stay as released.
+# Release 1.2 is a new placement of the release 1.1 function in the released
+# outline: the ports, the pin shapes and order and the outline stay as released
 [frozen]
-start = "build/base/build/flow/blowhole_duc_eco.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/base/build/flow/blowhole_duc_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
@@ -67,16 +66,3 @@ reason = "the layout stitches the scan chains after the first global placement, 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at each change of clock tree in a scan chain, transparent while the launching clock is low, so the capturing tree may be early or late by half a period"
-
-# The ECO's own targets: no released cell moves, goes or changes size
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0

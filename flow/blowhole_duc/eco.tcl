@@ -11,9 +11,7 @@ foreach {setting name} {hold_margin ECO_HOLD_MARGIN eco_passes ECO_PASSES} {
 set macro_margin [expr {max($macro_hold_margin, $hold_margin)}]
 puts "eco: hold margin $hold_margin ps, $macro_margin ps at macro pins, up to $eco_passes passes"
 
-set start route
-if {[info exists ::env(ECO_START)] && $::env(ECO_START) ne ""} { set start $::env(ECO_START) }
-read_db $results/${design}_$start.odb
+read_db $results/${design}_route.odb
 define_mode_scenes {func shift}
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
