@@ -19,7 +19,7 @@ read_sdc -mode shift $::env(SHIFT_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+foreach {layers adjustment} $route_adjustments { set_global_routing_layer_adjustment $layers $adjustment }
 load_endpoint_classes
 
 set block [ord::get_db_block]

@@ -4,9 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $results/${design}_eco.odb
 
-# Fill the rows after routing with fill of each cell's own threshold voltage.
-# Decap cells are left out, because placed between routed wires they can
-# break spacing to them.
+# Fill the sites that the decap of the clock stage left free, with fill of
+# each cell's own threshold voltage. No decap is added here, because placed
+# between routed wires it can break spacing to them.
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 filler_placement $fill_cells
 global_connect

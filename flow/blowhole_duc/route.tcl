@@ -14,7 +14,7 @@ set scenes {func_slow func_fast shift_slow shift_fast}
 
 # Route globally below M8, which belongs to the top's grid
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+foreach {layers adjustment} $route_adjustments { set_global_routing_layer_adjustment $layers $adjustment }
 global_route -congestion_report_file $results/${design}_congestion.rpt
 
 # Repair on global routes and route the changes again. Hold cells that

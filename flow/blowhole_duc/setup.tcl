@@ -50,6 +50,12 @@ set clock_layers M4-M7
 set clock_wire_layer M5
 set supply_pin_layer M7
 
+# Global routing keeps a quarter of each layer's tracks for the detailed
+# router. M6 keeps less, because it is the only horizontal layer over the
+# macros, where its straps leave few tracks, and it has no pin access: at a
+# quarter, M6 over the macros' pin edges overflowed.
+set route_adjustments {M2-M7 0.25 M6 0.10}
+
 # Hold. The ECO stage repairs on extracted wires after detailed routing, in
 # a bounded number of passes, until every endpoint keeps its margin. The
 # margins cover the difference to sign-off's extraction at FF, more at the

@@ -1,8 +1,11 @@
 # Clock trees
 
-# Clock pins of registers and macros that a net reaches through buffers,
-# inverters and clock gates
-proc clock_sinks {net} {
+# Cells of the tree below a net, through buffers, inverters and clock gates:
+# those cells by name, the leaf drivers by name, and the clock pins of the
+# registers and macros that the tree reaches
+proc clock_tree_cells {net} {
+  set buffers {}
+  set leaves {}
   set sinks {}
   set nets [list $net]
   set seen {}
@@ -11,6 +14,10 @@ proc clock_sinks {net} {
     set nets [lrange $nets 0 end-1]
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
@@ -19,13 +26,20 @@ proc clock_sinks {net} {
       }]
       set master [[$inst getMaster] getName]
       if {[regexp {^(BUF|INV|ICG)} $master] && [llength $outputs]} {
+        dict set buffers [$inst getName] $inst
         lappend nets {*}$outputs
       } else {
         lappend sinks $iterm
+        if {$driver ne ""} { dict set leaves [$driver getName] $driver }
       }
     }
   }
-  return $sinks
+  return [list buffers $buffers leaves $leaves sinks $sinks]
+}
+
+# Clock pins of registers and macros that a net reaches
+proc clock_sinks {net} {
+  return [dict get [clock_tree_cells $net] sinks]
 }
 
 # Output pin and name of the tree of every clock mux, as {name pin} pairs
