@@ -395,7 +395,6 @@ module tb_blowhole_duc;
   logic tx_held = 0;
   logic [140:0] tx_held_word = 0;
   int tx_carrier_order [$];
-  real tx_entry_start [2][0:DEPTH / 3];
   int tx_lose_below [2] = '{0, 0};
   int tx_keep_limit [2] = '{0, 0};
 
@@ -478,14 +477,6 @@ module tb_blowhole_duc;
     end
     return -1;
   endfunction
-
-  // Move a carrier's pointer past entries that will not come, which leave the entry buffer now
-  task automatic tx_move_pointer(input int carrier, input int position);
-    for (int entry = (tx_pointer[carrier] + 2) / 3; entry < position / 3; entry++) begin
-      tx_entry_start[carrier][entry] = $realtime;
-    end
-    tx_pointer[carrier] = position;
-  endtask
 
   task automatic tx_check();
     int carrier;
@@ -578,7 +569,7 @@ module tb_blowhole_duc;
                    $realtime, carrier, tx_mem[tx_queue[carrier][position]][136:128], position / 3,
                    beat_index, fh_accept_time[beat_index], (position - tx_pointer[carrier]) / 3);
         end
-        tx_move_pointer(carrier, position);
+        tx_pointer[carrier] = position;
         if (tx_resync[carrier] == RESYNC_FH) begin
           tx_fh_new_seen = 1;
         end
@@ -601,7 +592,7 @@ module tb_blowhole_duc;
         $display("%0t ns: carrier %0d skips to prb %0d, %0d entries lost while the map was at defaults",
                  $realtime, carrier, tx_mem[tx_queue[carrier][position]][136:128],
                  (position - tx_pointer[carrier]) / 3);
-        tx_move_pointer(carrier, position);
+        tx_pointer[carrier] = position;
         any_sos = 1;
       end
     end
@@ -615,9 +606,6 @@ module tb_blowhole_duc;
     if (!tx_matches(index, 1) || (!any_sos && ifft_tx_sos != (tx_mem[index][139] | tx_force_sos[carrier]))) begin
       fail($sformatf("IFFT transfer %0d of carrier %0d: %s%s", tx_pointer[carrier], carrier,
                      tx_describe(index), tx_force_sos[carrier] ? " (sos 1 after reset)" : ""));
-    end
-    if (ifft_tx_group == 0) begin
-      tx_entry_start[carrier][tx_pointer[carrier] / 3] = $realtime;
     end
     if (ifft_tx_group == 2) begin
       tx_force_sos[carrier] = 0;
@@ -1654,17 +1642,30 @@ module tb_blowhole_duc;
     pulse_reset(4'b0001, RESET_NS);
   endtask
 
+  // Beats taken behind a PRB's last beat that prove it has left the ingress. While the PRB waits, the ingress
+  // holds at most seven beats behind its last byte: four full beats and a short tlast beat in the 40-byte
+  // window, and one beat in each of the input and skid registers, where a new packet waits until the last one
+  // has left the window (interface specification, Fronthaul input).
+  localparam int INGRESS_BEATS = 8;
+
+  // An error beat lets the rest of its packet go by without taking room, so it proves nothing
+  function automatic bit prb_left_ingress(input int beat_index);
+    if (beat_index + INGRESS_BEATS >= fh_next) begin
+      return 0;
+    end
+    for (int i = beat_index + 1; i <= beat_index + INGRESS_BEATS; i++) begin
+      if (beat(i)[73]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   // Bound what a core reset may take from each carrier's stream, at the fall of rst_core_n
   task automatic core_reset_bounds();
-    real early;
     int started [2];
-    int gone [2];
     int written [2];
     bit fresh [2];
-
-    // Take a PRB whose bytes and room were there 20 clk_fh cycles before the fall as written. The ingress
-    // latency is not specified, and 20 cycles leave a wide margin over the few that the pipeline needs.
-    early = $realtime - 20.0 * fh_period;
     for (int c = 0; c < 2; c++) begin
       fresh[c] = 0;
       started[c] = (tx_pointer[c] + 2) / 3;
@@ -1677,25 +1678,17 @@ module tb_blowhole_duc;
         // Read ahead by at most three entries, and at most 128 in the buffer
         fresh[c] = 1;
         tx_keep_limit[c] = started[c] + 3 + 128;
-        gone[c] = started[c];
-        while (gone[c] > 0 && tx_entry_start[c][gone[c] - 1] > early) begin
-          gone[c]--;
-        end
       end
     end
 
-    // Walk in write order while each entry was certainly written. A full carrier stalls both, so the
-    // walk needs the room of both.
+    // Walk in write order while each entry has certainly been written. A PRB that waits for room holds back
+    // the beats behind it, so the walk needs no room count.
     written = '{0, 0};
     for (int t = 1; t <= tx_total && fresh[0] && fresh[1]; t += 3) begin
-      int carrier;
-      int beat_index;
-      carrier = tx_mem[t][140];
-      beat_index = int'(tx_mem[t][159:144]);
-      if (beat_index >= fh_next || fh_accept_time[beat_index] > early || written[carrier] >= gone[carrier] + 128) begin
+      if (!prb_left_ingress(int'(tx_mem[t][159:144]))) begin
         break;
       end
-      written[carrier]++;
+      written[tx_mem[t][140]]++;
     end
     for (int c = 0; c < 2; c++) begin
       if (fresh[c]) begin
