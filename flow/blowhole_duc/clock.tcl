@@ -1,7 +1,7 @@
 # Blowhole-DUC clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
-foreach library {modes clock decap} { source $flow_dir/lib/$library.tcl }
+foreach library {modes clock decap spares} { source $flow_dir/lib/$library.tcl }
 
 read_db $results/${design}_place.odb
 define_mode_scenes func
@@ -20,6 +20,9 @@ estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 50 -no_gate_clones
 report_cts
+
+# Check that every spare flop is a sink of its own tree
+report_spare_clocks
 
 # Time the ports from the built tree
 set ::clock_tree_built 1
