@@ -324,6 +324,43 @@ section header without an error beat no longer counts in PACKET_DROPPED. A PRB t
 when rst_core_n falls is sent after the reset, where release 1.0 lost it. The interface specification describes
 all three, and no register or port was added.
 
+Spare cells
+===========
+
+The layout of release 1.2 carries clusters of spare gates and flops, so that a later fix can be made in the metal
+layers alone. Each cluster has a tie-low and a tie-high cell, and every input of a spare is on the net of a tie
+cell, except the clock pin of a flop, which is on a net of a clock tree. No spare output has a load. The names
+follow spare_<region>_<NN>_<kind>_<i>, and the tie cells are spare_<region>_<NN>_tielo and _tiehi, with the regions
+regs, ingress, reset and core. blowhole_duc_spares.csv in the hand-off lists every spare with one line per cell, and
+with the final database it is all that a metal-only change needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Column
+     - Content
+   * - instance, master
+     - the instance name and the cell
+   * - kind
+     - the function of the cell (nand2, sdfh, tielo), which must begin with the kind in the name
+   * - x, y, orientation
+     - the placed origin in um, as in the DEF, and the orientation (R0, MX, MY, R180)
+   * - status
+     - PLACED or FIXED
+   * - region, cluster
+     - from the name
+   * - clock_net, domain
+     - for a flop, the net on its clock pin and the functional clock of its tree (clk_core, clk_fh, clk_smp, clk_cfg)
+   * - inputs, outputs
+     - pin=net pairs, separated by spaces. Every input is on a tie net, and an unconnected output is given as Y=.
+
+``make handoff`` fails if the layout has no spare cells, if a spare is unplaced, off the sites of its row, turned
+against the row or overlapping another cell, if a name breaks the convention, or if an output has a load or an
+input is on no tie net. ``make layout`` also draws build/flow/blowhole_duc_final_spares.png, in which the spare
+cells are marked in magenta and the decap cells in teal over the other cells in grey. The marks are drawn larger
+than the cells, so that a cluster shows at 1000 pixels.
+
 Hand-off views
 ==============
 
@@ -333,6 +370,12 @@ anything again. Each view except the GDS begins with a comment that names the ru
 name of the build folder) and the commit, marked +changes when the checkout held uncommitted changes. The comment
 also marks the views that rest on the typical-only timing of the register files as estimates.
 blowhole_duc_manifest.txt lists every view with its size and SHA-256, and ``make handoff`` prints the list at the end.
+
+The abstract and the pin plan as built must equal those of release 1.1, so that your top needs no change.
+``make handoff`` compares both, line by line below their headers, with the views that ``make base-handoff`` writes
+for release 1.1 into build/base/build/handoff/ (BASE_HANDOFF names another folder). It prints one line for each
+view that is identical, and otherwise the first line that differs in both files, and then fails without a
+manifest. Note that the comparison includes the line in which the router names its own version in the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -370,6 +413,9 @@ blowhole_duc_manifest.txt lists every view with its size and SHA-256, and ``make
    * - Pin plan
      - blowhole_duc_pins.csv
      - each port as built, described under Pin plan. Lines that begin with # are comments.
+   * - Spare list
+     - blowhole_duc_spares.csv
+     - every spare cell, described under Spare cells. Lines that begin with # are comments.
    * - Clock report
      - blowhole_duc_clocks.rpt
      - insertion delay of each tree at SS, TT and FF in both modes, and the hold slack at each group of ports at FF

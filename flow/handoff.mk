@@ -32,7 +32,7 @@ define handoff_stage
 	@grep '^handoff: ' $(FLOW_BUILD)/$(FLOW_BLOCK)_handoff_$(1).log
 endef
 
-HANDOFF_PIN_INPUTS = $(FINAL).odb $(HANDOFF_PIN_PLAN) flow/$(FLOW_BLOCK)/handoff_pins.tcl flow/lib/pins.tcl
+HANDOFF_PIN_INPUTS = $(FINAL).odb $(HANDOFF_PIN_PLAN) flow/$(FLOW_BLOCK)/handoff_pins.tcl flow/lib/pins.tcl flow/lib/handoff.tcl
 HANDOFF_CORNER_INPUTS = $(FINAL).odb $(FLOW_CONSTRAINTS) flow/$(FLOW_BLOCK)/handoff.tcl \
 	flow/$(FLOW_BLOCK)/handoff_read.tcl
 HANDOFF_MODE_INPUTS = $(FINAL).odb $(WORK_BASE)_ss.spef $(FLOW_CONSTRAINTS) $(SHIFT_SDC) $(FLOW_SCRIPTS) \
@@ -40,18 +40,30 @@ HANDOFF_MODE_INPUTS = $(FINAL).odb $(WORK_BASE)_ss.spef $(FLOW_CONSTRAINTS) $(SH
 HANDOFF_CLOCK_INPUTS = $(FINAL).odb $(FLOW_CONSTRAINTS) $(SHIFT_SDC) flow/$(FLOW_BLOCK)/handoff_clock.tcl \
 	flow/$(FLOW_BLOCK)/handoff_read.tcl flow/lib/clock.tcl
 HANDOFF_RESET_INPUTS = $(FLOW_SDC) scripts/handoff_reset_bounds.py
+HANDOFF_SPARE_INPUTS = $(FINAL).odb flow/$(FLOW_BLOCK)/handoff_spares.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/spares.tcl \
+	flow/lib/handoff.tcl
 
-HANDOFF_STAMPED = $(HANDOFF_BASE).v $(HANDOFF_BASE).lef $(HANDOFF_BASE)_pins.csv \
+HANDOFF_STAMPED = $(HANDOFF_BASE).v $(HANDOFF_BASE).lef $(HANDOFF_BASE)_pins.csv $(HANDOFF_BASE)_spares.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).lib $(HANDOFF_BASE)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE)_$(mode).sdc) $(HANDOFF_BASE)_reset_bounds.sdc \
 	$(HANDOFF_BASE)_clocks.rpt
 HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_STAMPED)
+HANDOFF_RELEASED = $(HANDOFF_BASE).lef $(HANDOFF_BASE)_pins.csv
 
-.PHONY: handoff
+.PHONY: handoff handoff-compare
 
 # List the views with their checksums
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) handoff-compare
 	@$(HANDOFF_STAMP) manifest --out $(HANDOFF_BASE)_manifest.txt $(HANDOFF_VIEWS)
+
+# Compare the abstract and the pin plan with the released ones below their
+# headers. A difference takes the manifest away and leaves the views to be
+# looked at.
+handoff-compare: $(HANDOFF_RELEASED) base-handoff
+	@status=0; for view in $(HANDOFF_RELEASED); do \
+		$(HANDOFF_STAMP) compare --release '$(BASE_RELEASE)' --base $(BASE_HANDOFF)/$$(basename $$view) $$view \
+		|| status=1; done; \
+	test $$status -eq 0 || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
 
 $(FLOW_SUMS)/handoff-stamp: flow-sums
 	$(call flow_sum,/dev/null,$(HANDOFF_RUN) $(HANDOFF_COMMIT))
@@ -77,9 +89,16 @@ $(HANDOFF_CORNERS:%=$(FLOW_SUMS)/handoff-clock-%): $(FLOW_SUMS)/handoff-clock-%:
 $(FLOW_SUMS)/handoff-reset-bounds: $(call handoff_needs,$(HANDOFF_RESET_INPUTS))
 	$(call flow_sum,$(HANDOFF_RESET_INPUTS),$(PYTHON))
 
+$(FLOW_SUMS)/handoff-spares: $(call handoff_needs,$(HANDOFF_SPARE_INPUTS))
+	$(call flow_sum,$(HANDOFF_SPARE_INPUTS),$(PNR_RUN) $(HANDOFF_ENV))
+
 # Check the pin plan as built against the plan
 $(WORK_BASE)_pins.csv: $(FLOW_SUMS)/handoff-pins
 	$(call handoff_stage,pins,handoff_pins.tcl,PIN_PLAN=$(abspath $(HANDOFF_PIN_PLAN)),$@)
+
+# List the spare cells for a metal-only change, and check their placement and ties
+$(WORK_BASE)_spares.csv: $(FLOW_SUMS)/handoff-spares
+	$(call handoff_stage,spares,handoff_spares.tcl,,$@)
 
 # Write each corner's parasitics and timing view in a session of its own,
 # since with several corners loaded every view gets the slow delays. The

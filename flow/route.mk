@@ -28,13 +28,14 @@ ECO_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb $(FLOW_CONSTRAINTS) $(LAYOUT_
 FINISH_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_eco.odb $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/finish.tcl
 GDS_INPUTS = $(FINAL).def flow/lib/merge_gds.py
 FINAL_PICTURE_INPUTS = $(FINAL).def $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/picture.tcl
+SPARES_PICTURE_INPUTS = $(FINAL).def $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/picture_spares.tcl
 
 .PHONY: clock route eco finish layout clock-skew hold-buffer-share shift-hold-split timing-report
 
 clock: $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb
 route: $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb
 eco: $(FLOW_BUILD)/$(FLOW_BLOCK)_eco.odb
-finish: $(FINAL).odb $(FINAL).gds $(FINAL).png
+finish: $(FINAL).odb $(FINAL).gds $(FINAL).png $(FINAL)_spares.png
 layout: finish
 
 $(FLOW_SUMS)/clock: $(CLOCK_INPUTS) flow-sums
@@ -54,6 +55,9 @@ $(FLOW_SUMS)/gds: $(GDS_INPUTS) flow-sums
 
 $(FLOW_SUMS)/final-picture: $(FINAL_PICTURE_INPUTS) flow-sums
 	$(call flow_sum,$(FINAL_PICTURE_INPUTS),$(OPENROAD))
+
+$(FLOW_SUMS)/spares-picture: $(SPARES_PICTURE_INPUTS) flow-sums
+	$(call flow_sum,$(SPARES_PICTURE_INPUTS),$(OPENROAD))
 
 $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb: $(FLOW_SUMS)/clock
 	$(call layout_stage,clock,$(THREADS))
@@ -94,6 +98,15 @@ $(FINAL).png: $(FLOW_SUMS)/final-picture
 		RESULTS=$(abspath $(FLOW_BUILD)) FLOW_HOME=$(FLOW_HOME) \
 		$(OPENROAD) -no_init -exit flow/$(FLOW_BLOCK)/picture.tcl > $(FLOW_BUILD)/$(FLOW_BLOCK)_final_picture.log 2>&1 \
 		|| { tail -n 20 $(FLOW_BUILD)/$(FLOW_BLOCK)_final_picture.log; exit 1; }
+	@echo "flow: picture in $@"
+
+# Mark the spare clusters and the decap on the final layout
+$(FINAL)_spares.png: $(FLOW_SUMS)/spares-picture
+	@QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FINAL).def) IMAGE=$(abspath $@) \
+		RESULTS=$(abspath $(FLOW_BUILD)) FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -no_init -exit flow/$(FLOW_BLOCK)/picture_spares.tcl > $(FLOW_BUILD)/$(FLOW_BLOCK)_spares_picture.log 2>&1 \
+		|| { tail -n 20 $(FLOW_BUILD)/$(FLOW_BLOCK)_spares_picture.log; exit 1; }
+	@grep '^picture: ' $(FLOW_BUILD)/$(FLOW_BLOCK)_spares_picture.log
 	@echo "flow: picture in $@"
 
 # Measure skew and insertion delay, the hold-buffer share and the shift-mode

@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import itertools
 import os
 import re
 import sys
@@ -18,6 +19,7 @@ VIEWS = [
     (r"_shift\.sdc$", "shift mode constraints, resolved on the final layout", False),
     (r"_reset_bounds\.sdc$", "bounds on the reset pins for the top, from the func constraints", False),
     (r"_pins\.csv$", "pin plan as built (port, edge, order, centre x and y, layer, width)", False),
+    (r"_spares\.csv$", "spare cells with master, origin, cluster, clock domain and the tie net of each input", False),
     (r"_clocks\.rpt$", "insertion delay per clock at SS, TT and FF, port hold slack at FF", True),
 ]
 ESTIMATE = "Estimate: the register files have a typical timing view only, which serves every corner."
@@ -86,6 +88,35 @@ def manifest(args):
     return 0
 
 
+def body(path):
+    """Lines of a view below its stamped header, and the header's length"""
+    name = os.path.basename(path)
+    first, middle, last = COMMENTS[os.path.splitext(name)[1]]
+    with open(path) as stream:
+        lines = stream.readlines()
+    made = re.compile(re.escape(middle) + r"Made by run .+ from commit \S+(" + re.escape(last) + r")?\n$")
+    if len(lines) < 2 or not lines[0].startswith(f"{first}{name}: ") or not made.match(lines[1]):
+        raise ValueError(f"{path} has no stamped header")
+    start = 3 if len(lines) > 2 and lines[2].startswith(middle + ESTIMATE) else 2
+    return lines[start:], start
+
+
+def compare(args):
+    name = os.path.basename(args.view)
+    if not os.path.isfile(args.base):
+        raise ValueError(f"no {args.release} view {args.base}, make base-handoff writes it")
+    new, new_start = body(args.view)
+    old, old_start = body(args.base)
+    shown = lambda line: "(end of file)" if line is None else line.rstrip("\n")
+    for index, (new_line, old_line) in enumerate(itertools.zip_longest(new, old)):
+        if new_line != old_line:
+            print(f"handoff: {name} line {new_start + index + 1}: {shown(new_line)}", flush=True)
+            print(f"handoff: {args.release} line {old_start + index + 1}: {shown(old_line)}", flush=True)
+            raise ValueError(f"{name} differs from {args.release} from line {new_start + index + 1}")
+    print(f"handoff: {name} identical to {args.release}, {len(new)} lines below the header", flush=True)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True)
@@ -97,13 +128,17 @@ def main():
     listing = commands.add_parser("manifest", help="list the views with size and checksum")
     listing.add_argument("--out", required=True)
     listing.add_argument("files", nargs="+")
+    comparing = commands.add_parser("compare", help="compare a view with a released one below their headers")
+    comparing.add_argument("--release", required=True)
+    comparing.add_argument("--base", required=True)
+    comparing.add_argument("view")
     args = parser.parse_args()
 
     if not re.fullmatch(r"[0-9a-f]{7,}(\+changes)?", args.commit) or not args.run:
         print(f"handoff: FAIL, no run name or commit ({args.run!r}, {args.commit!r})", flush=True)
         return 1
     try:
-        return stamp(args) if args.command == "stamp" else manifest(args)
+        return {"stamp": stamp, "manifest": manifest, "compare": compare}[args.command](args)
     except (OSError, ValueError) as error:
         print(f"handoff: FAIL, {error}", flush=True)
         return 1

@@ -4,14 +4,10 @@ set design blowhole_duc
 set results $::env(RESULTS)
 set handoff $::env(HANDOFF)
 set plan_file $::env(PIN_PLAN)
-source [file join [file dirname [file dirname [file normalize [info script]]]] lib pins.tcl]
+set lib_dir [file join [file dirname [file dirname [file normalize [info script]]]] lib]
+source $lib_dir/pins.tcl
+source $lib_dir/handoff.tcl
 file mkdir $handoff
-
-# Stop the stage on a failed check
-proc fail {message} {
-  puts "handoff: FAIL, $message"
-  exit 1
-}
 
 # Read the final layout
 read_db $results/${design}_final.odb

@@ -108,7 +108,7 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 | `make netlist-difference` | the register inputs whose function differs between the released synthesis and the new one, with the signals that they share |
 | `make signoff` | the layout (ECO stage included), the whole sign-off run, then the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` records the figures |
 | `make signoff-scripts` | the own checks alone on the existing layout, among them `patch-function` (the final netlist against the new synthesis) and `released-cases` (the new cases must fail on the released RTL) |
-| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built (checked against the plan), a clock report and a manifest into `build/handoff` |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built (checked against the plan), the spare list, a clock report and a manifest into `build/handoff`, with the LEF and pin plan compared with release 1.1's |
 | `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths and the worst hold path of each class, for run records |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
 
