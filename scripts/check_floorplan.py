@@ -160,6 +160,35 @@ def layer_range(text):
     return (LAYERS.index(match.group(1)), LAYERS.index(match.group(2))) if match else None
 
 
+def area_by_kind(design, sizes):
+    areas = {"logic": 0.0, "spares": 0.0, "decap": 0.0, "fill": 0.0}
+    for name, component in design["components"].items():
+        width, height = sizes[component["master"]]
+        if name.startswith("spare_"):
+            kind = "spares"
+        elif name.startswith("decap_"):
+            kind = "decap"
+        elif component["master"].startswith("FILLER"):
+            kind = "fill"
+        else:
+            kind = "logic"
+        areas[kind] += width * height
+    return areas
+
+
+# Spares and decap are placed after the floorplan, so the floorplan's figure
+# counts the synthesized logic alone and they are given on top of it
+def report_added_area(floorplan, placed, sizes):
+    x1, y1, x2, y2 = core_box(floorplan)
+    core = (x2 - x1) * (y2 - y1)
+    start = area_by_kind(floorplan, sizes)
+    final = area_by_kind(placed, sizes)
+    print(f"area at the floorplan: logic {100 * start['logic'] / core:.1f}% of the core, "
+          f"with spares +{100 * final['spares'] / core:.2f}% and decap +{100 * final['decap'] / core:.2f}% on top", flush=True)
+    print(f"area as placed: logic {100 * final['logic'] / core:.1f}%, spares {100 * final['spares'] / core:.2f}%, "
+          f"decap {100 * final['decap'] / core:.2f}%, fill {100 * final['fill'] / core:.1f}% of the core", flush=True)
+
+
 def check_outline(check, floorplan, placed):
     same = core_box(floorplan) == core_box(placed) and floorplan["die"] == placed["die"]
     die = placed["die"]
@@ -553,6 +582,7 @@ def main():
             floorplan = read_def(args.floorplan)
             check_utilization(check, floorplan, sizes, settings)
             check_outline(check, floorplan, placed)
+            report_added_area(floorplan, placed, sizes)
         if "band" in groups:
             check_band(check, placed, sizes)
         if "pins" in groups:

@@ -24,7 +24,7 @@ def main():
         print(f"{NAME}: FAIL (could not run: {error})", flush=True)
         return 1
 
-    # Count logic cells by threshold voltage; tap cells carry no logic
+    # Count logic cells by threshold voltage; tap and decap cells carry no logic
     counts = {"R": 0, "L": 0, "SL": 0}
     physical = 0
     for match in INSTANCE.finditer(text):
@@ -34,7 +34,7 @@ def main():
             counts[match.group(2)] += 1
     total = sum(counts.values())
     print(f"{NAME}: {counts['R']} RVT, {counts['L']} LVT and {counts['SL']} SLVT cells, "
-          f"{physical} tap cells left out", flush=True)
+          f"{physical} tap and decap cells left out", flush=True)
     if total == 0:
         print(f"{NAME}: FAIL (no standard cells found in {args.netlist})", flush=True)
         return 1
