@@ -263,6 +263,63 @@ cross the M7 pins, every 21.6 um for each net (VSS from y = 2.7 um, VDD from y =
 east edge gets one VDD M7 strap in addition to the regular pattern. The pattern ends on a VSS strap there and leaves
 only one VDD strap over the two macros.
 
+Decoupling capacitance
+======================
+
+Decap cells are placed after the clock trees and before routing, so that the router sees their M1 obstructions,
+and the filler takes the sites that are left after routing. They go first where many loads switch on one clock
+edge and then into the rest of the free sites, in this order: beside the registers and leaf drivers of the clk_core
+tree, in the half-band and CORDIC area, in the port band under the north pins, along the macros' pin edges, and
+elsewhere. Each region is found by query, and the cells are placed FIXED as decap_<region>_<n>.
+
+The route and ECO stages add hold cells and repair buffers after the decap, so a reserve of free sites is kept: 5
+sites beside every logic cell (one HB2xp67 or BUFx2), 10 beside scan flops, lockup latches and clock-tree cells and
+in the macro region, and a 5-site gap after every 44 sites of decap. The clock stage fails if a 5.4 um bin with
+decap keeps under 5% of its sites free in runs of a hold cell or more, or if the decap raises the global-route
+overflow, which must stay 0. Without decap, the two stages added 1,070 cells, at most 14 in one bin, which is 3.5%
+of a bin.
+
+ASAP7's decap cells have no Liberty view and no capacitance figure. Their area is reported by region in every run
+record, and no charge or dynamic drop is claimed for them.
+
+Spare cells
+===========
+
+Spare cells let a fault that is found after the base layers are made be mended in the metal layers alone. They are
+placed in clusters after the scan chains are stitched, so that no chain takes their flops. One cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - INVx1, NOR2x1, OR2x2
+     - 2 each
+   * - NAND2x1, AND2x2, AO21x1, OA21x2, AOI21x1, OAI21x1, AO22x1, AOI22x1, OAI22x1, XOR2x1
+     - 1 each
+   * - SDFHx1 scan flop
+     - 1
+   * - TIELOx1, TIEHIx1
+     - 1 each
+
+The mix follows the fixes of release 1.1 (OA21, NOR2, OR2, AO21 and AND2), with NOR2 and OR2 twice because those
+fixes took each twice. ASAP7 has no MUX2, so an AO22 and an inverter stand in for one. Every input is on a net of
+the cluster's tie cells, chosen so that each gate follows its A or A1 input alone once a fix frees that pin. No
+output has a load. The gates and ties are fixed and dont_touch. The flop's clock pin is on the clock net of the
+domain that most of the cluster's registers use, so the tree builder makes it a sink of that tree and a metal-only
+fix needs no new clock wiring. Instances are named spare_<region>_<NN>_<kind>_<i>, and the tie cells
+spare_<region>_<NN>_tielo and _tiehi.
+
+Clusters stand at the centres of the registers in squares of 24.57 um (an eighth of the core's width and a quarter
+of its height). Squares of half that pitch that hold 12 or more registers of the register block and status
+receivers, the ingress parser and counters, or the reset and crossing logic get a cluster of their own, because
+later fixes are likeliest there. More clusters are then added at the farthest registers until each register lies
+within 22 um. The place stage fails if any register lies more than 25 um (Manhattan) from a cluster. At that reach
+an x1 spare at SS that drives 25 um of wire (4.3 fF and 0.81 kohm) is about 30 ps slower and has a rise slew of
+about 75 ps, which fits within the setup margin that clk_core keeps after routing. About 70 clusters are needed for
+that reach over 11,300 registers, which is about 1.9% of the logic cell area. Clusters keep out of the north band
+and 4 um off the macro pin edges, where the macro hold cells stand.
+
 Hold buffers
 ============
 
