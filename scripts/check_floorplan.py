@@ -402,7 +402,9 @@ class Netlist:
 def check_scan_chains(check, placed, outputs):
     netlist = Netlist(placed, outputs)
     masters = netlist.masters
-    scan_flops = {name for name, master in masters.items() if SCAN_FLOPS.match(master)}
+    # Spare flops are scan masters that must stay off the chains
+    scan_flops = {name for name, master in masters.items() if SCAN_FLOPS.match(master) and not name.startswith("spare_")}
+    spare_flops = {name for name, master in masters.items() if SCAN_FLOPS.match(master) and name.startswith("spare_")}
 
     # Find the gate in front of each scan output
     gates = {}
@@ -430,7 +432,7 @@ def check_scan_chains(check, placed, outputs):
             seen.add(current)
             for owner, pin in netlist.loads.get(current, []):
                 master = masters[owner]
-                if pin == "SI" and owner in scan_flops:
+                if pin == "SI" and (owner in scan_flops or owner in spare_flops):
                     found.append(("flop", owner))
                 elif pin == "D" and LOCKUPS.match(master):
                     found.append(("lockup", owner))
@@ -480,6 +482,8 @@ def check_scan_chains(check, placed, outputs):
     check.expect(len(on_chains) == len(set(on_chains)) and set(on_chains) == scan_flops,
                  "every scan flop on exactly one chain",
                  f"{len(set(on_chains))} of {len(scan_flops)} scan flops on chains")
+    check.expect(not spare_flops & set(on_chains), "spare flops off the chains",
+                 f"{len(spare_flops & set(on_chains))} of {len(spare_flops)} on chains")
 
     lengths = [sum(kind == "flop" for kind, _ in cells) for cells in chains.values()]
     spread = (max(lengths) - min(lengths)) / max(lengths)
