@@ -250,8 +250,9 @@ Findings in release 1.0
 
 The released RTL was read against the interface specification and the specification after release 1.0. The three
 faults below were traced through the code, each was then written as a testbench case from the documents' text and
-seen to fail on the released RTL before its fix. The fixes are the patches in ``eco/`` and reach the layout as a
-functional ECO on the released routed database (release 1.1). The run is recorded as "Release 1.1 functional ECO".
+seen to fail on the released RTL before its fix. The fixes reached the layout as a functional ECO on the released
+routed database (release 1.1), recorded as "Release 1.1 functional ECO". Release 1.1 kept them as patches to a
+copy of the RTL, and release 1.2 folded them into ``rtl/`` (L1 below).
 
 .. list-table::
    :header-rows: 1
@@ -295,4 +296,40 @@ functional ECO on the released routed database (release 1.1). The run is recorde
      - low
      - A run of its own, checked against the model.
      - test=power_up, in test=carrier
+     - covered
+
+Findings in release 1.1
+=======================
+
+Two findings kept release 1.1 from going to tape-out as it stood. Both are closed by release 1.2, a new layout of
+the same function in the released outline and pin plan, recorded as "Release 1.2 layout".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - ``rtl/`` and ``tb/`` held release 1.0's text, and the function of the released layout existed only as
+       patches that the build applied to a copy. A designer who edited ``rtl/`` edited a design that was not the
+       one in the GDS.
+     - high
+     - The bench cases and the three fixes are folded into ``rtl/`` and ``tb/``, and the build applies no patch.
+       Synthesis of the folded RTL gives a netlist byte-identical to release 1.1's, and release 1.1's netlist is
+       proved equivalent to the folded RTL (``make equivalence-base``).
+     - every bench run, equiv and rtl in the release 1.2 layout run
+     - covered
+   * - L2
+     - The layout held filler only and no spare gates, so a fault found after the base layers were made could
+       not be mended in metal alone, and no decap stood beside the loads that switch hardest.
+     - high
+     - Decap is placed by a plan after the clock trees, and 71 spare clusters stand on a grid within 25 um of
+       every register, their flops on their domains' trees (specification, Decoupling capacitance and Spare
+       cells). The hand-off lists every spare.
+     - the release 1.2 layout run, and the spare list of its hand-off
      - covered

@@ -324,6 +324,38 @@ section header without an error beat no longer counts in PACKET_DROPPED. A PRB t
 when rst_core_n falls is sent after the reset, where release 1.0 lost it. The interface specification describes
 all three, and no register or port was added.
 
+Changes in release 1.2
+======================
+
+Release 1.2 is a new layout of the release 1.1 function, with decap and spare cells, in the outline and pin plan of
+release 1.1. No port, register or behaviour at the ports changes. The LEF and the pin plan as built are identical to
+release 1.1's line for line below their headers, which ``make handoff`` checks, so your top needs no change of
+floorplan or routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change from release 1.1
+   * - GDS, netlist
+     - a new placement and routing of the same logic, with 71 spare clusters (1,349 cells named ``spare_*``) and
+       decap cells (``decap_*``). The netlist lists the spares and leaves out decap and fill.
+   * - Liberty, SPEF
+     - written again from the new layout
+   * - SDC
+     - the same constraints, resolved on the new layout
+   * - Clock report
+     - insertion delays within 11 ps of release 1.1, most of them earlier (clk_core at SS 215.9 ps at most,
+       against 225.0), and port hold at FF within 11.1 ps, the least 15.4 ps (scan_in[5] in shift)
+   * - Spare list
+     - new, described below
+   * - LEF, pin plan, reset bounds
+     - unchanged
+
+Note that the spare flops are sinks of the clock trees (42 on clk_core, 21 on clk_fh, 6 on clk_cfg and 2 on
+clk_smp), so the clock report counts 71 more clock pins than release 1.1.
+
 Spare cells
 ===========
 

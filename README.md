@@ -10,47 +10,74 @@ CORDIC rotator on its own NCO, and the two carriers are summed into an output
 FIFO. It is one flat ASAP7 block, `blowhole_duc`, with four asynchronous clock
 domains (clk_core 1062.5 MHz, clk_fh 390.625 MHz, clk_smp 491.52 MHz, clk_cfg
 100 MHz), a scan-shift mode on scan_clk with eight chains, and ten two-clock
-SRAM macros. The current release is 1.1, the layout of release 1.0 with a
-functional ECO that mends three interface faults.
+SRAM macros. The current release is 1.2, a new layout of the release 1.1
+function with decap and spare cells for metal-only fixes, in the outline and
+pin plan of release 1.1.
 
 ![Routed layout](doc/images/blowhole_duc_final.png)
 
-The picture is the routed block of release 1.1: the eight entry-buffer macros
+The picture is the routed block of release 1.2: the eight entry-buffer macros
 stand in the south-west corner, the two output-FIFO macros at the east edge,
-and the north band holds the port registers under the 360 north pins. The
-seven cells of the ECO are too small to show at this scale.
+and the north band holds the port registers under the 360 north pins.
+[A second picture](doc/images/blowhole_duc_final_spares.png) marks the 71
+spare clusters in magenta and the decap in teal. Both are drawn by `make
+layout`.
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/`. SS is 0.63 V and 100 C, with 5%
-OCV and the specification's uncertainty. **Release 1.1 is signed off:** `make
-signoff RECORD=1` on a fresh clone of commit 1b841c3 with an empty build folder
-gave SIGNOFF PASS (29 checks passed, 5 not applicable) and all twelve own checks
-passed (run "Release 1.1 functional ECO" in `runs/`, whose figures
-`runs/signoff.csv` holds). The ECO moved no figure of release 1.0 by more than
-rounding, as that record's before-and-after table shows.
+OCV and the specification's uncertainty. **Release 1.2 is signed off:** `make
+signoff RECORD=1` on a fresh clone of commit 7c4b000 with an empty build folder
+gave SIGNOFF PASS (29 checks passed, 5 not applicable) and all ten own checks
+passed (run "Release 1.2 layout" in `runs/`, whose figures `runs/signoff.csv`
+holds). That record compares every figure with release 1.1's.
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func, every clock, SS/TT/FF | met | worst +41.3 ps (clk_core, SS) | 1.1 ECO, 1b841c3 |
-| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,935.1 ps | 1.1 ECO, 1b841c3 |
-| Hold, func and shift, SS/TT/FF | met | worst +10.3 ps (func and shift, FF) | 1.1 ECO, 1b841c3 |
-| Shift hold by pin at FF (R7) | met | D +13.6, SI +10.6, SE +27.6 ps in the flow's extraction | own script, 1.1 ECO, 1b841c3 |
-| Hold buffers | under 8% of cell area | 1.85% (crossing 0.26, macro 0.78, port 0.48, scan 0.25, other 0.08) | own script, 1.1 ECO, 1b841c3 |
-| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 23.9, fh 12.3, smp 9.9, cfg 7.8 ps | own script, 1.1 ECO, 1b841c3 |
-| Insertion delay at SS | 350 ps on clk_core and clk_smp | 225.0 and 141.4 ps (largest) | own script, 1.1 ECO, 1b841c3 |
-| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | 1.1 ECO, 1b841c3 |
-| SLVT share | at most 35% of cells | 2.8% | own script, 1.1 ECO, 1b841c3 |
-| Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed | 1.1 ECO, 1b841c3 |
-| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), fixed | 1.1 ECO, 1b841c3 |
-| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, 1.1 ECO, 1b841c3 |
-| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, 1.1 ECO, 1b841c3 |
-| Size | about 50,000 cells | 41,013 synthesized at TAPS = 39, the longest allowed; 47,278 placed | 1.1 ECO, 1b841c3 |
-| Signal layers | M1 to M7 | M2 to M7 | routing check, 1.1 ECO, 1b841c3 |
-| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end, as in release 1.0 | own script, 1.1 ECO, 1b841c3 |
-| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, 1.1 ECO, 1b841c3 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, 1.1 ECO, 1b841c3 |
-| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | 1.1 ECO, 1b841c3 |
+| Setup, func, every clock, SS/TT/FF | met | worst +38.1 ps (clk_core, SS) | 1.2 layout, 7c4b000 |
+| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,742.8 ps in the flow's extraction | 1.2 layout, 7c4b000 |
+| Hold, func and shift, SS/TT/FF | met | worst +13.0 ps (func and shift, FF) | 1.2 layout, 7c4b000 |
+| Shift hold by pin at FF (R7) | met | D +18.7, SI +13.2, SE +30.9 ps in the flow's extraction | own script, 1.2 layout, 7c4b000 |
+| Hold buffers | under 8% of cell area | 2.21% (crossing 0.28, macro 0.67, port 0.54, scan 0.59, other 0.13) | own script, 1.2 layout, 7c4b000 |
+| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 19.3, fh 10.9, smp 12.1, cfg 11.4 ps | own script, 1.2 layout, 7c4b000 |
+| Insertion delay at SS | 350 ps on clk_core and clk_smp | 215.9 and 138.0 ps (largest) | own script, 1.2 layout, 7c4b000 |
+| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | 1.2 layout, 7c4b000 |
+| SLVT share | at most 35% of cells | 2.9% | own script, 1.2 layout, 7c4b000 |
+| Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed; spares 0.77% and decap 23.58% of the core on top | own script, 1.2 layout, 7c4b000 |
+| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), as release 1.1 | 1.2 layout, 7c4b000 |
+| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, 1.2 layout, 7c4b000 |
+| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, 1.2 layout, 7c4b000 |
+| Size | about 50,000 cells | 41,013 synthesized at TAPS = 39, the longest allowed; 47,382 placed and 1,349 spares | 1.2 layout, 7c4b000 |
+| Signal layers | M1 to M7 | M2 to M7 | routing check, 1.2 layout, 7c4b000 |
+| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end; no spare flop on a chain | own script, 1.2 layout, 7c4b000 |
+| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, 1.2 layout, 7c4b000 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, 1.2 layout, 7c4b000 |
+| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | 1.2 layout, 7c4b000 |
+
+## Release 1.2
+
+Release 1.2 closes two findings of the design review (L1 and L2) and changes
+no function:
+
+- The bench cases and the three fixes of release 1.1 are folded into `rtl/`
+  and `tb/`, and the build applies no patch. Synthesis of the folded RTL gives
+  a netlist byte-identical to release 1.1's, and `make equivalence-base`
+  proves release 1.1's netlist equivalent to `rtl/`. Every bench run passes.
+- The layout is made again from synthesis in the outline, macro places, pin
+  plan and power grid of release 1.1. It carries 71 clusters of spare gates
+  and flops on a grid, every register within 25 um of one, with the flops on
+  their domains' clock trees, and 18,991 decap cells placed by a plan after
+  the clock trees (specification, Decoupling capacitance and Spare cells).
+  The hand-off lists every spare (`blowhole_duc_spares.csv`), so that a later
+  metal-only fix needs only that list and the database.
+- The bench's check after a core reset no longer assumes an ingress latency.
+- Global routing derates M6 less, which brought the overflow from 9 gcell
+  edges to 0.
+
+Sign-off's frozen check keeps the ports, pin shapes, pin order and outline
+against release 1.1's layout, which `make base` rebuilds from its commit.
+`make handoff` finds the LEF and the pin plan as built identical to release
+1.1's, and the integration notes list what changed for the top.
 
 ## Release 1.1
 
@@ -65,11 +92,10 @@ the interface specification found (design review, F1 to F3):
   held and sent first after the reset.
 
 Each fault was first written as a bench case from the documents and seen to
-fail on the released RTL. The RTL and bench stay as released in `rtl/` and
-`tb/`: the cases and the fixes are patches in `eco/`, which `make sources`
-applies to a copy. The layout is the routed database of release 1.0, which
-`make base` rebuilds from commit 752790c, with a functional ECO
-(`flow/blowhole_duc/patch.tcl`) that adds seven cells on free sites and routes
+fail on the released RTL. In release 1.1 the cases and the fixes were patches
+applied to a copy of the RTL and bench, and release 1.2 folded them into
+`rtl/` and `tb/`. The layout is the routed database of release 1.0 with a
+functional ECO that adds seven cells on free sites and routes
 20 nets again, followed by the timing ECO stage and finishing as in release
 1.0. Sign-off's frozen check found no released cell moved, removed or resized,
 and the pins, their order, the outline and the clock trees unchanged. The LEF
@@ -81,8 +107,13 @@ with an empty build folder gave SIGNOFF PASS under the release bars (30 checks
 passed, 4 not applicable, nothing open), all twelve own checks passed, and the
 whole run took 1,866 s. Its layout is identical to the ECO run's, and `make
 handoff` on the same build wrote the fourteen views listed in the run record
-"Release 1.1" in `runs/`. The one later change to a script is the wording of
-`make base`'s message in a shallow clone.
+"Release 1.1" in `runs/`.
+
+To build release 1.1 again, check its commit out in a worktree, which keeps the
+repository's history, and run make there: `git worktree add ../release-1.1
+6e7ccfc` and `make -C ../release-1.1 layout`. Its layout rebuilds release 1.0
+from commit 752790c in turn, from the shared history, so a `git archive` copy
+or a shallow clone does not serve. `make base` does this in `build/base`.
 
 ## Release 1.0
 
@@ -91,8 +122,8 @@ with an empty build folder gave SIGNOFF PASS under the release bars (29 checks
 passed, 5 not applicable, nothing open), all ten own checks passed, and the
 whole run took 1,733 s. Its layout is identical to the closure run's, and
 `make handoff` on the same build wrote the fourteen views listed in the run
-record "Release 1.0" in `runs/`. `make base` rebuilds this layout from that
-commit.
+record "Release 1.0" in `runs/`. To build it again, run `make layout` in a
+worktree or an archive of commit 752790c.
 
 ## Using it
 
@@ -103,28 +134,28 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench with coverage, mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
-| `make layout` | release 1.0 rebuilt from its commit into `build/base` (`make base`), synthesis of the patched RTL, the functional patch, the timing ECO stage, finishing and GDS into `build/flow` |
-| `make sources` | the released RTL and bench with the patches of `eco/` applied, into `build/src` |
-| `make netlist-difference` | the register inputs whose function differs between the released synthesis and the new one, with the signals that they share |
-| `make signoff` | the layout (ECO stage included), the whole sign-off run, then the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` records the figures |
-| `make signoff-scripts` | the own checks alone on the existing layout, among them `patch-function` (the final netlist against the new synthesis) and `released-cases` (the new cases must fail on the released RTL) |
+| `make layout` | synthesis, floorplan, placement with scan and spares, clock trees and decap, routing, the timing ECO stage, finishing, GDS and the two pictures into `build/flow` |
+| `make base` | release 1.1 rebuilt from its commit in a worktree in `build/base`, which sign-off's frozen check and the hand-off compare with; `make base-handoff` writes its hand-off views |
+| `make equivalence-base` | release 1.1's synthesized netlist proved against `rtl/` |
+| `make netlist-difference` | the register inputs whose function differs between release 1.1's synthesis and this one, with the signals that they share |
+| `make signoff` | the layout (ECO stage included), release 1.1 rebuilt, the whole sign-off run, then the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` records the figures |
+| `make signoff-scripts` | the own checks alone on the existing layout |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built (checked against the plan), the spare list, a clock report and a manifest into `build/handoff`, with the LEF and pin plan compared with release 1.1's |
 | `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths and the worst hold path of each class, for run records |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that every
 run starts empty. Stages are redone when the content of their inputs changes.
-`make layout` takes about four minutes on four threads, the rebuild of release
-1.0 included, and the whole `make signoff` about 31 minutes. `make base` needs
-the checkout's history, and stops with a message in a shallow clone.
+`make layout` takes about four minutes on four threads, `make base` about four
+more, and the whole `make signoff` about 38 minutes. `make base` needs the
+checkout's history, and stops with a message in a shallow clone.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review table |
-| `rtl/` | SystemVerilog as released in 1.0, one module per file; `rtl/models/` holds the SRAM simulation models |
-| `eco/` | the patches of release 1.1 to the RTL and bench, applied in order, and the design description that names the patched copy |
+| `rtl/` | SystemVerilog of the current release, one module per file; `rtl/models/` holds the SRAM simulation models |
 | `model/` | bit-exact reference model and the coefficient generator |
 | `tb/`, `tests/` | testbench, traffic cases, generated vectors and the benches of the own checks |
 | `constraints/` | one SDC per mode (func, shift) |
@@ -141,9 +172,9 @@ from a sign-off report, a review finding or a failing test, named in its commit
 message. One change has been made since: the carrier passes its output valid
 only after the clear that follows an enable, because test=carrier_reset showed
 a pre-reset sample in the first word after carrier 0 was enabled again behind
-rst_core_n. The outline did not move. The three fixes of release 1.1 are
-patches in `eco/`, each named with its failing run in its commit message, and
-`rtl/` stays as released.
+rst_core_n. The outline did not move. The three fixes of release 1.1 were
+patches first, each named with its failing run in its commit message, and
+are in `rtl/` since release 1.2.
 
 ## Closed and open
 
@@ -154,7 +185,9 @@ trees, routing, the ECO stage and GDS; the whole sign-off run in both modes at
 SS, TT and FF with SIGNOFF PASS; the own checks in `make signoff`; the hand-off
 views with the pin plan as built, the reset bounds and the clock figures;
 release 1.1 with the three fixes, the functional ECO on the released layout and
-a run that enables carrier 0 with traffic right after power-up.
+a run that enables carrier 0 with traffic right after power-up; release 1.2
+with the fixes folded into `rtl/`, a new layout with spare clusters and decap,
+the spare list in the hand-off, and global-route overflow at 0.
 
 Open: nothing stands in `signoff/pending`. Weaknesses that pass but deserve
 attention: power, IR drop and the macro paths rest on the macros' typical-only
@@ -163,11 +196,13 @@ ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only, and the
 register files are black boxes in the GDS; the sign-off DRC samples 44 of the
 220 windows; the Liberty views leave out the reset ports' maximum-delay bounds,
 which the hand-off gives as an SDC of their own; mutants 15 and 21 survive and
-are argued equivalent in the closure record, not proved. From release 1.1: the
-functional patch finds the released cells by their synthesis names, so it
-serves only the database that `make base` rebuilds, and stops where a cell is
-missing or of another function; STATUS.overflow cannot be set from the pins,
-so its hold through rst_core_n is not really tested; the bench's check after a
-core reset assumes that the ingress writes a PRB within 20 clk_fh cycles, which
-the documents do not state; test=power_up does not check the entries lost
-while the eAxC map is at its defaults.
+are argued equivalent in the closure record, not proved. From release 1.1:
+STATUS.overflow cannot be set from the pins, so its hold through rst_core_n is
+not really tested; test=power_up does not check the entries lost while the
+eAxC map is at its defaults. From release 1.2: ASAP7's decap has no capacitance
+figure, so its effect on dynamic drop is not judged; the decap's reserve for
+later cells is sized from one run; no metal-only fix has yet been routed with
+the spares, and their 25 um reach rests on the flow's wire RC; the bench's
+bound after a core reset (8 beats) is tested only by the full-buffer cases;
+test=registers takes the entries whose last beat came 300 ns before a read of
+PRB_WRITTEN as written, a margin that no document states.
