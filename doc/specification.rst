@@ -212,7 +212,8 @@ The floorplan flow states these numbers and no longer derives them from the netl
 the utilization that a netlist gives in this core and fails above 56%. The ceiling leaves 3 points, about 590
 um\ :sup:`2` or 8% of the cell area, for changes after freeze. Placement, the clock tree and repair add about 2.6
 points on top of that, so a routed block stays near 59% or below. A larger change needs a new outline, agreed with
-the top.
+the top. The spare cells (0.8% of the core) and the decap (about 24%) are placed on top of these figures, in sites
+that the logic leaves free, and the floorplan check reports them separately.
 
 The data flows west to east under the north pins:
 
