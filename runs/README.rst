@@ -116,3 +116,12 @@ clock tree and routing.
      - 0 before and after the decap and in the route stage
      - 0 router, 0 deck
      - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2
+   * - `Release 1.2 <2026-12-26-release-1.2.rst>`_
+     - 35c3af0
+     - release 1.1 rebuilt, synthesis to GDS, sign-off with the release bars (SIGNOFF PASS, own checks 10 of 10), hand-off
+     - +38.1 (func SS, clk_core)
+     - 0
+     - +13.0 ps (func and shift FF), hold buffers 2.21%
+     - 0 (as the layout run, same layout)
+     - 0 router, 0 deck
+     - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2

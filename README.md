@@ -79,6 +79,13 @@ against release 1.1's layout, which `make base` rebuilds from its commit.
 `make handoff` finds the LEF and the pin plan as built identical to release
 1.1's, and the integration notes list what changed for the top.
 
+Release 1.2 is commit 35c3af0. `make signoff RELEASE=1` on a fresh clone of it
+with an empty build folder gave SIGNOFF PASS under the release bars (30 checks
+passed, 4 not applicable, nothing open, all 16 record items equal), all ten own
+checks passed, and the whole run took 2,177 s. Its layout is identical to the
+layout run's, and `make handoff` on the same build wrote the fifteen views
+listed in the run record "Release 1.2" in `runs/`.
+
 ## Release 1.1
 
 Release 1.1 mends three faults of release 1.0 that a reading of its RTL against
