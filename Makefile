@@ -106,10 +106,11 @@ record-run:
 # Own sign-off scripts, on the existing build. Each prints a PASS or FAIL line
 # with its figure and exits non-zero on a failure.
 SIGNOFF_SCRIPTS := clock-skew hold-buffer-share shift-hold-split scan-shift x-after-reset slvt-share floorplan-outline \
-	pin-order return-latency power-sources
+	pin-order return-latency power-sources late-samples
 CHECK_ENV := SIM_THREADS=$(THREADS)
 
-.PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order return-latency power-sources
+.PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order return-latency power-sources \
+	late-samples late-samples-short late-samples-self-test
 
 signoff-scripts:
 	@passed=0; failed=0; failures=; \
@@ -146,6 +147,28 @@ pin-order:
 return-latency:
 	@$(CHECK_ENV) $(PYTHON) scripts/return_latency.py --design $(DESIGN) --work $(BUILD)/checks/return_latency
 
+# Bench runs with synchronizers that can take a bit one edge late, every
+# test over LATE_SEEDS and a random start state for each seed. CI runs the
+# short set. The self-test crosses the output FIFO's pointers in binary,
+# which must fail with the late samples and pass without them.
+LATE_SEEDS ?= 1-16
+LATE_JOBS ?= 2
+LATE_SAMPLES = $(CHECK_ENV) $(PYTHON) scripts/late_samples.py --jobs $(LATE_JOBS)
+
+late-samples:
+	@$(LATE_SAMPLES) --seeds $(LATE_SEEDS) --work $(BUILD)/checks/late_samples
+
+late-samples-short:
+	@$(LATE_SAMPLES) --seeds 1-2 --work $(BUILD)/checks/late_samples_short
+
+late-samples-self-test:
+	@$(LATE_SAMPLES) --seeds 1-2 --plant --work $(BUILD)/checks/late_samples_plant_on \
+		&& { echo "late-samples-self-test: FAIL, the binary pointers passed with the late samples"; exit 1; } \
+		|| echo "late-samples-self-test: the binary pointers failed with the late samples, as they must"
+	@$(LATE_SAMPLES) --seeds 1-2 --plant --model off --work $(BUILD)/checks/late_samples_plant_off \
+		|| { echo "late-samples-self-test: FAIL, the binary pointers failed without the late samples"; exit 1; }
+	@echo "late-samples-self-test: PASS, the plain runs miss the binary pointers and the late samples catch them"
+
 # Supply feed points from the final DEF, compared with the committed ones.
 # WRITE=1 rewrites the committed file instead.
 POWER_SOURCES := signoff/$(TOP).power.toml
@@ -157,7 +180,7 @@ power-sources:
 
 # Everything that CI runs, in order. Each step is tried even after a failure,
 # and the last line counts them.
-CI_STEPS := bench mutants synth equivalence floorplan place check-floorplan equivalence-place early
+CI_STEPS := bench late-samples-short mutants synth equivalence floorplan place check-floorplan equivalence-place early
 
 ci:
 	@passed=0; failed=0; \

@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+"""Bench runs with synchronizers that can take a bit one edge late"""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+import simulation
+
+NAME = "late_samples"
+TOP = "tb_blowhole_duc"
+TESTS = ["workload", "capacity", "formats", "backpressure", "malformed", "registers", "carrier", "reset_alone",
+         "reset_sweep", "reset_together", "reset_transfer", "power_up"]
+RANDOM_START = ("reset_together", "blowhole_duc")
+PLUSARGS = ["+period_ns=0.941176"]
+MODEL_DEFINE = "+define+LATE_SAMPLE_MODEL"
+WRAPPERS = {"duc_sync.sv", "duc_reset_sync.sv"}
+MODELS = ["tb/models/duc_late_sample.sv", "tb/models/duc_sync.sv", "tb/models/duc_reset_sync.sv"]
+BENCH = ["tb/tb_port_guard.sv", "tb/tb_blowhole_duc.sv"]
+
+LATE = re.compile(r"^LATE_SAMPLES (\S+) (data|release) (\d+) late of (\d+) in the window$")
+CLASSES = [
+    ("reset release", re.compile(r"\.u_\w+_reset_sync$")),
+    ("reset notice", re.compile(r"\.u_\w+_far_reset$")),
+    ("Gray pointer", re.compile(r"\.u_(entry_buffer|output_fifo)\.u_\w+_pointer_sync$")),
+    ("settings handshake", re.compile(r"\.u_\w+_settings_(tx|rx)\.u_(req|ack)_sync$")),
+    ("status handshake", re.compile(r"\.u_\w+_status_(tx|rx)\.u_(req|ack)_sync$")),
+]
+INSTANCES = 24
+
+# A bad crossing for the self-test: the output FIFO's pointers cross in binary
+PLANT_FILE = "duc_output_fifo.sv"
+PLANT = [("return value ^ (value >> 1);", "return value;"), ("return result;", "return value;")]
+
+
+def seed_list(text):
+    seeds = []
+    for part in text.split(","):
+        low, _, high = part.partition("-")
+        seeds += range(int(low), int(high or low) + 1)
+    return seeds
+
+
+def planted(sources, work):
+    """Copies of the RTL with the output FIFO's pointers in binary"""
+    os.makedirs(work, exist_ok=True)
+    copies = []
+    for path in sources:
+        copy = os.path.join(work, os.path.basename(path))
+        with open(path) as stream:
+            text = stream.read()
+        if os.path.basename(path) == PLANT_FILE:
+            for old, new in PLANT:
+                if text.count(old) != 1:
+                    raise ValueError(f"self-test: '{old}' is not found once in {path}")
+                text = text.replace(old, new)
+            simulation.say(NAME, f"self-test: the output FIFO's read and write pointers cross in binary "
+                                 f"({PLANT_FILE})")
+        with open(copy, "w") as stream:
+            stream.write(text)
+        copies.append(copy)
+    return copies
+
+
+def classify(instance):
+    for name, pattern in CLASSES:
+        if pattern.search(instance):
+            return name
+    raise ValueError(f"synchronizer {instance} belongs to no class")
+
+
+def simulate(args, file_list, log, plusargs, random_start=None):
+    command = [args.simulate]
+    if random_start:
+        command += ["--random-start", str(random_start[0]), random_start[1]]
+    command += [file_list, TOP, log, str(args.timeout), *plusargs]
+    start = time.time()
+    result = subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    return result.returncode, time.time() - start
+
+
+def judge(args, run, log, status):
+    """Problems of one run, and its late samples by class"""
+    problems = []
+    late = {name: 0 for name, _ in CLASSES}
+    try:
+        with open(log, errors="replace") as stream:
+            lines = stream.read().splitlines()
+    except OSError:
+        return [f"no log {log}"], late
+    verdicts = [line for line in lines if line.startswith("BENCH")]
+    if status == 124:
+        problems.append(f"timed out after {args.timeout} s")
+    elif status != 0:
+        problems.append(f"simulator exited with {status}")
+    if any(line.startswith("BENCH FAIL") for line in verdicts) or verdicts[-1:] != ["BENCH PASS"]:
+        first = next((line for line in lines if "ERROR" in line), "no BENCH PASS line")
+        problems.append(first.strip()[:160])
+    if args.model == "on":
+        seen = 0
+        for line in lines:
+            match = LATE.match(line.strip())
+            if match:
+                seen += 1
+                late[classify(match.group(1))] += int(match.group(3))
+        if seen != INSTANCES:
+            problems.append(f"{seen} synchronizers reported late samples, not {INSTANCES}")
+        elif sum(late.values()) == 0:
+            problems.append("the model took no late sample")
+    return problems, late
+
+
+def check(args):
+    root = os.getcwd()
+    work = os.path.abspath(args.work)
+    if os.path.isdir(work):
+        shutil.rmtree(work)
+    os.makedirs(work)
+    sources = simulation.rtl_sources(args.design)
+    cells = os.path.join(work, "cells.v")
+    simulation.write_models(sources, cells)
+    if args.plant:
+        sources = planted(sources, os.path.join(work, "rtl"))
+    if args.model == "on":
+        sources = [path for path in sources if os.path.basename(path) not in WRAPPERS] + MODELS
+    file_list = os.path.join(work, f"{TOP}.f")
+    with open(file_list, "w") as stream:
+        for path in [*sources, *simulation.MACRO_MODELS, cells, *BENCH]:
+            stream.write(os.path.join(root, path) + "\n")
+
+    # One run per test and seed, and the random start state per seed
+    seeds = seed_list(args.seeds)
+    runs = [(test, seed, None) for seed in seeds for test in TESTS]
+    runs += [(RANDOM_START[0], seed, (seed, RANDOM_START[1])) for seed in seeds]
+    simulation.say(NAME, f"{len(runs)} runs with the model {args.model}: {len(TESTS)} tests and a random start "
+                         f"over seeds {args.seeds}, {args.jobs} at a time, logs in {work}")
+
+    def one(run):
+        test, seed, random_start = run
+        label = f"test={test} seed={seed}" + (" random start" if random_start else "")
+        log = os.path.join(work, f"{test}_{seed}{'_random' if random_start else ''}.log")
+        plusargs = [f"+test={test}", f"+seed={seed}", *PLUSARGS] + ([MODEL_DEFINE] if args.model == "on" else [])
+        status, seconds = simulate(args, file_list, log, plusargs, random_start)
+        problems, late = judge(args, run, log, status)
+        return label, seconds, problems, late
+
+    failed = []
+    totals = {name: 0 for name, _ in CLASSES}
+    quiet = {name: 0 for name, _ in CLASSES}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for label, seconds, problems, late in pool.map(one, runs):
+            counts = ", ".join(f"{name} {count}" for name, count in late.items())
+            if args.model == "on":
+                for name, count in late.items():
+                    totals[name] += count
+                    quiet[name] += count == 0
+                missing = [name for name, count in late.items() if count == 0]
+                if missing:
+                    counts += f"; none in {', '.join(missing)}"
+            verdict = "FAIL" if problems else "PASS"
+            detail = f"late samples: {counts}" if args.model == "on" else "model off"
+            simulation.say(NAME, f"{verdict} {label} in {seconds:.1f} s, {detail}"
+                                 + (f"; {'; '.join(problems)}" if problems else ""))
+            if problems:
+                failed.append(label)
+
+    # Late samples by class over all runs
+    if args.model == "on":
+        for name, _ in CLASSES:
+            simulation.say(NAME, f"{name}: {totals[name]} late samples, none in {quiet[name]} of {len(runs)} runs")
+        if any(total == 0 for total in totals.values()):
+            failed.append("a class of synchronizers took no late sample in any run")
+    figure = f"{len(runs) - len(failed)} of {len(runs)} runs passed with the model {args.model}, seeds {args.seeds}"
+    if failed:
+        figure += f"; failed: {', '.join(failed[:12])}" + (" and more" if len(failed) > 12 else "")
+    return simulation.finish(NAME, not failed, figure)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--work", default="build/checks/late_samples")
+    parser.add_argument("--seeds", default="1-8", help="seeds as 1-8 or 1,5,9")
+    parser.add_argument("--jobs", type=int, default=2, help="runs at a time")
+    parser.add_argument("--model", choices=["on", "off"], default="on", help="off runs the RTL's own wrappers")
+    parser.add_argument("--plant", action="store_true", help="cross the output FIFO's pointers in binary")
+    parser.add_argument("--simulate", default=simulation.SIMULATE, help="simulation script")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
+    args = parser.parse_args()
+    return simulation.guarded(NAME, lambda: check(args))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
