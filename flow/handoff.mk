@@ -48,7 +48,6 @@ HANDOFF_STAMPED = $(HANDOFF_BASE).v $(HANDOFF_BASE).lef $(HANDOFF_BASE)_pins.csv
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE)_$(mode).sdc) $(HANDOFF_BASE)_reset_bounds.sdc \
 	$(HANDOFF_BASE)_clocks.rpt
 HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_STAMPED)
-HANDOFF_RELEASED = $(HANDOFF_BASE).lef $(HANDOFF_BASE)_pins.csv
 
 .PHONY: handoff handoff-compare
 
@@ -56,11 +55,11 @@ HANDOFF_RELEASED = $(HANDOFF_BASE).lef $(HANDOFF_BASE)_pins.csv
 handoff: $(HANDOFF_VIEWS) handoff-compare
 	@$(HANDOFF_STAMP) manifest --out $(HANDOFF_BASE)_manifest.txt $(HANDOFF_VIEWS)
 
-# Compare the abstract and the pin plan with the released ones below their
-# headers. A difference takes the manifest away and leaves the views to be
-# looked at.
-handoff-compare: $(HANDOFF_RELEASED) base-handoff
-	@status=0; for view in $(HANDOFF_RELEASED); do \
+# Compare every view with the released one, the GDS record by record without
+# its time stamps and the others below their headers. A difference takes the
+# manifest away and leaves the views to be looked at.
+handoff-compare: $(HANDOFF_VIEWS) base-handoff
+	@status=0; for view in $(HANDOFF_VIEWS); do \
 		$(HANDOFF_STAMP) compare --release '$(BASE_RELEASE)' --base $(BASE_HANDOFF)/$$(basename $$view) $$view \
 		|| status=1; done; \
 	test $$status -eq 0 || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }

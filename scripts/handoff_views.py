@@ -101,10 +101,80 @@ def body(path):
     return lines[start:], start
 
 
+# GDSII record types by number, for the message on a difference
+RECORDS = {0x00: "HEADER", 0x01: "BGNLIB", 0x02: "LIBNAME", 0x03: "UNITS", 0x04: "ENDLIB", 0x05: "BGNSTR",
+           0x06: "STRNAME", 0x07: "ENDSTR", 0x08: "BOUNDARY", 0x09: "PATH", 0x0A: "SREF", 0x0B: "AREF",
+           0x0C: "TEXT", 0x0D: "LAYER", 0x0E: "DATATYPE", 0x0F: "WIDTH", 0x10: "XY", 0x11: "ENDEL",
+           0x12: "SNAME", 0x13: "COLROW", 0x16: "TEXTTYPE", 0x17: "PRESENTATION", 0x19: "STRING",
+           0x1A: "STRANS", 0x1B: "MAG", 0x1C: "ANGLE", 0x21: "PATHTYPE", 0x2B: "PROPATTR", 0x2C: "PROPVALUE",
+           0x2D: "BOX", 0x2E: "BOXTYPE"}
+STAMPED_RECORDS = (0x01, 0x05)
+
+
+def gds_records(data, path):
+    """Offset, length and type of each record up to ENDLIB"""
+    offset = 0
+    while offset + 4 <= len(data):
+        length = data[offset] << 8 | data[offset + 1]
+        kind = data[offset + 2]
+        if length < 4 or offset + length > len(data):
+            break
+        yield offset, length, kind
+        offset += length
+        if kind == 0x04:
+            return
+    raise ValueError(f"{path} breaks off or has a bad record at byte {offset}")
+
+
+def compare_gds(args, name):
+    with open(args.view, "rb") as stream:
+        new = stream.read()
+    with open(args.base, "rb") as stream:
+        old = stream.read()
+
+    # Find the creation and access times of the library and its structures
+    spans = []
+    count = 0
+    for offset, length, kind in gds_records(new, args.view):
+        if kind in STAMPED_RECORDS:
+            spans.append((offset + 4, offset + length))
+        count += 1
+
+    # Compare every byte around them. Where all of those agree, the record
+    # headers agree too, so the base has its time stamps in the same places.
+    edges = [0] + [edge for span in spans for edge in span] + [len(new)]
+    differs = len(new) != len(old)
+    first = min(len(new), len(old))
+    for begin, end in zip(edges[::2], edges[1::2]):
+        if new[begin:end] != old[begin:end]:
+            stop = min(end, len(old))
+            first = next((index for index in range(begin, stop) if new[index] != old[index]), stop)
+            differs = True
+            break
+    if not differs:
+        print(f"handoff: {name} identical to {args.release}, {count} records apart from time stamps", flush=True)
+        return 0
+
+    # Name the record and structure of the first difference
+    structure = "(none)"
+    for offset, length, kind in gds_records(new, args.view):
+        if offset + length > first:
+            break
+        if kind == 0x06:
+            structure = new[offset + 4:offset + length].rstrip(b"\0").decode("ascii", "replace")
+    shown = RECORDS.get(kind, f"record type 0x{kind:02x}")
+    place = "after" if kind == 0x06 else "in"
+    print(f"handoff: {name} byte {first} ({shown} {place} structure {structure}) differs from {args.release}, "
+          f"{len(new)} against {len(old)} bytes", flush=True)
+    raise ValueError(f"{name} differs from {args.release} from byte {first}")
+
+
 def compare(args):
     name = os.path.basename(args.view)
     if not os.path.isfile(args.base):
         raise ValueError(f"no {args.release} view {args.base}, make base-handoff writes it")
+    if name.endswith(".gds"):
+        return compare_gds(args, name)
     new, new_start = body(args.view)
     old, old_start = body(args.base)
     shown = lambda line: "(end of file)" if line is None else line.rstrip("\n")
@@ -128,7 +198,8 @@ def main():
     listing = commands.add_parser("manifest", help="list the views with size and checksum")
     listing.add_argument("--out", required=True)
     listing.add_argument("files", nargs="+")
-    comparing = commands.add_parser("compare", help="compare a view with a released one below their headers")
+    comparing = commands.add_parser("compare", help="compare a view with a released one below their headers, "
+                                    "a GDS without its time stamps")
     comparing.add_argument("--release", required=True)
     comparing.add_argument("--base", required=True)
     comparing.add_argument("view")

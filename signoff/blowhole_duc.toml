@@ -9,11 +9,10 @@ synth = "build/synth/blowhole_duc.v"
 def = "build/flow/blowhole_duc_final.def"
 gds = "build/flow/blowhole_duc_final.gds"
 
-# Release 1.2 is a new placement of the release 1.1 function in the released
-# outline: the ports, the pin shapes and order and the outline stay as released
+# Release 1.3 keeps the layout of release 1.2, rebuilt from its commit
 [frozen]
 start = "build/base/build/flow/blowhole_duc_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"

@@ -74,10 +74,10 @@ no function:
 - Global routing derates M6 less, which brought the overflow from 9 gcell
   edges to 0.
 
-Sign-off's frozen check keeps the ports, pin shapes, pin order and outline
-against release 1.1's layout, which `make base` rebuilds from its commit.
-`make handoff` finds the LEF and the pin plan as built identical to release
-1.1's, and the integration notes list what changed for the top.
+Sign-off's frozen check kept the ports, pin shapes, pin order and outline
+against release 1.1's layout, rebuilt from its commit. `make handoff` found
+the LEF and the pin plan as built identical to release 1.1's, and the
+integration notes list what changed for the top.
 
 Release 1.2 is commit 35c3af0. `make signoff RELEASE=1` on a fresh clone of it
 with an empty build folder gave SIGNOFF PASS under the release bars (30 checks
@@ -85,6 +85,11 @@ passed, 4 not applicable, nothing open, all 16 record items equal), all ten own
 checks passed, and the whole run took 2,177 s. Its layout is identical to the
 layout run's, and `make handoff` on the same build wrote the fifteen views
 listed in the run record "Release 1.2" in `runs/`.
+
+To build release 1.2 again, run `make layout` in a worktree of commit 35c3af0.
+Its layout needs no earlier release, whereas its `make signoff` and `make
+handoff` rebuild release 1.1 and 1.0 first. `make base` builds release 1.2's
+layout in `build/base`, and `make base-handoff` writes its hand-off views there.
 
 ## Release 1.1
 
@@ -120,7 +125,7 @@ To build release 1.1 again, check its commit out in a worktree, which keeps the
 repository's history, and run make there: `git worktree add ../release-1.1
 6e7ccfc` and `make -C ../release-1.1 layout`. Its layout rebuilds release 1.0
 from commit 752790c in turn, from the shared history, so a `git archive` copy
-or a shallow clone does not serve. `make base` does this in `build/base`.
+or a shallow clone does not serve.
 
 ## Release 1.0
 
@@ -142,12 +147,12 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 |---|---|
 | `make ci` | the test command: bench with coverage, mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
 | `make layout` | synthesis, floorplan, placement with scan and spares, clock trees and decap, routing, the timing ECO stage, finishing, GDS and the two pictures into `build/flow` |
-| `make base` | release 1.1 rebuilt from its commit in a worktree in `build/base`, which sign-off's frozen check and the hand-off compare with; `make base-handoff` writes its hand-off views |
-| `make equivalence-base` | release 1.1's synthesized netlist proved against `rtl/` |
-| `make netlist-difference` | the register inputs whose function differs between release 1.1's synthesis and this one, with the signals that they share |
-| `make signoff` | the layout (ECO stage included), release 1.1 rebuilt, the whole sign-off run, then the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` records the figures |
+| `make base` | release 1.2's layout rebuilt from its commit in a worktree in `build/base`, which sign-off's frozen check and the hand-off compare with; `make base-handoff` writes its hand-off views |
+| `make equivalence-base` | release 1.2's synthesized netlist proved against `rtl/` |
+| `make netlist-difference` | the register inputs whose function differs between release 1.2's synthesis and this one, with the signals that they share |
+| `make signoff` | the layout (ECO stage included), release 1.2's layout rebuilt, the whole sign-off run, then the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` records the figures |
 | `make signoff-scripts` | the own checks alone on the existing layout |
-| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built (checked against the plan), the spare list, a clock report and a manifest into `build/handoff`, with the LEF and pin plan compared with release 1.1's |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built (checked against the plan), the spare list, a clock report and a manifest into `build/handoff`, with every view compared with release 1.2's |
 | `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths and the worst hold path of each class, for run records |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
 
