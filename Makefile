@@ -106,11 +106,11 @@ record-run:
 # Own sign-off scripts, on the existing build. Each prints a PASS or FAIL line
 # with its figure and exits non-zero on a failure.
 SIGNOFF_SCRIPTS := clock-skew hold-buffer-share shift-hold-split scan-shift x-after-reset slvt-share floorplan-outline \
-	pin-order return-latency power-sources late-samples
+	pin-order return-latency power-sources late-samples layout-unchanged
 CHECK_ENV := SIM_THREADS=$(THREADS)
 
 .PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order return-latency power-sources \
-	late-samples late-samples-short late-samples-self-test
+	late-samples late-samples-short late-samples-self-test layout-unchanged
 
 signoff-scripts:
 	@passed=0; failed=0; failures=; \
@@ -168,6 +168,21 @@ late-samples-self-test:
 	@$(LATE_SAMPLES) --seeds 1-2 --plant --model off --work $(BUILD)/checks/late_samples_plant_off \
 		|| { echo "late-samples-self-test: FAIL, the binary pointers failed without the late samples"; exit 1; }
 	@echo "late-samples-self-test: PASS, the plain runs miss the binary pointers and the late samples catch them"
+
+# Sign-off's frozen check stops when its start equals the final layout, which
+# is the case while the release keeps the released layout (signoff/pending).
+# This stands in for it: the final DEF must equal the rebuilt release's byte
+# for byte, which holds the netlist, placement, every layer and the pins.
+layout-unchanged:
+	@for def in $(FINAL).def $(BASE_FINAL); do \
+		test -s $$def || { echo "layout-unchanged: FAIL (could not run: no $$def)"; exit 1; }; done
+	@if cmp -s $(FINAL).def $(BASE_FINAL); then \
+		echo "layout-unchanged: PASS final DEF identical to $(BASE_RELEASE)'s ($(BASE_COMMIT)), $$(wc -l < $(FINAL).def) lines, sha256 $$(sha256sum < $(FINAL).def | cut -c1-16)"; \
+	else \
+		echo "layout-unchanged: $$(cmp $(FINAL).def $(BASE_FINAL) 2>&1 | head -n 1)"; \
+		diff $(FINAL).def $(BASE_FINAL) | head -n 6; \
+		echo "layout-unchanged: FAIL final DEF differs from $(BASE_RELEASE)'s ($(BASE_COMMIT))"; exit 1; \
+	fi
 
 # Supply feed points from the final DEF, compared with the committed ones.
 # WRITE=1 rewrites the committed file instead.
