@@ -125,9 +125,11 @@ must run during that time, because the datapath flops are reset synchronously an
 clock edges. The specification, Resets, derives this length.
 
 No order is required. You can reset all four together at power-up, or any one alone at any time while the others
-run. A data port closes at once on the reset of its domain and within 3 of its clock edges on the reset of the
-domain behind it or of clk_cfg. It opens again at most 100 ns after the last of those resets is released. The
-register port takes its first request at the third clk_cfg edge after ``rst_cfg_n`` rises.
+run. A data port closes at once on the reset of its domain. On the reset of the domain behind it or of clk_cfg, it
+takes no transfer from the third of its clock edges after the pin falls, or from the fourth if the block's first
+sample of the pin is metastable. It opens again at most 100 ns after the last of those resets is released. The
+register port takes its first request at the third clk_cfg edge after ``rst_cfg_n`` rises, or the fourth if the
+first sample is metastable. The specification, Resets, gives these bounds for each port.
 
 After a reset of clk_cfg the registers hold their defaults, and both carriers are disabled. A typical start writes
 PRB_COUNT, EAXC_MAP, EAXC_MASK, RENORM_REF, the NCO words and FIFO_THRESHOLD, then CONTROL, and polls SETTINGS_STATUS
@@ -280,10 +282,11 @@ The IFFT engine
   takes three transfers per PRB from ``ifft_tx_`` and may hold them off with ``ifft_tx_ready``. It must accept
   ``ifft_tx_valid`` falling without a transfer at a reset. After a core reset the rest of that PRB is never sent,
   and after a clk_cfg reset the same transfer comes again once the port opens. An fh reset never cuts a PRB short,
-  and up to three entries already read still arrive whole after it. The engine returns one sample per carrier per
-  transfer on ``ifft_rx_``, with sos and both exponents on the first transfer of each symbol, and holds each
-  transfer until ``ifft_rx_ready`` takes it. The block takes at most one return transfer every other cycle. To keep
-  the DAC fed, the engine must deliver 491.52 million transfers a second on average, one every 2.16 core cycles.
+  and up to three entries already read still arrive whole after it, or four if the block's first sample of
+  rst_fh_n is metastable. The engine returns one sample per carrier per transfer on ``ifft_rx_``, with sos and
+  both exponents on the first transfer of each symbol, and holds each transfer until ``ifft_rx_ready`` takes it.
+  The block takes at most one return transfer every other cycle. To keep the DAC fed, the engine must deliver
+  491.52 million transfers a second on average, one every 2.16 core cycles.
 
 The DAC transport
   takes one word of two samples per clk_smp cycle from ``dac_``, earlier sample in the low half. It should keep
@@ -403,11 +406,13 @@ name of the build folder) and the commit, marked +changes when the checkout held
 also marks the views that rest on the typical-only timing of the register files as estimates.
 blowhole_duc_manifest.txt lists every view with its size and SHA-256, and ``make handoff`` prints the list at the end.
 
-The abstract and the pin plan as built must equal those of release 1.1, so that your top needs no change.
-``make handoff`` compares both, line by line below their headers, with the views that ``make base-handoff`` writes
-for release 1.1 into build/base/build/handoff/ (BASE_HANDOFF names another folder). It prints one line for each
-view that is identical, and otherwise the first line that differs in both files, and then fails without a
-manifest. Note that the comparison includes the line in which the router names its own version in the abstract.
+Every view must equal that of release 1.2, whose layout release 1.3 keeps, so that your top needs no change.
+``make handoff`` compares each view with the one that ``make base-handoff`` writes for release 1.2 into
+build/base/build/handoff/ from its layout rebuilt by ``make base`` (BASE_HANDOFF names another folder). The text views
+are compared line by line below their headers, and the GDS record by record, leaving out only the creation and
+access times that every GDS file carries. It prints one line for each view that is identical, and otherwise the
+first line or record that differs, and then fails without a manifest. Note that the comparison includes the line in
+which the router names its own version in the abstract.
 
 .. list-table::
    :header-rows: 1

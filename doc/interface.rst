@@ -360,8 +360,8 @@ and a beat of a new packet only once the previous packet has left the window. Wi
 When a completed PRB cannot be written because the entry buffer of its carrier holds 128 entries, counting writes
 in flight, parsing stalls with the PRB in the window. ``fh_tready`` falls once the window and both registers are
 full, which can be two or three beats after that PRB. No data is dropped for lack of space. Because the fill level
-is taken from the synchronized read pointer, the room appears 3 to 4 clk_fh edges after the decompressor reads an
-entry.
+is taken from the synchronized read pointer, the room appears a few clk_fh edges after the decompressor reads an
+entry, as given under Where requests meet.
 
 Start of symbol
 ---------------
@@ -612,6 +612,16 @@ The fh, core and smp domains send snapshots of their counters and flags to the r
 returns the latest snapshot that has arrived. Its value is one that the counter held at an edge of its clock no
 more than 120 ns (12 clk_cfg cycles) before the edge at which ``cfg_ack`` rises, and it is not torn.
 
+A snapshot lands at the third clk_cfg edge after its domain takes it, and the acknowledge rises with it. The
+domain's part of each turn of the handshake, three of its edges, takes less than one clk_cfg cycle. The acknowledge
+therefore falls 3 cycles after the landing, and the next snapshot, taken when the domain sees it fall, lands 3
+cycles after that. Snapshots land every 6 clk_cfg cycles, and a read returns a value at most 9 cycles (90 ns) old. A
+metastable first sample adds one clk_cfg edge at each of the three crossings into clk_cfg, which gives the 12
+cycles. The domain's part still takes less than one clk_cfg cycle, because a first sample can be metastable only
+when the change came just before that edge. The domain's fourth edge then comes less than three of its periods and
+that short time after the change. For clk_fh this is 7.68 ns plus at most the late-sample window of the simulations
+(the specification, Crossing verification).
+
 Where requests meet
 ===================
 
@@ -637,13 +647,16 @@ Where requests meet
      - The last snapshot from before the reset, until snapshots from after the release arrive and show the cleared
        count.
    * - Entry buffer full and read at once
-     - The read happens first. The ingress sees the free slot 3 to 4 clk_fh edges later and then writes the waiting
-       PRB. No entry is lost or overwritten.
+     - The read happens first. The ingress sees the free slot at the third clk_fh edge after the read, or the
+       fourth if the first sample of the pointer is metastable, and then writes the waiting PRB. No entry is lost
+       or overwritten.
    * - Entry buffer empty and written at once
-     - The decompressor sees the entry 3 to 4 clk_core edges after the write.
+     - The decompressor sees the entry at the third clk_core edge after the write, or the fourth if the first
+       sample of the pointer is metastable.
    * - Output FIFO full and read at once
-     - The read happens first. Admission sees the free word 3 to 4 clk_core edges later, and ``ifft_rx_ready`` can
-       rise on the edge after that. STATUS.overflow stays 0.
+     - The read happens first. Admission sees the free word at the third clk_core edge after the read, or the
+       fourth if the first sample of the pointer is metastable, and ``ifft_rx_ready`` can rise on the edge after
+       that. STATUS.overflow stays 0.
    * - An IFFT return transfer accepted in the same cycle as the FIFO fills
      - The free-word count includes the transfer from its acceptance on, and its word therefore has a place in the
        FIFO. Ready is low in the next cycle, as after any acceptance, and stays low until a word has been read and
@@ -690,6 +703,7 @@ specification, Resets. A testbench must also allow for the following:
 * A transfer that a port accepts in the closing window after the reset pin at the other side of its store falls is
   processed, but the data written from it is lost with the store (the specification, What one reset does).
 * At a reset, ``ifft_tx_valid`` and ``dac_valid`` can fall before their transfer completes.
-* After rst_fh_n falls, at most three entries already read from the entry buffer still start on ``ifft_tx_``, each
-  with all three groups. No entry starts after them until the fh side is running again and new entries are
-  written.
+* After rst_fh_n falls, at most three entries already read from the entry buffer still start on ``ifft_tx_``, or
+  four if the first sample of the notice is metastable, each with all three groups. At most three of them start
+  after the third clk_core edge after the fall in either case. No entry starts after them until the fh side is
+  running again and new entries are written.

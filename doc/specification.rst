@@ -116,6 +116,49 @@ delay line, and each carrier, which is clocked while it is enabled and for one c
 
 The four resets are described under `Resets`_.
 
+Crossing verification
+=====================
+
+In silicon, a bit that changes close to a sampling edge can leave the first flop of a synchronizer metastable, and
+the bit is then taken one edge later. Every bound in this specification and the interface specification that counts
+edges across a synchronizer or a reset synchronizer release therefore gives both values, in the form "the third
+edge, or the fourth if the first sample is metastable". Where a path crosses twice, as a handshake does, each
+crossing can add an edge of its own clock.
+
+The project's simulations replace ``duc_sync`` and ``duc_reset_sync`` with models that take a bit late by this rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Taken
+   * - Bit that changed less than the window before the sampling edge
+     - at that edge or the next, drawn from the run's seed (``+seed``) and the instance path
+   * - Bit that has been stable for longer
+     - as it is
+   * - Release of ``duc_reset_sync``
+     - by the same rule, at the second or the third edge
+   * - Assertion of ``duc_reset_sync``
+     - at once, as in the RTL
+
+The window is 800 ps unless ``+late_window_ps`` sets another value, and the model stops the run if the window is
+not below 941 ps, the clk_core period. Only a bit that changed at the last edge of its source clock can therefore be
+late, as in silicon, and a Gray pointer is taken as its old or its new value, not as a mix of two steps. Each bit is
+drawn alone, so a bus that changes several bits at one edge, such as a pointer zeroed at a reset, can be taken as a
+mix for one edge. Each instance counts the late samples that it takes and prints them at the end of the run as
+``LATE_SAMPLES <instance> <data|release> N late of M in the window``.
+
+The models enter through the file list of these simulations alone. The RTL wrappers and the runs of the
+sign-off testbench are unchanged. The check ``late-samples`` runs every testbench test and a random start state with
+the models, over seeds 1 and 2 in CI and seeds 1 to 16 in sign-off. It fails on a BENCH FAIL, an $error, a failed assertion,
+a crash or a time-out, and on a run in which the models took no late sample. The testbench allows the extra edge of a
+bound only where the model took a late sample, so a bound that is exceeded without one still fails.
+
+With the models, a run exercises the logic behind each crossing with either outcome of a metastable first sample.
+It cannot show a sample that stays metastable for longer than one cycle, which the second flop of each synchronizer
+is there to absorb. No MTBF figure is given, because the ASAP7 flops have no metastability data (no tau or T0).
+
 Memories
 ========
 
@@ -671,7 +714,9 @@ timing is calibrated to that bound. z\ :sub:`first` and z\ :sub:`second` stay in
 
 Both samples of a word are summed at the same edge, E21, and a carrier therefore takes part in a word as a whole.
 The testbench checks the latency in test=carrier, where the DAC stream must start within 26 core cycles and 6
-clk_smp cycles of an acceptance, and the start times of 24 bursts must spread by less than one clk_smp period.
+clk_smp cycles of an acceptance, or 7 clk_smp cycles if the first sample of the write pointer is metastable. The
+start times of 24 bursts must spread by less than one clk_smp period, or less than two if the write pointer was
+taken late in some of them.
 
 Resets
 ======
@@ -684,7 +729,8 @@ one.
 
 You can reset any domain alone at any time and in any order with the others, and the other domains keep running. The
 far side of a two-clock store sees the reset pin of the other side through a ``duc_sync`` on its clock, which
-asserts and releases synchronously. This is the far-side notice.
+asserts and releases synchronously. This is the far-side notice. It rises or falls at the second edge of its clock
+after the pin changes, or the third if the first sample is metastable.
 
 What one reset does
 -------------------
@@ -700,38 +746,46 @@ What one reset does
      - Clears the ingress and the counters PRB_WRITTEN, PRB_DROPPED, PRB_DISCARDED and PACKET_DROPPED. The applied
        fh settings return to defaults. After release the ingress discards beats up to and including the first tlast,
        and the first entry written for each carrier has sos = 1.
-     - Empties both carriers' entry buffers. Within 3 clk_core edges the decompressor stops reading. Entries that it
-       read before that, at most three, are still sent whole, and the IFFT engine does not see an entry cut short.
-       They were written before the reset and are genuine, because the fh side keeps its write pointers for 16
-       cycles. The carriers, the FIFO and the DAC stream go on.
+     - Empties both carriers' entry buffers. The last read of the buffers can come at the third clk_core edge after
+       the pin falls, or the fourth if the first sample of the notice is metastable. Entries read by then are still
+       sent whole, and the IFFT engine does not see an entry cut short. They were written before the reset and are
+       genuine, because the fh side keeps its write pointers for 16 cycles. The carriers, the FIFO and the DAC
+       stream go on.
    * - rst_core_n
      - Clears the decompressor, both carriers (latched exponents included), the combiner, ENTRY_SENT and
        STATUS.overflow. The applied core settings return to defaults, so both carriers are disabled until the
        settings land. The arbiter starts with carrier 0.
-     - Empties the entry buffers and the output FIFO. Within 3 clk_fh edges the ingress stops writing and closes
-       ``fh_tready``. It keeps its parsing state and goes on after the notice ends, and the first entry then written
-       for each carrier has sos = 1. A PRB that waits at the front of the window is held, as when its buffer is
-       full, and is the first entry written after the notice. Within 3 clk_smp edges the DAC side closes ``dac_valid`` and the stream returns
-       to idle without counting an underflow.
+     - Empties the entry buffers and the output FIFO. The last write of the ingress can come at the third clk_fh
+       edge after the pin falls, or the fourth if the first sample of the notice is metastable, and ``fh_tready``
+       closes at that edge. It keeps its parsing state and goes on after the notice ends, and the first entry then
+       written for each carrier has sos = 1. A PRB that waits at the front of the window is held, as when its
+       buffer is full, and is the first entry written after the notice. The DAC side closes ``dac_valid`` at the third
+       clk_smp edge after the pin falls, or the fourth if the first sample of its notice is metastable, and the
+       stream returns to idle at that edge without counting an underflow.
    * - rst_smp_n
      - Clears the read side, UNDERFLOW_COUNT, STATUS.underflow and the stream. The applied threshold returns to 32.
-     - Empties the output FIFO. Within 3 clk_core edges the core closes ``ifft_rx_ready``. Words that reach the FIFO
-       write while the notice is up are dropped without setting STATUS.overflow. The carriers keep their state.
+     - Empties the output FIFO. The core closes ``ifft_rx_ready`` at the third clk_core edge after the pin falls,
+       or the fourth if the first sample of the notice is metastable. Words that reach the FIFO write while the
+       notice is up are dropped without setting STATUS.overflow. The carriers keep their state.
    * - rst_cfg_n
      - Returns the register file to its defaults and closes ``cfg_ack``. Status snapshots read 0 until the first
        snapshot of each domain lands after release.
-     - Within 3 edges of each domain's clock, its applied settings return to defaults and its ports close. A
-       transfer in progress waits and goes on when its port opens again. After release the defaults are sent to all
-       domains, and readback then equals what is applied. Counters, stores and carrier state are kept. A stream that
+     - At the third edge of each domain's clock after the pin falls, or the fourth if the first sample of the
+       notice is metastable, its applied settings return to defaults and its ports close. A transfer in progress
+       waits and goes on when its port opens again. After release the defaults are sent to all domains, and
+       readback then equals what is applied. Counters, stores and carrier state are kept. A stream that
        was running returns to idle without counting an underflow, and starts again from the words in the FIFO once
        the threshold is met.
 
 The reset side of a store holds its Gray pointers unchanged for 16 cycles of its clock after entering reset and
-zeroes them on the next edge. The far side stops within 3 of its edges, which takes at most 7.7 ns against at least
-15.1 ns for the hold. It therefore cannot see a zeroed pointer while it is still running. On its notice the far side
-zeroes its pointer and holds it at zero until the notice ends. Beats or transfers accepted in the closing
-window, at most 3 cycles of the port's clock after the far pin falls, are processed normally, but the entries and
-words written from them are lost with the store.
+zeroes them on the next edge. The far side stops at the third of its edges after the pin falls, or the fourth if
+the first sample of its notice is metastable. The slowest far side, clk_fh behind a clk_core reset, then takes at
+most 4 x 2.56 = 10.24 ns (7.68 ns without a late sample) against at least 16 x 0.941 = 15.06 ns for the hold, which
+leaves 4.82 ns. clk_smp behind a clk_core reset takes at most 8.14 ns, and clk_core behind the other two at most
+3.76 ns against 32.55 ns or more. The far side therefore cannot see a zeroed pointer while it is still running. On
+its notice the far side zeroes its pointer and holds it at zero until the notice ends. Beats or transfers accepted in
+the closing window, before the port closes, are processed normally, but the entries and words written from them are
+lost with the store.
 
 The handshake of a settings or status channel is cleared at both ends while either end is in reset, as seen through
 a two-flop synchronizer at each end. The held data of a channel is loaded only when its sender starts a transfer, and
@@ -746,20 +800,23 @@ Port closing and opening
 Each ready or valid output is the AND of its flop, the reset_sync output of its domain, NOT of the far-side notice
 of the store behind it, and the settings-applied flag of the domain. The reset of the port's own domain therefore
 closes the port combinationally, with no clock edge, and the port accepts no transfer at an edge after the pin has
-fallen by more than that gate delay. A far reset or a clk_cfg reset closes it from a flop, within 3 edges of the
-port's clock. A reset that is not listed for a port leaves it alone.
+fallen by more than that gate delay. A far reset or a clk_cfg reset closes it from the notice flop, at the third
+edge of the port's clock after the pin falls, or the fourth if the first sample of the notice is metastable. A port
+that closes at an edge takes no transfer at that edge or later, and a port that opens at an edge can take one from
+that edge on. A reset that is not listed for a port leaves it alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
      - Own reset (combinational)
-     - Closed within 3 edges of the port's clock by
+     - Closed at the third edge of the port's clock (fourth if metastable) by
      - Opens after the last of these is released
    * - ``fh_tready``
      - rst_fh_n
      - rst_core_n (entry buffer), rst_cfg_n
-     - at most 100 ns after rst_fh_n or rst_cfg_n, 3 clk_fh edges after rst_core_n
+     - at most 100 ns after rst_fh_n or rst_cfg_n, third clk_fh edge after rst_core_n rises (fourth if
+       metastable)
    * - ``ifft_tx_valid``
      - rst_core_n
      - rst_cfg_n (rst_fh_n stops new reads only, see below)
@@ -767,23 +824,28 @@ port's clock. A reset that is not listed for a port leaves it alone.
    * - ``ifft_rx_ready``
      - rst_core_n
      - rst_smp_n (output FIFO), rst_cfg_n
-     - at most 100 ns after rst_core_n or rst_cfg_n, 4 clk_core edges after rst_smp_n
+     - at most 100 ns after rst_core_n or rst_cfg_n, fourth clk_core edge after rst_smp_n rises (fifth if
+       metastable)
    * - ``dac_valid``
      - rst_smp_n
      - rst_core_n (output FIFO), rst_cfg_n
-     - at most 100 ns after rst_smp_n or rst_cfg_n, 3 clk_smp edges after rst_core_n
+     - at most 100 ns after rst_smp_n or rst_cfg_n, third clk_smp edge after rst_core_n rises (fourth if
+       metastable)
    * - ``cfg_ack``
      - rst_cfg_n
      -
      - third clk_cfg edge after the pin rises (fourth if metastable)
 
 After its own reset or a clk_cfg reset, a port opens when the first settings transfer of its domain has landed. The
-clk_fh domain is the slowest. clk_cfg takes 30 ns to see the release and 10 ns to raise the request, and clk_fh
-takes 7.7 ns to see it and 2.6 ns to apply it, about 51 ns in all. The bound of 100 ns leaves margin for the RTL's
-register stages. ``ifft_rx_ready`` takes one more edge than the notice because it is a flop that also checks the
-previous cycle. ``ifft_tx_valid`` is an output of data already read, and the fh notice does not close it. The notice
-stops new reads of the entry buffer within 3 clk_core edges, and the at most three entries already read go out
-whole. Whether ``ifft_tx_valid`` or ``dac_valid`` then rises depends on the data in the store.
+clk_fh domain is the slowest. clk_cfg sees the release at its second edge, or its third if the first sample is
+metastable, and raises the request at the next edge, at most 30 ns (40 ns) after the release. clk_fh takes the
+request at its second edge, or its third, applies it at the next edge, and the port can take a beat at the edge
+after that, at most 10.2 ns (12.8 ns) after the request. The port therefore opens at most 40.2 ns after the release,
+or 52.8 ns with a late first sample at both synchronizers, and the bound of 100 ns holds with 47.2 ns to spare.
+``ifft_rx_ready`` takes one more edge than the notice because it is a flop that also checks the previous
+cycle. ``ifft_tx_valid`` is an output of data already read, and the fh notice does not close it. The notice stops
+new reads of the entry buffer (What one reset does), and the entries already read go out whole. Whether
+``ifft_tx_valid`` or ``dac_valid`` then rises depends on the data in the store.
 
 Minimum reset length
 --------------------
@@ -791,8 +853,10 @@ Minimum reset length
 You must hold each reset pin low for at least 80 ns (8 clk_cfg cycles), with all clocks running. The needs below
 come from the pointer hold counters, the far-side notices and the channel synchronizers. A pin that is watched by a
 two-flop synchronizer must be low for 3 periods of the watching clock, so that at least one clean sample is taken
-and acted on. After the reset side zeroes its pointer at the 17th edge of its clock, the zero must pass the pointer
-synchronizer of the far side (3 far periods) before the far notice can end.
+and acted on. This holds when the first sample is metastable, because the second sample then comes more than a
+period after the fall and at least a period before the rise. After the reset side zeroes its pointer at the 17th
+edge of its clock, the zero must pass the pointer synchronizer of the far side (3 far periods, or 4 if the first
+sample of the pointer is metastable) before the far notice can end.
 
 .. list-table::
    :header-rows: 1
@@ -804,17 +868,17 @@ synchronizer of the far side (3 far periods) before the far notice can end.
      - Need
    * - rst_fh_n
      - pointer hold and zero (17 clk_fh), then the clk_core pointer synchronizer
-     - 17 x 2.56 + 3 x 0.941
-     - 46.3 ns
+     - 17 x 2.56 + 4 x 0.941
+     - 47.3 ns
    * - rst_core_n
-     - clk_cfg must see it to clear the channels and resend the settings (pointer need 17 x 0.941 + 3 x 2.56 =
-       23.7 ns)
+     - clk_cfg must see it to clear the channels and resend the settings (pointer need 17 x 0.941 + 4 x 2.56 =
+       26.2 ns)
      - 3 x 10
      - 30.0 ns
    * - rst_smp_n
      - pointer hold and zero (17 clk_smp), then the clk_core pointer synchronizer
-     - 17 x 2.035 + 3 x 0.941
-     - 37.4 ns
+     - 17 x 2.035 + 4 x 0.941
+     - 38.4 ns
    * - rst_cfg_n
      - each domain must see it to clear its channel half and its applied settings
      - 3 x 2.56
@@ -822,8 +886,8 @@ synchronizer of the far side (3 far periods) before the far notice can end.
 
 Each of fh, core and smp also needs clk_cfg to see its reset (30 ns). Otherwise the settings would not be sent
 again, and the ports of the domain would stay closed. The domain of the pin needs no more, because its reset_sync
-holds the logic in reset for two edges after release. The longest need is 46.3 ns. The 80 ns minimum covers it with
-33.7 ns (13 clk_fh cycles) to spare for register stages that the RTL places between the hold counter and the pointer
+holds the logic in reset for two edges after release. The longest need is 47.3 ns. The 80 ns minimum covers it with
+32.7 ns (12 clk_fh cycles) to spare for register stages that the RTL places between the hold counter and the pointer
 synchronizers, and one value for all pins keeps the reset controller of the chip simple. The same 80 ns drains the
 return pipeline (22 core cycles, 20.7 ns) while a clk_smp notice is up, and no word from before an smp reset is
 written after it.
