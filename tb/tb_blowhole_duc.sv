@@ -103,28 +103,42 @@ module tb_blowhole_duc;
   // Port guards for the reset checks
   int guard_errors [5];
 
+  // A far notice closes a port at the third edge after the pin falls, the fourth with a late first sample.
   // Earliest opening: a far notice ends after two flops, ifft_rx_ready takes one edge more, and
-  // clk_cfg must see a release and raise the settings request on its third edge
-  tb_port_guard #(.NAME("fh_tready")) fh_guard (
-    .clk(clk_fh), .cfg_clk(clk_cfg), .enable(guards_on), .window(3), .open_edges(3), .settle_edges(3),
-    .port_out(fh_tready), .own_rst_n(rst_fh_n), .far_rst_n(rst_core_n && rst_cfg_n), .cfg_rst_n(rst_cfg_n),
-    .errors(guard_errors[0]));
-  tb_port_guard #(.NAME("ifft_tx_valid")) tx_guard (
-    .clk(clk_core), .cfg_clk(clk_cfg), .enable(guards_on), .window(3), .open_edges(3), .settle_edges(3),
-    .port_out(ifft_tx_valid), .own_rst_n(rst_core_n), .far_rst_n(rst_cfg_n), .cfg_rst_n(rst_cfg_n),
-    .errors(guard_errors[1]));
-  tb_port_guard #(.NAME("ifft_rx_ready")) rx_guard (
-    .clk(clk_core), .cfg_clk(clk_cfg), .enable(guards_on), .window(3), .open_edges(flip == 16 ? 40 : 4),
+  // clk_cfg must see a release and raise the settings request on its third edge. far_low gives the pins
+  // in the bit order of the port's far-notice synchronizer.
+  tb_port_guard #(.NAME("fh_tready"), .FAR_SYNC("u_fh_far_reset")) fh_guard (
+    .clk(clk_fh), .cfg_clk(clk_cfg), .enable(guards_on), .window(2), .open_edges(3), .settle_edges(3),
+    .port_out(fh_tready), .own_rst_n(rst_fh_n), .far_rst_n(rst_core_n && rst_cfg_n),
+    .far_low({1'b0, !rst_cfg_n, !rst_core_n}), .cfg_rst_n(rst_cfg_n), .errors(guard_errors[0]));
+  tb_port_guard #(.NAME("ifft_tx_valid"), .FAR_SYNC("u_core_far_reset")) tx_guard (
+    .clk(clk_core), .cfg_clk(clk_cfg), .enable(guards_on), .window(2), .open_edges(3), .settle_edges(3),
+    .port_out(ifft_tx_valid), .own_rst_n(rst_core_n), .far_rst_n(rst_cfg_n), .far_low({!rst_cfg_n, 2'b00}),
+    .cfg_rst_n(rst_cfg_n), .errors(guard_errors[1]));
+  tb_port_guard #(.NAME("ifft_rx_ready"), .FAR_SYNC("u_core_far_reset")) rx_guard (
+    .clk(clk_core), .cfg_clk(clk_cfg), .enable(guards_on), .window(2), .open_edges(flip == 16 ? 40 : 4),
     .settle_edges(3), .port_out(ifft_rx_ready), .own_rst_n(rst_core_n), .far_rst_n(rst_smp_n && rst_cfg_n),
-    .cfg_rst_n(rst_cfg_n), .errors(guard_errors[2]));
-  tb_port_guard #(.NAME("dac_valid")) dac_guard (
-    .clk(clk_smp), .cfg_clk(clk_cfg), .enable(guards_on), .window(3), .open_edges(3),
+    .far_low({!rst_cfg_n, !rst_smp_n, 1'b0}), .cfg_rst_n(rst_cfg_n), .errors(guard_errors[2]));
+  tb_port_guard #(.NAME("dac_valid"), .FAR_SYNC("u_smp_far_reset")) dac_guard (
+    .clk(clk_smp), .cfg_clk(clk_cfg), .enable(guards_on), .window(2), .open_edges(3),
     .settle_edges(flip == 17 ? 30 : 3), .port_out(dac_valid), .own_rst_n(flip == 4 ? 1'b0 : rst_smp_n),
-    .far_rst_n(rst_core_n && rst_cfg_n), .cfg_rst_n(rst_cfg_n), .errors(guard_errors[3]));
+    .far_rst_n(rst_core_n && rst_cfg_n), .far_low({1'b0, !rst_cfg_n, !rst_core_n}), .cfg_rst_n(rst_cfg_n),
+    .errors(guard_errors[3]));
   tb_port_guard #(.NAME("cfg_ack")) cfg_guard (
     .clk(clk_cfg), .cfg_clk(clk_cfg), .enable(guards_on), .window(3), .open_edges(0), .settle_edges(0),
-    .port_out(cfg_ack), .own_rst_n(rst_cfg_n), .far_rst_n(1'b1), .cfg_rst_n(rst_cfg_n),
+    .port_out(cfg_ack), .own_rst_n(rst_cfg_n), .far_rst_n(1'b1), .far_low(3'b000), .cfg_rst_n(rst_cfg_n),
     .errors(guard_errors[4]));
+
+  // Grant a bound one more edge where the synchronizer on its path took the relevant change late. Only the
+  // late-sample model of the synchronizers can take a change late, so without it no bound moves.
+  function automatic bit late_allowed(input string check, input string sync, input int bit_index,
+                                      input real changed_from, input real changed_to);
+`ifdef LATE_SAMPLE_MODEL
+    return duc_late_sample::allow(check, sync, bit_index, changed_from, changed_to);
+`else
+    return 0;
+`endif
+  endfunction
 
   task automatic fail(input string message);
     errors++;
@@ -153,24 +167,37 @@ module tb_blowhole_duc;
     $finish;
   endtask
 
-  // Clocks
+  // Clocks. With the synchronizer models in, each seed gives other phases, so that every crossing meets
+  // changes close to its sampling edges.
+  function automatic int clock_phase(input int clock_index, input int range_ps);
+`ifdef LATE_SAMPLE_MODEL
+    int unsigned run_seed;
+    if (!$value$plusargs("seed=%d", run_seed)) begin
+      run_seed = 1;
+    end
+    return $urandom(run_seed * 4 + clock_index) % (range_ps + 1);
+`else
+    return $urandom_range(range_ps);
+`endif
+  endfunction
+
   initial begin
-    #($urandom_range(900) / 1000.0);
+    #(clock_phase(0, 900) / 1000.0);
     forever #(core_period / 2) clk_core = ~clk_core;
   end
 
   initial begin
-    #($urandom_range(2500) / 1000.0);
+    #(clock_phase(1, 2500) / 1000.0);
     forever #(fh_period / 2) clk_fh = ~clk_fh;
   end
 
   initial begin
-    #($urandom_range(2000) / 1000.0);
+    #(clock_phase(2, 2000) / 1000.0);
     forever #(smp_period / 2) clk_smp = ~clk_smp;
   end
 
   initial begin
-    #($urandom_range(9000) / 1000.0);
+    #(clock_phase(3, 9000) / 1000.0);
     forever #(cfg_period / 2) clk_cfg = ~clk_cfg;
   end
 
@@ -279,6 +306,13 @@ module tb_blowhole_duc;
     end
   endtask
 
+  // Acknowledge edge of the last access, from which a status snapshot's age counts
+  real cfg_ack_time = 0;
+
+  always @(posedge cfg_ack) begin
+    cfg_ack_time = $realtime;
+  end
+
   // Register port protocol monitor
   logic cfg_req_seen = 0;
   logic cfg_ack_seen = 0;
@@ -386,8 +420,11 @@ module tb_blowhole_duc;
   real core_fall_time = 0;
   int fh_beats_before_reset = 0;
   int tx_fh_edges = 0;
+  real fh_fall_time = 0;
   int tx_fh_late_starts = 0;
   real tx_last_time = 0;
+  real tx_entry_start [$];
+  real tx_entry_end [$];
   bit tx_fh_new_seen = 0;
   logic [1:0] tx_last_group = 0;
   logic tx_last_carrier = 0;
@@ -516,7 +553,8 @@ module tb_blowhole_duc;
           fail($sformatf("IFFT entry carrier %0d prb %0d from before rst_fh_n starts after new entries",
                          carrier, ifft_tx_prb));
         end
-        if (tx_fh_edges > 3) begin
+        if (tx_fh_edges > 3 && !(tx_fh_edges == 4 && late_allowed("entry start 4 core edges after rst_fh_n fell",
+                                                                "u_core_far_reset", 0, fh_fall_time, fh_fall_time))) begin
           tx_fh_late_starts++;
           $display("%0t ns: carrier %0d entry prb %0d read before rst_fh_n starts %0d core edges after the pin fell",
                    $realtime, carrier, ifft_tx_prb, tx_fh_edges);
@@ -616,6 +654,7 @@ module tb_blowhole_duc;
 
 
   always @(negedge rst_fh_n) begin
+    fh_fall_time = $realtime;
     tx_fh_edges = 0;
     tx_fh_late_starts = 0;
     tx_fh_new_seen = 0;
@@ -630,6 +669,11 @@ module tb_blowhole_duc;
     end
     if (ifft_tx_valid && ifft_tx_ready) begin
       tx_last_time = $realtime;
+      if (ifft_tx_group == 0) begin
+        tx_entry_start.push_back($realtime);
+      end else if (ifft_tx_group == 2) begin
+        tx_entry_end.push_back($realtime);
+      end
     end
 
     // Valid and its data must hold until taken, through a fronthaul reset too
@@ -1362,6 +1406,19 @@ module tb_blowhole_duc;
     #(20 + $urandom_range(40));
   endtask
 
+  // Give a stream start one more clk_smp edge where the read side took the write pointer's change late for the
+  // word that met the threshold. That word is written 22 core cycles after its acceptance (the specification,
+  // Latency), and the pointer changes in one bit then.
+  function automatic real start_allowance(input real accepted, input string check);
+    real written;
+    written = accepted + 22.0 * core_period;
+    if (late_allowed(check, "u_output_fifo.u_write_pointer_sync", -1, written - core_period / 2.0,
+                     written + core_period / 2.0)) begin
+      return smp_period;
+    end
+    return 0.0;
+  endfunction
+
   task automatic test_underflow_latency();
     logic [31:0] value;
     logic [15:0] base;
@@ -1387,14 +1444,18 @@ module tb_blowhole_duc;
     for (int trial = 0; trial < trials; trial++) begin
       real accepted;
       real seen;
+      real late;
       dac_ready_percent = trial % 3 == 2 ? 60 : 100;
       offer_burst(1 + $urandom_range(3), accepted);
-      wait (dac_rise_time > accepted || $realtime - accepted > bound + 50.0);
+      wait (dac_rise_time > accepted || $realtime - accepted > bound + smp_period + 50.0);
       seen = dac_rise_time - accepted + (flip == 15 && trial % 2 == 1 ? core_period : 0.0);
-      if (dac_rise_time <= accepted || seen > bound) begin
-        fail($sformatf("DAC stream not started %.3f ns after the acceptance, bound %.3f ns", seen, bound));
+      late = start_allowance(accepted, $sformatf("stream start of burst %0d", trial));
+      if (dac_rise_time <= accepted || seen > bound + late) begin
+        fail($sformatf("DAC stream not started %.3f ns after the acceptance, bound %.3f ns", seen, bound + late));
       end
-      delay.push_back(seen);
+
+      // Count a start behind a late pointer sample one edge earlier, so that it shows the latency alone
+      delay.push_back(seen - late);
       dac_ready_percent = 100;
       wait_stream_idle();
     end
@@ -1431,8 +1492,9 @@ module tb_blowhole_duc;
         fail($sformatf("DAC stream started with %0d words, threshold %0d", threshold - 1, threshold));
       end
       offer_burst(1, last);
-      wait (dac_rise_time > last || $realtime - last > bound + 50.0);
-      if (dac_rise_time <= last || dac_rise_time - last > bound) begin
+      wait (dac_rise_time > last || $realtime - last > bound + smp_period + 50.0);
+      if (dac_rise_time <= last || dac_rise_time - last > bound
+          && dac_rise_time - last > bound + start_allowance(last, $sformatf("stream start at threshold %0d", threshold))) begin
         fail($sformatf("DAC stream not started at threshold %0d", threshold));
       end
       wait_stream_idle();
@@ -1481,6 +1543,40 @@ module tb_blowhole_duc;
     test_underflow_latency();
   endtask
 
+  // A status read returns a count held no more than 120 ns before its acknowledge edge (interface
+  // specification, Status). That figure already allows a late first sample at each crossing into clk_cfg,
+  // so it takes no further allowance.
+  localparam real SNAPSHOT_AGE = 120.0;
+
+  // Entries certainly written, or certainly counted in ENTRY_SENT, by a time: their first or last IFFT
+  // transfer had completed
+  function automatic int entries_before(ref real times [$], input int first, input real limit);
+    int count;
+    count = 0;
+    while (first + count < times.size() && times[first + count] <= limit) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Read a counter whose last change is known, with the acknowledge no sooner than the snapshot age after it
+  task automatic expect_settled(input logic [7:0] addr, input logic [15:0] expected, input real settled,
+                                input string name);
+    logic [31:0] seen;
+    if ($realtime < settled + SNAPSHOT_AGE - cfg_period) begin
+      #(settled + SNAPSHOT_AGE - cfg_period - $realtime);
+    end
+    cfg_read_register(addr, seen);
+    if (seen !== {16'h0, expected}
+        && cfg_ack_time - settled < SNAPSHOT_AGE) begin
+      cfg_read_register(addr, seen);
+    end
+    if (seen !== {16'h0, expected}) begin
+      fail($sformatf("%s read %0d at %.1f ns after its last change, expected %0d", name, seen,
+                     cfg_ack_time - settled, expected));
+    end
+  endtask
+
   // Registers: reset values, masks, read-only, unmapped, protocol, counters in flight
   task automatic test_registers();
     logic [31:0] reset_value [0:10];
@@ -1489,6 +1585,8 @@ module tb_blowhole_duc;
     logic [31:0] last_written;
     logic [31:0] last_entry_sent;
     logic [31:0] unmapped [$];
+    int first_start;
+    int first_end;
     reset_value = '{32'h0D0C_0001, 0, 273, 32'h0001_0000, 32'h0000_FFFF, 0, 0, 0, 0, 0, 32};
     mask = '{0, 32'h3, 32'h1FF, 32'hFFFF_FFFF, 32'hFFFF, 32'hF0F, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
              32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFF};
@@ -1549,6 +1647,9 @@ module tb_blowhole_duc;
     tx_ready_percent = 100;
     run_fh_set();
     wait_tx_done(20000);
+    expect_settled(PRB_WRITTEN, counter_base[0] + counter_mem[1][15:0], tx_entry_start[$], "PRB_WRITTEN");
+
+    // The dropped PRBs behind the last entry settle at an ingress latency that no pin shows
     #300;
     check_counters(0);
 
@@ -1560,6 +1661,8 @@ module tb_blowhole_duc;
 
     $display("%0t ns: counters read while counting", $realtime);
     snapshot_counters();
+    first_start = tx_entry_start.size();
+    first_end = tx_entry_end.size();
     load_fh_set("traffic", 1);
     program_fh();
     start_rx_set("mix");
@@ -1574,12 +1677,9 @@ module tb_blowhole_duc;
       int low_sent;
       int high_written;
       int high_sent;
-      real start;
-      start = $realtime;
-      low_written = entries_written_before(start - 300.0);
-      low_sent = tx_seen / 3 - 100;
       cfg_read_register(PRB_WRITTEN, value);
       value = 32'(16'(value - counter_base[0]));
+      low_written = entries_before(tx_entry_start, first_start, cfg_ack_time - SNAPSHOT_AGE);
       high_written = entries_written_before($realtime);
       if (value < last_written || value < low_written || value > high_written) begin
         fail($sformatf("PRB_WRITTEN read %0d, previous %0d, expected %0d to %0d", value,
@@ -1588,17 +1688,19 @@ module tb_blowhole_duc;
       last_written = value;
       cfg_read_register(ENTRY_SENT, value);
       value = 32'(16'(value - entry_sent_base));
+      low_sent = entries_before(tx_entry_end, first_end, cfg_ack_time - SNAPSHOT_AGE);
       high_sent = (tx_seen + 2) / 3;
       if (value < last_entry_sent || value > high_sent || int'(value) < low_sent) begin
-        fail($sformatf("ENTRY_SENT read %0d, previous %0d, at most %0d", value, last_entry_sent,
-                       high_sent));
+        fail($sformatf("ENTRY_SENT read %0d, previous %0d, expected %0d to %0d", value, last_entry_sent,
+                       low_sent, high_sent));
       end
       last_entry_sent = value;
       #($urandom_range(300));
     end
     wait_tx_done(40000);
     wait_rx_words(40000);
-    #300;
+    expect_settled(PRB_WRITTEN, counter_base[0] + counter_mem[1][15:0], tx_entry_start[$], "PRB_WRITTEN");
+    expect_settled(ENTRY_SENT, entry_sent_base + 16'(tx_total / 3), tx_entry_end[$], "ENTRY_SENT");
     check_counters(0);
     check_entry_sent();
     if (cfg_acks != cfg_requests) begin
@@ -2418,13 +2520,22 @@ module tb_blowhole_duc;
                                    input string names [$], input logic [31:0] expected [$],
                                    input logic [31:0] mask [$]);
     int reads [$];
+    real fall_time;
     foreach (address[i]) begin
       reads.push_back(0);
     end
+    fall_time = $realtime;
     fork
       pulse_reset(which, 200.0);
       begin
+        // Start one edge later where clk_cfg took the reset notice late
         repeat (4) @(posedge clk_cfg);
+        for (int notice = 0; notice < 3; notice++) begin
+          if (which[notice] && late_allowed($sformatf("status read from the fourth clk_cfg edge after %s fell", pin),
+                                            "u_cfg_far_reset", notice, fall_time, fall_time)) begin
+            @(posedge clk_cfg);
+          end
+        end
         while (pin_low(which)) begin
           foreach (address[i]) begin
             logic [31:0] value;
@@ -2623,7 +2734,7 @@ module tb_blowhole_duc;
     fh_enable = 0;
   endtask
 
-  // Carrier 0 enabled by the first settings after power-up, with both streams running from the start
+  // Carrier 0 enabled by the first write after power-up, with both streams running from the start
   task automatic test_power_up();
     guards_on = 0;
     load_fh_set("traffic");
@@ -2660,6 +2771,10 @@ module tb_blowhole_duc;
     rst_core_n = 1;
     rst_smp_n = 1;
     rst_cfg_n = 1;
+
+    // Write the enable once the core has its defaults. A write at the release may go with the first
+    // transfer, which then opens the return port with the carrier already on.
+    wait_settings(3'b010);
     cfg_write_register(CONTROL, 1);
     apply_cfg(fh_cfg_mem);
     wait_settings(3'b111);

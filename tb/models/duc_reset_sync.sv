@@ -8,6 +8,7 @@ module duc_reset_sync (
   output logic rst_n_out
 );
 
+  string path;
   realtime window;
   int unsigned state;
   int unsigned in_window = 0;
@@ -18,8 +19,9 @@ module duc_reset_sync (
   logic [1:0] sync_release;
 
   initial begin
-    window = duc_late_sample::window($sformatf("%m"));
-    state = duc_late_sample::first_state($sformatf("%m"));
+    path = $sformatf("%m");
+    window = duc_late_sample::window(path);
+    state = duc_late_sample::first_state(path);
   end
 
   always @(posedge rst_n_in) begin
@@ -40,6 +42,7 @@ module duc_reset_sync (
           first = 1'b0;
           late++;
           late_at = $realtime;
+          duc_late_sample::record(path, 0, released_at, $realtime);
         end
       end
       sync_release <= {sync_release[0], first};

@@ -10,6 +10,7 @@ module duc_sync #(
   output logic [WIDTH-1:0] q
 );
 
+  string path;
   realtime window;
   int unsigned state;
   int unsigned in_window = 0;
@@ -24,8 +25,9 @@ module duc_sync #(
   logic [STAGES-1:0][WIDTH-1:0] sync_stage;
 
   initial begin
-    window = duc_late_sample::window($sformatf("%m"));
-    state = duc_late_sample::first_state($sformatf("%m"));
+    path = $sformatf("%m");
+    window = duc_late_sample::window(path);
+    state = duc_late_sample::first_state(path);
     for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
       changed_at[bit_index] = -1.0e9;
       late_at[bit_index] = -1.0e9;
@@ -58,6 +60,7 @@ module duc_sync #(
           first[bit_index] = d_before[bit_index];
           late++;
           late_at[bit_index] = $realtime;
+          duc_late_sample::record(path, bit_index, changed_at[bit_index], $realtime);
         end
       end
     end
