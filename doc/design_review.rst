@@ -83,7 +83,8 @@ Findings
        store and the settings-applied flag. The specification, Port closing and opening, states the delay from
        each reset pin to each port closing and opening.
      - The port guards, which flag a port that is high at an edge while the reset of its domain is asserted, still
-       high 10 ps after that pin falls, high at the fourth or a later edge of its clock after a far pin falls, or
+       high 10 ps after that pin falls, high at the third or a later edge of its clock after a far pin falls (the
+       fourth with a late notice sample, see M4), or
        open before its far notice and first settings transfer can have ended. test=reset_alone, test=reset_sweep,
        test=reset_together and test=reset_transfer exercise them.
      - covered
@@ -159,8 +160,8 @@ specification and in the RTL.
      - The far side took the other side's reset pin through a reset synchronizer that asserts asynchronously. A
        reset of clk_fh could then drop ``ifft_tx_valid`` 100 ps before a clk_core edge, so the IFFT engine could
        sample a runt pulse or go metastable, and the logic of the far side was cut off at an arbitrary phase.
-     - The notice now goes through a two-flop synchronizer on assertion too, and the port closes from a flop within
-       3 edges of its clock. So that the far side still stops before it can see a zeroed pointer, the reset side
+     - The notice now goes through a two-flop synchronizer on assertion too, and the port closes from a flop at the
+       third edge of its clock, or the fourth if the notice's first sample is metastable. So that the far side still stops before it can see a zeroed pointer, the reset side
        holds its pointers for 16 cycles of its clock.
      - test=reset_sweep, test=reset_together
      - covered
@@ -332,4 +333,73 @@ the same function in the released outline and pin plan, recorded as "Release 1.2
        every register, their flops on their domains' trees (specification, Decoupling capacitance and Spare
        cells). The hand-off lists every spare.
      - the release 1.2 layout run, and the spare list of its hand-off
+     - covered
+
+Findings in release 1.2
+=======================
+
+A reading of the release 1.2 RTL against the interface specification and the specification found no fault. It
+showed that every crossing of every simulation took exactly two edges, and the runs that release 1.3 added for that
+finding showed the others. All are closed by release 1.3, which keeps the layout of release 1.2. "Late-sample
+runs" is the run record "Late synchronizer samples", and "release 1.3 run" the sign-off run of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - Every synchronizer of every simulation took a changed bit at exactly the second edge. A read issued at the
+       third clk_core edge after rst_fh_n falls reaches the macro at the fourth when the notice's first sample
+       resolves late, against "within 3 clk_core edges" in the specification, and no run showed it.
+     - medium
+     - Simulation models of ``duc_sync`` and ``duc_reset_sync`` take a bit that changed within 800 ps of a sampling
+       edge at that edge or the next (specification, Crossing verification). Every bound that this moves is
+       stated in both forms, and the bench allows the extra edge only where a model took a late sample.
+     - ``make late-samples`` (every test over 16 seeds and a random start) in the late-sample runs and the release
+       1.3 run; ``make late-samples-self-test``
+     - covered
+   * - M2
+     - With the models, test=carrier failed on every seed: the DAC stream started one clk_smp edge later after a
+       late sample of the write pointer, and the start spread over 24 bursts reached 2.778 ns against one period.
+     - low
+     - The latency bound reads 26 core and 6 clk_smp cycles, or 7 with a late pointer sample, and the bench
+       counts a start behind a late sample one edge earlier in the spread.
+     - test=carrier in ``make late-samples``
+     - covered
+   * - M3
+     - After rst_fh_n, four entries already read, not three, can start on ``ifft_tx_`` when the notice's first
+       sample is late. The interface specification and the integration notes promised three.
+     - low
+     - Both documents say three, or four with a metastable first sample, and at most three after the third
+       clk_core edge. The bench allows the fourth edge only with a late notice sample.
+     - test=reset_sweep and test=reset_alone in ``make late-samples``
+     - covered
+   * - M4
+     - The port guards allowed a port to stay high at the third edge after a far pin fell, one edge more than the
+       RTL takes with two-edge synchronizers, so a notice with one flop too many passed them.
+     - low
+     - The guards fail a port that is high at the third edge unless the notice was taken late.
+     - every reset run, with and without the models
+     - covered
+   * - M5
+     - The own-reset guard failed a port at a clock edge at the very instant of its pin's fall
+       (test=reset_together seeds 31 and 34, test=reset_transfer seeds 13 and 47, also without the models), which
+       the specification does not forbid.
+     - low
+     - The guard judges an edge only where the pin fell before it. The check 10 ps after the fall stays.
+     - test=reset_together and test=reset_transfer over 64 seeds
+     - covered
+   * - M6
+     - test=power_up assumed that a CONTROL write at the release of all resets goes with the second settings
+       transfer. With a late clk_cfg notice it went with the first, as the interface specification allows, and the
+       run saw no return traffic ahead of the enable (seeds 10 and 36 with the models).
+     - low
+     - The write waits until the defaults have landed.
+     - test=power_up and test=carrier over 64 seeds
      - covered

@@ -359,6 +359,35 @@ floorplan or routing.
 Note that the spare flops are sinks of the clock trees (42 on clk_core, 21 on clk_fh, 6 on clk_cfg and 2 on
 clk_smp), so the clock report counts 71 more clock pins than release 1.1.
 
+Changes in release 1.3
+======================
+
+Release 1.3 keeps the layout and the function of release 1.2. Only the simulations, the testbench and the
+documents change, and every hand-off view is identical to release 1.2's below its header, which ``make handoff``
+checks. Your top therefore needs no change of floorplan, routing or timing.
+
+The simulations now let every synchronizer take a changed bit one edge late, as a metastable first sample can in
+silicon (the specification, Crossing verification). The bounds that this moves are stated in both forms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bound
+     - Release 1.3
+   * - A data port on the reset of the domain behind it or of clk_cfg
+     - takes no transfer from the third edge of its clock after the pin falls, or from the fourth if the first
+       sample is metastable
+   * - First register request after rst_cfg_n rises
+     - taken at the third clk_cfg edge, or the fourth
+   * - Entries that still reach the IFFT engine after rst_fh_n falls
+     - three, or four if the first sample of the notice is metastable
+   * - DAC stream start after an acceptance at the return port
+     - within 26 core and 6 clk_smp cycles, or 7 clk_smp cycles with a late pointer sample
+
+The 80 ns minimum reset length, the opening of the ports within 100 ns and the 120 ns age of a status read are
+unchanged, because each already covers the late case.
+
 Spare cells
 ===========
 
