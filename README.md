@@ -10,13 +10,13 @@ CORDIC rotator on its own NCO, and the two carriers are summed into an output
 FIFO. It is one flat ASAP7 block, `blowhole_duc`, with four asynchronous clock
 domains (clk_core 1062.5 MHz, clk_fh 390.625 MHz, clk_smp 491.52 MHz, clk_cfg
 100 MHz), a scan-shift mode on scan_clk with eight chains, and ten two-clock
-SRAM macros. The current release is 1.2, a new layout of the release 1.1
-function with decap and spare cells for metal-only fixes, in the outline and
-pin plan of release 1.1.
+SRAM macros. The current release is 1.3. It keeps the layout of release 1.2,
+which has decap and spare cells for metal-only fixes, and simulates every
+clock-domain crossing with synchronizers that can take a bit one edge late.
 
 ![Routed layout](doc/images/blowhole_duc_final.png)
 
-The picture is the routed block of release 1.2: the eight entry-buffer macros
+The picture is the routed block of releases 1.2 and 1.3: the eight entry-buffer macros
 stand in the south-west corner, the two output-FIFO macros at the east edge,
 and the north band holds the port registers under the 360 north pins.
 [A second picture](doc/images/blowhole_duc_final_spares.png) marks the 71
@@ -53,6 +53,42 @@ holds). That record compares every figure with release 1.1's.
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, 1.2 layout, 7c4b000 |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, 1.2 layout, 7c4b000 |
 | Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | 1.2 layout, 7c4b000 |
+
+## Release 1.3
+
+Release 1.3 closes the finding that every simulation took each synchronizer
+in exactly two edges (design review, M1 to M6). It changes no RTL and keeps
+the layout of release 1.2:
+
+- Simulation models of `duc_sync` and `duc_reset_sync` in `tb/models/` take
+  a bit that changed within 800 ps of a sampling edge at that edge or the
+  next, at random from the seed, as a metastable first sample can in silicon.
+  They replace the RTL's wrappers through the file list of the project's own
+  runs. `rtl/` and the sign-off bench's runs are unchanged.
+- `make late-samples` runs every bench test and a random start state with
+  the models over seeds 1 to 16 (seeds 1 and 2 in CI), and fails on any bench
+  failure or a run without a late sample. `make late-samples-self-test` shows
+  that it catches pointers that cross in binary, which the plain runs pass.
+- The documents state every bound that a late sample moves in both forms, as
+  "the third edge, or the fourth if the first sample is metastable", and the
+  specification's new section Crossing verification describes the models and
+  what they cannot show. The margins hold with the extra edge. After an fh
+  reset, four entries already read can reach the IFFT engine, not three.
+- The bench allows the extra edge only where a model took a late sample, its
+  port guards now fail a port still open at the third edge after a far reset,
+  test=registers reads the counters against the 120 ns snapshot age of the
+  interface specification, and two bench faults that the runs showed are
+  mended (run record "Late synchronizer samples").
+- `make base` rebuilds release 1.2's layout alone, and `make handoff`
+  compares every view with release 1.2's.
+
+Sign-off's frozen check cannot judge a layout that is unchanged: with release
+1.2 rebuilt from its commit as its start, it stops with "frozen.start is the
+final layout itself", because the two DEF files are identical. It stands in
+`signoff/pending` as a fault of the command, so the release bars, under
+which nothing may stand open, cannot be met. `make layout-unchanged`, an own
+check, stands in for it and passes only where the final DEF equals release
+1.2's byte for byte.
 
 ## Release 1.2
 
@@ -152,6 +188,7 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 | `make netlist-difference` | the register inputs whose function differs between release 1.2's synthesis and this one, with the signals that they share |
 | `make signoff` | the layout (ECO stage included), release 1.2's layout rebuilt, the whole sign-off run, then the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` records the figures |
 | `make signoff-scripts` | the own checks alone on the existing layout |
+| `make late-samples` | every bench test and a random start with synchronizers that can take a bit one edge late, seeds 1 to 16; `make late-samples-self-test` plants binary pointers |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built (checked against the plan), the spare list, a clock report and a manifest into `build/handoff`, with every view compared with release 1.2's |
 | `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths and the worst hold path of each class, for run records |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
@@ -199,9 +236,14 @@ views with the pin plan as built, the reset bounds and the clock figures;
 release 1.1 with the three fixes, the functional ECO on the released layout and
 a run that enables carrier 0 with traffic right after power-up; release 1.2
 with the fixes folded into `rtl/`, a new layout with spare clusters and decap,
-the spare list in the hand-off, and global-route overflow at 0.
+the spare list in the hand-off, and global-route overflow at 0; release 1.3
+with every crossing simulated with late synchronizer samples, the bounds that
+they move restated, and every hand-off view equal to release 1.2's.
 
-Open: nothing stands in `signoff/pending`. Weaknesses that pass but deserve
+Open: `signoff/pending` lists sign-off's frozen check, which stops on a start
+that equals the final layout (a fault of the command, with `make
+layout-unchanged` standing in), so release 1.3 is not signed off under the
+release bars. Weaknesses that pass but deserve
 attention: power, IR drop and the macro paths rest on the macros' typical-only
 views and are estimates; the IR drop assumes the top's M8 straps every 21.6 um;
 ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only, and the
@@ -215,6 +257,12 @@ eAxC map is at its defaults. From release 1.2: ASAP7's decap has no capacitance
 figure, so its effect on dynamic drop is not judged; the decap's reserve for
 later cells is sized from one run; no metal-only fix has yet been routed with
 the spares, and their 25 um reach rests on the flow's wire RC; the bench's
-bound after a core reset (8 beats) is tested only by the full-buffer cases;
-test=registers takes the entries whose last beat came 300 ns before a read of
-PRB_WRITTEN as written, a margin that no document states.
+bound after a core reset (8 beats) is tested only by the full-buffer cases.
+From release 1.3: the late-sample models cannot show a sample that stays
+metastable for more than a cycle, and no MTBF is given, since the ASAP7 flops
+have no metastability data; the settings channels' acknowledge synchronizers
+almost never see a change within 800 ps of a clk_cfg edge (2 late samples in
+208 runs), because each domain answers within 7.7 ns of the clk_cfg edge that
+raised the request; the late case of the 120 ns snapshot age was not reached
+(88.1 ns at most by a probe); the late-sample runs use the four-state
+simulator only, and the sign-off bench keeps the two-edge wrappers.
