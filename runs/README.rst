@@ -125,3 +125,12 @@ clock tree and routing.
      - 0 (as the layout run, same layout)
      - 0 router, 0 deck
      - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2
+   * - `Late synchronizer samples <2026-12-26-late-samples.rst>`_
+     - 19ace12
+     - bench runs with the late-sample models (208 of 208 pass), the self-test; no layout
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - not judged
