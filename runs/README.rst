@@ -134,3 +134,12 @@ clock tree and routing.
      - not run
      - not run
      - not judged
+   * - `Release 1.3 <2026-12-26-release-1.3.rst>`_
+     - 61acf70
+     - release 1.2 rebuilt, synthesis to GDS, sign-off with the release bars (SIGNOFF FAIL: frozen, a fault of the command; 29 passed, record 16 of 16 equal; own checks 12 of 12), hand-off equal to release 1.2's
+     - +38.1 (func SS, clk_core)
+     - 0
+     - +13.0 ps (func and shift FF), hold buffers 2.21%
+     - 0 (release 1.2's layout, byte for byte)
+     - 0 router, 0 deck
+     - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2
