@@ -29,7 +29,7 @@ of release 1.1.
   ``rtl/`` and ``tb/``. The folded sources are byte-identical to the patched
   copies of the release 1.1 run, and synthesis gave a netlist byte-identical
   to that run's. ``make equivalence-base`` proved release 1.1's synthesized
-  netlist equivalent to the folded RTL ("eqcheck: equivalent", 32 s), and
+  netlist equivalent to the folded RTL in 32 s, and
   ``make netlist-difference`` found none of 24,342 endpoints changed.
 - The bench's check after a core reset no longer assumes an ingress latency.
   It takes a PRB as written once 8 more beats were taken before the fall,
