@@ -169,10 +169,10 @@ late-samples-self-test:
 		|| { echo "late-samples-self-test: FAIL, the binary pointers failed without the late samples"; exit 1; }
 	@echo "late-samples-self-test: PASS, the plain runs miss the binary pointers and the late samples catch them"
 
-# Sign-off's frozen check stops when its start equals the final layout, which
-# is the case while the release keeps the released layout (signoff/pending).
-# This stands in for it: the final DEF must equal the rebuilt release's byte
-# for byte, which holds the netlist, placement, every layer and the pins.
+# Check that the release keeps the layout of the rebuilt release: the final DEF
+# must equal it byte for byte, which holds the netlist, placement, every layer
+# and the pins. Sign-off's frozen check compares a fix or an ECO with its start
+# and has no table while the layout is unchanged.
 layout-unchanged:
 	@for def in $(FINAL).def $(BASE_FINAL); do \
 		test -s $$def || { echo "layout-unchanged: FAIL (could not run: no $$def)"; exit 1; }; done

@@ -403,3 +403,29 @@ runs" is the run record "Late synchronizer samples", and "release 1.3 run" the s
      - The write waits until the defaults have landed.
      - test=power_up and test=carrier over 64 seeds
      - covered
+
+Findings in release 1.3
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The first release run of release 1.3 (commit 61acf70) failed at sign-off's frozen check with
+       "frozen.start is the final layout itself". Its table named release 1.2's layout, rebuilt from its commit,
+       as the start, and that equals the final DEF byte for byte. The check compares a fix or an ECO with its
+       start, and release 1.3 makes neither, so the table was a fault of the configuration. The pending row that
+       blamed the command was untrue.
+     - medium
+     - No frozen table while a release keeps the layout, so the check is not applicable. ``make
+       layout-unchanged`` shows the final DEF equal to release 1.2's byte for byte, and ``make handoff`` compares
+       every view. The pending row is removed.
+     - the release 1.3 sign-off run
+     - covered

@@ -85,3 +85,14 @@ The frozen check did not run, for the reason above. The items of the layout
 run's record of release 1.2 apply, and those of the run record "Late
 synchronizer samples". The hand-off views were not read back by a top-level
 run.
+
+Correction of 2026-12-26
+------------------------
+
+The conclusion above is wrong: the configuration was at fault, not the
+command. The frozen check compares a fix or an ECO with its start
+(``signoff help logic``, section "frozen"), and release 1.3 makes neither, so
+its configuration should have had no frozen table. A start that equals the
+final layout is outside the check's stated scope, and the 'tool:' reason in
+``signoff/pending`` was untrue. The table and the row are removed (design
+review, G1), so the check is not applicable and nothing stands open.

@@ -136,7 +136,7 @@ clock tree and routing.
      - not judged
    * - `Release 1.3 <2026-12-26-release-1.3.rst>`_
      - 61acf70
-     - release 1.2 rebuilt, synthesis to GDS, sign-off with the release bars (SIGNOFF FAIL: frozen, a fault of the command; 29 passed, record 16 of 16 equal; own checks 12 of 12), hand-off equal to release 1.2's
+     - release 1.2 rebuilt, synthesis to GDS, sign-off with the release bars (SIGNOFF FAIL: frozen, set up by the configuration for a release without a fix or ECO; 29 passed, record 16 of 16 equal; own checks 12 of 12), hand-off equal to release 1.2's
      - +38.1 (func SS, clk_core)
      - 0
      - +13.0 ps (func and shift FF), hold buffers 2.21%

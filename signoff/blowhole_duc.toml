@@ -9,10 +9,9 @@ synth = "build/synth/blowhole_duc.v"
 def = "build/flow/blowhole_duc_final.def"
 gds = "build/flow/blowhole_duc_final.gds"
 
-# Release 1.3 keeps the layout of release 1.2, rebuilt from its commit
-[frozen]
-start = "build/base/build/flow/blowhole_duc_final.def"
-keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+# No frozen table: release 1.3 makes no fix or ECO and keeps the layout of
+# release 1.2, which make layout-unchanged shows byte for byte. The next release
+# that changes the layout compares it here with its start.
 
 [[mode]]
 name = "func"

@@ -31,10 +31,11 @@ signoff RECORD=1` on a fresh clone of commit 7c4b000 with an empty build folder
 gave SIGNOFF PASS (29 checks passed, 5 not applicable) and all ten own checks
 passed (run "Release 1.2 layout" in `runs/`, whose figures `runs/signoff.csv`
 holds). That record compares every figure with release 1.1's. **Release 1.3
-keeps that layout and is not signed off under the release bars:** on commit
-61acf70 every check but sign-off's frozen check passed, all 16 recorded
-figures were equal, and all twelve own checks passed (run "Release 1.3"). The
-frozen check stands open for a fault of the command (see Release 1.3).
+keeps that layout and is not yet signed off under the release bars:** its
+first release run, on commit 61acf70, failed only at sign-off's frozen check,
+which the configuration had set up for a release that makes no fix or ECO
+(see Release 1.3). All 16 recorded figures were equal there, and all twelve
+own checks passed (run "Release 1.3").
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
@@ -86,22 +87,23 @@ the layout of release 1.2:
 - `make base` rebuilds release 1.2's layout alone, and `make handoff`
   compares every view with release 1.2's.
 
-Sign-off's frozen check cannot judge a layout that is unchanged: with release
-1.2 rebuilt from its commit as its start, it stops with "frozen.start is the
-final layout itself", because the two DEF files are identical. It stands in
-`signoff/pending` as a fault of the command, so the release bars, under
-which nothing may stand open, cannot be met. `make layout-unchanged`, an own
-check, stands in for it and passes only where the final DEF equals release
-1.2's byte for byte.
+Sign-off's frozen check compares a fix or an ECO with its start, and release
+1.3 makes neither. Its first configuration nevertheless gave the check a
+table with release 1.2 rebuilt from its commit as the start, which equals the
+final DEF byte for byte, so the check stopped with "frozen.start is the final
+layout itself". That was a fault of the configuration, not of the command,
+and the table is gone, so the check is not applicable (design review, G1).
+`make layout-unchanged`, an own check, shows that the final DEF equals
+release 1.2's byte for byte, and `make handoff` compares every view.
 
-Release 1.3 is commit 61acf70. `make signoff RELEASE=1` on a fresh clone of it
-with an empty build folder gave SIGNOFF FAIL under the release bars, with 29
-checks passed, 4 not applicable and only the frozen check failed, as above.
-The record check found all 16 figures equal to release 1.2's, all twelve own
-checks passed (`make late-samples`: 208 of 208 runs), and the whole run took
-2,284 s. `make handoff` on the same build found all fifteen views identical to
-release 1.2's below their headers, the GDS record by record without its time
-stamps (run record "Release 1.3" in `runs/`). The figures in the table above
+The first release run, `make signoff RELEASE=1` on a fresh clone of commit
+61acf70 with an empty build folder, gave SIGNOFF FAIL under the release bars,
+with 29 checks passed, 4 not applicable and only the frozen check failed, as
+above. The record check found all 16 figures equal to release 1.2's, all
+twelve own checks passed (`make late-samples`: 208 of 208 runs), and the
+whole run took 2,284 s. `make handoff` on the same build found all fifteen
+views identical to release 1.2's below their headers, the GDS record by record
+without its time stamps (run record "Release 1.3" in `runs/`). The figures in the table above
 hold for both releases.
 
 ## Release 1.2
@@ -197,7 +199,7 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 |---|---|
 | `make ci` | the test command: bench with coverage, mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
 | `make layout` | synthesis, floorplan, placement with scan and spares, clock trees and decap, routing, the timing ECO stage, finishing, GDS and the two pictures into `build/flow` |
-| `make base` | release 1.2's layout rebuilt from its commit in a worktree in `build/base`, which sign-off's frozen check and the hand-off compare with; `make base-handoff` writes its hand-off views |
+| `make base` | release 1.2's layout rebuilt from its commit in a worktree in `build/base`, which `make layout-unchanged` and the hand-off compare with; `make base-handoff` writes its hand-off views |
 | `make equivalence-base` | release 1.2's synthesized netlist proved against `rtl/` |
 | `make netlist-difference` | the register inputs whose function differs between release 1.2's synthesis and this one, with the signals that they share |
 | `make signoff` | the layout (ECO stage included), release 1.2's layout rebuilt, the whole sign-off run, then the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` records the figures |
@@ -254,10 +256,8 @@ the spare list in the hand-off, and global-route overflow at 0; release 1.3
 with every crossing simulated with late synchronizer samples, the bounds that
 they move restated, and every hand-off view equal to release 1.2's.
 
-Open: `signoff/pending` lists sign-off's frozen check, which stops on a start
-that equals the final layout (a fault of the command, with `make
-layout-unchanged` standing in), so release 1.3 is not signed off under the
-release bars. Weaknesses that pass but deserve
+Open: release 1.3 awaits its release run without the frozen table, and
+`signoff/pending` lists nothing. Weaknesses that pass but deserve
 attention: power, IR drop and the macro paths rest on the macros' typical-only
 views and are estimates; the IR drop assumes the top's M8 straps every 21.6 um;
 ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only, and the
