@@ -363,8 +363,9 @@ Changes in release 1.3
 ======================
 
 Release 1.3 keeps the layout and the function of release 1.2. Only the simulations, the testbench and the
-documents change, and every hand-off view is identical to release 1.2's below its header, which ``make handoff``
-checks. Your top therefore needs no change of floorplan, routing or timing.
+documents change. The hand-off views of release 1.3 are release 1.2's: in the release 1.3 sign-off run, ``make
+handoff`` found all fifteen identical below their headers, the GDS record by record without its time stamps. Your
+top therefore needs no change of floorplan, routing or timing, and you can keep release 1.2's views.
 
 The simulations now let every synchronizer take a changed bit one edge late, as a metastable first sample can in
 silicon (the specification, Crossing verification). The bounds that this moves are stated in both forms:

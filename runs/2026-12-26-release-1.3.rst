@@ -96,3 +96,7 @@ its configuration should have had no frozen table. A start that equals the
 final layout is outside the check's stated scope, and the 'tool:' reason in
 ``signoff/pending`` was untrue. The table and the row are removed (design
 review, G1), so the check is not applicable and nothing stands open.
+
+The run that replaces this one is "Release 1.3 sign-off" on commit d84414c,
+which gave SIGNOFF PASS under the release bars with the frozen check not
+applicable.
