@@ -605,6 +605,76 @@ from the edge of any write to a register of domain D until a transfer that carri
 while D, or the register file, is in reset or waiting for its first transfer after reset. When you read it as 1, the
 values that you read back are the ones that D uses.
 
+A write is performed at the clk_cfg edge W at which ``cfg_ack`` rises. The register file sends each domain one
+transfer at a time, and a transfer carries the values of the domain's registers written before the edge at which it
+starts. A write performed at that edge itself goes with the next transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - At W
+     - The transfer that carries the write starts at
+   * - No transfer of the domain is in flight
+     - W + 1
+   * - A transfer that started at clk_cfg edge S is in flight
+     - S + 6, or S + 7 or S + 8 if first samples of the acknowledge in clk_cfg are metastable
+
+A transfer is in flight from its start S until the edge at which the next one can start. The domain applies the
+transfer at the third edge of its own clock after S, or the fourth if the first sample of the request is
+metastable. For the core domain this edge is called E below. At the nominal clocks, with 10.625 clk_core cycles in
+a clk_cfg cycle, E falls at these clk_core edges, counted after W:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - At W
+     - E, first samples on time
+     - E, first samples metastable
+   * - No core transfer in flight
+     - 13th or 14th
+     - 13th to 15th
+   * - A core transfer in flight
+     - 13th to 67th
+     - 13th to 89th
+
+Writes to one domain apply at one edge only if one transfer carries them. The port performs at most one access in
+two clk_cfg cycles, so a burst of writes at that rate to an idle domain splits as follows. The first write, at W,
+starts a transfer at W + 1 that carries it alone. The writes at W + 2, W + 4 and W + 6 are carried together by the
+second transfer, which starts at W + 7 (W + 8 or W + 9 with metastable first samples). A write at W + 8 goes with
+the third transfer, or with the second if that started at W + 9. To have up to three registers of a domain applied
+together, write any register of the domain first, for example CONTROL with the value that it holds, and the three
+right after it at that rate.
+
+In the core domain each setting takes effect with traffic as follows. A return transfer accepted at clk_core edge A
+gives the carrier's samples 2n and 2n + 1 (the specification, NCO), and the table uses the edges of the
+specification, Latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Setting
+     - First use of the value applied at E
+   * - RENORM_REF
+     - The first transfer accepted at E or later. The renormalizer registers the shift of a transfer accepted at A
+       at edge A + 1, so the transfer uses the new value if A + 1 comes after E.
+   * - NCO_FREQ and NCO_PHASE
+     - The first sample whose NCO edge comes after E. The NCO edge is A + 9 for z\ :sub:`first` and A + 10 for
+       z\ :sub:`second`, and a sample takes both values there. The first sample with the new values is therefore
+       z\ :sub:`second` of a transfer accepted at E - 9, or else z\ :sub:`first` of the first transfer accepted at
+       E - 8 or later.
+   * - CONTROL
+     - As given under Where requests meet
+
+A sample never mixes old and new values. Its I and Q come from one angle, both samples of a transfer come from one
+reference, and a sample uses either both old or both new NCO values of its carrier. Sample t advances the phase by
+the NCO_FREQ that it uses, so a new frequency first moves the angle of the sample after it, and the accumulator is
+not reset. The NCO values take effect up to five transfers ahead of the reference (those accepted at E - 9 to
+E - 1). A change of exponent on a transfer with ``ifft_rx_sos`` = 1 accepted at E meets the new reference on that
+same transfer.
+
 Status
 ------
 
@@ -635,8 +705,9 @@ Where requests meet
      - The transfer in flight keeps its data. A second transfer follows with all registers of the domain and
        applies the last written value. SETTINGS_STATUS shows 0 until the second transfer has been applied.
    * - Several writes to one domain in quick succession
-     - They can be carried by one transfer or by several, and an intermediate mix of old and new values can then
-       be applied for a while. The order is free, and the last written values are applied in the end.
+     - They are carried by one transfer or by several, as given under Settings, and each transfer applies the
+       values written before its start. A mix of old and new registers can therefore be applied for a while,
+       and the last written values are applied in the end.
    * - A write to a domain that is in reset
      - The register file takes it at once, and it is applied with the first transfer to the domain after the
        reset.
@@ -677,8 +748,11 @@ Where requests meet
        later. Both samples of the word are summed at A + 21 (the specification, Latency), and a carrier therefore
        contributes to both samples of a word or to neither.
    * - A change of NCO_FREQ, NCO_PHASE or RENORM_REF with traffic
-     - It applies at one sample (NCO) or transfer (RENORM_REF) boundary after the edge at which the core applies
-       it, and no sample mixes old and new values. The phase accumulator is not reset.
+     - The core applies it at one clk_core edge E, the 13th or 14th after the write's acknowledge when no core
+       transfer is in flight (the 15th at most if the first sample is metastable). RENORM_REF takes effect from
+       the first transfer accepted at E or later, and the NCO values from the first sample whose NCO edge comes
+       after E, as given under Settings. No sample mixes old and new values, and the phase accumulator is not
+       reset.
    * - A change of PRB_COUNT, EAXC_MAP or EAXC_MASK with traffic
      - PRB_COUNT applies to all PRBs that start after it has been applied, and the map to all packets whose
        common header completes after that. For a PRB or header in progress at that edge the order is free.

@@ -616,9 +616,11 @@ The output samples of a carrier are numbered t = 0, 1, 2 and so on from its enab
 is sample 2n and z\ :sub:`second` is sample 2n + 1. The phase starts at phase\ :sub:`0` = 0 and advances by
 phase\ :sub:`t+1` = (phase\ :sub:`t` + NCO_FREQ) mod 2\ :sup:`32`. The angle is theta\ :sub:`t` = (phase\ :sub:`t` +
 NCO_PHASE) mod 2\ :sup:`32`, and the rotator takes its top 18 bits, a = theta\ :sub:`t` >> 14 (one turn is
-2\ :sup:`18`). A new NCO_FREQ applies from the next sample. Only an enable resets the accumulator, and a change of
-frequency does not. A positive frequency word shifts the carrier up by NCO_FREQ / 2\ :sup:`32` x 983.04 MHz (for
-example 873,813,333 for 200 MHz).
+2\ :sup:`18`). NCO_FREQ and NCO_PHASE are the values that sample t takes at its NCO edge, E9 for z\ :sub:`first`
+and E10 for z\ :sub:`second` (see Latency), so a new NCO_FREQ first moves the angle of the sample after the first one
+that uses it. The interface specification, Settings, gives which sample that is. Only an enable resets the
+accumulator, and a change of frequency does not. A positive frequency word shifts the carrier up by
+NCO_FREQ / 2\ :sup:`32` x 983.04 MHz (for example 873,813,333 for 200 MHz).
 
 CORDIC
 ------
