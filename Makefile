@@ -68,6 +68,11 @@ $(BUILD)/equivalence/place/passed: $(call stamp,equivalence-place,$(wildcard $(P
 	@tail -n 1 $(BUILD)/equivalence/place.log
 	@touch $@
 
+# Reference model unit tests
+.PHONY: model-tests
+model-tests:
+	@cd model && $(PYTHON) -m pytest -q -p no:cacheprovider test_model.py
+
 # Sign-off runs
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -195,7 +200,7 @@ power-sources:
 
 # Everything that CI runs, in order. Each step is tried even after a failure,
 # and the last line counts them.
-CI_STEPS := bench late-samples-short mutants synth equivalence floorplan place check-floorplan equivalence-place early
+CI_STEPS := model-tests bench late-samples-short mutants synth equivalence floorplan place check-floorplan equivalence-place early
 
 ci:
 	@passed=0; failed=0; \

@@ -352,7 +352,7 @@ class Carrier:
         self.phase = (self.phase + self.frequency) & 0xFFFFFFFF
         return cordic(sample[0], sample[1], angle)
 
-    def step(self, i_value, q_value, exponent):
+    def step(self, i_value, q_value, exponent, nco, from_second=False):
         x = (renormalize(i_value, exponent, self.reference),
              renormalize(q_value, exponent, self.reference))
         self.history = [x] + self.history[:-1]
@@ -362,7 +362,13 @@ class Carrier:
             first.append(sat16((total + (1 << 15)) >> 16))
         centre = self.history[self.k]
         second = [sat16((CENTRE_TAP * centre[part] + (1 << 15)) >> 16) for part in (0, 1)]
-        return self._rotate(first), self._rotate(second)
+
+        # Take the new NCO values at the sample they start from
+        if not from_second:
+            self.frequency, self.phase_offset = nco
+        first = self._rotate(first)
+        self.frequency, self.phase_offset = nco
+        return first, self._rotate(second)
 
 
 def split_transfer(transfer):
@@ -385,18 +391,19 @@ class ReturnPath:
         self.reference = [0, 0]
         self.frequency = [0, 0]
         self.phase_offset = [0, 0]
+        self.nco_from_second = False
         self.carriers = [None, None]
 
-    def configure(self, renorm_ref=None, nco_freq=None, nco_phase=None):
+    def configure(self, renorm_ref=None, nco_freq=None, nco_phase=None, nco_from_second=False):
+        """New values apply from the next step, the NCO ones from its second sample if asked."""
         if renorm_ref is not None:
             self.reference = [renorm_ref & 0xF, (renorm_ref >> 8) & 0xF]
         if nco_freq is not None:
             self.frequency = list(nco_freq)
-            for c in (0, 1):
-                if self.carriers[c] is not None:
-                    self.carriers[c].frequency = self.frequency[c]
         if nco_phase is not None:
             self.phase_offset = list(nco_phase)
+        if nco_freq is not None or nco_phase is not None:
+            self.nco_from_second = nco_from_second
 
     def enable(self, carrier, on):
         if on and self.carriers[carrier] is None:
@@ -416,7 +423,10 @@ class ReturnPath:
             chain = self.carriers[c]
             if chain is not None:
                 chain.reference = self.reference[c]
-                parts[c] = chain.step(samples[c][0], samples[c][1], self.exponent[c])
+                parts[c] = chain.step(samples[c][0], samples[c][1], self.exponent[c],
+                                      (self.frequency[c], self.phase_offset[c]),
+                                      self.nco_from_second)
+        self.nco_from_second = False
         return combine(parts), parts
 
 

@@ -91,3 +91,62 @@ def test_prb_index_past_count_is_dropped():
         ingress.beat(data, keep, last, user, index)
     assert [e.prb for e in ingress.entries] == list(range(260, 273))
     assert ingress.counters["PRB_DROPPED"] == 7
+
+
+DC_TRANSFER = (16384, 0, 0, 0, 1)
+QUARTER_TURN = 1 << 30
+
+
+def settled_path(phase_offset=0):
+    path = model.ReturnPath(39)
+    path.configure(0, (0, 0), (phase_offset, 0))
+    path.enable(0, True)
+    for _ in range(40):
+        path.step(DC_TRANSFER)
+    return path
+
+
+def carrier_samples(path, count):
+    return [path.step(DC_TRANSFER)[1][0] for _ in range(count)]
+
+
+def test_nco_phase_change_on_live_carrier():
+    path = settled_path()
+    assert carrier_samples(path, 1) == [((16384, 1), (16384, 1))]
+    path.configure(nco_phase=(QUARTER_TURN, 0))
+    samples = carrier_samples(path, 5)
+    assert samples == [((0, 16385), (0, 16385))] * 5
+    assert samples == carrier_samples(settled_path(QUARTER_TURN), 5)
+
+
+def test_nco_phase_change_from_second_sample():
+    path = settled_path()
+    path.configure(nco_phase=(QUARTER_TURN, 0), nco_from_second=True)
+    assert carrier_samples(path, 3) == [((16384, 1), (0, 16385)), ((0, 16385), (0, 16385)),
+                                        ((0, 16385), (0, 16385))]
+
+
+def test_nco_freq_change_shows_from_next_sample():
+    # Take the rotated DC level at each quarter turn from a fixed offset
+    levels = [carrier_samples(settled_path(quarter * QUARTER_TURN), 1)[0][0]
+              for quarter in range(4)]
+    assert levels == [(16384, 1), (0, 16385), (-16385, 1), (0, -16384)]
+
+    # Change at the first sample: it keeps angle 0, the next is a quarter turn on
+    path = settled_path()
+    path.configure(nco_freq=(QUARTER_TURN, 0))
+    assert carrier_samples(path, 2) == [(levels[0], levels[1]), (levels[2], levels[3])]
+
+    # Change at the second sample: both keep angle 0, the next transfer moves on
+    path = settled_path()
+    path.configure(nco_freq=(QUARTER_TURN, 0), nco_from_second=True)
+    assert carrier_samples(path, 2) == [(levels[0], levels[0]), (levels[1], levels[2])]
+
+
+def test_renorm_ref_change_from_next_transfer():
+    path = settled_path()
+    carrier = path.carriers[0]
+    path.configure(renorm_ref=1)
+    assert carrier.history[0] == (16384, 0)
+    path.step(DC_TRANSFER)
+    assert carrier.history[:2] == [(8192, 0), (16384, 0)]
