@@ -77,7 +77,8 @@
       "+test=reset_alone +seed=2",
       "+test=reset_sweep",
       "+test=reset_together",
-      "+test=reset_transfer"
+      "+test=reset_transfer",
+      "+test=settings"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,7 +15,7 @@ import simulation
 NAME = "late_samples"
 TOP = "tb_blowhole_duc"
 TESTS = ["workload", "capacity", "formats", "backpressure", "malformed", "registers", "carrier", "reset_alone",
-         "reset_sweep", "reset_together", "reset_transfer", "power_up"]
+         "reset_sweep", "reset_together", "reset_transfer", "power_up", "settings"]
 RANDOM_START = ("reset_together", "blowhole_duc")
 PLUSARGS = ["+period_ns=0.941176"]
 MODEL_DEFINE = "+define+LATE_SAMPLE_MODEL"
@@ -135,10 +135,16 @@ def check(args):
 
     # One run per test and seed, and the random start state per seed
     seeds = seed_list(args.seeds)
-    runs = [(test, seed, None) for seed in seeds for test in TESTS]
-    runs += [(RANDOM_START[0], seed, (seed, RANDOM_START[1])) for seed in seeds]
-    simulation.say(NAME, f"{len(runs)} runs with the model {args.model}: {len(TESTS)} tests and a random start "
-                         f"over seeds {args.seeds}, {args.jobs} at a time, logs in {work}")
+    tests = args.tests.split(",") if args.tests else TESTS
+    unknown = [test for test in tests if test not in TESTS]
+    if unknown:
+        raise ValueError(f"no bench test named {', '.join(unknown)}")
+    runs = [(test, seed, None) for seed in seeds for test in tests]
+    if not args.tests:
+        runs += [(RANDOM_START[0], seed, (seed, RANDOM_START[1])) for seed in seeds]
+    simulation.say(NAME, f"{len(runs)} runs with the model {args.model}: {len(tests)} tests"
+                         f"{'' if args.tests else ' and a random start'} over seeds {args.seeds}, "
+                         f"{args.jobs} at a time, logs in {work}")
 
     def one(run):
         test, seed, random_start = run
@@ -186,6 +192,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--work", default="build/checks/late_samples")
     parser.add_argument("--seeds", default="1-8", help="seeds as 1-8 or 1,5,9")
+    parser.add_argument("--tests", default="", help="only these tests, as carrier,settings (no random start)")
     parser.add_argument("--jobs", type=int, default=2, help="runs at a time")
     parser.add_argument("--model", choices=["on", "off"], default="on", help="off runs the RTL's own wrappers")
     parser.add_argument("--plant", action="store_true", help="cross the output FIFO's pointers in binary")

@@ -723,6 +723,7 @@ module tb_blowhole_duc;
   int rx_at_segment = 0;
   bit dac_first_pending = 0;
   logic [63:0] dac_words [0:DEPTH];
+  bit settings_mode = 0;
   bit dac_drop_at_end = 0;
 
   // IFFT engine: return transfers
@@ -800,6 +801,11 @@ module tb_blowhole_duc;
     logic [127:0] expected;
     logic [63:0] primary;
     logic [63:0] alternative;
+
+    if (settings_mode) begin
+      settings_word(word);
+      return;
+    end
 
     // Zero words until a carrier starts in mid-traffic, then its response from a cleared start
     if (dac_step_mode) begin
@@ -925,6 +931,10 @@ module tb_blowhole_duc;
     if (skip_flush) begin
       fh_next = 1;
     end
+    if ($isunknown(fh_mem[0]) || $isunknown(tx_mem[0]) || fh_total == 0 || tx_total == 0) begin
+      fail($sformatf("fronthaul set %s: vectors missing or empty in %s", name, vector_dir));
+      finish_bench();
+    end
     $display("%0t ns: fronthaul set %s, %0d beats, %0d transfers", $realtime, name,
              fh_total, tx_total);
   endtask
@@ -941,6 +951,12 @@ module tb_blowhole_duc;
     end
     rx_total = int'(rx_mem[0]);
     dac_total = int'(dac_mem[0]) + (flip == 9 ? 5 : 0);
+
+    // Stop on a missing or empty file, which would otherwise leave nothing to compare
+    if ($isunknown(rx_mem[0]) || $isunknown(dac_mem[0]) || rx_total == 0 || dac_total == 0) begin
+      fail($sformatf("return set %s: vectors missing or empty in %s", name, vector_dir));
+      finish_bench();
+    end
     $display("%0t ns: return set %s, %0d transfers", $realtime, name, rx_total);
   endtask
 
@@ -2805,6 +2821,503 @@ module tb_blowhole_duc;
     tx_skip_until = 0;
   endtask
 
+  // Core settings changed with traffic. The vectors hold a segment's words for every apply edge E that
+  // its writes can have, as a point d = E - A0 from the first acceptance. A segment passes only if its
+  // words fit one point for each settings transfer, and that point lies in the window found from the
+  // acknowledge edges of the writes.
+  localparam int PLAN_DEPTH = 1024;
+  localparam int CANDIDATE_DEPTH = 16384;
+  localparam int EDGE_RING = 16384;
+  localparam int MAX_CANDIDATES = 128;
+  localparam int MAX_WRITES = 6;
+  localparam logic [7:0] UNCHANGED = 8'hFF;
+
+  logic [63:0] plan_mem [0:PLAN_DEPTH];
+  logic [63:0] candidate_mem [0:CANDIDATE_DEPTH];
+
+  // Core edges and acceptances, counted from time zero
+  longint edge_count = 0;
+  longint edge_ps [EDGE_RING];
+  longint segment_accepts [$];
+
+  function automatic longint to_ps(input real time_ns);
+    return longint'(time_ns * 1000.0);
+  endfunction
+
+  always @(posedge clk_core) begin
+    edge_count++;
+    edge_ps[edge_count % EDGE_RING] = to_ps($realtime);
+    if (settings_mode && ifft_rx_valid && ifft_rx_ready) begin
+      segment_accepts.push_back(edge_count);
+    end
+  end
+
+  // First core edge after a time, the one at that time itself not counted
+  function automatic longint edge_after(input longint time_ps);
+    longint index;
+    index = edge_count;
+    while (index > 0 && edge_ps[index % EDGE_RING] > time_ps) begin
+      index--;
+    end
+    return index + 1;
+  endfunction
+
+  // Segment under check
+  int segment_index;
+  int segment_count;
+  int segment_prefix;
+  int segment_candidates;
+  int segment_target;
+  int segment_writes;
+  int segment_first;
+  int segment_base;
+  int segment_words;
+  bit segment_broken;
+  logic [7:0] segment_key [MAX_CANDIDATES][MAX_WRITES];
+  bit segment_alive [MAX_CANDIDATES];
+  bit segment_allowed [MAX_CANDIDATES];
+  logic [7:0] write_address [MAX_WRITES];
+  logic [31:0] write_value [MAX_WRITES];
+  bit write_changes [MAX_WRITES];
+  longint write_ps [MAX_WRITES];
+  string segment_window;
+
+  function automatic logic [63:0] candidate_word(input int candidate, input int word);
+    if (word < segment_prefix) begin
+      return candidate_mem[1 + segment_base + word];
+    end
+    return candidate_mem[1 + segment_base + segment_prefix + candidate * (segment_count - segment_prefix)
+                         + word - segment_prefix];
+  endfunction
+
+  // Apply points of a candidate, as "A0+42 (writes 1 2 3)"
+  function automatic string key_text(input logic [7:0] key [MAX_WRITES]);
+    string text;
+    bit done [MAX_WRITES];
+    text = "";
+    foreach (done[j]) begin
+      done[j] = 0;
+    end
+    for (int j = 0; j < segment_writes; j++) begin
+      if (key[j] != UNCHANGED && !done[j]) begin
+        if (text.len() > 0) begin
+          text = {text, ", "};
+        end
+        text = {text, $sformatf("A0+%0d (writes", key[j])};
+        for (int i = j; i < segment_writes; i++) begin
+          if (key[i] == key[j]) begin
+            text = {text, $sformatf(" %0d", i)};
+            done[i] = 1;
+          end
+        end
+        text = {text, ")"};
+      end
+    end
+    return text;
+  endfunction
+
+  // Keep the candidates that give each word
+  task automatic settings_word(input logic [63:0] word);
+    bit match [MAX_CANDIDATES];
+    int alive;
+    string expected;
+    if (segment_words >= segment_count) begin
+      fail($sformatf("segment %0d: unexpected DAC word %016x", segment_index, word));
+      return;
+    end
+    if (!segment_broken) begin
+      alive = 0;
+      for (int k = 0; k < segment_candidates; k++) begin
+        match[k] = segment_alive[k] && candidate_word(k, segment_words) === word;
+        alive += match[k];
+      end
+      if (alive == 0) begin
+        int listed;
+        expected = "";
+        listed = 0;
+        for (int k = 0; k < segment_candidates && listed < 4; k++) begin
+          if (segment_alive[k]) begin
+            expected = {expected, $sformatf(" %016x (%s)", candidate_word(k, segment_words),
+                                            key_text(segment_key[k]))};
+            listed++;
+          end
+        end
+        fail($sformatf("segment %0d word %0d: seen %016x, which no apply edge gives; expected%s",
+                       segment_index, segment_words, word, expected));
+        segment_broken = 1;
+      end
+      for (int k = 0; k < segment_candidates; k++) begin
+        segment_alive[k] = match[k];
+      end
+    end
+    segment_words++;
+  endtask
+
+  // Write at the port's fastest rate, one access every other clk_cfg edge, from the next edge on
+  task automatic settings_burst();
+    cfg_busy = 1;
+    for (int j = 0; j < segment_writes; j++) begin
+      cfg_write = 1;
+      cfg_addr = write_address[j];
+      cfg_wdata = write_value[j];
+      cfg_req = 1;
+      cfg_requests++;
+      @(posedge clk_cfg);
+      #0.1;
+      if (!cfg_ack) begin
+        fail($sformatf("segment %0d: write %0d not acknowledged at the first edge", segment_index, j));
+      end
+      write_ps[j] = to_ps(cfg_ack_time);
+      cfg_req = 0;
+      cfg_write = $urandom_range(1);
+      cfg_addr = $urandom;
+      cfg_wdata = $urandom;
+      @(posedge clk_cfg);
+      #0.1;
+      if (cfg_ack) begin
+        fail($sformatf("segment %0d: cfg_ack still high after write %0d", segment_index, j));
+      end
+    end
+    cfg_busy = 0;
+  endtask
+
+  // Start of the next transfer after one that started at S: S + 6, or S + 7 or S + 8 where the clk_cfg
+  // side took the rise or the fall of the acknowledge late
+  function automatic int next_start_delays(input longint start_ps, input string what);
+    longint period_ps;
+    bit rise;
+    bit fall;
+    period_ps = to_ps(cfg_period);
+    rise = late_allowed({what, ", acknowledge rise"}, "u_regs.u_core_settings_tx.u_ack_sync", 0,
+                        start_ps / 1000.0, (start_ps + period_ps) / 1000.0);
+    fall = late_allowed({what, ", acknowledge fall"}, "u_regs.u_core_settings_tx.u_ack_sync", 0,
+                        (start_ps + 2 * period_ps) / 1000.0, (start_ps + 6 * period_ps) / 1000.0);
+    return rise && fall ? 2 : (rise || fall ? 1 : 0);
+  endfunction
+
+  // Apply edges of a transfer that starts at S: the third clk_core edge after S, or the fourth where
+  // the core side took the request late
+  function automatic int apply_edges(input longint start_ps, input string what, output longint edges [2]);
+    edges[0] = edge_after(start_ps) + 2;
+    edges[1] = edges[0] + 1;
+    return late_allowed({what, ", request"}, "u_regs.u_core_settings_rx.u_req_sync", 0,
+                        (start_ps - 1) / 1000.0, (start_ps + 1) / 1000.0) ? 2 : 1;
+  endfunction
+
+  // Mark the candidates whose points the window allows
+  task automatic allow_points(input int transfer_of [MAX_WRITES], input longint apply [3], input longint first);
+    logic [7:0] key [MAX_WRITES];
+    bit found;
+    string text;
+    found = 0;
+    for (int j = 0; j < MAX_WRITES; j++) begin
+      key[j] = UNCHANGED;
+      if (j < segment_writes && write_changes[j]) begin
+        key[j] = 8'(apply[transfer_of[j]] - first);
+      end
+    end
+    for (int k = 0; k < segment_candidates; k++) begin
+      bit same;
+      same = 1;
+      for (int j = 0; j < MAX_WRITES; j++) begin
+        same &= segment_key[k][j] == key[j];
+      end
+      if (same) begin
+        segment_allowed[k] = 1;
+        found = 1;
+      end
+    end
+    text = key_text(key);
+    if (segment_window.len() > 0) begin
+      segment_window = {segment_window, "; "};
+    end
+    segment_window = {segment_window, text};
+    if (!found) begin
+      fail($sformatf("segment %0d: the window allows %s, which the vectors do not hold", segment_index, text));
+    end
+  endtask
+
+  // Window of the apply edges from the acknowledge edges of the writes, as points from A0
+  task automatic settings_window(input longint first);
+    longint period_ps;
+    longint start [3];
+    longint apply [3];
+    int transfer_of [MAX_WRITES];
+    int options [3];
+    longint edges1 [2];
+    longint edges2 [2];
+    longint edges3 [2];
+    int delays;
+    period_ps = to_ps(cfg_period);
+    segment_window = "";
+    foreach (segment_allowed[k]) begin
+      segment_allowed[k] = 0;
+    end
+    for (int j = 1; j < segment_writes; j++) begin
+      if (write_ps[j] - write_ps[0] != 2 * j * period_ps) begin
+        fail($sformatf("segment %0d: write %0d acknowledged %0d ps after the first, not at the port's rate",
+                       segment_index, j, write_ps[j] - write_ps[0]));
+      end
+    end
+    foreach (transfer_of[j]) begin
+      transfer_of[j] = 0;
+    end
+
+    // A single write to an idle domain starts its transfer at W + 1
+    start[0] = write_ps[0] + period_ps;
+    options[0] = apply_edges(start[0], $sformatf("segment %0d transfer 1", segment_index), edges1);
+    apply[0] = edges1[0];
+    if (segment_writes == 1) begin
+      for (int e1 = 0; e1 < options[0]; e1++) begin
+        apply[0] = edges1[e1];
+        table_check(0, apply[0], 14 + (e1 > 0));
+        allow_points(transfer_of, apply, first);
+      end
+      return;
+    end
+
+    // A burst: the first write goes alone, the second transfer starts at S + 6 to S + 8 with the writes
+    // acknowledged before it, and a third takes the rest
+    delays = next_start_delays(start[0], $sformatf("segment %0d transfer 2", segment_index));
+    for (int delay2 = 0; delay2 <= delays; delay2++) begin
+      int delays3;
+      bit third;
+      start[1] = start[0] + (6 + delay2) * period_ps;
+      third = 0;
+      for (int j = 1; j < segment_writes; j++) begin
+        transfer_of[j] = write_ps[j] < start[1] ? 1 : 2;
+        third |= transfer_of[j] == 2;
+      end
+      options[1] = apply_edges(start[1], $sformatf("segment %0d transfer 2", segment_index), edges2);
+      delays3 = third ? next_start_delays(start[1], $sformatf("segment %0d transfer 3", segment_index)) : 0;
+      for (int e2 = 0; e2 < options[1]; e2++) begin
+        apply[1] = edges2[e2];
+        transfer_check(transfer_of, 1, apply[1], delay2 + e2 > 0);
+        if (!third) begin
+          allow_points(transfer_of, apply, first);
+          continue;
+        end
+        for (int delay3 = 0; delay3 <= delays3; delay3++) begin
+          start[2] = start[1] + (6 + delay3) * period_ps;
+          options[2] = apply_edges(start[2], $sformatf("segment %0d transfer 3", segment_index), edges3);
+          for (int e3 = 0; e3 < options[2]; e3++) begin
+            apply[2] = edges3[e3];
+            transfer_check(transfer_of, 2, apply[2], delay3 + e3 > 0);
+            allow_points(transfer_of, apply, first);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Check an apply edge against the table of edges after the acknowledge, the 13th to the given one
+  task automatic table_check(input int write, input longint apply, input int last);
+    longint count;
+    count = apply - edge_after(write_ps[write]) + 1;
+    if (write_changes[write] && (count < 13 || count > last)) begin
+      fail($sformatf("segment %0d: apply edge %0d edges after write %0d, outside 13 to %0d", segment_index,
+                     count, write, last));
+    end
+  endtask
+
+  // Check every write of a later transfer against the table's row for a transfer in flight
+  task automatic transfer_check(input int transfer_of [MAX_WRITES], input int transfer, input longint apply,
+                                input bit late);
+    for (int j = 1; j < segment_writes; j++) begin
+      if (transfer_of[j] == transfer) begin
+        table_check(j, apply, late ? 89 : 67);
+      end
+    end
+  endtask
+
+  // Run a segment from freshly enabled carriers, with the traffic timed so that the nominal apply edge
+  // of the first changing transfer falls at the segment's target point
+  task automatic settings_segment(inout int line);
+    logic [63:0] header;
+    logic [63:0] place;
+    longint start_ps;
+    longint first_ps;
+    longint period_ps;
+    longint core_ps;
+    longint first_edge;
+    longint apply_edge;
+    longint traffic_edge;
+    longint first;
+    int lead;
+    real wait_start;
+    int found;
+    string fitting;
+
+    header = plan_mem[1 + line];
+    place = plan_mem[2 + line];
+    segment_writes = int'(header[63:56]);
+    segment_count = int'(header[47:32]);
+    segment_candidates = int'(header[31:16]);
+    segment_target = int'(header[15:0]);
+    segment_prefix = int'(place[63:48]);
+    segment_first = int'(place[47:32]);
+    segment_base = int'(place[31:0]);
+    line += 2;
+    if (segment_candidates > MAX_CANDIDATES || segment_writes > MAX_WRITES) begin
+      fail($sformatf("segment %0d: %0d candidates and %0d writes do not fit the bench", segment_index,
+                     segment_candidates, segment_writes));
+      finish_bench();
+    end
+
+    // Known state: carriers off, starting settings, carriers on
+    cfg_write_register(CONTROL, 0);
+    wait_settings(3'b010);
+    for (int r = 0; r < 5; r++) begin
+      cfg_write_register(plan_mem[1 + line][39:32], plan_mem[1 + line][31:0]);
+      line++;
+    end
+    cfg_write_register(CONTROL, 3);
+    wait_settings(3'b010);
+    for (int j = 0; j < segment_writes; j++) begin
+      write_changes[j] = plan_mem[1 + line][40];
+      write_address[j] = plan_mem[1 + line][39:32];
+      write_value[j] = plan_mem[1 + line][31:0];
+      line++;
+    end
+    for (int k = 0; k < segment_candidates; k++) begin
+      for (int j = 0; j < MAX_WRITES; j++) begin
+        segment_key[k][j] = plan_mem[1 + line][8 * j +: 8];
+      end
+      segment_alive[k] = 1;
+      line++;
+    end
+    segment_words = 0;
+    segment_broken = 0;
+    segment_accepts.delete();
+    repeat (3) @(posedge clk_cfg);
+
+    // Predict the nominal apply edge from the clock phases
+    period_ps = to_ps(cfg_period);
+    @(posedge clk_cfg);
+    start_ps = to_ps($realtime);
+    @(posedge clk_core);
+    #0.05;
+    first_edge = edge_count;
+    first_ps = edge_ps[first_edge % EDGE_RING];
+    core_ps = first_ps - edge_ps[(first_edge - 1) % EDGE_RING];
+    lead = 0;
+    do begin
+      longint changing_start_ps;
+      changing_start_ps = start_ps + (lead + (segment_writes > 1 ? 8 : 2)) * period_ps;
+      apply_edge = first_edge + (changing_start_ps - first_ps) / core_ps + 3;
+      traffic_edge = apply_edge - segment_target - 2;
+      lead++;
+    end while (traffic_edge <= first_edge);
+    lead--;
+    fork
+      begin
+        while (edge_count < traffic_edge) begin
+          @(posedge clk_core);
+          #0.05;
+        end
+        #0.05;
+        rx_next = segment_first;
+        rx_budget = segment_count;
+        rx_enable = 1;
+      end
+      begin
+        repeat (lead) @(posedge clk_cfg);
+        #0.1;
+        settings_burst();
+      end
+    join
+
+    // Wait for all words
+    wait_start = $realtime;
+    while (segment_words < segment_count && $realtime - wait_start < 5000.0) begin
+      @(posedge clk_smp);
+    end
+    rx_enable = 0;
+    if (segment_words < segment_count) begin
+      fail($sformatf("segment %0d: %0d of %0d words seen", segment_index, segment_words, segment_count));
+      return;
+    end
+
+    // Require an acceptance every other edge from A0
+    first = segment_accepts[0];
+    for (int n = 1; n < segment_accepts.size(); n++) begin
+      if (segment_accepts[n] != first + 2 * n) begin
+        fail($sformatf("segment %0d: transfer %0d accepted %0d edges after A0, not %0d: traffic not gap-free",
+                       segment_index, n, segment_accepts[n] - first, 2 * n));
+        return;
+      end
+    end
+
+    // Match the fitting points with the window
+    settings_window(first);
+    found = 0;
+    fitting = "";
+    for (int k = 0; k < segment_candidates; k++) begin
+      if (segment_alive[k] && segment_allowed[k]) begin
+        if (found > 0) begin
+          fitting = {fitting, " or "};
+        end
+        fitting = {fitting, key_text(segment_key[k])};
+        found++;
+      end
+    end
+    if (found > 0) begin
+      string writes;
+      int offset;
+      writes = "";
+      for (int j = 0; j < segment_writes; j++) begin
+        writes = {writes, $sformatf(" 0x%02x", write_address[j])};
+      end
+      offset = int'(edge_after(write_ps[0]) - 1 - first);
+      $display("%0t ns: segment %0d, writes to%s from edge A0%s%0d: words fit %s in the window %s",
+               $realtime, segment_index, writes, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
+               fitting, segment_window);
+    end
+    if (found == 0 && !segment_broken) begin
+      string fits;
+      fits = "";
+      for (int k = 0; k < segment_candidates; k++) begin
+        if (segment_alive[k]) begin
+          if (fits.len() > 0) begin
+            fits = {fits, "; "};
+          end
+          fits = {fits, key_text(segment_key[k])};
+        end
+      end
+      fail($sformatf("segment %0d: words fit %s, outside the window %s", segment_index, fits, segment_window));
+    end
+  endtask
+
+  task automatic test_settings();
+    int line;
+    int segments;
+    bring_up();
+    $readmemh({vector_dir, "settings_plan.hex"}, plan_mem);
+    $readmemh({vector_dir, "settings_rx.hex"}, rx_mem);
+    $readmemh({vector_dir, "settings_dac.hex"}, candidate_mem);
+    rx_total = int'(rx_mem[0]);
+    if ($isunknown(plan_mem[0]) || plan_mem[0] == 0 || $isunknown(candidate_mem[0])) begin
+      fail("settings vectors missing");
+      finish_bench();
+    end
+    rx_set = "settings";
+    rx_enable = 0;
+    rx_pause = 0;
+    rx_budget = 0;
+    dac_ready_percent = 100;
+    cfg_write_register(FIFO_THRESHOLD, 8);
+    wait_settings(3'b100);
+    settings_mode = 1;
+    line = 0;
+    segment_index = 0;
+    while (line < int'(plan_mem[0])) begin
+      settings_segment(line);
+      segment_index++;
+    end
+    settings_mode = 0;
+    $display("%0t ns: %0d segments with settings changed in traffic", $realtime, segment_index);
+  endtask
+
   // Watchdog
   initial begin
     string name;
@@ -2877,6 +3390,7 @@ module tb_blowhole_duc;
       "counter_reset": test_counter_reset();
       "held_prb": test_held_prb();
       "power_up": test_power_up();
+      "settings": test_settings();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();

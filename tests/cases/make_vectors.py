@@ -202,6 +202,199 @@ def overload_transfers(taps, windows=6, spacing=48):
     return transfers
 
 
+# Core settings changed with traffic: segments from freshly enabled carriers, each with the words of every
+# apply point d = E - A0 (clk_core edges from the first acceptance) that the window can give
+
+UNCHANGED = 0xFF
+SETTING_REGISTERS = ("RENORM_REF", "NCO_FREQ_C0", "NCO_FREQ_C1", "NCO_PHASE_C0", "NCO_PHASE_C1")
+NCO_REGISTERS = SETTING_REGISTERS[1:]
+
+
+def core_edges(cycles):
+    """clk_core edges in a span of clk_cfg cycles, over all phases at 10.6 to 10.63 edges a cycle"""
+    if cycles == 0:
+        return [0]
+    return list(range(math.floor(cycles * 10.6), math.ceil(cycles * 10.63) + 1))
+
+
+def switch_keys(writes, changes, target):
+    """Apply point of each write for every start and apply edge that the window allows. target is
+    the nominal point of the first transfer that changes a value: S = W + 1 for a single write, and
+    the second transfer of a burst, S = W + 7, which can start one or two clk_cfg cycles late, as
+    can the third."""
+    def key(points):
+        return tuple(points[j] if changes[j] else UNCHANGED for j in range(len(writes)))
+
+    if len(writes) == 1:
+        return sorted({key([target + late]) for late in (0, 1)})
+    keys = set()
+    rest = range(1, len(writes))
+    for delay2 in range(3):
+        start2 = 7 + delay2
+        second = [j for j in rest if 2 * j < start2]
+        third = [j for j in rest if 2 * j >= start2]
+        for edges2 in core_edges(delay2):
+            for late2 in (0, 1):
+                points = [UNCHANGED] * len(writes)
+                for j in second:
+                    points[j] = target + edges2 + late2
+                if not third:
+                    keys.add(key(points))
+                    continue
+                for delay3 in range(3):
+                    assert all(2 * j < start2 + 6 + delay3 for j in third)
+                    for edges3 in core_edges(6 + delay2 + delay3):
+                        for late3 in (0, 1):
+                            for j in third:
+                                points[j] = target + edges3 + late3
+                            keys.add(key(points))
+    return sorted(keys)
+
+
+def settings_words(taps, start, writes, transfers, points):
+    """Words with each write applied at its point d: RENORM_REF from transfer ceil(d / 2), the NCO
+    from sample d - 8"""
+    state = dict(start)
+    path = model.ReturnPath(taps)
+    path.configure(state["RENORM_REF"], (state["NCO_FREQ_C0"], state["NCO_FREQ_C1"]),
+                   (state["NCO_PHASE_C0"], state["NCO_PHASE_C1"]))
+    path.enable(0, True)
+    path.enable(1, True)
+    reference_at = {}
+    nco_at = {}
+    for point in sorted({d for d in points if d != UNCHANGED}):
+        names = {writes[j][0] for j in range(len(writes)) if points[j] == point}
+        state.update({writes[j][0]: writes[j][1] for j in range(len(writes)) if points[j] == point})
+        if "RENORM_REF" in names:
+            reference_at[(point + 1) // 2] = state["RENORM_REF"]
+        if names & set(NCO_REGISTERS):
+            sample = point - 8
+            nco_at[sample // 2] = ((state["NCO_FREQ_C0"], state["NCO_FREQ_C1"]),
+                                   (state["NCO_PHASE_C0"], state["NCO_PHASE_C1"]), sample % 2)
+    words = []
+    for n, (c0, c1, e0, e1, sos, _) in enumerate(transfers):
+        if n in reference_at:
+            path.configure(renorm_ref=reference_at[n])
+        if n in nco_at:
+            frequency, phase, second = nco_at[n]
+            path.configure(nco_freq=frequency, nco_phase=phase, nco_from_second=bool(second))
+        packed = [(v[0] & 0xFFFF) | ((v[1] & 0xFFFF) << 16) for v in (c0, c1)]
+        word, _ = path.step((packed[0], packed[1], e0, e1, sos))
+        words.append(word)
+    return words
+
+
+def settings_transfers(rng, count, references, symbols):
+    """Two tones and noise per carrier, a new exponent at every start of symbol"""
+    carriers = []
+    for reference in references:
+        tones = [(rng.uniform(-0.3, 0.3), rng.uniform(0, 2 * math.pi)) for _ in range(2)]
+        level = rng.choice([1500, 2500, 3500])
+        samples, exponents = [], []
+        exponent = reference
+        for n in range(count):
+            if n in symbols:
+                exponent = max(0, min(15, reference + rng.choice([-2, -1, 0, 1])))
+            value = sum(complex(math.cos(2 * math.pi * f * n + p), math.sin(2 * math.pi * f * n + p))
+                        for f, p in tones) * level / 2 + complex(rng.gauss(0, 100), rng.gauss(0, 100))
+            samples.append((model.sat16(round(value.real)), model.sat16(round(value.imag))))
+            exponents.append(exponent)
+        carriers.append((samples, exponents))
+    return [(carriers[0][0][n], carriers[1][0][n], carriers[0][1][n], carriers[1][1][n],
+             int(n in symbols), 0) for n in range(count)]
+
+
+def new_phase(rng, old):
+    return (old + rng.choice([1, -1]) * rng.randrange(0x2000_0000, 0x6000_0000)) % 2 ** 32
+
+
+def new_frequency(rng, old):
+    while True:
+        value = mhz_to_word(rng.uniform(-200, 200))
+        if abs(((value - old + 2 ** 31) % 2 ** 32) - 2 ** 31) > mhz_to_word(30):
+            return value
+
+
+def new_references(rng, old, carriers):
+    fields = [old & 0xF, (old >> 8) & 0xF]
+    for c in carriers:
+        step = rng.choice([-3, -2, -1, 1, 2, 3])
+        fields[c] = fields[c] + step if 0 <= fields[c] + step <= 15 else fields[c] - step
+    return fields[0] | (fields[1] << 8)
+
+
+def settings_segment(rng, kind, carriers, target):
+    """Starting settings, writes and starts of symbol of a segment"""
+    references = [rng.randrange(3, 9), rng.randrange(3, 9)]
+    start = {"RENORM_REF": references[0] | (references[1] << 8)}
+    for c in (0, 1):
+        start[f"NCO_FREQ_C{c}"] = mhz_to_word(rng.uniform(-200, 200))
+        start[f"NCO_PHASE_C{c}"] = rng.randrange(2 ** 32)
+    writes = []
+    if kind in ("reference", "all"):
+        writes.append(("RENORM_REF", new_references(rng, start["RENORM_REF"], carriers)))
+    for c in carriers:
+        if kind in ("frequency", "all"):
+            writes.append((f"NCO_FREQ_C{c}", new_frequency(rng, start[f"NCO_FREQ_C{c}"])))
+        if kind in ("phase", "all"):
+            writes.append((f"NCO_PHASE_C{c}", new_phase(rng, start[f"NCO_PHASE_C{c}"])))
+
+    # Put CONTROL ahead of more than one register, so that up to three of them apply together
+    if len(writes) > 1:
+        writes.insert(0, ("CONTROL", 3))
+
+    # Start a symbol with new exponents on the nominal first transfer with the new reference, and the one before
+    symbols = {0}
+    if kind in ("reference", "all"):
+        symbols |= {(target + 1) // 2 - 1, (target + 1) // 2}
+    return start, writes, symbols, references
+
+
+def settings_set(folder, taps):
+    rng = random.Random(20261226)
+    plan = []
+    rx = []
+    dac = []
+    targets = [40, 41, 42, 43]
+    segments = [(kind, carriers) for kind in ("phase", "frequency", "reference", "all")
+                for carriers in ((0,), (1,), (0, 1))]
+    for index in range(2 * len(segments)):
+        kind, carriers = segments[index // 2]
+        target = targets[index % 4]
+        start, writes, symbols, references = settings_segment(rng, kind, carriers, target)
+        changes = [value != (3 if name == "CONTROL" else start[name]) for name, value in writes]
+        keys = switch_keys(writes, changes, target)
+        latest = max(d for key in keys for d in key if d != UNCHANGED)
+        count = (latest + 1) // 2 + 6
+        transfers = settings_transfers(rng, count, references, symbols)
+        candidates = [settings_words(taps, start, writes, transfers, key) for key in keys]
+        prefix = min(next((n for n in range(count) if words[n] != candidates[0][n]), count)
+                     for words in candidates)
+        assert 0 < prefix <= count
+
+        plan.append((len(writes) << 56) | (count << 32) | (len(keys) << 16) | target)
+        plan.append((prefix << 48) | (len(rx) << 32) | len(dac))
+        for name in SETTING_REGISTERS:
+            plan.append((REG[name] << 32) | start[name])
+        for (name, value), change in zip(writes, changes):
+            plan.append((int(change) << 40) | (REG[name] << 32) | value)
+        for key in keys:
+            padded = list(key) + [UNCHANGED] * (6 - len(key))
+            plan.append(sum(d << (8 * j) for j, d in enumerate(padded)))
+        rx += [pack_transfer(*t) for t in transfers]
+        dac += candidates[0][:prefix]
+        for words in candidates:
+            dac += words[prefix:]
+    write_hex(folder / "settings_plan.hex", 64, plan,
+              "count, then per segment: {writes, count, candidates, target}, {prefix, first transfer, first word}, "
+              "five starting settings {address, value}, writes {changes, address, value}, "
+              "candidates {apply point of each write}")
+    write_hex(folder / "settings_rx.hex", 80, rx,
+              "count, then {action[2:0], sos, e1[3:0], e0[3:0], c1 {Q,I}, c0 {Q,I}}")
+    write_hex(folder / "settings_dac.hex", 64, dac,
+              "count, then per segment the common words, then the rest of the words of each candidate")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--taps", type=int, default=39)
@@ -289,6 +482,9 @@ def main():
     count = len(transfers)
     words = run_path(taps, overload, transfers, [[1] * count, [0] * count])
     return_set(folder, "overload", taps, overload, transfers, words)
+
+    # NCO and reference changes on both carriers with traffic
+    settings_set(folder, taps)
 
 
 if __name__ == "__main__":
