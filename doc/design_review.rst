@@ -429,3 +429,37 @@ Findings in release 1.3
        every view. The pending row is removed.
      - the release 1.3 sign-off run
      - covered
+
+Findings in the release 1.3 datapath
+====================================
+
+A reading of the path from the decompressor to the DAC word at its numeric limits found the RTL right everywhere
+that it was traced, and one fault of the reference model. Release 1.4 closes it and keeps the RTL and the layout
+of release 1.3. "Settings runs" is the run record "Settings changed with traffic", and "release 1.4 run" the
+sign-off run of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - The model ignored an NCO_PHASE change while its carrier was enabled. ReturnPath(39) with RENORM_REF 0 and
+       both NCO registers 0, carrier 0 enabled and 40 transfers of I = 16384, Q = 0, exponent 0, sos = 1 gives
+       (16384, 1). After NCO_PHASE_C0 = 0x40000000 the next five transfers must give (0, 16385) on both samples,
+       and the model still gave (16384, 1), because the live carrier kept the offset it was built with. No
+       vector set changed NCO_FREQ, NCO_PHASE or RENORM_REF with traffic, and the interface specification did
+       not say at which sample or transfer each change first acts.
+     - low
+     - The interface specification, Settings, gives the apply edge E with its bounds from the write's
+       acknowledge, how a burst of writes splits into transfers, and the first transfer (RENORM_REF) or sample
+       (NCO) that uses each value. The model applies each setting there. The RTL was right and is unchanged.
+     - the model's unit test test_nco_phase_change_on_live_carrier (fails on the release 1.3 model);
+       test=settings, 24 segments bit-exact against the model, in the settings runs, ``make late-samples`` and
+       the release 1.4 run
+     - covered

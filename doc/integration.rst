@@ -359,6 +359,35 @@ floorplan or routing.
 Note that the spare flops are sinks of the clock trees (42 on clk_core, 21 on clk_fh, 6 on clk_cfg and 2 on
 clk_smp), so the clock report counts 71 more clock pins than release 1.1.
 
+Changes in release 1.4
+======================
+
+Release 1.4 keeps the layout and the function of releases 1.2 and 1.3. Only the reference model, the testbench and
+the documents change, so your top needs no change of floorplan, routing or timing.
+
+The interface specification, Settings, now states the timing of a core setting changed while traffic runs, which
+your software can rely on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Release 1.4
+   * - Apply edge E of a write to an idle core domain
+     - the 13th or 14th clk_core edge after the edge at which ``cfg_ack`` rises, or the 15th if the first sample
+       is metastable
+   * - First transfer with a new RENORM_REF
+     - the first accepted at E or later
+   * - First sample with a new NCO_FREQ or NCO_PHASE
+     - the first whose NCO edge (A + 9 for z\ :sub:`first`, A + 10 for z\ :sub:`second`) comes after E
+   * - Writes applied together
+     - those that one transfer carries. Write any core register first, for example CONTROL with the value that it
+       holds, and up to three more right after it at the port's fastest rate.
+
+A new frequency first moves the angle of the sample after the first one that uses it, and no change resets the
+phase accumulator. A carrier that must start at a known phase is disabled and enabled again.
+
 Changes in release 1.3
 ======================
 

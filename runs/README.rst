@@ -152,3 +152,12 @@ clock tree and routing.
      - 0 (release 1.2's layout, byte for byte)
      - 0 router, 0 deck
      - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2
+   * - `Settings changed with traffic <2026-12-26-settings-with-traffic.rst>`_
+     - fe3c3d9
+     - model unit tests (13 pass, the reported case fails on the release 1.3 model), bench list (13 of 13 pass), test=settings in the four-state simulator, with planted faults and the mutants check; no layout
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - not judged

@@ -10,13 +10,14 @@ CORDIC rotator on its own NCO, and the two carriers are summed into an output
 FIFO. It is one flat ASAP7 block, `blowhole_duc`, with four asynchronous clock
 domains (clk_core 1062.5 MHz, clk_fh 390.625 MHz, clk_smp 491.52 MHz, clk_cfg
 100 MHz), a scan-shift mode on scan_clk with eight chains, and ten two-clock
-SRAM macros. The current release is 1.3. It keeps the layout of release 1.2,
-which has decap and spare cells for metal-only fixes, and simulates every
-clock-domain crossing with synchronizers that can take a bit one edge late.
+SRAM macros. The current release is 1.4. It keeps the layout of release 1.2,
+which has decap and spare cells for metal-only fixes, simulates every
+clock-domain crossing with synchronizers that can take a bit one edge late, and
+states exactly when a setting changed with traffic takes effect.
 
 ![Routed layout](doc/images/blowhole_duc_final.png)
 
-The picture is the routed block of releases 1.2 and 1.3: the eight entry-buffer macros
+The picture is the routed block of releases 1.2 to 1.4: the eight entry-buffer macros
 stand in the south-west corner, the two output-FIFO macros at the east edge,
 and the north band holds the port registers under the 360 north pins.
 [A second picture](doc/images/blowhole_duc_final_spares.png) marks the 71
@@ -58,6 +59,37 @@ own checks passed (run "Release 1.3 sign-off").
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, 1.2 layout, 7c4b000; 1.3 sign-off, d84414c |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, 1.2 layout, 7c4b000; 1.3 sign-off, d84414c |
 | Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | 1.2 layout, 7c4b000; 1.3 sign-off, d84414c |
+
+## Release 1.4
+
+Release 1.4 closes the finding that the reference model ignored an NCO_PHASE
+change on an enabled carrier (design review, H1). The RTL was right. Release
+1.4 changes no RTL and keeps the layout of releases 1.2 and 1.3:
+
+- The interface specification, Settings, states when a core setting changed
+  with traffic takes effect. The core applies a settings transfer at one
+  clk_core edge E, the 13th or 14th after the write's acknowledge when no
+  transfer is in flight (the 15th with a metastable first sample). RENORM_REF
+  takes effect from the first transfer accepted at E or later, and NCO_FREQ
+  and NCO_PHASE from the first sample whose NCO edge comes after E. The
+  section also says how a burst of writes splits into transfers, and how to
+  have up to three registers applied together.
+- The reference model applies each setting to a live carrier at exactly that
+  transfer or sample. A unit test holds the reported case, which fails on the
+  release 1.3 model and passes now. `make model-tests` runs the model's unit
+  tests, and CI runs them first.
+- test=settings changes NCO_PHASE, NCO_FREQ, RENORM_REF and all three in one
+  burst, on carrier 0, carrier 1 and both, with traffic on both carriers, in
+  24 segments. The words must match the model bit for bit at one apply edge
+  for each settings transfer, inside the window that the acknowledges of the
+  writes give. It runs in the sign-off bench, in CI and in `make
+  late-samples` (run record "Settings changed with traffic").
+- A return or fronthaul vector set that is missing or empty now stops the
+  bench with an error. Before, a run could pass with nothing to compare.
+
+Sign-off's frozen check is not applicable, as in release 1.3, because no fix or
+ECO is made. `make layout-unchanged` shows that the final DEF equals release
+1.2's byte for byte, and `make handoff` compares every view.
 
 ## Release 1.3
 
@@ -197,7 +229,7 @@ worktree or an archive of commit 752790c.
 ## Using it
 
 You need the tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
-KLayout, Verilator, Python 3 with NumPy, and the `signoff` command, which is the
+KLayout, Verilator, Python 3 with NumPy and pytest, and the `signoff` command, which is the
 project's sign-off: only its SIGNOFF PASS signs the block off.
 
 | Command | What it does |
@@ -249,7 +281,7 @@ are in `rtl/` since release 1.2.
 
 ## Closed and open
 
-Closed: the specification, reference model and full RTL; twelve bench runs
+Closed: the specification, reference model and full RTL; thirteen bench runs
 checked against the model, with mutants and coverage in CI; constraints for
 both modes; the fixed outline, pin plan, power grid, eight scan chains, clock
 trees, routing, the ECO stage and GDS; the whole sign-off run in both modes at
@@ -261,7 +293,8 @@ with the fixes folded into `rtl/`, a new layout with spare clusters and decap,
 the spare list in the hand-off, and global-route overflow at 0; release 1.3
 with every crossing simulated with late synchronizer samples, the bounds that
 they move restated, every hand-off view equal to release 1.2's, and SIGNOFF
-PASS under the release bars.
+PASS under the release bars; release 1.4 with the timing of a setting changed
+with traffic stated, the model applying it there, and test=settings.
 
 Open: nothing; `signoff/pending` is empty. Weaknesses that pass but deserve
 attention: power, IR drop and the macro paths rest on the macros' typical-only
@@ -285,4 +318,11 @@ almost never see a change within 800 ps of a clk_cfg edge (2 late samples in
 208 runs), because each domain answers within 7.7 ns of the clk_cfg edge that
 raised the request; the late case of the 120 ns snapshot age was not reached
 (88.1 ns at most by a probe); the late-sample runs use the four-state
-simulator only, and the sign-off bench keeps the two-edge wrappers.
+simulator only, and the sign-off bench keeps the two-edge wrappers. From
+release 1.4: in test=settings the late starts of a settings transfer (S + 7
+and S + 8) never occur, because the core answers about 3 ns after the clk_cfg
+edge; a RENORM_REF change alone with E between two acceptances cannot tell E
+from E + 1, which give the same first transfer; the apply edge is placed at
+four fixed points, on and between acceptance edges, not at random phases; the
+vectors assume the nominal clock ratio; and the testbench runs clk_core at
+0.942 ns, 1061.6 MHz, because the 1 ps time precision rounds its half period.
