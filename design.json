@@ -77,8 +77,7 @@
       "+test=reset_alone +seed=2",
       "+test=reset_sweep",
       "+test=reset_together",
-      "+test=reset_transfer",
-      "+test=settings"
+      "+test=reset_transfer"
     ]
   },
   "spec": "doc/specification.rst",

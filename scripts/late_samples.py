@@ -15,7 +15,7 @@ import simulation
 NAME = "late_samples"
 TOP = "tb_blowhole_duc"
 TESTS = ["workload", "capacity", "formats", "backpressure", "malformed", "registers", "carrier", "reset_alone",
-         "reset_sweep", "reset_together", "reset_transfer", "power_up", "settings"]
+         "reset_sweep", "reset_together", "reset_transfer", "power_up"]
 RANDOM_START = ("reset_together", "blowhole_duc")
 PLUSARGS = ["+period_ns=0.941176"]
 MODEL_DEFINE = "+define+LATE_SAMPLE_MODEL"
@@ -192,7 +192,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--work", default="build/checks/late_samples")
     parser.add_argument("--seeds", default="1-8", help="seeds as 1-8 or 1,5,9")
-    parser.add_argument("--tests", default="", help="only these tests, as carrier,settings (no random start)")
+    parser.add_argument("--tests", default="", help="only these tests, as carrier,registers (no random start)")
     parser.add_argument("--jobs", type=int, default=2, help="runs at a time")
     parser.add_argument("--model", choices=["on", "off"], default="on", help="off runs the RTL's own wrappers")
     parser.add_argument("--plant", action="store_true", help="cross the output FIFO's pointers in binary")

@@ -20,7 +20,6 @@ runs=(
   "+test=reset_sweep"
   "+test=reset_together"
   "+test=reset_transfer"
-  "+test=settings"
 )
 
 # Model the kit cells that the RTL instantiates, from their Liberty functions

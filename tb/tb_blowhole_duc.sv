@@ -3291,6 +3291,11 @@ module tb_blowhole_duc;
   task automatic test_settings();
     int line;
     int segments;
+
+    // Stop the traffic of the runs before it, then start from a reset
+    rx_enable = 0;
+    rx_loop = 0;
+    rx_force_sos = 0;
     bring_up();
     $readmemh({vector_dir, "settings_plan.hex"}, plan_mem);
     $readmemh({vector_dir, "settings_rx.hex"}, rx_mem);
@@ -3301,12 +3306,20 @@ module tb_blowhole_duc;
       finish_bench();
     end
     rx_set = "settings";
-    rx_enable = 0;
     rx_pause = 0;
     rx_budget = 0;
+
+    // Clear the checking modes that the runs before it may leave set
+    dac_steady_mode = 0;
+    dac_step_mode = 0;
+    dac_zero_mode = 0;
+    dac_gap_check = 0;
+    dac_held = 0;
+    dac_first_pending = 0;
     dac_ready_percent = 100;
     cfg_write_register(FIFO_THRESHOLD, 8);
     wait_settings(3'b100);
+    wait_dac_quiet(200.0);
     settings_mode = 1;
     line = 0;
     segment_index = 0;
@@ -3377,6 +3390,7 @@ module tb_blowhole_duc;
         test_power_up();
         test_carrier();
         test_carrier_reset();
+        test_settings();
       end
       "reset_alone": begin
         test_reset_alone();
