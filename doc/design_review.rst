@@ -434,8 +434,8 @@ Findings in the release 1.3 datapath
 ====================================
 
 A reading of the path from the decompressor to the DAC word at its numeric limits found the RTL right everywhere
-that it was traced, and one fault of the reference model. Release 1.4 closes it and keeps the RTL and the layout
-of release 1.3. "Settings runs" is the run record "Settings changed with traffic", and "release 1.4 run" the
+that it was traced, and one fault of the reference model (H1). Release 1.4 closes it and keeps the RTL and the
+layout of release 1.3. H2 was found by the first release run of release 1.4. "Settings runs" is the run record "Settings changed with traffic", and "release 1.4 run" the
 sign-off run of release 1.4.
 
 .. list-table::
@@ -460,6 +460,16 @@ sign-off run of release 1.4.
        acknowledge, how a burst of writes splits into transfers, and the first transfer (RENORM_REF) or sample
        (NCO) that uses each value. The model applies each setting there. The RTL was right and is unchanged.
      - the model's unit test test_nco_phase_change_on_live_carrier (fails on the release 1.3 model);
-       test=settings, 24 segments bit-exact against the model, in the settings runs, ``make late-samples`` and
-       the release 1.4 run
+       test=settings, 24 segments bit-exact against the model, part of test=carrier, in the settings runs,
+       ``make late-samples`` and the release 1.4 run
+     - covered
+   * - H2
+     - The first release run of release 1.4 (commit 17d3335) failed sign-off's design check with "bench/runs: 13
+       runs (at most 12)", and CI on that commit failed at ``make bench`` the same way. test=settings had been
+       added as a thirteenth run, and sign-off allows the bench twelve.
+     - low
+     - The run test=carrier performs the settings segments after its own tests, so the list keeps twelve runs.
+       test=settings stays a name of its own for direct runs. The settings run clears the traffic and checking
+       modes that the tests before it leave set.
+     - test=carrier in the settings runs, ``make late-samples`` and the release 1.4 run
      - covered

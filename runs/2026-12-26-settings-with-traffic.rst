@@ -2,12 +2,13 @@ Settings changed with traffic
 =============================
 
 Runs: the model's unit tests on the release 1.3 model and on the fixed one
-(``make model-tests``), the bench list in Verilator (``bash
-tb/run_bench.sh``), test=settings in the four-state simulator
-(``tb/run_bench.sh --four-state +test=settings``), test=settings on vectors
-written by the release 1.3 model, on two RTLs with a planted fault and with no
-vectors at all, and the mutants check (``make mutants``), all on the working
-tree of commit fe3c3d9.
+(``make model-tests``), test=settings on vectors written by the release 1.3
+model, on two RTLs with a planted fault and with no vectors at all, and the
+mutants check (``make mutants``), on commit fe3c3d9, where test=settings was a
+run of its own; then the bench list in Verilator (``bash tb/run_bench.sh``),
+test=carrier in the four-state simulator and with the late-sample models over
+seeds 1 to 16, on commit e715f15, where test=carrier performs the settings
+segments after its own tests.
 
 The reference model ignored an NCO_PHASE change while its carrier was enabled
 (design review, H1). ``ReturnPath.configure`` stored the new offset, but the
@@ -84,10 +85,14 @@ Results
      - Result
    * - ``make model-tests``
      - 13 passed
-   * - ``bash tb/run_bench.sh`` (Verilator)
+   * - ``bash tb/run_bench.sh`` (Verilator), fe3c3d9
      - 13 of 13 passed, test=settings in 0.24 s (13 us simulated)
-   * - ``tb/run_bench.sh --four-state +test=settings``
-     - passed, random start passed
+   * - ``bash tb/run_bench.sh`` (Verilator), e715f15
+     - 12 of 12 passed, test=carrier in 1.25 s with all 24 segments
+   * - ``tb/run_bench.sh --four-state +test=carrier``, e715f15
+     - passed in 1.30 s with all 24 segments, random start passed
+   * - ``scripts/late_samples.py --tests carrier --seeds 1-16``, e715f15
+     - 16 of 16 passed
    * - test=settings on vectors from the release 1.3 model
      - 15 errors, BENCH FAIL: the 12 segments that change NCO_PHASE, and the 3 NCO_FREQ segments at odd points,
        whose switch at z\ :sub:`second` that model cannot make
@@ -99,7 +104,7 @@ Results
        words fit A0+41 (writes 0), outside the window A0+40 (writes 0)``. test=workload passes with the same fault.
    * - test=workload with an empty vector folder
      - ``fronthaul set traffic: vectors missing or empty``, BENCH FAIL
-   * - ``make mutants``
+   * - ``make mutants``, fe3c3d9
      - 28 of 30 killed (93.3%), 20 of 20 in control. The survivors are mutants 15 and 21, as before, which hold
        carrier 0's clock running and which the closure record argues equivalent at the ports.
 
@@ -115,6 +120,22 @@ The first error on the release 1.3 model's vectors::
 The check of missing vectors is new in the same commit. Before it, a return
 or fronthaul set read from a missing file gave a count of 0, and test=workload
 passed on an empty folder.
+
+Twelve runs
+-----------
+
+Sign-off allows the bench twelve runs ('signoff help function'), and
+test=settings made thirteen. The first release run of release 1.4, on commit
+17d3335, failed the design check with ``fail bench/runs: 13 runs (at most
+12)``, and CI on that commit failed at ``make bench`` the same way (design
+review, H2). The run test=carrier now performs the settings segments after
+power-up, the carrier tests and the carrier reset tests, and test=settings
+stays a name for direct runs. In that order the segments first failed with
+the late-sample models on all 16 seeds (``unexpected DAC word
+0000000000000000``), because the carrier reset test leaves its looping traffic
+running into the settings run's reset. The settings run now stops that
+traffic before its reset, clears the checking modes that the tests before it
+set, and waits until the DAC stream is quiet.
 
 Unchecked and weak
 ------------------

@@ -153,8 +153,17 @@ clock tree and routing.
      - 0 router, 0 deck
      - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2
    * - `Settings changed with traffic <2026-12-26-settings-with-traffic.rst>`_
-     - fe3c3d9
-     - model unit tests (13 pass, the reported case fails on the release 1.3 model), bench list (13 of 13 pass), test=settings in the four-state simulator, with planted faults and the mutants check; no layout
+     - fe3c3d9, e715f15
+     - model unit tests (13 pass, the reported case fails on the release 1.3 model), test=settings with planted faults (all fail) and the mutants check; bench list (12 of 12 pass, the settings segments in test=carrier), test=carrier in the four-state simulator and with late samples (16 of 16); no layout
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - not judged
+   * - `First release run of release 1.4 <2026-12-26-settings-with-traffic.rst>`_ (section Twelve runs)
+     - 17d3335
+     - stopped after sign-off's design check failed (``bench/runs: 13 runs (at most 12)``)
      - not judged
      - not judged
      - not run

@@ -82,10 +82,16 @@ change on an enabled carrier (design review, H1). The RTL was right. Release
   burst, on carrier 0, carrier 1 and both, with traffic on both carriers, in
   24 segments. The words must match the model bit for bit at one apply edge
   for each settings transfer, inside the window that the acknowledges of the
-  writes give. It runs in the sign-off bench, in CI and in `make
-  late-samples` (run record "Settings changed with traffic").
+  writes give. Sign-off allows the bench twelve runs, so the run test=carrier
+  performs these segments after its own tests, in the sign-off bench, in CI
+  and in `make late-samples`, and `+test=settings` runs them alone (run
+  record "Settings changed with traffic").
 - A return or fronthaul vector set that is missing or empty now stops the
   bench with an error. Before, a run could pass with nothing to compare.
+
+The first release run, on commit 17d3335, failed sign-off's design check
+because test=settings was a thirteenth bench run (design review, H2), and was
+stopped there. The segments have run inside test=carrier since.
 
 Sign-off's frozen check is not applicable, as in release 1.3, because no fix or
 ECO is made. `make layout-unchanged` shows that the final DEF equals release
