@@ -363,7 +363,9 @@ Changes in release 1.4
 ======================
 
 Release 1.4 keeps the layout and the function of releases 1.2 and 1.3. Only the reference model, the testbench and
-the documents change, so your top needs no change of floorplan, routing or timing.
+the documents change. The hand-off views of release 1.4 are release 1.2's: in the release 1.4 sign-off run, ``make
+handoff`` found all fifteen identical below their headers, the GDS record by record without its time stamps. Your
+top therefore needs no change of floorplan, routing or timing, and you can keep the views of release 1.2 or 1.3.
 
 The interface specification, Settings, now states the timing of a core setting changed while traffic runs, which
 your software can rely on:
