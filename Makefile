@@ -73,6 +73,11 @@ $(BUILD)/equivalence/place/passed: $(call stamp,equivalence-place,$(wildcard $(P
 model-tests:
 	@cd model && $(PYTHON) -m pytest -q -p no:cacheprovider test_model.py
 
+# Check of the integration notes' clock figures, against the released clock report in tests/cases
+.PHONY: notes-tests
+notes-tests:
+	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -v -p no:cacheprovider tests/test_handoff_notes.py
+
 # Sign-off runs
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -200,7 +205,7 @@ power-sources:
 
 # Everything that CI runs, in order. Each step is tried even after a failure,
 # and the last line counts them.
-CI_STEPS := model-tests bench late-samples-short mutants synth equivalence floorplan place check-floorplan equivalence-place early
+CI_STEPS := model-tests notes-tests bench late-samples-short mutants synth equivalence floorplan place check-floorplan equivalence-place early
 
 ci:
 	@passed=0; failed=0; \

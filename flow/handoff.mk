@@ -49,11 +49,16 @@ HANDOFF_STAMPED = $(HANDOFF_BASE).v $(HANDOFF_BASE).lef $(HANDOFF_BASE)_pins.csv
 	$(HANDOFF_BASE)_clocks.rpt
 HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_STAMPED)
 
-.PHONY: handoff handoff-compare
+.PHONY: handoff handoff-compare handoff-notes
 
 # List the views with their checksums
-handoff: $(HANDOFF_VIEWS) handoff-compare
+handoff: $(HANDOFF_VIEWS) handoff-compare handoff-notes
 	@$(HANDOFF_STAMP) manifest --out $(HANDOFF_BASE)_manifest.txt $(HANDOFF_VIEWS)
+
+# Check the clock figures that the integration notes quote against the clock report
+handoff-notes: $(HANDOFF_BASE)_clocks.rpt
+	@$(PYTHON) scripts/handoff_notes.py check --report $(HANDOFF_BASE)_clocks.rpt --notes doc/integration.rst \
+		|| { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
 
 # Compare every view with the released one, the GDS record by record without
 # its time stamps and the others below their headers. A difference takes the

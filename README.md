@@ -252,8 +252,9 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's unit tests, bench with coverage, mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
+| `make ci` | the test command: the model's unit tests, the check of the integration notes' clock figures, bench with coverage, mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
 | `make model-tests` | the reference model's unit tests |
+| `make notes-tests` | the check of the integration notes' clock figures, on a copy of the released clock report and on copies changed to fail |
 | `make layout` | synthesis, floorplan, placement with scan and spares, clock trees and decap, routing, the timing ECO stage, finishing, GDS and the two pictures into `build/flow` |
 | `make base` | release 1.2's layout rebuilt from its commit in a worktree in `build/base`, which `make layout-unchanged` and the hand-off compare with; `make base-handoff` writes its hand-off views |
 | `make equivalence-base` | release 1.2's synthesized netlist proved against `rtl/` |
@@ -261,7 +262,7 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 | `make signoff` | the layout (ECO stage included), release 1.2's layout rebuilt, the whole sign-off run, then the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` records the figures |
 | `make signoff-scripts` | the own checks alone on the existing layout |
 | `make late-samples` | every bench test and a random start with synchronizers that can take a bit one edge late, seeds 1 to 16; `make late-samples-self-test` plants binary pointers |
-| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built (checked against the plan), the spare list, a clock report and a manifest into `build/handoff`, with every view compared with release 1.2's |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built (checked against the plan), the spare list, a clock report and a manifest into `build/handoff`, with every view compared with release 1.2's and the clock figures of the integration notes checked against the clock report |
 | `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths and the worst hold path of each class, for run records |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
 
