@@ -38,7 +38,7 @@ $(BASE_FINAL): $(FLOW_SUMS)/base
 # The released hand-off views, which the new ones must equal. Make the view
 # files alone, since the worktree's handoff target would compare them with
 # release 1.1 and rebuild it first.
-BASE_VIEWS = $(addprefix build/handoff/,$(notdir $(HANDOFF_VIEWS)))
+BASE_VIEWS = $(addprefix build/handoff/,$(notdir $(filter-out $(HANDOFF_NEW),$(HANDOFF_VIEWS))))
 
 base-handoff: $(BASE_FINAL)
 	@echo "base: hand-off views of $(BASE_RELEASE), log in $(BASE_LOGS)/handoff.log"

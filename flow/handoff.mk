@@ -32,6 +32,68 @@ define handoff_stage
 	@grep '^handoff: ' $(FLOW_BUILD)/$(FLOW_BLOCK)_handoff_$(1).log
 endef
 
+# Timing views: func mode at each corner keeps its names, shift mode is new
+HANDOFF_VIEW_STEMS = $(HANDOFF_CORNERS) $(HANDOFF_CORNERS:%=shift_%)
+view_corner = $(lastword $(subst _, ,$(1)))
+view_mode = $(if $(filter shift_%,$(1)),shift,func)
+
+# The steps of one view: the block's port timing, the wrapper, the model's
+# port timing in it, the model with the block's timing taken in, and the
+# check of that view, which fails where it is more than 1 ps optimistic.
+# The fast func view is also planted with faults that the check must fail.
+# $(call handoff_view,STEM,CORNER,MODE)
+define handoff_view
+	@mkdir -p $(HANDOFF_WORK)
+	@rm -f $(WORK_BASE)_$(1).lib
+	$(call handoff_stage,ports_$(1),handoff_ports.tcl,CORNER=$(2) MODE=$(3) \
+		MODE_SDC=$(abspath constraints/$(FLOW_BLOCK)_$(3).sdc) PORT_TABLE=$(abspath $(WORK_BASE)_$(1)_block.txt),)
+	@$(PYTHON) scripts/handoff_validate.py wrapper --netlist $(FINAL).v --sdc $(WORK_BASE)_$(3).sdc \
+		--block $(WORK_BASE)_$(1)_block.txt --out-netlist $(WORK_BASE)_$(1)_wrapper.v \
+		--out-sdc $(WORK_BASE)_$(1)_wrapper.sdc --out-plant $(WORK_BASE)_$(1)_plant.sdc
+	$(call handoff_wrapped,$(1),$(2),$(3),$(WORK_BASE)_$(1)_model.lib,model)
+	@$(PYTHON) scripts/handoff_validate.py compare --block $(WORK_BASE)_$(1)_block.txt \
+		--view $(WORK_BASE)_$(1)_model_ports.txt --corner $(call upper,$(2)) --mode $(3) \
+		--label "the model writer's view" $(if $(filter func,$(3)),--planted) --informative
+	@$(PYTHON) scripts/handoff_validate.py calibrate --model $(WORK_BASE)_$(1)_model.lib \
+		--block $(WORK_BASE)_$(1)_block.txt --view $(WORK_BASE)_$(1)_model_ports.txt \
+		--sdc $(WORK_BASE)_$(3).sdc --out $(WORK_BASE)_$(1).lib.new
+	$(call handoff_wrapped,$(1),$(2),$(3),$(WORK_BASE)_$(1).lib.new,view)
+	@$(PYTHON) scripts/handoff_validate.py compare --block $(WORK_BASE)_$(1)_block.txt \
+		--view $(WORK_BASE)_$(1)_view_ports.txt --corner $(call upper,$(2)) --mode $(3) --planted \
+		> $(WORK_BASE)_$(1)_check.txt; status=$$?; cat $(WORK_BASE)_$(1)_check.txt; test $$status -eq 0 \
+		|| { rm -f $(WORK_BASE)_$(1).lib.new $(HANDOFF_BASE)_$(1).lib $(HANDOFF_BASE)_manifest.txt; exit 1; }
+	$(if $(filter ff,$(2)),$(if $(filter func,$(3)),$(call handoff_planted,$(1),$(2),$(3))))
+	@mv -f $(WORK_BASE)_$(1).lib.new $(WORK_BASE)_$(1).lib
+endef
+
+# Time a view in the wrapper: $(call handoff_wrapped,STEM,CORNER,MODE,VIEW,NAME[,RESET_BOUNDS])
+define handoff_wrapped
+	$(call handoff_stage,$(5)_$(1),handoff_view.tcl,CORNER=$(2) MODE=$(3) VIEW=$(abspath $(4)) \
+		WRAPPER=$(abspath $(WORK_BASE)_$(1)_wrapper.v) WRAPPER_SDC=$(abspath $(WORK_BASE)_$(1)_wrapper.sdc) \
+		RESET_BOUNDS=$(if $(filter func,$(3)),$(abspath $(or $(6),$(WORK_BASE)_reset_bounds.sdc))) \
+		PLANT_SDC=$(abspath $(WORK_BASE)_$(1)_plant.sdc) PORT_TABLE=$(abspath $(WORK_BASE)_$(1)_$(5)_ports.txt),)
+endef
+
+# The check must fail on a view with the hold arc of the design review's case
+# lowered by 10 ps, and with reset bounds 2 ps looser than the block's
+HANDOFF_PLANTED_PORT = ifft_rx_c0_exp[3]
+define handoff_planted
+	@$(PYTHON) scripts/handoff_validate.py plant --model $(WORK_BASE)_$(1).lib.new --port '$(HANDOFF_PLANTED_PORT)' \
+		--check hold --by -10 --out $(WORK_BASE)_$(1)_planted.lib
+	@$(PYTHON) scripts/handoff_validate.py plant --bounds $(WORK_BASE)_reset_bounds.sdc --by 2 \
+		--out $(WORK_BASE)_$(1)_planted_bounds.sdc
+	$(call handoff_wrapped,$(1),$(2),$(3),$(WORK_BASE)_$(1)_planted.lib,planted,$(WORK_BASE)_$(1)_planted_bounds.sdc)
+	@if $(PYTHON) scripts/handoff_validate.py compare --block $(WORK_BASE)_$(1)_block.txt \
+		--view $(WORK_BASE)_$(1)_planted_ports.txt --corner $(call upper,$(2)) --mode $(3) --planted \
+		--label "planted" > $(WORK_BASE)_$(1)_planted.txt \
+		|| ! grep -qF 'hold at $(HANDOFF_PLANTED_PORT) is' $(WORK_BASE)_$(1)_planted.txt \
+		|| test $$(grep -c 'meets timing through the view' $(WORK_BASE)_$(1)_planted.txt) -ne 4; then \
+		cat $(WORK_BASE)_$(1)_planted.txt; rm -f $(WORK_BASE)_$(1).lib.new $(HANDOFF_BASE)_manifest.txt; \
+		echo "handoff: FAIL, the check does not fail the planted hold arc and each planted reset bound"; exit 1; fi
+	@grep -E 'optimistic|FAIL' $(WORK_BASE)_$(1)_planted.txt | sed 's/handoff: FAIL, /handoff: failed as it must, /'
+endef
+upper = $(shell echo $(1) | tr a-z A-Z)
+
 HANDOFF_PIN_INPUTS = $(FINAL).odb $(HANDOFF_PIN_PLAN) flow/$(FLOW_BLOCK)/handoff_pins.tcl flow/lib/pins.tcl flow/lib/handoff.tcl
 HANDOFF_CORNER_INPUTS = $(FINAL).odb $(FLOW_CONSTRAINTS) flow/$(FLOW_BLOCK)/handoff.tcl \
 	flow/$(FLOW_BLOCK)/handoff_read.tcl
@@ -39,12 +101,18 @@ HANDOFF_MODE_INPUTS = $(FINAL).odb $(WORK_BASE)_ss.spef $(FLOW_CONSTRAINTS) $(SH
 	flow/$(FLOW_BLOCK)/handoff_sdc.tcl
 HANDOFF_CLOCK_INPUTS = $(FINAL).odb $(FLOW_CONSTRAINTS) $(SHIFT_SDC) flow/$(FLOW_BLOCK)/handoff_clock.tcl \
 	flow/$(FLOW_BLOCK)/handoff_read.tcl flow/lib/clock.tcl
+HANDOFF_MODEL_INPUTS = $(FINAL).odb $(FLOW_CONSTRAINTS) $(SHIFT_SDC) flow/$(FLOW_BLOCK)/handoff_model.tcl \
+	flow/$(FLOW_BLOCK)/handoff_read.tcl
+HANDOFF_CHECK_INPUTS = $(FINAL).odb $(FINAL).v $(FLOW_CONSTRAINTS) $(SHIFT_SDC) flow/$(FLOW_BLOCK)/handoff_ports.tcl \
+	flow/$(FLOW_BLOCK)/handoff_view.tcl flow/$(FLOW_BLOCK)/handoff_timing.tcl flow/$(FLOW_BLOCK)/handoff_read.tcl \
+	flow/lib/checks.tcl scripts/handoff_validate.py
 HANDOFF_RESET_INPUTS = $(FLOW_SDC) scripts/handoff_reset_bounds.py
 HANDOFF_SPARE_INPUTS = $(FINAL).odb flow/$(FLOW_BLOCK)/handoff_spares.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/spares.tcl \
 	flow/lib/handoff.tcl
 
 HANDOFF_STAMPED = $(HANDOFF_BASE).v $(HANDOFF_BASE).lef $(HANDOFF_BASE)_pins.csv $(HANDOFF_BASE)_spares.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).lib $(HANDOFF_BASE)_$(corner).spef) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_shift_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE)_$(mode).sdc) $(HANDOFF_BASE)_reset_bounds.sdc \
 	$(HANDOFF_BASE)_clocks.rpt
 HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_STAMPED)
@@ -64,10 +132,21 @@ handoff-notes: $(HANDOFF_BASE)_clocks.rpt
 # its time stamps and the others below their headers. A difference takes the
 # manifest away and leaves the views to be looked at.
 handoff-compare: $(HANDOFF_VIEWS) base-handoff
-	@status=0; for view in $(HANDOFF_VIEWS); do \
-		$(HANDOFF_STAMP) compare --release '$(BASE_RELEASE)' --base $(BASE_HANDOFF)/$$(basename $$view) $$view \
-		|| status=1; done; \
+	@status=0; $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_STAMP) compare --release '$(BASE_RELEASE)' \
+		--base $(BASE_HANDOFF)/$(notdir $(view)) $(call handoff_reason,$(view)) $(view) || status=1;) \
 	test $$status -eq 0 || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
+
+# The views that this release changes or adds, and why
+HANDOFF_NEW = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_shift_%.lib)
+HANDOFF_CHANGED = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_%.lib) $(HANDOFF_BASE)_reset_bounds.sdc
+HANDOFF_WHY_NEW = 'the timing view of shift mode (design review, J2)'
+HANDOFF_WHY_LIB = 'the block'"'"'s own port timing is taken into the arcs, and arcs are added from the reset pins to \
+	the outputs that they drop (design review, J1 and J4)'
+HANDOFF_WHY_RESET = 'the bounds end at the reset pins, so that paths through them to the outputs stay timed \
+	(design review, J3 and J4)'
+handoff_reason = $(if $(filter $(1),$(HANDOFF_NEW)),--new $(HANDOFF_WHY_NEW),$\
+	$(if $(filter %.lib,$(filter $(1),$(HANDOFF_CHANGED))),--changed $(HANDOFF_WHY_LIB),$\
+	$(if $(filter $(1),$(HANDOFF_CHANGED)),--changed $(HANDOFF_WHY_RESET))))
 
 $(FLOW_SUMS)/handoff-stamp: flow-sums
 	$(call flow_sum,/dev/null,$(HANDOFF_RUN) $(HANDOFF_COMMIT))
@@ -104,15 +183,35 @@ $(WORK_BASE)_pins.csv: $(FLOW_SUMS)/handoff-pins
 $(WORK_BASE)_spares.csv: $(FLOW_SUMS)/handoff-spares
 	$(call handoff_stage,spares,handoff_spares.tcl,,$@)
 
-# Write each corner's parasitics and timing view in a session of its own,
-# since with several corners loaded every view gets the slow delays. The
-# slow corner's session writes the abstract too.
-$(WORK_BASE)_%.lib $(WORK_BASE)_%.spef: $(FLOW_SUMS)/handoff-corner-%
-	$(call handoff_stage,$*,handoff.tcl,CORNER=$*,$(WORK_BASE)_$*.lib $(WORK_BASE)_$*.spef \
-		$(if $(filter ss,$*),$(WORK_BASE).lef))
+# Extract each corner's parasitics in a session of its own. The slow
+# corner's session writes the abstract too.
+$(HANDOFF_CORNERS:%=$(WORK_BASE)_%.spef): $(WORK_BASE)_%.spef: $(FLOW_SUMS)/handoff-corner-%
+	$(call handoff_stage,$*,handoff.tcl,CORNER=$*,$(WORK_BASE)_$*.spef $(if $(filter ss,$*),$(WORK_BASE).lef))
 
-# The abstract comes with the slow timing view
-$(WORK_BASE).lef: $(WORK_BASE)_ss.lib
+# The abstract comes with the slow parasitics
+$(WORK_BASE).lef: $(WORK_BASE)_ss.spef
+
+# Write each timing model as the model writer gives it, one mode at one
+# corner in a session of its own, since with several corners loaded every
+# model gets the slow delays
+$(HANDOFF_VIEW_STEMS:%=$(WORK_BASE)_%_model.lib): $(WORK_BASE)_%_model.lib: $(FLOW_SUMS)/handoff-model-%
+	$(call handoff_stage,model_$*,handoff_model.tcl,CORNER=$(call view_corner,$*) MODE=$(call view_mode,$*) \
+		MODE_SDC=$(abspath constraints/$(FLOW_BLOCK)_$(call view_mode,$*).sdc),$@)
+
+# Take the block's own port timing into each model, and check the view
+define handoff_view_rules
+$(FLOW_SUMS)/handoff-model-$(1): $(call handoff_needs,$(HANDOFF_MODEL_INPUTS) $(WORK_BASE)_$(call view_corner,$(1)).spef)
+	$$(call flow_sum,$$(filter-out flow-sums,$$^),$(PNR_RUN) $(HANDOFF_ENV) $(1))
+
+$(FLOW_SUMS)/handoff-view-$(1): $(call handoff_needs,$(HANDOFF_CHECK_INPUTS) $(WORK_BASE)_$(1)_model.lib \
+		$(WORK_BASE)_$(call view_corner,$(1)).spef $(WORK_BASE)_$(call view_mode,$(1)).sdc \
+		$(if $(filter func,$(call view_mode,$(1))),$(WORK_BASE)_reset_bounds.sdc))
+	$$(call flow_sum,$$(filter-out flow-sums,$$^),$(PNR_RUN) $(HANDOFF_ENV) $(1))
+
+$(WORK_BASE)_$(1).lib: $(FLOW_SUMS)/handoff-view-$(1)
+	$$(call handoff_view,$(1),$(call view_corner,$(1)),$(call view_mode,$(1)))
+endef
+$(foreach stem,$(HANDOFF_VIEW_STEMS),$(eval $(call handoff_view_rules,$(stem))))
 
 # Write each mode's constraints, resolved on the final layout
 $(HANDOFF_MODES:%=$(WORK_BASE)_%.sdc): $(WORK_BASE)_%.sdc: $(FLOW_SUMS)/handoff-mode-%

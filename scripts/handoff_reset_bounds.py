@@ -10,18 +10,17 @@ BOUND = re.compile(r"^set_max_delay\s+(-ignore_clock_latency\s+)?-from\s+\[get_p
                    r"-to\s+\[get_clocks\s+(\w+)\]\s+([\d.]+)$")
 NO_HOLD = re.compile(r"^set_false_path\s+-hold\s+-from\s+\[get_ports\s+(rst_\S+)\]$")
 EXCEPTION = re.compile(r"^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path|set_clock_groups)\b")
+RESET = re.compile(r"^set_input_delay\s.*\[get_ports\s+(rst_\w+)\]$")
 
 HEAD = """\
-# Reset bounds of blowhole_duc at the top
+# Reset bounds of blowhole_duc at the top, with its timing views
 
-# The timing model keeps a setup arc at each reset pin, but not these bounds.
-# Set duc_instance to the block's instance before reading this file, and
-# duc_clock(NAME) where the top names the clock at the block's pin NAME
-# otherwise. Times are in ps.
+# Each reset pin of the views has a setup arc against every clock that takes
+# it up, which counts the capturing tree from the block's clock pin. These
+# bounds end at the reset pins, so that paths through a reset pin to an
+# output stay timed as the top's clocks give them. Set duc_instance to the
+# instance of blowhole_duc before reading this file. Times are in ps.
 if {![info exists ::duc_instance]} { error "set duc_instance to the instance of blowhole_duc first" }
-foreach clock {%s} {
-  if {![info exists ::duc_clock($clock)]} { set ::duc_clock($clock) $clock }
-}
 """
 
 
@@ -43,36 +42,49 @@ def main():
         return fail(f"cannot read {args.sdc}: {error}")
 
     periods = {match.group(1): match.group(2) for match in map(CLOCK.match, lines) if match}
-    body = []
-    bounds = 0
+    pins = sorted({match.group(1) for match in map(RESET.match, lines) if match})
+    bounds = {}
     holds = 0
     for line in lines:
         if "rst_" not in line or not EXCEPTION.match(line):
             continue
         bound = BOUND.match(line)
-        no_hold = NO_HOLD.match(line)
         if bound:
             ignore, ports, clock, value = bound.groups()
             if clock not in periods:
                 return fail(f"{args.sdc} bounds the resets into {clock}, which it does not create")
-            limit = f"one {clock} period" if float(value) == float(periods[clock]) else f"{value} ps"
-            body += [f"# Bound the reset paths into {clock} to {limit}, since the pins are asynchronous",
-                     f"set_max_delay {ignore or ''}-through [get_pins $::duc_instance/{ports}] "
-                     f"-to [get_clocks $::duc_clock({clock})] {value}"]
-            bounds += 1
-        elif no_hold:
-            body += ["# Drop hold at the reset pins, which have no clock edge to hold against",
-                     f"set_false_path -hold -through [get_pins $::duc_instance/{no_hold.group(1)}]"]
+            if not ignore:
+                return fail(f"{args.sdc} bounds the resets into {clock} with the clock latency counted")
+            bounds[clock] = value
+        elif NO_HOLD.match(line):
             holds += 1
         else:
             return fail(f"cannot carry this exception of {args.sdc} to the top: {line}")
+    if not pins:
+        return fail(f"{args.sdc} gives no reset pin an input delay")
     if not bounds:
         return fail(f"{args.sdc} bounds no reset path")
+    if not holds:
+        return fail(f"{args.sdc} keeps hold at the reset pins, which these bounds would drop")
 
+    # A bound on a pin holds for every clock that the pin reaches, so give each
+    # pin the tightest of the block's bounds
+    clock = min(bounds, key=lambda name: float(bounds[name]))
+    tightest = bounds[clock]
+    body = [f"# Inside the block every reset path is bounded to one period of the clock that takes it up, with the",
+            f"# clock latency ignored: {', '.join(f'{name} {value}' for name, value in sorted(bounds.items()))}.",
+            f"# Bound each pin to the tightest of them, one {clock} period.",
+            "foreach pin {%s} {" % " ".join(pins),
+            f"  set_max_delay -ignore_clock_latency -to [get_pins $::duc_instance/$pin] {tightest}",
+            "}",
+            "# Drop hold at the reset pins, which have no clock edge to hold against",
+            "foreach pin {%s} {" % " ".join(pins),
+            "  set_false_path -hold -to [get_pins $::duc_instance/$pin]",
+            "}"]
     with open(args.out, "w") as stream:
-        stream.write(HEAD % " ".join(sorted(periods)) + "\n" + "\n".join(body) + "\n")
-    print(f"handoff: wrote {args.out.rsplit('/', 1)[-1]}, {bounds} bounds and {holds} hold "
-          f"exception{'s' if holds != 1 else ''} from {args.sdc.rsplit('/', 1)[-1]}", flush=True)
+        stream.write(HEAD + "\n" + "\n".join(body) + "\n")
+    print(f"handoff: wrote {args.out.rsplit('/', 1)[-1]}, {len(pins)} reset pins bounded to {tightest} ps from "
+          f"{args.sdc.rsplit('/', 1)[-1]}", flush=True)
     return 0
 
 

@@ -13,7 +13,8 @@ VIEWS = [
     (r"\.gds$", "layout with the standard cells merged, register files as empty references", False),
     (r"\.v$", "routed netlist with the scan chains stitched", False),
     (r"\.lef$", "abstract with the outline, signal pins, M7 supply pins and obstructions on M1 to M7", False),
-    (r"_(ss|tt|ff)\.lib$", "timing model of func mode at {corner}", True),
+    (r"_shift_(ss|tt|ff)\.lib$", "timing model of shift mode at {corner}, with the block's own port timing", True),
+    (r"_(ss|tt|ff)\.lib$", "timing model of func mode at {corner}, with the block's own port timing", True),
     (r"_(ss|tt|ff)\.spef$", "parasitics extracted from the routed layout, for {corner}", False),
     (r"_func\.sdc$", "func mode constraints, resolved on the final layout", False),
     (r"_shift\.sdc$", "shift mode constraints, resolved on the final layout", False),
@@ -171,17 +172,33 @@ def compare_gds(args, name):
 
 def compare(args):
     name = os.path.basename(args.view)
+    if args.new:
+        if os.path.isfile(args.base):
+            raise ValueError(f"{name} is meant to be new, but {args.release} has one")
+        print(f"handoff: {name} is new, {args.release} has none: {args.new}", flush=True)
+        return 0
     if not os.path.isfile(args.base):
         raise ValueError(f"no {args.release} view {args.base}, make base-handoff writes it")
-    if name.endswith(".gds"):
-        return compare_gds(args, name)
+    try:
+        status = compare_gds(args, name) if name.endswith(".gds") else compare_text(args, name)
+    except ValueError:
+        if not args.changed:
+            raise
+        print(f"handoff: {name} differs from {args.release} as this release intends: {args.changed}", flush=True)
+        return 0
+    if args.changed:
+        raise ValueError(f"{name} is meant to change ({args.changed}), but equals {args.release}'s")
+    return status
+
+
+def compare_text(args, name):
     new, new_start = body(args.view)
     old, old_start = body(args.base)
     shown = lambda line: "(end of file)" if line is None else line.rstrip("\n")
     for index, (new_line, old_line) in enumerate(itertools.zip_longest(new, old)):
         if new_line != old_line:
-            print(f"handoff: {name} line {new_start + index + 1}: {shown(new_line)}", flush=True)
-            print(f"handoff: {args.release} line {old_start + index + 1}: {shown(old_line)}", flush=True)
+            print(f"handoff: {name} line {new_start + index + 1}: {shown(new_line)[:200]}", flush=True)
+            print(f"handoff: {args.release} line {old_start + index + 1}: {shown(old_line)[:200]}", flush=True)
             raise ValueError(f"{name} differs from {args.release} from line {new_start + index + 1}")
     print(f"handoff: {name} identical to {args.release}, {len(new)} lines below the header", flush=True)
     return 0
@@ -202,6 +219,9 @@ def main():
                                     "a GDS without its time stamps")
     comparing.add_argument("--release", required=True)
     comparing.add_argument("--base", required=True)
+    reason = comparing.add_mutually_exclusive_group()
+    reason.add_argument("--changed", default="", help="the view is meant to differ, for this reason")
+    reason.add_argument("--new", default="", help="the view is new, for this reason")
     comparing.add_argument("view")
     args = parser.parse_args()
 
