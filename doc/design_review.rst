@@ -473,3 +473,96 @@ sign-off run of release 1.4.
        modes that the tests before it leave set.
      - test=carrier in the settings runs, ``make late-samples`` and the release 1.4 run
      - covered
+
+Findings in the hand-off views of release 1.4
+=============================================
+
+A reading of the hand-off as chip integration receives it (the integration notes, the three constraint files, the
+hand-off scripts, the pin plan, the reset bounds and the limits, with the views of release 1.4) found five faults
+of the views and the notes, and none of the RTL. Release 1.5 closes them and keeps the RTL and the layout of
+release 1.2. "The view check" is the check of each timing view that ``make handoff`` runs (integration notes,
+Hand-off views); "before" is its run on the views of release 1.4, recorded in the run record "Hand-off views
+checked against the block", and "release 1.5 run" is the sign-off run of release 1.5 with its hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - J1
+     - The Liberty views left out the block's own OCV and the reference of its port budgets. FF, func,
+       ``ifft_rx_c0_exp[3]``: the block's hold slack is 50.6 ps, and the release 1.4 view, timed alone under the
+       same budgets counted from the mean clock arrival inside the block, gives 60.7 ps. Before: all 874 func
+       checks of each view were more than 1 ps optimistic, at the ports by up to 28.2 ps at SS
+       (``ifft_tx_valid`` setup), 20.2 ps at TT and 14.4 ps at FF, and at the reset pins by up to 199.7 ps.
+     - medium
+     - ``make handoff`` times each view in a wrapper under the block's clocks, port budgets and uncertainty and
+       compares every port's setup and hold slack with the block's own, routed, with that corner's SPEF and 5%
+       OCV; it fails where the view is more than 1 ps optimistic. Each view is written from the model writer's
+       output with every port's arcs moved by the amount that it was optimistic there, so that it carries the
+       block's timing at the block's drive and loads. No port needs flat timing.
+     - the view check at SS, TT and FF in both modes (every check within 1 ps or pessimistic), seen to fail on
+       the release 1.4 views and on the fast func view planted with a hold arc 10 ps low; release 1.5 run
+     - covered
+   * - J2
+     - The three views were of func mode only, with test_mode, scan_en and scan_in held by case analysis, so they
+       had no arc at scan_clk, scan_en or the scan pins. The block's least port margin is a shift one,
+       ``scan_in[5]`` hold at FF, 15.4 ps, which a top timing shift with these views left unconstrained.
+     - medium
+     - Views of shift mode at SS, TT and FF from the shift constraints (blowhole_duc_shift_ss.lib and so on),
+       under the same check. The model writer's shift views were optimistic at 904 of 908 checks, by up to
+       45.8 ps at SS (``dac_valid`` setup) and by 16.1 ps at ``scan_in[5]`` hold at FF.
+     - the view check in shift mode at SS, TT and FF (908 checks each); release 1.5 run
+     - covered
+   * - J3
+     - The reset bounds repeated the block's bound of one capturing period with clock latency ignored, against the
+       views' arcs that count from the block's clock pin, so a top accepted up to the capturing tree's insertion
+       delay more. Before, a top path 1 ps over the block's own limit into each reset pin met timing through the
+       release 1.4 view and bounds with 190.2 to 198.7 ps to spare at SS, 140.3 to 147.6 ps at TT and 112.7 to
+       119.1 ps at FF.
+     - low
+     - The views' reset arcs carry the block's own timing like every other arc (J1), and the bounds end at the
+       reset pins, each bound to the tightest of the block's bounds (one clk_core period), so that they are exact
+       for the pin's worst path at every corner and conservative for the rest. The view check plants a path
+       1 ps over the block's limit into each reset pin and fails unless it fails through the view; the fast
+       func run also plants bounds 2 ps loose, which it must fail.
+     - the view check at SS, TT and FF (each planted path fails, by 1.0 to 1.1 ps in func and by 54 ps or more
+       in shift); release 1.5 run
+     - covered
+   * - J4
+     - ``fh_tready``, ``ifft_tx_valid``, ``ifft_rx_ready``, ``dac_valid`` and ``cfg_ack`` are each ANDed with
+       their domain's reset synchronizer output, which the reset pin clears at once. A reset asserted at any
+       phase of the port's clock drops the output at any phase at the neighbour's receiving flop. The notes did
+       not say so, the views had no arc from the reset pins to these outputs, and the reset bounds dropped hold
+       through the reset pins, which hid that path.
+     - medium
+     - The specification (Port closing and opening), the interface specification (Resets) and the integration
+       notes (Resets) state the asynchronous fall, its delay from the pin at SS and FF from the views of the
+       release 1.5 run, and what a neighbour must do. The func views carry arcs from each reset pin to the
+       outputs that it drops, and the reset bounds end at the reset pins, so a top that asserts a reset in step
+       with the port's clock times the fall as a path of that clock. The design is unchanged.
+     - the view check (the five falls through the views at each corner); release 1.5 run
+     - covered
+   * - J5
+     - The integration notes gave the insertion delays of the closure run on commit 6ac2ea0 (clk_core at SS 211
+       mean, 225 greatest), while the handed-off layout of releases 1.2 to 1.4 has 204.8 and 215.9 ps in its own
+       clock report, and its port hold figures differed from the report by up to 11.9 ps (``ifft_rx_`` outputs in
+       shift).
+     - low
+     - scripts/handoff_notes.py writes both tables from the handed-off clock report, and ``make handoff`` checks
+       them against the report that it writes and fails when any figure differs.
+     - ``make notes-tests`` (in CI: the released report passes, 15 changed copies fail); release 1.5 run
+     - covered
+   * - IR
+     - A case was made that the block should take only part of the 2% static IR drop limit, since the top's drop
+       adds to it.
+     - none
+     - No change. The requirements give the block 2% per rail, and the project has one level. The integration
+       notes say that the top's M8 and M9 drop comes on top of the block's.
+     - the sign-off runs' IR figures (1.62% and 1.65%, estimate)
+     - no fault

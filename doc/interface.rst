@@ -777,6 +777,10 @@ specification, Resets. A testbench must also allow for the following:
 * A transfer that a port accepts in the closing window after the reset pin at the other side of its store falls is
   processed, but the data written from it is lost with the store (the specification, What one reset does).
 * At a reset, ``ifft_tx_valid`` and ``dac_valid`` can fall before their transfer completes.
+* The fall of a port's own reset pin drops its ready or valid output through gates alone, asynchronously to the
+  port's clock (the specification, Port closing and opening): 123 to 231 ps after the pin at FF and 260 to 453 ps
+  at SS in the views of release 1.5. A neighbour resets its receiving register with the same reset, or asserts the
+  reset in step with the port's clock and times the fall as a path of that clock (integration notes, Resets).
 * After rst_fh_n falls, at most three entries already read from the entry buffer still start on ``ifft_tx_``, or
   four if the first sample of the notice is metastable, each with all three groups. At most three of them start
   after the third clk_core edge after the fall in either case. No entry starts after them until the fh side is

@@ -807,6 +807,17 @@ edge of the port's clock after the pin falls, or the fourth if the first sample 
 that closes at an edge takes no transfer at that edge or later, and a port that opens at an edge can take one from
 that edge on. A reset that is not listed for a port leaves it alone.
 
+The combinational close is asynchronous to the port's clock. When the own reset pin falls, the output falls after
+the delay of the pin's buffers, the synchronizer's clear and the AND gate, at any phase of the port's clock, so the
+neighbour's register that samples it can see the fall inside its setup and hold window. In the hand-off views of
+release 1.5 (run "release 1.5 sign-off") the fall reaches the port 123 to 231 ps after the pin at FF and 260 to
+453 ps after it at SS, at the drive and load of the constraints. The integration notes, Resets, give each port's
+figures. A neighbour must either reset its receiving register with the same reset, so that the register is held
+while the output falls, or assert the reset in step with the port's clock, so that the fall is a path of that
+clock. The views carry that path from each reset pin to the output, and the handed-off reset bounds leave it timed.
+A synchronizer on the output at the neighbour also keeps metastability away, but it delays every handshake, so it
+serves only a neighbour that is built for a late ready or valid.
+
 .. list-table::
    :header-rows: 1
 

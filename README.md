@@ -10,14 +10,15 @@ CORDIC rotator on its own NCO, and the two carriers are summed into an output
 FIFO. It is one flat ASAP7 block, `blowhole_duc`, with four asynchronous clock
 domains (clk_core 1062.5 MHz, clk_fh 390.625 MHz, clk_smp 491.52 MHz, clk_cfg
 100 MHz), a scan-shift mode on scan_clk with eight chains, and ten two-clock
-SRAM macros. The current release is 1.4. It keeps the layout of release 1.2,
+SRAM macros. The current release is 1.5. It keeps the layout of release 1.2,
 which has decap and spare cells for metal-only fixes, simulates every
-clock-domain crossing with synchronizers that can take a bit one edge late, and
-states exactly when a setting changed with traffic takes effect.
+clock-domain crossing with synchronizers that can take a bit one edge late,
+states exactly when a setting changed with traffic takes effect, and hands off
+timing views of both modes that are checked against the block's own timing.
 
 ![Routed layout](doc/images/blowhole_duc_final.png)
 
-The picture is the routed block of releases 1.2 to 1.4: the eight entry-buffer macros
+The picture is the routed block of releases 1.2 to 1.5: the eight entry-buffer macros
 stand in the south-west corner, the two output-FIFO macros at the east edge,
 and the north band holds the port registers under the 360 north pins.
 [A second picture](doc/images/blowhole_duc_final_spares.png) marks the 71
@@ -61,6 +62,48 @@ is signed off** in the same way on commit 2701649, with the same figures (run
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, 1.2 layout, 7c4b000; 1.4 sign-off, 2701649 |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, 1.2 layout, 7c4b000; 1.4 sign-off, 2701649 |
 | Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | 1.2 layout, 7c4b000; 1.4 sign-off, 2701649 |
+
+## Release 1.5
+
+Release 1.5 closes five faults that a reading of the hand-off views of release
+1.4 found (design review, J1 to J5). It changes no RTL and keeps the layout of
+release 1.2; the timing views, the reset bounds and the documents change:
+
+- `make handoff` checks each timing view against the block. It times the view
+  alone in a wrapper, under the block's clocks, port budgets (counted from the
+  mean clock arrival inside the block) and uncertainty, and compares every
+  port's setup and hold slack with the block's own, from the routed netlist
+  with that corner's SPEF and 5% OCV. It prints the worst difference of each
+  port group and fails where the view is more than 1 ps optimistic. The views
+  of release 1.4 failed at all 874 func checks at every corner, by up to
+  28.2 ps at a data port and 199.7 ps at a reset pin, at SS (run record
+  "Hand-off views checked against the block").
+- Each view is written from the model writer's output with every port's arcs
+  moved by the amount that it was optimistic there, so that it carries the
+  block's OCV and the reference of its budgets, and every view passes. The
+  check also fails a fast view planted with a hold arc 10 ps low.
+- Timing views of shift mode at SS, TT and FF (`blowhole_duc_shift_*.lib`),
+  with arcs at scan_clk, scan_en and the scan pins, pass the same check.
+- The reset bounds end at the reset pins, one clk_core period each, and are
+  exact for each pin's worst path through the views at every corner: the check
+  plants a top path 1 ps over the block's own limit into each reset pin, which
+  must fail. Paths through a reset pin to an output stay timed.
+- The fall of a reset pin reaches `fh_tready`, `ifft_tx_valid`,
+  `ifft_rx_ready`, `dac_valid` and `cfg_ack` through gates alone,
+  asynchronously to the port's clock. The specification, the interface
+  specification and the integration notes state it with its delay through the
+  views at SS and FF and what a neighbour must do, and the func views carry it
+  as arcs from the reset pin to the output.
+- The integration notes' insertion delays and port hold slacks come from the
+  handed-off clock report: `scripts/handoff_notes.py` writes them, `make
+  handoff` fails when they differ, and `make notes-tests` in CI shows the
+  check fail on changed copies. They gave an older layout's figures before.
+
+`make layout-unchanged` still shows the final DEF equal to release 1.2's byte
+for byte, and sign-off's frozen check is not applicable, as no fix or ECO is
+made. The hand-off compare names the views that this release changes (the func
+Liberty views and the reset bounds) or adds (the shift Liberty views), with the
+reason, and requires every other view to equal release 1.2's.
 
 ## Release 1.4
 
@@ -262,7 +305,7 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 | `make signoff` | the layout (ECO stage included), release 1.2's layout rebuilt, the whole sign-off run, then the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` records the figures |
 | `make signoff-scripts` | the own checks alone on the existing layout |
 | `make late-samples` | every bench test and a random start with synchronizers that can take a bit one edge late, seeds 1 to 16; `make late-samples-self-test` plants binary pointers |
-| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built (checked against the plan), the spare list, a clock report and a manifest into `build/handoff`, with every view compared with release 1.2's and the clock figures of the integration notes checked against the clock report |
+| `make handoff` | GDS, netlist, LEF and SPEF, Liberty of func and shift mode at SS, TT and FF, each checked against the block's own port timing, the SDC of both modes, the reset bounds, the pin plan as built (checked against the plan), the spare list, a clock report and a manifest into `build/handoff`, with every view compared with release 1.2's and the clock figures of the integration notes checked against the clock report |
 | `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths and the worst hold path of each class, for run records |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
 
@@ -314,15 +357,18 @@ with every crossing simulated with late synchronizer samples, the bounds that
 they move restated, every hand-off view equal to release 1.2's, and SIGNOFF
 PASS under the release bars; release 1.4 with the timing of a setting changed
 with traffic stated, the model applying it there, test=settings, and SIGNOFF
-PASS under the release bars.
+PASS under the release bars; release 1.5 with every timing view checked
+against the block and passing, shift-mode views, reset bounds exact through
+the views, the asynchronous fall of the five outputs at a reset stated with
+its delay, and the notes' clock figures checked against the clock report.
 
 Open: nothing; `signoff/pending` is empty. Weaknesses that pass but deserve
 attention: power, IR drop and the macro paths rest on the macros' typical-only
 views and are estimates; the IR drop assumes the top's M8 straps every 21.6 um;
 ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only, and the
 register files are black boxes in the GDS; the sign-off DRC samples 44 of the
-220 windows; the Liberty views leave out the reset ports' maximum-delay bounds,
-which the hand-off gives as an SDC of their own; mutants 15 and 21 survive and
+220 windows; the reset pins' bounds are an SDC of their own beside the
+Liberty views; mutants 15 and 21 survive and
 are argued equivalent in the closure record, not proved. From release 1.1:
 STATUS.overflow cannot be set from the pins, so its hold through rst_core_n is
 not really tested; test=power_up does not check the entries lost while the
@@ -346,3 +392,14 @@ from E + 1, which give the same first transfer; the apply edge is placed at
 four fixed points, on and between acceptance edges, not at random phases; the
 vectors assume the nominal clock ratio; and the testbench runs clk_core at
 0.942 ns, 1061.6 MHz, because the 1 ps time precision rounds its half period.
+From release 1.5: the timing views are exact at the block's own port drive
+(BUFx4_ASAP7_75t_R) and loads (5 and 10 fF), and away from them each arc keeps
+the model writer's slew and load dependence moved by a constant, which no run
+checks; the views and their check time the same wrapper, and no top-level run
+has read the views; the fall of a reset pin to an output is added up from
+three parts, because the router's timer does not follow clear arcs, and its
+early first part is scaled from the late one; each reset pin is bounded to one
+clk_core period, which is conservative for its paths into slower clocks, and
+in shift mode the reset pins are timed on scan_clk through the views, which is
+conservative by 54 ps or more; the notes' reset-to-output delays are copied
+from the check's output and not checked by `make handoff`.
