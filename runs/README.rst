@@ -179,3 +179,12 @@ clock tree and routing.
      - 0 (release 1.2's layout, byte for byte)
      - 0 router, 0 deck
      - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2
+   * - `Hand-off views checked against the block <2026-12-26-handoff-views.rst>`_
+     - 63d09f2, on the build of 2701649
+     - the view check on release 1.4's func views (874 of 874 checks optimistic at each corner, by up to 199.7 ps at a reset pin and 28.2 ps at a data port; planted reset paths meet timing) and on the views that ``make handoff`` now writes (all checks within 1 ps at SS, TT and FF in func and shift; planted faults fail); no layout
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - not judged
