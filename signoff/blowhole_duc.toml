@@ -9,7 +9,7 @@ synth = "build/synth/blowhole_duc.v"
 def = "build/flow/blowhole_duc_final.def"
 gds = "build/flow/blowhole_duc_final.gds"
 
-# No frozen table: releases 1.3 and 1.4 make no fix or ECO and keep the layout
+# No frozen table: releases 1.3 to 1.5 make no fix or ECO and keep the layout
 # of release 1.2, which make layout-unchanged shows byte for byte. The next
 # release that changes the layout compares it here with its start.
 
