@@ -38,8 +38,10 @@ view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(if $(filter shift_%,$(1)),shift,func)
 
 # The steps of one view: the block's port timing, the wrapper, the model's
-# port timing in it, the model with the block's timing taken in, and the
-# check of that view, which fails where it is more than 1 ps optimistic.
+# port timing in it, the model with its clock-to-output arcs derated as the
+# block is, the same model with each port's arcs moved to the block's timing,
+# and the check of that view, which fails where it is more than 1 ps
+# optimistic.
 # The fast func view is also planted with faults that the check must fail.
 # $(call handoff_view,STEM,CORNER,MODE)
 define handoff_view
@@ -54,8 +56,11 @@ define handoff_view
 	@$(PYTHON) scripts/handoff_validate.py compare --block $(WORK_BASE)_$(1)_block.txt \
 		--view $(WORK_BASE)_$(1)_model_ports.txt --corner $(call upper,$(2)) --mode $(3) \
 		--label "the model writer's view" $(if $(filter func,$(3)),--planted) --informative
-	@$(PYTHON) scripts/handoff_validate.py calibrate --model $(WORK_BASE)_$(1)_model.lib \
-		--block $(WORK_BASE)_$(1)_block.txt --view $(WORK_BASE)_$(1)_model_ports.txt \
+	@$(PYTHON) scripts/handoff_validate.py derate --model $(WORK_BASE)_$(1)_model.lib --sdc $(WORK_BASE)_$(3).sdc \
+		--out $(WORK_BASE)_$(1)_derated.lib
+	$(call handoff_wrapped,$(1),$(2),$(3),$(WORK_BASE)_$(1)_derated.lib,derated)
+	@$(PYTHON) scripts/handoff_validate.py calibrate --model $(WORK_BASE)_$(1)_derated.lib \
+		--block $(WORK_BASE)_$(1)_block.txt --view $(WORK_BASE)_$(1)_derated_ports.txt \
 		--sdc $(WORK_BASE)_$(3).sdc --out $(WORK_BASE)_$(1).lib.new
 	$(call handoff_wrapped,$(1),$(2),$(3),$(WORK_BASE)_$(1).lib.new,view)
 	@$(PYTHON) scripts/handoff_validate.py compare --block $(WORK_BASE)_$(1)_block.txt \
@@ -63,12 +68,30 @@ define handoff_view
 		> $(WORK_BASE)_$(1)_check.txt; status=$$?; cat $(WORK_BASE)_$(1)_check.txt; test $$status -eq 0 \
 		|| { rm -f $(WORK_BASE)_$(1).lib.new $(HANDOFF_BASE)_$(1).lib $(HANDOFF_BASE)_manifest.txt; exit 1; }
 	$(if $(filter ff,$(2)),$(if $(filter func,$(3)),$(call handoff_planted,$(1),$(2),$(3))))
+	$(call handoff_elsewhere,$(1),$(2),$(3),$(word 1,$(HANDOFF_ELSEWHERE)))
+	$(call handoff_elsewhere,$(1),$(2),$(3),$(word 2,$(HANDOFF_ELSEWHERE)))
 	@mv -f $(WORK_BASE)_$(1).lib.new $(WORK_BASE)_$(1).lib
 endef
 
-# Time a view in the wrapper: $(call handoff_wrapped,STEM,CORNER,MODE,VIEW,NAME[,RESET_BOUNDS])
+# Away from the block's own drive and loads, the views are compared with the
+# block driven and loaded the same way, and the differences are printed.
+# $(call handoff_elsewhere,STEM,CORNER,MODE,DRIVE:LOAD)
+HANDOFF_ELSEWHERE = BUFx2_ASAP7_75t_R:20 BUFx12f_ASAP7_75t_R:1
+define handoff_elsewhere
+	$(call handoff_stage,ports_$(1)_$(subst :,_,$(4)),handoff_ports.tcl,CORNER=$(2) MODE=$(3) \
+		MODE_SDC=$(abspath constraints/$(FLOW_BLOCK)_$(3).sdc) $(call port_environment,$(4)) \
+		PORT_TABLE=$(abspath $(WORK_BASE)_$(1)_block_$(subst :,_,$(4)).txt),)
+	$(call handoff_wrapped,$(1),$(2),$(3),$(WORK_BASE)_$(1).lib.new,view_$(subst :,_,$(4)),,$(call port_environment,$(4)))
+	@$(PYTHON) scripts/handoff_validate.py compare --block $(WORK_BASE)_$(1)_block_$(subst :,_,$(4)).txt \
+		--view $(WORK_BASE)_$(1)_view_$(subst :,_,$(4))_ports.txt --corner $(call upper,$(2)) --mode $(3) \
+		--label "inputs driven by $(word 1,$(subst :, ,$(4))), outputs loaded with $(word 2,$(subst :, ,$(4))) fF" \
+		--informative | grep -E 'optimistic|every one'
+endef
+port_environment = PORT_DRIVE=$(word 1,$(subst :, ,$(1))) PORT_LOAD=$(word 2,$(subst :, ,$(1)))
+
+# Time a view in the wrapper: $(call handoff_wrapped,STEM,CORNER,MODE,VIEW,NAME[,RESET_BOUNDS[,ENVIRONMENT]])
 define handoff_wrapped
-	$(call handoff_stage,$(5)_$(1),handoff_view.tcl,CORNER=$(2) MODE=$(3) VIEW=$(abspath $(4)) \
+	$(call handoff_stage,$(5)_$(1),handoff_view.tcl,CORNER=$(2) MODE=$(3) VIEW=$(abspath $(4)) $(7) \
 		WRAPPER=$(abspath $(WORK_BASE)_$(1)_wrapper.v) WRAPPER_SDC=$(abspath $(WORK_BASE)_$(1)_wrapper.sdc) \
 		RESET_BOUNDS=$(if $(filter func,$(3)),$(abspath $(or $(6),$(WORK_BASE)_reset_bounds.sdc))) \
 		PLANT_SDC=$(abspath $(WORK_BASE)_$(1)_plant.sdc) PORT_TABLE=$(abspath $(WORK_BASE)_$(1)_$(5)_ports.txt),)

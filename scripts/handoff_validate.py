@@ -195,6 +195,9 @@ def compare(args):
     if args.informative:
         for problem in problems:
             print(f"handoff: {problem}", flush=True)
+        if not problems:
+            print(f"handoff: {title}: every one of {len(found)} checks is within {args.tolerance:g} ps of the block "
+                  "or more pessimistic", flush=True)
         return 0
     if not problems:
         print(f"handoff: {title}: every one of {len(found)} checks is within {args.tolerance:g} ps of the block or "
@@ -261,12 +264,48 @@ class Liberty:
         return [[float(number) for number in NUMBER.findall(row)] for row in re.findall(r'"([^"]*)"', text)]
 
     def shift(self, table, offset):
+        self.change(table, lambda value: value + offset)
+
+    def scale(self, table, factor):
+        self.change(table, lambda value: value * factor)
+
+    def change(self, table, function):
         start = table["values"]
         for index in range(start, table["end"] + 1):
             line = self.lines[index]
             head, quote, rest = (line.partition("values") if index == start else ("", "", line))
             self.lines[index] = head + quote + re.sub(r'"([^"]*)"', lambda match: '"' + ",".join(
-                f"{float(number) + offset:.2f}" for number in match.group(1).split(",")) + '"', rest)
+                f"{function(float(number)):.2f}" for number in match.group(1).split(",")) + '"', rest)
+
+
+def derate(args):
+    factors = {}
+    for command in sdc_commands(args.sdc):
+        match = re.match(r"^set_timing_derate (-early|-late) ([\d.]+)$", command)
+        if match:
+            factors[match.group(1)[1:]] = float(match.group(2))
+    if set(factors) != {"early", "late"}:
+        raise Failure(f"{args.sdc} sets no global early and late derate")
+    liberty = Liberty(args.model)
+    counts = {"early": 0, "late": 0}
+    for timing in liberty.timings:
+        if timing["type"] not in ("rising_edge", "falling_edge"):
+            continue
+        side = "early" if timing["early"] else "late"
+        for table in timing["tables"]:
+            if table["kind"] in ("cell_rise", "cell_fall"):
+                liberty.scale(table, factors[side])
+        counts[side] += 1
+    if not counts["late"]:
+        raise Failure(f"{args.model} has no clock-to-output arc")
+    library = next(index for index, line in enumerate(liberty.lines) if re.match(r"^\s*library\s*\(", line))
+    liberty.lines.insert(library, f"/* The clock-to-output arcs are scaled by the block's derates, {factors['late']:g} late "
+                         f"and {factors['early']:g} early. */")
+    with open(args.out, "w") as stream:
+        stream.write("\n".join(liberty.lines))
+    print(f"handoff: {re.sub(r'[.]new$', '', args.out.rsplit('/', 1)[-1])}: {counts['late']} late clock-to-output arcs "
+          f"scaled by {factors['late']:g} and {counts['early']} early ones by {factors['early']:g}", flush=True)
+    return 0
 
 
 def interpolate(axis, row, value):
@@ -283,9 +322,11 @@ def calibrate(args):
     found, missing = differences(block, view)
     for problem in missing:
         raise Failure(problem)
+    # Move optimistic and pessimistic arcs alike, so that the view is exact at
+    # the block's drive and loads, with a small margin to the safe side
     offsets = {}
     for difference, kind, port, direction, _, _ in found:
-        if difference > 0:
+        if abs(difference) > args.margin:
             offsets[(port, kind)] = difference + args.margin
     moved = {"setup": 0, "hold": 0}
     for timing in liberty.timings:
@@ -368,16 +409,17 @@ def calibrate(args):
         liberty.lines[first_cell:first_cell] = header
     note = (f"/* The block's own port timing at this corner, with 5% OCV and the clock arrivals inside the block, "
             f"is taken into the arcs:\n   {moved['setup']} late and {moved['hold']} early arcs moved by the amount "
-            f"that the model was optimistic in a wrapper, at {len(offsets)} checks,\n   and {len(added)} arcs added "
+            f"that the model's slack differed from the block's in a wrapper,\n   at {len(offsets)} checks, and "
+            f"{len(added)} arcs added "
             "from the reset pins to the outputs that a reset pin's fall reaches through a clear arc. */")
     library = next(index for index, line in enumerate(liberty.lines) if re.match(r"^\s*library\s*\(", line))
     liberty.lines[library:library] = note.split("\n")
     with open(args.out, "w") as stream:
         stream.write("\n".join(liberty.lines))
-    worst = max(offsets.values(), default=0.0)
+    worst = max(offsets.values(), default=0.0, key=abs)
     name = re.sub(r"\.new$", "", args.out.rsplit("/", 1)[-1])
     print(f"handoff: {name}: {moved['setup']} late and {moved['hold']} early arcs moved at "
-          f"{len(offsets)} checks, by up to {worst:.1f} ps; {len(added)} reset arcs added", flush=True)
+          f"{len(offsets)} checks, by up to {abs(worst):.1f} ps; {len(added)} reset arcs added", flush=True)
     for line in added:
         print(f"handoff: {name}: reset arc {line}", flush=True)
     return 0
@@ -444,6 +486,11 @@ def main():
     taking.add_argument("--sdc", default="", help="the block's constraints, for the output loads")
     taking.add_argument("--margin", type=float, default=0.05)
     taking.add_argument("--out", required=True)
+    derating = commands.add_parser("derate", help="scale the clock-to-output arcs by the constraints' early and "
+                                   "late derates")
+    derating.add_argument("--model", required=True)
+    derating.add_argument("--sdc", required=True, help="the block's constraints, for the derates")
+    derating.add_argument("--out", required=True)
     planting = commands.add_parser("plant", help="write a view with one port's check arcs moved, or reset bounds "
                                    "moved, which the check must fail")
     source = planting.add_mutually_exclusive_group(required=True)
@@ -455,7 +502,8 @@ def main():
     planting.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        return {"wrapper": wrapper, "compare": compare, "calibrate": calibrate, "plant": plant}[args.command](args)
+        return {"wrapper": wrapper, "compare": compare, "derate": derate, "calibrate": calibrate,
+                "plant": plant}[args.command](args)
     except (OSError, Failure, StopIteration, KeyError) as error:
         return fail(f"{args.command}: {error!r}" if not isinstance(error, Failure) else str(error))
 

@@ -9,6 +9,7 @@ set table $::env(PORT_TABLE)
 read_spef $handoff/${design}_$suffix.spef
 set ::clock_tree_built 1
 read_constraints $::env(MODE_SDC)
+set elsewhere [apply_port_environment]
 
 set lines [list "# Port timing of $design in $mode at $corner, routed with the wires extracted for $corner" \
   "# clock NAME MEAN_ARRIVAL, port NAME DIRECTION SETUP_SLACK HOLD_SLACK (ps)"]
@@ -48,7 +49,7 @@ proc arrival_at_point {path pin} {
 # layout's drive and loads. Hold is not timed from the reset pins, so the
 # timer keeps no early arrival there: the early time of the first part is
 # its late time taken from the late to the early derate.
-if {$mode eq "func"} {
+if {$mode eq "func" && !$elsewhere} {
   set derate {max 1.05 min 0.95}
   foreach reset [get_ports rst_*_n] {
     set arcs {}

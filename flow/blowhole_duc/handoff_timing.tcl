@@ -26,3 +26,21 @@ proc port_lines {skip} {
   }
   return $lines
 }
+
+# Drive the data inputs and load the outputs otherwise than the constraints
+# do, to see how the views hold away from the block's own drive and loads
+proc apply_port_environment {} {
+  if {![info exists ::env(PORT_DRIVE)] || $::env(PORT_DRIVE) eq ""} { return 0 }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set inputs {}
+  foreach port [get_ports * -filter "direction == input"] {
+    if {[get_full_name $port] ni $clock_ports} { lappend inputs $port }
+  }
+  set_driving_cell -lib_cell $::env(PORT_DRIVE) -pin Y $inputs
+  set_load $::env(PORT_LOAD) [get_ports * -filter "direction == output"]
+  puts "handoff: data inputs driven by $::env(PORT_DRIVE), outputs loaded with $::env(PORT_LOAD) fF"
+  return 1
+}

@@ -21,6 +21,7 @@ if {$::env(RESET_BOUNDS) ne ""} {
   set ::duc_instance u_duc
   read_sdc $::env(RESET_BOUNDS)
 }
+apply_port_environment
 
 set lines [list "# Port timing of the view [file tail $::env(VIEW)] in $mode at $corner, in a wrapper" \
   "# port NAME DIRECTION SETUP_SLACK HOLD_SLACK, reset PIN OUTPUT SIDE DELAY, plant PIN SETUP_SLACK (ps)"]
