@@ -504,8 +504,10 @@ checked against the block", and "release 1.5 run" is the sign-off run of release
      - ``make handoff`` times each view in a wrapper under the block's clocks, port budgets and uncertainty and
        compares every port's setup and hold slack with the block's own, routed, with that corner's SPEF and 5%
        OCV; it fails where the view is more than 1 ps optimistic. Each view is written from the model writer's
-       output with every port's arcs moved by the amount that it was optimistic there, so that it carries the
-       block's timing at the block's drive and loads. No port needs flat timing.
+       output with its clock-to-output arcs scaled by the block's derates and every port's arcs then moved by the
+       amount that its slack differed from the block's, so that it carries the block's timing at the block's
+       drive and loads and stays within 1 ps (func) and 2.2 ps (shift) at two other drives and loads. No port
+       needs flat timing.
      - the view check at SS, TT and FF in both modes (every check within 1 ps or pessimistic), seen to fail on
        the release 1.4 views and on the fast func view planted with a hold arc 10 ps low; release 1.5 run
      - covered
@@ -531,8 +533,8 @@ checked against the block", and "release 1.5 run" is the sign-off run of release
        for the pin's worst path at every corner and conservative for the rest. The view check plants a path
        1 ps over the block's limit into each reset pin and fails unless it fails through the view; the fast
        func run also plants bounds 2 ps loose, which it must fail.
-     - the view check at SS, TT and FF (each planted path fails, by 1.0 to 1.1 ps in func and by 54 ps or more
-       in shift); release 1.5 run
+     - the view check at SS, TT and FF (each planted path fails, by 1.0 to 1.1 ps in both modes); release 1.5
+       run
      - covered
    * - J4
      - ``fh_tready``, ``ifft_tx_valid``, ``ifft_rx_ready``, ``dac_valid`` and ``cfg_ack`` are each ANDed with

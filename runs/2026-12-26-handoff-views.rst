@@ -77,7 +77,8 @@ After: the handed-off views
 Every view passes: each of its checks is within 1 ps of the block or more
 pessimistic. In func mode each planted reset path fails by 1.0 to 1.1 ps,
 so the bounds are exact for each pin's worst path; in shift mode, timed on
-scan_clk without bounds, by 54.3 to 160.9 ps, so they are conservative::
+scan_clk without bounds, by 54.3 to 160.9 ps, so they were conservative (exact
+since e5795b0, see Derated arcs)::
 
   handoff: SS func: every one of 874 checks is within 1 ps of the block or more pessimistic
   handoff: TT func: every one of 874 checks is within 1 ps of the block or more pessimistic
@@ -106,13 +107,62 @@ No other output falls through a clear arc. Every other view was identical to
 release 1.2's: GDS, netlist, LEF, SPEF at three corners, SDC of both modes,
 pin plan, spare list and clock report.
 
+Derated arcs
+------------
+
+A probe then timed the block and the views of 4bb8618 with every data input
+driven by BUFx2_ASAP7_75t_R and every output loaded with 20 fF, and with
+BUFx12f_ASAP7_75t_R and 1 fF (the probe is now step 5 of the view check).
+The views were optimistic there, most at the outputs, because the block
+derates the extra delay of an output buffer and the views' constant did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - BUFx2, 20 fF, views of 4bb8618
+     - BUFx2, 20 fF, views of e5795b0
+     - BUFx12f, 1 fF, views of 4bb8618
+     - BUFx12f, 1 fF, views of e5795b0
+   * - func SS
+     - 309 of 874 checks over 1 ps, up to 7.1 (``dac_data`` setup)
+     - none, within 0.5
+     - none
+     - none
+   * - func FF
+     - 116 of 874, up to 2.9
+     - none, within 0.2
+     - none
+     - none
+   * - shift SS
+     - not run
+     - 7 of 908, up to 2.2 (``scan_in[5]`` setup)
+     - not run
+     - none
+   * - shift FF
+     - 118 of 908, up to 2.8
+     - 1 of 908, up to 1.6 (``scan_in[5]`` hold)
+     - 2 of 908, up to 1.4
+     - 2 of 908, up to 1.4
+
+Commit e5795b0 scales the model writer's late clock-to-output arcs by 1.05
+and its early ones by 0.95 before each port's arcs are moved, and moves
+pessimistic arcs as well as optimistic ones. At the block's own drive and
+loads every view is then within 0.1 ps of the block at every check that the
+block times, except the falls from the reset pins to the five outputs, which
+the wrapper times and the block does not (pessimistic by up to 527 ps at
+``rst_core_n`` setup, a path of clk_core from the reset pin's input delay).
+The shift views' reset pins, 54 to 160 ps pessimistic before, are exact: a
+path 1 ps over the block's limit fails by 1.0 to 1.1 ps in both modes. The
+remaining optimism in shift is at ``scan_in[5]``, whose check arcs keep the
+model writer's dependence on the input slew.
+
 What the check does not show
 ----------------------------
 
 - The fix and the check time the same wrapper. The views are exact at the
-  block's drive (BUFx4_ASAP7_75t_R) and loads (5 and 10 fF); away from them
-  each arc keeps the model writer's slew and load dependence, moved by a
-  constant, and no run checks it at another drive or load.
+  block's drive (BUFx4_ASAP7_75t_R) and loads (5 and 10 fF); the two other
+  drives and loads of step 5 are the only other points compared.
 - The fall of a reset pin to an output is added up from three parts, since
   the timer does not follow clear arcs, and its early first part is scaled
   from the late one by the derates (tools/README.rst). No flat run with a

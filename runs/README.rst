@@ -188,7 +188,7 @@ clock tree and routing.
      - not run
      - not run
      - not judged
-   * - `Release 1.5 sign-off <2026-12-26-release-1.5-signoff.rst>`_
+   * - `First release run of release 1.5 <2026-12-26-release-1.5-first.rst>`_
      - 4bb8618
      - release 1.2 rebuilt, synthesis to GDS, sign-off with the release bars and no frozen table (SIGNOFF PASS: 29 passed, frozen not applicable, record 16 of 16 equal; own checks 12 of 12), hand-off with every timing view passing the view check in both modes at SS, TT and FF, the other views equal to release 1.2's
      - +38.1 (func SS, clk_core)

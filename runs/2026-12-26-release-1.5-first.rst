@@ -1,5 +1,12 @@
-Release 1.5 sign-off
-====================
+First release run of release 1.5
+================================
+
+This run signed off commit 4bb8618. Its timing views carried the block's OCV
+only as a constant at the block's own drive and loads, and a probe found them
+up to 7.1 ps optimistic with other drives and loads (run record "Hand-off
+views checked against the block", section Derated arcs). Commit e5795b0
+mended that, and release 1.5 was signed off again on the commit that holds it
+(run record "Release 1.5 sign-off").
 
 Run: ``make signoff RELEASE=1`` on a fresh full clone of commit 4bb8618 with
 an empty build folder and the locked limits beside it, four threads, then

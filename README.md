@@ -39,8 +39,8 @@ the release bars (29 checks passed, 5 not applicable, frozen among them,
 nothing open), all 16 recorded figures equal to release 1.2's, and all twelve
 own checks passed (run "Release 1.3 sign-off"). **Releases 1.4 and 1.5 keep it
 too and are signed off** in the same way on commits 2701649 and 4bb8618, with
-the same figures (runs "Release 1.4 sign-off" and "Release 1.5 sign-off"); the
-table names the latter.
+the same figures (runs "Release 1.4 sign-off" and "First release run of
+release 1.5"); the table names the latter.
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
@@ -79,10 +79,13 @@ release 1.2; the timing views, the reset bounds and the documents change:
   of release 1.4 failed at all 874 func checks at every corner, by up to
   28.2 ps at a data port and 199.7 ps at a reset pin, at SS (run record
   "Hand-off views checked against the block").
-- Each view is written from the model writer's output with every port's arcs
-  moved by the amount that it was optimistic there, so that it carries the
-  block's OCV and the reference of its budgets, and every view passes. The
-  check also fails a fast view planted with a hold arc 10 ps low.
+- Each view is written from the model writer's output with its
+  clock-to-output arcs scaled by the block's derates and every port's arcs
+  then moved by the amount that its slack differed from the block's, so that
+  it carries the block's OCV and the reference of its budgets, and every view
+  passes. At two other drives and loads, which `make handoff` also prints,
+  the func views stay within 1 ps of the block and the shift views within
+  2.2 ps. The check also fails a fast view planted with a hold arc 10 ps low.
 - Timing views of shift mode at SS, TT and FF (`blowhole_duc_shift_*.lib`),
   with arcs at scan_clk, scan_en and the scan pins, pass the same check.
 - The reset bounds end at the reset pins, one clk_core period each, and are
@@ -106,16 +109,12 @@ made. The hand-off compare names the views that this release changes (the func
 Liberty views and the reset bounds) or adds (the shift Liberty views), with the
 reason, and requires every other view to equal release 1.2's.
 
-Release 1.5 is commit 4bb8618. `make signoff RELEASE=1` on a fresh clone of
-it with an empty build folder gave SIGNOFF PASS under the release bars, with
-29 checks passed, 5 not applicable (frozen among them) and nothing open. The
-record check found all 16 figures equal to release 1.2's, all twelve own
-checks passed, and the whole run took 2,137 s. `make handoff` on the same
-build (366 s) wrote 18 views: every timing view passed the view check at SS,
-TT and FF in both modes, the planted faults failed, and the GDS, netlist, LEF,
-SPEF, SDC, pin plan, spare list and clock report were identical to release
-1.2's (run record "Release 1.5 sign-off"). The figures in the table above
-hold for releases 1.2 to 1.5.
+The first release run of release 1.5, on commit 4bb8618, gave SIGNOFF PASS
+under the release bars with every view passing the view check (run record
+"First release run of release 1.5"). A probe then found its views up to
+7.1 ps optimistic at other drives and loads, because their OCV was a constant
+at the block's own; commit e5795b0 derates the clock-to-output arcs, and
+release 1.5 is run again on the commit that holds it.
 
 ## Release 1.4
 
@@ -405,13 +404,13 @@ four fixed points, on and between acceptance edges, not at random phases; the
 vectors assume the nominal clock ratio; and the testbench runs clk_core at
 0.942 ns, 1061.6 MHz, because the 1 ps time precision rounds its half period.
 From release 1.5: the timing views are exact at the block's own port drive
-(BUFx4_ASAP7_75t_R) and loads (5 and 10 fF), and away from them each arc keeps
-the model writer's slew and load dependence moved by a constant, which no run
-checks; the views and their check time the same wrapper, and no top-level run
+(BUFx4_ASAP7_75t_R) and loads (5 and 10 fF); at two other drives and loads the
+func views stay within 1 ps of the block, but the shift views are up to 2.2 ps
+optimistic at scan_in[5], since the check arcs' dependence on slew is not
+derated; the views and their check time the same wrapper, and no top-level run
 has read the views; the fall of a reset pin to an output is added up from
 three parts, because the router's timer does not follow clear arcs, and its
 early first part is scaled from the late one; each reset pin is bounded to one
-clk_core period, which is conservative for its paths into slower clocks, and
-in shift mode the reset pins are timed on scan_clk through the views, which is
-conservative by 54 ps or more; the notes' reset-to-output delays are copied
-from the check's output and not checked by `make handoff`.
+clk_core period, which is conservative for its paths into slower clocks; the
+notes' reset-to-output delays are copied from the check's output and not
+checked by `make handoff`.
