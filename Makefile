@@ -78,6 +78,11 @@ model-tests:
 notes-tests:
 	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -v -p no:cacheprovider tests/test_handoff_notes.py
 
+# Checks of the timing view scripts, on the small views, port tables and constraints in tests/cases
+.PHONY: view-tests
+view-tests:
+	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -v -p no:cacheprovider tests/test_handoff_validate.py
+
 # Sign-off runs
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -205,7 +210,7 @@ power-sources:
 
 # Everything that CI runs, in order. Each step is tried even after a failure,
 # and the last line counts them.
-CI_STEPS := model-tests notes-tests bench late-samples-short mutants synth equivalence floorplan place check-floorplan equivalence-place early
+CI_STEPS := model-tests notes-tests view-tests bench late-samples-short mutants synth equivalence floorplan place check-floorplan equivalence-place early
 
 ci:
 	@passed=0; failed=0; \

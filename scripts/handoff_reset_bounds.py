@@ -37,9 +37,11 @@ def main():
 
     try:
         with open(args.sdc) as stream:
-            lines = [line.strip() for line in stream]
+            text = stream.read()
     except OSError as error:
         return fail(f"cannot read {args.sdc}: {error}")
+    # Join continued lines, so that every command is read whole
+    lines = [" ".join(line.split()) for line in re.sub(r"\\\n", " ", text).split("\n")]
 
     periods = {match.group(1): match.group(2) for match in map(CLOCK.match, lines) if match}
     pins = sorted({match.group(1) for match in map(RESET.match, lines) if match})
@@ -55,7 +57,8 @@ def main():
                 return fail(f"{args.sdc} bounds the resets into {clock}, which it does not create")
             if not ignore:
                 return fail(f"{args.sdc} bounds the resets into {clock} with the clock latency counted")
-            bounds[clock] = value
+            if clock not in bounds or float(value) < float(bounds[clock]):
+                bounds[clock] = value
         elif NO_HOLD.match(line):
             holds += 1
         else:

@@ -12,6 +12,7 @@ REFERENCE = re.compile(r" -reference_pin \[get_pins \{[^}]*\}\]")
 DELAY = re.compile(r"^(set_input_delay|set_output_delay) (-?[\d.]+) -clock \[get_clocks \{(\w+)\}\]")
 LOAD = re.compile(r"^set_load -pin_load ([\d.]+) \[get_ports \{(\S+)\}\]$")
 GROUPS = ("fh_", "ifft_tx_", "ifft_rx_", "dac_", "cfg_", "rst_", "scan_", "test_")
+RESET_PORT = re.compile(r"\[get_ports \{?rst_\w+_n\}?\]")
 EXCEPTIONS = ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path")
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 
@@ -79,6 +80,8 @@ def wrapper(args):
                 inside = True
             elif inside:
                 match = PORT_DECL.match(line)
+                if not match and re.match(r"^\s*(input|output|inout)\b", line):
+                    raise Failure(f"{args.netlist}: cannot read the port declaration '{line.strip()}'")
                 if match:
                     ports.append((match.group(1), match.group(4), match.group(2), match.group(3)))
                 elif ports and not line.strip().startswith(("input", "output", "inout")):
@@ -98,7 +101,7 @@ def wrapper(args):
     kept, plant, moved, dropped = [], [], 0, 0
     for command in sdc_commands(args.sdc):
         word = command.split()[0]
-        if word in ("current_design", "set_timing_derate") or (word in EXCEPTIONS and "rst_" in command):
+        if word in ("current_design", "set_timing_derate") or (word in EXCEPTIONS and RESET_PORT.search(command)):
             dropped += 1
             continue
         if "-reference_pin" in command:
@@ -173,7 +176,7 @@ def compare(args):
         print(f"handoff: {title}: {key[0]:9} {key[1]:6} {key[2]:5} {port:22} {own:8.1f} {seen:8.1f} {difference:10.1f}")
     for (reset, port, side), delay in sorted(view["reset"].items()):
         print(f"handoff: {title}: the fall of {reset} reaches {port} after {delay:.1f} ps ({side}) through the view")
-    optimistic = sorted((entry for entry in found if entry[0] > args.tolerance), reverse=True)
+    optimistic = sorted((entry for entry in found if entry[0] > args.tolerance + 1e-6), reverse=True)
     for difference, kind, port, _, own, seen in optimistic[:args.list]:
         print(f"handoff: {title}: {kind} at {port} is {difference:.1f} ps optimistic: block {own:.1f}, view {seen:.1f}")
     problems = list(missing)
@@ -345,10 +348,6 @@ def calibrate(args):
                 if table["kind"] in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
                     liberty.shift(table, offset)
             moved[check] += 1
-    outputs = set()
-    for port, kind in offsets:
-        outputs.add(port)
-
     # Add each reset pin's path to the outputs that its fall reaches through a clear arc
     loads = {}
     if args.sdc:
@@ -433,12 +432,15 @@ def plant(args):
         for index, line in enumerate(lines):
             match = re.match(r"^(\s*set_max_delay\s.*\s)([\d.]+)$", line)
             if match:
-                lines[index] = f"{match.group(1)}{float(match.group(2)) + args.by:g}"
+                value = f"{float(match.group(2)) + args.by:.6f}".rstrip("0").rstrip(".")
+                lines[index] = f"{match.group(1)}{value}"
                 count += 1
         if not count:
             raise Failure(f"{args.bounds} bounds nothing")
         what = f"{count} bounds"
     else:
+        if not args.port or not args.check:
+            raise Failure("plant --model needs --port and --check")
         liberty = Liberty(args.model)
         count = 0
         for timing in liberty.timings:

@@ -306,9 +306,10 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's unit tests, the check of the integration notes' clock figures, bench with coverage, mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
+| `make ci` | the test command: the model's unit tests, the check of the integration notes' clock figures, the checks of the timing view scripts, bench with coverage, mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
 | `make model-tests` | the reference model's unit tests |
 | `make notes-tests` | the check of the integration notes' clock figures, on a copy of the released clock report and on copies changed to fail |
+| `make view-tests` | the checks of the scripts that write and check the timing views and the reset bounds, on small hand-written views, port tables, netlist and constraints and on copies changed to fail |
 | `make layout` | synthesis, floorplan, placement with scan and spares, clock trees and decap, routing, the timing ECO stage, finishing, GDS and the two pictures into `build/flow` |
 | `make base` | release 1.2's layout rebuilt from its commit in a worktree in `build/base`, which `make layout-unchanged` and the hand-off compare with; `make base-handoff` writes its hand-off views |
 | `make equivalence-base` | release 1.2's synthesized netlist proved against `rtl/` |
