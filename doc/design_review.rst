@@ -509,7 +509,8 @@ checked against the block", and "release 1.5 run" is the sign-off run of release
        drive and loads and stays within 1 ps (func) and 2.2 ps (shift) at two other drives and loads. No port
        needs flat timing.
      - the view check at SS, TT and FF in both modes (every check within 1 ps or pessimistic), seen to fail on
-       the release 1.4 views and on the fast func view planted with a hold arc 10 ps low; release 1.5 run
+       the release 1.4 views and on the fast func view planted with a hold arc 10 ps low; ``make view-tests`` (in
+       CI: the scripts of the check on small own inputs, each failing case seen to fail); release 1.5 run
      - covered
    * - J2
      - The three views were of func mode only, with test_mode, scan_en and scan_in held by case analysis, so they

@@ -85,7 +85,9 @@ release 1.2; the timing views, the reset bounds and the documents change:
   it carries the block's OCV and the reference of its budgets, and every view
   passes. At two other drives and loads, which `make handoff` also prints,
   the func views stay within 1 ps of the block and the shift views within
-  2.2 ps. The check also fails a fast view planted with a hold arc 10 ps low.
+  2.2 ps. The check also fails a fast view planted with a hold arc 10 ps low,
+  and `make view-tests` in CI runs its scripts on small own inputs, each
+  failing case seen to fail.
 - Timing views of shift mode at SS, TT and FF (`blowhole_duc_shift_*.lib`),
   with arcs at scan_clk, scan_en and the scan pins, pass the same check.
 - The reset bounds end at the reset pins, one clk_core period each, and are
