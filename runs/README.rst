@@ -197,3 +197,12 @@ clock tree and routing.
      - 0 (release 1.2's layout, byte for byte)
      - 0 router, 0 deck
      - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2
+   * - `Release 1.5 sign-off <2026-12-26-release-1.5-signoff.rst>`_
+     - 7b63d9b
+     - release 1.2 rebuilt, synthesis to GDS, sign-off with the release bars and no frozen table (SIGNOFF PASS: 29 passed, frozen not applicable, record 16 of 16 equal; own checks 12 of 12), hand-off with every timing view, derated, passing the view check in both modes at SS, TT and FF (func within 1 ps and shift within 2.2 ps at two other drives and loads), the other views equal to release 1.2's
+     - +38.1 (func SS, clk_core)
+     - 0
+     - +13.0 ps (func and shift FF), hold buffers 2.21%
+     - 0 (release 1.2's layout, byte for byte)
+     - 0 router, 0 deck
+     - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2

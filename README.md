@@ -38,31 +38,31 @@ clone of commit d84414c with an empty build folder gave SIGNOFF PASS under
 the release bars (29 checks passed, 5 not applicable, frozen among them,
 nothing open), all 16 recorded figures equal to release 1.2's, and all twelve
 own checks passed (run "Release 1.3 sign-off"). **Releases 1.4 and 1.5 keep it
-too and are signed off** in the same way on commits 2701649 and 4bb8618, with
-the same figures (runs "Release 1.4 sign-off" and "First release run of
-release 1.5"); the table names the latter.
+too and are signed off** in the same way on commits 2701649 and 7b63d9b, with
+the same figures (runs "Release 1.4 sign-off" and "Release 1.5 sign-off");
+the table names the latter.
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func, every clock, SS/TT/FF | met | worst +38.1 ps (clk_core, SS) | 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,742.8 ps in the flow's extraction | 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Hold, func and shift, SS/TT/FF | met | worst +13.0 ps (func and shift, FF) | 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Shift hold by pin at FF (R7) | met | D +18.7, SI +13.2, SE +30.9 ps in the flow's extraction | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Hold buffers | under 8% of cell area | 2.21% (crossing 0.28, macro 0.67, port 0.54, scan 0.59, other 0.13) | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 19.3, fh 10.9, smp 12.1, cfg 11.4 ps | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Insertion delay at SS | 350 ps on clk_core and clk_smp | 215.9 and 138.0 ps (largest) | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| SLVT share | at most 35% of cells | 2.9% | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed; spares 0.77% and decap 23.58% of the core on top | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), as release 1.1 | 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Size | about 50,000 cells | 41,013 synthesized at TAPS = 39, the longest allowed; 47,382 placed and 1,349 spares | 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Signal layers | M1 to M7 | M2 to M7 | routing check, 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end; no spare flop on a chain | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
-| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | 1.2 layout, 7c4b000; 1.5 sign-off, 4bb8618 |
+| Setup, func, every clock, SS/TT/FF | met | worst +38.1 ps (clk_core, SS) | 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,742.8 ps in the flow's extraction | 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Hold, func and shift, SS/TT/FF | met | worst +13.0 ps (func and shift, FF) | 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Shift hold by pin at FF (R7) | met | D +18.7, SI +13.2, SE +30.9 ps in the flow's extraction | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Hold buffers | under 8% of cell area | 2.21% (crossing 0.28, macro 0.67, port 0.54, scan 0.59, other 0.13) | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 19.3, fh 10.9, smp 12.1, cfg 11.4 ps | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Insertion delay at SS | 350 ps on clk_core and clk_smp | 215.9 and 138.0 ps (largest) | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| SLVT share | at most 35% of cells | 2.9% | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed; spares 0.77% and decap 23.58% of the core on top | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), as release 1.1 | 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Size | about 50,000 cells | 41,013 synthesized at TAPS = 39, the longest allowed; 47,382 placed and 1,349 spares | 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Signal layers | M1 to M7 | M2 to M7 | routing check, 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end; no spare flop on a chain | own script, 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
+| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | 1.2 layout, 7c4b000; 1.5 sign-off, 7b63d9b |
 
 ## Release 1.5
 
@@ -111,12 +111,23 @@ made. The hand-off compare names the views that this release changes (the func
 Liberty views and the reset bounds) or adds (the shift Liberty views), with the
 reason, and requires every other view to equal release 1.2's.
 
-The first release run of release 1.5, on commit 4bb8618, gave SIGNOFF PASS
-under the release bars with every view passing the view check (run record
-"First release run of release 1.5"). A probe then found its views up to
-7.1 ps optimistic at other drives and loads, because their OCV was a constant
-at the block's own; commit e5795b0 derates the clock-to-output arcs, and
-release 1.5 is run again on the commit that holds it.
+Release 1.5 is commit 7b63d9b. `make signoff RELEASE=1` on a fresh clone of
+it with an empty build folder gave SIGNOFF PASS under the release bars, with
+29 checks passed, 5 not applicable (frozen among them) and nothing open. The
+record check found all 16 figures equal to release 1.2's, all twelve own
+checks passed, and the whole run took 2,038 s. `make handoff` on the same
+build (392 s) wrote 18 views: every timing view passed the view check at SS,
+TT and FF in both modes, the planted faults failed, and the GDS, netlist, LEF,
+SPEF, SDC, pin plan, spare list and clock report were identical to release
+1.2's (run record "Release 1.5 sign-off"). The figures in the table above
+hold for releases 1.2 to 1.5.
+
+The first release run of release 1.5, on commit 4bb8618, also gave SIGNOFF
+PASS with every view passing the check (run record "First release run of
+release 1.5"). A probe then found its views up to 7.1 ps optimistic at other
+drives and loads, because their OCV was a constant at the block's own drive
+and loads; commit e5795b0 derates the clock-to-output arcs, and the probe is
+now part of the hand-off.
 
 ## Release 1.4
 
