@@ -28,8 +28,9 @@ set_output_delay {*}$scan_reference -max 5000 [all_outputs]
 set_output_delay {*}$scan_reference -min 0 [all_outputs]
 
 # Reset pins
-# test_mode holds the reset synchronizers released and they stay off the
-# chains, so a reset pin has no edge to meet in shift. Keep only a bound
-# into the synchronizers' clears and the far-side notice flops.
+# The tester holds every reset pin high while test_mode is 1 and changes it
+# only with scan_clk stopped, so a reset pin has no edge to meet in shift or
+# capture, although its far-side notice flops are on the chains. Keep only a
+# bound into the synchronizers' clears and those flops.
 set_max_delay -ignore_clock_latency -from [get_ports rst_*_n] 10000
 set_false_path -hold -from [get_ports rst_*_n]

@@ -225,7 +225,9 @@ edge the output must stay unchanged.
      - 0
      - 10 fF
 
-In functional operation test_mode and scan_en must be 0, and scan_out is then 0. The resets are active low.
+In functional operation test_mode and scan_en must be 0, and scan_out is then 0. The resets are active low. While
+test_mode is 1, every reset pin must be held high, and it may change only while scan_clk is stopped (the
+specification, Scan).
 
 Fronthaul input
 ===============

@@ -420,6 +420,14 @@ The reset synchronizer flops (DFFASRHQN, the only flops with an asynchronous res
 test_mode holds their outputs released. scan_en has a buffer tree of its own to the 11,293 SE pins of the flops and
 the 6 clock gates.
 
+While test_mode is 1, the tester must hold every reset pin high, through shift and capture alike, and may change
+a reset pin only while scan_clk is stopped. The far-side notice flops take the inverted reset pins on their D inputs
+and are on the chains, so a reset pin that moved at a capture edge would be a data input whose hold is timed
+nowhere. The shift constraints drop that hold for this reason.
+
+The chains of the final layout, with each element's position, tree and polarity, are handed off as a chain list
+(the integration notes, Scan test). Each new placement orders the chains afresh.
+
 Size and timing
 ===============
 
