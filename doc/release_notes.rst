@@ -1,0 +1,379 @@
+==========================
+Blowhole-DUC release notes
+==========================
+
+A release of Blowhole-DUC is a commit that signs off under the release bars. ``make signoff RELEASE=1`` on a fresh
+clone of the commit with an empty build folder must give SIGNOFF PASS with nothing open and every own check passed,
+and ``make handoff`` on the same build writes the views. Each release names its commit and its sign-off run, which
+is a row of the runs table with a run record of the same title. Releases 1.2 to 1.5 share one layout, so the figures
+of the README, Targets and results, hold for all four.
+
+Release 1.6
+===========
+
+Release 1.6 adds the scan chain list and the macro simulation models to the hand-off.
+
+Release 1.5
+===========
+
+Release 1.5 is commit 7b63d9b, signed off in the run "Release 1.5 sign-off". It closes five faults that a reading of
+the hand-off views of release 1.4 found (design review, J1 to J5). The RTL and the layout of release 1.2 are kept.
+The timing views, the reset bounds and the documents change.
+
+Changes
+-------
+
+* ``make handoff`` checks each timing view against the block. It times the view alone in a wrapper, under the
+  block's clocks, port budgets (counted from the mean clock arrival inside the block) and uncertainty, and compares
+  every port's setup and hold slack with the block's own, from the routed netlist with that corner's SPEF and 5%
+  OCV. It prints the worst difference of each port group and fails where the view is more than 1 ps optimistic.
+  The views of release 1.4 failed at all 874 func checks at every corner, by up to 28.2 ps at a data port and
+  199.7 ps at a reset pin, at SS (run record "Hand-off views checked against the block").
+* Each view is written from the model writer's output with its clock-to-output arcs scaled by the block's derates,
+  and every port's arcs are then moved by the amount that its slack differed from the block's. The view thus
+  carries the block's OCV and the reference of its budgets, and every view passes. At two other drives and loads,
+  which ``make handoff`` also prints, the func views stay within 1 ps of the block and the shift views within
+  2.2 ps. The check also fails a fast view planted with a hold arc 10 ps low, and ``make view-tests`` in CI runs its
+  scripts on small own inputs, each failing case seen to fail.
+* Timing views of shift mode at SS, TT and FF (``blowhole_duc_shift_*.lib``), with arcs at scan_clk, scan_en and the
+  scan pins, pass the same check.
+* The reset bounds end at the reset pins, one clk_core period each, and are exact for each pin's worst path through
+  the views at every corner. The check plants a top path 1 ps over the block's own limit into each reset pin, which
+  must fail. Paths through a reset pin to an output stay timed.
+* The fall of a reset pin reaches ``fh_tready``, ``ifft_tx_valid``, ``ifft_rx_ready``, ``dac_valid`` and
+  ``cfg_ack`` through gates alone, asynchronously to the port's clock. The specification, the interface
+  specification and the integration notes state it with its delay through the views at SS and FF and what a
+  neighbour must do, and the func views carry it as arcs from the reset pin to the output.
+* The integration notes' insertion delays and port hold slacks come from the handed-off clock report.
+  ``scripts/handoff_notes.py`` writes them, ``make handoff`` fails when they differ, and ``make notes-tests`` in CI
+  shows the check fail on changed copies. Earlier notes gave an older layout's figures (clk_core at SS 211 ps mean,
+  225 ps greatest, against 204.8 and 215.9 ps).
+* The hand-off compare names the views that this release changes (the func Liberty views and the reset bounds) or
+  adds (the shift Liberty views), with the reason, and requires every other view to equal release 1.2's.
+
+For integrators
+---------------
+
+The GDS, netlist, LEF, SPEF, SDC, pin plan, spare list and clock report are identical to release 1.2's, so your
+floorplan and routing need no change. Replace the timing views and the reset bounds, and time again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change from release 1.4
+   * - Liberty, func
+     - the block's own port timing taken into the arcs (the integration notes, Timing views), which makes the views
+       pessimistic against release 1.4's by up to 28 ps at the ports and by the capturing tree's insertion delay at
+       the reset pins, and arcs from each reset pin to the outputs that it drops
+   * - Liberty, shift
+     - new, at SS, TT and FF
+   * - Reset bounds
+     - bound the paths that end at a reset pin, each to one clk_core period, in place of bounds through the reset
+       pins into each clock. ``duc_clock`` is no longer read. The hold of paths through a reset pin to an output is
+       no longer dropped.
+   * - Others
+     - unchanged
+
+The design is unchanged, but the notes now state that the five outputs that a reset pin drops fall asynchronously
+to the port's clock, so they can fall inside the setup and hold window of your receiving register. At each
+neighbour, take one of the measures that the integration notes, Outputs at a reset, give. The views carry the
+block's OCV, so do not derate the block's instance again.
+
+Sign-off
+--------
+
+``make signoff RELEASE=1`` gave SIGNOFF PASS under the release bars, with 29 checks passed, 5 not applicable and
+nothing open. The frozen check is not applicable, because the release makes no fix or ECO, and ``make
+layout-unchanged`` shows the final DEF equal to release 1.2's byte for byte. The record check found all 16 figures
+equal to release 1.2's, all twelve own checks passed, and the whole run took 2,038 s. ``make handoff`` on the same
+build (392 s) wrote 18 views. Every timing view passed the view check at SS, TT and FF in both modes, the planted
+faults failed, and the other views were identical to release 1.2's.
+
+The first release run, on commit 4bb8618, also gave SIGNOFF PASS with every view passing the check (run "First
+release run of release 1.5"). A probe then found its views up to 7.1 ps optimistic at other drives and loads,
+because their OCV was a constant at the block's own drive and loads. Commit e5795b0 derates the clock-to-output
+arcs, and the probe is now part of the hand-off.
+
+Release 1.4
+===========
+
+Release 1.4 is commit 2701649, signed off in the run "Release 1.4 sign-off". It closes the finding that the
+reference model ignored an NCO_PHASE change on an enabled carrier (design review, H1). The RTL was right. Release
+1.4 changes no RTL and keeps the layout of releases 1.2 and 1.3.
+
+Changes
+-------
+
+* The interface specification, Settings, states when a core setting changed with traffic takes effect, how a burst
+  of writes splits into transfers, and how to have up to three registers applied together.
+* The reference model applies each setting to a live carrier at exactly that transfer or sample. A unit test holds
+  the reported case, which fails on the release 1.3 model and passes now. ``make model-tests`` runs the model's
+  unit tests, and CI runs them first.
+* test=settings changes NCO_PHASE, NCO_FREQ, RENORM_REF and all three in one burst, on carrier 0, carrier 1 and
+  both, with traffic on both carriers, in 24 segments. The words must match the model bit for bit at one apply edge
+  for each settings transfer, inside the window that the acknowledges of the writes give. Sign-off allows the bench
+  twelve runs, so the run test=carrier performs these segments after its own tests, in the sign-off bench, in CI
+  and in ``make late-samples``, and ``+test=settings`` runs them alone (run record "Settings changed with
+  traffic").
+* A return or fronthaul vector set that is missing or empty stops the bench with an error. Before, a run could pass
+  with nothing to compare.
+
+For integrators
+---------------
+
+The hand-off views of release 1.4 are release 1.2's, so your top needs no change of floorplan, routing or timing,
+and you can keep the views of release 1.2 or 1.3. Your software can rely on the timing of a core setting changed
+while traffic runs, which the interface specification, Settings, now states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Release 1.4
+   * - Apply edge E of a write to an idle core domain
+     - the 13th or 14th clk_core edge after the edge at which ``cfg_ack`` rises, or the 15th if the first sample
+       is metastable
+   * - First transfer with a new RENORM_REF
+     - the first accepted at E or later
+   * - First sample with a new NCO_FREQ or NCO_PHASE
+     - the first whose NCO edge (A + 9 for z\ :sub:`first`, A + 10 for z\ :sub:`second`) comes after E
+   * - Writes applied together
+     - those that one transfer carries. Write any core register first, for example CONTROL with the value that it
+       holds, and up to three more right after it at the port's fastest rate.
+
+A new frequency first moves the angle of the sample after the first one that uses it, and no change resets the
+phase accumulator. A carrier that must start at a known phase is disabled and enabled again.
+
+Sign-off
+--------
+
+``make signoff RELEASE=1`` gave SIGNOFF PASS under the release bars, with 29 checks passed, 5 not applicable and
+nothing open. The frozen check is not applicable, as in release 1.3, because no fix or ECO is made. The record
+check found all 16 figures equal to release 1.2's, all twelve own checks passed (``make layout-unchanged``, and
+``make late-samples`` with 208 of 208 runs, the settings segments included), and the whole run took 1,806 s.
+``make handoff`` on the same build found all fifteen views identical to release 1.2's below their headers, the GDS
+record by record without its time stamps, and so to release 1.3's.
+
+The first release run, on commit 17d3335, failed sign-off's design check because test=settings was a thirteenth
+bench run (design review, H2), and was stopped there (run "First release run of release 1.4"). The segments have
+run inside test=carrier since.
+
+Release 1.3
+===========
+
+Release 1.3 is commit d84414c, signed off in the run "Release 1.3 sign-off". It closes the finding that every
+simulation took each synchronizer in exactly two edges (design review, M1 to M6). It changes no RTL and keeps the
+layout of release 1.2.
+
+Changes
+-------
+
+* Simulation models of ``duc_sync`` and ``duc_reset_sync`` in ``tb/models/`` take a bit that changed within 800 ps
+  of a sampling edge at that edge or the next, at random from the seed, as a metastable first sample can in silicon.
+  They replace the RTL's wrappers through the file list of the project's own runs. ``rtl/`` and the sign-off
+  bench's runs are unchanged.
+* ``make late-samples`` runs every bench test and a random start state with the models over seeds 1 to 16 (seeds
+  1 and 2 in CI), and fails on any bench failure or a run without a late sample. ``make late-samples-self-test``
+  shows that it catches pointers that cross in binary, which the plain runs pass.
+* The documents state every bound that a late sample moves in both forms, as "the third edge, or the fourth if the
+  first sample is metastable", and the specification's new section Crossing verification describes the models and
+  what they cannot show. The margins hold with the extra edge. After an fh reset, four entries already read can
+  reach the IFFT engine, not three.
+* The bench allows the extra edge only where a model took a late sample, and its port guards fail a port still open
+  at the third edge after a far reset. test=registers reads the counters against the 120 ns snapshot age of the
+  interface specification, and two bench faults that the runs showed are mended (run record "Late synchronizer
+  samples").
+* ``make base`` rebuilds release 1.2's layout alone, and ``make handoff`` compares every view with release 1.2's.
+
+For integrators
+---------------
+
+The hand-off views of release 1.3 are release 1.2's, so your top needs no change of floorplan, routing or timing,
+and you can keep release 1.2's views. The bounds that a late synchronizer sample moves are stated in both forms
+(the specification, Crossing verification):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bound
+     - Release 1.3
+   * - A data port on the reset of the domain behind it or of clk_cfg
+     - takes no transfer from the third edge of its clock after the pin falls, or from the fourth if the first
+       sample is metastable
+   * - First register request after rst_cfg_n rises
+     - taken at the third clk_cfg edge, or the fourth
+   * - Entries that still reach the IFFT engine after rst_fh_n falls
+     - three, or four if the first sample of the notice is metastable
+   * - DAC stream start after an acceptance at the return port
+     - within 26 core and 6 clk_smp cycles, or 7 clk_smp cycles with a late pointer sample
+
+The 80 ns minimum reset length, the opening of the ports within 100 ns and the 120 ns age of a status read are
+unchanged, because each already covers the late case.
+
+Sign-off
+--------
+
+Sign-off's frozen check compares a fix or an ECO with its start, and release 1.3 makes neither. Its first
+configuration nevertheless gave the check a table with release 1.2 rebuilt from its commit as the start, which
+equals the final DEF byte for byte, so the check stopped with "frozen.start is the final layout itself". That was a
+fault of the configuration, not of the command, and the table is gone, so the check is not applicable (design
+review, G1). ``make layout-unchanged``, an own check, shows that the final DEF equals release 1.2's byte for byte.
+
+``make signoff RELEASE=1`` gave SIGNOFF PASS under the release bars, with 29 checks passed, 5 not applicable and
+nothing open. The record check found all 16 figures equal to release 1.2's, all twelve own checks passed (``make
+layout-unchanged``, and ``make late-samples`` with 208 of 208 runs), and the whole run took 1,808 s. ``make
+handoff`` on the same build found all fifteen views identical to release 1.2's below their headers, the GDS record
+by record without its time stamps.
+
+The first release run, on commit 61acf70 with the frozen table, gave SIGNOFF FAIL under the release bars with only
+the frozen check failed, and otherwise the same results (run record "Release 1.3", with its correction).
+
+Release 1.2
+===========
+
+Release 1.2 is commit 35c3af0, signed off in the run "Release 1.2". It closes two findings of the design review
+(L1 and L2) and changes no function. Its layout is new, with decap and spare cells, in the outline and pin plan of
+release 1.1.
+
+Changes
+-------
+
+* The bench cases and the three fixes of release 1.1 are folded into ``rtl/`` and ``tb/``, and the build applies no
+  patch. Synthesis of the folded RTL gives a netlist byte-identical to release 1.1's, and ``make equivalence-base``
+  proves release 1.1's netlist equivalent to ``rtl/``. Every bench run passes.
+* The layout is made again from synthesis in the outline, macro places, pin plan and power grid of release 1.1. It
+  carries 71 clusters of spare gates and flops on a grid, every register within 25 um of one, with the flops on
+  their domains' clock trees, and 18,991 decap cells placed by a plan after the clock trees (the specification,
+  Decoupling capacitance and Spare cells). The hand-off lists every spare (``blowhole_duc_spares.csv``), so that a
+  later metal-only fix needs only that list and the database.
+* The new placement stitched every scan chain again, so the order of the flops on each chain differs from release
+  1.1, and so does which chains hold 1,411 and which 1,412 flops.
+* The bench's check after a core reset no longer assumes an ingress latency.
+* Global routing derates M6 less, which brought the overflow from 9 gcell edges to 0.
+
+For integrators
+---------------
+
+No port, register or behaviour at the ports changes. The LEF and the pin plan as built are identical to release
+1.1's line for line below their headers, which ``make handoff`` checks, so your top needs no change of floorplan or
+routing. The scan chains change, however. Every chain was reordered, and the chains of 1,411 and 1,412 flops are
+not those of release 1.1, so test patterns written for release 1.0 or 1.1 do not apply to release 1.2 and later.
+Write them again for the chains of release 1.2, which later releases keep with its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change from release 1.1
+   * - GDS, netlist
+     - a new placement and routing of the same logic, with 71 spare clusters (1,349 cells named ``spare_*``) and
+       decap cells (``decap_*``). The netlist lists the spares and leaves out decap and fill.
+   * - Scan chains (netlist)
+     - every chain stitched again, in a new order, with other chains holding 1,411 and 1,412 flops
+   * - Liberty, SPEF
+     - written again from the new layout
+   * - SDC
+     - the same constraints, resolved on the new layout
+   * - Clock report
+     - insertion delays within 11 ps of release 1.1, most of them earlier (clk_core at SS 215.9 ps at most,
+       against 225.0), and port hold at FF within 11.1 ps, the least 15.4 ps (scan_in[5] in shift)
+   * - Spare list
+     - new, described in the integration notes, Spare cells
+   * - LEF, pin plan, reset bounds
+     - unchanged
+
+Note that the spare flops are sinks of the clock trees (42 on clk_core, 21 on clk_fh, 6 on clk_cfg and 2 on
+clk_smp), so the clock report counts 71 more clock pins than release 1.1.
+
+Sign-off
+--------
+
+The figures of the README, Targets and results, were recorded by the layout run on commit 7c4b000. ``make signoff
+RECORD=1`` on a fresh clone with an empty build folder gave SIGNOFF PASS (29 checks passed, 5 not applicable), and
+all ten own checks passed (run "Release 1.2 layout", whose record compares every figure with release 1.1's). Sign-off's
+frozen check kept the ports, pin shapes, pin order and outline against release 1.1's layout, rebuilt from its
+commit.
+
+For the release, ``make signoff RELEASE=1`` gave SIGNOFF PASS under the release bars (30 checks passed, 4 not
+applicable, nothing open, all 16 record items equal), all ten own checks passed, and the whole run took 2,177 s.
+Its layout is identical to the layout run's, and ``make handoff`` on the same build wrote the fifteen views listed
+in the run record "Release 1.2".
+
+To build release 1.2 again, run ``make layout`` in a worktree of commit 35c3af0. Its layout needs no earlier
+release, whereas its ``make signoff`` and ``make handoff`` rebuild release 1.1 and 1.0 first.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 6e7ccfc, signed off in the run "Release 1.1". It mends three faults of release 1.0 that a
+reading of its RTL against the interface specification found (design review, F1 to F3).
+
+Changes
+-------
+
+* A counter or flag read during the reset of its own domain returned 0. It now returns the last value from before
+  the reset.
+* A packet cut inside its common header or a section header without an error beat counted in PACKET_DROPPED. It
+  now counts in nothing.
+* A PRB that waited in the ingress for room when rst_core_n fell was lost. It is now held and sent first after the
+  reset.
+
+Each fault was first written as a bench case from the documents and seen to fail on the released RTL. In release
+1.1 the cases and the fixes were patches applied to a copy of the RTL and bench, and release 1.2 folded them into
+``rtl/`` and ``tb/``. The layout is the routed database of release 1.0 with a functional ECO that adds seven cells
+on free sites and routes 20 nets again, followed by the timing ECO stage and finishing as in release 1.0.
+
+For integrators
+---------------
+
+Every cell of release 1.0 keeps its place and size. The outline, the pins and their order are those of release
+1.0, and the LEF and the pin plan as built are identical to release 1.0's line for line, so a top placed against
+release 1.0 needs no change of floorplan or routing. The three behaviours above change at the ports, and the
+interface specification describes all three. No register or port was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change from release 1.0
+   * - GDS, netlist
+     - the seven cells ``eco_f1_*``, ``eco_f2_count_idle`` and ``eco_f3_room``, their wires, and 64 input pins of
+       released cells on the new cells' nets
+   * - Liberty, SPEF
+     - written again from the patched layout, to replace the release 1.0 views
+   * - SDC
+     - the same constraints. The reference pins of the port budgets are chosen again on the final layout, so some
+       lines name another register of the same tree.
+   * - Clock report
+     - insertion delay within 0.1 ps of release 1.0, and port hold at FF within 1.4 ps
+   * - LEF, pin plan, reset bounds
+     - unchanged
+
+Sign-off
+--------
+
+Sign-off's frozen check found no released cell moved, removed or resized, and the pins, their order, the outline
+and the clock trees unchanged. ``make signoff RELEASE=1`` gave SIGNOFF PASS under the release bars (30 checks
+passed, 4 not applicable, nothing open), all twelve own checks passed, and the whole run took 1,866 s. Its layout
+is identical to the ECO run's (run "Release 1.1 functional ECO"), and ``make handoff`` on the same build wrote the
+fourteen views listed in the run record "Release 1.1".
+
+To build release 1.1 again, check its commit out in a worktree, which keeps the repository's history, and run make
+there (``git worktree add ../release-1.1 6e7ccfc`` and ``make -C ../release-1.1 layout``). Its layout rebuilds
+release 1.0 from commit 752790c in turn, from the shared history, so a ``git archive`` copy or a shallow clone does
+not serve.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 752790c, signed off in the run "Release 1.0". ``make signoff RELEASE=1`` gave SIGNOFF PASS
+under the release bars (29 checks passed, 5 not applicable, nothing open), all ten own checks passed, and the whole
+run took 1,733 s. Its layout is identical to the closure run's (run "Closure with the ECO stage"), and ``make
+handoff`` on the same build wrote the fourteen views listed in the run record "Release 1.0". To build it again, run
+``make layout`` in a worktree or an archive of commit 752790c.
