@@ -73,7 +73,7 @@ $(BUILD)/equivalence/place/passed: $(call stamp,equivalence-place,$(wildcard $(P
 model-tests:
 	@cd model && $(PYTHON) -m pytest -q -p no:cacheprovider test_model.py
 
-# Check of the integration notes' clock figures, against the released clock report in tests/cases
+# Check of the integration notes' clock and reset figures, on the released report and view checks in tests/cases
 .PHONY: notes-tests
 notes-tests:
 	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -v -p no:cacheprovider tests/test_handoff_notes.py

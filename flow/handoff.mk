@@ -140,15 +140,28 @@ HANDOFF_STAMPED = $(HANDOFF_BASE).v $(HANDOFF_BASE).lef $(HANDOFF_BASE)_pins.csv
 	$(HANDOFF_BASE)_clocks.rpt
 HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_STAMPED)
 
-.PHONY: handoff handoff-compare handoff-notes
+# Register file models, as the gate simulations read them
+HANDOFF_MODEL_SOURCES := $(shell $(PYTHON) -B -c 'import sys; sys.path[:0] = ["scripts"]; import simulation; \
+	print(*simulation.MACRO_MODELS)')
+HANDOFF_MODELS = $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_MODEL_SOURCES)))
+HANDOFF_VIEWS += $(HANDOFF_MODELS)
+
+.PHONY: handoff handoff-compare handoff-notes handoff-models
 
 # List the views with their checksums
-handoff: $(HANDOFF_VIEWS) handoff-compare handoff-notes
+handoff: $(HANDOFF_VIEWS) handoff-compare handoff-notes handoff-models
 	@$(HANDOFF_STAMP) manifest --out $(HANDOFF_BASE)_manifest.txt $(HANDOFF_VIEWS)
 
-# Check the clock figures that the integration notes quote against the clock report
-handoff-notes: $(HANDOFF_BASE)_clocks.rpt
-	@$(PYTHON) scripts/handoff_notes.py check --report $(HANDOFF_BASE)_clocks.rpt --notes doc/integration.rst \
+# Check each handed-off model below its header against the one that the gate simulations read
+handoff-models: $(HANDOFF_MODELS)
+	@$(HANDOFF_STAMP) models $(HANDOFF_MODELS) || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
+
+# Check the figures that the integration notes quote against the clock report
+# and the func view checks. Each check's output is left beside its view.
+HANDOFF_NOTES_CHECKS = $(WORK_BASE)_ss_check.txt $(WORK_BASE)_ff_check.txt
+handoff-notes: $(HANDOFF_BASE)_clocks.rpt $(HANDOFF_NOTES_CHECKS:_check.txt=.lib)
+	@$(PYTHON) scripts/handoff_notes.py check --report $(HANDOFF_BASE)_clocks.rpt \
+		--view-checks $(HANDOFF_NOTES_CHECKS) --notes doc/integration.rst \
 		|| { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
 
 # Compare every view with the released one, the GDS record by record without
@@ -162,14 +175,17 @@ handoff-compare: $(HANDOFF_VIEWS) base-handoff
 # The views that this release changes or adds, and why
 HANDOFF_NEW = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_shift_%.lib)
 HANDOFF_CHANGED = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_%.lib) $(HANDOFF_BASE)_reset_bounds.sdc
+HANDOFF_NEW += $(HANDOFF_MODELS)
 HANDOFF_WHY_NEW = 'the timing view of shift mode (design review, J2)'
+HANDOFF_WHY_MODELS = 'the register files'"'"' simulation models (design review, K3)'
 HANDOFF_WHY_LIB = 'the block'"'"'s own port timing is taken into the arcs, and arcs are added from the reset pins to \
 	the outputs that they drop (design review, J1 and J4)'
 HANDOFF_WHY_RESET = 'the bounds end at the reset pins, so that paths through them to the outputs stay timed \
 	(design review, J3 and J4)'
-handoff_reason = $(if $(filter $(1),$(HANDOFF_NEW)),--new $(HANDOFF_WHY_NEW),$\
+handoff_reason = $(if $(filter $(1),$(HANDOFF_MODELS)),--new $(HANDOFF_WHY_MODELS),$\
+	$(if $(filter $(1),$(HANDOFF_NEW)),--new $(HANDOFF_WHY_NEW),$\
 	$(if $(filter %.lib,$(filter $(1),$(HANDOFF_CHANGED))),--changed $(HANDOFF_WHY_LIB),$\
-	$(if $(filter $(1),$(HANDOFF_CHANGED)),--changed $(HANDOFF_WHY_RESET))))
+	$(if $(filter $(1),$(HANDOFF_CHANGED)),--changed $(HANDOFF_WHY_RESET)))))
 
 $(FLOW_SUMS)/handoff-stamp: flow-sums
 	$(call flow_sum,/dev/null,$(HANDOFF_RUN) $(HANDOFF_COMMIT))
@@ -265,6 +281,11 @@ $(HANDOFF_BASE).v: $(FLOW_SUMS)/handoff-copy $(FLOW_SUMS)/handoff-stamp
 $(HANDOFF_BASE)_clocks.rpt: $(HANDOFF_CORNERS:%=$(WORK_BASE)_clocks_%.rpt) $(FLOW_SUMS)/handoff-stamp
 	@mkdir -p $(HANDOFF)
 	@$(HANDOFF_STAMP) stamp --out $@ $(foreach corner,$(HANDOFF_CORNERS),$(WORK_BASE)_clocks_$(corner).rpt)
+
+$(foreach model,$(HANDOFF_MODEL_SOURCES),$(eval $(HANDOFF)/$(notdir $(model)): $(model) $(FLOW_SUMS)/handoff-stamp))
+$(HANDOFF_MODELS):
+	@mkdir -p $(HANDOFF)
+	@$(HANDOFF_STAMP) stamp --out $@ $<
 
 $(filter-out $(HANDOFF_BASE).v $(HANDOFF_BASE)_clocks.rpt,$(HANDOFF_STAMPED)): $(HANDOFF_BASE)%: $(WORK_BASE)% \
 		$(FLOW_SUMS)/handoff-stamp

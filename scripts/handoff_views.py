@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+import simulation
+
 # Content of each view, and whether it rests on the register files' typical-only timing
 VIEWS = [
     (r"\.gds$", "layout with the standard cells merged, register files as empty references", False),
@@ -22,11 +24,12 @@ VIEWS = [
     (r"_pins\.csv$", "pin plan as built (port, edge, order, centre x and y, layer, width)", False),
     (r"_spares\.csv$", "spare cells with master, origin, cluster, clock domain and the tie net of each input", False),
     (r"_clocks\.rpt$", "insertion delay per clock at SS, TT and FF, port hold slack at FF", True),
+    (r"\.sv$", "simulation model of a register file, as the gate simulations read it", False),
 ]
 ESTIMATE = "Estimate: the register files have a typical timing view only, which serves every corner."
 COMMENTS = {".lib": ("/* ", "   ", " */"), ".lef": ("# ", "# ", ""), ".sdc": ("# ", "# ", ""),
             ".csv": ("# ", "# ", ""), ".rpt": ("# ", "# ", ""), ".spef": ("// ", "// ", ""),
-            ".v": ("// ", "// ", "")}
+            ".v": ("// ", "// ", ""), ".sv": ("// ", "// ", "")}
 
 
 def describe(name):
@@ -204,6 +207,34 @@ def compare_text(args, name):
     return 0
 
 
+def models(args):
+    """Each handed-off model below its header against the model that the gate simulations read"""
+    sources = {os.path.basename(path): path for path in simulation.MACRO_MODELS}
+    copies = {os.path.basename(path): path for path in args.copies}
+    extra = sorted(set(copies) - set(sources))
+    if extra:
+        raise ValueError(f"{', '.join(extra)} handed off, but the gate simulations read no such model")
+    missing = sorted(sources[name] for name in set(sources) - set(copies))
+    if missing:
+        raise ValueError(f"the gate simulations read {', '.join(missing)}, not handed off")
+    differ = 0
+    for name, source in sorted(sources.items()):
+        lines, start = body(copies[name])
+        with open(source) as stream:
+            own = stream.readlines()
+        if lines == own:
+            print(f"handoff: {name} equals {source} below its header, {len(own)} lines", flush=True)
+            continue
+        index = next((index for index, pair in enumerate(zip(lines, own)) if pair[0] != pair[1]),
+                     min(len(lines), len(own)))
+        print(f"handoff: {name} line {start + index + 1} differs from {source} line {index + 1}", flush=True)
+        differ += 1
+    if differ:
+        raise ValueError(f"{differ} handed-off model{'s differ' if differ > 1 else ' differs'} from what the "
+                         "gate simulations read")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True)
@@ -223,13 +254,16 @@ def main():
     reason.add_argument("--changed", default="", help="the view is meant to differ, for this reason")
     reason.add_argument("--new", default="", help="the view is new, for this reason")
     comparing.add_argument("view")
+    checking = commands.add_parser("models", help="compare the handed-off simulation models with those that the "
+                                   "gate simulations read")
+    checking.add_argument("copies", nargs="+")
     args = parser.parse_args()
 
     if not re.fullmatch(r"[0-9a-f]{7,}(\+changes)?", args.commit) or not args.run:
         print(f"handoff: FAIL, no run name or commit ({args.run!r}, {args.commit!r})", flush=True)
         return 1
     try:
-        return {"stamp": stamp, "manifest": manifest, "compare": compare}[args.command](args)
+        return {"stamp": stamp, "manifest": manifest, "compare": compare, "models": models}[args.command](args)
     except (OSError, ValueError) as error:
         print(f"handoff: FAIL, {error}", flush=True)
         return 1

@@ -1,4 +1,4 @@
-"""Check of the integration notes' clock figures"""
+"""Check of the integration notes' clock and reset figures"""
 
 import re
 import subprocess
@@ -11,13 +11,18 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "handoff_notes.py"
 NOTES = ROOT / "doc" / "integration.rst"
-REPORT = ROOT / "tests" / "cases" / "handoff_notes" / "clocks.rpt"
+CASES = ROOT / "tests" / "cases" / "handoff_notes"
+REPORT = CASES / "clocks.rpt"
+SS_CHECK = CASES / "ss_check.txt"
+FF_CHECK = CASES / "ff_check.txt"
 INSERTION = ".. list-table:: Insertion delay in ps"
 HOLD = ".. list-table:: Worst hold slack at FF in ps"
+RESET = ".. list-table:: Fall of the output after the fall of the reset pin"
 
 
-def run(command, notes, report):
-    result = subprocess.run([sys.executable, str(SCRIPT), command, "--report", str(report), "--notes", str(notes)],
+def run(command, notes=NOTES, report=REPORT, checks=(SS_CHECK, FF_CHECK)):
+    result = subprocess.run([sys.executable, str(SCRIPT), command, "--report", str(report), "--notes", str(notes),
+                             "--view-checks"] + [str(path) for path in checks],
                             capture_output=True, text=True, timeout=60)
     print(result.stdout + result.stderr)
     return result.returncode, result.stdout
@@ -36,7 +41,7 @@ def change_first_figure(text, title):
     lines = text.splitlines()
     start, end = table(lines, title)
     for index in range(start, end):
-        match = re.match(r"^(\s+- )(\d+\.\d)( \(.*)$", lines[index])
+        match = re.match(r"^(\s+- )(\d+\.\d)( \(.*| to .*)$", lines[index])
         if match:
             lines[index] = f"{match.group(1)}{Decimal(match.group(2)) + Decimal('0.1')}{match.group(3)}"
             return "\n".join(lines) + "\n"
@@ -78,6 +83,12 @@ NOTES_CASES = {
     "insertion figure up by 0.1": (lambda text: change_first_figure(text, INSERTION), "at SS: notes"),
     "hold figure up by 0.1": (lambda text: change_first_figure(text, HOLD), "inputs: notes"),
     "other worst port": (rename_first_port, "_other)"),
+    "reset figure up by 0.1": (lambda text: change_first_figure(text, RESET),
+                               "fh_tready at SS: notes 368.4 to 443.9, view check 368.3 to 443.9"),
+    "other reset pin": (lambda text: replace_once(text, "     - rst_cfg_n\n", "     - rst_core_n\n"),
+                        "notes reset pin rst_core_n, view check rst_cfg_n"),
+    "reset row removed": (lambda text: remove_last_row(text, RESET), "cfg_ack of the view check at SS has no row"),
+    "reset column removed": (lambda text: remove_last_column(text, RESET), "columns"),
     "insertion row removed": (lambda text: remove_last_row(text, INSERTION), "has no row in the notes"),
     "hold row removed": (lambda text: remove_last_row(text, HOLD), "has no row in the notes"),
     "insertion column removed": (lambda text: remove_last_column(text, INSERTION), "columns"),
@@ -100,25 +111,48 @@ REPORT_CASES = {
     "no port hold": (lambda text: text[:text.index("Worst hold slack")], "no port hold at FF"),
 }
 
+# View checks changed to fail
+CHECK_CASES = {
+    "figure that is no number": (lambda text: replace_once(text, "after 305.3 ps", "after 305,3 ps"), "cannot parse"),
+    "late fall missing": (lambda text: re.sub(r"^.*reaches dac_valid .*\(max\).*\n", "", text, flags=re.M),
+                          "without both min and max"),
+    "failed check": (lambda text: re.sub(r"^handoff: SS func: every one of .*$",
+                                         "handoff: FAIL, SS func: the view is more than 1 ps optimistic", text,
+                                         flags=re.M), "records a failed view check"),
+    "no pass line": (lambda text: re.sub(r"^handoff: SS func: every one of .*\n", "", text, flags=re.M),
+                     "does not say that the view at SS passed"),
+    "shift view check": (lambda text: text.replace("SS func:", "SS shift:"), "is not from the func view check"),
+    "labelled check": (lambda text: text.replace("SS func:", "SS func, planted:"), "is not from the func view check"),
+    "line of other output": (lambda text: text + "checks done\n", "cannot parse"),
+    "output missing": (lambda text: re.sub(r"^.*reaches fh_tready .*\n", "", text, flags=re.M),
+                       "fh_tready at SS (notes line"),
+}
 
-# The case report is the body of the handed-off clock report. Copy the new one
+
+# The case report is the body of the handed-off clock report, and the case
+# view checks are the func view checks' output at SS and FF. Copy the new ones
 # here with the notes' tables whenever the layout changes.
 def test_notes_pass():
-    status, output = run("check", NOTES, REPORT)
+    status, output = run("check")
     assert status == 0
     assert "gives the clock report's figures" in output
+    assert "gives the view checks' figures: fall after a reset of 5 outputs at SS, FF" in output
 
 
 def check_fails(path, cases, name, tmp_path):
-    """Change one of the two files as a case says and see the check fail with its message"""
+    """Change one of the files as a case says and see the check fail with its message"""
     change, expected = cases[name]
     original = path.read_text()
     changed = change(original)
     assert changed != original
     copy = tmp_path / path.name
     copy.write_text(changed)
-    notes, report = (copy, REPORT) if path == NOTES else (NOTES, copy)
-    status, output = run("check", notes, report)
+    if path == NOTES:
+        status, output = run("check", notes=copy)
+    elif path == REPORT:
+        status, output = run("check", report=copy)
+    else:
+        status, output = run("check", checks=(copy, FF_CHECK))
     assert status == 1
     assert "handoff: FAIL, " in output and expected in output
 
@@ -133,11 +167,33 @@ def test_changed_report_fails(name, tmp_path):
     check_fails(REPORT, REPORT_CASES, name, tmp_path)
 
 
+@pytest.mark.parametrize("name", CHECK_CASES)
+def test_changed_view_check_fails(name, tmp_path):
+    check_fails(SS_CHECK, CHECK_CASES, name, tmp_path)
+
+
+# View checks that cannot be read as a pair at SS and FF
+UNREADABLE = {
+    "FF missing": ((SS_CHECK,), "no func view check at FF"),
+    "SS twice": ((SS_CHECK, SS_CHECK), "a second view check at SS"),
+    "file missing": ((SS_CHECK, CASES / "missing_check.txt"), "No such file"),
+}
+
+
+@pytest.mark.parametrize("name", UNREADABLE)
+def test_view_checks_unreadable(name):
+    checks, expected = UNREADABLE[name]
+    status, output = run("check", checks=checks)
+    assert status == 1
+    assert "handoff: FAIL, " in output and expected in output
+
+
 def test_write_gives_the_notes_back(tmp_path):
     stale = change_first_figure(remove_last_row(NOTES.read_text(), HOLD), INSERTION)
+    stale = change_first_figure(remove_last_row(stale, RESET), RESET)
     notes = tmp_path / "integration.rst"
     notes.write_text(stale)
-    assert run("check", notes, REPORT)[0] == 1
-    assert run("write", notes, REPORT)[0] == 0
+    assert run("check", notes)[0] == 1
+    assert run("write", notes)[0] == 0
     assert notes.read_text() == NOTES.read_text()
-    assert run("check", notes, REPORT)[0] == 0
+    assert run("check", notes)[0] == 0
