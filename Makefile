@@ -81,7 +81,7 @@ notes-tests:
 # Checks of the timing view scripts, on the small views, port tables and constraints in tests/cases
 .PHONY: view-tests
 view-tests:
-	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -v -p no:cacheprovider tests/test_handoff_validate.py
+	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -v -p no:cacheprovider tests/test_handoff_validate.py tests/test_handoff_models.py
 
 # Sign-off runs
 early: place
