@@ -83,6 +83,11 @@ notes-tests:
 view-tests:
 	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -v -p no:cacheprovider tests/test_handoff_validate.py tests/test_handoff_models.py
 
+# Checks of the scan shift check's judging, on the small chain list and trace in tests/cases
+.PHONY: scan-chain-tests
+scan-chain-tests:
+	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -v -p no:cacheprovider tests/test_scan_chains.py
+
 # Sign-off runs
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -124,8 +129,8 @@ SIGNOFF_SCRIPTS := clock-skew hold-buffer-share shift-hold-split scan-shift x-af
 	pin-order return-latency power-sources late-samples layout-unchanged
 CHECK_ENV := SIM_THREADS=$(THREADS)
 
-.PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order return-latency power-sources \
-	late-samples late-samples-short late-samples-self-test layout-unchanged
+.PHONY: signoff-scripts scan-shift scan-chains-self-test x-after-reset slvt-share floorplan-outline pin-order \
+	return-latency power-sources late-samples late-samples-short late-samples-self-test layout-unchanged
 
 signoff-scripts:
 	@passed=0; failed=0; failures=; \
@@ -139,9 +144,24 @@ signoff-scripts:
 	echo "signoff-scripts: $$passed passed, $$failed failed$$failures"; \
 	test $$failed -eq 0
 
-scan-shift:
-	@$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py --netlist $(FINAL).v --chains $(FLOW_BUILD)/scan_chains.txt \
-		--work $(BUILD)/checks/scan_shift
+# Shift a random pattern through the chains of the handed-off list, and keep
+# the trace
+SCAN_SHIFT_WORK := $(BUILD)/checks/scan_shift
+
+scan-shift: $(HANDOFF_BASE)_scan_chains.txt
+	@$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py --netlist $(FINAL).v --chains $(HANDOFF_BASE)_scan_chains.txt \
+		--work $(SCAN_SHIFT_WORK)
+
+# The list must pass on the last trace, and two faulty copies of it must
+# fail: one with two flops swapped, one with a chain's polarity flipped. The
+# trace is made again when the list or the netlist is newer, and a failing
+# shift that leaves a trace is judged all the same.
+$(SCAN_SHIFT_WORK)/trace.txt: $(HANDOFF_BASE)_scan_chains.txt $(FINAL).v
+	@$(MAKE) --no-print-directory scan-shift || test -s $@
+
+scan-chains-self-test: $(SCAN_SHIFT_WORK)/trace.txt
+	@$(PYTHON) scripts/scan_shift.py --judge-self-test --chains $(HANDOFF_BASE)_scan_chains.txt \
+		--trace $(SCAN_SHIFT_WORK)/trace.txt || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
 
 x-after-reset:
 	@$(CHECK_ENV) $(PYTHON) scripts/x_after_reset.py --design $(DESIGN) --netlist $(SYNTH_NETLIST) \
@@ -210,7 +230,7 @@ power-sources:
 
 # Everything that CI runs, in order. Each step is tried even after a failure,
 # and the last line counts them.
-CI_STEPS := model-tests notes-tests view-tests bench late-samples-short mutants synth equivalence floorplan place check-floorplan equivalence-place early
+CI_STEPS := model-tests notes-tests view-tests scan-chain-tests bench late-samples-short mutants synth equivalence floorplan place check-floorplan equivalence-place early
 
 ci:
 	@passed=0; failed=0; \

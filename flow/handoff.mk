@@ -132,12 +132,13 @@ HANDOFF_CHECK_INPUTS = $(FINAL).odb $(FINAL).v $(FLOW_CONSTRAINTS) $(SHIFT_SDC) 
 HANDOFF_RESET_INPUTS = $(FLOW_SDC) scripts/handoff_reset_bounds.py
 HANDOFF_SPARE_INPUTS = $(FINAL).odb flow/$(FLOW_BLOCK)/handoff_spares.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/spares.tcl \
 	flow/lib/handoff.tcl
+HANDOFF_CHAIN_INPUTS = $(FINAL).odb flow/$(FLOW_BLOCK)/handoff_chains.tcl flow/lib/scan.tcl flow/lib/handoff.tcl
 
 HANDOFF_STAMPED = $(HANDOFF_BASE).v $(HANDOFF_BASE).lef $(HANDOFF_BASE)_pins.csv $(HANDOFF_BASE)_spares.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).lib $(HANDOFF_BASE)_$(corner).spef) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_shift_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE)_$(mode).sdc) $(HANDOFF_BASE)_reset_bounds.sdc \
-	$(HANDOFF_BASE)_clocks.rpt
+	$(HANDOFF_BASE)_clocks.rpt $(HANDOFF_BASE)_scan_chains.txt
 HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_STAMPED)
 
 # Register file models, as the gate simulations read them
@@ -149,7 +150,7 @@ HANDOFF_VIEWS += $(HANDOFF_MODELS)
 .PHONY: handoff handoff-compare handoff-notes handoff-models
 
 # List the views with their checksums
-handoff: $(HANDOFF_VIEWS) handoff-compare handoff-notes handoff-models
+handoff: $(HANDOFF_VIEWS) handoff-compare handoff-notes handoff-models scan-chains-self-test
 	@$(HANDOFF_STAMP) manifest --out $(HANDOFF_BASE)_manifest.txt $(HANDOFF_VIEWS)
 
 # Check each handed-off model below its header against the one that the gate simulations read
@@ -173,19 +174,21 @@ handoff-compare: $(HANDOFF_VIEWS) base-handoff
 	test $$status -eq 0 || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
 
 # The views that this release changes or adds, and why
-HANDOFF_NEW = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_shift_%.lib)
+HANDOFF_NEW = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_shift_%.lib) $(HANDOFF_BASE)_scan_chains.txt
 HANDOFF_CHANGED = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_%.lib) $(HANDOFF_BASE)_reset_bounds.sdc
 HANDOFF_NEW += $(HANDOFF_MODELS)
 HANDOFF_WHY_NEW = 'the timing view of shift mode (design review, J2)'
 HANDOFF_WHY_MODELS = 'the register files'"'"' simulation models (design review, K3)'
+HANDOFF_WHY_CHAINS = 'the scan chain list, traced on the final layout (design review, K1)'
 HANDOFF_WHY_LIB = 'the block'"'"'s own port timing is taken into the arcs, and arcs are added from the reset pins to \
 	the outputs that they drop (design review, J1 and J4)'
 HANDOFF_WHY_RESET = 'the bounds end at the reset pins, so that paths through them to the outputs stay timed \
 	(design review, J3 and J4)'
 handoff_reason = $(if $(filter $(1),$(HANDOFF_MODELS)),--new $(HANDOFF_WHY_MODELS),$\
+	$(if $(filter $(1),$(HANDOFF_BASE)_scan_chains.txt),--new $(HANDOFF_WHY_CHAINS),$\
 	$(if $(filter $(1),$(HANDOFF_NEW)),--new $(HANDOFF_WHY_NEW),$\
 	$(if $(filter %.lib,$(filter $(1),$(HANDOFF_CHANGED))),--changed $(HANDOFF_WHY_LIB),$\
-	$(if $(filter $(1),$(HANDOFF_CHANGED)),--changed $(HANDOFF_WHY_RESET)))))
+	$(if $(filter $(1),$(HANDOFF_CHANGED)),--changed $(HANDOFF_WHY_RESET))))))
 
 $(FLOW_SUMS)/handoff-stamp: flow-sums
 	$(call flow_sum,/dev/null,$(HANDOFF_RUN) $(HANDOFF_COMMIT))
@@ -214,6 +217,9 @@ $(FLOW_SUMS)/handoff-reset-bounds: $(call handoff_needs,$(HANDOFF_RESET_INPUTS))
 $(FLOW_SUMS)/handoff-spares: $(call handoff_needs,$(HANDOFF_SPARE_INPUTS))
 	$(call flow_sum,$(HANDOFF_SPARE_INPUTS),$(PNR_RUN) $(HANDOFF_ENV))
 
+$(FLOW_SUMS)/handoff-chains: $(call handoff_needs,$(HANDOFF_CHAIN_INPUTS))
+	$(call flow_sum,$(HANDOFF_CHAIN_INPUTS),$(PNR_RUN) $(HANDOFF_ENV))
+
 # Check the pin plan as built against the plan
 $(WORK_BASE)_pins.csv: $(FLOW_SUMS)/handoff-pins
 	$(call handoff_stage,pins,handoff_pins.tcl,PIN_PLAN=$(abspath $(HANDOFF_PIN_PLAN)),$@)
@@ -221,6 +227,10 @@ $(WORK_BASE)_pins.csv: $(FLOW_SUMS)/handoff-pins
 # List the spare cells for a metal-only change, and check their placement and ties
 $(WORK_BASE)_spares.csv: $(FLOW_SUMS)/handoff-spares
 	$(call handoff_stage,spares,handoff_spares.tcl,,$@)
+
+# Trace the scan chains on the final layout
+$(WORK_BASE)_scan_chains.txt: $(FLOW_SUMS)/handoff-chains
+	$(call handoff_stage,scan_chains,handoff_chains.tcl,,$@)
 
 # Extract each corner's parasitics in a session of its own. The slow
 # corner's session writes the abstract too.

@@ -25,10 +25,12 @@ VIEWS = [
     (r"_spares\.csv$", "spare cells with master, origin, cluster, clock domain and the tie net of each input", False),
     (r"_clocks\.rpt$", "insertion delay per clock at SS, TT and FF, port hold slack at FF", True),
     (r"\.sv$", "simulation model of a register file, as the gate simulations read it", False),
+    (r"_scan_chains\.txt$", "scan chains traced on the final layout, each cell with its position, clock tree and "
+     "polarity", False),
 ]
 ESTIMATE = "Estimate: the register files have a typical timing view only, which serves every corner."
 COMMENTS = {".lib": ("/* ", "   ", " */"), ".lef": ("# ", "# ", ""), ".sdc": ("# ", "# ", ""),
-            ".csv": ("# ", "# ", ""), ".rpt": ("# ", "# ", ""), ".spef": ("// ", "// ", ""),
+            ".csv": ("# ", "# ", ""), ".rpt": ("# ", "# ", ""), ".txt": ("# ", "# ", ""), ".spef": ("// ", "// ", ""),
             ".v": ("// ", "// ", ""), ".sv": ("// ", "// ", "")}
 
 

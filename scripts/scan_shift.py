@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Scan shift simulation of the final netlist"""
 
+import collections
 import os
 import re
 import sys
@@ -8,27 +9,70 @@ import sys
 import simulation
 
 NAME = "scan_shift"
-CHAINS = 8
 EXTRA_SHIFTS = 200
 WINDOW = 16
+DUMPED_SHIFTS = 48
 RESET_PINS = ("rst_core_n", "rst_fh_n", "rst_smp_n", "rst_cfg_n")
+POLARITIES = {"as_sent": 0, "inverted": 1}
+SWAPPED = (3, 100, 101)
+FLIPPED = 1
+
+Chain = collections.namedtuple("Chain", "scan_in scan_out flops lockups polarity trees cells")
+Cell = collections.namedtuple("Cell", "position instance kind tree polarity pin stage")
 
 
-def read_chains(path):
+def read_chains(lines, source):
+    """Chains of a chain list by number, each with its cells in shift order"""
+    summaries = {}
+    rows = collections.defaultdict(list)
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        where = f"{source}:{number}"
+        if words[0] == "chain":
+            readable = len(words) == 8 and words[1].isdigit() and words[4].isdigit() and \
+                re.fullmatch(r"none|\d+(,\d+)*", words[5]) and words[6] in POLARITIES
+            if not readable:
+                raise ValueError(f"{where}: cannot read {line.strip()!r}")
+            chain = int(words[1])
+            if words[2] != f"scan_in[{chain}]" or words[3] != f"scan_out[{chain}]":
+                raise ValueError(f"{where}: chain {chain} runs from {words[2]} to {words[3]}")
+            if chain in summaries:
+                raise ValueError(f"{where}: chain {chain} is summed up twice")
+            lockups = [] if words[5] == "none" else [int(word) for word in words[5].split(",")]
+            summaries[chain] = (words[2], words[3], int(words[4]), lockups, POLARITIES[words[6]], words[7].split(","))
+        else:
+            readable = len(words) == 7 and words[0].isdigit() and words[1].isdigit() and \
+                words[3] in ("flop", "lockup") and words[5] in POLARITIES and words[6] in ("Q", "QN")
+            if not readable:
+                raise ValueError(f"{where}: cannot read {line.strip()!r}")
+            rows[int(words[0])].append((int(words[1]), words[2], words[3], words[4], POLARITIES[words[5]], words[6]))
+    if not summaries or sorted(summaries) != list(range(len(summaries))):
+        raise ValueError(f"{source}: chains {sorted(summaries)} summed up, expected 0 to a last one")
+    if sorted(rows) != sorted(summaries):
+        raise ValueError(f"{source}: cells listed for chains {sorted(rows)}, summed up for {sorted(summaries)}")
+
+    # Count the shift stage of each cell: a lockup takes that of the flop before it
     chains = {}
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            if not line.strip() or line.startswith("#"):
-                continue
-            words = line.split()
-            readable = len(words) == 5 and words[0].isdigit() and words[1].isdigit()
-            if not readable or words[4] not in ("flop", "lockup"):
-                raise ValueError(f"{path}:{number}: cannot read {line.strip()!r}")
-            chains.setdefault(int(words[0]), []).append((int(words[1]), words[2], words[3], words[4]))
-    for cells in chains.values():
-        cells.sort()
-    if sorted(chains) != list(range(CHAINS)):
-        raise ValueError(f"{path}: chains {sorted(chains)}, expected 0 to {CHAINS - 1}")
+    seen = set()
+    for chain, (scan_in, scan_out, flops, lockups, polarity, trees) in sorted(summaries.items()):
+        listed = sorted(rows[chain])
+        if [row[0] for row in listed] != list(range(len(listed))):
+            raise ValueError(f"{source}: chain {chain} positions do not run from 0 to {len(listed) - 1} once each")
+        cells = []
+        stage = 0
+        for position, instance, kind, tree, cell_polarity, pin in listed:
+            if instance in seen:
+                raise ValueError(f"{source}: {instance} is listed twice")
+            seen.add(instance)
+            stage += kind == "flop"
+            cells.append(Cell(position, instance, kind, tree, cell_polarity, pin, stage))
+        found_lockups = [cell.position for cell in cells if cell.kind == "lockup"]
+        if stage != flops or found_lockups != lockups:
+            raise ValueError(f"{source}: chain {chain} is summed up as {flops} flops with lockups at {lockups}, "
+                             f"its cells give {stage} with lockups at {found_lockups}")
+        chains[chain] = Chain(scan_in, scan_out, flops, lockups, polarity, trees, cells)
     return chains
 
 
@@ -37,44 +81,51 @@ def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
 
 
+def output_polarity(cell):
+    return cell.polarity ^ (cell.pin == "QN")
+
+
 def lockups(chains):
     """Each lockup with the flop that launches into it"""
     found = []
-    for chain, cells in chains.items():
-        for index, (_, name, _, kind) in enumerate(cells):
-            if kind != "lockup":
+    for chain, entry in chains.items():
+        for index, cell in enumerate(entry.cells):
+            if cell.kind != "lockup":
                 continue
-            before = [cell for cell in cells[:index] if cell[3] == "flop"]
+            before = [other for other in entry.cells[:index] if other.kind == "flop"]
             if not before:
-                raise ValueError(f"lockup {name} heads chain {chain}")
-            found.append((chain, name, before[-1][1]))
+                raise ValueError(f"lockup {cell.instance} heads chain {chain}")
+            found.append((chain, cell, before[-1]))
     return found
 
 
-def write_bench(path, ports, shifts, latches, chains):
+def write_bench(path, ports, shifts, chains, latches):
+    width = len(chains)
+
     # Hold every functional input, with test_mode and scan_en high and the resets released
     connections = []
-    for port, (direction, width) in sorted(ports.items()):
+    for port, (direction, port_width) in sorted(ports.items()):
         if port in ("scan_clk", "scan_in", "scan_out"):
             connections.append(f".{port}({port})")
         elif direction == "output":
             connections.append(f".{port}()")
         elif port in ("scan_en", "test_mode") or port in RESET_PINS:
-            connections.append(f".{port}({width}'b1)" if width == 1 else f".{port}('1)")
+            connections.append(f".{port}({port_width}'b1)" if port_width == 1 else f".{port}('1)")
         else:
             connections.append(f".{port}('0)")
+    count = max(len(latches), 1)
     lines = [
         "// Generated by scripts/scan_shift.py",
         "`timescale 1ns/1ps",
         "module tb_scan_shift;",
         "  logic scan_clk = 1'b0;",
-        "  logic [7:0] scan_in = '0;",
-        "  wire [7:0] scan_out;",
-        f"  int known [{max(len(latches), 1)}];",
-        f"  int transparent [{max(len(latches), 1)}];",
-        f"  int held [{max(len(latches), 1)}];",
-        f"  int moved [{max(len(latches), 1)}];",
-        f"  logic launched [{max(len(latches), 1)}];",
+        f"  logic [{width - 1}:0] scan_in = '0;",
+        f"  wire [{width - 1}:0] scan_out;",
+        f"  int known [{count}];",
+        f"  int transparent [{count}];",
+        f"  int held [{count}];",
+        f"  int moved [{count}];",
+        f"  logic launched [{count}];",
         "",
         "  blowhole_duc dut (",
         "    " + ",\n    ".join(connections),
@@ -82,7 +133,15 @@ def write_bench(path, ports, shifts, latches, chains):
         "",
         "  always #5 scan_clk = ~scan_clk;",
         "",
-        "  // Shift a random pattern, sampling scan_out while the clock is low",
+        "  // Gather the listed output of every cell, chain by chain in list order",
+    ]
+    for chain, entry in chains.items():
+        lines.append(f"  wire [{len(entry.cells) - 1}:0] cells_{chain};")
+        lines += [f"  assign cells_{chain}[{index}] = dut.{escaped(cell.instance)}.{cell.pin};"
+                  for index, cell in enumerate(entry.cells)]
+    lines += [
+        "",
+        "  // Shift a random pattern, sampling scan_out and the cells while the clock is low",
         "  initial begin",
         "    for (int index = 0; index < $size(held); index++) begin",
         "      known[index] = 0;",
@@ -94,104 +153,297 @@ def write_bench(path, ports, shifts, latches, chains):
         f"    for (int shift = 0; shift < {shifts}; shift++) begin",
         "      scan_in = $urandom;",
         "      $display(\"shift %0d %b %b\", shift, scan_in, scan_out);",
-        "      #2.9;",
+        f"      if (shift >= {shifts - DUMPED_SHIFTS}) begin",
     ]
+    lines += [f"        $display(\"cells %0d {chain} %b\", shift, cells_{chain});" for chain in chains]
+    lines += ["      end", "      #2.9;"]
+
     # Check each lockup just before the edge (open) and just after it (holding)
     for index, (_, latch, launch) in enumerate(latches):
-        latch_q = f"dut.{escaped(latch)}.Q"
-        launch_qn = f"dut.{escaped(launch)}.QN"
+        latch_out = f"dut.{escaped(latch.instance)}.{latch.pin}"
+        launch_out = f"dut.{escaped(launch.instance)}.{launch.pin}"
+        passed = f"(launched[{index}] ^ 1'b{output_polarity(latch) ^ output_polarity(launch)})"
         lines += [
-            f"      launched[{index}] = {launch_qn};",
+            f"      launched[{index}] = {launch_out};",
             f"      if (!$isunknown(launched[{index}])) known[{index}]++;",
-            f"      if (!$isunknown(launched[{index}]) && {latch_q} === launched[{index}]) transparent[{index}]++;",
+            f"      if (!$isunknown(launched[{index}]) && {latch_out} === {passed}) transparent[{index}]++;",
         ]
     lines.append("      #1.1;")
     for index, (_, latch, launch) in enumerate(latches):
-        latch_q = f"dut.{escaped(latch)}.Q"
-        launch_qn = f"dut.{escaped(launch)}.QN"
+        latch_out = f"dut.{escaped(latch.instance)}.{latch.pin}"
+        launch_out = f"dut.{escaped(launch.instance)}.{launch.pin}"
+        passed = f"(launched[{index}] ^ 1'b{output_polarity(latch) ^ output_polarity(launch)})"
         lines += [
-            f"      if (!$isunknown(launched[{index}]) && {launch_qn} !== launched[{index}]) begin",
+            f"      if (!$isunknown(launched[{index}]) && {launch_out} !== launched[{index}]) begin",
             f"        moved[{index}]++;",
-            f"        if ({latch_q} === launched[{index}]) held[{index}]++;",
+            f"        if ({latch_out} === {passed}) held[{index}]++;",
             "      end",
         ]
     lines += ["      #6;", "    end"]
-
-    # Dump every flop at the end, to compare with its listed position
-    for chain, cells in chains.items():
-        index = 0
-        for _, name, _, kind in cells:
-            if kind == "flop":
-                index += 1
-                lines.append(f"    $display(\"flop {chain} {index} %b\", dut.{escaped(name)}.QN);")
     for index, (_, latch, _) in enumerate(latches):
-        lines.append(f"    $display(\"lockup {latch} %0d %0d %0d %0d\", known[{index}], transparent[{index}], "
+        lines.append(f"    $display(\"lockup {latch.instance} %0d %0d %0d %0d\", known[{index}], transparent[{index}], "
                      f"moved[{index}], held[{index}]);")
     lines += ["    $display(\"bench done\");", "    $finish;", "  end", "", "endmodule", ""]
     with open(path, "w") as stream:
         stream.write("\n".join(lines))
 
 
-def parse_trace(lines, shifts):
+def write_trace(path, chains, lines, netlist, chain_list):
+    """Keep the bench's cell order and the run's samples, for judging a list later"""
+    with open(path + ".new", "w") as stream:
+        stream.write(f"# Scan shift trace of {netlist}, cells in the order of {chain_list}\n")
+        for chain, entry in chains.items():
+            for index, cell in enumerate(entry.cells):
+                stream.write(f"element {chain} {index} {cell.instance} {cell.pin}\n")
+        for line in lines:
+            words = line.split()
+            if words[:1] in (["shift"], ["cells"], ["lockup"]) or line.strip() == "bench done":
+                stream.write(line.strip() + "\n")
+    os.replace(path + ".new", path)
+
+
+Trace = collections.namedtuple("Trace", "inputs outputs latches cells elements")
+
+
+def read_trace(path):
     inputs = []
     outputs = []
     latches = {}
-    states = {}
+    cells = collections.defaultdict(dict)
+    elements = {}
+    sizes = collections.Counter()
     done = False
+    with open(path) as stream:
+        lines = stream.read().splitlines()
     for line in lines:
         words = line.split()
-        if len(words) == 4 and words[0] == "flop":
-            states[(int(words[1]), int(words[2]))] = words[3].lower()
-        elif len(words) == 4 and words[0] == "shift":
-            if int(words[1]) != len(inputs) or not re.fullmatch(r"[01]{8}", words[2]) or \
-                    not re.fullmatch(r"[01xzXZ]{8}", words[3]):
-                raise ValueError(f"unreadable trace line {line!r}")
+        if not words or line.startswith("#"):
+            continue
+        if words[0] == "element" and len(words) == 5 and words[1].isdigit() and words[2].isdigit():
+            chain, index = int(words[1]), int(words[2])
+            if index != sizes[chain] or words[3] in elements:
+                raise ValueError(f"{path}: element line out of order: {line!r}")
+            elements[words[3]] = (chain, index, words[4])
+            sizes[chain] += 1
+        elif words[0] == "shift" and len(words) == 4:
+            if int(words[1]) != len(inputs) or not re.fullmatch(r"[01]+", words[2]) or \
+                    not re.fullmatch(r"[01xzXZ]+", words[3]) or len(words[3]) != len(words[2]):
+                raise ValueError(f"{path}: unreadable trace line {line!r}")
             inputs.append(words[2])
             outputs.append(words[3].lower())
-        elif len(words) == 6 and words[0] == "lockup":
+        elif words[0] == "cells" and len(words) == 4 and words[1].isdigit() and words[2].isdigit():
+            chain = int(words[2])
+            if len(words[3]) != sizes[chain] or not re.fullmatch(r"[01xzXZ]+", words[3]):
+                raise ValueError(f"{path}: cells of chain {chain} at shift {words[1]} are not {sizes[chain]} bits")
+            cells[chain][int(words[1])] = words[3].lower()
+        elif words[0] == "lockup" and len(words) == 6:
             latches[words[1]] = tuple(int(word) for word in words[2:])
         elif line.strip() == "bench done":
             done = True
-    if not done or len(inputs) != shifts:
-        raise ValueError(f"the bench stopped after {len(inputs)} of {shifts} shifts")
-    return inputs, outputs, latches, states
+        else:
+            raise ValueError(f"{path}: unreadable trace line {line!r}")
+    if not done or not inputs:
+        raise ValueError(f"{path}: the bench stopped after {len(inputs)} shifts")
+    if len({len(value) for value in inputs}) != 1:
+        raise ValueError(f"{path}: scan_in changes width")
+    dumped = {tuple(sorted(samples)) for samples in cells.values()}
+    if sorted(cells) != sorted(sizes) or len(dumped) != 1 or not next(iter(dumped)):
+        raise ValueError(f"{path}: the cells of chains {sorted(sizes)} are not sampled at the same shifts")
+    return Trace(inputs, outputs, latches, cells, elements)
 
 
-def judge_chain(chain, inputs, outputs, flops):
-    """Arrival of the pattern at scan_out[chain], against the expected length and inversion"""
-    bit = CHAINS - 1 - chain
+def judge_chain(chain, inputs, outputs, flops, polarity):
+    """Arrival of the pattern at scan_out[chain], against the listed length and polarity"""
+    bit = len(inputs[0]) - 1 - chain
     sent = [int(value[bit]) for value in inputs]
     seen = [value[bit] for value in outputs]
-    invert = flops % 2
     unknown = sum(value not in "01" for value in seen[flops:])
-    wrong = sum(value in "01" and int(value) != sent[k - flops] ^ invert
+    wrong = sum(value in "01" and int(value) != sent[k - flops] ^ polarity
                 for k, value in enumerate(seen) if k >= flops)
     arrival = None
     for delay in range(max(0, flops - WINDOW), flops + WINDOW + 1):
         known = [(int(value), sent[k - delay]) for k, value in enumerate(seen) if k >= delay and value in "01"]
-        for polarity in (0, 1):
-            if known and all(got == value ^ polarity for got, value in known):
-                arrival = (delay, polarity)
+        for guess in (0, 1):
+            if known and all(got == value ^ guess for got, value in known):
+                arrival = (delay, guess)
         if arrival:
             break
     return unknown, wrong, arrival
 
 
-def judge_positions(chain, inputs, states, flops):
-    """Flops of a chain whose state is not the bit sent from their listed position"""
-    bit = CHAINS - 1 - chain
-    wrong = 0
-    for index in range(1, flops + 1):
-        expected = int(inputs[len(inputs) - index][bit]) ^ (index % 2)
-        if states.get((chain, index)) != str(expected):
-            wrong += 1
-    return wrong
+def judge_cells(chain, entry, trace):
+    """Cells of a chain that do not hold the bit of their listed position and
+    polarity, and a pair of positions that the sent bits cannot tell apart"""
+    bit = len(trace.inputs[0]) - 1 - chain
+    shifts = sorted(next(iter(trace.cells.values())))
+    mask = (1 << len(shifts)) - 1
+
+    # Bits sent into the chain that each stage holds at the sampled shifts
+    windows = {}
+    for stage in sorted({cell.stage for cell in entry.cells}):
+        if shifts[0] < stage:
+            raise ValueError(f"chain {chain} is sampled before stage {stage} is filled")
+        windows[stage] = int("".join(trace.inputs[shift - stage][bit] for shift in shifts), 2)
+
+    # Each window must differ from every other one, also when inverted
+    undecided = None
+    canonical = {}
+    for stage, window in windows.items():
+        key = min(window, window ^ mask)
+        if key in canonical and undecided is None:
+            undecided = (canonical[key], stage)
+        canonical.setdefault(key, stage)
+
+    wrong = []
+    unknown = 0
+    for cell in entry.cells:
+        if cell.instance not in trace.elements:
+            wrong.append(f"{cell.instance} (not in the trace)")
+            continue
+        traced_chain, index, _ = trace.elements[cell.instance]
+        samples = [trace.cells[traced_chain][shift] for shift in shifts]
+        bits = "".join(sample[len(sample) - 1 - index] for sample in samples)
+        if not re.fullmatch(r"[01]+", bits):
+            unknown += 1
+            continue
+        expected = windows[cell.stage] ^ (mask if output_polarity(cell) else 0)
+        if int(bits, 2) != expected:
+            wrong.append(f"{cell.instance} at position {cell.position}")
+    return wrong, unknown, undecided, len(shifts)
+
+
+def judge(chains, trace):
+    """Judge a trace against a chain list: report lines and failures"""
+    width = len(trace.inputs[0])
+    if len(chains) != width:
+        raise ValueError(f"the list has {len(chains)} chains and the trace {width} scan inputs")
+    lines = []
+    failures = []
+    matched = 0
+    shifts = len(trace.inputs)
+    for chain, entry in chains.items():
+        unknown, wrong, arrival = judge_chain(chain, trace.inputs, trace.outputs, entry.flops, entry.polarity)
+        expected = "inverted" if entry.polarity else "as sent"
+        if arrival:
+            delay, polarity = arrival
+            found = f"arrives after {delay} shifts {'inverted' if polarity else 'as sent'}"
+        else:
+            found = f"no arrival within {WINDOW} shifts of the length"
+        off, unknown_cells, undecided, sampled = judge_cells(chain, entry, trace)
+        matched += len(entry.cells) - len(off) - unknown_cells
+        line = (f"chain {chain}: {entry.flops} flops, expected after {entry.flops} shifts {expected}, {found}, "
+                f"{wrong} wrong and {unknown} unknown bits in {shifts - entry.flops}; "
+                f"{len(entry.cells) - len(off) - unknown_cells} of {len(entry.cells)} cells hold the bit of their "
+                f"listed position and polarity at each of the last {sampled} shifts")
+        if off:
+            line += f", {len(off)} do not ({', '.join(off[:3])}{', ...' if len(off) > 3 else ''})"
+        if unknown_cells:
+            line += f", {unknown_cells} unknown"
+        if undecided:
+            line += f"; undecided, stages {undecided[0]} and {undecided[1]} saw the same sent bits or their inverse"
+        lines.append(line)
+        if unknown or wrong or arrival != (entry.flops, entry.polarity) or off or unknown_cells or undecided:
+            failures.append(f"chain {chain}")
+
+    listed = {cell.instance for entry in chains.values() for cell in entry.cells}
+    unlisted = sorted(set(trace.elements) - listed)
+    if unlisted:
+        lines.append(f"{len(unlisted)} traced cells are not on the list, {unlisted[0]} the first")
+        failures.append("unlisted cells")
+
+    latches = lockups(chains)
+    for chain, latch, launch in latches:
+        counts = trace.latches.get(latch.instance)
+        if counts is None:
+            failures.append(f"lockup {latch.instance} not reported")
+            continue
+        known, transparent, moved, held = counts
+        lines.append(f"lockup {latch.instance} (chain {chain}): followed {launch.instance} while the clock was low "
+                     f"in {transparent} of {known} shifts, held its value over {held} of {moved} launching edges")
+        if not (known > 0 and transparent == known and moved > 0 and held == moved):
+            failures.append(f"lockup {latch.instance}")
+
+    chains_passed = len(chains) - sum(item.startswith("chain") for item in failures)
+    lockups_passed = len(latches) - sum(item.startswith("lockup") for item in failures)
+    cells = sum(len(entry.cells) for entry in chains.values())
+    figure = (f"{chains_passed} of {len(chains)} chains ({sum(entry.flops for entry in chains.values())} flops) "
+              f"shift end to end as listed, {matched} of {cells} cells in their listed position and polarity, "
+              f"{lockups_passed} of {len(latches)} lockups hold")
+    if failures:
+        figure += f"; failing: {', '.join(failures)}"
+    return lines, failures, figure
+
+
+def swap_cells(lines, chain, first, second):
+    """Copy of a chain list with the instances of two flops exchanged"""
+    rows = {}
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) == 7 and words[0] == str(chain) and words[1] in (str(first), str(second)):
+            if words[3] != "flop":
+                raise ValueError(f"chain {chain} position {words[1]} is no flop")
+            rows[int(words[1])] = (index, words)
+    if len(rows) != 2:
+        raise ValueError(f"chain {chain} has no positions {first} and {second}")
+    (first_index, first_words), (second_index, second_words) = rows[first], rows[second]
+    changed = list(lines)
+    changed[first_index] = " ".join(first_words[:2] + second_words[2:3] + first_words[3:]) + "\n"
+    changed[second_index] = " ".join(second_words[:2] + first_words[2:3] + second_words[3:]) + "\n"
+    return changed
+
+
+def flip_chain(lines, chain):
+    """Copy of a chain list with every polarity of one chain inverted"""
+    flipped = {"as_sent": "inverted", "inverted": "as_sent"}
+    changed = []
+    count = 0
+    for line in lines:
+        words = line.split()
+        if len(words) == 8 and words[:2] == ["chain", str(chain)]:
+            words[6] = flipped[words[6]]
+        elif len(words) == 7 and words[0] == str(chain):
+            words[5] = flipped[words[5]]
+        else:
+            changed.append(line)
+            continue
+        changed.append(" ".join(words) + "\n")
+        count += 1
+    if count < 2:
+        raise ValueError(f"chain {chain} is not on the list")
+    return changed
+
+
+def judge_self_test(args):
+    """The trace passes the list and fails two faulty copies of it"""
+    trace_path = args.trace or os.path.join(args.work, "trace.txt")
+    simulation.say(NAME, f"list self-test: judging {trace_path} against {args.chains} and two faulty copies")
+    trace = read_trace(trace_path)
+    with open(args.chains) as stream:
+        lines = stream.readlines()
+    chain, first, second = SWAPPED
+    cases = [
+        ("the list", lines, True),
+        (f"the list with chain {chain} positions {first} and {second} swapped",
+         swap_cells(lines, chain, first, second), False),
+        (f"the list with chain {FLIPPED}'s polarity flipped", flip_chain(lines, FLIPPED), False),
+    ]
+    outcomes = []
+    for label, text, must_pass in cases:
+        _, failures, figure = judge(read_chains(text, label), trace)
+        passed = not failures
+        as_it_must = passed == must_pass
+        simulation.say(NAME, f"self-test: {label} {'passes' if passed else 'fails'}"
+                             f"{' as it must' if as_it_must else ', which it must not'}: {figure}")
+        outcomes.append(as_it_must)
+    figure = ("the trace passes the list and fails both faulty copies" if all(outcomes) else
+              f"{outcomes.count(False)} of {len(outcomes)} list self-tests judged wrongly")
+    return simulation.finish(NAME, all(outcomes), figure)
 
 
 def stage_bad_netlist(netlist, chains, work):
     """Copy of the netlist with one flop of chain 3 bypassed"""
-    cells = [cell for cell in chains[3] if cell[3] == "flop"]
-    skipped, after = cells[100][1], cells[101][1]
+    cells = [cell for cell in chains[3].cells if cell.kind == "flop"]
+    skipped, after = cells[100].instance, cells[101].instance
     with open(netlist) as stream:
         text = stream.read()
 
@@ -214,67 +466,58 @@ def stage_bad_netlist(netlist, chains, work):
 
 
 def check(args):
+    if args.judge_self_test:
+        return judge_self_test(args)
+    simulation.say(NAME, f"reading {args.chains}")
+    with open(args.chains) as stream:
+        chains = read_chains(stream.readlines(), args.chains)
+    flops = [entry.flops for entry in chains.values()]
+    latches = lockups(chains)
+    simulation.say(NAME, f"{sum(flops)} flops on {len(chains)} chains of {min(flops)} to {max(flops)}, "
+                         f"{len(latches)} lockup latches, {sum(entry.polarity for entry in chains.values())} "
+                         f"chains with scan_out inverted")
+
+    # Judge a saved trace alone
+    if args.trace:
+        lines, failures, figure = judge(chains, read_trace(args.trace))
+        for line in lines:
+            simulation.say(NAME, line)
+        return simulation.finish(NAME, not failures, figure)
+
     work = os.path.join(args.work, "self_test") if args.self_test else args.work
     os.makedirs(work, exist_ok=True)
-    simulation.say(NAME, f"reading {args.chains}")
-    chains = read_chains(args.chains)
-    flops = {chain: sum(cell[3] == "flop" for cell in cells) for chain, cells in chains.items()}
-    latches = lockups(chains)
-    simulation.say(NAME, f"{sum(flops.values())} flops on {len(chains)} chains of {min(flops.values())} to "
-                         f"{max(flops.values())}, {len(latches)} lockup latches")
-
+    trace_path = os.path.join(work, "trace.txt")
+    if os.path.exists(trace_path):
+        os.remove(trace_path)
     netlist = stage_bad_netlist(args.netlist, chains, work) if args.self_test else args.netlist
+    ports = simulation.top_ports(netlist, "blowhole_duc")
+    if ports.get("scan_in", (None, 0))[1] != len(chains):
+        raise ValueError(f"the list has {len(chains)} chains and {netlist} {ports.get('scan_in', (None, 0))[1]} "
+                         f"scan inputs")
     models = os.path.join(work, "cells.v")
     count = simulation.write_models([netlist], models)
     simulation.say(NAME, f"{count} cell models written from Liberty")
 
-    shifts = max(flops.values()) + EXTRA_SHIFTS
+    shifts = max(flops) + EXTRA_SHIFTS
     bench = os.path.join(work, "tb_scan_shift.sv")
-    write_bench(bench, simulation.top_ports(netlist, "blowhole_duc"), shifts, latches, chains)
-    lines = simulation.run(NAME, work, [models, *simulation.MACRO_MODELS, netlist, bench], "tb_scan_shift",
-                           args.timeout, simulate=args.simulate)
-    inputs, outputs, latch_counts, states = parse_trace(lines, shifts)
+    write_bench(bench, ports, shifts, chains, latches)
+    log_lines = simulation.run(NAME, work, [models, *simulation.MACRO_MODELS, netlist, bench], "tb_scan_shift",
+                               args.timeout, simulate=args.simulate)
+    write_trace(trace_path, chains, log_lines, netlist, args.chains)
+    trace = read_trace(trace_path)
+    if len(trace.inputs) != shifts:
+        raise ValueError(f"the bench stopped after {len(trace.inputs)} of {shifts} shifts")
+    simulation.say(NAME, f"trace of {shifts} shifts in {trace_path}")
 
-    failures = []
-    for chain in range(CHAINS):
-        unknown, wrong, arrival = judge_chain(chain, inputs, outputs, flops[chain])
-        expected = "inverted" if flops[chain] % 2 else "as sent"
-        if arrival:
-            delay, polarity = arrival
-            found = f"arrives after {delay} shifts {'inverted' if polarity else 'as sent'}"
-        else:
-            found = f"no arrival within {WINDOW} shifts of the length"
-        misplaced = judge_positions(chain, inputs, states, flops[chain])
-        good = not unknown and not wrong and not misplaced and arrival == (flops[chain], flops[chain] % 2)
-        simulation.say(NAME, f"chain {chain}: {flops[chain]} flops, expected after {flops[chain]} shifts {expected}, "
-                             f"{found}, {wrong} wrong and {unknown} unknown bits in {shifts - flops[chain]}, "
-                             f"{misplaced} flops off their listed position")
-        if not good:
-            failures.append(f"chain {chain}")
-    for chain, latch, launch in latches:
-        counts = latch_counts.get(latch)
-        if counts is None:
-            failures.append(f"lockup {latch} not reported")
-            continue
-        known, transparent, moved, held = counts
-        good = known > 0 and transparent == known and moved > 0 and held == moved
-        simulation.say(NAME, f"lockup {latch} (chain {chain}): followed {launch} while the clock was low in "
-                             f"{transparent} of {known} shifts, held its value over {held} of {moved} launching edges")
-        if not good:
-            failures.append(f"lockup {latch}")
-
-    chains_passed = CHAINS - sum(item.startswith("chain") for item in failures)
-    lockups_passed = len(latches) - sum(item.startswith("lockup") for item in failures)
-    figure = (f"{chains_passed} of {CHAINS} chains ({sum(flops.values())} flops) shift end to end in their listed "
-              f"order, {lockups_passed} of {len(latches)} lockups hold")
-    if failures:
-        figure += f"; failing: {', '.join(failures)}"
+    lines, failures, figure = judge(chains, trace)
+    for line in lines:
+        simulation.say(NAME, line)
     return simulation.finish(NAME, not failures, figure)
 
 
 def main():
-    options = {"--netlist": "build/flow/blowhole_duc_final.v", "--chains": "build/flow/scan_chains.txt",
-               "--work": "build/checks/scan_shift"}
+    options = {"--netlist": "build/flow/blowhole_duc_final.v", "--chains": "build/handoff/blowhole_duc_scan_chains.txt",
+               "--work": "build/checks/scan_shift", "--trace": "", "--judge-self-test": False}
     return simulation.main(NAME, __doc__, check, options, 900, "run on a netlist with one chain hop bypassed")
 
 
