@@ -117,7 +117,8 @@ define handoff_planted
 endef
 upper = $(shell echo $(1) | tr a-z A-Z)
 
-HANDOFF_PIN_INPUTS = $(FINAL).odb $(HANDOFF_PIN_PLAN) flow/$(FLOW_BLOCK)/handoff_pins.tcl flow/lib/pins.tcl flow/lib/handoff.tcl
+HANDOFF_PIN_INPUTS = $(FINAL).odb $(HANDOFF_PIN_PLAN) flow/$(FLOW_BLOCK)/handoff_pins.tcl flow/$(FLOW_BLOCK)/handoff_layout.tcl \
+	flow/lib/pins.tcl flow/lib/handoff.tcl
 HANDOFF_CORNER_INPUTS = $(FINAL).odb $(FLOW_CONSTRAINTS) flow/$(FLOW_BLOCK)/handoff.tcl \
 	flow/$(FLOW_BLOCK)/handoff_read.tcl
 HANDOFF_MODE_INPUTS = $(FINAL).odb $(WORK_BASE)_ss.spef $(FLOW_CONSTRAINTS) $(SHIFT_SDC) $(FLOW_SCRIPTS) \
@@ -130,9 +131,10 @@ HANDOFF_CHECK_INPUTS = $(FINAL).odb $(FINAL).v $(FLOW_CONSTRAINTS) $(SHIFT_SDC) 
 	flow/$(FLOW_BLOCK)/handoff_view.tcl flow/$(FLOW_BLOCK)/handoff_timing.tcl flow/$(FLOW_BLOCK)/handoff_read.tcl \
 	flow/lib/checks.tcl scripts/handoff_validate.py
 HANDOFF_RESET_INPUTS = $(FLOW_SDC) scripts/handoff_reset_bounds.py
-HANDOFF_SPARE_INPUTS = $(FINAL).odb flow/$(FLOW_BLOCK)/handoff_spares.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/spares.tcl \
-	flow/lib/handoff.tcl
-HANDOFF_CHAIN_INPUTS = $(FINAL).odb flow/$(FLOW_BLOCK)/handoff_chains.tcl flow/lib/scan.tcl flow/lib/handoff.tcl
+HANDOFF_SPARE_INPUTS = $(FINAL).odb flow/$(FLOW_BLOCK)/handoff_spares.tcl flow/$(FLOW_BLOCK)/handoff_layout.tcl \
+	flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/spares.tcl flow/lib/handoff.tcl
+HANDOFF_CHAIN_INPUTS = $(FINAL).odb flow/$(FLOW_BLOCK)/handoff_chains.tcl flow/$(FLOW_BLOCK)/handoff_layout.tcl \
+	flow/lib/scan.tcl flow/lib/handoff.tcl
 
 HANDOFF_STAMPED = $(HANDOFF_BASE).v $(HANDOFF_BASE).lef $(HANDOFF_BASE)_pins.csv $(HANDOFF_BASE)_spares.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).lib $(HANDOFF_BASE)_$(corner).spef) \

@@ -1,16 +1,7 @@
 # Blowhole-DUC scan chains as built
 
-set design blowhole_duc
-set results $::env(RESULTS)
-set handoff $::env(HANDOFF)
-set lib_dir [file join [file dirname [file dirname [file normalize [info script]]]] lib]
+source [file join [file dirname [info script]] handoff_layout.tcl]
 source $lib_dir/scan.tcl
-source $lib_dir/handoff.tcl
-file mkdir $handoff
-
-# Read the final layout
-read_db $results/${design}_final.odb
-set block [ord::get_db_block]
 
 # Role of a cell on a scan path, from its master (HB cells are the kit's hold
 # buffers), or nothing

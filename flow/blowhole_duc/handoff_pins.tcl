@@ -1,17 +1,9 @@
 # Blowhole-DUC pin plan as built
 
-set design blowhole_duc
-set results $::env(RESULTS)
-set handoff $::env(HANDOFF)
-set plan_file $::env(PIN_PLAN)
-set lib_dir [file join [file dirname [file dirname [file normalize [info script]]]] lib]
+source [file join [file dirname [info script]] handoff_layout.tcl]
 source $lib_dir/pins.tcl
-source $lib_dir/handoff.tcl
-file mkdir $handoff
+set plan_file $::env(PIN_PLAN)
 
-# Read the final layout
-read_db $results/${design}_final.odb
-set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 

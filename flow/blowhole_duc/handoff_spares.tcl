@@ -1,18 +1,10 @@
 # Blowhole-DUC spare list
 
-set design blowhole_duc
-set results $::env(RESULTS)
-set handoff $::env(HANDOFF)
-set lib_dir [file join [file dirname [file dirname [file normalize [info script]]]] lib]
+source [file join [file dirname [info script]] handoff_layout.tcl]
 source $lib_dir/scan.tcl
 source $lib_dir/clock.tcl
 source $lib_dir/spares.tcl
-source $lib_dir/handoff.tcl
-file mkdir $handoff
 
-# Read the final layout
-read_db $results/${design}_final.odb
-set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Function of a master, from its name without drive and flavour
