@@ -37,11 +37,12 @@ HANDOFF_VIEW_STEMS = $(HANDOFF_CORNERS) $(HANDOFF_CORNERS:%=shift_%)
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(if $(filter shift_%,$(1)),shift,func)
 
-# The steps of one view: the block's port timing, the wrapper, the model's
-# port timing in it, the model with its clock-to-output arcs derated as the
-# block is, the same model with each port's arcs moved to the block's timing,
-# and the check of that view, which fails where it is more than 1 ps
-# optimistic.
+# The steps of one view: the block's port timing at its own drive and loads
+# and at two others, the wrapper, the model's port timing in it, the model
+# with its clock-to-output arcs and its checks' slew dependence derated as
+# the block is, the same model with each port's arcs moved to the block's
+# timing where it is most optimistic, and the checks of that view at each
+# drive and load, which fail where it is more than 1 ps optimistic.
 # The fast func view is also planted with faults that the check must fail.
 # $(call handoff_view,STEM,CORNER,MODE)
 define handoff_view
@@ -49,6 +50,8 @@ define handoff_view
 	@rm -f $(WORK_BASE)_$(1).lib
 	$(call handoff_stage,ports_$(1),handoff_ports.tcl,CORNER=$(2) MODE=$(3) \
 		MODE_SDC=$(abspath constraints/$(FLOW_BLOCK)_$(3).sdc) PORT_TABLE=$(abspath $(WORK_BASE)_$(1)_block.txt),)
+	$(call handoff_block_elsewhere,$(1),$(2),$(3),$(word 1,$(HANDOFF_ELSEWHERE)))
+	$(call handoff_block_elsewhere,$(1),$(2),$(3),$(word 2,$(HANDOFF_ELSEWHERE)))
 	@$(PYTHON) scripts/handoff_validate.py wrapper --netlist $(FINAL).v --sdc $(WORK_BASE)_$(3).sdc \
 		--block $(WORK_BASE)_$(1)_block.txt --out-netlist $(WORK_BASE)_$(1)_wrapper.v \
 		--out-sdc $(WORK_BASE)_$(1)_wrapper.sdc --out-plant $(WORK_BASE)_$(1)_plant.sdc
@@ -59,8 +62,11 @@ define handoff_view
 	@$(PYTHON) scripts/handoff_validate.py derate --model $(WORK_BASE)_$(1)_model.lib --sdc $(WORK_BASE)_$(3).sdc \
 		--out $(WORK_BASE)_$(1)_derated.lib
 	$(call handoff_wrapped,$(1),$(2),$(3),$(WORK_BASE)_$(1)_derated.lib,derated)
+	$(call handoff_wrapped_elsewhere,$(1),$(2),$(3),$(WORK_BASE)_$(1)_derated.lib,derated,$(word 1,$(HANDOFF_ELSEWHERE)))
+	$(call handoff_wrapped_elsewhere,$(1),$(2),$(3),$(WORK_BASE)_$(1)_derated.lib,derated,$(word 2,$(HANDOFF_ELSEWHERE)))
 	@$(PYTHON) scripts/handoff_validate.py calibrate --model $(WORK_BASE)_$(1)_derated.lib \
 		--block $(WORK_BASE)_$(1)_block.txt --view $(WORK_BASE)_$(1)_derated_ports.txt \
+		$(foreach environment,$(HANDOFF_ELSEWHERE),$(call calibrate_elsewhere,$(1),$(environment))) \
 		--sdc $(WORK_BASE)_$(3).sdc --out $(WORK_BASE)_$(1).lib.new
 	$(call handoff_wrapped,$(1),$(2),$(3),$(WORK_BASE)_$(1).lib.new,view)
 	@$(PYTHON) scripts/handoff_validate.py compare --block $(WORK_BASE)_$(1)_block.txt \
@@ -74,20 +80,32 @@ define handoff_view
 endef
 
 # Away from the block's own drive and loads, the views are compared with the
-# block driven and loaded the same way, and the differences are printed.
+# block driven and loaded the same way, and fail as they do at its own.
 # $(call handoff_elsewhere,STEM,CORNER,MODE,DRIVE:LOAD)
 HANDOFF_ELSEWHERE = BUFx2_ASAP7_75t_R:20 BUFx12f_ASAP7_75t_R:1
 define handoff_elsewhere
-	$(call handoff_stage,ports_$(1)_$(subst :,_,$(4)),handoff_ports.tcl,CORNER=$(2) MODE=$(3) \
-		MODE_SDC=$(abspath constraints/$(FLOW_BLOCK)_$(3).sdc) $(call port_environment,$(4)) \
-		PORT_TABLE=$(abspath $(WORK_BASE)_$(1)_block_$(subst :,_,$(4)).txt),)
-	$(call handoff_wrapped,$(1),$(2),$(3),$(WORK_BASE)_$(1).lib.new,view_$(subst :,_,$(4)),,$(call port_environment,$(4)))
+	$(call handoff_wrapped_elsewhere,$(1),$(2),$(3),$(WORK_BASE)_$(1).lib.new,view,$(4))
 	@$(PYTHON) scripts/handoff_validate.py compare --block $(WORK_BASE)_$(1)_block_$(subst :,_,$(4)).txt \
 		--view $(WORK_BASE)_$(1)_view_$(subst :,_,$(4))_ports.txt --corner $(call upper,$(2)) --mode $(3) \
 		--label "inputs driven by $(word 1,$(subst :, ,$(4))), outputs loaded with $(word 2,$(subst :, ,$(4))) fF" \
-		--informative | grep -E 'optimistic|every one'
+		> $(WORK_BASE)_$(1)_check_$(subst :,_,$(4)).txt; status=$$?; \
+		grep -E 'optimistic|every one|FAIL' $(WORK_BASE)_$(1)_check_$(subst :,_,$(4)).txt; test $$status -eq 0 \
+		|| { rm -f $(WORK_BASE)_$(1).lib.new $(HANDOFF_BASE)_$(1).lib $(HANDOFF_BASE)_manifest.txt; exit 1; }
 endef
 port_environment = PORT_DRIVE=$(word 1,$(subst :, ,$(1))) PORT_LOAD=$(word 2,$(subst :, ,$(1)))
+
+# The block's port timing at another drive and load: $(call handoff_block_elsewhere,STEM,CORNER,MODE,DRIVE:LOAD)
+define handoff_block_elsewhere
+	$(call handoff_stage,ports_$(1)_$(subst :,_,$(4)),handoff_ports.tcl,CORNER=$(2) MODE=$(3) \
+		MODE_SDC=$(abspath constraints/$(FLOW_BLOCK)_$(3).sdc) $(call port_environment,$(4)) \
+		PORT_TABLE=$(abspath $(WORK_BASE)_$(1)_block_$(subst :,_,$(4)).txt),)
+endef
+
+# Time a view in the wrapper at another drive and load:
+# $(call handoff_wrapped_elsewhere,STEM,CORNER,MODE,VIEW,NAME,DRIVE:LOAD)
+handoff_wrapped_elsewhere = $(call handoff_wrapped,$(1),$(2),$(3),$(4),$(5)_$(subst :,_,$(6)),,$(call port_environment,$(6)))
+calibrate_elsewhere = --elsewhere $(WORK_BASE)_$(1)_block_$(subst :,_,$(2)).txt \
+	$(WORK_BASE)_$(1)_derated_$(subst :,_,$(2))_ports.txt
 
 # Time a view in the wrapper: $(call handoff_wrapped,STEM,CORNER,MODE,VIEW,NAME[,RESET_BOUNDS[,ENVIRONMENT]])
 define handoff_wrapped
@@ -179,11 +197,12 @@ handoff-compare: $(HANDOFF_VIEWS) base-handoff
 HANDOFF_NEW = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_shift_%.lib) $(HANDOFF_BASE)_scan_chains.txt
 HANDOFF_CHANGED = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_%.lib) $(HANDOFF_BASE)_reset_bounds.sdc
 HANDOFF_NEW += $(HANDOFF_MODELS)
-HANDOFF_WHY_NEW = 'the timing view of shift mode (design review, J2)'
+HANDOFF_WHY_NEW = 'the timing view of shift mode (design review, J2), held to the block at three drives and loads \
+	(design review, K5)'
 HANDOFF_WHY_MODELS = 'the register files'"'"' simulation models (design review, K3)'
 HANDOFF_WHY_CHAINS = 'the scan chain list, traced on the final layout (design review, K1)'
-HANDOFF_WHY_LIB = 'the block'"'"'s own port timing is taken into the arcs, and arcs are added from the reset pins to \
-	the outputs that they drop (design review, J1 and J4)'
+HANDOFF_WHY_LIB = 'the block'"'"'s own port timing at three drives and loads is taken into the arcs, and arcs are \
+	added from the reset pins to the outputs that they drop (design review, J1, J4 and K5)'
 HANDOFF_WHY_RESET = 'the bounds end at the reset pins, so that paths through them to the outputs stay timed \
 	(design review, J3 and J4)'
 handoff_reason = $(if $(filter $(1),$(HANDOFF_MODELS)),--new $(HANDOFF_WHY_MODELS),$\

@@ -238,6 +238,9 @@ class Liberty:
                 axis = re.match(r'^index_([12])\s*\(\s*"([^"]*)"\s*\)', text)
                 if axis:
                     stack[-1]["index_" + axis.group(1)] = [float(value) for value in axis.group(2).split(",")]
+                variable = re.match(r'^variable_([12])\s*:\s*(\w+)\s*;', text)
+                if variable:
+                    stack[-1]["variable_" + variable.group(1)] = variable.group(2)
             if stack and stack[-1]["kind"] in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint",
                                                 "rise_transition", "fall_transition") and "values" in text:
                 stack[-1].setdefault("values", index)
@@ -273,12 +276,39 @@ class Liberty:
         self.change(table, lambda value: value * factor)
 
     def change(self, table, function):
+        self.rewrite(table, [[function(value) for value in row] for row in self.values(table)])
+
+    def rewrite(self, table, rows):
+        """Write rows of the same shape over a table's values"""
+        pending = iter(rows)
         start = table["values"]
         for index in range(start, table["end"] + 1):
             line = self.lines[index]
             head, quote, rest = (line.partition("values") if index == start else ("", "", line))
             self.lines[index] = head + quote + re.sub(r'"([^"]*)"', lambda match: '"' + ",".join(
-                f"{function(float(number)):.2f}" for number in match.group(1).split(",")) + '"', rest)
+                f"{value:.2f}" for value in next(pending)) + '"', rest)
+
+    def scale_along(self, table, variable, factor):
+        """Scale how a table's values change along one of its axes, from the first point of that axis on.
+        False where the table has no such axis."""
+        if table["name"] == "scalar":
+            return False
+        if table["name"] not in self.templates:
+            raise Failure(f"{table['kind']} at line {table['start'] + 1} uses the undefined template {table['name']}")
+        template = self.templates[table["name"]]
+        axes = [template[key] for key in ("variable_1", "variable_2") if key in template]
+        if variable not in axes:
+            return False
+        rows = self.values(table)
+        if len(axes) == 1 or axes.index(variable) == 1:
+            rows = [[row[0] + factor * (value - row[0]) for value in row] for row in rows]
+        else:
+            rows = [[first + factor * (value - first) for first, value in zip(rows[0], row)] for row in rows]
+        self.rewrite(table, rows)
+        return True
+
+
+CHECK_SIDES = {"setup_": "late", "recovery_": "late", "hold_": "early", "removal_": "early"}
 
 
 def derate(args):
@@ -291,23 +321,40 @@ def derate(args):
         raise Failure(f"{args.sdc} sets no global early and late derate")
     liberty = Liberty(args.model)
     counts = {"early": 0, "late": 0}
+    checks = {"early": 0, "late": 0}
     for timing in liberty.timings:
-        if timing["type"] not in ("rising_edge", "falling_edge"):
+        kind = timing["type"] or ""
+        if kind in ("rising_edge", "falling_edge"):
+            side = "early" if timing["early"] else "late"
+            for table in timing["tables"]:
+                if table["kind"] in ("cell_rise", "cell_fall"):
+                    liberty.scale(table, factors[side])
+            counts[side] += 1
             continue
-        side = "early" if timing["early"] else "late"
-        for table in timing["tables"]:
-            if table["kind"] in ("cell_rise", "cell_fall"):
-                liberty.scale(table, factors[side])
-        counts[side] += 1
+
+        # Scale each check's change with the input slew as well. The block
+        # derates the path from the pin to the register, and the timer looks
+        # the view's checks up at slews that differ from the block's own.
+        side = next((side for prefix, side in CHECK_SIDES.items() if kind.startswith(prefix)), None)
+        if side:
+            scaled = [liberty.scale_along(table, "constrained_pin_transition", factors[side])
+                      for table in timing["tables"] if table["kind"] in ("rise_constraint", "fall_constraint")]
+            checks[side] += any(scaled)
     if not counts["late"]:
         raise Failure(f"{args.model} has no clock-to-output arc")
+    if not checks["late"] or not checks["early"]:
+        raise Failure(f"{args.model} has no setup or no hold arc that depends on the input slew")
     library = next(index for index, line in enumerate(liberty.lines) if re.match(r"^\s*library\s*\(", line))
     liberty.lines.insert(library, f"/* The clock-to-output arcs are scaled by the block's derates, {factors['late']:g} late "
-                         f"and {factors['early']:g} early. */")
+                         f"and {factors['early']:g} early, and so is the change of the setup and hold arcs with the "
+                         "input slew. */")
     with open(args.out, "w") as stream:
         stream.write("\n".join(liberty.lines))
-    print(f"handoff: {re.sub(r'[.]new$', '', args.out.rsplit('/', 1)[-1])}: {counts['late']} late clock-to-output arcs "
-          f"scaled by {factors['late']:g} and {counts['early']} early ones by {factors['early']:g}", flush=True)
+    name = re.sub(r"[.]new$", "", args.out.rsplit("/", 1)[-1])
+    print(f"handoff: {name}: {counts['late']} late clock-to-output arcs scaled by {factors['late']:g} and "
+          f"{counts['early']} early ones by {factors['early']:g}", flush=True)
+    print(f"handoff: {name}: the input slew's share of {checks['late']} setup arcs scaled by {factors['late']:g} and "
+          f"of {checks['early']} hold arcs by {factors['early']:g}", flush=True)
     return 0
 
 
@@ -320,17 +367,33 @@ def interpolate(axis, row, value):
 
 
 def calibrate(args):
-    block, view = read_table(args.block), read_table(args.view)
+    block = read_table(args.block)
     liberty = Liberty(args.model)
-    found, missing = differences(block, view)
-    for problem in missing:
-        raise Failure(problem)
-    # Move optimistic and pessimistic arcs alike, so that the view is exact at
-    # the block's drive and loads, with a small margin to the safe side
+
+    # Find each check's largest difference over the drives and loads
+    worst, checks = {}, None
+    for block_path, view_path in [(args.block, args.view)] + args.elsewhere:
+        found, missing = differences(read_table(block_path), read_table(view_path))
+        for problem in missing:
+            raise Failure(f"{view_path.rsplit('/', 1)[-1]}: {problem}")
+        timed = {(port, kind) for _, kind, port, *_ in found}
+        if checks is not None and timed != checks:
+            other = sorted(timed ^ checks)[0]
+            raise Failure(f"{block_path.rsplit('/', 1)[-1]} and {args.block.rsplit('/', 1)[-1]} do not time the same "
+                          f"checks: {other[1]} at {other[0]} is timed in one only")
+        checks = timed
+        for difference, kind, port, *_ in found:
+            worst[(port, kind)] = max(difference, worst.get((port, kind), difference))
+
+    # Move optimistic and pessimistic arcs alike, so that the view is exact
+    # where it is most optimistic, with a small margin to the safe side. The
+    # view holds a pin's wire as a lumped capacitance, so the delay and slew
+    # of a driver there part from the block's as the drive changes, which no
+    # arc of the view can follow.
     offsets = {}
-    for difference, kind, port, direction, _, _ in found:
+    for key, difference in worst.items():
         if abs(difference) > args.margin:
-            offsets[(port, kind)] = difference + args.margin
+            offsets[key] = difference + args.margin
     moved = {"setup": 0, "hold": 0}
     for timing in liberty.timings:
         port, kind = timing["pin"], timing["type"] or ""
@@ -407,18 +470,18 @@ def calibrate(args):
         first_cell = next(index for index, line in enumerate(liberty.lines) if re.match(r"^\s*cell\s*\(", line))
         liberty.lines[first_cell:first_cell] = header
     note = (f"/* The block's own port timing at this corner, with 5% OCV and the clock arrivals inside the block, "
-            f"is taken into the arcs:\n   {moved['setup']} late and {moved['hold']} early arcs moved by the amount "
-            f"that the model's slack differed from the block's in a wrapper,\n   at {len(offsets)} checks, and "
-            f"{len(added)} arcs added "
+            f"is taken into the arcs:\n   {moved['setup']} late and {moved['hold']} early arcs moved by the largest "
+            f"difference of the model's slack from the block's in a wrapper,\n   at {len(offsets)} checks, over "
+            f"{1 + len(args.elsewhere)} port drives and loads, and {len(added)} arcs added "
             "from the reset pins to the outputs that a reset pin's fall reaches through a clear arc. */")
     library = next(index for index, line in enumerate(liberty.lines) if re.match(r"^\s*library\s*\(", line))
     liberty.lines[library:library] = note.split("\n")
     with open(args.out, "w") as stream:
         stream.write("\n".join(liberty.lines))
-    worst = max(offsets.values(), default=0.0, key=abs)
+    largest = max(offsets.values(), default=0.0, key=abs)
     name = re.sub(r"\.new$", "", args.out.rsplit("/", 1)[-1])
     print(f"handoff: {name}: {moved['setup']} late and {moved['hold']} early arcs moved at "
-          f"{len(offsets)} checks, by up to {abs(worst):.1f} ps; {len(added)} reset arcs added", flush=True)
+          f"{len(offsets)} checks, by up to {abs(largest):.1f} ps; {len(added)} reset arcs added", flush=True)
     for line in added:
         print(f"handoff: {name}: reset arc {line}", flush=True)
     return 0
@@ -485,6 +548,8 @@ def main():
     taking.add_argument("--model", required=True)
     taking.add_argument("--block", required=True)
     taking.add_argument("--view", required=True, help="the model's port table in the wrapper")
+    taking.add_argument("--elsewhere", nargs=2, action="append", default=[], metavar=("BLOCK", "VIEW"),
+                        help="the block's and the model's port tables at another drive and load")
     taking.add_argument("--sdc", default="", help="the block's constraints, for the output loads")
     taking.add_argument("--margin", type=float, default=0.05)
     taking.add_argument("--out", required=True)

@@ -262,13 +262,17 @@ def calibrate_view():
     return with_slacks(text, "ifft_rx_ready", "348.119", "53.389")
 
 
-def calibrate(tmp_path, block_text=None, view_text=None, sdc_text=None):
+def calibrate(tmp_path, block_text=None, view_text=None, sdc_text=None, elsewhere=()):
     block = write(tmp_path, "block.txt", block_text) if block_text is not None else BLOCK
     view = write(tmp_path, "view.txt", view_text if view_text is not None else calibrate_view())
     sdc = write(tmp_path, "func.sdc", sdc_text) if sdc_text is not None else WRITTEN_SDC
+    options = []
+    for number, (other_block, other_view) in enumerate(elsewhere, 1):
+        options += ["--elsewhere", write(tmp_path, f"block_{number}.txt", other_block),
+                    write(tmp_path, f"view_{number}.txt", other_view)]
     out = tmp_path / "blowhole_duc_ff.lib.new"
-    status, output = run(VALIDATE, "calibrate", "--model", MODEL, "--block", block, "--view", view, "--sdc", sdc,
-                         "--out", out)
+    status, output = run(VALIDATE, "calibrate", "--model", MODEL, "--block", block, "--view", view, *options,
+                         "--sdc", sdc, "--out", out)
     return status, output, out
 
 
@@ -323,6 +327,37 @@ def test_calibrate_adds_reset_arcs(tmp_path):
         assert tables(added)["fall_transition"]["values"] == source["fall_transition"]["values"]
 
 
+# Block and view tables at a weaker drive and heavier loads: the input's
+# setup 3 ps optimistic and its hold 1 ps pessimistic, the setup at
+# rst_core_n 0.5 ps optimistic, the output within the margin
+def elsewhere_tables():
+    block = with_slacks(BLOCK.read_text(), "ifft_rx_c0_exp[3]", "420.113", "60.567")
+    block = with_slacks(block, "ifft_rx_ready", "330.619", "60.589")
+    block = with_slacks(block, "rst_core_n", "780.553", "-")
+    view = with_slacks(VIEW.read_text(), "ifft_rx_c0_exp[3]", "423.113", "59.567")
+    view = with_slacks(view, "ifft_rx_ready", "330.619", "60.589")
+    return block, with_slacks(view, "rst_core_n", "781.053", "114.953")
+
+
+def test_calibrate_moves_arcs_by_worst_difference(tmp_path):
+    status, output, out = calibrate(tmp_path, elsewhere=[elsewhere_tables()])
+    assert status == 0
+    assert "3 late and 2 early arcs moved at 5 checks, by up to 3.0 ps" in output
+    assert "over 2 port drives and loads" in out.read_text()
+    before, after = read_liberty(MODEL), read_liberty(out)
+
+    # the input's setup by the other table, its hold by its own
+    moved(before, after, "ifft_rx_c0_exp[3]", "setup_rising", lambda value: value + 3.05)
+    moved(before, after, "ifft_rx_c0_exp[3]", "hold_rising", lambda value: value - 0.95)
+
+    # a check within the margin at its own drive moved by the other
+    moved(before, after, "rst_core_n", "setup_rising", lambda value: value + 0.55)
+
+    # the output by its own table
+    moved(before, after, "ifft_rx_ready", "rising_edge", lambda value: value + 1.55)
+    moved(before, after, "ifft_rx_ready", "rising_edge", lambda value: value - 0.85, early=True)
+
+
 # Block tables and constraints changed to fail
 CALIBRATE_CASES = {
     "reset line without its min": (lambda block, view, sdc: (drop_lines(block, r"^reset .* min "), view, sdc),
@@ -349,6 +384,31 @@ def test_calibrate_fails(name, tmp_path):
     failed(status, output, expected)
 
 
+# Tables at the other drive and load changed to fail
+CALIBRATE_ELSEWHERE_CASES = {
+    "check untimed through the view": (
+        lambda block, view: (block, with_slacks(view, "ifft_rx_c0_exp[3]", "423.113", "-")),
+        "view_1.txt: hold at ifft_rx_c0_exp[3] is timed in the block (60.6 ps) and not through the view"),
+    "port missing from the view": (lambda block, view: (block, drop_lines(view, r"^port ifft_rx_ready ")),
+                                   "view_1.txt: ifft_rx_ready is no port of the view's wrapper"),
+    "check untimed in the block": (
+        lambda block, view: (with_slacks(block, "ifft_rx_c0_exp[2]", "425.304", "-"), view),
+        "block_1.txt and block.txt do not time the same checks: hold at ifft_rx_c0_exp[2] is timed in one only"),
+    "unreadable table": (lambda block, view: (replace_once(block, "420.113", "420,113"), view),
+                         "block_1.txt line 9: cannot read"),
+}
+
+
+@pytest.mark.parametrize("name", CALIBRATE_ELSEWHERE_CASES)
+def test_calibrate_fails_elsewhere(name, tmp_path):
+    change, expected = CALIBRATE_ELSEWHERE_CASES[name]
+    changed = change(*elsewhere_tables())
+    assert changed != elsewhere_tables()
+    status, output, out = calibrate(tmp_path, elsewhere=[changed])
+    failed(status, output, expected)
+    assert not out.exists()
+
+
 # derate
 def derate(tmp_path, model=MODEL, sdc=WRITTEN_SDC):
     out = tmp_path / "blowhole_duc_ff_derated.lib"
@@ -364,11 +424,50 @@ def test_derate_scales_clock_to_output_arcs(tmp_path):
     moved(before, after, "ifft_rx_ready", "rising_edge", lambda value: value * 1.05)
     moved(before, after, "ifft_rx_ready", "rising_edge", lambda value: value * 0.95, early=True)
 
-    # every other arc as it was
-    for pin, kind in (("ifft_rx_c0_exp[3]", "setup_rising"), ("ifft_rx_c0_exp[3]", "hold_rising"),
-                      ("rst_core_n", "setup_rising"), ("clk_core", "min_clock_tree_path")):
-        assert_arc(timing(after, pin, kind), timing(before, pin, kind), lambda value: value)
+    # the clock tree arc as it was
+    assert_arc(timing(after, "clk_core", "min_clock_tree_path"), timing(before, "clk_core", "min_clock_tree_path"),
+               lambda value: value)
     assert len(list(walk(after))) == len(list(walk(before)))
+
+
+def slew_scaled(rows, factor, along_rows=True):
+    """Rows with their change along the constrained pin's slew scaled, from the first slew on"""
+    if along_rows:
+        return [[row[0] + factor * (value - row[0]) for value in row] for row in rows]
+    return [[first + factor * (value - first) for first, value in zip(rows[0], row)] for row in rows]
+
+
+def assert_slew_scaled(after, before, factors, along_rows=True):
+    for pin, kind in (("ifft_rx_c0_exp[3]", "setup_rising"), ("ifft_rx_c0_exp[3]", "hold_rising"),
+                      ("rst_core_n", "setup_rising")):
+        new, old = tables(timing(after, pin, kind)), tables(timing(before, pin, kind))
+        assert sorted(new) == sorted(old) == ["fall_constraint", "rise_constraint"]
+        for table in old:
+            expected = slew_scaled(old[table]["values"], factors[kind], along_rows)
+            assert_rows(new[table]["values"], expected, lambda value: value)
+            assert new[table]["values"] != old[table]["values"]
+
+
+def test_derate_scales_slew_dependence_of_checks(tmp_path):
+    status, output, out = derate(tmp_path)
+    assert status == 0
+    assert "the input slew's share of 2 setup arcs scaled by 1.05 and of 1 hold arcs by 0.95" in output
+    assert_slew_scaled(read_liberty(out), read_liberty(MODEL), {"setup_rising": 1.05, "hold_rising": 0.95})
+
+    # the value at the smallest slew kept
+    hold = tables(timing(read_liberty(out), "ifft_rx_c0_exp[3]", "hold_rising"))["fall_constraint"]["values"]
+    assert [row[0] for row in hold] == [19.50, 25.83]
+    assert hold[0][1] == pytest.approx(19.50 + 0.95 * (-1.40 - 19.50), abs=0.0051)
+
+
+def test_derate_scales_slew_on_first_axis(tmp_path):
+    text = replace_once(MODEL.read_text(), "variable_1 : related_pin_transition;\n    variable_2 : constrained_pin_transition;",
+                        "variable_1 : constrained_pin_transition;\n    variable_2 : related_pin_transition;")
+    model = write(tmp_path, "model.lib", text)
+    status, output, out = derate(tmp_path, model)
+    assert status == 0
+    assert_slew_scaled(read_liberty(out), read_liberty(model), {"setup_rising": 1.05, "hold_rising": 0.95},
+                       along_rows=False)
 
 
 DERATE_CASES = {
@@ -380,6 +479,18 @@ DERATE_CASES = {
                                lambda: re.sub(r'    pin\("ifft_rx_ready"\) \{.*?\n    \}\n', "", MODEL.read_text(),
                                               flags=re.S),
                                "has no clock-to-output arc"),
+    "no slew axis at the checks": (lambda text: text,
+                                   lambda: replace_once(MODEL.read_text(), "variable_2 : constrained_pin_transition;",
+                                                        "variable_2 : related_pin_transition;"),
+                                   "has no setup or no hold arc that depends on the input slew"),
+    "no hold arc": (lambda text: text,
+                    lambda: re.sub(r"      timing\(\) \{\n        related_pin : \"clk_core\";\n        timing_type : "
+                                   r"hold_rising;.*?\n      \}\n", "", MODEL.read_text(), flags=re.S),
+                    "has no setup or no hold arc that depends on the input slew"),
+    "check on an undefined template": (lambda text: text,
+                                       lambda: replace_once(MODEL.read_text(), "fall_constraint(template_4)",
+                                                            "fall_constraint(template_9)"),
+                                       "uses the undefined template template_9"),
 }
 
 
