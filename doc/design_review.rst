@@ -569,3 +569,112 @@ checked against the block", and "release 1.5 run" is the sign-off run of release
        notes say that the top's M8 and M9 drop comes on top of the block's.
      - the sign-off runs' IR figures (1.62% and 1.65%, estimate)
      - no fault
+
+Findings in the test hand-off of release 1.5
+============================================
+
+A reading of the hand-off as the chip's test and integration engineers receive it (the specification, Scan and
+Resets, the integration notes, the interface specification's test pins, the three constraint files, the scan
+stitching and spare scripts, the scan shift check and the chain list of the placement stage, on a clean build of
+release 1.5) found seven faults of the hand-off and its documents, and none of the RTL. Release 1.6 closes them and
+keeps the RTL and the layout of release 1.2. "Release 1.6 run" is the sign-off run of release 1.6 with its
+hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - K1
+     - The eight chains reached the top only as a netlist, and the integration notes said nothing of them. The
+       polarity of scan_out follows each chain's length: chains 0, 2 and 5 hold 1,411 flops, so scan_out is the
+       inverse of scan_in, and the others hold 1,412. A chain flush written from the documents got five chains of
+       eight wrong. Release 1.2 placed the block again, which reordered every chain, while its change notes said
+       that nothing at the ports changed.
+     - medium
+     - ``make handoff`` writes the chain list (blowhole_duc_scan_chains.txt) from the final layout by tracing the
+       scan connections, with each chain's ports, length, lockups and polarity and each element's position, tree
+       and polarity. The scan shift check reads the handed-off list and predicts every scan_out and every
+       element's state from it. The integration notes gained a section Scan test with a row per chain and the
+       pin states of shift and capture, and the release notes of release 1.2 say that its patterns differ.
+     - the scan shift check (every scan_out and every element as listed at each of the last 48 shifts); the
+       chain list judging in ``make handoff`` (the list passes, two flops swapped fail, a flipped chain fails);
+       ``make scan-chain-tests`` (in CI: a small own list and trace, each faulty copy seen to fail); release 1.6
+       run
+     - covered
+   * - K2
+     - The far-side notice flops take the inverted reset pins on their D inputs and are on the chains, so in
+       capture a reset pin is a data input on scan_clk. The shift constraints dropped hold from the reset pins
+       with a reason that holds for shift alone, and the integration notes said that the reset pins were timed
+       on scan_clk through the shift views, whose only checks at the reset pins are setup checks. A top that
+       changed ``rst_fh_n`` at a capture edge reached ``u_core_far_reset.sync_stage[0]`` through two cells.
+     - medium
+     - The reset pins are static while test_mode is 1: held high through shift and capture and changed only with
+       scan_clk stopped. The specification (Scan), the interface specification (test pins) and the integration
+       notes (Reset bounds at the top, Scan test) state this as a requirement on the tester and the top, and
+       the shift constraints give it as the reason of the exception. The false statement is gone. The layout is
+       unchanged, because timing the pins would need hold cells.
+     - the scan shift check and the four-state simulation (every bench holds the reset pins high in test mode);
+       release 1.6 run. The requirement itself is on the tester and is checked nowhere in the block.
+     - covered
+   * - K3
+     - The netlist instantiates fakeregfile_128x64 and fakeregfile_64x64 with the two-clock ports of the
+       project's own models, which were not handed off. The kit's model has one clock and other port names, so a
+       top that elaborated the netlist with it failed. The notes did not say that the macros are not bypassed.
+     - medium
+     - The two models are handed off, stamped and in the manifest, and ``make handoff`` fails if either differs
+       from the model that the gate simulations read. The integration notes (Scan test) say that the ten register
+       files are not bypassed and that their read data is unknown to ATPG unless it models them.
+     - the model check in ``make handoff``, seen to fail on a changed copy; ``make view-tests`` (in CI: a
+       changed line, a missing stamp, a missing and an extra model fail); release 1.6 run
+     - covered
+   * - K4
+     - The spare flops hold D, SI and SE low and are placed after stitching. A fix that uses one as it is leaves
+       an unscanned flop, and one that stitches it in lengthens a chain and inverts its scan_out, while the notes
+       said that the spare list was all that a metal-only fix needs.
+     - low
+     - The integration notes (Spare cells) say what a fix with a spare flop must do for scan, and that the chain
+       list is then written again.
+     - document only
+     - covered
+   * - K5
+     - With inputs driven by BUFx2_ASAP7_75t_R and outputs loaded with 20 fF, the shift views were more than 1 ps
+       optimistic at 7 checks at SS (``scan_in[5]`` setup by 2.2 ps) and at ``scan_in[5]`` hold at FF by 1.6 ps
+       (block 24.8 ps, view 26.4 ps), and at TT and with BUFx12f_ASAP7_75t_R and 1 fF by up to 1.5 ps. That
+       comparison only printed, so it could not fail.
+     - low
+     - The cause was found by comparing the block's path at ``scan_in[5]`` with the view's lookups. About a fifth of
+       the difference is the setup and hold tables' slew dependence, which was not derated. The rest comes from
+       the long wire from ``scan_in[5]`` to its hold buffer, whose resistance the block's driver sees and the view's
+       lumped pin capacitance cannot express. The check tables' slew dependence is now derated like the
+       clock-to-output arcs, and each port's arcs are moved by the worst difference over the three drives and
+       loads. The comparison at the two other drives and loads fails where a view is more than 1 ps optimistic,
+       like the main check, in both modes at SS, TT and FF.
+     - the view check at three drives and loads, seen to fail on release 1.5's shift SS view (7 of 908 checks,
+       by up to 2.2 ps, with BUFx2_ASAP7_75t_R and 20 fF); ``make view-tests`` (in CI: the slew derating and the
+       worst move over three environments, each failing case seen to fail); release 1.6 run
+     - covered
+   * - K6
+     - The integration notes' table of reset-to-output delays was copied from the view check's output. In
+       release 1.5 three of its figures were 0.1 ps off that run's views (``ifft_tx_valid`` early at SS, 275.6
+       against 275.5), and nothing compared them.
+     - low
+     - scripts/handoff_notes.py checks the table against the func views' check output at SS and FF too, and
+       ``make handoff`` fails when a figure differs.
+     - the notes check in ``make handoff``; ``make notes-tests`` (in CI: a figure 0.1 ps off, a wrong reset pin,
+       a missing row or column, and broken check outputs fail); release 1.6 run
+     - covered
+   * - K7
+     - The README had 430 lines with a section for each of six releases and a weakness paragraph of about 40
+       lines, and the integration notes' change sections ran 1.1, 1.2, 1.5, 1.4, 1.3.
+     - low
+     - The README keeps the design, the picture, the targets with their runs, the commands and what is closed and
+       open, with the weaknesses as a table. The release history is in the release notes, newest first, with
+       each release's commit, sign-off run and changes, and the integration notes point there.
+     - document only
+     - covered

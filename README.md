@@ -62,10 +62,11 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model unit tests, the notes' clock figure check, the view script checks, bench with coverage, late-sample runs (seeds 1 and 2), mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
+| `make ci` | the test command: model unit tests, the notes' figure check, the view script checks, the chain list judging, bench with coverage, late-sample runs (seeds 1 and 2), mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
 | `make model-tests` | the reference model's unit tests |
-| `make notes-tests` | the check of the integration notes' clock figures, on a copy of the released clock report and on copies changed to fail |
-| `make view-tests` | the checks of the scripts that write and check the timing views and reset bounds, on small hand-written inputs and on copies changed to fail |
+| `make notes-tests` | the check of the integration notes' clock and reset-to-output figures, on copies of the released clock report and view checks and on copies changed to fail |
+| `make view-tests` | the checks of the scripts that write and check the timing views, the reset bounds and the handed-off models, on small hand-written inputs and on copies changed to fail |
+| `make scan-chain-tests` | the scan shift check's judging of a chain list, on a small own list and trace and on copies changed to fail |
 | `make layout` | synthesis, floorplan, placement with scan and spares, clock trees and decap, routing, the timing ECO stage, finishing, GDS and both pictures into `build/flow` |
 | `make base` | release 1.2's layout rebuilt from its commit in a worktree in `build/base`, for `make layout-unchanged` and the hand-off to compare with |
 | `make base-handoff` | release 1.2's hand-off views, written in `build/base` |
@@ -76,7 +77,7 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the block off.
 | `make signoff-scripts` | the own checks alone on the existing layout |
 | `make late-samples` | every bench test and a random start with synchronizers that can take a bit one edge late, seeds 1 to 16 |
 | `make late-samples-self-test` | shows that the late-sample runs catch output-FIFO pointers that cross in binary, which the plain runs pass |
-| `make handoff` | GDS, netlist, LEF, SPEF, Liberty of func and shift mode at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built, the spare list, a clock report and a manifest into `build/handoff`, with each timing view checked against the block's own port timing, the pin plan against the plan, every view compared with release 1.2's, and the integration notes' clock figures checked against the clock report |
+| `make handoff` | GDS, netlist, LEF, SPEF, Liberty of func and shift mode at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built, the spare list, a clock report, the scan chain list, the register files' models and a manifest into `build/handoff`, with each timing view checked against the block's own port timing at three drives and loads, the pin plan against the plan, the chain list against the scan shift simulation, the models against those that the gate simulations read, every view compared with release 1.2's, and the integration notes' figures checked against the clock report and view checks |
 | `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths and the worst hold path of each class, for run records |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
 
@@ -144,8 +145,7 @@ is empty. The weaknesses below pass but deserve attention.
 | The apply edge is placed at fixed points, not at random phases | 4 points | each segment is timed so that E falls on and between acceptance edges | Settings changed with traffic |
 | The settings vectors assume the nominal clock ratio | 10.6 to 10.63 clk_core edges a clk_cfg cycle | the segments are timed from the clock phases | Settings changed with traffic |
 | The testbench runs clk_core slightly slow | 0.942 ns, 1061.6 MHz | the 1 ps time precision rounds its half period | Settings changed with traffic |
-| The timing views are exact only at the block's port drive (BUFx4_ASAP7_75t_R) and loads (5 and 10 fF) | shift views up to 2.2 ps optimistic at scan_in[5], func views within 1 ps | the check arcs' dependence on slew is not derated | Release 1.5 sign-off |
+| The timing views are held to the block at three drives and loads only, and the shift views are pessimistic at the block's own | within 1 ps at all three; up to 1.9 ps pessimistic at the shift ports | a port's resistive wire cannot be expressed as a Liberty pin capacitance, so each port's arcs take the worst move over the three | Release 1.6 sign-off |
 | The views and their check time the same wrapper, and no top-level run has read the views | none | the wrapper stands in for a top | Hand-off views checked against the block |
 | The fall of a reset pin to an output is added up from three parts, the early first part scaled from the late one | 5 outputs | the router's timer does not follow clear arcs | Hand-off views checked against the block |
 | Each reset pin is bounded to one clk_core period | 941.176 ps | the tightest of the block's bounds serves every clock of the pin, which is conservative for slower clocks | Hand-off views checked against the block |
-| The integration notes' reset-to-output delays are not checked by `make handoff` | 5 outputs | they are copied from the check's output | Release 1.5 sign-off |
