@@ -248,10 +248,11 @@ Changes
 * The layout is made again from synthesis in the outline, macro places, pin plan and power grid of release 1.1. It
   carries 71 clusters of spare gates and flops on a grid, every register within 25 um of one, with the flops on
   their domains' clock trees, and 18,991 decap cells placed by a plan after the clock trees (the specification,
-  Decoupling capacitance and Spare cells). The hand-off lists every spare (``blowhole_duc_spares.csv``), so that a
-  later metal-only fix needs only that list and the database.
+  Decoupling capacitance and Spare cells). The hand-off lists every spare (``blowhole_duc_spares.csv``) for a
+  later metal-only fix. A fix that uses a spare flop must also keep the scan plan (the integration notes, Spare
+  cells).
 * The new placement stitched every scan chain again, so the order of the flops on each chain differs from release
-  1.1, and so does which chains hold 1,411 and which 1,412 flops.
+  1.1.
 * The bench's check after a core reset no longer assumes an ingress latency.
 * Global routing derates M6 less, which brought the overflow from 9 gcell edges to 0.
 
@@ -260,9 +261,9 @@ For integrators
 
 No port, register or behaviour at the ports changes. The LEF and the pin plan as built are identical to release
 1.1's line for line below their headers, which ``make handoff`` checks, so your top needs no change of floorplan or
-routing. The scan chains change, however. Every chain was reordered, and the chains of 1,411 and 1,412 flops are
-not those of release 1.1, so test patterns written for release 1.0 or 1.1 do not apply to release 1.2 and later.
-Write them again for the chains of release 1.2, which later releases keep with its layout.
+routing. The scan chains change, however. Every chain was reordered, so test patterns written for release 1.0 or
+1.1 do not apply to release 1.2 and later. Write them again for the chains of release 1.2, which later releases keep
+with its layout (the chain list of the release 1.6 hand-off).
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +275,7 @@ Write them again for the chains of release 1.2, which later releases keep with i
      - a new placement and routing of the same logic, with 71 spare clusters (1,349 cells named ``spare_*``) and
        decap cells (``decap_*``). The netlist lists the spares and leaves out decap and fill.
    * - Scan chains (netlist)
-     - every chain stitched again, in a new order, with other chains holding 1,411 and 1,412 flops
+     - every chain stitched again, in a new order
    * - Liberty, SPEF
      - written again from the new layout
    * - SDC
