@@ -619,8 +619,9 @@ hand-off.
        notes (Reset bounds at the top, Scan test) state this as a requirement on the tester and the top, and
        the shift constraints give it as the reason of the exception. The false statement is gone. The layout is
        unchanged, because timing the pins would need hold cells.
-     - the scan shift check and the four-state simulation (every bench holds the reset pins high in test mode);
-       release 1.6 run. The requirement itself is on the tester and is checked nowhere in the block.
+     - the scan shift check, whose bench holds the reset pins high in test mode, and the four-state simulation
+       keep passing; release 1.6 run. The requirement itself is on the tester and is checked nowhere in the
+       block.
      - covered
    * - K3
      - The netlist instantiates fakeregfile_128x64 and fakeregfile_64x64 with the two-clock ports of the

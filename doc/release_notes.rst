@@ -5,13 +5,76 @@ Blowhole-DUC release notes
 A release of Blowhole-DUC is a commit that signs off under the release bars. ``make signoff RELEASE=1`` on a fresh
 clone of the commit with an empty build folder must give SIGNOFF PASS with nothing open and every own check passed,
 and ``make handoff`` on the same build writes the views. Each release names its commit and its sign-off run, which
-is a row of the runs table with a run record of the same title. Releases 1.2 to 1.5 share one layout, so the figures
-of the README, Targets and results, hold for all four.
+is a row of the runs table with a run record of the same title. Releases 1.2 to 1.6 share one layout, so the figures
+of the README, Targets and results, hold for all five.
 
 Release 1.6
 ===========
 
-Release 1.6 adds the scan chain list and the macro simulation models to the hand-off.
+Release 1.6 is commit 39752ac, signed off in the run "Release 1.6 sign-off". It closes seven faults that a reading
+of the test hand-off of release 1.5 found (design review, K1 to K7). The RTL and the layout of release 1.2 are kept.
+The hand-off gains a chain list and the register files' models, the timing views change, and so do the documents.
+
+Changes
+-------
+
+* ``make handoff`` writes the scan chain list (``blowhole_duc_scan_chains.txt``) by tracing each chain on the final
+  layout from scan_out back to scan_in. It gives each chain's ports, length, lockup positions and scan_out polarity,
+  and each element's position, instance, tree and polarity. The scan shift check reads the handed-off list and
+  predicts every scan_out and every element from it at each of the last 48 shifts. ``make handoff`` judges the
+  last simulation against the list and against two faulty copies (two flops swapped, a chain's polarity flipped),
+  which must fail, and ``make scan-chain-tests`` in CI runs the same judging on a small own list.
+* The two register-file simulation models of ``rtl/models/`` are handed off, and ``make handoff`` fails if either
+  differs from the one that the gate simulations read.
+* The timing views are held to the block at three drives and loads: the block's own, BUFx2_ASAP7_75t_R with 20 fF
+  and BUFx12f_ASAP7_75t_R with 1 fF. The check tables' dependence on the slew at the port is derated like the
+  clock-to-output arcs, and each port's arcs are moved by the worst difference over the three. The comparison at
+  the two other drives and loads now fails where a view is more than 1 ps optimistic. Release 1.5's shift views
+  were up to 2.2 ps optimistic there (``scan_in[5]`` setup at SS with BUFx2_ASAP7_75t_R and 20 fF).
+* ``make handoff`` checks the integration notes' reset-to-output delays against the func view checks at SS and FF.
+* The reset pins must stay high while test_mode is 1 and change only with scan_clk stopped. The specification,
+  the interface specification and the integration notes state this, and the shift constraints give it as the
+  reason of the hold exception at the reset pins. The integration notes no longer say that the reset pins are timed
+  on scan_clk through the shift views.
+* The integration notes gained a section Scan test (chains, pin states of shift and capture, what ATPG must know),
+  and their Spare cells section says what a fix with a spare flop must do for scan.
+* The README is short, and the release history is in these notes.
+
+For integrators
+---------------
+
+The GDS, netlist, LEF, SPEF, SDC, pin plan, spare list and clock report are identical to release 1.2's, so your
+floorplan and routing need no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change from release 1.5
+   * - Liberty, func and shift
+     - the arcs moved by the worst difference over three drives and loads. The shift views are pessimistic by up
+       to 1.9 ps at the ``scan_in`` ports at the block's own drive and loads, and every view is within 1 ps of the
+       block at each of the three. Time again with the new views.
+   * - Chain list
+     - new. Write your test patterns from it (the integration notes, Scan test).
+   * - Register file models
+     - new, fakeregfile_128x64.sv and fakeregfile_64x64.sv. Elaborate the netlist with these, not with the kit's
+       model, whose ports differ.
+   * - Others
+     - unchanged
+
+Your tester program and your top's test logic must hold the four reset pins high while test_mode is 1.
+
+Sign-off
+--------
+
+``make signoff RELEASE=1`` gave SIGNOFF PASS under the release bars, with 29 checks passed, 5 not applicable and
+nothing open. The record check found all 16 figures equal to release 1.2's, all twelve own checks passed (the scan
+shift check on the handed-off chain list, ``make layout-unchanged`` and ``make late-samples`` with 208 of 208
+runs), and the whole run took 2,391 s. ``make handoff`` on the same build (446 s) wrote 21 views. Every timing view
+passed the view check at three drives and loads at SS, TT and FF in both modes, the chain list passed its judging
+and both faulty copies failed, and the other views were identical to release 1.2's.
 
 Release 1.5
 ===========

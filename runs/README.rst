@@ -206,3 +206,12 @@ clock tree and routing.
      - 0 (release 1.2's layout, byte for byte)
      - 0 router, 0 deck
      - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2
+   * - `Release 1.6 sign-off <2026-12-26-release-1.6-signoff.rst>`_
+     - 39752ac
+     - release 1.2 rebuilt, synthesis to GDS, sign-off with the release bars and no frozen table (SIGNOFF PASS: 29 passed, frozen not applicable, record 16 of 16 equal; own checks 12 of 12, the scan shift check reading the handed-off chain list), hand-off with the chain list (judged, two faulty copies fail), the register files' models and every timing view within 1 ps of the block at three drives and loads in both modes at SS, TT and FF, the other views equal to release 1.2's
+     - +38.1 (func SS, clk_core)
+     - 0
+     - +13.0 ps (func and shift FF), hold buffers 2.21%
+     - 0 (release 1.2's layout, byte for byte)
+     - 0 router, 0 deck
+     - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2

@@ -10,13 +10,13 @@ CORDIC rotator on its own NCO, and the two carriers are summed into an output
 FIFO. It is one flat ASAP7 block, `blowhole_duc`, with four asynchronous clock
 domains (clk_core 1062.5 MHz, clk_fh 390.625 MHz, clk_smp 491.52 MHz, clk_cfg
 100 MHz), a scan-shift mode on scan_clk with eight chains, and ten two-clock
-SRAM macros. The current release is 1.5, on the layout of release 1.2 with its
+SRAM macros. The current release is 1.6, on the layout of release 1.2 with its
 decap and spare cells for metal-only fixes. The
 [release notes](doc/release_notes.rst) give the changes of every release.
 
 ![Routed layout](doc/images/blowhole_duc_final.png)
 
-The picture shows the routed block of releases 1.2 to 1.5. The eight
+The picture shows the routed block of releases 1.2 to 1.6. The eight
 entry-buffer macros stand in the south-west corner and the two output-FIFO
 macros at the east edge, and the north band holds the port registers under the
 360 north pins. [A second picture](doc/images/blowhole_duc_final_spares.png)
@@ -27,32 +27,32 @@ draws both.
 
 The figures were recorded by `make signoff RECORD=1` on a fresh clone of commit
 7c4b000 with an empty build folder (run "Release 1.2 layout", whose figures
-`runs/signoff.csv` holds). The sign-off of release 1.5 on commit 7b63d9b found
-all 16 recorded figures equal (run "Release 1.5 sign-off"), and the same holds
-for releases 1.3 and 1.4. SS is 0.63 V and 100 C, with 5% OCV and the
+`runs/signoff.csv` holds). The sign-off of release 1.6 on commit 39752ac found
+all 16 recorded figures equal (run "Release 1.6 sign-off"), and the same holds
+for releases 1.3 to 1.5. SS is 0.63 V and 100 C, with 5% OCV and the
 specification's uncertainty. The [runs table](runs/README.rst) lists every run.
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func, every clock, SS/TT/FF | met | worst +38.1 ps (clk_core, SS) | Release 1.2 layout, Release 1.5 sign-off |
-| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,742.8 ps in the flow's extraction | Release 1.2 layout, Release 1.5 sign-off |
-| Hold, func and shift, SS/TT/FF | met | worst +13.0 ps (func and shift, FF) | Release 1.2 layout, Release 1.5 sign-off |
-| Shift hold by pin at FF (R7) | met | D +18.7, SI +13.2, SE +30.9 ps in the flow's extraction | own script, Release 1.2 layout, Release 1.5 sign-off |
-| Hold buffers | under 8% of cell area | 2.21% (crossing 0.28, macro 0.67, port 0.54, scan 0.59, other 0.13) | own script, Release 1.2 layout, Release 1.5 sign-off |
-| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 19.3, fh 10.9, smp 12.1, cfg 11.4 ps | own script, Release 1.2 layout, Release 1.5 sign-off |
-| Insertion delay at SS | 350 ps on clk_core and clk_smp | 215.9 and 138.0 ps (largest) | own script, Release 1.2 layout, Release 1.5 sign-off |
-| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | Release 1.2 layout, Release 1.5 sign-off |
-| SLVT share | at most 35% of cells | 2.9% | own script, Release 1.2 layout, Release 1.5 sign-off |
-| Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed, with spares 0.77% and decap 23.58% of the core on top | own script, Release 1.2 layout, Release 1.5 sign-off |
-| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), as release 1.1 | Release 1.2 layout, Release 1.5 sign-off |
-| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, Release 1.2 layout, Release 1.5 sign-off |
-| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, Release 1.2 layout, Release 1.5 sign-off |
-| Size | about 50,000 cells | 41,013 synthesized at TAPS = 39, the longest allowed, 47,382 placed and 1,349 spares | Release 1.2 layout, Release 1.5 sign-off |
-| Signal layers | M1 to M7 | M2 to M7 | routing check, Release 1.2 layout, Release 1.5 sign-off |
-| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end, no spare flop on a chain | own script, Release 1.2 layout, Release 1.5 sign-off |
-| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, Release 1.2 layout, Release 1.5 sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, Release 1.2 layout, Release 1.5 sign-off |
-| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | Release 1.2 layout, Release 1.5 sign-off |
+| Setup, func, every clock, SS/TT/FF | met | worst +38.1 ps (clk_core, SS) | Release 1.2 layout, Release 1.6 sign-off |
+| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,742.8 ps in the flow's extraction | Release 1.2 layout, Release 1.6 sign-off |
+| Hold, func and shift, SS/TT/FF | met | worst +13.0 ps (func and shift, FF) | Release 1.2 layout, Release 1.6 sign-off |
+| Shift hold by pin at FF (R7) | met | D +18.7, SI +13.2, SE +30.9 ps in the flow's extraction | own script, Release 1.2 layout, Release 1.6 sign-off |
+| Hold buffers | under 8% of cell area | 2.21% (crossing 0.28, macro 0.67, port 0.54, scan 0.59, other 0.13) | own script, Release 1.2 layout, Release 1.6 sign-off |
+| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 19.3, fh 10.9, smp 12.1, cfg 11.4 ps | own script, Release 1.2 layout, Release 1.6 sign-off |
+| Insertion delay at SS | 350 ps on clk_core and clk_smp | 215.9 and 138.0 ps (largest) | own script, Release 1.2 layout, Release 1.6 sign-off |
+| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | Release 1.2 layout, Release 1.6 sign-off |
+| SLVT share | at most 35% of cells | 2.9% | own script, Release 1.2 layout, Release 1.6 sign-off |
+| Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed, with spares 0.77% and decap 23.58% of the core on top | own script, Release 1.2 layout, Release 1.6 sign-off |
+| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), as release 1.1 | Release 1.2 layout, Release 1.6 sign-off |
+| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, Release 1.2 layout, Release 1.6 sign-off |
+| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, Release 1.2 layout, Release 1.6 sign-off |
+| Size | about 50,000 cells | 41,013 synthesized at TAPS = 39, the longest allowed, 47,382 placed and 1,349 spares | Release 1.2 layout, Release 1.6 sign-off |
+| Signal layers | M1 to M7 | M2 to M7 | routing check, Release 1.2 layout, Release 1.6 sign-off |
+| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end, no spare flop on a chain | own script, Release 1.2 layout, Release 1.6 sign-off |
+| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, Release 1.2 layout, Release 1.6 sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, Release 1.2 layout, Release 1.6 sign-off |
+| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | Release 1.2 layout, Release 1.6 sign-off |
 
 ## Building, signing off and handing off
 
@@ -119,7 +119,7 @@ Every target above is met, and the whole sign-off run passes in both modes at
 SS, TT and FF under the release bars. The specification, the reference model,
 the RTL, the twelve bench runs checked against the model with coverage and
 mutants, the constraints, the layout with spares and decap, the own checks and
-the checked hand-off views are closed. Nothing is open, and `signoff/pending`
+the checked hand-off, with its chain list and register-file models, are closed. Nothing is open, and `signoff/pending`
 is empty. The weaknesses below pass but deserve attention.
 
 | Item | Figure | Cause | Run |
@@ -127,7 +127,7 @@ is empty. The weaknesses below pass but deserve attention.
 | Power, IR drop and the macro paths are estimates | 90.8 mW, VDD 1.62%, VSS 1.65% | the macros have typical-only views | Release 1.2 layout |
 | IR drop assumes the top's M8 straps | every 21.6 um | M8 and M9 belong to the top's grid | First sign-off of the routed block |
 | LVS traces metal to the cells' pins only, and the register files are black boxes in the GDS | 10 macros | ASAP7 has no LVS deck, and the kit gives no layout for the macros | Closure with the ECO stage |
-| Sign-off DRC samples the die | 44 of 220 windows | the sign-off command samples its windows | Release 1.5 sign-off |
+| Sign-off DRC samples the die | 44 of 220 windows | the sign-off command samples its windows | Release 1.6 sign-off |
 | The reset bounds are an SDC of their own beside the Liberty views | none | the timing models leave the bounds out | Release 1.0 |
 | Mutants 15 and 21 survive, argued equivalent but not proved | 28 of 30 | neither changes a port once the carrier masks its output valid | Closure with the ECO stage |
 | The hold of STATUS.overflow through rst_core_n is not really tested | none | STATUS.overflow cannot be set from the pins | Release 1.1 functional ECO |
@@ -146,6 +146,8 @@ is empty. The weaknesses below pass but deserve attention.
 | The settings vectors assume the nominal clock ratio | 10.6 to 10.63 clk_core edges a clk_cfg cycle | the segments are timed from the clock phases | Settings changed with traffic |
 | The testbench runs clk_core slightly slow | 0.942 ns, 1061.6 MHz | the 1 ps time precision rounds its half period | Settings changed with traffic |
 | The timing views are held to the block at three drives and loads only, and the shift views are pessimistic at the block's own | within 1 ps at all three; up to 1.9 ps pessimistic at the shift ports | a port's resistive wire cannot be expressed as a Liberty pin capacitance, so each port's arcs take the worst move over the three | Release 1.6 sign-off |
-| The views and their check time the same wrapper, and no top-level run has read the views | none | the wrapper stands in for a top | Hand-off views checked against the block |
+| The views and their check time the same wrapper, and no top-level run has read the views, the chain list or the models | none | the wrapper stands in for a top | Hand-off views checked against the block, Release 1.6 sign-off |
+| The reset pins must stay high while test_mode is 1, which nothing in the block checks | 4 pins | their hold into the far-side notice flops is not timed in test mode, and timing it would need hold cells | Release 1.6 sign-off |
+| The register files' read data is unknown to ATPG unless it models them | 640 bits | the ten macros have no bypass | Release 1.6 sign-off |
 | The fall of a reset pin to an output is added up from three parts, the early first part scaled from the late one | 5 outputs | the router's timer does not follow clear arcs | Hand-off views checked against the block |
 | Each reset pin is bounded to one clk_core period | 941.176 ps | the tightest of the block's bounds serves every clock of the pin, which is conservative for slower clocks | Hand-off views checked against the block |
