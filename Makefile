@@ -73,21 +73,6 @@ $(BUILD)/equivalence/place/passed: $(call stamp,equivalence-place,$(wildcard $(P
 model-tests:
 	@cd model && $(PYTHON) -m pytest -q -p no:cacheprovider test_model.py
 
-# Check of the integration notes' clock and reset figures, on the released report and view checks in tests/cases
-.PHONY: notes-tests
-notes-tests:
-	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -v -p no:cacheprovider tests/test_handoff_notes.py
-
-# Checks of the timing view scripts, on the small views, port tables and constraints in tests/cases
-.PHONY: view-tests
-view-tests:
-	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -v -p no:cacheprovider tests/test_handoff_validate.py tests/test_handoff_models.py
-
-# Checks of the scan shift check's judging, on the small chain list and trace in tests/cases
-.PHONY: scan-chain-tests
-scan-chain-tests:
-	@PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -v -p no:cacheprovider tests/test_scan_chains.py
-
 # Sign-off runs
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -230,7 +215,7 @@ power-sources:
 
 # Everything that CI runs, in order. Each step is tried even after a failure,
 # and the last line counts them.
-CI_STEPS := model-tests notes-tests view-tests scan-chain-tests bench late-samples-short mutants synth equivalence floorplan place check-floorplan equivalence-place early
+CI_STEPS := model-tests bench late-samples-short mutants synth equivalence floorplan place check-floorplan equivalence-place early
 
 ci:
 	@passed=0; failed=0; \

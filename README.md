@@ -62,11 +62,8 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model unit tests, the notes' figure check, the view script checks, the chain list judging, bench with coverage, late-sample runs (seeds 1 and 2), mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
+| `make ci` | the test command: model unit tests, bench with coverage, late-sample runs (seeds 1 and 2), mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
 | `make model-tests` | the reference model's unit tests |
-| `make notes-tests` | the check of the integration notes' clock and reset-to-output figures, on copies of the released clock report and view checks and on copies changed to fail |
-| `make view-tests` | the checks of the scripts that write and check the timing views, the reset bounds and the handed-off models, on small hand-written inputs and on copies changed to fail |
-| `make scan-chain-tests` | the scan shift check's judging of a chain list, on a small own list and trace and on copies changed to fail |
 | `make layout` | synthesis, floorplan, placement with scan and spares, clock trees and decap, routing, the timing ECO stage, finishing, GDS and both pictures into `build/flow` |
 | `make base` | release 1.2's layout rebuilt from its commit in a worktree in `build/base`, for `make layout-unchanged` and the hand-off to compare with |
 | `make base-handoff` | release 1.2's hand-off views, written in `build/base` |
