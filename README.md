@@ -112,15 +112,28 @@ since release 1.2. The outline did not move.
 
 ## Closed and open
 
-Every target above is met, and the whole sign-off run passes in both modes at
-SS, TT and FF under the release bars. The specification, the reference model,
-the RTL, the twelve bench runs checked against the model with coverage and
-mutants, the constraints, the layout with spares and decap, the own checks and
-the checked hand-off, with its chain list and register-file models, are closed. Nothing is open, and `signoff/pending`
-is empty. The weaknesses below pass but deserve attention.
+Every target above is met, and the sign-off command gives SIGNOFF PASS in both
+modes at SS, TT and FF under the release bars. The specification, the reference
+model, the RTL, the twelve bench runs checked against the model with coverage
+and mutants, the constraints, the layout with spares and decap, the own checks
+and the checked hand-off, with its chain list and register-file models, are
+closed. Nothing is open, and `signoff/pending` is empty.
+
+The sign-off command reports these of its checks not applicable, so they judge
+nothing in the run.
+
+| Check | Reason |
+|---|---|
+| antenna | the kit has no antenna rules, so no antenna is checked (the first weakness below) |
+| frozen | the configuration has no [frozen] table, because releases 1.3 and later make no fix or ECO and keep release 1.2's layout, which `make layout-unchanged` holds byte for byte |
+| rebuilt | no view is committed, since the hand-off views are built from the layout and compared with release 1.2's by `make handoff` |
+| levels | the block holds no hardened block of its own, and the ten register files are the kit's macros |
+
+The weaknesses below pass but deserve attention.
 
 | Item | Figure | Cause | Run |
 |---|---|---|---|
+| Antennas are checked nowhere, in the sign-off or in the ECO stage | none | the kit has no antenna rules, so the top's antenna check must cover the block's routing (integration notes, Antennas) | Release 1.6 sign-off |
 | Power, IR drop and the macro paths are estimates | 90.8 mW, VDD 1.62%, VSS 1.65% | the macros have typical-only views | Release 1.2 layout |
 | IR drop assumes the top's M8 straps | every 21.6 um | M8 and M9 belong to the top's grid | First sign-off of the routed block |
 | LVS traces metal to the cells' pins only, and the register files are black boxes in the GDS | 10 macros | ASAP7 has no LVS deck, and the kit gives no layout for the macros | Closure with the ECO stage |
