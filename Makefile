@@ -87,13 +87,14 @@ mutants:
 	signoff run $(CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff/mutants
 
 # The whole sign-off: the command, then the own scripts on the same build.
-# Both always run, and either failing fails the target. RELEASE=1 applies the
-# release bars. RECORD=1 writes the run's figures to runs/signoff.csv, with a
-# last column that names the run (RUN).
+# Both always run, and either failing fails the target. The chain list is
+# made first, since the command's faults check runs the scan shift check on
+# it. RELEASE=1 applies the release bars. RECORD=1 writes the run's figures
+# to runs/signoff.csv, with a last column that names the run (RUN).
 RUN ?= $(shell date +%F) at $(shell git rev-parse --short HEAD)
 SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
-signoff: layout base
+signoff: layout base $(HANDOFF_BASE)_scan_chains.txt
 	@start=$$(date +%s); signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); command=$$?; \
 	echo "signoff: command exited with $$command in $$(( $$(date +%s) - start )) s"; \
 	$(if $(RECORD),$(MAKE) --no-print-directory record-run;) \
@@ -114,10 +115,10 @@ SIGNOFF_SCRIPTS := clock-skew hold-buffer-share shift-hold-split scan-shift x-af
 	pin-order return-latency power-sources late-samples layout-unchanged
 CHECK_ENV := SIM_THREADS=$(THREADS)
 
-.PHONY: signoff-scripts scan-shift scan-chains-self-test x-after-reset slvt-share floorplan-outline pin-order \
-	return-latency power-sources late-samples late-samples-short late-samples-self-test layout-unchanged
+.PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order \
+	return-latency power-sources late-samples late-samples-short layout-unchanged
 
-signoff-scripts:
+signoff-scripts: $(HANDOFF_BASE)_scan_chains.txt
 	@passed=0; failed=0; failures=; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 		start=$$(date +%s); \
@@ -130,23 +131,12 @@ signoff-scripts:
 	test $$failed -eq 0
 
 # Shift a random pattern through the chains of the handed-off list, and keep
-# the trace
-SCAN_SHIFT_WORK := $(BUILD)/checks/scan_shift
-
-scan-shift: $(HANDOFF_BASE)_scan_chains.txt
+# the trace. The sign-off and hand-off targets make the list, not this one,
+# so that the faults check can run it in a copy of the build without
+# remaking the layout.
+scan-shift:
 	@$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py --netlist $(FINAL).v --chains $(HANDOFF_BASE)_scan_chains.txt \
-		--work $(SCAN_SHIFT_WORK)
-
-# The list must pass on the last trace, and two faulty copies of it must
-# fail: one with two flops swapped, one with a chain's polarity flipped. The
-# trace is made again when the list or the netlist is newer, and a failing
-# shift that leaves a trace is judged all the same.
-$(SCAN_SHIFT_WORK)/trace.txt: $(HANDOFF_BASE)_scan_chains.txt $(FINAL).v
-	@$(MAKE) --no-print-directory scan-shift || test -s $@
-
-scan-chains-self-test: $(SCAN_SHIFT_WORK)/trace.txt
-	@$(PYTHON) scripts/scan_shift.py --judge-self-test --chains $(HANDOFF_BASE)_scan_chains.txt \
-		--trace $(SCAN_SHIFT_WORK)/trace.txt || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
+		--work $(BUILD)/checks/scan_shift
 
 x-after-reset:
 	@$(CHECK_ENV) $(PYTHON) scripts/x_after_reset.py --design $(DESIGN) --netlist $(SYNTH_NETLIST) \
@@ -169,8 +159,7 @@ return-latency:
 
 # Bench runs with synchronizers that can take a bit one edge late, every
 # test over LATE_SEEDS and a random start state for each seed. CI runs the
-# short set. The self-test crosses the output FIFO's pointers in binary,
-# which must fail with the late samples and pass without them.
+# short set.
 LATE_SEEDS ?= 1-16
 LATE_JOBS ?= 2
 LATE_SAMPLES = $(CHECK_ENV) $(PYTHON) scripts/late_samples.py --jobs $(LATE_JOBS)
@@ -180,14 +169,6 @@ late-samples:
 
 late-samples-short:
 	@$(LATE_SAMPLES) --seeds 1-2 --work $(BUILD)/checks/late_samples_short
-
-late-samples-self-test:
-	@$(LATE_SAMPLES) --seeds 1-2 --plant --work $(BUILD)/checks/late_samples_plant_on \
-		&& { echo "late-samples-self-test: FAIL, the binary pointers passed with the late samples"; exit 1; } \
-		|| echo "late-samples-self-test: the binary pointers failed with the late samples, as they must"
-	@$(LATE_SAMPLES) --seeds 1-2 --plant --model off --work $(BUILD)/checks/late_samples_plant_off \
-		|| { echo "late-samples-self-test: FAIL, the binary pointers failed without the late samples"; exit 1; }
-	@echo "late-samples-self-test: PASS, the plain runs miss the binary pointers and the late samples catch them"
 
 # Check that the release keeps the layout of the rebuilt release: the final DEF
 # must equal it byte for byte, which holds the netlist, placement, every layer

@@ -167,11 +167,15 @@ HANDOFF_MODEL_SOURCES := $(shell $(PYTHON) -B -c 'import sys; sys.path[:0] = ["s
 HANDOFF_MODELS = $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_MODEL_SOURCES)))
 HANDOFF_VIEWS += $(HANDOFF_MODELS)
 
-.PHONY: handoff handoff-compare handoff-notes handoff-models
+.PHONY: handoff handoff-compare handoff-notes handoff-models handoff-chains
 
 # List the views with their checksums
-handoff: $(HANDOFF_VIEWS) handoff-compare handoff-notes handoff-models scan-chains-self-test
+handoff: $(HANDOFF_VIEWS) handoff-compare handoff-notes handoff-models handoff-chains
 	@$(HANDOFF_STAMP) manifest --out $(HANDOFF_BASE)_manifest.txt $(HANDOFF_VIEWS)
+
+# Check the chain list against a scan shift simulation of the final netlist
+handoff-chains: $(HANDOFF_BASE)_scan_chains.txt
+	@$(MAKE) --no-print-directory scan-shift || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
 
 # Check each handed-off model below its header against the one that the gate simulations read
 handoff-models: $(HANDOFF_MODELS)

@@ -33,10 +33,6 @@ CLASSES = [
 ]
 INSTANCES = 24
 
-# A bad crossing for the self-test: the output FIFO's pointers cross in binary
-PLANT_FILE = "duc_output_fifo.sv"
-PLANT = [("return value ^ (value >> 1);", "return value;"), ("return result;", "return value;")]
-
 
 def seed_list(text):
     seeds = []
@@ -44,27 +40,6 @@ def seed_list(text):
         low, _, high = part.partition("-")
         seeds += range(int(low), int(high or low) + 1)
     return seeds
-
-
-def planted(sources, work):
-    """Copies of the RTL with the output FIFO's pointers in binary"""
-    os.makedirs(work, exist_ok=True)
-    copies = []
-    for path in sources:
-        copy = os.path.join(work, os.path.basename(path))
-        with open(path) as stream:
-            text = stream.read()
-        if os.path.basename(path) == PLANT_FILE:
-            for old, new in PLANT:
-                if text.count(old) != 1:
-                    raise ValueError(f"self-test: '{old}' is not found once in {path}")
-                text = text.replace(old, new)
-            simulation.say(NAME, f"self-test: the output FIFO's read and write pointers cross in binary "
-                                 f"({PLANT_FILE})")
-        with open(copy, "w") as stream:
-            stream.write(text)
-        copies.append(copy)
-    return copies
 
 
 def classify(instance):
@@ -101,17 +76,16 @@ def judge(args, run, log, status):
     if any(line.startswith("BENCH FAIL") for line in verdicts) or verdicts[-1:] != ["BENCH PASS"]:
         first = next((line for line in lines if "ERROR" in line), "no BENCH PASS line")
         problems.append(first.strip()[:160])
-    if args.model == "on":
-        seen = 0
-        for line in lines:
-            match = LATE.match(line.strip())
-            if match:
-                seen += 1
-                late[classify(match.group(1))] += int(match.group(3))
-        if seen != INSTANCES:
-            problems.append(f"{seen} synchronizers reported late samples, not {INSTANCES}")
-        elif sum(late.values()) == 0:
-            problems.append("the model took no late sample")
+    seen = 0
+    for line in lines:
+        match = LATE.match(line.strip())
+        if match:
+            seen += 1
+            late[classify(match.group(1))] += int(match.group(3))
+    if seen != INSTANCES:
+        problems.append(f"{seen} synchronizers reported late samples, not {INSTANCES}")
+    elif sum(late.values()) == 0:
+        problems.append("the model took no late sample")
     return problems, late
 
 
@@ -124,10 +98,7 @@ def check(args):
     sources = simulation.rtl_sources(args.design)
     cells = os.path.join(work, "cells.v")
     simulation.write_models(sources, cells)
-    if args.plant:
-        sources = planted(sources, os.path.join(work, "rtl"))
-    if args.model == "on":
-        sources = [path for path in sources if os.path.basename(path) not in WRAPPERS] + MODELS
+    sources = [path for path in sources if os.path.basename(path) not in WRAPPERS] + MODELS
     file_list = os.path.join(work, f"{TOP}.f")
     with open(file_list, "w") as stream:
         for path in [*sources, *simulation.MACRO_MODELS, cells, *BENCH]:
@@ -142,7 +113,7 @@ def check(args):
     runs = [(test, seed, None) for seed in seeds for test in tests]
     if not args.tests:
         runs += [(RANDOM_START[0], seed, (seed, RANDOM_START[1])) for seed in seeds]
-    simulation.say(NAME, f"{len(runs)} runs with the model {args.model}: {len(tests)} tests"
+    simulation.say(NAME, f"{len(runs)} runs with late samples: {len(tests)} tests"
                          f"{'' if args.tests else ' and a random start'} over seeds {args.seeds}, "
                          f"{args.jobs} at a time, logs in {work}")
 
@@ -150,7 +121,7 @@ def check(args):
         test, seed, random_start = run
         label = f"test={test} seed={seed}" + (" random start" if random_start else "")
         log = os.path.join(work, f"{test}_{seed}{'_random' if random_start else ''}.log")
-        plusargs = [f"+test={test}", f"+seed={seed}", *PLUSARGS] + ([MODEL_DEFINE] if args.model == "on" else [])
+        plusargs = [f"+test={test}", f"+seed={seed}", *PLUSARGS, MODEL_DEFINE]
         status, seconds = simulate(args, file_list, log, plusargs, random_start)
         problems, late = judge(args, run, log, status)
         return label, seconds, problems, late
@@ -161,27 +132,24 @@ def check(args):
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for label, seconds, problems, late in pool.map(one, runs):
             counts = ", ".join(f"{name} {count}" for name, count in late.items())
-            if args.model == "on":
-                for name, count in late.items():
-                    totals[name] += count
-                    quiet[name] += count == 0
-                missing = [name for name, count in late.items() if count == 0]
-                if missing:
-                    counts += f"; none in {', '.join(missing)}"
+            for name, count in late.items():
+                totals[name] += count
+                quiet[name] += count == 0
+            missing = [name for name, count in late.items() if count == 0]
+            if missing:
+                counts += f"; none in {', '.join(missing)}"
             verdict = "FAIL" if problems else "PASS"
-            detail = f"late samples: {counts}" if args.model == "on" else "model off"
-            simulation.say(NAME, f"{verdict} {label} in {seconds:.1f} s, {detail}"
+            simulation.say(NAME, f"{verdict} {label} in {seconds:.1f} s, late samples: {counts}"
                                  + (f"; {'; '.join(problems)}" if problems else ""))
             if problems:
                 failed.append(label)
 
     # Late samples by class over all runs
-    if args.model == "on":
-        for name, _ in CLASSES:
-            simulation.say(NAME, f"{name}: {totals[name]} late samples, none in {quiet[name]} of {len(runs)} runs")
-        if any(total == 0 for total in totals.values()):
-            failed.append("a class of synchronizers took no late sample in any run")
-    figure = f"{len(runs) - len(failed)} of {len(runs)} runs passed with the model {args.model}, seeds {args.seeds}"
+    for name, _ in CLASSES:
+        simulation.say(NAME, f"{name}: {totals[name]} late samples, none in {quiet[name]} of {len(runs)} runs")
+    if any(total == 0 for total in totals.values()):
+        failed.append("a class of synchronizers took no late sample in any run")
+    figure = f"{len(runs) - len(failed)} of {len(runs)} runs passed with late samples, seeds {args.seeds}"
     if failed:
         figure += f"; failed: {', '.join(failed[:12])}" + (" and more" if len(failed) > 12 else "")
     return simulation.finish(NAME, not failed, figure)
@@ -194,8 +162,6 @@ def main():
     parser.add_argument("--seeds", default="1-8", help="seeds as 1-8 or 1,5,9")
     parser.add_argument("--tests", default="", help="only these tests, as carrier,registers (no random start)")
     parser.add_argument("--jobs", type=int, default=2, help="runs at a time")
-    parser.add_argument("--model", choices=["on", "off"], default="on", help="off runs the RTL's own wrappers")
-    parser.add_argument("--plant", action="store_true", help="cross the output FIFO's pointers in binary")
     parser.add_argument("--simulate", default=simulation.SIMULATE, help="simulation script")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
     args = parser.parse_args()

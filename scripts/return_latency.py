@@ -3,7 +3,6 @@
 
 import os
 import re
-import shutil
 import sys
 
 import simulation
@@ -14,41 +13,13 @@ TOP = "tb_return_latency"
 LIMIT = 26
 MINIMUM_WORDS = 500
 
-# The combiner's valid delay made five cycles longer than its data path, for the self-test
-SELF_TEST_FILE = "duc_combiner.sv"
-SELF_TEST_PATTERN = re.compile(r"(parameter\s+int\s+LATENCY\s*=\s*)(\d+)")
-
-
-def bad_rtl(sources, work):
-    os.makedirs(work, exist_ok=True)
-    copies = []
-    for path in sources:
-        copy = os.path.join(work, os.path.basename(path))
-        shutil.copyfile(path, copy)
-        copies.append(copy)
-        if os.path.basename(path) != SELF_TEST_FILE:
-            continue
-        with open(copy) as stream:
-            text = stream.read()
-        match = SELF_TEST_PATTERN.search(text)
-        if not match:
-            raise ValueError(f"self-test: no LATENCY parameter in {path}")
-        with open(copy, "w") as stream:
-            stream.write(text[:match.start(2)] + str(int(match.group(2)) + 5) + text[match.end(2):])
-        simulation.say(NAME, f"self-test: the combiner's word valid comes 5 cycles late ({SELF_TEST_FILE})")
-    return copies
-
-
 def check(args):
     sources = simulation.rtl_sources(args.design)
-    work = os.path.join(args.work, "self_test") if args.self_test else args.work
-    os.makedirs(work, exist_ok=True)
-    models = os.path.join(work, "cells.v")
+    os.makedirs(args.work, exist_ok=True)
+    models = os.path.join(args.work, "cells.v")
     simulation.write_models(sources, models)
-    if args.self_test:
-        sources = bad_rtl(sources, os.path.join(work, "rtl"))
 
-    lines = simulation.run(NAME, work, [*sources, models, *simulation.MACRO_MODELS, BENCH], TOP, args.timeout,
+    lines = simulation.run(NAME, args.work, [*sources, models, *simulation.MACRO_MODELS, BENCH], TOP, args.timeout,
                            simulate=args.simulate)
     impulses = {}
     totals = None
@@ -94,7 +65,7 @@ def check(args):
 
 def main():
     options = {"--design": "design.json", "--work": "build/checks/return_latency"}
-    return simulation.main(NAME, __doc__, check, options, 600, "run on the RTL with the word valid delayed")
+    return simulation.main(NAME, __doc__, check, options, 600)
 
 
 if __name__ == "__main__":

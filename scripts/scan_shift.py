@@ -14,8 +14,6 @@ WINDOW = 16
 DUMPED_SHIFTS = 48
 RESET_PINS = ("rst_core_n", "rst_fh_n", "rst_smp_n", "rst_cfg_n")
 POLARITIES = {"as_sent": 0, "inverted": 1}
-SWAPPED = (3, 100, 101)
-FLIPPED = 1
 
 Chain = collections.namedtuple("Chain", "scan_in scan_out flops lockups polarity trees cells")
 Cell = collections.namedtuple("Cell", "position instance kind tree polarity pin stage")
@@ -189,7 +187,7 @@ def write_bench(path, ports, shifts, chains, latches):
 
 
 def write_trace(path, chains, lines, netlist, chain_list):
-    """Keep the bench's cell order and the run's samples, for judging a list later"""
+    """Keep the bench's cell order and the run's samples"""
     with open(path + ".new", "w") as stream:
         stream.write(f"# Scan shift trace of {netlist}, cells in the order of {chain_list}\n")
         for chain, entry in chains.items():
@@ -374,100 +372,7 @@ def judge(chains, trace):
     return lines, failures, figure
 
 
-def swap_cells(lines, chain, first, second):
-    """Copy of a chain list with the instances of two flops exchanged"""
-    rows = {}
-    for index, line in enumerate(lines):
-        words = line.split()
-        if len(words) == 7 and words[0] == str(chain) and words[1] in (str(first), str(second)):
-            if words[3] != "flop":
-                raise ValueError(f"chain {chain} position {words[1]} is no flop")
-            rows[int(words[1])] = (index, words)
-    if len(rows) != 2:
-        raise ValueError(f"chain {chain} has no positions {first} and {second}")
-    (first_index, first_words), (second_index, second_words) = rows[first], rows[second]
-    changed = list(lines)
-    changed[first_index] = " ".join(first_words[:2] + second_words[2:3] + first_words[3:]) + "\n"
-    changed[second_index] = " ".join(second_words[:2] + first_words[2:3] + second_words[3:]) + "\n"
-    return changed
-
-
-def flip_chain(lines, chain):
-    """Copy of a chain list with every polarity of one chain inverted"""
-    flipped = {"as_sent": "inverted", "inverted": "as_sent"}
-    changed = []
-    count = 0
-    for line in lines:
-        words = line.split()
-        if len(words) == 8 and words[:2] == ["chain", str(chain)]:
-            words[6] = flipped[words[6]]
-        elif len(words) == 7 and words[0] == str(chain):
-            words[5] = flipped[words[5]]
-        else:
-            changed.append(line)
-            continue
-        changed.append(" ".join(words) + "\n")
-        count += 1
-    if count < 2:
-        raise ValueError(f"chain {chain} is not on the list")
-    return changed
-
-
-def judge_self_test(args):
-    """The trace passes the list and fails two faulty copies of it"""
-    trace_path = args.trace or os.path.join(args.work, "trace.txt")
-    simulation.say(NAME, f"list self-test: judging {trace_path} against {args.chains} and two faulty copies")
-    trace = read_trace(trace_path)
-    with open(args.chains) as stream:
-        lines = stream.readlines()
-    chain, first, second = SWAPPED
-    cases = [
-        ("the list", lines, True),
-        (f"the list with chain {chain} positions {first} and {second} swapped",
-         swap_cells(lines, chain, first, second), False),
-        (f"the list with chain {FLIPPED}'s polarity flipped", flip_chain(lines, FLIPPED), False),
-    ]
-    outcomes = []
-    for label, text, must_pass in cases:
-        _, failures, figure = judge(read_chains(text, label), trace)
-        passed = not failures
-        as_it_must = passed == must_pass
-        simulation.say(NAME, f"self-test: {label} {'passes' if passed else 'fails'}"
-                             f"{' as it must' if as_it_must else ', which it must not'}: {figure}")
-        outcomes.append(as_it_must)
-    figure = ("the trace passes the list and fails both faulty copies" if all(outcomes) else
-              f"{outcomes.count(False)} of {len(outcomes)} list self-tests judged wrongly")
-    return simulation.finish(NAME, all(outcomes), figure)
-
-
-def stage_bad_netlist(netlist, chains, work):
-    """Copy of the netlist with one flop of chain 3 bypassed"""
-    cells = [cell for cell in chains[3].cells if cell.kind == "flop"]
-    skipped, after = cells[100].instance, cells[101].instance
-    with open(netlist) as stream:
-        text = stream.read()
-
-    def si_net(name):
-        start = re.search(re.escape(escaped(name).strip()) + r"\s+\(", text)
-        end = text.find(");", start.end()) if start else -1
-        match = re.search(r"\.SI\(([^()]*)\)", text[start.end():end]) if start else None
-        if not match:
-            raise ValueError(f"no SI pin of {name} in {netlist}")
-        return start.end() + match.start(1), start.end() + match.end(1), match.group(1)
-
-    _, _, skipped_si = si_net(skipped)
-    begin, end, _ = si_net(after)
-    os.makedirs(work, exist_ok=True)
-    bad = os.path.join(work, os.path.basename(netlist))
-    with open(bad, "w") as stream:
-        stream.write(text[:begin] + skipped_si + text[end:])
-    simulation.say(NAME, f"self-test: {after} takes the scan input of {skipped}, so chain 3 loses one flop")
-    return bad
-
-
 def check(args):
-    if args.judge_self_test:
-        return judge_self_test(args)
     simulation.say(NAME, f"reading {args.chains}")
     with open(args.chains) as stream:
         chains = read_chains(stream.readlines(), args.chains)
@@ -477,19 +382,12 @@ def check(args):
                          f"{len(latches)} lockup latches, {sum(entry.polarity for entry in chains.values())} "
                          f"chains with scan_out inverted")
 
-    # Judge a saved trace alone
-    if args.trace:
-        lines, failures, figure = judge(chains, read_trace(args.trace))
-        for line in lines:
-            simulation.say(NAME, line)
-        return simulation.finish(NAME, not failures, figure)
-
-    work = os.path.join(args.work, "self_test") if args.self_test else args.work
+    work = args.work
+    netlist = args.netlist
     os.makedirs(work, exist_ok=True)
     trace_path = os.path.join(work, "trace.txt")
     if os.path.exists(trace_path):
         os.remove(trace_path)
-    netlist = stage_bad_netlist(args.netlist, chains, work) if args.self_test else args.netlist
     ports = simulation.top_ports(netlist, "blowhole_duc")
     if ports.get("scan_in", (None, 0))[1] != len(chains):
         raise ValueError(f"the list has {len(chains)} chains and {netlist} {ports.get('scan_in', (None, 0))[1]} "
@@ -517,8 +415,8 @@ def check(args):
 
 def main():
     options = {"--netlist": "build/flow/blowhole_duc_final.v", "--chains": "build/handoff/blowhole_duc_scan_chains.txt",
-               "--work": "build/checks/scan_shift", "--trace": "", "--judge-self-test": False}
-    return simulation.main(NAME, __doc__, check, options, 900, "run on a netlist with one chain hop bypassed")
+               "--work": "build/checks/scan_shift"}
+    return simulation.main(NAME, __doc__, check, options, 900)
 
 
 if __name__ == "__main__":

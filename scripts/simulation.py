@@ -86,16 +86,12 @@ def guarded(name, body):
         return finish(name, False, f"(could not run: {error})")
 
 
-def main(name, description, check, options, timeout, self_test, timeout_help="seconds"):
-    """Read a check's own options (a dict of defaults, False for a flag), then the common ones, and run it"""
+def main(name, description, check, options, timeout, timeout_help="seconds"):
+    """Read a check's own options (a dict of defaults), then the common ones, and run it"""
     parser = argparse.ArgumentParser(description=description)
     for option, default in options.items():
-        if default is False:
-            parser.add_argument(option, action="store_true")
-        else:
-            parser.add_argument(option, default=default)
+        parser.add_argument(option, default=default)
     parser.add_argument("--simulate", default=SIMULATE, help="simulation script")
     parser.add_argument("--timeout", type=int, default=timeout, help=timeout_help)
-    parser.add_argument("--self-test", action="store_true", help=self_test)
     args = parser.parse_args()
     return guarded(name, lambda: check(args))

@@ -2,7 +2,6 @@
 """Four-state check of the control outputs after reset"""
 
 import os
-import shutil
 import sys
 
 import simulation
@@ -10,35 +9,6 @@ import simulation
 NAME = "x_after_reset"
 BENCH = "tests/x_after_reset_tb.sv"
 TOP = "tb_x_after_reset"
-
-# A lost reset on the DAC side's fetch flag, for the self-test
-SELF_TEST_FILE = "duc_dac_tx.sv"
-SELF_TEST_LINE = "assign fetched_next = ~flush & (fetch | (fetched & ~load));"
-SELF_TEST_BAD = "assign fetched_next = fetch | (fetched & ~load);"
-
-
-def bad_rtl(sources, work):
-    """Copy of the RTL with the self-test's lost reset"""
-    os.makedirs(work, exist_ok=True)
-    copies = []
-    patched = False
-    for path in sources:
-        copy = os.path.join(work, os.path.basename(path))
-        shutil.copyfile(path, copy)
-        if os.path.basename(path) == SELF_TEST_FILE:
-            with open(copy) as stream:
-                text = stream.read()
-            if SELF_TEST_LINE not in text:
-                raise ValueError(f"self-test: {SELF_TEST_LINE!r} is no longer in {path}")
-            with open(copy, "w") as stream:
-                stream.write(text.replace(SELF_TEST_LINE, SELF_TEST_BAD))
-            patched = True
-        copies.append(copy)
-    if not patched:
-        raise ValueError(f"self-test: {SELF_TEST_FILE} not among the sources")
-    simulation.say(NAME, f"self-test: {SELF_TEST_FILE} loses the reset of its fetch flag")
-    return copies
-
 
 def simulate_view(label, work, sources, timeout, simulate):
     os.makedirs(work, exist_ok=True)
@@ -72,24 +42,22 @@ def simulate_view(label, work, sources, timeout, simulate):
 def check(args):
     work = args.work
     sources = simulation.rtl_sources(args.design)
-    views = []
+    if not os.path.exists(args.netlist):
+        raise FileNotFoundError(f"no netlist at {args.netlist}")
+
     # Model the kit cells that the RTL instantiates
     os.makedirs(os.path.join(work, "rtl"), exist_ok=True)
     rtl_models = os.path.join(work, "rtl", "cells.v")
     simulation.write_models(sources, rtl_models)
-    if args.self_test:
-        views.append(("RTL with a lost reset", bad_rtl(sources, os.path.join(work, "self_test", "rtl")) +
-                      [rtl_models, *simulation.MACRO_MODELS], os.path.join(work, "self_test")))
-    else:
-        views.append(("RTL", [*sources, rtl_models, *simulation.MACRO_MODELS], os.path.join(work, "rtl")))
-        if not os.path.exists(args.netlist):
-            raise FileNotFoundError(f"no netlist at {args.netlist}")
-        os.makedirs(os.path.join(work, "synth"), exist_ok=True)
-        models = os.path.join(work, "synth", "cells.v")
-        count = simulation.write_models([args.netlist], models)
-        simulation.say(NAME, f"{count} cell models written from Liberty for {args.netlist}")
-        views.append(("synthesized netlist", [models, *simulation.MACRO_MODELS, args.netlist],
-                      os.path.join(work, "synth")))
+    views = [("RTL", [*sources, rtl_models, *simulation.MACRO_MODELS], os.path.join(work, "rtl"))]
+
+    # Model the cells of the synthesized netlist
+    os.makedirs(os.path.join(work, "synth"), exist_ok=True)
+    models = os.path.join(work, "synth", "cells.v")
+    count = simulation.write_models([args.netlist], models)
+    simulation.say(NAME, f"{count} cell models written from Liberty for {args.netlist}")
+    views.append(("synthesized netlist", [models, *simulation.MACRO_MODELS, args.netlist],
+                  os.path.join(work, "synth")))
 
     figures = []
     failed = []
@@ -106,8 +74,7 @@ def check(args):
 def main():
     options = {"--design": "design.json", "--netlist": "build/synth/blowhole_duc.v",
                "--work": "build/checks/x_after_reset"}
-    return simulation.main(NAME, __doc__, check, options, 900, "run on the RTL with one reset left out",
-                           timeout_help="seconds a view")
+    return simulation.main(NAME, __doc__, check, options, 900, timeout_help="seconds a view")
 
 
 if __name__ == "__main__":

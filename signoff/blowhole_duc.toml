@@ -1,7 +1,7 @@
 # The supply enters where the top's M8 straps cross the M7 pins, as the
 # integration notes assume under Power, and not along the whole pins, which
 # would hide the drop along them. The points are generated from the final DEF.
-include = ["signoff/blowhole_duc.limits.toml", "signoff/blowhole_duc.power.toml"]
+include = ["signoff/blowhole_duc.limits.toml", "signoff/blowhole_duc.power.toml", "signoff/blowhole_duc.faults.toml"]
 design = "design.json"
 
 [files]

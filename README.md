@@ -70,10 +70,9 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the block off.
 | `make layout-unchanged` | fails unless the final DEF equals release 1.2's byte for byte |
 | `make equivalence-base` | release 1.2's synthesized netlist proved against `rtl/` |
 | `make netlist-difference` | the register inputs whose function differs between release 1.2's synthesis and this one, with the signals that they share |
-| `make signoff` | the layout (ECO stage included), release 1.2's layout rebuilt, the whole sign-off run, then the own checks. `RELEASE=1` applies the release bars, and `RECORD=1` records the figures. |
+| `make signoff` | the layout (ECO stage included), release 1.2's layout rebuilt, the scan chain list, the whole sign-off run, then the own checks. `RELEASE=1` applies the release bars, and `RECORD=1` records the figures. |
 | `make signoff-scripts` | the own checks alone on the existing layout |
 | `make late-samples` | every bench test and a random start with synchronizers that can take a bit one edge late, seeds 1 to 16 |
-| `make late-samples-self-test` | shows that the late-sample runs catch output-FIFO pointers that cross in binary, which the plain runs pass |
 | `make handoff` | GDS, netlist, LEF, SPEF, Liberty of func and shift mode at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built, the spare list, a clock report, the scan chain list, the register files' models and a manifest into `build/handoff`, with each timing view checked against the block's own port timing at three drives and loads, the pin plan against the plan, the chain list against the scan shift simulation, the models against those that the gate simulations read, every view compared with release 1.2's, and the integration notes' figures checked against the clock report and view checks |
 | `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths and the worst hold path of each class, for run records |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
@@ -92,12 +91,12 @@ release notes say how to build an earlier release from its commit.
 | `doc/` | specification, interface specification, integration notes, design review table, release notes |
 | `rtl/` | SystemVerilog of the current release, one module per file, and the SRAM simulation models in `rtl/models/` |
 | `model/` | bit-exact reference model and the coefficient generator |
-| `tb/`, `tests/` | testbench, traffic cases, generated vectors and the benches of the own checks |
+| `tb/`, `tests/` | testbench, traffic cases, generated vectors, the benches of the own checks and the faults that the sign-off plants to see the own checks fail (`tests/cases/faults`) |
 | `constraints/` | one SDC per mode (func, shift) |
 | `flow/` | layout scripts by stage, the pin plan and the hand-off views |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, locked limits and the open items (`signoff/pending`) |
+| `signoff/` | sign-off configuration, locked limits, the planted faults (`blowhole_duc.faults.toml`) and the open items (`signoff/pending`) |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 
 ## RTL freeze
