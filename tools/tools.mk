@@ -5,8 +5,10 @@ LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 
-# Give the placement scripts a batch session with pinned threads
-PNR_RUN = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
+# Give the placement scripts a batch session with pinned threads and the
+# layout hooks
+PNR_HOOKS = tools/pnr_hooks.tcl
+PNR_RUN = PNR_HOOKS=$(abspath $(PNR_HOOKS)) $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
 
 # Synthesize into OUT_DIR with its log there, and show the end of the log
 # without the test_mode notes on failure: $(call synthesize,OUT_DIR,FILE_LIST,SDC)
