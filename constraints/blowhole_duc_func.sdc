@@ -103,3 +103,7 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks c
 set_false_path -hold -from [get_clocks clk_fh] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_fh clk_smp}]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
+
+# Fronthaul and DAC clocks (clk_fh, clk_smp)
+# No path joins these two clocks, so the pair needs no bound. The timing
+# report fails if the timer finds a path between them.

@@ -22,9 +22,12 @@ define layout_stage
 		|| { tail -n 30 $(FLOW_BUILD)/$(FLOW_BLOCK)_$(1).log; exit 1; }
 endef
 
-CLOCK_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_place.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/$(FLOW_BLOCK)/clock.tcl
-ROUTE_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/$(FLOW_BLOCK)/route.tcl
-ECO_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/$(FLOW_BLOCK)/eco.tcl
+CLOCK_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_place.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PNR_HOOKS) \
+	flow/$(FLOW_BLOCK)/clock.tcl
+ROUTE_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PNR_HOOKS) \
+	flow/$(FLOW_BLOCK)/route.tcl
+ECO_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PNR_HOOKS) \
+	flow/$(FLOW_BLOCK)/eco.tcl
 FINISH_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_eco.odb $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/finish.tcl
 GDS_INPUTS = $(FINAL).def flow/lib/merge_gds.py
 FINAL_PICTURE_INPUTS = $(FINAL).def $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/picture.tcl
@@ -129,7 +132,8 @@ shift-hold-split:
 		grep -E '^(corner|slow|typical|fast) |^shift_hold_split:' $(FLOW_BUILD)/$(FLOW_BLOCK)_shift_hold_split.log; exit $$status
 
 # Setup and hold by clock and scene, the ten worst clk_core setup paths and
-# the worst hold path of each class, for the run record
+# the worst hold path of each class, for the run record. It fails on a path
+# between clk_fh and clk_smp.
 timing-report:
 	@$(LAYOUT_ENV) DEF=$(abspath $(MEASURE_DEF)) $(PNR_RUN) scripts/timing_report.tcl \
 		> $(FLOW_BUILD)/$(FLOW_BLOCK)_timing_report.log 2>&1; status=$$?; \

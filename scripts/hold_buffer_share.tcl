@@ -7,17 +7,28 @@ set classes {crossing macro port scan other}
 set check hold_buffer_share
 set mode_sdcs [list func $::env(SDC) shift $::env(SHIFT_SDC)]
 source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
+source $flow_dir/lib/spares.tcl
 
-# Standard-cell area without fill, taps and decaps, and the hold buffers in it:
-# hold cells, and the buffers that hold repair names hold<N>
+# Find the spare cells, which serve no function until a fix takes them
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set spares {}
+set spare_area 0.0
+foreach inst [spare_insts] {
+  set master [$inst getMaster]
+  dict set spares [$inst getName] 1
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "hold_buffer_share: %d spare cells of %.1f um2 left out" [dict size $spares] $spare_area]
+
+# Standard-cell area without fill, taps, decaps and spares, and the hold
+# buffers in it: hold cells, and the buffers that hold repair names hold<N>
 set cell_area 0.0
 set hold_buffers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
-  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] || [dict exists $spares [$inst getName]]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^HB[1-4]xp67_} [$master getName]] || [regexp {^hold[0-9]+$} [$inst getName]]} {

@@ -4,6 +4,7 @@
 set repo [file dirname [file dirname [file normalize [info script]]]]
 source $repo/flow/blowhole_duc/setup.tcl
 foreach library {modes clock} { source $flow_dir/lib/$library.tcl }
+source $::env(PNR_HOOKS)
 
 # Load the layout and time its modes at every corner
 if {![file readable $::env(DEF)]} {
@@ -24,7 +25,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   puts "$check: extracting routed wires"
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  extract_for_timing $platform_dir/rcx_patterns.rules
 } else {
   puts "$check: no routed wires, estimating from the placement"
   set_wire_rc -clock -layer $clock_wire_layer

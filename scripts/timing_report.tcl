@@ -115,4 +115,31 @@ foreach cell $patch_cells {
     puts [format "%-20s %-5s %8.1f  %-60s %s" [get_full_name $cell] $check [get_property $path slack] $start $end]
   }
 }
-puts "timing_report: done"
+
+# Look for paths between clk_fh and clk_smp, which no constraint bounds
+puts ""
+puts "timing_report: paths between clk_fh and clk_smp, func"
+set_mode func
+set scenes {func_slow func_typical func_fast}
+set joins {}
+set counts {}
+foreach {from to} {clk_fh clk_smp clk_smp clk_fh} {
+  set found {}
+  foreach {side kind} {max setup min hold} {
+    dict set found $kind 0
+    foreach scene $scenes {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -scenes $scene -path_delay $side \
+        -group_path_count 1000000 -endpoint_path_count 1]
+      dict incr found $kind [llength $paths]
+      foreach path $paths { lappend joins [list $scene $kind {*}[path_ends $path]] }
+    }
+  }
+  lappend counts "$from to $to [dict get $found setup] setup and [dict get $found hold] hold"
+}
+puts "timing_report: [join $counts {, }] paths in [join $scenes {, }]"
+if {[llength $joins]} {
+  foreach entry [lrange $joins 0 9] { puts "timing_report: [join $entry { }]" }
+  puts "timing_report: FAIL, [llength $joins] paths join clk_fh and clk_smp, which no constraint bounds"
+  exit 1
+}
+puts "timing_report: PASS, no path between clk_fh and clk_smp in either direction"

@@ -98,3 +98,14 @@ build = "python3 tests/cases/faults/slvt_carriers.py"
 command = "make slvt-share"
 says = "slvt_share: FAIL SLVT"
 needs = ["build/flow/blowhole_duc_final.v"]
+
+# Timing report
+
+# A path between clk_fh and clk_smp planted in the final DEF, which the timing
+# report must find because no constraint bounds that pair
+[[fault]]
+name = "fh_smp_path"
+build = "python3 tests/cases/faults/fh_smp_path.py"
+command = "make timing-report"
+says = "paths join clk_fh and clk_smp, which no constraint bounds"
+needs = ["build/flow/blowhole_duc_final.def"]

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 foreach library {modes clock decap spares} { source $flow_dir/lib/$library.tcl }
+source $::env(PNR_HOOKS)
 
 read_db $results/${design}_place.odb
 define_mode_scenes func
@@ -18,7 +19,8 @@ set_dont_use $dont_use
 # skew limit are kept for routing.
 estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 50 -no_gate_clones
+set clock_skew_target 50
+build_clock_trees BUFx12f_ASAP7_75t_L $clock_buffers $clock_skew_target
 report_cts
 
 # Check that every spare flop is a sink of its own tree

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 foreach library {modes clock eco} { source $flow_dir/lib/$library.tcl }
+source $::env(PNR_HOOKS)
 
 # Take the margin and the pass count from the environment where given. The
 # macro pins keep at least the plain margin.
@@ -35,7 +36,7 @@ set drc_report $results/${design}_eco_drc.rpt
 # Time the routed block. Global routes overstate the long port and scan
 # wires, so the hold cells put on them before detailed routing are faster
 # once extracted than the repair on global routes took them to be.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_scene_slack $scenes
 set misses [hold_misses $hold_scenes $hold_margin $macro_margin]
 set setup [worst_setup $setup_scenes]
@@ -83,7 +84,7 @@ while {([llength $misses] || $setup < 0) && $pass < $eco_passes} {
   }
 
   # Time the pass on extracted wires
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  extract_for_timing $platform_dir/rcx_patterns.rules
   report_scene_slack $scenes
   set misses [hold_misses $hold_scenes $hold_margin $macro_margin]
   set setup [worst_setup $setup_scenes]

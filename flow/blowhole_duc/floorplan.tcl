@@ -123,11 +123,39 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 
 # Offset M6 so that no strap lies on the seam between the two rows of the
 # entry buffer, where pdngen drops the vias to both macro grids
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 5.4 -offset 2.4
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 5.4 -offset 1.2
+set strap_width 0.544
+set strap_spacing 1.0
+set strap_pitch 5.4
+set strap_offset 1.2
+add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $strap_offset
+
 # Add a VDD strap over the output FIFO, midway between the pattern's last VDD
-# and VSS straps. The pattern puts only one VDD strap over the FIFO, and its
-# two macros then drop over 2% along it.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -nets VDD -number_of_straps 1 -offset 193.672
+# and VSS straps over it. The pattern puts only one VDD strap over the FIFO,
+# and its two macros then drop over 2% along it. Each pair of the pattern
+# starts with VSS at the offset, and VDD follows one width and spacing
+# later. Offsets count from the core's west edge to a strap's centre.
+set core_x [[$block getCoreArea] xMin]
+set fifo_boxes [lmap name $fifo_macros { [$block findInst $name] getBBox }]
+set fifo_x1 [expr {[tcl::mathfunc::min {*}[lmap box $fifo_boxes { $box xMin }]] - $core_x}]
+set fifo_x2 [expr {[tcl::mathfunc::max {*}[lmap box $fifo_boxes { $box xMax }]] - $core_x}]
+set half_width [expr {round($strap_width * $dbu / 2)}]
+set first_vss [expr {round($strap_offset * $dbu)}]
+set first_vdd [expr {round(($strap_offset + $strap_width + $strap_spacing) * $dbu)}]
+set strap_step [expr {round($strap_pitch * $dbu)}]
+set last_straps {}
+foreach {net centre} [list VSS $first_vss VDD $first_vdd] {
+  for {} {$centre + $half_width <= $fifo_x2} {incr centre $strap_step} {
+    if {$centre - $half_width >= $fifo_x1} { dict set last_straps $net $centre }
+  }
+}
+if {[dict size $last_straps] != 2} { error "floorplan: the M7 pattern has no VDD and VSS pair over the output FIFO" }
+set fifo_strap_offset [format %.3f [expr {([dict get $last_straps VDD] + [dict get $last_straps VSS]) / 2.0 / $dbu}]]
+puts "floorplan: output FIFO VDD strap at offset $fifo_strap_offset"
+add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $strap_pitch -nets VDD -number_of_straps 1 \
+  -offset $fifo_strap_offset
+
+# Connect the layers
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -22,10 +22,7 @@ proc clock_domain {net} {
 }
 
 # Find the spares and the tie cells of their clusters
-set names {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} { lappend names [$inst getName] }
-}
+set names [lmap inst [spare_insts] { $inst getName }]
 if {![llength $names]} { fail "the layout has no spare cells (spare_*)" }
 set spare_names {}
 foreach name $names { dict set spare_names $name 1 }

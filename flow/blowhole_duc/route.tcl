@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/modes.tcl
+source $::env(PNR_HOOKS)
 
 read_db $results/${design}_clock.odb
 define_mode_scenes {func shift}
@@ -42,7 +43,7 @@ detailed_route -output_drc $results/${design}_route_drc.rpt -top_routing_layer M
 
 # Time the routed block on extracted wires. Hold is repaired to its margins
 # in the ECO stage that follows.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_scene_slack $scenes
 
 # Check antennas

@@ -14,6 +14,11 @@ proc is_spare {inst} {
   string match spare_* [$inst getName]
 }
 
+# Spare cells of the database, the ties of their clusters included
+proc spare_insts {} {
+  lmap inst [[ord::get_db_block] getInsts] { expr {[is_spare $inst] ? $inst : [continue]} }
+}
+
 # Registers of the design, spares left out, as {inst x y region} in microns
 proc spare_registers {pattern regions} {
   set registers {}
