@@ -679,3 +679,79 @@ hand-off.
        each release's commit, sign-off run and changes, and the integration notes point there.
      - document only
      - covered
+
+Findings in the repository, constraints and flow of release 1.6
+===============================================================
+
+A reading of the constraints of both modes, the floorplan, grid, clock tree and ECO scripts, the pin plan, the
+hold-buffer script, the README and four run records of release 1.6, as a physical design engineer accepting the
+block, found the clocks, uncertainties, port budgets, crossing bounds, floorplan and pin plan right, and six faults
+in how the repository is kept. Release 1.7 closes them and keeps the RTL and the layout of release 1.2. "Release
+1.7 run" is the sign-off run of release 1.7 with its hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - The repository held tests of the hand-off scripts (four pytest files with about 45 KB of inputs, run in CI as
+       ``make notes-tests``, ``view-tests`` and ``scan-chain-tests``), which are out of the project's scope. Four
+       inputs in tests/cases were read by no file, so the floorplan, pin-order and SLVT checks were seen to fail
+       nowhere, and the sign-off's faults check reported not applicable in every run.
+     - medium
+     - The tests, their inputs, the three targets and their CI steps are gone, and so are the unused inputs. The
+       sign-off configuration plants one fault for each of the thirteen own checks that ``make signoff`` runs, in
+       that check's own input (tests/cases/faults), and the self-test modes and targets that the faults replace
+       are gone. The checks of ``make handoff`` keep their planted cases there. Rows above that name the removed
+       targets describe the releases that had them.
+     - the faults check, 13 of 13, each fault named in the run record with the line that it failed; release 1.7
+       run
+     - covered
+   * - L2
+     - clock.tcl called ``clock_tree_synthesis`` with two options that OpenROAD's command does not have, and the
+       tool notes named neither, so a change of router would drop the skew bound and the bar on gate copies.
+     - medium
+     - The router's own form of the call stands in the tool folder as a layout hook, with its reason, and clock.tcl
+       sets the 50 ps skew target and calls it. Every layout script and both constraint files were read for other
+       commands and options of the router's own, and one more was found, the extraction handed straight to the
+       timer, which is a hook of its own. The tool notes name both.
+     - ``make layout-unchanged`` (the final DEF byte for byte release 1.2's); release 1.7 run
+     - covered
+   * - L3
+     - Antennas were checked nowhere because the kit has no antenna rules, and the README said that the whole
+       sign-off passed without naming the checks reported not applicable.
+     - medium
+     - The README gives antennas as a weakness and each check reported not applicable with its reason, and the
+       integration notes say that the top's antenna check must cover the block's routing.
+     - document only
+     - covered
+   * - L4
+     - The extra M7 VDD strap over the output FIFO was placed at a typed offset of 193.672 um, so another outline or
+       FIFO width would leave it off the FIFO.
+     - low
+     - The floorplan derives the offset from the FIFO macros' placed box and the M7 strap pattern, midway between
+       the pattern's last VDD and VSS straps over the FIFO, and prints it (193.672 um here).
+     - ``make layout-unchanged``; the IR drop check; release 1.7 run
+     - covered
+   * - L5
+     - The hold-buffer share counted the 1,349 spare cells (148.0 um\ :sup:`2`) in its standard-cell area.
+     - low
+     - The spares are left out, found by the query that writes the spare list. The share is 2.25% of 7,952.9 um\
+       :sup:`2` (2.21% of 8,100.9 um\ :sup:`2` before).
+     - the hold-buffer share check and its fault; release 1.7 run
+     - covered
+   * - L6
+     - The func constraints bounded every pair of asynchronous clocks except clk_fh and clk_smp, and did not say
+       why.
+     - low
+     - The constraints say that no path joins the pair. ``make timing-report``, one of the own checks, searches
+       both directions for setup and hold at SS, TT and FF and fails if it finds a path.
+     - the timing report (no path in either direction) and its fault, a clk_smp flop reconnected to a clk_fh
+       flop, which gave 6 paths; release 1.7 run
+     - covered

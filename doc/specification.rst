@@ -368,7 +368,8 @@ Hold buffers
 ============
 
 Hold must be met at SS, TT and FF in both modes, with hold buffers under 8% of standard-cell area (about 598 um\
-:sup:`2` at the 7,478 um\ :sup:`2` of the synthesized cells after the scan swap). The allocation below guides hold
+:sup:`2` at the 7,478 um\ :sup:`2` of the synthesized cells after the scan swap). The area counts the placed
+standard cells without fill, taps, decap and spare cells. The allocation below guides hold
 repair, and each run record gives the measured split by class in both modes.
 
 .. list-table::

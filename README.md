@@ -38,7 +38,7 @@ specification's uncertainty. The [runs table](runs/README.rst) lists every run.
 | Setup, shift (scan_clk), SS/TT/FF | met | worst +3,742.8 ps in the flow's extraction | Release 1.2 layout, Release 1.6 sign-off |
 | Hold, func and shift, SS/TT/FF | met | worst +13.0 ps (func and shift, FF) | Release 1.2 layout, Release 1.6 sign-off |
 | Shift hold by pin at FF (R7) | met | D +18.7, SI +13.2, SE +30.9 ps in the flow's extraction | own script, Release 1.2 layout, Release 1.6 sign-off |
-| Hold buffers | under 8% of cell area | 2.21% (crossing 0.28, macro 0.67, port 0.54, scan 0.59, other 0.13) | own script, Release 1.2 layout, Release 1.6 sign-off |
+| Hold buffers | under 8% of cell area | 2.25% (crossing 0.28, macro 0.68, port 0.55, scan 0.60, other 0.14) of the cells without spares | own script, Release 1.2 layout, Release 1.7 sign-off |
 | Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 19.3, fh 10.9, smp 12.1, cfg 11.4 ps | own script, Release 1.2 layout, Release 1.6 sign-off |
 | Insertion delay at SS | 350 ps on clk_core and clk_smp | 215.9 and 138.0 ps (largest) | own script, Release 1.2 layout, Release 1.6 sign-off |
 | Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | Release 1.2 layout, Release 1.6 sign-off |
@@ -74,7 +74,7 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the block off.
 | `make signoff-scripts` | the own checks alone on the existing layout |
 | `make late-samples` | every bench test and a random start with synchronizers that can take a bit one edge late, seeds 1 to 16 |
 | `make handoff` | GDS, netlist, LEF, SPEF, Liberty of func and shift mode at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built, the spare list, a clock report, the scan chain list, the register files' models and a manifest into `build/handoff`, with each timing view checked against the block's own port timing at three drives and loads, the pin plan against the plan, the chain list against the scan shift simulation, the models against those that the gate simulations read, every view compared with release 1.2's, and the integration notes' figures checked against the clock report and view checks |
-| `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths and the worst hold path of each class, for run records |
+| `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths and the worst hold path of each class, for run records. It fails on any path between clk_fh and clk_smp, which no constraint bounds, and is one of the own checks. |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
 
 `build/` is a link, made by hand, to a folder outside the checkout, so that
