@@ -32,6 +32,19 @@ define handoff_stage
 	@grep '^handoff: ' $(FLOW_BUILD)/$(FLOW_BLOCK)_handoff_$(1).log
 endef
 
+# Run a check on a planted copy, where it must fail with COUNT lines that
+# match PATTERN. A check that passes its planted copy cannot be trusted, so
+# the files that it passed are removed with the manifest.
+# $(call handoff_must_fail,NAME,COMMAND,PATTERN,COUNT[,FILES])
+HANDOFF_PLANTED = $(HANDOFF_WORK)/planted
+define handoff_must_fail
+	@$(2) > $(HANDOFF_PLANTED)/$(1).txt 2>&1; status=$$?; \
+	if test $$status -eq 0 || test $$(grep -cE '$(3)' $(HANDOFF_PLANTED)/$(1).txt) -ne $(4); then \
+		cat $(HANDOFF_PLANTED)/$(1).txt; rm -f $(5) $(HANDOFF_BASE)_manifest.txt; \
+		echo "handoff: FAIL, the $(1) check does not fail its planted copy"; exit 1; fi
+	@grep -E '$(3)' $(HANDOFF_PLANTED)/$(1).txt | sed -E 's/^handoff: (FAIL, )?/handoff: failed as it must, /'
+endef
+
 # Timing views: func mode at each corner keeps its names, shift mode is new
 HANDOFF_VIEW_STEMS = $(HANDOFF_CORNERS) $(HANDOFF_CORNERS:%=shift_%)
 view_corner = $(lastword $(subst _, ,$(1)))
@@ -136,7 +149,7 @@ endef
 upper = $(shell echo $(1) | tr a-z A-Z)
 
 HANDOFF_PIN_INPUTS = $(FINAL).odb $(HANDOFF_PIN_PLAN) flow/$(FLOW_BLOCK)/handoff_pins.tcl flow/$(FLOW_BLOCK)/handoff_layout.tcl \
-	flow/lib/pins.tcl flow/lib/handoff.tcl
+	flow/lib/pins.tcl flow/lib/handoff.tcl $(HANDOFF_SWAPPED_PLAN)
 HANDOFF_CORNER_INPUTS = $(FINAL).odb $(FLOW_CONSTRAINTS) flow/$(FLOW_BLOCK)/handoff.tcl \
 	flow/$(FLOW_BLOCK)/handoff_read.tcl
 HANDOFF_MODE_INPUTS = $(FINAL).odb $(WORK_BASE)_ss.spef $(FLOW_CONSTRAINTS) $(SHIFT_SDC) $(FLOW_SCRIPTS) \
@@ -150,7 +163,7 @@ HANDOFF_CHECK_INPUTS = $(FINAL).odb $(FINAL).v $(FLOW_CONSTRAINTS) $(SHIFT_SDC) 
 	flow/lib/checks.tcl scripts/handoff_validate.py
 HANDOFF_RESET_INPUTS = $(FLOW_SDC) scripts/handoff_reset_bounds.py
 HANDOFF_SPARE_INPUTS = $(FINAL).odb flow/$(FLOW_BLOCK)/handoff_spares.tcl flow/$(FLOW_BLOCK)/handoff_layout.tcl \
-	flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/spares.tcl flow/lib/handoff.tcl
+	flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/spares.tcl flow/lib/handoff.tcl scripts/plant_spare.tcl
 HANDOFF_CHAIN_INPUTS = $(FINAL).odb flow/$(FLOW_BLOCK)/handoff_chains.tcl flow/$(FLOW_BLOCK)/handoff_layout.tcl \
 	flow/lib/scan.tcl flow/lib/handoff.tcl
 
@@ -177,25 +190,55 @@ handoff: $(HANDOFF_VIEWS) handoff-compare handoff-notes handoff-models handoff-c
 handoff-chains: $(HANDOFF_BASE)_scan_chains.txt
 	@$(MAKE) --no-print-directory scan-shift || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
 
-# Check each handed-off model below its header against the one that the gate simulations read
+# Check each handed-off model below its header against the one that the gate
+# simulations read, and copies of the models with the write mask dropped from one
+HANDOFF_PLANTED_MODELS = $(addprefix $(HANDOFF_PLANTED)/,$(notdir $(HANDOFF_MODELS)))
 handoff-models: $(HANDOFF_MODELS)
 	@$(HANDOFF_STAMP) models $(HANDOFF_MODELS) || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
+	@mkdir -p $(HANDOFF_PLANTED) && cp $(HANDOFF_MODELS) $(HANDOFF_PLANTED)/
+	@sed -i 's/(wdata_in & wmask_in) | (memory\[waddr_in\] & ~wmask_in)/wdata_in/' \
+		$(HANDOFF_PLANTED)/fakeregfile_64x64.sv
+	$(call handoff_must_fail,models,$(HANDOFF_STAMP) models $(HANDOFF_PLANTED_MODELS),line [0-9]+ differs from,1)
 
 # Check the figures that the integration notes quote against the clock report
-# and the func view checks. Each check's output is left beside its view.
+# and the func view checks. Each check's output is left beside its view. A
+# copy of the notes with the first insertion delay and the first fall after a
+# reset 0.1 ps higher must fail.
 HANDOFF_NOTES_CHECKS = $(WORK_BASE)_ss_check.txt $(WORK_BASE)_ff_check.txt
+HANDOFF_NOTES_CHECK = $(PYTHON) scripts/handoff_notes.py check --report $(HANDOFF_BASE)_clocks.rpt \
+	--view-checks $(HANDOFF_NOTES_CHECKS) --notes
 handoff-notes: $(HANDOFF_BASE)_clocks.rpt $(HANDOFF_NOTES_CHECKS:_check.txt=.lib)
-	@$(PYTHON) scripts/handoff_notes.py check --report $(HANDOFF_BASE)_clocks.rpt \
-		--view-checks $(HANDOFF_NOTES_CHECKS) --notes doc/integration.rst \
-		|| { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
+	@$(HANDOFF_NOTES_CHECK) doc/integration.rst || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
+	@mkdir -p $(HANDOFF_PLANTED)
+	@awk '/^     - [0-9]+\.[0-9] \(/ && !mean++ || /^     - [0-9]+\.[0-9] to / && !fall++ { \
+		sub(/- [0-9.]+ /, "- " sprintf("%.1f", $$2 + 0.1) " ") } 1' doc/integration.rst \
+		> $(HANDOFF_PLANTED)/integration.rst
+	$(call handoff_must_fail,notes,$(HANDOFF_NOTES_CHECK) $(HANDOFF_PLANTED)/integration.rst,at SS: notes ,2)
 
 # Compare every view with the released one, the GDS record by record without
 # its time stamps and the others below their headers. A difference takes the
-# manifest away and leaves the views to be looked at.
+# manifest away and leaves the views to be looked at. A copy of the func
+# constraints with a clk_core period of 950 ps must fail, and so must a copy
+# of the GDS with the last y coordinate of its last shape changed, 13 bytes
+# from the end, before ENDEL, ENDSTR and ENDLIB.
+HANDOFF_COMPARE = $(HANDOFF_STAMP) compare --release '$(BASE_RELEASE)'
+HANDOFF_PLANTED_SDC = $(HANDOFF_PLANTED)/$(FLOW_BLOCK)_func.sdc
+HANDOFF_PLANTED_GDS = $(HANDOFF_PLANTED)/$(FLOW_BLOCK).gds
 handoff-compare: $(HANDOFF_VIEWS) base-handoff
-	@status=0; $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_STAMP) compare --release '$(BASE_RELEASE)' \
+	@status=0; $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_COMPARE) \
 		--base $(BASE_HANDOFF)/$(notdir $(view)) $(call handoff_reason,$(view)) $(view) || status=1;) \
 	test $$status -eq 0 || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
+	@mkdir -p $(HANDOFF_PLANTED)
+	@sed 's/^\(create_clock -name clk_core -period \)[0-9.]*/\1950.0000/' $(HANDOFF_BASE)_func.sdc \
+		> $(HANDOFF_PLANTED_SDC)
+	$(call handoff_must_fail,compare_sdc,$(HANDOFF_COMPARE) --base $(BASE_HANDOFF)/$(notdir $(HANDOFF_PLANTED_SDC)) \
+		$(HANDOFF_PLANTED_SDC),differs from .* from line [0-9]+$$,1)
+	@cp $(HANDOFF_BASE).gds $(HANDOFF_PLANTED_GDS)
+	@offset=$$(( $$(stat -c %s $(HANDOFF_PLANTED_GDS)) - 13 )); \
+		tail -c 13 $(HANDOFF_PLANTED_GDS) | head -c 1 | LC_ALL=C tr '\000-\377' '\001-\377\000' \
+		| dd of=$(HANDOFF_PLANTED_GDS) bs=1 seek=$$offset conv=notrunc status=none
+	$(call handoff_must_fail,compare_gds,$(HANDOFF_COMPARE) --base $(BASE_HANDOFF)/$(notdir $(HANDOFF_PLANTED_GDS)) \
+		$(HANDOFF_PLANTED_GDS),XY in structure,1)
 
 # The views that this release changes or adds, and why
 HANDOFF_NEW = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_shift_%.lib) $(HANDOFF_BASE)_scan_chains.txt
@@ -245,13 +288,29 @@ $(FLOW_SUMS)/handoff-spares: $(call handoff_needs,$(HANDOFF_SPARE_INPUTS))
 $(FLOW_SUMS)/handoff-chains: $(call handoff_needs,$(HANDOFF_CHAIN_INPUTS))
 	$(call flow_sum,$(HANDOFF_CHAIN_INPUTS),$(PNR_RUN) $(HANDOFF_ENV))
 
-# Check the pin plan as built against the plan
+# Check the pin plan as built against the plan, and against a plan with two
+# pins swapped, which must fail
+HANDOFF_SWAPPED_PLAN = tests/cases/pins_swapped.csv
 $(WORK_BASE)_pins.csv: $(FLOW_SUMS)/handoff-pins
 	$(call handoff_stage,pins,handoff_pins.tcl,PIN_PLAN=$(abspath $(HANDOFF_PIN_PLAN)),$@)
+	@mkdir -p $(HANDOFF_PLANTED)
+	$(call handoff_must_fail,pins,$(HANDOFF_ENV) HANDOFF=$(abspath $(HANDOFF_PLANTED)) \
+		PIN_PLAN=$(abspath $(HANDOFF_SWAPPED_PLAN)) $(PNR_RUN) flow/$(FLOW_BLOCK)/handoff_pins.tcl,$\
+		2 ports differ in edge,1,$@ $(HANDOFF_BASE)_pins.csv)
 
-# List the spare cells for a metal-only change, and check their placement and ties
+# List the spare cells for a metal-only change, and check their placement and
+# ties, then check a copy of the layout with one spare moved off its site
+HANDOFF_PLANTED_SPARE = spare_core_00_and2_0
 $(WORK_BASE)_spares.csv: $(FLOW_SUMS)/handoff-spares
 	$(call handoff_stage,spares,handoff_spares.tcl,,$@)
+	@mkdir -p $(HANDOFF_PLANTED)
+	@$(HANDOFF_ENV) HANDOFF=$(abspath $(HANDOFF_PLANTED)) SPARE=$(HANDOFF_PLANTED_SPARE) $(PNR_RUN) \
+		scripts/plant_spare.tcl > $(HANDOFF_PLANTED)/plant_spare.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_PLANTED)/plant_spare.log; \
+		rm -f $@ $(HANDOFF_BASE)_spares.csv $(HANDOFF_BASE)_manifest.txt; exit 1; }
+	$(call handoff_must_fail,spares,$(HANDOFF_ENV) RESULTS=$(abspath $(HANDOFF_PLANTED)) \
+		HANDOFF=$(abspath $(HANDOFF_PLANTED)) $(PNR_RUN) flow/$(FLOW_BLOCK)/handoff_spares.tcl,$\
+		$(HANDOFF_PLANTED_SPARE) is [A-Z]+ off the sites,1,$@ $(HANDOFF_BASE)_spares.csv)
 
 # Trace the scan chains on the final layout
 $(WORK_BASE)_scan_chains.txt: $(FLOW_SUMS)/handoff-chains
