@@ -5,8 +5,54 @@ Blowhole-DUC release notes
 A release of Blowhole-DUC is a commit that signs off under the release bars. ``make signoff RELEASE=1`` on a fresh
 clone of the commit with an empty build folder must give SIGNOFF PASS with nothing open and every own check passed,
 and ``make handoff`` on the same build writes the views. Each release names its commit and its sign-off run, which
-is a row of the runs table with a run record of the same title. Releases 1.2 to 1.6 share one layout, so the figures
-of the README, Targets and results, hold for all five.
+is a row of the runs table with a run record of the same title. Releases 1.2 to 1.7 share one layout, so the figures
+of the README, Targets and results, hold for all six.
+
+Release 1.7
+===========
+
+Release 1.7 is commit 1e54192, signed off in the run "Release 1.7 sign-off". It closes six faults that a reading of
+the repository, the constraints and the flow of release 1.6 found (design review, L1 to L6). The RTL and the layout
+of release 1.2 are kept, and every hand-off view equals release 1.6's.
+
+Changes
+-------
+
+* Each of the thirteen own checks that ``make signoff`` runs is shown to fail by the sign-off's faults check, on a
+  fault planted in its own input (``signoff/blowhole_duc.faults.toml``, with the patches and build scripts in
+  ``tests/cases/faults``). The faults check passes where it was not applicable before. The self-test modes and
+  targets that the faults replace are gone (``make late-samples-self-test``, the chain list's judging of two faulty
+  copies and the scripts' ``--self-test`` options).
+* Each check that runs only in ``make handoff`` (the view check, the pin plan, the spare list, the notes' figures, the
+  models and the compare with release 1.2) runs again there on a planted copy, which must fail.
+* The tests of the hand-off scripts and their CI steps (``make notes-tests``, ``view-tests`` and
+  ``scan-chain-tests``) are gone, since tests of build scripts are out of the project's scope.
+* The router's own options (the clock tree's skew bound and its bar on gate copies, and the extraction handed
+  straight to the timer) stand in the tool folder as two layout hooks. The clock stage keeps the 50 ps skew target
+  as a setting.
+* The extra M7 VDD strap over the output FIFO is placed at an offset derived from the FIFO macros and the strap
+  pattern (193.672 um, as before).
+* The hold-buffer share leaves out the spare cells: 2.25% of 7,952.9 um\ :sup:`2`, against 2.21% of 8,100.9 um\
+  :sup:`2` with them.
+* The func constraints say that clk_fh and clk_smp share no path, and ``make timing-report``, now one of the own
+  checks, fails if the timer finds one.
+* The README names each sign-off check that is not applicable with its reason, and antennas as a weakness. The
+  integration notes ask your top's antenna check to cover the block's routing.
+
+For integrators
+---------------
+
+Every view is identical to release 1.6's below its header, so nothing changes for your top. The kit has no antenna
+rules, so your top's antenna check must cover the block's routing (the integration notes, Antennas).
+
+Sign-off
+--------
+
+``make signoff RELEASE=1`` gave SIGNOFF PASS under the release bars, with 30 checks passed, 4 not applicable and
+nothing open. The faults check passed all 13 planted faults in 150 s, the record check found all 16 figures equal to
+release 1.2's, all thirteen own checks passed, and the whole run took 2,305 s. ``make handoff`` on the same build
+(442 s) wrote 21 views, each of its checks failed its planted copy, and every view equals release 1.6's below its
+header (compared after the run, as its record says).
 
 Release 1.6
 ===========
