@@ -253,7 +253,7 @@ The released RTL was read against the interface specification and the specificat
 faults below were traced through the code, each was then written as a testbench case from the documents' text and
 seen to fail on the released RTL before its fix. The fixes reached the layout as a functional ECO on the released
 routed database (release 1.1), recorded as "Release 1.1 functional ECO". Release 1.1 kept them as patches to a
-copy of the RTL, and release 1.2 folded them into ``rtl/`` (L1 below).
+copy of the RTL, and release 1.2 folded them into ``rtl/`` (E1 below).
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +315,7 @@ the same function in the released outline and pin plan, recorded as "Release 1.2
      - Fix
      - Covered by
      - Status
-   * - L1
+   * - E1
      - ``rtl/`` and ``tb/`` held release 1.0's text, and the function of the released layout existed only as
        patches that the build applied to a copy. A designer who edited ``rtl/`` edited a design that was not the
        one in the GDS.
@@ -325,7 +325,7 @@ the same function in the released outline and pin plan, recorded as "Release 1.2
        proved equivalent to the folded RTL (``make equivalence-base``).
      - every bench run, equiv and rtl in the release 1.2 layout run
      - covered
-   * - L2
+   * - E2
      - The layout held filler only and no spare gates, so a fault found after the base layers were made could
        not be mended in metal alone, and no decap stood beside the loads that switch hardest.
      - high
@@ -708,10 +708,11 @@ in how the repository is kept. Release 1.7 closes them and keeps the RTL and the
      - The tests, their inputs, the three targets and their CI steps are gone, and so are the unused inputs. The
        sign-off configuration plants one fault for each of the thirteen own checks that ``make signoff`` runs, in
        that check's own input (tests/cases/faults), and the self-test modes and targets that the faults replace
-       are gone. The checks of ``make handoff`` keep their planted cases there. Rows above that name the removed
-       targets describe the releases that had them.
-     - the faults check, 13 of 13, each fault named in the run record with the line that it failed; release 1.7
-       run
+       are gone. Each check that runs only in ``make handoff`` runs again there on a planted copy, which must
+       fail. Rows above that name the removed targets describe the releases that had them.
+     - the faults check, 13 of 13, each fault named in the run record with the line that it failed; the planted
+       copies of ``make handoff`` (view check, pin plan, spare list, notes, models, compare), each seen to fail;
+       release 1.7 run
      - covered
    * - L2
      - clock.tcl called ``clock_tree_synthesis`` with two options that OpenROAD's command does not have, and the

@@ -345,7 +345,7 @@ Release 1.2
 ===========
 
 Release 1.2 is commit 35c3af0, signed off in the run "Release 1.2". It closes two findings of the design review
-(L1 and L2) and changes no function. Its layout is new, with decap and spare cells, in the outline and pin plan of
+(E1 and E2) and changes no function. Its layout is new, with decap and spare cells, in the outline and pin plan of
 release 1.1.
 
 Changes
