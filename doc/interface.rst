@@ -369,9 +369,10 @@ Start of symbol
 ---------------
 
 Each carrier keeps the symbol key (frameId, subframeId, slotId, symbolId) of its last written entry. An entry is
-written with sos = 1 when the key of its packet differs from that one. The flag stays pending across dropped and
-discarded PRBs until an entry is written. After rst_fh_n, and after rst_core_n has emptied the entry buffer, the
-first entry written for each carrier has sos = 1.
+written with sos = 1 when the key of its packet differs from that one. Only written entries set the key: a packet
+whose PRBs are all dropped or discarded leaves it as it was, so an entry after such a packet is compared with the
+carrier's last written entry, not with the packet that wrote nothing. After rst_fh_n, and after rst_core_n has
+emptied the entry buffer, the first entry written for each carrier has sos = 1.
 
 IFFT out
 ========
@@ -426,12 +427,15 @@ DAC transport
 The read side fetches words from the FIFO ahead of the stream into the macro output and then into the output
 register, whose word is ``dac_data``. The occupancy is the number of words in the FIFO, seen through the
 synchronized write pointer, plus the up to two words already fetched. The start threshold T is FIFO_THRESHOLD, with
-0 taken as 1 and values above 128 taken as 128. A change of FIFO_THRESHOLD takes effect at the next start. The
-stream is idle until a clk_smp edge at which the output register holds a word and the occupancy is at least T. It
-starts running at that edge and ``dac_valid`` rises with it, at most 6 clk_smp edges after the clk_core edge that
-writes word T (7 if the first sample of the pointer is metastable). While it runs, ``dac_valid`` is high whenever
-the output register holds a word. A word moves on at a clk_smp edge that samples ``dac_valid`` and ``dac_ready``
-high, and the data stay unchanged until then.
+0 taken as 1 and values above 128 taken as 128. A change of FIFO_THRESHOLD takes effect at the next start. The start
+condition is judged in each clk_smp cycle, and the stream starts at the edge that ends the cycle. The smp domain
+applies a new value at its edge E (Settings) and the read side registers the clamped value at E + 1, so the cycle
+after E + 1 is the first that judges a start against the new value: a start at edge E + 2 or later uses it, and a
+start at E + 1 or earlier uses the old value. The stream is idle until a clk_smp edge at which the output register
+holds a word and the occupancy is at least T. It starts running at that edge and ``dac_valid`` rises with it, at
+most 6 clk_smp edges after the clk_core edge that writes word T (7 if the first sample of the pointer is
+metastable). While it runs, ``dac_valid`` is high whenever the output register holds a word. A word moves on at a
+clk_smp edge that samples ``dac_valid`` and ``dac_ready`` high, and the data stay unchanged until then.
 
 .. list-table::
    :header-rows: 1
@@ -607,6 +611,12 @@ from the edge of any write to a register of domain D until a transfer that carri
 while D, or the register file, is in reset or waiting for its first transfer after reset. When you read it as 1, the
 values that you read back are the ones that D uses.
 
+D's reset reaches the register file as its reset pin taken through two clk_cfg flops, and clears bit D at the third
+clk_cfg edge after the pin falls, or the fourth if the first sample of the pin is metastable. A read performed at
+the fourth clk_cfg edge after the fall or later (the fifth with a metastable first sample) returns bit D = 0 for as
+long as the pin is low. A read at an earlier edge can return 1: the bit keeps its value until the clear, and a
+transfer whose handshake completes at the edge before the clear sets it then.
+
 A write is performed at the clk_cfg edge W at which ``cfg_ack`` rises. The register file sends each domain one
 transfer at a time, and a transfer carries the values of the domain's registers written before the edge at which it
 starts. A write performed at that edge itself goes with the next transfer.
@@ -757,7 +767,11 @@ Where requests meet
        reset.
    * - A change of PRB_COUNT, EAXC_MAP or EAXC_MASK with traffic
      - PRB_COUNT applies to all PRBs that start after it has been applied, and the map to all packets whose
-       common header completes after that. For a PRB or header in progress at that edge the order is free.
+       common header completes after that. For a PRB or header in progress at that edge the order is free. In a
+       section with numPrbu = 0, the section's PRB count comes from the value applied when the ingress takes its
+       section header, and each PRB's range check uses the value applied when the ingress takes that PRB. A count
+       raised in between still ends the section at the old count, and a lowered one drops the section's PRBs at
+       or past the new count (PRB_DROPPED).
    * - A register request raised while ack is still high
      - The block must first sample req = 0 at a clk_cfg edge, which drops ack. The request that rose meanwhile is
        then performed at the next edge that samples req = 1 with ack = 0. If no edge sampled req low, the block
@@ -779,6 +793,10 @@ specification, Resets. A testbench must also allow for the following:
 * A transfer that a port accepts in the closing window after the reset pin at the other side of its store falls is
   processed, but the data written from it is lost with the store (the specification, What one reset does).
 * At a reset, ``ifft_tx_valid`` and ``dac_valid`` can fall before their transfer completes.
+* Beats that the ingress holds when rst_cfg_n falls are parsed with the default eAxC map and PRB count from the
+  third clk_fh edge after the fall, at which the fh side takes the defaults (the fourth if the first sample of the
+  pin is metastable). ``fh_tready`` is low from the edge before that until a settings transfer has applied the
+  defaults again.
 * The fall of a port's own reset pin drops its ready or valid output through gates alone, asynchronously to the
   port's clock (the specification, Port closing and opening): 123 to 231 ps after the pin at FF and 260 to 453 ps
   at SS in the views of release 1.5. A neighbour resets its receiving register with the same reset, or asserts the

@@ -107,12 +107,14 @@ class Ingress:
         self.discard = True
         self.packet = []
         self.packet_beats = []
+        self.packet_limits = []
         self.error_offset = None
+        # Each carrier's key of its last written entry, and whether none was written since a reset
         self.last_key = [None, None]
-        self.sos_pending = [True, True]
+        self.first = [True, True]
 
     def core_reset(self):
-        self.sos_pending = [True, True]
+        self.first = [True, True]
 
     def beat(self, data, keep, last, user, index):
         if self.discard:
@@ -128,15 +130,20 @@ class Ingress:
             self.error_offset = len(self.packet)
         self.packet.extend(((data >> (8 * i)) & 0xFF) for i in range(count))
         self.packet_beats.extend([index] * count)
+        # The PRB count applied when each byte arrives: the section header and each PRB use the
+        # value applied at the beat that completes them
+        self.packet_limits.extend([self.settings.prb_count] * count)
         if last:
             self._parse(self.packet, self.error_offset)
             self.packet = []
             self.packet_beats = []
+            self.packet_limits = []
             self.error_offset = None
 
     def _write(self, carrier, prb, fmt, exponent, payload, key, index):
-        sos = self.sos_pending[carrier]
-        self.sos_pending[carrier] = False
+        # sos compares the packet's key with that of the carrier's last written entry
+        sos = self.first[carrier] or key != self.last_key[carrier]
+        self.first[carrier] = False
         self.last_key[carrier] = key
         self.entries.append(Entry(carrier, prb, fmt, exponent, payload, int(sos), index))
         self.counters["PRB_WRITTEN"] = (self.counters["PRB_WRITTEN"] + 1) & 0xFFFF
@@ -167,8 +174,7 @@ class Ingress:
             self._count("PACKET_DROPPED")
             return
         key = (header[9], header[10], header[11])
-        if key != self.last_key[carrier]:
-            self.sos_pending[carrier] = True
+        limits = self.packet_limits
         position = 12
         while True:
             if len(usable) - position < 6:
@@ -184,9 +190,11 @@ class Ingress:
             if rb or fmt is None:
                 self._count("PACKET_DROPPED")
                 return
+            # numPrbu = 0: the PRB count applied at the section header
+            limit = limits[position + 5]
             position += 6
             if number == 0:
-                number = s.prb_count - start if start < s.prb_count else 0
+                number = limit - start if start < limit else 0
             size = 1 + PAYLOAD_BYTES[fmt]
             for i in range(number):
                 remaining = len(usable) - position
@@ -201,7 +209,8 @@ class Ingress:
                 param = usable[position]
                 payload = usable[position + 1:position + size]
                 position += size
-                if prb >= s.prb_count:
+                # The range check: the PRB count applied at the PRB
+                if prb >= limits[position - 1]:
                     self._count("PRB_DROPPED")
                     continue
                 # An entry is complete with the beat that brings its last byte

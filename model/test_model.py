@@ -2,6 +2,8 @@
 
 import math
 
+import pytest
+
 import duc_model as model
 
 
@@ -65,7 +67,7 @@ def test_bfp_unpack_and_saturate():
     assert model.expand_entry(entry)[:2] == [255 * 4, -256 * 4]
 
 
-def test_sos_pending_across_discarded_prb():
+def test_first_written_entry_after_a_discarded_prb_has_sos():
     settings = model.Settings()
     ingress = model.Ingress(settings)
     ingress.discard = False
@@ -78,6 +80,75 @@ def test_sos_pending_across_discarded_prb():
             ingress.beat(data, keep, last, user, index)
     assert [(e.prb, e.sos) for e in ingress.entries] == [(53, 1)]
     assert ingress.counters["PRB_DISCARDED"] == 1
+
+
+def running_ingress(prb_count=273):
+    """An ingress past its discard after reset"""
+    ingress = model.Ingress(model.Settings(prb_count=prb_count))
+    ingress.discard = False
+    return ingress
+
+
+def feed(ingress, packets, limits=None):
+    """Offer packets beat by beat; limits maps a beat number of the whole stream to a PRB count
+    applied before that beat."""
+    count = 0
+    for packet in packets:
+        for data, keep, last, user in model.packet_beats(packet):
+            if limits and count in limits:
+                ingress.settings.prb_count = limits[count]
+            ingress.beat(data, keep, last, user, count)
+            count += 1
+
+
+def test_sos_compares_the_last_written_key():
+    # A packet that writes nothing between two of one key leaves sos = 0 on the second
+    ingress = running_ingress(prb_count=100)
+    prb = (0x00, bytes(range(24)))
+    first_key = model.symbol_key(2, 1, 0, 4)
+    other_key = model.symbol_key(2, 1, 0, 5)
+    packets = [
+        # carrier 0: K1 writes, K2 lies past PRB_COUNT, K1 writes again
+        model.build_packet(0, first_key, [(10, 1, 8, 1, [prb], 0)]),
+        model.build_packet(0, other_key, [(100, 2, 8, 1, [prb] * 2, 0)]),
+        model.build_packet(0, first_key, [(11, 1, 8, 1, [prb], 0)]),
+        # carrier 1: K1 writes, K2 ends inside its PRB, K1 writes again
+        model.build_packet(1, first_key, [(20, 1, 8, 1, [prb], 0)]),
+        model.build_packet(1, other_key, [(21, 1, 8, 1, [prb], 0)])[:12 + 6 + 10],
+        model.build_packet(1, first_key, [(22, 1, 8, 1, [prb], 0)]),
+        # carrier 0 again with K2: it differs from the last written key K1
+        model.build_packet(0, other_key, [(12, 1, 8, 1, [prb], 0)]),
+    ]
+    feed(ingress, packets)
+    assert [(e.carrier, e.prb, e.sos) for e in ingress.entries] == \
+        [(0, 10, 1), (0, 11, 0), (1, 20, 1), (1, 22, 0), (0, 12, 1)]
+    assert ingress.counters["PRB_DROPPED"] == 2
+    assert ingress.counters["PRB_DISCARDED"] == 1
+
+
+def test_sos_after_core_reset():
+    ingress = running_ingress()
+    prb = (0x00, bytes(24))
+    key = model.symbol_key(0, 0, 0, 1)
+    feed(ingress, [model.build_packet(0, key, [(1, 1, 8, 1, [prb], 0)])])
+    ingress.core_reset()
+    feed(ingress, [model.build_packet(0, key, [(2, 1, 8, 1, [prb], 0)]),
+                   model.build_packet(0, key, [(3, 1, 8, 1, [prb], 0)])])
+    assert [e.sos for e in ingress.entries] == [1, 1, 0]
+
+
+@pytest.mark.parametrize("at_header, later, sent, dropped", [(265, 273, 5, 0), (273, 265, 13, 8)])
+def test_prb_count_changed_inside_a_section_of_numprbu_0(at_header, later, sent, dropped):
+    # The section's PRB count comes from its header, each range check from the PRB. A count raised
+    # after the header still ends the section at the old count, before the second section; a
+    # lowered one drops the PRBs at or past the new count.
+    ingress = running_ingress(prb_count=at_header)
+    prb = (0x01, bytes(27))
+    packet = model.build_packet(0, model.symbol_key(1, 0, 0, 2),
+                                [(260, 0, 9, 1, [prb] * sent, 0), (10, 1, 9, 1, [prb], 0)])
+    feed(ingress, [packet], limits={3: later})
+    assert [e.prb for e in ingress.entries] == [260, 261, 262, 263, 264, 10]
+    assert ingress.counters["PRB_DROPPED"] == dropped
 
 
 def test_prb_index_past_count_is_dropped():

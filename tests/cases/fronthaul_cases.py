@@ -202,7 +202,31 @@ def malformed(rng):
     stream.mark_reset(first)
     stream.packet(good_packet(rng, 0, key[9], 150, 2))
     stream.packet(good_packet(rng, 1, key[9], 150, 2))
+    symbol_keys(stream)
     return stream
+
+
+# Design review N1: sos compares the key with that of the carrier's last written entry, so a packet
+# that writes nothing between two packets of one key leaves sos = 0. A generator of its own keeps the
+# other cases' data unchanged.
+def symbol_keys(stream):
+    rng = random.Random(1801)
+    first, other = model.symbol_key(4, 2, 1, 0), model.symbol_key(4, 2, 1, 1)
+    # Carrier 0: K1 writes, K2 lies wholly past prb_count, K1 writes again with sos = 0
+    stream.packet(good_packet(rng, 0, first, 160, 1))
+    stream.packet(good_packet(rng, 0, other, 280, 2))
+    stream.packet(good_packet(rng, 0, first, 161, 1))
+    # Carrier 1: K1 writes, K2 ends inside its first PRB (discarded), K1 writes again with sos = 0
+    stream.packet(good_packet(rng, 1, first, 170, 1))
+    stream.packet(good_packet(rng, 1, other, 171, 2, model.FORMAT_BFP8), cut=12 + 6 + 20)
+    stream.packet(good_packet(rng, 1, first, 172, 1))
+    # Carrier 0: K2 as a section of numPrbu = 0 past prb_count writes nothing, then K1 again
+    stream.packet(model.build_packet(pcid(0, rng), other,
+                                     [section(rng, 300, 0, model.FORMAT_BFP8, count=0)]))
+    stream.packet(good_packet(rng, 0, first, 162, 1))
+    # Carrier 1 writes K2 while carrier 0 stays on K1: each carrier keeps its own key
+    stream.packet(good_packet(rng, 1, other, 173, 1))
+    stream.packet(good_packet(rng, 0, first, 163, 1))
 
 
 def run_ingress(stream, settings):
