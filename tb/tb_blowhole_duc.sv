@@ -2531,7 +2531,9 @@ module tb_blowhole_duc;
     return (which[0] && !rst_fh_n) || (which[1] && !rst_core_n) || (which[2] && !rst_smp_n);
   endfunction
 
-  // Hold a reset pin low for 200 ns and read status from the fourth clk_cfg edge after the fall on
+  // Hold a reset pin low for 200 ns and read status from the fourth clk_cfg edge after the fall on.
+  // SETTINGS_STATUS is read first at that edge itself, where the domain's bit must read 0
+  // (interface specification, Settings).
   task automatic read_during_reset(input logic [3:0] which, input string pin, input logic [7:0] address [$],
                                    input string names [$], input logic [31:0] expected [$],
                                    input logic [31:0] mask [$]);
@@ -2544,13 +2546,36 @@ module tb_blowhole_duc;
     fork
       pulse_reset(which, 200.0);
       begin
-        // Start one edge later where clk_cfg took the reset notice late
-        repeat (4) @(posedge clk_cfg);
+        logic [31:0] status;
+        real first_edge;
+        int bound;
+        int edge_index;
+        @(posedge clk_cfg);
+        first_edge = $realtime;
+        @(posedge clk_cfg);
+        // One edge later where clk_cfg took the reset notice late
+        bound = 4;
         for (int notice = 0; notice < 3; notice++) begin
           if (which[notice] && late_allowed($sformatf("status read from the fourth clk_cfg edge after %s fell", pin),
                                             "u_cfg_far_reset", notice, fall_time, fall_time)) begin
-            @(posedge clk_cfg);
+            bound = 5;
           end
+        end
+        if (bound == 5) begin
+          @(posedge clk_cfg);
+        end
+        // The read is performed at the edge after the one at which the request rises
+        cfg_read_register(SETTINGS_STATUS, status);
+        edge_index = int'((cfg_ack_time - first_edge) / cfg_period) + 1;
+        if (edge_index != bound) begin
+          fail($sformatf("SETTINGS_STATUS read at clk_cfg edge %0d after %s fell, not at edge %0d", edge_index,
+                         pin, bound));
+        end else if ((status[2:0] & which[2:0]) != 0) begin
+          fail($sformatf("SETTINGS_STATUS 0x%0x at clk_cfg edge %0d after %s fell, expected bit %0d clear",
+                         status, edge_index, pin, $clog2(which[2:0])));
+        end else begin
+          $display("%0t ns: SETTINGS_STATUS 0x%0x at clk_cfg edge %0d after %s fell", $realtime, status,
+                   edge_index, pin);
         end
         while (pin_low(which)) begin
           foreach (address[i]) begin
