@@ -756,3 +756,76 @@ in how the repository is kept. Release 1.7 closes them and keeps the RTL and the
      - the timing report (no path in either direction) and its fault, a clk_smp flop reconnected to a clk_fh
        flop, which gave 6 paths; release 1.7 run
      - covered
+
+Findings in the RTL and model of release 1.7 at limits, errors and mode changes
+===============================================================================
+
+A reading of the requirements, both specifications, every RTL file and the reference model of release 1.7, hunting
+behaviour at limits, on errors and at mode changes, found no fault of the RTL, one fault of the reference model,
+three places where the interface specification did not say when a change or a reset first acts, and one wrong
+sentence in the README. Release 1.8 closes them with no change of RTL or layout. "Release 1.8 run" is the sign-off
+run of release 1.8 with its hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - N1
+     - A packet with key K1 writes an entry for carrier 0, a packet with key K2 writes nothing because all its PRBs
+       lie at or past PRB_COUNT, and a packet with K1 writes again. The model gave that entry sos = 1, from a
+       pending flag that the K2 packet raised; the interface specification (Start of symbol) and the RTL give 0.
+     - low
+     - The model compares each written entry's key with the carrier's last written key, and the interface
+       specification says that only written entries set the key.
+     - model test test_sos_compares_the_last_written_key (seen to fail on release 1.7's model); test=malformed,
+       bit-exact against the model, with the case on carrier 0 (PRBs past PRB_COUNT), on carrier 1 (a PRB
+       discarded at tlast), after a section of numPrbu = 0 that writes nothing, and with the other carrier on a new
+       key (failed with vectors from release 1.7's model); release 1.8 run
+     - covered
+   * - N2
+     - The interface specification said only that a new FIFO_THRESHOLD takes effect at the next start, while the
+       read side registers the clamped value one clk_smp edge after the smp domain applies it.
+     - low
+     - The interface specification (DAC transport) gives the edge: a start at E + 2 or later, E being the smp
+       apply edge, uses the new value, and one at E + 1 or earlier the old. The reference model does not model
+       the start.
+     - document only; no run changes the threshold while the FIFO holds words and the stream is idle (README)
+     - document only
+   * - N3
+     - SETTINGS_STATUS bit D reads 1 for two or three clk_cfg edges after D's reset pin falls, since the reset
+       reaches the register file through a two-flop notice, and a completing handshake can set the bit one edge
+       before the clear. The interface specification said that the bit is 0 while D is in reset.
+     - low
+     - The interface specification (Settings) gives the bound: a read at the fourth clk_cfg edge after the fall or
+       later (the fifth with a metastable first sample) returns 0 while the pin is low.
+     - test=registers reads SETTINGS_STATUS at exactly that edge after each of rst_fh_n, rst_core_n and rst_smp_n
+       falls, and on every round while the pin is low (seen to fail with the notice given a third flop); release
+       1.8 run
+     - covered
+   * - N4
+     - PRB_COUNT applied while a section of numPrbu = 0 is parsed: the section's PRB count comes from the value
+       applied at its header, each PRB's range check from the value applied at that PRB, and the interface
+       specification left the order open only for a PRB or a header in progress.
+     - low
+     - The interface specification (Where requests meet) states which value each use takes, as
+       ``duc_ingress.sv`` does, and the model takes the header's count and each PRB's range check from the value
+       applied at the beat that completes them.
+     - model test test_prb_count_changed_inside_a_section_of_numprbu_0, raised and lowered (seen to fail on release
+       1.7's model); no bench run changes PRB_COUNT with traffic (README)
+     - covered
+   * - N5
+     - The README introduced its weakness table as passing, while its first row says that antennas are checked
+       nowhere and several rows name things that no run checks.
+     - low
+     - The README introduces the rows as open items, items that no run checks, and caveats of checks that pass.
+     - document only
+     - covered
+
+Noted, not a fault: beats that the ingress holds when rst_cfg_n falls are parsed with the default settings. The
+interface specification (Resets) now says so, with the clk_fh edges at which the defaults are taken and first used.

@@ -793,10 +793,11 @@ specification, Resets. A testbench must also allow for the following:
 * A transfer that a port accepts in the closing window after the reset pin at the other side of its store falls is
   processed, but the data written from it is lost with the store (the specification, What one reset does).
 * At a reset, ``ifft_tx_valid`` and ``dac_valid`` can fall before their transfer completes.
-* Beats that the ingress holds when rst_cfg_n falls are parsed with the default eAxC map and PRB count from the
-  third clk_fh edge after the fall, at which the fh side takes the defaults (the fourth if the first sample of the
-  pin is metastable). ``fh_tready`` is low from the edge before that until a settings transfer has applied the
-  defaults again.
+* After rst_cfg_n falls, the fh side takes the default eAxC map and PRB count at the third clk_fh edge (the fourth
+  if the first sample of the pin is metastable). Every header and PRB that the ingress takes from the next edge on
+  is parsed with the defaults, including those of beats that it held at the fall or accepted before ``fh_tready``
+  fell at the second edge (the third). ``fh_tready`` stays low until the first settings transfer after the reset
+  has been applied.
 * The fall of a port's own reset pin drops its ready or valid output through gates alone, asynchronously to the
   port's clock (the specification, Port closing and opening): 123 to 231 ps after the pin at FF and 260 to 453 ps
   at SS in the views of release 1.5. A neighbour resets its receiving register with the same reset, or asserts the

@@ -116,7 +116,7 @@ modes at SS, TT and FF under the release bars. The specification, the reference
 model, the RTL, the twelve bench runs checked against the model with coverage
 and mutants, the constraints, the layout with spares and decap, the own checks
 and the checked hand-off, with its chain list and register-file models, are
-closed. Nothing is open, and `signoff/pending` is empty. The sign-off's faults
+closed. No target is open, and `signoff/pending` is empty. The sign-off's faults
 check sees each of the thirteen own checks fail on a fault planted in its input
 (`signoff/blowhole_duc.faults.toml`), and `make handoff` runs its own checks on
 planted copies, which must fail.
@@ -131,7 +131,8 @@ nothing in the run.
 | rebuilt | no view is committed, since the hand-off views are built from the layout and compared with release 1.2's by `make handoff` |
 | levels | the block holds no hardened block of its own, and the ten register files are the kit's macros |
 
-The weaknesses below pass but deserve attention.
+The rows below are open items, items that no run checks, and caveats of checks
+that pass.
 
 | Item | Figure | Cause | Run |
 |---|---|---|---|
@@ -150,6 +151,9 @@ The weaknesses below pass but deserve attention.
 | The decap's effect on dynamic drop is not judged | decap 23.58% of the core | ASAP7's decap has no capacitance figure | Release 1.2 layout |
 | The decap's reserve for later cells may be short | 5% of each bin | sized from one run without decap (1,070 cells added) | Release 1.2 layout |
 | No metal-only fix has been routed with the spares, and their reach is judged, not routed | 25 um | the reach rests on the flow's wire RC at SS for an x1 gate | Release 1.2 layout |
+| A new FIFO_THRESHOLD's first start at E + 2 is checked by no run | none | the bench changes the threshold only with the stream idle and the FIFO empty, and the model does not model the start | Release 1.8 sign-off |
+| A PRB_COUNT change inside a section of numPrbu = 0 is checked in the model's test only | none | no bench run changes PRB_COUNT with traffic | Release 1.8 sign-off |
+| The race in which a settings handshake sets a SETTINGS_STATUS bit one edge before a reset clears it is not produced | none | the bench reads the bit from the fourth clk_cfg edge after the fall, where it is 0 either way | Release 1.8 sign-off |
 | The bench's bound after a core reset is tested only by the full-buffer cases | 8 beats | a PRB waits in the ingress only while its entry buffer is full | Release 1.2 layout |
 | A sample that stays metastable for more than a cycle is not simulated, and no MTBF is given | none | the ASAP7 flops have no metastability data | Late synchronizer samples |
 | The settings acknowledge synchronizers almost never take a late sample | 2 in 208 runs | each domain answers within 7.7 ns of the clk_cfg edge that raised the request | Late synchronizer samples |
