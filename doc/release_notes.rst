@@ -5,8 +5,53 @@ Blowhole-DUC release notes
 A release of Blowhole-DUC is a commit that signs off under the release bars. ``make signoff RELEASE=1`` on a fresh
 clone of the commit with an empty build folder must give SIGNOFF PASS with nothing open and every own check passed,
 and ``make handoff`` on the same build writes the views. Each release names its commit and its sign-off run, which
-is a row of the runs table with a run record of the same title. Releases 1.2 to 1.7 share one layout, so the figures
-of the README, Targets and results, hold for all six.
+is a row of the runs table with a run record of the same title. Releases 1.2 to 1.8 share one layout, so the figures
+of the README, Targets and results, hold for all seven.
+
+Release 1.8
+===========
+
+Release 1.8 is commit 984d540, signed off in the run "Release 1.8 sign-off". It closes five findings of a reading of
+the RTL and the reference model of release 1.7 at limits, errors and mode changes (design review, N1 to N5). The
+reading found no fault of the RTL, so the RTL and the layout of release 1.2 are kept, and every hand-off view equals
+release 1.7's.
+
+Changes
+-------
+
+* The reference model sets sos by comparing each written entry's key with the carrier's last written key, as the
+  interface specification (Start of symbol) states. Before, a packet with a new key that wrote nothing made the
+  model give sos = 1 to the next entry of the old key, where the RTL gives 0. test=malformed now carries that case on
+  both carriers, with PRBs dropped past PRB_COUNT, discarded at tlast, and a section of numPrbu = 0 that writes
+  nothing between the packets.
+* The interface specification gives the first start judged against a new FIFO_THRESHOLD (edge E + 2 after the smp
+  domain applies it), the clk_cfg edge from which SETTINGS_STATUS bit D reads 0 after D's reset pin falls (the
+  fourth, or the fifth if the first sample is metastable), which applied PRB_COUNT a section of numPrbu = 0 uses
+  for its count and for each PRB's range check, and the clk_fh edge from which beats held at a fall of rst_cfg_n
+  are parsed with the defaults.
+* The model takes a section's PRB count and each PRB's range check from the PRB count applied at the beat that
+  completes them.
+* test=registers reads SETTINGS_STATUS at exactly the bound edge after each of rst_fh_n, rst_core_n and rst_smp_n
+  falls.
+* The README lists the FIFO_THRESHOLD edge, the PRB_COUNT change inside a section and the SETTINGS_STATUS race as
+  items that no bench run checks, and introduces its table as open items, unchecked items and caveats of passing
+  checks.
+
+For integrators
+---------------
+
+Every view is identical to release 1.7's below its header, so nothing changes for your top. If your testbench
+checks SETTINGS_STATUS during a domain reset, read it from the fourth clk_cfg edge after the pin falls (interface
+specification, Settings).
+
+Sign-off
+--------
+
+``make signoff RELEASE=1`` gave SIGNOFF PASS under the release bars, with 30 checks passed, 4 not applicable and
+nothing open. The faults check passed all 13 planted faults in 186 s, the record check found all 16 figures equal to
+release 1.2's, all thirteen own checks passed, and the whole run took 2,757 s.
+``make handoff`` on the same build (467 s) wrote 21 views, each of its checks failed its planted copy, and every view
+equals release 1.7's below its header (compared after the run, as its record says).
 
 Release 1.7
 ===========

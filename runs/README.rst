@@ -224,3 +224,12 @@ clock tree and routing.
      - 0 (release 1.2's layout, byte for byte)
      - 0 router, 0 deck
      - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2
+   * - `Release 1.8 sign-off <2026-12-27-release-1.8-signoff.rst>`_
+     - 984d540
+     - release 1.2 rebuilt, synthesis to GDS, sign-off with the release bars and no frozen table (SIGNOFF PASS: 30 passed, faults 13 of 13, record 16 of 16 equal; own checks 13 of 13), the model's start-of-symbol fix with its bench case, hand-off with each of its checks failing on a planted copy, every view equal to release 1.7's
+     - +38.1 (func SS, clk_core)
+     - 0
+     - +13.0 ps (func and shift FF), hold buffers 2.25% without the spares
+     - 0 (release 1.2's layout, byte for byte)
+     - 0 router, 0 deck
+     - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2

@@ -10,13 +10,13 @@ CORDIC rotator on its own NCO, and the two carriers are summed into an output
 FIFO. It is one flat ASAP7 block, `blowhole_duc`, with four asynchronous clock
 domains (clk_core 1062.5 MHz, clk_fh 390.625 MHz, clk_smp 491.52 MHz, clk_cfg
 100 MHz), a scan-shift mode on scan_clk with eight chains, and ten two-clock
-SRAM macros. The current release is 1.7, on the layout of release 1.2 with its
+SRAM macros. The current release is 1.8, on the layout of release 1.2 with its
 decap and spare cells for metal-only fixes. The
 [release notes](doc/release_notes.rst) give the changes of every release.
 
 ![Routed layout](doc/images/blowhole_duc_final.png)
 
-The picture shows the routed block of releases 1.2 to 1.7. The eight
+The picture shows the routed block of releases 1.2 to 1.8. The eight
 entry-buffer macros stand in the south-west corner and the two output-FIFO
 macros at the east edge, and the north band holds the port registers under the
 360 north pins. [A second picture](doc/images/blowhole_duc_final_spares.png)
@@ -27,32 +27,32 @@ draws both.
 
 The figures were recorded by `make signoff RECORD=1` on a fresh clone of commit
 7c4b000 with an empty build folder (run "Release 1.2 layout", whose figures
-`runs/signoff.csv` holds). The sign-off of release 1.7 on commit 1e54192 found
-all 16 recorded figures equal (run "Release 1.7 sign-off"), and the same holds
-for releases 1.3 to 1.6. SS is 0.63 V and 100 C, with 5% OCV and the
+`runs/signoff.csv` holds). The sign-off of release 1.8 on commit 984d540 found
+all 16 recorded figures equal (run "Release 1.8 sign-off"), and the same holds
+for releases 1.3 to 1.7. SS is 0.63 V and 100 C, with 5% OCV and the
 specification's uncertainty. The [runs table](runs/README.rst) lists every run.
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func, every clock, SS/TT/FF | met | worst +38.1 ps (clk_core, SS) | Release 1.2 layout, Release 1.7 sign-off |
-| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,742.8 ps in the flow's extraction | Release 1.2 layout, Release 1.7 sign-off |
-| Hold, func and shift, SS/TT/FF | met | worst +13.0 ps (func and shift, FF) | Release 1.2 layout, Release 1.7 sign-off |
-| Shift hold by pin at FF (R7) | met | D +18.7, SI +13.2, SE +30.9 ps in the flow's extraction | own script, Release 1.2 layout, Release 1.7 sign-off |
-| Hold buffers | under 8% of cell area | 2.25% (crossing 0.28, macro 0.68, port 0.55, scan 0.60, other 0.14) of the cells without spares | own script, Release 1.2 layout, Release 1.7 sign-off |
-| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 19.3, fh 10.9, smp 12.1, cfg 11.4 ps | own script, Release 1.2 layout, Release 1.7 sign-off |
-| Insertion delay at SS | 350 ps on clk_core and clk_smp | 215.9 and 138.0 ps (largest) | own script, Release 1.2 layout, Release 1.7 sign-off |
-| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | Release 1.2 layout, Release 1.7 sign-off |
-| SLVT share | at most 35% of cells | 2.9% | own script, Release 1.2 layout, Release 1.7 sign-off |
-| Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed, with spares 0.77% and decap 23.58% of the core on top | own script, Release 1.2 layout, Release 1.7 sign-off |
-| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), as release 1.1 | Release 1.2 layout, Release 1.7 sign-off |
-| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, Release 1.2 layout, Release 1.7 sign-off |
-| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, Release 1.2 layout, Release 1.7 sign-off |
-| Size | about 50,000 cells | 41,013 synthesized at TAPS = 39, the longest allowed, 47,382 placed and 1,349 spares | Release 1.2 layout, Release 1.7 sign-off |
-| Signal layers | M1 to M7 | M2 to M7 | routing check, Release 1.2 layout, Release 1.7 sign-off |
-| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end, no spare flop on a chain | own script, Release 1.2 layout, Release 1.7 sign-off |
-| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, Release 1.2 layout, Release 1.7 sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, Release 1.2 layout, Release 1.7 sign-off |
-| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | Release 1.2 layout, Release 1.7 sign-off |
+| Setup, func, every clock, SS/TT/FF | met | worst +38.1 ps (clk_core, SS) | Release 1.2 layout, Release 1.8 sign-off |
+| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,742.8 ps in the flow's extraction | Release 1.2 layout, Release 1.8 sign-off |
+| Hold, func and shift, SS/TT/FF | met | worst +13.0 ps (func and shift, FF) | Release 1.2 layout, Release 1.8 sign-off |
+| Shift hold by pin at FF (R7) | met | D +18.7, SI +13.2, SE +30.9 ps in the flow's extraction | own script, Release 1.2 layout, Release 1.8 sign-off |
+| Hold buffers | under 8% of cell area | 2.25% (crossing 0.28, macro 0.68, port 0.55, scan 0.60, other 0.14) of the cells without spares | own script, Release 1.2 layout, Release 1.8 sign-off |
+| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 19.3, fh 10.9, smp 12.1, cfg 11.4 ps | own script, Release 1.2 layout, Release 1.8 sign-off |
+| Insertion delay at SS | 350 ps on clk_core and clk_smp | 215.9 and 138.0 ps (largest) | own script, Release 1.2 layout, Release 1.8 sign-off |
+| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | Release 1.2 layout, Release 1.8 sign-off |
+| SLVT share | at most 35% of cells | 2.9% | own script, Release 1.2 layout, Release 1.8 sign-off |
+| Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed, with spares 0.77% and decap 23.58% of the core on top | own script, Release 1.2 layout, Release 1.8 sign-off |
+| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), as release 1.1 | Release 1.2 layout, Release 1.8 sign-off |
+| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, Release 1.2 layout, Release 1.8 sign-off |
+| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, Release 1.2 layout, Release 1.8 sign-off |
+| Size | about 50,000 cells | 41,013 synthesized at TAPS = 39, the longest allowed, 47,382 placed and 1,349 spares | Release 1.2 layout, Release 1.8 sign-off |
+| Signal layers | M1 to M7 | M2 to M7 | routing check, Release 1.2 layout, Release 1.8 sign-off |
+| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end, no spare flop on a chain | own script, Release 1.2 layout, Release 1.8 sign-off |
+| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, Release 1.2 layout, Release 1.8 sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, Release 1.2 layout, Release 1.8 sign-off |
+| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | Release 1.2 layout, Release 1.8 sign-off |
 
 ## Building, signing off and handing off
 
@@ -137,9 +137,9 @@ that pass.
 | Item | Figure | Cause | Run |
 |---|---|---|---|
 | Antennas are checked nowhere, in the sign-off or in the ECO stage | none | the kit has no antenna rules, so the top's antenna check must cover the block's routing (integration notes, Antennas) | Release 1.6 sign-off |
-| Each own check is seen to fail on one planted fault of one kind | 13 faults | a fault of another kind may still pass a check | Release 1.7 sign-off |
+| Each own check is seen to fail on one planted fault of one kind | 13 faults | a fault of another kind may still pass a check | Release 1.8 sign-off |
 | That the plain bench misses output-FIFO pointers crossed in binary is no longer run again | 26 of 26 plain runs passed | the fault shows only that the late samples catch them | Late synchronizer samples |
-| The hand-off's checks of counts inside its sessions (nets, pins, arcs, the manifest's headers) have no planted case | none | only the checks that compare a view with its reference are planted | Release 1.7 sign-off |
+| The hand-off's checks of counts inside its sessions (nets, pins, arcs, the manifest's headers) have no planted case | none | only the checks that compare a view with its reference are planted | Release 1.8 sign-off |
 | Power, IR drop and the macro paths are estimates | 90.8 mW, VDD 1.62%, VSS 1.65% | the macros have typical-only views | Release 1.2 layout |
 | IR drop assumes the top's M8 straps | every 21.6 um | M8 and M9 belong to the top's grid | First sign-off of the routed block |
 | LVS traces metal to the cells' pins only, and the register files are black boxes in the GDS | 10 macros | ASAP7 has no LVS deck, and the kit gives no layout for the macros | Closure with the ECO stage |
@@ -153,7 +153,7 @@ that pass.
 | No metal-only fix has been routed with the spares, and their reach is judged, not routed | 25 um | the reach rests on the flow's wire RC at SS for an x1 gate | Release 1.2 layout |
 | A new FIFO_THRESHOLD's first start at E + 2 is checked by no run | none | the bench changes the threshold only with the stream idle and the FIFO empty, and the model does not model the start | Release 1.8 sign-off |
 | A PRB_COUNT change inside a section of numPrbu = 0 is checked in the model's test only | none | no bench run changes PRB_COUNT with traffic | Release 1.8 sign-off |
-| The race in which a settings handshake sets a SETTINGS_STATUS bit one edge before a reset clears it is not produced | none | the bench reads the bit from the fourth clk_cfg edge after the fall, where it is 0 either way | Release 1.8 sign-off |
+| The race in which a settings handshake sets a SETTINGS_STATUS bit one edge before a reset clears it is not produced, and the late case of the read at the bound (the fifth edge) was not reached | 48 of 48 bound reads at the fourth edge in the late-sample runs | the bench reads the bit at the bound, where it is 0 either way, and a late sample needs the fall within 800 ps of a clk_cfg edge | Release 1.8 sign-off |
 | The bench's bound after a core reset is tested only by the full-buffer cases | 8 beats | a PRB waits in the ingress only while its entry buffer is full | Release 1.2 layout |
 | A sample that stays metastable for more than a cycle is not simulated, and no MTBF is given | none | the ASAP7 flops have no metastability data | Late synchronizer samples |
 | The settings acknowledge synchronizers almost never take a late sample | 2 in 208 runs | each domain answers within 7.7 ns of the clk_cfg edge that raised the request | Late synchronizer samples |
