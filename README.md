@@ -126,7 +126,7 @@ nothing in the run.
 
 | Check | Reason |
 |---|---|
-| antenna | the kit has no antenna rules, so no antenna is checked (the first weakness below) |
+| antenna | the kit has no antenna rules, so no antenna is checked (the first row below) |
 | frozen | the configuration has no [frozen] table, because releases 1.3 and later make no fix or ECO and keep release 1.2's layout, which `make layout-unchanged` holds byte for byte |
 | rebuilt | no view is committed, since the hand-off views are built from the layout and compared with release 1.2's by `make handoff` |
 | levels | the block holds no hardened block of its own, and the ten register files are the kit's macros |
