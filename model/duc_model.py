@@ -37,7 +37,7 @@ REGISTER_ADDRESS = {
 
 # address: (reset value, writable bits); read-only registers have no writable bits
 REGISTER_LAYOUT = {
-    0x00: (0x0D0C0001, 0x00000000),
+    0x00: (0x0D0C0101, 0x00000000),
     0x01: (0x00000000, 0x00000003),
     0x02: (273, 0x000001FF),
     0x03: (0x00010000, 0xFFFFFFFF),
