@@ -5,8 +5,13 @@ THREADS ?= 4
 BUILD := build
 CONFIG := signoff/$(TOP).toml
 
-DESIGN := design.json
-RTL := $(sort $(wildcard rtl/*.sv))
+# rtl/ and tb/ stay as released, and eco/ holds the changes of release 1.9,
+# which make sources applies to a copy in build/src
+DESIGN := eco/design.json
+SOURCE_DIR := $(BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+RELEASED_SOURCES := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/models/*.sv))
+RTL := $(addprefix $(SOURCE_DIR)/,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SDC_PORTS := constraints/$(TOP)_ports.sdc
@@ -25,14 +30,29 @@ PLACED_NETLIST ?= $(BUILD)/flow/$(TOP)_place.v
 # stage is redone for new content and not for a new date
 stamp = $(shell mkdir -p $(BUILD)/stamps && { sha256sum /dev/null $(2); echo '$(3)'; } | sha256sum > $(BUILD)/stamps/$(1).new && { cmp -s $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1) && rm -f $(BUILD)/stamps/$(1).new || mv -f $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1); }; echo $(BUILD)/stamps/$(1))
 
-.PHONY: all synth equivalence equivalence-place early early-synth bench mutants ci signoff clean
+.PHONY: all sources synth equivalence equivalence-place early early-synth bench mutants ci signoff clean
 
 all: synth
+
+# Patched sources
+sources: $(SOURCE_DIR)/applied
+
+$(SOURCE_DIR)/applied: $(call stamp,sources,$(RELEASED_SOURCES) $(ECO_PATCHES))
+	@rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR)
+	@cp -r rtl tb $(SOURCE_DIR)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "sources: applying $$patch to $(SOURCE_DIR)"; \
+		patch -d $(SOURCE_DIR) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	@touch $@
+
+$(RTL): $(SOURCE_DIR)/applied
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(call stamp,synth,$(RTL) $(SDC_FUNC) $(SDC_PORTS) tools/synth.tcl tools/tools.mk Makefile)
+$(SYNTH_NETLIST): $(call stamp,synth,$(RELEASED_SOURCES) $(ECO_PATCHES) $(SDC_FUNC) $(SDC_PORTS) tools/synth.tcl \
+		tools/tools.mk Makefile) $(SOURCE_DIR)/applied
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
 	@# Keep a copy of the sources, so that equivalence reads what was synthesized
 	@cp $(RTL) $(SYNTH_DIR)/rtl/
@@ -80,10 +100,10 @@ early: place
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) -j $(THREADS) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early-synth
 
-bench:
+bench: sources
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
-mutants:
+mutants: sources
 	signoff run $(CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff/mutants
 
 # The whole sign-off: the command, then the own scripts on the same build.
@@ -94,7 +114,7 @@ mutants:
 RUN ?= $(shell date +%F) at $(shell git rev-parse --short HEAD)
 SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
-signoff: layout base $(HANDOFF_BASE)_scan_chains.txt
+signoff: sources layout base $(HANDOFF_BASE)_scan_chains.txt
 	@start=$$(date +%s); signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); command=$$?; \
 	echo "signoff: command exited with $$command in $$(( $$(date +%s) - start )) s"; \
 	$(if $(RECORD),$(MAKE) --no-print-directory record-run;) \
@@ -138,7 +158,7 @@ scan-shift:
 	@$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py --netlist $(FINAL).v --chains $(HANDOFF_BASE)_scan_chains.txt \
 		--work $(BUILD)/checks/scan_shift
 
-x-after-reset:
+x-after-reset: sources
 	@$(CHECK_ENV) $(PYTHON) scripts/x_after_reset.py --design $(DESIGN) --netlist $(SYNTH_NETLIST) \
 		--work $(BUILD)/checks/x_after_reset
 
@@ -154,7 +174,7 @@ pin-order:
 	@$(PYTHON) scripts/check_floorplan.py --name pin_order --only pins --placed $(FINAL).def \
 		--pins flow/$(FLOW_BLOCK)/pins.csv
 
-return-latency:
+return-latency: sources
 	@$(CHECK_ENV) $(PYTHON) scripts/return_latency.py --design $(DESIGN) --work $(BUILD)/checks/return_latency
 
 # Bench runs with synchronizers that can take a bit one edge late, every
@@ -162,12 +182,12 @@ return-latency:
 # short set.
 LATE_SEEDS ?= 1-16
 LATE_JOBS ?= 2
-LATE_SAMPLES = $(CHECK_ENV) $(PYTHON) scripts/late_samples.py --jobs $(LATE_JOBS)
+LATE_SAMPLES = $(CHECK_ENV) $(PYTHON) scripts/late_samples.py --design $(DESIGN) --jobs $(LATE_JOBS)
 
-late-samples:
+late-samples: sources
 	@$(LATE_SAMPLES) --seeds $(LATE_SEEDS) --work $(BUILD)/checks/late_samples
 
-late-samples-short:
+late-samples-short: sources
 	@$(LATE_SAMPLES) --seeds 1-2 --work $(BUILD)/checks/late_samples_short
 
 # Check that the release keeps the layout of the rebuilt release: the final DEF
@@ -196,7 +216,7 @@ power-sources:
 
 # Everything that CI runs, in order. Each step is tried even after a failure,
 # and the last line counts them.
-CI_STEPS := model-tests bench late-samples-short mutants synth equivalence floorplan place check-floorplan equivalence-place early
+CI_STEPS := sources model-tests bench late-samples-short mutants synth equivalence floorplan place check-floorplan equivalence-place early
 
 ci:
 	@passed=0; failed=0; \
@@ -211,4 +231,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/stamps $(BUILD)/signoff $(FLOW_BUILD)
+	rm -rf $(SOURCE_DIR) $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/stamps $(BUILD)/signoff $(FLOW_BUILD)

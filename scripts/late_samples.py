@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
 import re
 import shutil
@@ -20,8 +21,7 @@ RANDOM_START = ("reset_together", "blowhole_duc")
 PLUSARGS = ["+period_ns=0.941176"]
 MODEL_DEFINE = "+define+LATE_SAMPLE_MODEL"
 WRAPPERS = {"duc_sync.sv", "duc_reset_sync.sv"}
-MODELS = ["tb/models/duc_late_sample.sv", "tb/models/duc_sync.sv", "tb/models/duc_reset_sync.sv"]
-BENCH = ["tb/tb_port_guard.sv", "tb/tb_blowhole_duc.sv"]
+MODELS = ["duc_late_sample.sv", "duc_sync.sv", "duc_reset_sync.sv"]
 
 LATE = re.compile(r"^LATE_SAMPLES (\S+) (data|release) (\d+) late of (\d+) in the window$")
 CLASSES = [
@@ -40,6 +40,19 @@ def seed_list(text):
         low, _, high = part.partition("-")
         seeds += range(int(low), int(high or low) + 1)
     return seeds
+
+
+def bench_sources(design):
+    """Bench files named by the design description, and the late-sample models in models/ beside them"""
+    with open(design) as stream:
+        bench = json.load(stream)["bench"]["files"]
+    if not bench:
+        raise ValueError(f"no bench files in {design}")
+    models = [os.path.join(os.path.dirname(bench[0]), "models", name) for name in MODELS]
+    missing = [path for path in [*bench, *models] if not os.path.isfile(path)]
+    if missing:
+        raise ValueError(f"missing {', '.join(missing)}")
+    return bench, models
 
 
 def classify(instance):
@@ -96,12 +109,14 @@ def check(args):
         shutil.rmtree(work)
     os.makedirs(work)
     sources = simulation.rtl_sources(args.design)
+    bench, models = bench_sources(args.design)
+    simulation.say(NAME, f"sources from {args.design}: {len(sources)} RTL files, bench {', '.join(bench)}")
     cells = os.path.join(work, "cells.v")
     simulation.write_models(sources, cells)
-    sources = [path for path in sources if os.path.basename(path) not in WRAPPERS] + MODELS
+    sources = [path for path in sources if os.path.basename(path) not in WRAPPERS] + models
     file_list = os.path.join(work, f"{TOP}.f")
     with open(file_list, "w") as stream:
-        for path in [*sources, *simulation.MACRO_MODELS, cells, *BENCH]:
+        for path in [*sources, *simulation.MACRO_MODELS, cells, *bench]:
             stream.write(os.path.join(root, path) + "\n")
 
     # One run per test and seed, and the random start state per seed
@@ -157,7 +172,7 @@ def check(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--design", required=True, help="design description, which names the RTL and bench files")
     parser.add_argument("--work", default="build/checks/late_samples")
     parser.add_argument("--seeds", default="1-8", help="seeds as 1-8 or 1,5,9")
     parser.add_argument("--tests", default="", help="only these tests, as carrier,registers (no random start)")

@@ -4,7 +4,26 @@ set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
 build=${BUILD:-/var/cache/blowhole_duc/tb}
+
+usage="usage: tb/run_bench.sh [--four-state] [RUN ...]
+
+Runs every bench run of design.json, or the RUNs given (for example
+\"+test=registers\"). The RTL and bench are taken from the rtl/ and tb/ of the
+folder that SOURCES names, or else from build/src, which make sources first
+brings up to date with the patches of eco/. BUILD is the work folder
+(default $build)."
+case "${1:-}" in
+  -h|--help) echo "$usage"; exit 0 ;;
+esac
 mkdir -p "$build"
+
+# Take the patched sources unless SOURCES names others
+if [ -z "${SOURCES:-}" ]; then
+  make -s --no-print-directory sources || { echo "make sources failed"; exit 1; }
+  SOURCES=build/src
+fi
+sources=$(cd "$SOURCES" 2>/dev/null && pwd) || { echo "no sources folder $SOURCES"; exit 1; }
+echo "sources from $sources"
 
 # Runs, as listed in design.json
 runs=(
@@ -37,7 +56,11 @@ module AO22x2_ASAP7_75t_R(output wire Y, input wire A1, input wire A2, input wir
 endmodule
 CELLS
 
-files=(rtl/*.sv rtl/models/*.sv "$build/kit_cells.sv" tb/tb_port_guard.sv tb/tb_blowhole_duc.sv)
+files=("$sources"/rtl/*.sv "$sources"/rtl/models/*.sv "$build/kit_cells.sv" "$sources"/tb/tb_port_guard.sv
+  "$sources"/tb/tb_blowhole_duc.sv)
+for file in "${files[@]}"; do
+  [ -f "$file" ] || { echo "missing $file"; exit 1; }
+done
 printf '%s\n' "${files[@]}" > "$build/files.f"
 
 # Check the vectors are those the generator writes now
@@ -106,3 +129,4 @@ if [ $simulator = four-state ]; then
   fi
 fi
 echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
