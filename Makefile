@@ -107,14 +107,16 @@ mutants: sources
 	signoff run $(CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff/mutants
 
 # The whole sign-off: the command, then the own scripts on the same build.
-# Both always run, and either failing fails the target. The chain list is
-# made first, since the command's faults check runs the scan shift check on
-# it. RELEASE=1 applies the release bars. RECORD=1 writes the run's figures
-# to runs/signoff.csv, with a last column that names the run (RUN).
+# Both always run, and either failing fails the target. The patched sources,
+# synthesis, the released layout and the chain list are made first, since the
+# command's equivalence reads the synthesized netlist, its frozen check the
+# released layout and its faults check runs the scan shift check on the list.
+# RELEASE=1 applies the release bars. RECORD=1 writes the run's figures to
+# runs/signoff.csv, with a last column that names the run (RUN).
 RUN ?= $(shell date +%F) at $(shell git rev-parse --short HEAD)
 SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
-signoff: sources layout base $(HANDOFF_BASE)_scan_chains.txt
+signoff: sources synth layout base $(HANDOFF_BASE)_scan_chains.txt
 	@start=$$(date +%s); signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); command=$$?; \
 	echo "signoff: command exited with $$command in $$(( $$(date +%s) - start )) s"; \
 	$(if $(RECORD),$(MAKE) --no-print-directory record-run;) \
@@ -132,11 +134,11 @@ record-run:
 # Own sign-off scripts, on the existing build. Each prints a PASS or FAIL line
 # with its figure and exits non-zero on a failure.
 SIGNOFF_SCRIPTS := clock-skew hold-buffer-share shift-hold-split scan-shift x-after-reset slvt-share floorplan-outline \
-	pin-order return-latency power-sources late-samples layout-unchanged timing-report
+	pin-order return-latency power-sources late-samples timing-report
 CHECK_ENV := SIM_THREADS=$(THREADS)
 
 .PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order \
-	return-latency power-sources late-samples late-samples-short layout-unchanged
+	return-latency power-sources late-samples late-samples-short
 
 signoff-scripts: $(HANDOFF_BASE)_scan_chains.txt
 	@passed=0; failed=0; failures=; \
@@ -165,9 +167,10 @@ x-after-reset: sources
 slvt-share:
 	@$(PYTHON) scripts/slvt_share.py --netlist $(FINAL).v
 
+# The floorplan is release 1.2's, which gives the outline of the layout
 floorplan-outline:
 	@$(PYTHON) scripts/check_floorplan.py --name floorplan_outline --only utilization \
-		--floorplan $(FLOW_BUILD)/$(FLOW_BLOCK)_floorplan.def --placed $(FINAL).def \
+		--floorplan $(BASE_FLOW)/$(FLOW_BLOCK)_floorplan.def --placed $(FINAL).def \
 		--settings flow/$(FLOW_BLOCK)/setup.tcl --lef $(FLOW_LEF)
 
 pin-order:
@@ -189,21 +192,6 @@ late-samples: sources
 
 late-samples-short: sources
 	@$(LATE_SAMPLES) --seeds 1-2 --work $(BUILD)/checks/late_samples_short
-
-# Check that the release keeps the layout of the rebuilt release: the final DEF
-# must equal it byte for byte, which holds the netlist, placement, every layer
-# and the pins. Sign-off's frozen check compares a fix or an ECO with its start
-# and has no table while the layout is unchanged.
-layout-unchanged:
-	@for def in $(FINAL).def $(BASE_FINAL); do \
-		test -s $$def || { echo "layout-unchanged: FAIL (could not run: no $$def)"; exit 1; }; done
-	@if cmp -s $(FINAL).def $(BASE_FINAL); then \
-		echo "layout-unchanged: PASS final DEF identical to $(BASE_RELEASE)'s ($(BASE_COMMIT)), $$(wc -l < $(FINAL).def) lines, sha256 $$(sha256sum < $(FINAL).def | cut -c1-16)"; \
-	else \
-		echo "layout-unchanged: $$(cmp $(FINAL).def $(BASE_FINAL) 2>&1 | head -n 1)"; \
-		diff $(FINAL).def $(BASE_FINAL) | head -n 6; \
-		echo "layout-unchanged: FAIL final DEF differs from $(BASE_RELEASE)'s ($(BASE_COMMIT))"; exit 1; \
-	fi
 
 # Supply feed points from the final DEF, compared with the committed ones.
 # WRITE=1 rewrites the committed file instead.

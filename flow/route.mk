@@ -1,4 +1,4 @@
-# Clock tree, routing, ECO and finishing stages
+# Final layout views and measurements
 
 SHIFT_SDC ?= constraints/$(FLOW_BLOCK)_shift.sdc
 # Route on a pinned thread count, so that a rebuild repeats the signed-off layout
@@ -8,10 +8,6 @@ FINAL = $(FLOW_BUILD)/$(FLOW_BLOCK)_final
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LAYOUT_ENV = $(FLOW_ENV) SHIFT_SDC=$(abspath $(SHIFT_SDC))
 LAYOUT_SCRIPTS = $(FLOW_SCRIPTS) $(SHIFT_SDC)
-# Hold margin and pass count of the ECO, empty for the settings' own
-ECO_HOLD_MARGIN ?=
-ECO_PASSES ?=
-ECO_ENV = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PASSES=$(ECO_PASSES)
 
 # Run one stage with the given thread count and further environment, and
 # keep its log
@@ -22,36 +18,14 @@ define layout_stage
 		|| { tail -n 30 $(FLOW_BUILD)/$(FLOW_BLOCK)_$(1).log; exit 1; }
 endef
 
-CLOCK_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_place.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PNR_HOOKS) \
-	flow/$(FLOW_BLOCK)/clock.tcl
-ROUTE_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PNR_HOOKS) \
-	flow/$(FLOW_BLOCK)/route.tcl
-ECO_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PNR_HOOKS) \
-	flow/$(FLOW_BLOCK)/eco.tcl
-FINISH_INPUTS = $(FLOW_BUILD)/$(FLOW_BLOCK)_eco.odb $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/finish.tcl
 GDS_INPUTS = $(FINAL).def flow/lib/merge_gds.py
 FINAL_PICTURE_INPUTS = $(FINAL).def $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/picture.tcl
 SPARES_PICTURE_INPUTS = $(FINAL).def $(FLOW_SCRIPTS) flow/$(FLOW_BLOCK)/picture_spares.tcl
 
-.PHONY: clock route eco finish layout clock-skew hold-buffer-share shift-hold-split timing-report
+.PHONY: layout clock-skew hold-buffer-share shift-hold-split timing-report
 
-clock: $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb
-route: $(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb
-eco: $(FLOW_BUILD)/$(FLOW_BLOCK)_eco.odb
-finish: $(FINAL).odb $(FINAL).gds $(FINAL).png $(FINAL)_spares.png
-layout: finish
-
-$(FLOW_SUMS)/clock: $(CLOCK_INPUTS) flow-sums
-	$(call flow_sum,$(CLOCK_INPUTS),$(PNR_RUN) $(LAYOUT_ENV) FLOW_THREADS=$(THREADS))
-
-$(FLOW_SUMS)/route: $(ROUTE_INPUTS) flow-sums
-	$(call flow_sum,$(ROUTE_INPUTS),$(PNR_RUN) $(LAYOUT_ENV) FLOW_THREADS=$(ROUTE_THREADS))
-
-$(FLOW_SUMS)/eco: $(ECO_INPUTS) flow-sums
-	$(call flow_sum,$(ECO_INPUTS),$(PNR_RUN) $(LAYOUT_ENV) $(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS))
-
-$(FLOW_SUMS)/finish: $(FINISH_INPUTS) flow-sums
-	$(call flow_sum,$(FINISH_INPUTS),$(PNR_RUN) $(LAYOUT_ENV))
+# The final layout is made by the metal-only ECO of flow/metal.mk
+layout: eco-plan $(FINAL).odb $(FINAL).gds $(FINAL).png $(FINAL)_spares.png
 
 $(FLOW_SUMS)/gds: $(GDS_INPUTS) flow-sums
 	$(call flow_sum,$(GDS_INPUTS),$(KLAYOUT) $(PLATFORM_DIR) $(FLOW_LEF))
@@ -61,24 +35,6 @@ $(FLOW_SUMS)/final-picture: $(FINAL_PICTURE_INPUTS) flow-sums
 
 $(FLOW_SUMS)/spares-picture: $(SPARES_PICTURE_INPUTS) flow-sums
 	$(call flow_sum,$(SPARES_PICTURE_INPUTS),$(OPENROAD))
-
-$(FLOW_BUILD)/$(FLOW_BLOCK)_clock.odb: $(FLOW_SUMS)/clock
-	$(call layout_stage,clock,$(THREADS))
-	@sed -n '/^scene /,/^shift_fast /p' $(FLOW_BUILD)/$(FLOW_BLOCK)_clock.log
-
-$(FLOW_BUILD)/$(FLOW_BLOCK)_route.odb: $(FLOW_SUMS)/route
-	$(call layout_stage,route,$(ROUTE_THREADS))
-	@sed -n '/^scene /,/^shift_fast /p' $(FLOW_BUILD)/$(FLOW_BLOCK)_route.log | tail -n 5
-
-# Take the old database away first, so that a failed ECO leaves none behind
-# for finishing
-$(FLOW_BUILD)/$(FLOW_BLOCK)_eco.odb: $(FLOW_SUMS)/eco
-	@rm -f $@
-	$(call layout_stage,eco,$(ROUTE_THREADS),$(ECO_ENV))
-	@grep -E '^eco: (pass|PASS)' $(FLOW_BUILD)/$(FLOW_BLOCK)_eco.log
-
-$(FINAL).odb: $(FLOW_SUMS)/finish
-	$(call layout_stage,finish,$(THREADS))
 
 # The DEF and the netlist come with the database
 $(FINAL).def $(FINAL).v: $(FINAL).odb
@@ -140,4 +96,5 @@ timing-report:
 		sed -n '/^timing_report: setup/,$$p' $(FLOW_BUILD)/$(FLOW_BLOCK)_timing_report.log; exit $$status
 
 -include flow/base.mk
+-include flow/metal.mk
 -include flow/handoff.mk

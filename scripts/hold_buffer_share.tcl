@@ -9,17 +9,42 @@ set mode_sdcs [list func $::env(SDC) shift $::env(SHIFT_SDC)]
 source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
 source $flow_dir/lib/spares.tcl
 
-# Find the spare cells, which serve no function until a fix takes them
+# Find the spare cells, which serve no function until a fix takes them. A
+# spare in use drives a cell other than a spare, or a port, and counts as a
+# standard cell. One that reads a single signal serves as a buffer or delay
+# and counts as a hold buffer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spares {}
+set delay_spares {}
+set used_count 0
 set spare_area 0.0
 foreach inst [spare_insts] {
   set master [$inst getMaster]
+  set inputs {}
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getBTerms]]} { set used 1 }
+      foreach load [$net getITerms] {
+        if {![is_spare [$load getInst]]} { set used 1 }
+      }
+    } elseif {[$iterm isInputSignal] && ![regexp {^spare_.*_(low|high)$} [$net getName]]} {
+      lappend inputs [$net getName]
+    }
+  }
+  if {$used} {
+    incr used_count
+    if {[llength [lsort -unique $inputs]] == 1} { dict set delay_spares [$inst getName] [lindex $inputs 0] }
+    continue
+  }
   dict set spares [$inst getName] 1
   set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-puts [format "hold_buffer_share: %d spare cells of %.1f um2 left out" [dict size $spares] $spare_area]
+puts [format "hold_buffer_share: %d unused spare cells of %.1f um2 left out, %d in use, %d of them as buffers" \
+  [dict size $spares] $spare_area $used_count [dict size $delay_spares]]
 
 # Standard-cell area without fill, taps, decaps and spares, and the hold
 # buffers in it: hold cells, and the buffers that hold repair names hold<N>
@@ -31,7 +56,8 @@ foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] || [dict exists $spares [$inst getName]]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^HB[1-4]xp67_} [$master getName]] || [regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^HB[1-4]xp67_} [$master getName]] || [regexp {^hold[0-9]+$} [$inst getName]]
+      || [dict exists $delay_spares [$inst getName]]} {
     dict set hold_buffers [$inst getName] $area
   }
 }
@@ -53,7 +79,10 @@ dict for {name output} [clock_mux_outputs] {
 # chain or scan enable, at a port, between trees, or any other
 proc hold_class {buffer scenes} {
   global tree_of
-  set paths [find_timing_paths -through [get_pins $buffer/A] -path_delay min -scenes $scenes \
+  set input [lindex [lmap iterm [[[ord::get_db_block] findInst $buffer] getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getMTerm] getName] : [continue]}
+  }] 0]
+  set paths [find_timing_paths -through [get_pins $buffer/$input] -path_delay min -scenes $scenes \
     -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} { return [list none ""] }
   set path [lindex $paths 0]

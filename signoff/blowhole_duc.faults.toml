@@ -60,14 +60,6 @@ command = "make shift-hold-split THREADS=1"
 says = "shift_hold_split: SI hold slack"
 needs = ["build/flow/blowhole_duc_final.def"]
 
-# Unchanged layout: one flop moved by one site
-[[fault]]
-name = "moved_cell"
-build = "python3 tests/cases/faults/moved_cell.py"
-command = "make layout-unchanged"
-says = "layout-unchanged: FAIL final DEF differs"
-needs = ["build/flow/blowhole_duc_final.def", "build/base/build/flow/blowhole_duc_final.def"]
-
 # Supply feed points: the output FIFO's VDD strap moved west
 [[fault]]
 name = "moved_fifo_strap"
@@ -84,12 +76,13 @@ command = "make pin-order"
 says = "FAIL north pin order west to east"
 needs = ["build/flow/blowhole_duc_final.def"]
 
-# Floorplan outline: the settings' outline grown after the floorplan was made
+# Floorplan outline: the settings' outline grown after release 1.2's
+# floorplan was made
 [[fault]]
 patch = "tests/cases/faults/grown_outline.patch"
 command = "make floorplan-outline"
 says = "FAIL core at the fixed outline"
-needs = ["build/flow/blowhole_duc_floorplan.def", "build/flow/blowhole_duc_final.def"]
+needs = ["build/base/build/flow/blowhole_duc_floorplan.def", "build/flow/blowhole_duc_final.def"]
 
 # SLVT share: the carriers' RVT cells swapped for SLVT in the final netlist
 [[fault]]

@@ -9,9 +9,34 @@ synth = "build/synth/blowhole_duc.v"
 def = "build/flow/blowhole_duc_final.def"
 gds = "build/flow/blowhole_duc_final.gds"
 
-# No frozen table: releases 1.3 to 1.5 make no fix or ECO and keep the layout
-# of release 1.2, which make layout-unchanged shows byte for byte. The next
-# release that changes the layout compares it here with its start.
+# Release 1.9 is a metal-only ECO on release 1.2's final database, which
+# make base rebuilds from its commit
+[frozen]
+start = "build/base/build/flow/blowhole_duc_final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+
+# The ECO adds, removes, resizes and moves no cell, and routes again only the
+# four nets that its file edits: the spare's output, its two inputs' nets and
+# the tie net that they leave
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4
 
 [[mode]]
 name = "func"
