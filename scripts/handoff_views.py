@@ -107,6 +107,17 @@ def body(path):
     return lines[start:], start
 
 
+class Differs(ValueError):
+    """A view that differs from the released one"""
+
+
+class OutsideReferencePins(ValueError):
+    """Constraints that differ in more than their reference pins, which no reason excuses"""
+
+
+REFERENCE_PIN = re.compile(r"-reference_pin \[get_pins \{[^}]*\}\]")
+
+
 # GDSII record types by number, for the message on a difference
 RECORDS = {0x00: "HEADER", 0x01: "BGNLIB", 0x02: "LIBNAME", 0x03: "UNITS", 0x04: "ENDLIB", 0x05: "BGNSTR",
            0x06: "STRNAME", 0x07: "ENDSTR", 0x08: "BOUNDARY", 0x09: "PATH", 0x0A: "SREF", 0x0B: "AREF",
@@ -159,7 +170,7 @@ def compare_gds(args, name):
             break
     if not differs:
         print(f"handoff: {name} identical to {args.release}, {count} records apart from time stamps", flush=True)
-        return 0
+        return True
 
     # Name the record and structure of the first difference
     structure = "(none)"
@@ -172,7 +183,7 @@ def compare_gds(args, name):
     place = "after" if kind == 0x06 else "in"
     print(f"handoff: {name} byte {first} ({shown} {place} structure {structure}) differs from {args.release}, "
           f"{len(new)} against {len(old)} bytes", flush=True)
-    raise ValueError(f"{name} differs from {args.release} from byte {first}")
+    raise Differs(f"{name} differs from {args.release} from byte {first}")
 
 
 def compare(args):
@@ -181,31 +192,79 @@ def compare(args):
         if os.path.isfile(args.base):
             raise ValueError(f"{name} is meant to be new, but {args.release} has one")
         print(f"handoff: {name} is new, {args.release} has none: {args.new}", flush=True)
-        return 0
+        return tally(args, name, "new")
     if not os.path.isfile(args.base):
-        raise ValueError(f"no {args.release} view {args.base}, make base-handoff writes it")
+        raise ValueError(f"no {args.release} view {args.base}")
+    reason = args.changed or args.may_differ
     try:
-        status = compare_gds(args, name) if name.endswith(".gds") else compare_text(args, name)
-    except ValueError:
-        if not args.changed:
+        same = compare_gds(args, name) if name.endswith(".gds") else compare_text(args, name)
+    except Differs:
+        if not reason:
             raise
-        print(f"handoff: {name} differs from {args.release} as this release intends: {args.changed}", flush=True)
-        return 0
-    if args.changed:
-        raise ValueError(f"{name} is meant to change ({args.changed}), but equals {args.release}'s")
-    return status
+        same = False
+    if same:
+        if args.changed:
+            raise ValueError(f"{name} is meant to change ({args.changed}), but equals {args.release}'s")
+        if args.may_differ:
+            print(f"handoff: {name} may differ as this release declares ({args.may_differ}), and does not",
+                  flush=True)
+        return tally(args, name, "identical")
+    if not reason:
+        raise ValueError(f"{name} differs from {args.release} in its reference pins, which this release "
+                         "does not declare")
+    print(f"handoff: {name} differs from {args.release} as this release intends: {reason}", flush=True)
+    return tally(args, name, "differs")
+
+
+def tally(args, name, outcome):
+    if args.tally:
+        with open(args.tally, "a") as stream:
+            stream.write(f"{name} {outcome}\n")
+    return 0
 
 
 def compare_text(args, name):
     new, new_start = body(args.view)
     old, old_start = body(args.base)
     shown = lambda line: "(end of file)" if line is None else line.rstrip("\n")
+    masked = lambda line: REFERENCE_PIN.sub("-reference_pin *", line)
+    moved = []
     for index, (new_line, old_line) in enumerate(itertools.zip_longest(new, old)):
-        if new_line != old_line:
-            print(f"handoff: {name} line {new_start + index + 1}: {shown(new_line)[:200]}", flush=True)
-            print(f"handoff: {args.release} line {old_start + index + 1}: {shown(old_line)[:200]}", flush=True)
-            raise ValueError(f"{name} differs from {args.release} from line {new_start + index + 1}")
+        if new_line == old_line:
+            continue
+
+        # Let a port budget take another reference pin, and nothing else
+        if args.reference_pins and new_line is not None and old_line is not None \
+                and REFERENCE_PIN.search(new_line) and masked(new_line) == masked(old_line):
+            moved.append(new_start + index + 1)
+            continue
+        print(f"handoff: {name} line {new_start + index + 1}: {shown(new_line)[:200]}", flush=True)
+        print(f"handoff: {args.release} line {old_start + index + 1}: {shown(old_line)[:200]}", flush=True)
+        if args.reference_pins:
+            raise OutsideReferencePins(f"{name} differs from {args.release} outside the reference pins "
+                                       f"from line {new_start + index + 1}")
+        raise Differs(f"{name} differs from {args.release} from line {new_start + index + 1}")
+    if moved:
+        print(f"handoff: {name} differs from {args.release} in the reference pins of {len(moved)} lines, "
+              f"the first at line {moved[0]}, and in no other line", flush=True)
+        return False
     print(f"handoff: {name} identical to {args.release}, {len(new)} lines below the header", flush=True)
+    return True
+
+
+def summary(args):
+    """Views that differ from a release and views that equal it, as the compares tallied them"""
+    outcomes = {}
+    with open(args.file) as stream:
+        for line in stream:
+            name, outcome = line.split()
+            outcomes.setdefault(outcome, []).append(name)
+    if not outcomes:
+        raise ValueError(f"{args.file} tallies no compare")
+    for outcome, label in (("differs", "differ from"), ("identical", "identical to"), ("new", "new against")):
+        names = outcomes.get(outcome, [])
+        if names:
+            print(f"handoff: {len(names)} views {label} {args.release}: {', '.join(names)}", flush=True)
     return 0
 
 
@@ -254,8 +313,16 @@ def main():
     comparing.add_argument("--base", required=True)
     reason = comparing.add_mutually_exclusive_group()
     reason.add_argument("--changed", default="", help="the view is meant to differ, for this reason")
+    reason.add_argument("--may-differ", default="", help="the view may differ, for this reason")
     reason.add_argument("--new", default="", help="the view is new, for this reason")
+    comparing.add_argument("--reference-pins", action="store_true",
+                           help="lines may differ in their -reference_pin alone")
+    comparing.add_argument("--tally", help="append the view's name and outcome to this file")
     comparing.add_argument("view")
+    tallying = commands.add_parser("summary", help="list the views that differ from a release and those that "
+                                   "equal it, from the compares' tally")
+    tallying.add_argument("--release", required=True)
+    tallying.add_argument("file")
     checking = commands.add_parser("models", help="compare the handed-off simulation models with those that the "
                                    "gate simulations read")
     checking.add_argument("copies", nargs="+")
@@ -265,7 +332,8 @@ def main():
         print(f"handoff: FAIL, no run name or commit ({args.run!r}, {args.commit!r})", flush=True)
         return 1
     try:
-        return {"stamp": stamp, "manifest": manifest, "compare": compare, "models": models}[args.command](args)
+        handlers = {"stamp": stamp, "manifest": manifest, "compare": compare, "summary": summary, "models": models}
+        return handlers[args.command](args)
     except (OSError, ValueError) as error:
         print(f"handoff: FAIL, {error}", flush=True)
         return 1
