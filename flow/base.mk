@@ -22,18 +22,24 @@ base: $(BASE_FINAL)
 $(FLOW_SUMS)/base: flow-sums
 	$(call flow_sum,/dev/null,$(BASE_COMMIT) $(BASE_THREADS) $(FLOW_HOME))
 
-# A shallow clone stops here
+# Check out a release in a worktree of its own and lay it out there with its
+# own make files. A shallow clone stops here.
+# $(call release_layout,LABEL,RELEASE,COMMIT,DIR,MAKE)
+define release_layout
+	@git cat-file -e '$(3)^{commit}' 2>/dev/null || { \
+		echo "$(1): FAIL, $(2) ($(3)) is not in this checkout's history"; \
+		echo "$(1): fetch it (git fetch --unshallow) and run again"; exit 1; }
+	@rm -rf $(4) && git worktree prune
+	@git worktree add --force --detach $(4) $(3) > /dev/null 2>&1 \
+		|| { echo "$(1): FAIL, no worktree of $(3) in $(4)"; exit 1; }
+	@mkdir -p $(4)/build
+	@echo "$(1): $(2) ($(3)) in $(4), log in $(4)/build/layout.log"
+	@$(5) layout > $(4)/build/layout.log 2>&1 || { tail -n 30 $(4)/build/layout.log; exit 1; }
+	@test -f $@ || { echo "$(1): FAIL, no final layout $@"; exit 1; }
+endef
+
 $(BASE_FINAL): $(FLOW_SUMS)/base
-	@git cat-file -e '$(BASE_COMMIT)^{commit}' 2>/dev/null || { \
-		echo "base: FAIL, $(BASE_RELEASE) ($(BASE_COMMIT)) is not in this checkout's history"; \
-		echo "base: fetch it (git fetch --unshallow) and run again"; exit 1; }
-	@rm -rf $(BASE_DIR) && git worktree prune
-	@git worktree add --force --detach $(BASE_DIR) $(BASE_COMMIT) > /dev/null 2>&1 \
-		|| { echo "base: FAIL, no worktree of $(BASE_COMMIT) in $(BASE_DIR)"; exit 1; }
-	@mkdir -p $(BASE_LOGS)
-	@echo "base: $(BASE_RELEASE) ($(BASE_COMMIT)) in $(BASE_DIR), log in $(BASE_LOGS)/layout.log"
-	@$(BASE_MAKE) layout > $(BASE_LOGS)/layout.log 2>&1 || { tail -n 30 $(BASE_LOGS)/layout.log; exit 1; }
-	@test -f $@ || { echo "base: FAIL, no final layout $@"; exit 1; }
+	$(call release_layout,base,$(BASE_RELEASE),$(BASE_COMMIT),$(BASE_DIR),$(BASE_MAKE))
 
 # The released hand-off views, which the new ones must equal. Make the view
 # files alone, since the worktree's handoff target would compare them with
@@ -44,6 +50,34 @@ base-handoff: $(BASE_FINAL)
 	@echo "base: hand-off views of $(BASE_RELEASE), log in $(BASE_LOGS)/handoff.log"
 	@$(BASE_MAKE) HANDOFF=build/handoff HANDOFF_RUN='$(BASE_RELEASE)' $(BASE_VIEWS) \
 		> $(BASE_LOGS)/handoff.log 2>&1 || { tail -n 30 $(BASE_LOGS)/handoff.log; exit 1; }
+
+# Release 1.8, the last release, is rebuilt the same way and on the same
+# threads, so that the hand-off can list what this release changes against
+# it. Its view files are made alone, as release 1.2's are.
+PREVIOUS_COMMIT ?= 984d540
+PREVIOUS_RELEASE = release 1.8
+PREVIOUS_DIR = build/previous
+PREVIOUS_FINAL = $(PREVIOUS_DIR)/build/flow/$(FLOW_BLOCK)_final.def
+PREVIOUS_HANDOFF = $(PREVIOUS_DIR)/build/handoff
+PREVIOUS_LOGS = $(PREVIOUS_DIR)/build
+PREVIOUS_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL FLOW_HOME=$(FLOW_HOME) make -C $(PREVIOUS_DIR) \
+	THREADS=$(BASE_THREADS)
+PREVIOUS_VIEWS = $(addprefix build/handoff/,$(notdir $(HANDOFF_VIEWS)))
+
+.PHONY: previous previous-handoff
+
+previous: $(PREVIOUS_FINAL)
+
+$(FLOW_SUMS)/previous: flow-sums
+	$(call flow_sum,/dev/null,$(PREVIOUS_COMMIT) $(BASE_THREADS) $(FLOW_HOME))
+
+$(PREVIOUS_FINAL): $(FLOW_SUMS)/previous
+	$(call release_layout,previous,$(PREVIOUS_RELEASE),$(PREVIOUS_COMMIT),$(PREVIOUS_DIR),$(PREVIOUS_MAKE))
+
+previous-handoff: $(PREVIOUS_FINAL)
+	@echo "previous: hand-off views of $(PREVIOUS_RELEASE), log in $(PREVIOUS_LOGS)/handoff.log"
+	@$(PREVIOUS_MAKE) HANDOFF=build/handoff HANDOFF_RUN='$(PREVIOUS_RELEASE)' $(PREVIOUS_VIEWS) \
+		> $(PREVIOUS_LOGS)/handoff.log 2>&1 || { tail -n 30 $(PREVIOUS_LOGS)/handoff.log; exit 1; }
 
 # Registers whose logic differs between the released synthesis and this one,
 # and the single signal that mends each
