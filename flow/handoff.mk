@@ -180,10 +180,10 @@ HANDOFF_MODEL_SOURCES := $(shell $(PYTHON) -B -c 'import sys; sys.path[:0] = ["s
 HANDOFF_MODELS = $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_MODEL_SOURCES)))
 HANDOFF_VIEWS += $(HANDOFF_MODELS)
 
-.PHONY: handoff handoff-compare handoff-notes handoff-models handoff-chains
+.PHONY: handoff handoff-compare handoff-previous handoff-notes handoff-models handoff-chains
 
 # List the views with their checksums
-handoff: $(HANDOFF_VIEWS) handoff-compare handoff-notes handoff-models handoff-chains
+handoff: $(HANDOFF_VIEWS) handoff-compare handoff-previous handoff-notes handoff-models handoff-chains
 	@$(HANDOFF_STAMP) manifest --out $(HANDOFF_BASE)_manifest.txt $(HANDOFF_VIEWS)
 
 # Check the chain list against a scan shift simulation of the final netlist
@@ -220,9 +220,13 @@ handoff-notes: $(HANDOFF_BASE)_clocks.rpt $(HANDOFF_NOTES_CHECKS:_check.txt=.lib
 # manifest away and leaves the views to be looked at. A copy of the func
 # constraints with a clk_core period of 950 ps must fail, and so must a copy
 # of the GDS with the last y coordinate of its last shape changed, 13 bytes
-# from the end, before ENDEL, ENDSTR and ENDLIB.
+# from the end, before ENDEL, ENDSTR and ENDLIB. The constraints may differ in
+# their reference pins alone, so the same copy of the func constraints must
+# fail that compare too, and so must a copy of the shift constraints with one
+# port budget moved by 1 ps and given another reference pin.
 HANDOFF_COMPARE = $(HANDOFF_STAMP) compare --release '$(BASE_RELEASE)'
 HANDOFF_PLANTED_SDC = $(HANDOFF_PLANTED)/$(FLOW_BLOCK)_func.sdc
+HANDOFF_PLANTED_BUDGET = $(HANDOFF_PLANTED)/$(FLOW_BLOCK)_shift.sdc
 HANDOFF_PLANTED_GDS = $(HANDOFF_PLANTED)/$(FLOW_BLOCK).gds
 handoff-compare: $(HANDOFF_VIEWS) base-handoff
 	@status=0; $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_COMPARE) \
@@ -233,6 +237,13 @@ handoff-compare: $(HANDOFF_VIEWS) base-handoff
 		> $(HANDOFF_PLANTED_SDC)
 	$(call handoff_must_fail,compare_sdc,$(HANDOFF_COMPARE) --base $(BASE_HANDOFF)/$(notdir $(HANDOFF_PLANTED_SDC)) \
 		$(HANDOFF_PLANTED_SDC),differs from .* from line [0-9]+$$,1)
+	$(call handoff_must_fail,compare_sdc_line,$(HANDOFF_COMPARE) --base $(BASE_HANDOFF)/$(notdir $(HANDOFF_PLANTED_SDC)) \
+		$(call eco_reason,$(HANDOFF_BASE)_func.sdc) $(HANDOFF_PLANTED_SDC),outside the reference pins from line [0-9]+$$,1)
+	@awk '/ -reference_pin / && !planted++ { $$2 = sprintf("%.4f", $$2 + 1); \
+		sub(/-reference_pin \[get_pins \{[^}]*\}\]/, "-reference_pin [get_pins {planted/CLK}]") } 1' \
+		$(HANDOFF_BASE)_shift.sdc > $(HANDOFF_PLANTED_BUDGET)
+	$(call handoff_must_fail,compare_sdc_budget,$(HANDOFF_COMPARE) --base $(BASE_HANDOFF)/$(notdir $(HANDOFF_PLANTED_BUDGET)) \
+		$(call eco_reason,$(HANDOFF_BASE)_shift.sdc) $(HANDOFF_PLANTED_BUDGET),outside the reference pins from line [0-9]+$$,1)
 	@cp $(HANDOFF_BASE).gds $(HANDOFF_PLANTED_GDS)
 	@offset=$$(( $$(stat -c %s $(HANDOFF_PLANTED_GDS)) - 13 )); \
 		tail -c 13 $(HANDOFF_PLANTED_GDS) | head -c 1 | LC_ALL=C tr '\000-\377' '\001-\377\000' \
@@ -240,7 +251,19 @@ handoff-compare: $(HANDOFF_VIEWS) base-handoff
 	$(call handoff_must_fail,compare_gds,$(HANDOFF_COMPARE) --base $(BASE_HANDOFF)/$(notdir $(HANDOFF_PLANTED_GDS)) \
 		$(HANDOFF_PLANTED_GDS),XY in structure,1)
 
-# The views that this release changes or adds, and why
+# Compare every view with the last release's as well, and list for the run
+# record which differ and which are identical
+HANDOFF_PREVIOUS_TALLY = $(HANDOFF_WORK)/previous_compare.txt
+handoff-previous: $(HANDOFF_VIEWS) previous-handoff
+	@rm -f $(HANDOFF_PREVIOUS_TALLY)
+	@status=0; $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_STAMP) compare --release '$(PREVIOUS_RELEASE)' \
+		--base $(PREVIOUS_HANDOFF)/$(notdir $(view)) --tally $(HANDOFF_PREVIOUS_TALLY) $(call eco_reason,$(view)) \
+		$(view) || status=1;) \
+	test $$status -eq 0 || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
+	@$(HANDOFF_STAMP) summary --release '$(PREVIOUS_RELEASE)' $(HANDOFF_PREVIOUS_TALLY) \
+		|| { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
+
+# The views that releases 1.3 to 1.8 change or add against release 1.2, and why
 HANDOFF_NEW = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_shift_%.lib) $(HANDOFF_BASE)_scan_chains.txt
 HANDOFF_CHANGED = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_%.lib) $(HANDOFF_BASE)_reset_bounds.sdc
 HANDOFF_NEW += $(HANDOFF_MODELS)
@@ -256,7 +279,34 @@ handoff_reason = $(if $(filter $(1),$(HANDOFF_MODELS)),--new $(HANDOFF_WHY_MODEL
 	$(if $(filter $(1),$(HANDOFF_BASE)_scan_chains.txt),--new $(HANDOFF_WHY_CHAINS),$\
 	$(if $(filter $(1),$(HANDOFF_NEW)),--new $(HANDOFF_WHY_NEW),$\
 	$(if $(filter %.lib,$(filter $(1),$(HANDOFF_CHANGED))),--changed $(HANDOFF_WHY_LIB),$\
-	$(if $(filter $(1),$(HANDOFF_CHANGED)),--changed $(HANDOFF_WHY_RESET))))))
+	$(if $(filter $(1),$(HANDOFF_CHANGED)),--changed $(HANDOFF_WHY_RESET),$\
+	$(call eco_reason,$(1)))))))
+
+# The views that release 1.9's metal-only change moves, and why. Each may
+# differ from both releases, and one that does not says so. The LEF, the pin
+# plan, the chain list, the reset bounds and the models must stay identical.
+HANDOFF_ECO_SDC = $(HANDOFF_MODES:%=$(HANDOFF_BASE)_%.sdc)
+HANDOFF_ECO_LIB = $(HANDOFF_VIEW_STEMS:%=$(HANDOFF_BASE)_%.lib)
+HANDOFF_ECO_SPEF = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_%.spef)
+HANDOFF_WHY_ECO_NETLIST = "a spare AND2 of a regs cluster is connected into the read path of cfg_rdata[8] for the \
+	ID register's new value, and one gate input moves to its output (design review, P1)"
+HANDOFF_WHY_ECO_GDS = "the spare's inputs and output and the moved gate input are routed again, on metal only \
+	(design review, P1)"
+HANDOFF_WHY_ECO_SPEF = "the parasitics of the nets that the metal-only change routes again (design review, P2)"
+HANDOFF_WHY_ECO_CLOCKS = "the port hold follows the cfg paths that the metal-only change moves (design review, P2 \
+	and P3)"
+HANDOFF_WHY_ECO_SPARES = "the used spare is marked used, with the nets of its pins (design review, P2)"
+HANDOFF_WHY_ECO_LIB = "the cfg ports' timing follows the read path that the metal-only change moves (design review, \
+	P2)"
+HANDOFF_WHY_ECO_SDC = "the port budgets' reference pins are chosen again from the clock arrivals of the changed \
+	layout, and every other line is held (design review, P2)"
+eco_reason = $(if $(filter $(1),$(HANDOFF_BASE).v),--may-differ $(HANDOFF_WHY_ECO_NETLIST),$\
+	$(if $(filter $(1),$(HANDOFF_BASE).gds),--may-differ $(HANDOFF_WHY_ECO_GDS),$\
+	$(if $(filter $(1),$(HANDOFF_ECO_SPEF)),--may-differ $(HANDOFF_WHY_ECO_SPEF),$\
+	$(if $(filter $(1),$(HANDOFF_BASE)_clocks.rpt),--may-differ $(HANDOFF_WHY_ECO_CLOCKS),$\
+	$(if $(filter $(1),$(HANDOFF_BASE)_spares.csv),--may-differ $(HANDOFF_WHY_ECO_SPARES),$\
+	$(if $(filter $(1),$(HANDOFF_ECO_LIB)),--may-differ $(HANDOFF_WHY_ECO_LIB),$\
+	$(if $(filter $(1),$(HANDOFF_ECO_SDC)),--may-differ $(HANDOFF_WHY_ECO_SDC) --reference-pins)))))))
 
 $(FLOW_SUMS)/handoff-stamp: flow-sums
 	$(call flow_sum,/dev/null,$(HANDOFF_RUN) $(HANDOFF_COMMIT))
