@@ -333,7 +333,7 @@ $(FLOW_SUMS)/handoff-reset-bounds: $(call handoff_needs,$(HANDOFF_RESET_INPUTS))
 	$(call flow_sum,$(HANDOFF_RESET_INPUTS),$(PYTHON))
 
 $(FLOW_SUMS)/handoff-spares: $(call handoff_needs,$(HANDOFF_SPARE_INPUTS))
-	$(call flow_sum,$(HANDOFF_SPARE_INPUTS),$(PNR_RUN) $(HANDOFF_ENV))
+	$(call flow_sum,$(HANDOFF_SPARE_INPUTS),$(PNR_RUN) $(HANDOFF_ENV) $(HANDOFF_SPARE_ENV))
 
 $(FLOW_SUMS)/handoff-chains: $(call handoff_needs,$(HANDOFF_CHAIN_INPUTS))
 	$(call flow_sum,$(HANDOFF_CHAIN_INPUTS),$(PNR_RUN) $(HANDOFF_ENV))
@@ -349,18 +349,25 @@ $(WORK_BASE)_pins.csv: $(FLOW_SUMS)/handoff-pins
 		2 ports differ in edge,1,$@ $(HANDOFF_BASE)_pins.csv)
 
 # List the spare cells for a metal-only change, and check their placement and
-# ties, then check a copy of the layout with one spare moved off its site
+# ties, then check a copy of the layout with one spare moved off its site.
+# The spares that release 1.9 uses are listed as used. With none listed, the
+# check must fail the same layout once at the output of each.
+HANDOFF_USED_SPARES = spare_regs_05_and2_0
+HANDOFF_SPARE_ENV = USED_SPARES='$(HANDOFF_USED_SPARES)'
 HANDOFF_PLANTED_SPARE = spare_core_00_and2_0
 $(WORK_BASE)_spares.csv: $(FLOW_SUMS)/handoff-spares
-	$(call handoff_stage,spares,handoff_spares.tcl,,$@)
+	$(call handoff_stage,spares,handoff_spares.tcl,$(HANDOFF_SPARE_ENV),$@)
 	@mkdir -p $(HANDOFF_PLANTED)
 	@$(HANDOFF_ENV) HANDOFF=$(abspath $(HANDOFF_PLANTED)) SPARE=$(HANDOFF_PLANTED_SPARE) $(PNR_RUN) \
 		scripts/plant_spare.tcl > $(HANDOFF_PLANTED)/plant_spare.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_PLANTED)/plant_spare.log; \
 		rm -f $@ $(HANDOFF_BASE)_spares.csv $(HANDOFF_BASE)_manifest.txt; exit 1; }
-	$(call handoff_must_fail,spares,$(HANDOFF_ENV) RESULTS=$(abspath $(HANDOFF_PLANTED)) \
+	$(call handoff_must_fail,spares,$(HANDOFF_ENV) $(HANDOFF_SPARE_ENV) RESULTS=$(abspath $(HANDOFF_PLANTED)) \
 		HANDOFF=$(abspath $(HANDOFF_PLANTED)) $(PNR_RUN) flow/$(FLOW_BLOCK)/handoff_spares.tcl,$\
 		$(HANDOFF_PLANTED_SPARE) is [A-Z]+ off the sites,1,$@ $(HANDOFF_BASE)_spares.csv)
+	$(if $(HANDOFF_USED_SPARES),$(call handoff_must_fail,spares_used,$(HANDOFF_ENV) USED_SPARES= \
+		HANDOFF=$(abspath $(HANDOFF_PLANTED)) $(PNR_RUN) flow/$(FLOW_BLOCK)/handoff_spares.tcl,$\
+		/Y drives [0-9]+ loads? on,$(words $(HANDOFF_USED_SPARES)),$@ $(HANDOFF_BASE)_spares.csv))
 
 # Trace the scan chains on the final layout
 $(WORK_BASE)_scan_chains.txt: $(FLOW_SUMS)/handoff-chains

@@ -22,7 +22,8 @@ VIEWS = [
     (r"_shift\.sdc$", "shift mode constraints, resolved on the final layout", False),
     (r"_reset_bounds\.sdc$", "bounds on the reset pins for the top, from the func constraints", False),
     (r"_pins\.csv$", "pin plan as built (port, edge, order, centre x and y, layer, width)", False),
-    (r"_spares\.csv$", "spare cells with master, origin, cluster, clock domain and the tie net of each input", False),
+    (r"_spares\.csv$", "spare cells with master, origin, cluster, clock domain, the net of each pin and whether "
+     "it is used", False),
     (r"_clocks\.rpt$", "insertion delay per clock at SS, TT and FF, port hold slack at FF", True),
     (r"\.sv$", "simulation model of a register file, as the gate simulations read it", False),
     (r"_scan_chains\.txt$", "scan chains traced on the final layout, each cell with its position, clock tree and "

@@ -80,6 +80,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Take the spares that the layout uses by name. Every other spare must stay
+# tied and unloaded.
+set used_names [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : ""}]
+foreach name $used_names {
+  if {![dict exists $spare_names $name]} { lappend faults "$name is listed as used, and the layout has no such spare" }
+}
+
 # Read the name, the clock and the inputs' ties of every spare
 set clusters {}
 set domains {}
@@ -101,6 +108,8 @@ foreach inst $spares {
   if {$tie && $kind ni {tielo tiehi}} { lappend faults "$name is no tie cell" }
   dict incr clusters ${region}_$cluster
   dict incr kinds $kind
+  set used [expr {$name in $used_names}]
+  if {$used && $tie} { lappend faults "$name is listed as used, and a tie cell serves its cluster alone" }
 
   set clock_net ""
   set domain ""
@@ -111,10 +120,15 @@ foreach inst $spares {
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
       lappend outputs $pin=[expr {$net eq "NULL" ? "" : [$net getName]}]
-      if {$tie || $net eq "NULL"} continue
-      set loads [lmap other [$net getITerms] { expr {$other eq $iterm ? [continue] : [$other getName]} }]
-      lappend loads {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-      if {[llength $loads]} {
+      if {$tie} continue
+      set loads {}
+      if {$net ne "NULL"} {
+        set loads [lmap other [$net getITerms] { expr {$other eq $iterm ? [continue] : [$other getName]} }]
+        lappend loads {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+      }
+      if {$used && ![llength $loads]} {
+        lappend faults "$name/$pin is listed as used and drives no load"
+      } elseif {!$used && [llength $loads]} {
         lappend faults "$name/$pin drives [llength $loads] loads on [$net getName] ([lindex $loads 0])"
       }
       continue
@@ -138,22 +152,24 @@ foreach inst $spares {
     }
 
     set driver [net_driver $net]
-    if {$driver eq "" || [master_kind [[$driver getInst] getMaster]] ni {tielo tiehi} || [llength [$net getBTerms]]} {
+    set tied [expr {$driver ne "" && [master_kind [[$driver getInst] getMaster]] in {tielo tiehi}
+      && ![llength [$net getBTerms]]}]
+    if {!$used && !$tied} {
       lappend faults "$name/$pin is on [$net getName], which no tie cell drives"
     }
     lappend inputs $pin=[$net getName]
   }
 
   lassign [$inst getLocation] x y
-  lappend lines [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s,%s,%s,%s,%s,%s" $name [$master getName] $kind \
+  lappend lines [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s,%s,%s,%s,%s,%s,%s" $name [$master getName] $kind \
     [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getOrient] [string map {FIRM FIXED} [$inst getPlacementStatus]] $region $cluster \
-    $clock_net $domain [join $inputs " "] [join $outputs " "]]
+    $clock_net $domain [join $inputs " "] [join $outputs " "] [expr {$used ? "used" : "spare"}]]
 }
 
 # Write the list
 set csv $handoff/${design}_spares.csv
 set stream [open $csv w]
-puts $stream "instance,master,kind,x,y,orientation,status,region,cluster,clock_net,domain,inputs,outputs"
+puts $stream "instance,master,kind,x,y,orientation,status,region,cluster,clock_net,domain,inputs,outputs,use"
 puts $stream [join $lines \n]
 close $stream
 puts "handoff: wrote [file tail $csv], [llength $lines] spares"
@@ -163,4 +179,6 @@ if {[llength $faults]} { fail "[llength $faults] faults in the spares of [file t
 set counts [lmap {kind count} [lsort -stride 2 $kinds] { string cat "$count $kind" }]
 puts "handoff: [llength $spares] spares in [dict size $clusters] clusters: [join $counts {, }]"
 set counts [lmap {domain count} [lsort -stride 2 $domains] { string cat "$count on $domain" }]
-puts "handoff: spare flops [expr {[llength $counts] ? [join $counts {, }] : {none}}], every other input tied, no output loaded"
+puts "handoff: spare flops [expr {[llength $counts] ? [join $counts {, }] : {none}}]"
+puts "handoff: [llength $used_names] used ([expr {[llength $used_names] ? [join $used_names {, }] : {none}}]),\
+  every other spare with its inputs tied apart from clocks and no output loaded"
