@@ -293,11 +293,11 @@ HANDOFF_WHY_ECO_NETLIST = "a spare AND2 of a regs cluster is connected into the 
 HANDOFF_WHY_ECO_GDS = "the spare's inputs and output and the moved gate input are routed again, on metal only \
 	(design review, P1)"
 HANDOFF_WHY_ECO_SPEF = "the parasitics of the nets that the metal-only change routes again (design review, P2)"
-HANDOFF_WHY_ECO_CLOCKS = "the port hold follows the cfg paths that the metal-only change moves (design review, P2 \
-	and P3)"
+HANDOFF_WHY_ECO_CLOCKS = "the port hold follows the cfg paths that the metal-only change moves and the reference \
+	pins that its clock arrivals choose (design review, P2 and P3)"
 HANDOFF_WHY_ECO_SPARES = "the used spare is marked used, with the nets of its pins (design review, P2)"
-HANDOFF_WHY_ECO_LIB = "the cfg ports' timing follows the read path that the metal-only change moves (design review, \
-	P2)"
+HANDOFF_WHY_ECO_LIB = "the port timing follows the cfg paths that the metal-only change moves and the reference \
+	pins that its clock arrivals choose (design review, P2)"
 HANDOFF_WHY_ECO_SDC = "the port budgets' reference pins are chosen again from the clock arrivals of the changed \
 	layout, and every other line is held (design review, P2)"
 eco_reason = $(if $(filter $(1),$(HANDOFF_BASE).v),--may-differ $(HANDOFF_WHY_ECO_NETLIST),$\
