@@ -350,9 +350,9 @@ $(WORK_BASE)_pins.csv: $(FLOW_SUMS)/handoff-pins
 
 # List the spare cells for a metal-only change, and check their placement and
 # ties, then check a copy of the layout with one spare moved off its site.
-# The spares that release 1.9 uses are listed as used. With none listed, the
+# The spares that the ECO file uses are listed as used. With none listed, the
 # check must fail the same layout once at the output of each.
-HANDOFF_USED_SPARES = spare_regs_05_and2_0
+HANDOFF_USED_SPARES = $(shell awk '$$1 == "use" { print $$2 }' $(ECO_FILE))
 HANDOFF_SPARE_ENV = USED_SPARES='$(HANDOFF_USED_SPARES)'
 HANDOFF_PLANTED_SPARE = spare_core_00_and2_0
 $(WORK_BASE)_spares.csv: $(FLOW_SUMS)/handoff-spares
