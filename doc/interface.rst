@@ -487,8 +487,8 @@ acknowledged. Bits outside the fields of a register are not stored and read 0. `
    * - 0x00
      - ID
      - RO
-     - 0x0D0C_0001
-     -
+     - [7:0] metal revision, [15:8] base-layer set, [31:16] block code 0x0D0C
+     - 0x0D0C_0101
      -
    * - 0x01
      - CONTROL
@@ -598,6 +598,26 @@ acknowledged. Bits outside the fields of a register are not stored and read 0. `
      - [15:0] entries sent to the IFFT port
      -
      - core
+
+ID tells releases apart by their layout. The block code is always 0x0D0C. The base-layer set numbers the cell
+layers below the first metal that a release is built on, from 1 for the layout of release 1.2. The metal revision
+numbers the changes made in the metal and via layers alone on that set, from 0 for the set as first routed. The next
+metal-only change therefore raises the metal revision, and a new layout raises the base-layer set and starts again at
+metal revision 0. Releases 1.0 to 1.8 all read 0x0D0C_0001 and cannot be told apart by ID, although releases 1.0,
+1.1 and 1.2 differ at their ports. A base-layer set of 0 occurs only in that value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Releases
+     - Layout
+   * - 0x0D0C_0001
+     - 1.0 to 1.8
+     - not told apart
+   * - 0x0D0C_0101
+     - 1.9
+     - base-layer set 1 (the layout of release 1.2), metal revision 1
 
 The counters wrap and are cleared only by the reset of their domain. STATUS.underflow and STATUS.overflow stay set
 until the reset of their domain, and STATUS.running is 1 while the stream runs.
