@@ -87,11 +87,12 @@ netlist-difference: $(BASE_FINAL) $(SYNTH_NETLIST)
 		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM > build/checks/netlist_difference.txt; status=$$?; \
 		grep -v '^  changed' build/checks/netlist_difference.txt; exit $$status
 
-# Prove the released synthesis against this RTL, which holds where a release
-# changes no function
-equivalence-base: $(BASE_FINAL) $(SYNTH_NETLIST)
+# Prove the released synthesis against rtl/, which holds release 1.2's RTL
+# without the patches of eco/
+equivalence-base: $(BASE_FINAL)
 	@mkdir -p build/equivalence
+	@printf '%s\n' $(abspath $(sort $(wildcard rtl/*.sv))) > build/equivalence/base_files.f
 	@echo "equivalence: $(BASE_RELEASE) netlist against rtl/, log in build/equivalence/base.log"
-	@$(call prove,$(BASE_NETLIST),$(BASE_DIR)/build/synth/stages,build/equivalence/base,$(SYNTH_DIR)/files.f) \
+	@$(call prove,$(BASE_NETLIST),$(BASE_DIR)/build/synth/stages,build/equivalence/base,build/equivalence/base_files.f) \
 		> build/equivalence/base.log 2>&1 || { tail -n 20 build/equivalence/base.log; exit 1; }
 	@tail -n 1 build/equivalence/base.log
