@@ -87,11 +87,11 @@ shift-hold-split:
 		> $(FLOW_BUILD)/$(FLOW_BLOCK)_shift_hold_split.log 2>&1; status=$$?; \
 		grep -E '^(corner|slow|typical|fast) |^shift_hold_split:' $(FLOW_BUILD)/$(FLOW_BLOCK)_shift_hold_split.log; exit $$status
 
-# Setup and hold by clock and scene, the ten worst clk_core setup paths and
-# the worst hold path of each class, for the run record. It fails on a path
-# between clk_fh and clk_smp.
+# Setup and hold by clock and scene, the ten worst clk_core setup paths, the
+# worst hold path of each class and the worst paths through the nets of the
+# ECO file, for the run record. It fails on a path between clk_fh and clk_smp.
 timing-report:
-	@$(LAYOUT_ENV) DEF=$(abspath $(MEASURE_DEF)) $(PNR_RUN) scripts/timing_report.tcl \
+	@$(LAYOUT_ENV) DEF=$(abspath $(MEASURE_DEF)) ECO_FILE=$(abspath $(ECO_FILE)) $(PNR_RUN) scripts/timing_report.tcl \
 		> $(FLOW_BUILD)/$(FLOW_BLOCK)_timing_report.log 2>&1; status=$$?; \
 		sed -n '/^timing_report: setup/,$$p' $(FLOW_BUILD)/$(FLOW_BLOCK)_timing_report.log; exit $$status
 

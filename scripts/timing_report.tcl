@@ -95,24 +95,36 @@ foreach mode {func shift} {
     puts [format "%-6s %-9s %8.1f  %-60s %s" $mode $class $slack $start $end]
   }
 }
-# Worst setup at SS and hold at FF through each cell of a functional ECO
+# Worst setup at SS and hold at FF through each net that the metal-only ECO
+# connects, in both modes. A net that the layout lacks is one that the ECO
+# creates.
 puts ""
-puts "timing_report: worst paths through the ECO's cells, func"
-puts [format "%-20s %-5s %8s  %-60s %s" cell check slack start end]
-set_mode func
-set patch_cells [get_cells -quiet eco_f*]
-if {![llength $patch_cells]} { puts "timing_report: no ECO cells in this layout" }
-foreach cell $patch_cells {
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  foreach {check scene side} {setup func_slow max hold func_fast min} {
-    set paths [find_timing_paths -through $output -scenes $scene -path_delay $side -group_path_count 1]
-    if {![llength $paths]} {
-      puts [format "%-20s %-5s %8s  %s" [get_full_name $cell] $check - "no timed path"]
-      continue
+puts "timing_report: worst paths through the nets of the ECO file [file tail $::env(ECO_FILE)]"
+puts [format "%-28s %-6s %-5s %8s  %-60s %s" net mode check slack start end]
+set eco_nets {}
+set file [open $::env(ECO_FILE)]
+while {[gets $file line] >= 0} {
+  if {[lindex $line 0] eq "connect"} { lappend eco_nets [lindex $line 3] }
+}
+close $file
+foreach name [lsort -unique $eco_nets] {
+  set net [get_nets -quiet $name]
+  if {![llength $net]} {
+    puts [format "%-28s %s" $name "not in this layout"]
+    continue
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach {check scene side} [list setup ${mode}_slow max hold ${mode}_fast min] {
+      set paths [find_timing_paths -through $net -scenes $scene -path_delay $side -group_path_count 1]
+      if {![llength $paths]} {
+        puts [format "%-28s %-6s %-5s %8s  %s" $name $mode $check - "no timed path"]
+        continue
+      }
+      lassign [path_ends [lindex $paths 0]] start end
+      puts [format "%-28s %-6s %-5s %8.1f  %-60s %s" $name $mode $check [get_property [lindex $paths 0] slack] \
+        $start $end]
     }
-    set path [lindex $paths 0]
-    lassign [path_ends $path] start end
-    puts [format "%-20s %-5s %8.1f  %-60s %s" [get_full_name $cell] $check [get_property $path slack] $start $end]
   }
 }
 
