@@ -11,7 +11,7 @@ BASE_LAYOUT_NETLIST = $(BASE_FLOW)/$(FLOW_BLOCK)_final.v
 METAL_ENV = BASE_DB=$(abspath $(BASE_DB)) ECO_FILE=$(abspath $(ECO_FILE))
 METAL_INPUTS = $(BASE_DB) $(ECO_FILE) $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PNR_HOOKS) flow/$(FLOW_BLOCK)/metal.tcl
 
-.PHONY: metal eco-plan
+.PHONY: metal eco-plan gds-difference
 
 metal: $(FINAL).odb
 
@@ -38,3 +38,9 @@ eco-plan: $(BASE_FINAL) $(SYNTH_NETLIST)
 		|| { diff $(ECO_FILE) $(BUILD)/checks/$(notdir $(ECO_FILE)); \
 		echo "eco-plan: FAIL, $(ECO_FILE) is not what the netlist difference gives now (make eco-plan WRITE=1)"; exit 1; }
 	@echo "eco-plan: PASS, $(ECO_FILE) follows from the netlist difference"
+
+# Layers of the final GDS that differ from release 1.2's, compared flat, for
+# the run record
+gds-difference: $(FINAL).gds $(BASE_FLOW)/$(FLOW_BLOCK)_final.gds
+	@$(KLAYOUT) -zz -rd before=$(abspath $(BASE_FLOW)/$(FLOW_BLOCK)_final.gds) -rd after=$(abspath $(FINAL).gds) \
+		-rd top=$(FLOW_BLOCK) -rd properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -r scripts/gds_difference.py
