@@ -233,3 +233,12 @@ clock tree and routing.
      - 0 (release 1.2's layout, byte for byte)
      - 0 router, 0 deck
      - 47,382 cells and 1,349 spares, 8,101 um2 with the spares, decap 4,556 um2
+   * - `Release 1.9 layout <2026-12-27-release-1.9-layout.rst>`_
+     - c9e8172
+     - release 1.2 rebuilt, the ECO file checked against the netlist difference, metal-only ECO (one spare AND2, four nets routed again), GDS, sign-off with a frozen table against release 1.2 and the figures recorded (SIGNOFF PASS: 30 passed, frozen 7 of 7, goals 7 of 7, faults 12 of 12; own checks 12 of 12), hand-off compared with releases 1.2 and 1.8 (14 views differ from release 1.8 as declared, 7 identical)
+     - +38.1 (func SS, clk_core)
+     - 0
+     - +13.0 ps (func and shift FF), hold buffers 2.25% without the unused spares
+     - 0 (4 nets routed again)
+     - 0 router, 0 deck
+     - 47,382 cells and 1,349 spares (1 in use), 8,101 um2 with the spares, decap 4,556 um2
