@@ -829,3 +829,90 @@ run of release 1.8 with its hand-off.
 
 Noted, not a fault: beats that the ingress holds when rst_cfg_n falls are parsed with the default settings. The
 interface specification (Resets) now says so, with the clk_fh edges at which the defaults are taken and first used.
+
+Findings in the plan for release 1.9
+====================================
+
+Release 1.9 gives the ID register fields and a new value, made as a metal-only ECO on the spare cells of release
+1.2's layout. The plan was read against the register file's RTL, the interface specification and integration notes,
+the spare-cell scripts, the make files, the hand-off scripts, both constraint files, the sign-off configuration with
+its planted faults and the run records of release 1.1's ECO, before any of it was built. Each finding below was
+fixed in the plan. "Release 1.9 run" is the sign-off run of release 1.9 with its hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - ID read 0x0D0C_0001 in releases 1.0 to 1.8 and had no fields. Releases 1.0, 1.1 and 1.2 differ at the ports
+       (F1 to F3), so a driver that reads ID to learn whether a counter read during its domain's reset returns 0
+       (1.0) or the last value (1.1 on) gets one answer from all three.
+     - medium
+     - The interface specification (Register port) gives ID a block code, a base-layer set and a metal revision,
+       and defines 0x0D0C_0001 as the code of releases 1.0 to 1.8. Release 1.9 reads 0x0D0C_0101, made in the
+       metal layers of release 1.2's layout.
+     - test=registers expects 0x0D0C_0101 (seen to fail on release 1.8's RTL); release 1.9 run
+     - covered
+   * - P2
+     - ``make handoff`` compared every view with release 1.2's and let only the func Liberty views and the reset
+       bounds differ. A metal-only ECO changes the netlist, GDS, SPEF, clock report and spare list, and the port
+       budgets' reference pins are chosen again from the new clock arrivals, so the hand-off would fail.
+     - high
+     - The hand-off declares each view that the ECO changes with its reason, the SDCs in their reference-pin lines
+       only, and holds the LEF, pin plan, chain list, reset bounds and register-file models identical. It also
+       compares every view with release 1.8's, rebuilt from its commit.
+     - ``make handoff``, each compare also on a planted copy that must fail; release 1.9 run
+     - covered
+   * - P3
+     - The hand-off's notes check holds the insertion-delay, port-hold and reset-to-output tables of the
+       integration notes to the new clock report within 0.1 ps. The ECO moves cfg input hold, and the notes'
+       sentences that the layout and clock trees are release 1.2's become false.
+     - high
+     - The tables are written again from the clock report of release 1.9, naming its run, and every sentence on
+       the layout is corrected. Spare cells says what the ECO did and needed.
+     - ``make handoff`` notes check (planted copy 0.1 ps off must fail); release 1.9 run
+     - covered
+   * - P4
+     - The spare-cluster script sets dont_touch on every spare gate and both tie nets of each cluster. The router's
+       database refuses to connect or disconnect a pin of such a cell or net, so the first edit would stop the
+       stage.
+     - high
+     - The metal-only ECO stage clears dont_touch on exactly the spares and tie nets that it edits, logs each, and
+       sets it again after routing. No repair follows that could resize a used spare.
+     - the stage's log (one spare and one tie net cleared and set again); frozen check with no cell resized;
+       release 1.9 run
+     - covered
+   * - P5
+     - Built from release 1.2's database, ``make layout`` made neither the synthesized netlist nor the floorplan DEF
+       of the checkout, while the sign-off's equivalence, size and gate simulation, x-after-reset, floorplan-outline
+       and the grown-outline fault read them. A check that cannot run fails, so a release run on a fresh clone
+       could not pass.
+     - high
+     - ``make signoff`` synthesizes the changed RTL for the equivalence reference, and the floorplan checks read
+       release 1.2's floorplan DEF, which is the outline of the layout.
+     - release 1.9 run on a fresh clone with an empty build folder
+     - covered
+   * - P6
+     - The new gate sits on the path from cfg_addr to the cfg_rdata registers, whose budget is hold: cfg inputs
+       have a 0 ns minimum input delay, the cfg tree is the latest in shift, and the worst cfg input hold was
+       25.7 ps in shift. A decode taken ahead of the port's hold buffers could shorten a path, and the spares hold
+       no hold cell.
+     - medium
+     - The ECO taps an address decode of the register file's own logic, after every port and hold buffer. Setup at
+       SS and hold at FF in both modes are recorded for each new path, with shift-hold-split's D figure, and a used
+       spare that serves as a delay counts in the hold-buffer share.
+     - the stage's path report and the run record's table; hold-buffer-share; release 1.9 run
+     - covered
+   * - P7
+     - The README gave the whole ``make signoff`` as about 38 minutes, while release 1.7's record gives 2,305 s and
+       release 1.8's 2,757 s with CI beside it, and the figure named no run.
+     - low
+     - The README gives the time of a named run.
+     - document only
+     - covered
