@@ -5,8 +5,69 @@ Blowhole-DUC release notes
 A release of Blowhole-DUC is a commit that signs off under the release bars. ``make signoff RELEASE=1`` on a fresh
 clone of the commit with an empty build folder must give SIGNOFF PASS with nothing open and every own check passed,
 and ``make handoff`` on the same build writes the views. Each release names its commit and its sign-off run, which
-is a row of the runs table with a run record of the same title. Releases 1.2 to 1.8 share one layout, so the figures
-of the README, Targets and results, hold for all seven.
+is a row of the runs table with a run record of the same title. Releases 1.2 to 1.8 share one layout, and release 1.9
+changes its metal layers alone, so the figures of the README, Targets and results, hold for all eight except the
+synthesized cell count.
+
+Release 1.9
+===========
+
+Release 1.9 gives the ID register fields and a value of its own (design review, P1), made as a metal-only change on
+the spare cells of release 1.2's layout, and closes the findings of the review of its plan (P2 to P7). Its layout
+was recorded in the run "Release 1.9 layout".
+
+Changes
+-------
+
+* ID (0x00) reads 0x0D0C_0101: block code 0x0D0C, base-layer set 1 (release 1.2's layout) and metal revision 1
+  (interface specification, Register port). Releases 1.0 to 1.8 all read 0x0D0C_0001.
+* The RTL change is a patch in ``eco/`` with the bench's new expected value, which make applies to a copy of
+  ``rtl/`` and ``tb/``. ``rtl/`` stays release 1.2's, so that ``make base`` rebuilds release 1.2's layout from its
+  commit and ``make equivalence-base`` proves release 1.2's netlist against ``rtl/``.
+* The layout is release 1.2's final database with one spare AND gate of the register block, spare_regs_05_and2_0,
+  put into the read path of cfg_rdata[8] and four nets routed again. No cell was added, moved, resized, renamed or
+  removed, and the decap and fill stay. The ECO file follows from the netlist difference between release 1.2's
+  synthesis and the patched RTL's, which ``make layout`` checks (``make eco-plan``).
+* The sign-off configuration has a frozen table with release 1.2's final DEF as its start, keeping ports,
+  placement, base layers, pins, pin order, outline and clock trees, and goals of no cell added, removed, resized or
+  moved and four nets routed again. ``make layout-unchanged`` and its planted fault are retired.
+* The layout stages after placement are no longer part of this checkout. ``make base`` runs them from release 1.2's
+  commit.
+* ``make handoff`` declares each view that the change moves and compares every view with release 1.8's as well.
+  The spare list marks the spare in use.
+
+For integrators
+---------------
+
+No port and no pin moves, and the LEF and pin plan equal release 1.2's, so your top needs no change of floorplan
+or routing. Read ID to tell release 1.9 from earlier releases. The capture logic of cfg_rdata[8] changes, so ATPG
+patterns written for release 1.8 must be written again, with the same chain list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change from release 1.8
+   * - GDS
+     - four nets routed again on M2 to M5 and V1 to V4 around spare_regs_05_and2_0; every other layer identical
+   * - Netlist
+     - the spare's pins and one input of ``u_regs._1576_`` on new nets; no cell added, removed or resized
+   * - SPEF
+     - the parasitics of the four nets, and of the nets beside them
+   * - Liberty, func and shift
+     - arcs at the cfg ports, and in shift mode at TT and FF at most ports, moved by the new paths and by the
+       reference pins that the budgets count from
+   * - SDC, func
+     - the reference pins of the clk_cfg port budgets, chosen again from the clock arrivals; every other line
+       identical
+   * - Clock report
+     - shift-mode port hold at FF moved by 0.1 ps in most groups and by 6.7 ps at ``ifft_tx_data[16]`` and
+       ``ifft_rx_ready``; insertion delays identical
+   * - Spare list
+     - spare_regs_05_and2_0 marked used, with the nets of its pins
+   * - LEF, pin plan, SDC of shift mode, reset bounds, chain list, register-file models
+     - identical
 
 Release 1.8
 ===========

@@ -10,13 +10,15 @@ CORDIC rotator on its own NCO, and the two carriers are summed into an output
 FIFO. It is one flat ASAP7 block, `blowhole_duc`, with four asynchronous clock
 domains (clk_core 1062.5 MHz, clk_fh 390.625 MHz, clk_smp 491.52 MHz, clk_cfg
 100 MHz), a scan-shift mode on scan_clk with eight chains, and ten two-clock
-SRAM macros. The current release is 1.8, on the layout of release 1.2 with its
-decap and spare cells for metal-only fixes. The
+SRAM macros. The current release is 1.9, which gives the ID register its fields
+as a metal-only change on one spare cell of release 1.2's layout, with the
+layout's decap and the other spare cells kept. The
 [release notes](doc/release_notes.rst) give the changes of every release.
 
 ![Routed layout](doc/images/blowhole_duc_final.png)
 
-The picture shows the routed block of releases 1.2 to 1.8. The eight
+The picture shows the routed block of release 1.9, which differs from release
+1.2's only in the wires of four nets around one spare AND gate. The eight
 entry-buffer macros stand in the south-west corner and the two output-FIFO
 macros at the east edge, and the north band holds the port registers under the
 360 north pins. [A second picture](doc/images/blowhole_duc_final_spares.png)
@@ -26,33 +28,34 @@ draws both.
 ## Targets and results
 
 The figures were recorded by `make signoff RECORD=1` on a fresh clone of commit
-7c4b000 with an empty build folder (run "Release 1.2 layout", whose figures
-`runs/signoff.csv` holds). The sign-off of release 1.8 on commit 984d540 found
-all 16 recorded figures equal (run "Release 1.8 sign-off"), and the same holds
-for releases 1.3 to 1.7. SS is 0.63 V and 100 C, with 5% OCV and the
-specification's uncertainty. The [runs table](runs/README.rst) lists every run.
+c9e8172 with an empty build folder (run "Release 1.9 layout", whose figures
+`runs/signoff.csv` holds). They equal those of release 1.2's layout (run
+"Release 1.2 layout") except the synthesized cell count, since synthesis of
+the patched RTL restructured the read multiplexer. SS is 0.63 V and 100 C,
+with 5% OCV and the specification's uncertainty. The
+[runs table](runs/README.rst) lists every run.
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func, every clock, SS/TT/FF | met | worst +38.1 ps (clk_core, SS) | Release 1.2 layout, Release 1.8 sign-off |
-| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,742.8 ps in the flow's extraction | Release 1.2 layout, Release 1.8 sign-off |
-| Hold, func and shift, SS/TT/FF | met | worst +13.0 ps (func and shift, FF) | Release 1.2 layout, Release 1.8 sign-off |
-| Shift hold by pin at FF (R7) | met | D +18.7, SI +13.2, SE +30.9 ps in the flow's extraction | own script, Release 1.2 layout, Release 1.8 sign-off |
-| Hold buffers | under 8% of cell area | 2.25% (crossing 0.28, macro 0.68, port 0.55, scan 0.60, other 0.14) of the cells without spares | own script, Release 1.2 layout, Release 1.8 sign-off |
-| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 19.3, fh 10.9, smp 12.1, cfg 11.4 ps | own script, Release 1.2 layout, Release 1.8 sign-off |
-| Insertion delay at SS | 350 ps on clk_core and clk_smp | 215.9 and 138.0 ps (largest) | own script, Release 1.2 layout, Release 1.8 sign-off |
-| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | Release 1.2 layout, Release 1.8 sign-off |
-| SLVT share | at most 35% of cells | 2.9% | own script, Release 1.2 layout, Release 1.8 sign-off |
-| Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed, with spares 0.77% and decap 23.58% of the core on top | own script, Release 1.2 layout, Release 1.8 sign-off |
-| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), as release 1.1 | Release 1.2 layout, Release 1.8 sign-off |
-| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, Release 1.2 layout, Release 1.8 sign-off |
-| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, Release 1.2 layout, Release 1.8 sign-off |
-| Size | about 50,000 cells | 41,013 synthesized at TAPS = 39, the longest allowed, 47,382 placed and 1,349 spares | Release 1.2 layout, Release 1.8 sign-off |
-| Signal layers | M1 to M7 | M2 to M7 | routing check, Release 1.2 layout, Release 1.8 sign-off |
-| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end, no spare flop on a chain | own script, Release 1.2 layout, Release 1.8 sign-off |
-| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, Release 1.2 layout, Release 1.8 sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, Release 1.2 layout, Release 1.8 sign-off |
-| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | Release 1.2 layout, Release 1.8 sign-off |
+| Setup, func, every clock, SS/TT/FF | met | worst +38.1 ps (clk_core, SS) | Release 1.9 layout |
+| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,742.8 ps in the flow's extraction | Release 1.9 layout |
+| Hold, func and shift, SS/TT/FF | met | worst +13.0 ps (func and shift, FF) | Release 1.9 layout |
+| Shift hold by pin at FF (R7) | met | D +18.7, SI +13.2, SE +30.9 ps in the flow's extraction | own script, Release 1.9 layout |
+| Hold buffers | under 8% of cell area | 2.25% (crossing 0.28, macro 0.68, port 0.55, scan 0.60, other 0.14) of the cells without spares | own script, Release 1.9 layout |
+| Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 19.3, fh 10.9, smp 12.1, cfg 11.4 ps | own script, Release 1.9 layout |
+| Insertion delay at SS | 350 ps on clk_core and clk_smp | 215.9 and 138.0 ps (largest) | own script, Release 1.9 layout |
+| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | Release 1.9 layout |
+| SLVT share | at most 35% of cells | 2.9% | own script, Release 1.9 layout |
+| Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed, with spares 0.77% and decap 23.58% of the core on top | own script, Release 1.9 layout |
+| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), as release 1.1 | Release 1.9 layout |
+| Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, Release 1.9 layout |
+| Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, Release 1.9 layout |
+| Size | about 50,000 cells | 40,980 synthesized at TAPS = 39, the longest allowed, 47,382 placed and 1,349 spares, one of them in use | Release 1.9 layout |
+| Signal layers | M1 to M7 | M2 to M7 | routing check, Release 1.9 layout |
+| Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end, no spare flop on a chain | own script, Release 1.9 layout |
+| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, Release 1.9 layout |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, Release 1.9 layout |
+| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | Release 1.9 layout |
 
 ## Building, signing off and handing off
 
@@ -62,26 +65,30 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model unit tests, bench with coverage, late-sample runs (seeds 1 and 2), mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
+| `make ci` | the test command: patched sources, model unit tests, bench with coverage, late-sample runs (seeds 1 and 2), mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
+| `make sources` | `rtl/` and `tb/` copied to `build/src` with the patches of `eco/` applied, which every build and simulation reads |
 | `make model-tests` | the reference model's unit tests |
-| `make layout` | synthesis, floorplan, placement with scan and spares, clock trees and decap, routing, the timing ECO stage, finishing, GDS and both pictures into `build/flow` |
-| `make base` | release 1.2's layout rebuilt from its commit in a worktree in `build/base`, for `make layout-unchanged` and the hand-off to compare with |
+| `make layout` | release 1.2's layout rebuilt, the check that the ECO file follows from the netlist difference, the metal-only ECO stage on release 1.2's final database, GDS and both pictures into `build/flow` |
+| `make base` | release 1.2's layout rebuilt from its commit in a worktree in `build/base`, the start of the ECO and of the frozen check |
 | `make base-handoff` | release 1.2's hand-off views, written in `build/base` |
-| `make layout-unchanged` | fails unless the final DEF equals release 1.2's byte for byte |
-| `make equivalence-base` | release 1.2's synthesized netlist proved against `rtl/` |
+| `make previous`, `make previous-handoff` | release 1.8's layout and hand-off views, rebuilt from its commit in `build/previous` |
 | `make netlist-difference` | the register inputs whose function differs between release 1.2's synthesis and this one, with the signals that they share |
-| `make signoff` | the layout (ECO stage included), release 1.2's layout rebuilt, the scan chain list, the whole sign-off run, then the own checks. `RELEASE=1` applies the release bars, and `RECORD=1` records the figures. |
+| `make eco-plan` | derives the ECO file again from that difference and release 1.2's layout, and fails unless it equals `eco/id_revision.eco` (`WRITE=1` rewrites it) |
+| `make equivalence-base` | release 1.2's synthesized netlist proved against `rtl/`, which holds release 1.2's RTL |
+| `make signoff` | the patched sources, synthesis, the layout, release 1.2's layout, the scan chain list, the whole sign-off run, then the own checks. `RELEASE=1` applies the release bars, and `RECORD=1` records the figures. |
 | `make signoff-scripts` | the own checks alone on the existing layout |
 | `make late-samples` | every bench test and a random start with synchronizers that can take a bit one edge late, seeds 1 to 16 |
-| `make handoff` | GDS, netlist, LEF, SPEF, Liberty of func and shift mode at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built, the spare list, a clock report, the scan chain list, the register files' models and a manifest into `build/handoff`, with each timing view checked against the block's own port timing at three drives and loads, the pin plan against the plan, the chain list against the scan shift simulation, the models against those that the gate simulations read, every view compared with release 1.2's, and the integration notes' figures checked against the clock report and view checks. Each of these checks is also run on a planted copy, which must fail. |
-| `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths and the worst hold path of each class, for run records. It fails on any path between clk_fh and clk_smp, which no constraint bounds, and is one of the own checks. |
+| `make handoff` | GDS, netlist, LEF, SPEF, Liberty of func and shift mode at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built, the spare list, a clock report, the scan chain list, the register files' models and a manifest into `build/handoff`, with each timing view checked against the block's own port timing at three drives and loads, the pin plan against the plan, the chain list against the scan shift simulation, the models against those that the gate simulations read, every view compared with release 1.2's and with release 1.8's (the views that the ECO changes declared with their reasons, the SDCs in their reference pins alone), and the integration notes' figures checked against the clock report and view checks. Each of these checks is also run on a planted copy, which must fail. |
+| `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths, the worst hold path of each class and the worst paths through the nets of the ECO file, for run records. It fails on any path between clk_fh and clk_smp, which no constraint bounds, and is one of the own checks. |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
 
 `build/` is a link, made by hand, to a folder outside the checkout, so that
 every run starts empty. Stages are redone when the content of their inputs
-changes. `make layout` takes about four minutes on four threads, `make base`
-about four more, and the whole `make signoff` about 38 minutes. `make base`
-needs the checkout's history and stops with a message in a shallow clone. The
+changes. In the run "Release 1.9 layout" on four threads, with CI beside it,
+the whole `make signoff` took 2,641 s, of which about 300 s went to
+rebuilding release 1.2 and 2,101 s to the sign-off command; the metal-only
+ECO stage itself takes under a minute. `make base` and `make previous` need
+the checkout's history and stop with a message in a shallow clone. The
 release notes say how to build an earlier release from its commit.
 
 ## Repository layout
@@ -89,7 +96,8 @@ release notes say how to build an earlier release from its commit.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface specification, integration notes, design review table, release notes |
-| `rtl/` | SystemVerilog of the current release, one module per file, and the SRAM simulation models in `rtl/models/` |
+| `rtl/` | SystemVerilog of release 1.2, one module per file, and the SRAM simulation models in `rtl/models/` |
+| `eco/` | the RTL and bench patches of release 1.9, the design file that names their patched copy, and the ECO file of the metal-only change |
 | `model/` | bit-exact reference model and the coefficient generator |
 | `tb/`, `tests/` | testbench, traffic cases, generated vectors, the benches of the own checks and the faults that the sign-off plants to see the own checks fail (`tests/cases/faults`) |
 | `constraints/` | one SDC per mode (func, shift) |
@@ -107,19 +115,23 @@ message. Since the freeze, the carrier passes its output valid only after the
 clear that follows an enable, because test=carrier_reset showed a pre-reset
 sample in the first word after carrier 0 was enabled again behind rst_core_n.
 The three fixes of release 1.1, each named with its failing run, are in `rtl/`
-since release 1.2. The outline did not move.
+since release 1.2. Release 1.9 changes the ID register's value alone (design
+review, P1), as a patch in `eco/` that make applies to a copy with the bench's
+expected value, so that `rtl/` stays release 1.2's and `tb/` release 1.8's. The
+outline did not move.
 
 ## Closed and open
 
 Every target above is met, and the sign-off command gives SIGNOFF PASS in both
-modes at SS, TT and FF under the release bars. The specification, the reference
+modes at SS, TT and FF under the release bars, with the frozen check holding the
+metal-only change to release 1.2's base layers. The specification, the reference
 model, the RTL, the twelve bench runs checked against the model with coverage
-and mutants, the constraints, the layout with spares and decap, the own checks
-and the checked hand-off, with its chain list and register-file models, are
-closed. No target is open, and `signoff/pending` is empty. The sign-off's faults
-check sees each of the thirteen own checks fail on a fault planted in its input
-(`signoff/blowhole_duc.faults.toml`), and `make handoff` runs its own checks on
-planted copies, which must fail.
+and mutants, the constraints, the layout with spares and decap, the metal-only
+ECO, the own checks and the checked hand-off, with its chain list and
+register-file models, are closed. No target is open, and `signoff/pending` is
+empty. The sign-off's faults check sees each of the twelve own checks fail on a
+fault planted in its input (`signoff/blowhole_duc.faults.toml`), and
+`make handoff` runs its own checks on planted copies, which must fail.
 
 The sign-off command reports these of its checks not applicable, so they judge
 nothing in the run.
@@ -127,7 +139,6 @@ nothing in the run.
 | Check | Reason |
 |---|---|
 | antenna | the kit has no antenna rules, so no antenna is checked (the first row below) |
-| frozen | the configuration has no [frozen] table, because releases 1.3 and later make no fix or ECO and keep release 1.2's layout, which `make layout-unchanged` holds byte for byte |
 | rebuilt | no view is committed, since the hand-off views are built from the layout and compared with release 1.2's by `make handoff` |
 | levels | the block holds no hardened block of its own, and the ten register files are the kit's macros |
 
@@ -137,7 +148,7 @@ that pass.
 | Item | Figure | Cause | Run |
 |---|---|---|---|
 | Antennas are checked nowhere, in the sign-off or in the ECO stage | none | the kit has no antenna rules, so the top's antenna check must cover the block's routing (integration notes, Antennas) | Release 1.6 sign-off |
-| Each own check is seen to fail on one planted fault of one kind | 13 faults | a fault of another kind may still pass a check | Release 1.8 sign-off |
+| Each own check is seen to fail on one planted fault of one kind | 12 faults | a fault of another kind may still pass a check | Release 1.9 layout |
 | That the plain bench misses output-FIFO pointers crossed in binary is no longer run again | 26 of 26 plain runs passed | the fault shows only that the late samples catch them | Late synchronizer samples |
 | The hand-off's checks of counts inside its sessions (nets, pins, arcs, the manifest's headers) have no planted case | none | only the checks that compare a view with its reference are planted | Release 1.8 sign-off |
 | Power, IR drop and the macro paths are estimates | 90.8 mW, VDD 1.62%, VSS 1.65% | the macros have typical-only views | Release 1.2 layout |
@@ -150,7 +161,11 @@ that pass.
 | test=power_up does not check the first entries after power-up | none | it skips the entries lost while the eAxC map is at its defaults | Release 1.1 functional ECO |
 | The decap's effect on dynamic drop is not judged | decap 23.58% of the core | ASAP7's decap has no capacitance figure | Release 1.2 layout |
 | The decap's reserve for later cells may be short | 5% of each bin | sized from one run without decap (1,070 cells added) | Release 1.2 layout |
-| No metal-only fix has been routed with the spares, and their reach is judged, not routed | 25 um | the reach rests on the flow's wire RC at SS for an x1 gate | Release 1.2 layout |
+| The spares' reach on clk_core paths is judged, not routed | 25 um judged; the one spare in use lies 3 um from its gates, with 9.7 um of new wire, on a clk_cfg path with 4,195 ps of setup slack | release 1.9's change needed a spare on a clk_cfg path alone, and the reach rests on the flow's wire RC at SS for an x1 gate | Release 1.9 layout |
+| No spare flop has been put to use | 71 spare flops | a used spare flop must also keep the scan plan (integration notes, Spare cells), and none has been tried | Release 1.9 layout |
+| That only the metal layers changed rests on the frozen check and `make gds-difference`, not on the hand-off | 8 of 37 GDS layers differ, M2 to M5 and V1 to V4 | the hand-off lets the netlist, GDS and SPEF differ from release 1.8's as views that the change may move | Release 1.9 layout |
+| The patches of `eco/` reach `rtl/` and `tb/` alone, and `eco/design.json` repeats `design.json` with the patched paths | none | a patch of another folder, or a new file under `rtl/`, would not be built, and the two design files can drift apart | Release 1.9 layout |
+| A build folder copied from another checkout redoes every stage | none | the stages' checksums hold the absolute paths of their inputs | Release 1.9 layout |
 | A new FIFO_THRESHOLD's first start at E + 2 is checked by no run | none | the bench changes the threshold only with the stream idle and the FIFO empty, and the model does not model the start | Release 1.8 sign-off |
 | A PRB_COUNT change inside a section of numPrbu = 0 is checked in the model's test only | none | no bench run changes PRB_COUNT with traffic | Release 1.8 sign-off |
 | The race in which a settings handshake sets a SETTINGS_STATUS bit one edge before a reset clears it is not produced, and the late case of the read at the bound (the fifth edge) was not reached | 48 of 48 bound reads at the fourth edge in the late-sample runs | the bench reads the bit at the bound, where it is 0 either way, and a late sample needs the fall within 800 ps of a clk_cfg edge | Release 1.8 sign-off |
