@@ -349,7 +349,8 @@ placed in clusters after the scan chains are stitched, so that no chain takes th
 The mix follows the fixes of release 1.1 (OA21, NOR2, OR2, AO21 and AND2), with NOR2 and OR2 twice because those
 fixes took each twice. ASAP7 has no MUX2, so an AO22 and an inverter stand in for one. Every input is on a net of
 the cluster's tie cells, chosen so that each gate follows its A or A1 input alone once a fix frees that pin. No
-output has a load. The gates and ties are fixed and dont_touch. The flop's clock pin is on the clock net of the
+output of an unused spare has a load. The gates and ties are fixed and dont_touch, and a metal-only fix clears
+dont_touch on exactly the spares and tie nets that it edits and sets it again once they are routed. The flop's clock pin is on the clock net of the
 domain that most of the cluster's registers use, so the tree builder makes it a sink of that tree and a metal-only
 fix needs no new clock wiring. Instances are named spare_<region>_<NN>_<kind>_<i>, and the tie cells
 spare_<region>_<NN>_tielo and _tiehi.
@@ -369,7 +370,8 @@ Hold buffers
 
 Hold must be met at SS, TT and FF in both modes, with hold buffers under 8% of standard-cell area (about 598 um\
 :sup:`2` at the 7,478 um\ :sup:`2` of the synthesized cells after the scan swap). The area counts the placed
-standard cells without fill, taps, decap and spare cells. The allocation below guides hold
+standard cells without fill, taps, decap and unused spare cells. A spare in use counts as a standard cell, and as a
+hold buffer where it reads a single signal. The allocation below guides hold
 repair, and each run record gives the measured split by class in both modes.
 
 .. list-table::
