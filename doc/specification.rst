@@ -350,10 +350,10 @@ The mix follows the fixes of release 1.1 (OA21, NOR2, OR2, AO21 and AND2), with 
 fixes took each twice. ASAP7 has no MUX2, so an AO22 and an inverter stand in for one. Every input is on a net of
 the cluster's tie cells, chosen so that each gate follows its A or A1 input alone once a fix frees that pin. No
 output of an unused spare has a load. The gates and ties are fixed and dont_touch, and a metal-only fix clears
-dont_touch on exactly the spares and tie nets that it edits and sets it again once they are routed. The flop's clock pin is on the clock net of the
-domain that most of the cluster's registers use, so the tree builder makes it a sink of that tree and a metal-only
-fix needs no new clock wiring. Instances are named spare_<region>_<NN>_<kind>_<i>, and the tie cells
-spare_<region>_<NN>_tielo and _tiehi.
+dont_touch on exactly the spares and tie nets that it edits and sets it again once they are routed. The flop's clock
+pin is on the clock net of the domain that most of the cluster's registers use, so the tree builder makes it a sink
+of that tree and a metal-only fix needs no new clock wiring. Instances are named spare_<region>_<NN>_<kind>_<i>, and
+the tie cells spare_<region>_<NN>_tielo and _tiehi.
 
 Clusters stand at the centres of the registers in squares of 24.57 um (an eighth of the core's width and a quarter
 of its height). Squares of half that pitch that hold 12 or more registers of the register block and status
