@@ -12,9 +12,10 @@ synthesized cell count.
 Release 1.9
 ===========
 
-Release 1.9 gives the ID register fields and a value of its own (design review, P1), made as a metal-only change on
-the spare cells of release 1.2's layout, and closes the findings of the review of its plan (P2 to P7). Its layout
-was recorded in the run "Release 1.9 layout".
+Release 1.9 is commit b6251ef, signed off in the run "Release 1.9 sign-off". It gives the ID register fields and a
+value of its own (design review, P1), made as a metal-only change on the spare cells of release 1.2's layout, and
+closes the findings of the review of its plan (P2 to P7). Its figures were recorded in the run "Release 1.9
+layout".
 
 Changes
 -------
@@ -68,6 +69,17 @@ patterns written for release 1.8 must be written again, with the same chain list
      - spare_regs_05_and2_0 marked used, with the nets of its pins
    * - LEF, pin plan, SDC of shift mode, reset bounds, chain list, register-file models
      - identical
+
+Sign-off
+--------
+
+``make signoff RELEASE=1`` gave SIGNOFF PASS under the release bars, with 31 checks passed, 3 not applicable and
+nothing open. The frozen check passed 7 of 7 against release 1.2's final DEF, the goals of the ECO 7 of 7 (no cell
+added, removed, resized or moved, four nets routed again), the faults check all 12 planted faults in 148 s, the
+record check all 16 figures of the run "Release 1.9 layout", and all twelve own checks passed. The whole run took
+2,245 s. ``make handoff`` on the same build (1,065 s) wrote 21 views, each of its checks failed its planted copy,
+14 views differ from release 1.8's as declared and 7 are identical, and all 21 equal those of the run "Release 1.9
+layout" below their headers.
 
 Release 1.8
 ===========

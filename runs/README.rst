@@ -242,3 +242,12 @@ clock tree and routing.
      - 0 (4 nets routed again)
      - 0 router, 0 deck
      - 47,382 cells and 1,349 spares (1 in use), 8,101 um2 with the spares, decap 4,556 um2
+   * - `Release 1.9 sign-off <2026-12-27-release-1.9-signoff.rst>`_
+     - b6251ef
+     - release 1.2 rebuilt, the ECO file checked, metal-only ECO, GDS, sign-off with the release bars and a frozen table (SIGNOFF PASS: 31 passed, frozen 7 of 7, goals 7 of 7, faults 12 of 12, record 16 of 16 equal; own checks 12 of 12), hand-off with each of its checks failing on a planted copy, 14 views differing from release 1.8's as declared and 7 identical, all 21 equal to the run Release 1.9 layout's
+     - +38.1 (func SS, clk_core)
+     - 0
+     - +13.0 ps (func and shift FF), hold buffers 2.25% without the unused spares
+     - 0 (4 nets routed again, final DEF byte for byte the run Release 1.9 layout's)
+     - 0 router, 0 deck
+     - 47,382 cells and 1,349 spares (1 in use), 8,101 um2 with the spares, decap 4,556 um2

@@ -31,31 +31,33 @@ The figures were recorded by `make signoff RECORD=1` on a fresh clone of commit
 c9e8172 with an empty build folder (run "Release 1.9 layout", whose figures
 `runs/signoff.csv` holds). They equal those of release 1.2's layout (run
 "Release 1.2 layout") except the synthesized cell count, since synthesis of
-the patched RTL restructured the read multiplexer. SS is 0.63 V and 100 C,
+the patched RTL restructured the read multiplexer. The sign-off of release 1.9
+on commit b6251ef found all 16 recorded figures equal (run "Release 1.9
+sign-off"). SS is 0.63 V and 100 C,
 with 5% OCV and the specification's uncertainty. The
 [runs table](runs/README.rst) lists every run.
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func, every clock, SS/TT/FF | met | worst +38.1 ps (clk_core, SS) | Release 1.9 layout |
-| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,742.8 ps in the flow's extraction | Release 1.9 layout |
-| Hold, func and shift, SS/TT/FF | met | worst +13.0 ps (func and shift, FF) | Release 1.9 layout |
+| Setup, func, every clock, SS/TT/FF | met | worst +38.1 ps (clk_core, SS) | Release 1.9 layout, Release 1.9 sign-off |
+| Setup, shift (scan_clk), SS/TT/FF | met | worst +3,742.8 ps in the flow's extraction | Release 1.9 layout, Release 1.9 sign-off |
+| Hold, func and shift, SS/TT/FF | met | worst +13.0 ps (func and shift, FF) | Release 1.9 layout, Release 1.9 sign-off |
 | Shift hold by pin at FF (R7) | met | D +18.7, SI +13.2, SE +30.9 ps in the flow's extraction | own script, Release 1.9 layout |
 | Hold buffers | under 8% of cell area | 2.25% (crossing 0.28, macro 0.68, port 0.55, scan 0.60, other 0.14) of the cells without spares | own script, Release 1.9 layout |
 | Skew per domain at SS, all sinks with macro clock pins | 80 ps | core 19.3, fh 10.9, smp 12.1, cfg 11.4 ps | own script, Release 1.9 layout |
 | Insertion delay at SS | 350 ps on clk_core and clk_smp | 215.9 and 138.0 ps (largest) | own script, Release 1.9 layout |
-| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | Release 1.9 layout |
+| Static IR drop per rail at SS | 2% (12.6 mV) | VDD 1.62%, VSS 1.65% (estimate: typical-only macro views) | Release 1.9 layout, Release 1.9 sign-off |
 | SLVT share | at most 35% of cells | 2.9% | own script, Release 1.9 layout |
 | Utilization | 53% to start | 53.2% at the floorplan (ceiling 56%), 55.7% routed, with spares 0.77% and decap 23.58% of the core on top | own script, Release 1.9 layout |
-| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), as release 1.1 | Release 1.9 layout |
+| Outline | 2:1, long edge north, die at most 20,390 um2 | core 196.56 x 98.28 um, die 198.72 x 102.60 um (20,389 um2), as release 1.1 | Release 1.9 layout, Release 1.9 sign-off |
 | Return port to FIFO write | at most 26 core cycles | 22, fixed over 600 words | own script, Release 1.9 layout |
 | Sustained output | at most 1.08 core cycles a sample | 1.000 | bench run `test=capacity`, Release 1.9 layout |
-| Size | about 50,000 cells | 40,980 synthesized at TAPS = 39, the longest allowed, 47,382 placed and 1,349 spares, one of them in use | Release 1.9 layout |
+| Size | about 50,000 cells | 40,980 synthesized at TAPS = 39, the longest allowed, 47,382 placed and 1,349 spares, one of them in use | Release 1.9 layout, Release 1.9 sign-off |
 | Signal layers | M1 to M7 | M2 to M7 | routing check, Release 1.9 layout |
 | Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end, no spare flop on a chain | own script, Release 1.9 layout |
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, Release 1.9 layout |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, Release 1.9 layout |
-| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | Release 1.9 layout |
+| Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | Release 1.9 layout, Release 1.9 sign-off |
 
 ## Building, signing off and handing off
 
@@ -84,10 +86,12 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the block off.
 
 `build/` is a link, made by hand, to a folder outside the checkout, so that
 every run starts empty. Stages are redone when the content of their inputs
-changes. In the run "Release 1.9 layout" on four threads, with CI beside it,
-the whole `make signoff` took 2,641 s, of which about 300 s went to
-rebuilding release 1.2 and 2,101 s to the sign-off command; the metal-only
-ECO stage itself takes under a minute. `make base` and `make previous` need
+changes. On four threads, with CI beside it, the whole `make signoff` took
+2,245 s in the run "Release 1.9 sign-off" (1,773 s of it the sign-off
+command) and 2,641 s in the run "Release 1.9 layout". About 300 s of each
+went to rebuilding release 1.2, and the metal-only ECO stage takes under a
+minute. `make handoff` took 1,065 s on a fresh build, with release 1.8
+rebuilt. `make base` and `make previous` need
 the checkout's history and stop with a message in a shallow clone. The
 release notes say how to build an earlier release from its commit.
 
@@ -148,9 +152,9 @@ that pass.
 | Item | Figure | Cause | Run |
 |---|---|---|---|
 | Antennas are checked nowhere, in the sign-off or in the ECO stage | none | the kit has no antenna rules, so the top's antenna check must cover the block's routing (integration notes, Antennas) | Release 1.6 sign-off |
-| Each own check is seen to fail on one planted fault of one kind | 12 faults | a fault of another kind may still pass a check | Release 1.9 layout |
+| Each own check is seen to fail on one planted fault of one kind | 12 faults | a fault of another kind may still pass a check | Release 1.9 layout, Release 1.9 sign-off |
 | That the plain bench misses output-FIFO pointers crossed in binary is no longer run again | 26 of 26 plain runs passed | the fault shows only that the late samples catch them | Late synchronizer samples |
-| The hand-off's checks of counts inside its sessions (nets, pins, arcs, the manifest's headers) have no planted case | none | only the checks that compare a view with its reference are planted | Release 1.8 sign-off |
+| The hand-off's checks of counts inside its sessions (nets, pins, arcs, the manifest's headers) have no planted case | none | only the checks that compare a view with its reference are planted | Release 1.9 sign-off |
 | Power, IR drop and the macro paths are estimates | 90.8 mW, VDD 1.62%, VSS 1.65% | the macros have typical-only views | Release 1.2 layout |
 | IR drop assumes the top's M8 straps | every 21.6 um | M8 and M9 belong to the top's grid | First sign-off of the routed block |
 | LVS traces metal to the cells' pins only, and the register files are black boxes in the GDS | 10 macros | ASAP7 has no LVS deck, and the kit gives no layout for the macros | Closure with the ECO stage |
@@ -161,11 +165,11 @@ that pass.
 | test=power_up does not check the first entries after power-up | none | it skips the entries lost while the eAxC map is at its defaults | Release 1.1 functional ECO |
 | The decap's effect on dynamic drop is not judged | decap 23.58% of the core | ASAP7's decap has no capacitance figure | Release 1.2 layout |
 | The decap's reserve for later cells may be short | 5% of each bin | sized from one run without decap (1,070 cells added) | Release 1.2 layout |
-| The spares' reach on clk_core paths is judged, not routed | 25 um judged; the one spare in use lies 3 um from its gates, with 9.7 um of new wire, on a clk_cfg path with 4,195 ps of setup slack | release 1.9's change needed a spare on a clk_cfg path alone, and the reach rests on the flow's wire RC at SS for an x1 gate | Release 1.9 layout |
-| No spare flop has been put to use | 71 spare flops | a used spare flop must also keep the scan plan (integration notes, Spare cells), and none has been tried | Release 1.9 layout |
-| That only the metal layers changed rests on the frozen check and `make gds-difference`, not on the hand-off | 8 of 37 GDS layers differ, M2 to M5 and V1 to V4 | the hand-off lets the netlist, GDS and SPEF differ from release 1.8's as views that the change may move | Release 1.9 layout |
-| The patches of `eco/` reach `rtl/` and `tb/` alone, and `eco/design.json` repeats `design.json` with the patched paths | none | a patch of another folder, or a new file under `rtl/`, would not be built, and the two design files can drift apart | Release 1.9 layout |
-| A build folder copied from another checkout redoes every stage | none | the stages' checksums hold the absolute paths of their inputs | Release 1.9 layout |
+| The spares' reach on clk_core paths is judged, not routed | 25 um judged; the one spare in use lies 3 um from its gates, with 9.7 um of new wire, on a clk_cfg path with 4,195 ps of setup slack | release 1.9's change needed a spare on a clk_cfg path alone, and the reach rests on the flow's wire RC at SS for an x1 gate | Release 1.9 layout, Release 1.9 sign-off |
+| No spare flop has been put to use | 71 spare flops | a used spare flop must also keep the scan plan (integration notes, Spare cells), and none has been tried | Release 1.9 layout, Release 1.9 sign-off |
+| That only the metal layers changed rests on the frozen check and `make gds-difference`, not on the hand-off | 8 of 37 GDS layers differ, M2 to M5 and V1 to V4 | the hand-off lets the netlist, GDS and SPEF differ from release 1.8's as views that the change may move | Release 1.9 layout, Release 1.9 sign-off |
+| The patches of `eco/` reach `rtl/` and `tb/` alone, and `eco/design.json` repeats `design.json` with the patched paths | none | a patch of another folder, or a new file under `rtl/`, would not be built, and the two design files can drift apart | Release 1.9 layout, Release 1.9 sign-off |
+| A build folder copied from another checkout redoes every stage | none | the stages' checksums hold the absolute paths of their inputs | Release 1.9 layout, Release 1.9 sign-off |
 | A new FIFO_THRESHOLD's first start at E + 2 is checked by no run | none | the bench changes the threshold only with the stream idle and the FIFO empty, and the model does not model the start | Release 1.8 sign-off |
 | A PRB_COUNT change inside a section of numPrbu = 0 is checked in the model's test only | none | no bench run changes PRB_COUNT with traffic | Release 1.8 sign-off |
 | The race in which a settings handshake sets a SETTINGS_STATUS bit one edge before a reset clears it is not produced, and the late case of the read at the bound (the fifth edge) was not reached | 48 of 48 bound reads at the fourth edge in the late-sample runs | the bench reads the bit at the bound, where it is 0 either way, and a late sample needs the fall within 800 ps of a clk_cfg edge | Release 1.8 sign-off |
