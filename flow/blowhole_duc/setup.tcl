@@ -56,12 +56,13 @@ set supply_pin_layer M7
 # quarter, M6 over the macros' pin edges overflowed.
 set route_adjustments {M2-M7 0.25 M6 0.10}
 
-# Hold. Every endpoint must keep these margins on the flow's extracted wires
-# after the metal-only ECO, as release 1.2's timing ECO left them. They cover
-# the difference to sign-off's extraction at FF, more at the macros, whose
-# view is typical only.
+# Hold. The ECO stage repairs on extracted wires after detailed routing, in
+# a bounded number of passes, until every endpoint keeps its margin. The
+# margins cover the difference to sign-off's extraction at FF, more at the
+# macros, whose view is typical only.
 set hold_margin 10
 set macro_hold_margin 15
+set eco_passes 3
 
 # Placement
 set place_density 0.62
