@@ -6,9 +6,10 @@ BUILD := build
 CONFIG := signoff/$(TOP).toml
 
 # rtl/ and tb/ stay as released, and eco/ holds the changes of release 1.9,
-# which make sources applies to a copy in build/src
-DESIGN := eco/design.json
+# which make sources applies to a copy in build/src, with a design
+# description written from design.json for the copy
 SOURCE_DIR := $(BUILD)/src
+DESIGN := $(SOURCE_DIR)/design.json
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 RELEASED_SOURCES := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/models/*.sv))
 RTL := $(addprefix $(SOURCE_DIR)/,$(sort $(wildcard rtl/*.sv)))
@@ -37,14 +38,17 @@ all: synth
 # Patched sources
 sources: $(SOURCE_DIR)/applied
 
-$(SOURCE_DIR)/applied: $(call stamp,sources,$(RELEASED_SOURCES) $(ECO_PATCHES))
+$(SOURCE_DIR)/applied: $(call stamp,sources,$(RELEASED_SOURCES) $(ECO_PATCHES) design.json scripts/source_design.py)
 	@rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR)
 	@cp -r rtl tb $(SOURCE_DIR)/
 	@for patch in $(ECO_PATCHES); do \
 		echo "sources: applying $$patch to $(SOURCE_DIR)"; \
 		patch -d $(SOURCE_DIR) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
+	@$(PYTHON) scripts/source_design.py --design design.json --folder $(SOURCE_DIR) --out $(DESIGN)
 	@touch $@
+
+$(DESIGN): $(SOURCE_DIR)/applied
 
 $(RTL): $(SOURCE_DIR)/applied
 

@@ -2,7 +2,8 @@
 # integration notes assume under Power, and not along the whole pins, which
 # would hide the drop along them. The points are generated from the final DEF.
 include = ["signoff/blowhole_duc.limits.toml", "signoff/blowhole_duc.power.toml", "signoff/blowhole_duc.faults.toml"]
-design = "eco/design.json"
+# make sources writes the design description of the patched copy
+design = "build/src/design.json"
 
 [files]
 synth = "build/synth/blowhole_duc.v"
