@@ -112,9 +112,10 @@ mutants: sources
 
 # The whole sign-off: the command, then the own scripts on the same build.
 # Both always run, and either failing fails the target. The patched sources,
-# synthesis, the released layout and the chain list are made first, since the
-# command's equivalence reads the synthesized netlist, its frozen check the
-# released layout and its faults check runs the scan shift check on the list.
+# synthesis, the layout and the chain list are made first, since the
+# command's equivalence reads the synthesized netlist, its frozen check
+# release 1.2's layout built from the tree and its faults check runs the scan
+# shift check on the list.
 # RELEASE=1 applies the release bars. RECORD=1 writes the run's figures to
 # runs/signoff.csv, with a last column that names the run (RUN).
 RUN ?= $(shell date +%F) at $(shell git rev-parse --short HEAD)

@@ -35,7 +35,7 @@ endef
 # new date. The checksum is taken when the inputs have been made.
 FLOW_SUMS = $(FLOW_BUILD)/sums
 define flow_sum
-	@mkdir -p $(FLOW_SUMS)
+	@mkdir -p $(dir $@)
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef

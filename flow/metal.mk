@@ -15,9 +15,6 @@ METAL_INPUTS = $(BASE_DB) $(ECO_FILE) $(FLOW_CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PN
 
 metal: $(FINAL).odb
 
-# The database and netlist come with the final DEF
-$(BASE_DB) $(BASE_LAYOUT_NETLIST): $(BASE_FINAL)
-
 $(FLOW_SUMS)/metal: $(METAL_INPUTS) flow-sums
 	$(call flow_sum,$(METAL_INPUTS),$(PNR_RUN) $(LAYOUT_ENV) $(METAL_ENV) FLOW_THREADS=$(ROUTE_THREADS))
 
@@ -29,7 +26,7 @@ $(FINAL).odb: $(FLOW_SUMS)/metal
 
 # Derive the ECO file again from both syntheses and the released layout, and
 # compare it with the committed one. WRITE=1 rewrites the committed file.
-eco-plan: $(BASE_FINAL) $(SYNTH_NETLIST)
+eco-plan: $(BASE_FINAL) $(BASE_LAYOUT_NETLIST) $(BASE_NETLIST) $(SYNTH_NETLIST)
 	@mkdir -p $(BUILD)/checks
 	@$(PYTHON) scripts/eco_plan.py --old $(BASE_NETLIST) --new $(SYNTH_NETLIST) --layout $(BASE_LAYOUT_NETLIST) \
 		--def $(BASE_FINAL) --liberty $(PLATFORM_DIR)/lib/NLDM --region $(ECO_REGION) --title '$(ECO_TITLE)' \
@@ -41,6 +38,6 @@ eco-plan: $(BASE_FINAL) $(SYNTH_NETLIST)
 
 # Layers of the final GDS that differ from release 1.2's, compared flat, for
 # the run record
-gds-difference: $(FINAL).gds $(BASE_FLOW)/$(FLOW_BLOCK)_final.gds
-	@$(KLAYOUT) -zz -rd before=$(abspath $(BASE_FLOW)/$(FLOW_BLOCK)_final.gds) -rd after=$(abspath $(FINAL).gds) \
+gds-difference: $(FINAL).gds $(BASE_STAGE)_final.gds
+	@$(KLAYOUT) -zz -rd before=$(abspath $(BASE_STAGE)_final.gds) -rd after=$(abspath $(FINAL).gds) \
 		-rd top=$(FLOW_BLOCK) -rd properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -r scripts/gds_difference.py

@@ -39,17 +39,20 @@ $(FLOW_SUMS)/spares-picture: $(SPARES_PICTURE_INPUTS) flow-sums
 # The DEF and the netlist come with the database
 $(FINAL).def $(FINAL).v: $(FINAL).odb
 
-# Merge the cell layouts into the final DEF. The register files have no drawn
-# view and stay empty cells.
-$(FINAL).gds: $(FLOW_SUMS)/gds
-	@echo "flow: GDS of $(FLOW_BLOCK), log in $(FLOW_BUILD)/$(FLOW_BLOCK)_gds.log"
-	@$(KLAYOUT) -zz -rd def_file=$(abspath $(FINAL).def) -rd top=$(FLOW_BLOCK) -rd out=$(abspath $@) \
+# Merge the cell layouts into a DEF. The register files have no drawn view
+# and stay empty cells. $(call merge_gds,DEF,GDS,LOG)
+define merge_gds
+	@echo "flow: GDS of $(FLOW_BLOCK) from $(1), log in $(3)"
+	@$(KLAYOUT) -zz -rd def_file=$(abspath $(1)) -rd top=$(FLOW_BLOCK) -rd out=$(abspath $(2)) \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fakeregfile_.*' \
 		-rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_LEF)" \
 		-rd gds="$(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)" \
-		-r flow/lib/merge_gds.py > $(FLOW_BUILD)/$(FLOW_BLOCK)_gds.log 2>&1 \
-		|| { tail -n 20 $(FLOW_BUILD)/$(FLOW_BLOCK)_gds.log; exit 1; }
-	@tail -n 1 $(FLOW_BUILD)/$(FLOW_BLOCK)_gds.log
+		-r flow/lib/merge_gds.py > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+	@tail -n 1 $(3)
+endef
+
+$(FINAL).gds: $(FLOW_SUMS)/gds
+	$(call merge_gds,$(FINAL).def,$@,$(FLOW_BUILD)/$(FLOW_BLOCK)_gds.log)
 
 # Draw the final layout from its DEF
 $(FINAL).png: $(FLOW_SUMS)/final-picture

@@ -82,7 +82,7 @@ needs = ["build/flow/blowhole_duc_final.def"]
 patch = "tests/cases/faults/grown_outline.patch"
 command = "make floorplan-outline"
 says = "FAIL core at the fixed outline"
-needs = ["build/base/build/flow/blowhole_duc_floorplan.def", "build/flow/blowhole_duc_final.def"]
+needs = ["build/base/flow/blowhole_duc_floorplan.def", "build/flow/blowhole_duc_final.def"]
 
 # SLVT share: the carriers' RVT cells swapped for SLVT in the final netlist
 [[fault]]

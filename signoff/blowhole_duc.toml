@@ -10,10 +10,10 @@ synth = "build/synth/blowhole_duc.v"
 def = "build/flow/blowhole_duc_final.def"
 gds = "build/flow/blowhole_duc_final.gds"
 
-# Release 1.9 is a metal-only ECO on release 1.2's final database, which
-# make base rebuilds from its commit
+# The layout is a metal-only ECO on release 1.2's final database, which make
+# base builds from the tree
 [frozen]
-start = "build/base/build/flow/blowhole_duc_final.def"
+start = "build/base/flow/blowhole_duc_final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 # The ECO adds, removes, resizes and moves no cell, and routes again only the
