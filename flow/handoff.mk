@@ -183,7 +183,7 @@ HANDOFF_VIEWS += $(HANDOFF_MODELS)
 .PHONY: handoff handoff-compare handoff-previous handoff-notes handoff-models handoff-chains
 
 # List the views with their checksums
-handoff: $(HANDOFF_VIEWS) handoff-compare handoff-previous handoff-notes handoff-models handoff-chains
+handoff: history $(HANDOFF_VIEWS) handoff-compare handoff-previous handoff-notes handoff-models handoff-chains
 	@$(HANDOFF_STAMP) manifest --out $(HANDOFF_BASE)_manifest.txt $(HANDOFF_VIEWS)
 
 # Check the chain list against a scan shift simulation of the final netlist
@@ -251,17 +251,24 @@ handoff-compare: $(HANDOFF_VIEWS) base-handoff
 	$(call handoff_must_fail,compare_gds,$(HANDOFF_COMPARE) --base $(BASE_HANDOFF)/$(notdir $(HANDOFF_PLANTED_GDS)) \
 		$(HANDOFF_PLANTED_GDS),XY in structure,1)
 
-# Compare every view with the last release's as well, and list for the run
-# record which differ and which are identical
+# Compare every view with the last release's as well, where none may
+# differ, and list them for the run record. The copy of the func constraints
+# with a clk_core period of 950 ps must fail this compare too.
 HANDOFF_PREVIOUS_TALLY = $(HANDOFF_WORK)/previous_compare.txt
+HANDOFF_PLANTED_PREVIOUS = $(HANDOFF_PLANTED)/previous/$(FLOW_BLOCK)_func.sdc
 handoff-previous: $(HANDOFF_VIEWS) previous-handoff
 	@rm -f $(HANDOFF_PREVIOUS_TALLY)
 	@status=0; $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_STAMP) compare --release '$(PREVIOUS_RELEASE)' \
-		--base $(PREVIOUS_HANDOFF)/$(notdir $(view)) --tally $(HANDOFF_PREVIOUS_TALLY) $(call eco_reason,$(view)) \
-		$(view) || status=1;) \
+		--base $(PREVIOUS_HANDOFF)/$(notdir $(view)) --tally $(HANDOFF_PREVIOUS_TALLY) $(view) || status=1;) \
 	test $$status -eq 0 || { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
 	@$(HANDOFF_STAMP) summary --release '$(PREVIOUS_RELEASE)' $(HANDOFF_PREVIOUS_TALLY) \
 		|| { rm -f $(HANDOFF_BASE)_manifest.txt; exit 1; }
+	@mkdir -p $(dir $(HANDOFF_PLANTED_PREVIOUS))
+	@sed 's/^\(create_clock -name clk_core -period \)[0-9.]*/\1950.0000/' $(HANDOFF_BASE)_func.sdc \
+		> $(HANDOFF_PLANTED_PREVIOUS)
+	$(call handoff_must_fail,compare_previous,$(HANDOFF_STAMP) compare --release '$(PREVIOUS_RELEASE)' \
+		--base $(PREVIOUS_HANDOFF)/$(notdir $(HANDOFF_PLANTED_PREVIOUS)) $(HANDOFF_PLANTED_PREVIOUS),$\
+		differs from .* from line [0-9]+$$,1)
 
 # The views that releases 1.3 to 1.8 change or add against release 1.2, and why
 HANDOFF_NEW = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_shift_%.lib) $(HANDOFF_BASE)_scan_chains.txt
@@ -282,9 +289,10 @@ handoff_reason = $(if $(filter $(1),$(HANDOFF_MODELS)),--new $(HANDOFF_WHY_MODEL
 	$(if $(filter $(1),$(HANDOFF_CHANGED)),--changed $(HANDOFF_WHY_RESET),$\
 	$(call eco_reason,$(1)))))))
 
-# The views that release 1.9's metal-only change moves, and why. Each may
-# differ from both releases, and one that does not says so. The LEF, the pin
-# plan, the chain list, the reset bounds and the models must stay identical.
+# The views that release 1.9's metal-only change moves against release 1.2,
+# and why. Each may differ from release 1.2's, and one that does not says so.
+# The LEF, the pin plan, the chain list, the reset bounds and the models must
+# stay identical.
 HANDOFF_ECO_SDC = $(HANDOFF_MODES:%=$(HANDOFF_BASE)_%.sdc)
 HANDOFF_ECO_LIB = $(HANDOFF_VIEW_STEMS:%=$(HANDOFF_BASE)_%.lib)
 HANDOFF_ECO_SPEF = $(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_%.spef)
