@@ -139,7 +139,7 @@ record-run:
 # Own sign-off scripts, on the existing build. Each prints a PASS or FAIL line
 # with its figure and exits non-zero on a failure.
 SIGNOFF_SCRIPTS := clock-skew hold-buffer-share shift-hold-split scan-shift x-after-reset slvt-share floorplan-outline \
-	pin-order return-latency power-sources late-samples timing-report
+	pin-order return-latency power-sources late-samples timing-report base-unchanged
 CHECK_ENV := SIM_THREADS=$(THREADS)
 
 .PHONY: signoff-scripts scan-shift x-after-reset slvt-share floorplan-outline pin-order \

@@ -85,9 +85,9 @@ $(BASE_STAGE)_final.gds: $(BASE_SUMS)/gds
 	$(call merge_gds,$(BASE_FINAL),$@,$(BASE_STAGE)_gds.log)
 
 # Release 1.2's final DEF as the run "Release 1.2 from its commit" rebuilt it
-# (make base-from-commit). It begins with b68b6627ee00571a, the prefix that
-# releases 1.3 to 1.8 recorded.
-BASE_DEF_SHA256 = PENDING
+# (make base-from-commit on a fresh clone of 4baa4f0). It begins with
+# b68b6627ee00571a, the prefix that releases 1.3 to 1.8 recorded.
+BASE_DEF_SHA256 = b68b6627ee00571a6973ab20f1040588b516df471ded0e4c183b43e1fbf9d05b
 
 # Hold the tree-built base to release 1.2's final DEF
 base-unchanged:

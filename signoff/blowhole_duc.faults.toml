@@ -60,6 +60,14 @@ command = "make shift-hold-split THREADS=1"
 says = "shift_hold_split: SI hold slack"
 needs = ["build/flow/blowhole_duc_final.def"]
 
+# Release 1.2's layout built from the tree: one flop moved by one site
+[[fault]]
+name = "moved_base_cell"
+build = "python3 tests/cases/faults/moved_cell.py"
+command = "make base-unchanged"
+says = "base-unchanged: FAIL"
+needs = ["build/base/flow/blowhole_duc_final.def"]
+
 # Supply feed points: the output FIFO's VDD strap moved west
 [[fault]]
 name = "moved_fifo_strap"

@@ -5,6 +5,7 @@ import sys
 
 FINAL_DEF = "build/flow/blowhole_duc_final.def"
 FINAL_NETLIST = "build/flow/blowhole_duc_final.v"
+BASE_DEF = "build/base/flow/blowhole_duc_final.def"
 
 
 def fail(message):
