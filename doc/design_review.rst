@@ -916,3 +916,88 @@ fixed in the plan. "Release 1.9 run" is the sign-off run of release 1.9 with its
      - The README gives the time of a named run.
      - document only
      - covered
+
+Findings in the plan for release 1.10
+=====================================
+
+Release 1.10 puts release 1.2's layout stages back in the checkout and builds release 1.2's database from them,
+with release 1.9's metal-only change on top and no change of RTL or layout. The plan was read against the
+requirements' sign-off paragraph, the make files, the stage scripts of release 1.8's commit, the hand-off scripts
+and the run records of releases 1.2 to 1.9, before any of it was built. Each finding below was fixed in the plan.
+"Release 1.10 run" is the sign-off run of release 1.10 on a shallow clone, followed by its hand-off once the history
+was fetched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Q1
+     - Release 1.9 took the clock-tree, routing, timing-ECO and finishing stages, the decap library and the
+       clock-tree hook out of the checkout and rebuilt release 1.2 from its commit. The frozen design's scripts
+       could be read only in the history, ``make layout`` stopped in a shallow clone, and a new base layout would
+       first have to dig the stages out of the history.
+     - medium
+     - The stages are restored unchanged from release 1.8's commit, and ``make base`` builds release 1.2's database
+       from the checkout's own files in build/base.
+     - ``git diff 984d540`` empty for each restored file; ``make signoff RELEASE=1`` on a shallow clone; release
+       1.10 run
+     - covered
+   * - Q2
+     - Release 1.9 also removed the timing ECO's pass count from the block settings, so the restored timing-ECO
+       stage would stop on an unset variable and no base could be built.
+     - high
+     - The block settings are restored to release 1.8's content with the stages.
+     - the base's timing-ECO stage ("eco: PASS"); release 1.10 run
+     - covered
+   * - Q3
+     - Hand-off views written by the checkout's scripts on the tree-built base would equal release 1.9's wherever
+       the ECO moved nothing, so the reset bounds, declared as changed since release 1.2, would fail as "meant to
+       change", and the compare would no longer be with what release 1.2 handed over.
+     - high
+     - Release 1.2's views stay built from its own commit in a worktree (``make base-handoff`` on
+       ``make base-from-commit``), and the documents say that both compares need the history.
+     - ``make handoff`` with its planted copies; release 1.10 run
+     - covered
+   * - Q4
+     - Release 1.8's route make file and the metal-only stage both make build/flow/blowhole_duc_final.odb, so every
+       ``make layout`` would also take the patched netlist through the timing ECO, and a failure there would fail
+       the release run.
+     - medium
+     - The stage scripts are restored unchanged, and the base's make rules are new, with their own folder,
+       targets and final database, which the metal-only stage does not share. The patched netlist is laid out no
+       further than CI's placement.
+     - ``make -n layout`` (base stages, then the metal-only stage alone); release 1.10 run
+     - covered
+   * - Q5
+     - ``make previous`` stayed release 1.8, so release 1.10 would be judged against releases 1.2 and 1.8 with
+       release 1.9's reasons to differ, and a view that drifted from release 1.9's would pass.
+     - medium
+     - The previous release is release 1.9 from its sign-off commit b6251ef, and no view may differ from its view.
+     - ``make handoff`` compare with release 1.9, with a planted func constraints copy that must fail; release
+       1.10 run
+     - covered
+   * - Q6
+     - The worktree recipe starts by removing its folder. Kept on build/base, the commit rebuild would wipe the
+       tree-built base, and the frozen start would be whichever build ran last.
+     - medium
+     - The commit rebuild is ``make base-from-commit`` in build/base-commit.
+     - run "Release 1.2 from its commit"; release 1.10 run
+     - covered
+   * - Q7
+     - The run records gave only 16-digit prefixes of the final DEF's sha256, and a constant taken from a
+       tree-built run would compare the tree with itself.
+     - low
+     - The full sha256 is taken from the commit rebuild (run "Release 1.2 from its commit"), checked against the
+       recorded prefix b68b6627ee00571a and committed with the run's name. The own check ``make base-unchanged``
+       holds the tree-built base to it.
+     - ``make base-unchanged`` and its planted fault (one flop moved by one site); release 1.10 run
+     - covered
+
+Noted in the plan, not a fault: releases 1.7 and 1.8 rebuilt release 1.2's final DEF byte for byte from exactly
+these stage scripts, and earlier releases from older versions of them.

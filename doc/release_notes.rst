@@ -6,8 +6,41 @@ A release of Blowhole-DUC is a commit that signs off under the release bars. ``m
 clone of the commit with an empty build folder must give SIGNOFF PASS with nothing open and every own check passed,
 and ``make handoff`` on the same build writes the views. Each release names its commit and its sign-off run, which
 is a row of the runs table with a run record of the same title. Releases 1.2 to 1.8 share one layout, and release 1.9
-changes its metal layers alone, so the figures of the README, Targets and results, hold for all eight except the
-synthesized cell count.
+changes its metal layers alone, which release 1.10 keeps, so the figures of the README, Targets and results, hold
+for all nine except the synthesized cell count.
+
+Release 1.10
+============
+
+Release 1.10 hands off release 1.9's layout and views unchanged. It puts release 1.2's layout stages back in the
+checkout and builds release 1.2's database from them, so that the metal-only change of release 1.9 starts from
+files of this checkout and needs no history (design review, Q1 to Q7). The ID register still reads 0x0D0C_0101,
+since the layers and netlist are release 1.9's and there is no new metal revision.
+
+Changes
+-------
+
+* The clock-tree, routing, timing-ECO and finishing stages, the decap library, the block settings with the timing
+  ECO's pass count and the clock-tree hook are back, each equal to release 1.8's file (commit 984d540).
+* ``make base`` builds release 1.2's database in build/base: synthesis of ``rtl/`` without the patches of ``eco/``,
+  then floorplan, placement, clock tree, routing, timing ECO and finishing, in layout sessions of four threads with
+  eight for routing and the timing ECO, as release 1.2 was laid out. The metal-only stage, the frozen check,
+  ``make eco-plan``, ``make netlist-difference``, ``make equivalence-base`` and floorplan-outline read it.
+* A new own check, ``make base-unchanged``, holds the final DEF of ``make base`` to release 1.2's sha256, taken from
+  the run "Release 1.2 from its commit" and kept in ``flow/base.mk``. Its planted fault moves one flop by one site.
+* ``make base-from-commit`` rebuilds release 1.2 from its commit in build/base-commit. ``make handoff`` takes
+  release 1.2's views from there, and compares every view with release 1.9's as well, rebuilt from its sign-off
+  commit b6251ef, where no view may differ. Both compares need the history, and ``make handoff`` stops before any
+  view in a shallow clone.
+* ``make sources`` writes the design description of the patched copy from ``design.json``, in place of the
+  committed ``eco/design.json``.
+
+For integrators
+---------------
+
+Nothing changes for your top. The GDS, netlist, LEF, SPEF, Liberty views, SDCs, pin plan, spare list, clock report,
+chain list and models equal release 1.9's below their headers, and ATPG patterns written for release 1.9 stay
+valid.
 
 Release 1.9
 ===========

@@ -179,9 +179,9 @@ previous-handoff: $(PREVIOUS_FINAL)
 history:
 	@for commit in $(BASE_COMMIT) $(PREVIOUS_COMMIT); do \
 		git cat-file -e "$$commit^{commit}" 2>/dev/null || { \
-		echo "history: FAIL, commit $$commit is not in this checkout's history, and the hand-off compares"; \
-		echo "history: rebuild $(BASE_RELEASE) ($(BASE_COMMIT)) and $(PREVIOUS_RELEASE) ($(PREVIOUS_COMMIT)) from it"; \
-		echo "history: fetch it (git fetch --unshallow) and run again"; exit 1; }; \
+		echo "history: FAIL, commit $$commit is not in this checkout's history"; \
+		echo "history: the hand-off compares with $(BASE_RELEASE) ($(BASE_COMMIT)) and $(PREVIOUS_RELEASE) ($(PREVIOUS_COMMIT)), each rebuilt from its commit"; \
+		echo "history: fetch the history (git fetch --unshallow) and run again"; exit 1; }; \
 	done
 	@echo "history: $(BASE_RELEASE) ($(BASE_COMMIT)) and $(PREVIOUS_RELEASE) ($(PREVIOUS_COMMIT)) are in the history"
 

@@ -10,15 +10,17 @@ CORDIC rotator on its own NCO, and the two carriers are summed into an output
 FIFO. It is one flat ASAP7 block, `blowhole_duc`, with four asynchronous clock
 domains (clk_core 1062.5 MHz, clk_fh 390.625 MHz, clk_smp 491.52 MHz, clk_cfg
 100 MHz), a scan-shift mode on scan_clk with eight chains, and ten two-clock
-SRAM macros. The current release is 1.9, which gives the ID register its fields
-as a metal-only change on one spare cell of release 1.2's layout, with the
-layout's decap and the other spare cells kept. The
+SRAM macros. The current release is 1.10. Its layout is release 1.9's, which
+gives the ID register its fields as a metal-only change on one spare cell of
+release 1.2's layout, with the layout's decap and the other spare cells kept.
+Release 1.10 builds release 1.2's layout from the RTL and layout stages in
+this checkout, so that the change needs no history. The
 [release notes](doc/release_notes.rst) give the changes of every release.
 
 ![Routed layout](doc/images/blowhole_duc_final.png)
 
-The picture shows the routed block of release 1.9, which differs from release
-1.2's only in the wires of four nets around one spare AND gate. The eight
+The picture shows the routed block of releases 1.9 and 1.10, which differs
+from release 1.2's only in the wires of four nets around one spare AND gate. The eight
 entry-buffer macros stand in the south-west corner and the two output-FIFO
 macros at the east edge, and the north band holds the port registers under the
 360 north pins. [A second picture](doc/images/blowhole_duc_final_spares.png)
@@ -68,19 +70,21 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the block off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: patched sources, model unit tests, bench with coverage, late-sample runs (seeds 1 and 2), mutants, synthesis, equivalence, floorplan, placement, the floorplan and scan check, placed-netlist equivalence and early sign-off |
-| `make sources` | `rtl/` and `tb/` copied to `build/src` with the patches of `eco/` applied, which every build and simulation reads |
+| `make sources` | `rtl/` and `tb/` copied to `build/src` with the patches of `eco/` applied, and `build/src/design.json` written from `design.json` for the copy, which every build, simulation and sign-off check reads |
 | `make model-tests` | the reference model's unit tests |
-| `make layout` | release 1.2's layout rebuilt, the check that the ECO file follows from the netlist difference, the metal-only ECO stage on release 1.2's final database, GDS and both pictures into `build/flow` |
-| `make base` | release 1.2's layout rebuilt from its commit in a worktree in `build/base`, the start of the ECO and of the frozen check |
-| `make base-handoff` | release 1.2's hand-off views, written in `build/base` |
-| `make previous`, `make previous-handoff` | release 1.8's layout and hand-off views, rebuilt from its commit in `build/previous` |
+| `make layout` | release 1.2's layout built, the check that the ECO file follows from the netlist difference, the metal-only ECO stage on release 1.2's final database, GDS and both pictures into `build/flow` |
+| `make base` | release 1.2's layout built in `build/base` from `rtl/` without the patches and the layout stages of `flow/`: synthesis, floorplan, placement, clock tree, routing, timing ECO and finishing (`make base-synth`, `base-floorplan`, `base-place`, `base-clock`, `base-route`, `base-eco` stop after a stage, and `make base-gds` adds its GDS). It is the start of the ECO and of the frozen check. |
+| `make base-unchanged` | one of the own checks: the final DEF of `make base` must have the sha256 of release 1.2's final DEF, which `flow/base.mk` holds with the name of the run that gave it |
+| `make base-from-commit` | release 1.2's layout rebuilt from its commit 35c3af0 in a worktree in `build/base-commit`, with its sha256 and whether the tree-built base equals it |
+| `make base-handoff` | release 1.2's hand-off views, written in `build/base-commit` from its commit |
+| `make previous`, `make previous-handoff` | release 1.9's layout and hand-off views, rebuilt from its sign-off commit b6251ef in `build/previous` |
 | `make netlist-difference` | the register inputs whose function differs between release 1.2's synthesis and this one, with the signals that they share |
 | `make eco-plan` | derives the ECO file again from that difference and release 1.2's layout, and fails unless it equals `eco/id_revision.eco` (`WRITE=1` rewrites it) |
 | `make equivalence-base` | release 1.2's synthesized netlist proved against `rtl/`, which holds release 1.2's RTL |
 | `make signoff` | the patched sources, synthesis, the layout, release 1.2's layout, the scan chain list, the whole sign-off run, then the own checks. `RELEASE=1` applies the release bars, and `RECORD=1` records the figures. |
 | `make signoff-scripts` | the own checks alone on the existing layout |
 | `make late-samples` | every bench test and a random start with synchronizers that can take a bit one edge late, seeds 1 to 16 |
-| `make handoff` | GDS, netlist, LEF, SPEF, Liberty of func and shift mode at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built, the spare list, a clock report, the scan chain list, the register files' models and a manifest into `build/handoff`, with each timing view checked against the block's own port timing at three drives and loads, the pin plan against the plan, the chain list against the scan shift simulation, the models against those that the gate simulations read, every view compared with release 1.2's and with release 1.8's (the views that the ECO changes declared with their reasons, the SDCs in their reference pins alone), and the integration notes' figures checked against the clock report and view checks. Each of these checks is also run on a planted copy, which must fail. |
+| `make handoff` | GDS, netlist, LEF, SPEF, Liberty of func and shift mode at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built, the spare list, a clock report, the scan chain list, the register files' models and a manifest into `build/handoff`, with each timing view checked against the block's own port timing at three drives and loads, the pin plan against the plan, the chain list against the scan shift simulation, the models against those that the gate simulations read, every view compared with release 1.2's (the views that the ECO changes declared with their reasons, the SDCs in their reference pins alone) and with release 1.9's (none may differ), and the integration notes' figures checked against the clock report and view checks. Each of these checks is also run on a planted copy, which must fail. |
 | `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths, the worst hold path of each class and the worst paths through the nets of the ECO file, for run records. It fails on any path between clk_fh and clk_smp, which no constraint bounds, and is one of the own checks. |
 | `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
 
@@ -89,11 +93,23 @@ every run starts empty. Stages are redone when the content of their inputs
 changes. On four threads, with CI beside it, the whole `make signoff` took
 2,245 s in the run "Release 1.9 sign-off" (1,773 s of it the sign-off
 command) and 2,641 s in the run "Release 1.9 layout". About 300 s of each
-went to rebuilding release 1.2, and the metal-only ECO stage takes under a
+went to building release 1.2, and the metal-only ECO stage takes under a
 minute. `make handoff` took 1,065 s on a fresh build, with release 1.8
-rebuilt. `make base` and `make previous` need
-the checkout's history and stop with a message in a shallow clone. The
-release notes say how to build an earlier release from its commit.
+rebuilt.
+
+`make layout`, `make signoff` and CI need no history and run in a shallow
+clone. `make base-from-commit`, `make base-handoff`, `make previous`,
+`make previous-handoff` and `make handoff` rebuild release 1.2 or 1.9 from
+its commit in a worktree, so they need the history. In a shallow clone
+`make handoff` stops before it writes any view:
+
+```
+history: FAIL, commit 35c3af0 is not in this checkout's history
+history: the hand-off compares with release 1.2 (35c3af0) and release 1.9 (b6251ef), each rebuilt from its commit
+history: fetch the history (git fetch --unshallow) and run again
+```
+
+The release notes say how to build an earlier release from its commit.
 
 ## Repository layout
 
@@ -101,7 +117,7 @@ release notes say how to build an earlier release from its commit.
 |---|---|
 | `doc/` | specification, interface specification, integration notes, design review table, release notes |
 | `rtl/` | SystemVerilog of release 1.2, one module per file, and the SRAM simulation models in `rtl/models/` |
-| `eco/` | the RTL and bench patches of release 1.9, the design file that names their patched copy, and the ECO file of the metal-only change |
+| `eco/` | the RTL and bench patches of release 1.9 and the ECO file of the metal-only change |
 | `model/` | bit-exact reference model and the coefficient generator |
 | `tb/`, `tests/` | testbench, traffic cases, generated vectors, the benches of the own checks and the faults that the sign-off plants to see the own checks fail (`tests/cases/faults`) |
 | `constraints/` | one SDC per mode (func, shift) |
@@ -133,7 +149,7 @@ model, the RTL, the twelve bench runs checked against the model with coverage
 and mutants, the constraints, the layout with spares and decap, the metal-only
 ECO, the own checks and the checked hand-off, with its chain list and
 register-file models, are closed. No target is open, and `signoff/pending` is
-empty. The sign-off's faults check sees each of the twelve own checks fail on a
+empty. The sign-off's faults check sees each of the thirteen own checks fail on a
 fault planted in its input (`signoff/blowhole_duc.faults.toml`), and
 `make handoff` runs its own checks on planted copies, which must fail.
 
@@ -143,7 +159,7 @@ nothing in the run.
 | Check | Reason |
 |---|---|
 | antenna | the kit has no antenna rules, so no antenna is checked (the first row below) |
-| rebuilt | no view is committed, since the hand-off views are built from the layout and compared with release 1.2's by `make handoff` |
+| rebuilt | no view is committed, since the hand-off views are built from the layout and compared with release 1.2's and release 1.9's by `make handoff` |
 | levels | the block holds no hardened block of its own, and the ten register files are the kit's macros |
 
 The rows below are open items, items that no run checks, and caveats of checks
@@ -152,7 +168,7 @@ that pass.
 | Item | Figure | Cause | Run |
 |---|---|---|---|
 | Antennas are checked nowhere, in the sign-off or in the ECO stage | none | the kit has no antenna rules, so the top's antenna check must cover the block's routing (integration notes, Antennas) | Release 1.6 sign-off |
-| Each own check is seen to fail on one planted fault of one kind | 12 faults | a fault of another kind may still pass a check | Release 1.9 layout, Release 1.9 sign-off |
+| Each own check is seen to fail on one planted fault of one kind | 13 faults | a fault of another kind may still pass a check | Release 1.10 sign-off |
 | That the plain bench misses output-FIFO pointers crossed in binary is no longer run again | 26 of 26 plain runs passed | the fault shows only that the late samples catch them | Late synchronizer samples |
 | The hand-off's checks of counts inside its sessions (nets, pins, arcs, the manifest's headers) have no planted case | none | only the checks that compare a view with its reference are planted | Release 1.9 sign-off |
 | Power, IR drop and the macro paths are estimates | 90.8 mW, VDD 1.62%, VSS 1.65% | the macros have typical-only views | Release 1.2 layout |
@@ -167,8 +183,10 @@ that pass.
 | The decap's reserve for later cells may be short | 5% of each bin | sized from one run without decap (1,070 cells added) | Release 1.2 layout |
 | The spares' reach on clk_core paths is judged, not routed | 25 um judged; the one spare in use lies 3 um from its gates, with 9.7 um of new wire, on a clk_cfg path with 4,195 ps of setup slack | release 1.9's change needed a spare on a clk_cfg path alone, and the reach rests on the flow's wire RC at SS for an x1 gate | Release 1.9 layout, Release 1.9 sign-off |
 | No spare flop has been put to use | 71 spare flops | a used spare flop must also keep the scan plan (integration notes, Spare cells), and none has been tried | Release 1.9 layout, Release 1.9 sign-off |
-| That only the metal layers changed rests on the frozen check and `make gds-difference`, not on the hand-off | 8 of 37 GDS layers differ, M2 to M5 and V1 to V4 | the hand-off lets the netlist, GDS and SPEF differ from release 1.8's as views that the change may move | Release 1.9 layout, Release 1.9 sign-off |
-| The patches of `eco/` reach `rtl/` and `tb/` alone, and `eco/design.json` repeats `design.json` with the patched paths | none | a patch of another folder, or a new file under `rtl/`, would not be built, and the two design files can drift apart | Release 1.9 layout, Release 1.9 sign-off |
+| That only the metal layers changed rests on the frozen check and `make gds-difference`, not on the hand-off | 8 of 37 GDS layers differ, M2 to M5 and V1 to V4 | the hand-off lets the netlist, GDS and SPEF differ from release 1.2's as views that the change may move | Release 1.9 layout, Release 1.9 sign-off |
+| The patches of `eco/` reach `rtl/` and `tb/` alone | none | a patch of another folder, or a new file under `rtl/` that `design.json` does not match, would not be built | Release 1.9 layout, Release 1.10 sign-off |
+| Both hand-off compares rebuild a release from its commit, so `make handoff` needs the history | 2 commits (35c3af0, b6251ef) | release 1.2's views are kept as its own commit wrote them, and release 1.9's are not committed | Release 1.10 sign-off |
+| The base is held to release 1.2's by its final DEF alone | 1 sha256 | the database and netlist of `make base` are compared with the commit rebuild's only in the run record | Release 1.10 sign-off |
 | A build folder copied from another checkout redoes every stage | none | the stages' checksums hold the absolute paths of their inputs | Release 1.9 layout, Release 1.9 sign-off |
 | A new FIFO_THRESHOLD's first start at E + 2 is checked by no run | none | the bench changes the threshold only with the stream idle and the FIFO empty, and the model does not model the start | Release 1.8 sign-off |
 | A PRB_COUNT change inside a section of numPrbu = 0 is checked in the model's test only | none | no bench run changes PRB_COUNT with traffic | Release 1.8 sign-off |
