@@ -12,7 +12,8 @@ for all nine except the synthesized cell count.
 Release 1.10
 ============
 
-Release 1.10 hands off release 1.9's layout and views unchanged. It puts release 1.2's layout stages back in the
+Release 1.10 is commit 0e5129a, signed off in the run "Release 1.10 sign-off" on a shallow clone. It hands off
+release 1.9's layout and views unchanged. It puts release 1.2's layout stages back in the
 checkout and builds release 1.2's database from them, so that the metal-only change of release 1.9 starts from
 files of this checkout and needs no history (design review, Q1 to Q7). The ID register still reads 0x0D0C_0101,
 since the layers and netlist are release 1.9's and there is no new metal revision.
@@ -34,6 +35,17 @@ Changes
   view in a shallow clone.
 * ``make sources`` writes the design description of the patched copy from ``design.json``, in place of the
   committed ``eco/design.json``.
+
+Sign-off
+--------
+
+``make signoff RELEASE=1`` on a shallow clone of 0e5129a with an empty build folder gave "SIGNOFF PASS
+blowhole_duc: 31 passed; not applicable: antenna, rebuilt, levels", with frozen 7 of 7 against the tree-built base,
+the ECO goals 7 of 7, faults 13 of 13, record 16 of 16 and the 13 own checks passed, in 2,921 s. The tree-built
+base's final DEF has release 1.2's sha256 (b68b6627ee00571a), and its synthesized netlist, floorplan, placement,
+database, DEF and netlist are identical to those of the commit rebuild. The final DEF is byte for byte release 1.9's
+(7bff87897df49404). With the history fetched, ``make handoff`` took 1,398 s, every planted copy failed, and all 21
+views equal release 1.9's.
 
 For integrators
 ---------------

@@ -251,3 +251,21 @@ clock tree and routing.
      - 0 (4 nets routed again, final DEF byte for byte the run Release 1.9 layout's)
      - 0 router, 0 deck
      - 47,382 cells and 1,349 spares (1 in use), 8,101 um2 with the spares, decap 4,556 um2
+   * - `Release 1.2 from its commit <2026-12-27-release-1.10-signoff.rst>`_
+     - 4baa4f0
+     - ``make base-from-commit``: release 1.2's commit 35c3af0 laid out in a worktree, synthesis to GDS, for the sha256 of its final DEF (b68b6627ee00571a6973ab20f1040588b516df471ded0e4c183b43e1fbf9d05b, 275 s)
+     - not judged (release 1.2's layout)
+     - not judged
+     - not judged
+     - 0 (release 1.2's layout, byte for byte)
+     - not judged
+     - 47,382 cells and 1,349 spares
+   * - `Release 1.10 sign-off <2026-12-27-release-1.10-signoff.rst>`_
+     - 0e5129a
+     - on a shallow clone: release 1.2 built from the tree (final DEF equal to release 1.2's sha256), the ECO file checked, metal-only ECO, GDS, sign-off with the release bars and a frozen table (SIGNOFF PASS: 31 passed, frozen 7 of 7, goals 7 of 7, faults 13 of 13, record 16 of 16 equal; own checks 13 of 13); with the history fetched, hand-off with each of its checks failing on a planted copy and all 21 views equal to release 1.9's
+     - +38.1 (func SS, clk_core)
+     - 0
+     - +13.0 ps (func and shift FF), hold buffers 2.25% without the unused spares
+     - 0 (4 nets routed again, final DEF byte for byte release 1.9's)
+     - 0 router, 0 deck
+     - 47,382 cells and 1,349 spares (1 in use), 8,101 um2 with the spares, decap 4,556 um2

@@ -33,9 +33,10 @@ The figures were recorded by `make signoff RECORD=1` on a fresh clone of commit
 c9e8172 with an empty build folder (run "Release 1.9 layout", whose figures
 `runs/signoff.csv` holds). They equal those of release 1.2's layout (run
 "Release 1.2 layout") except the synthesized cell count, since synthesis of
-the patched RTL restructured the read multiplexer. The sign-off of release 1.9
-on commit b6251ef found all 16 recorded figures equal (run "Release 1.9
-sign-off"). SS is 0.63 V and 100 C,
+the patched RTL restructured the read multiplexer. The sign-offs of release
+1.9 on commit b6251ef (run "Release 1.9 sign-off") and of release 1.10 on
+commit 0e5129a (run "Release 1.10 sign-off", a shallow clone) found all 16
+recorded figures equal. SS is 0.63 V and 100 C,
 with 5% OCV and the specification's uncertainty. The
 [runs table](runs/README.rst) lists every run.
 
@@ -91,11 +92,12 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the block off.
 `build/` is a link, made by hand, to a folder outside the checkout, so that
 every run starts empty. Stages are redone when the content of their inputs
 changes. On four threads, with CI beside it, the whole `make signoff` took
-2,245 s in the run "Release 1.9 sign-off" (1,773 s of it the sign-off
-command) and 2,641 s in the run "Release 1.9 layout". About 300 s of each
-went to building release 1.2, and the metal-only ECO stage takes under a
-minute. `make handoff` took 1,065 s on a fresh build, with release 1.8
-rebuilt.
+2,921 s in the run "Release 1.10 sign-off" (2,383 s of it the sign-off
+command), with another hand-off beside it for its first 20 minutes, and
+2,245 s in the run "Release 1.9 sign-off". About 300 s of each went to
+building release 1.2, and the metal-only ECO stage takes under a minute.
+`make handoff` then took 1,398 s in the run "Release 1.10 sign-off", with
+release 1.2 and release 1.9 rebuilt from their commits.
 
 `make layout`, `make signoff` and CI need no history and run in a shallow
 clone. `make base-from-commit`, `make base-handoff`, `make previous`,
