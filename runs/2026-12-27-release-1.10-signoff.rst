@@ -10,9 +10,10 @@ on the same build. The sign-off command ran with its release bars, and
 ``signoff/pending`` was empty. CI ran on a full clone of the same commit
 beside it and passed (13 passed, 0 failed, 839 s). The whole ``make
 signoff`` took 2,921 s, of which the sign-off command took 2,383 s, and the
-hand-off 1,398 s. Both are longer than release 1.9's, since a
-development hand-off with two release rebuilds ran on the same machine for
-the first 20 minutes.
+hand-off 1,398 s. The sign-off took longer than release 1.9's because
+another hand-off, with two release rebuilds, ran on the same machine for its
+first 20 minutes, and the hand-off rebuilds two releases where release 1.9's
+rebuilt one.
 
 Release 1.2 built from the tree
 -------------------------------
