@@ -431,8 +431,10 @@ synchronized write pointer, plus the up to two words already fetched. The start 
 condition is judged in each clk_smp cycle, and the stream starts at the edge that ends the cycle. The smp domain
 applies a new value at its edge E (Settings) and the read side registers the clamped value at E + 1, so the cycle
 after E + 1 is the first that judges a start against the new value: a start at edge E + 2 or later uses it, and a
-start at E + 1 or earlier uses the old value. The stream is idle until a clk_smp edge at which the output register
-holds a word and the occupancy is at least T. It starts running at that edge and ``dac_valid`` rises with it, at
+start at E + 1 or earlier uses the old value. A word written at clk_core edge C joins the occupancy at the third
+clk_smp edge after C, or the fourth if the first sample of the pointer is metastable, and a start at the edge after
+that is the first that can count it. The stream is idle until a clk_smp edge at which the output register holds a
+word and the occupancy is at least T. It starts running at that edge and ``dac_valid`` rises with it, at
 most 6 clk_smp edges after the clk_core edge that writes word T (7 if the first sample of the pointer is
 metastable). While it runs, ``dac_valid`` is high whenever the output register holds a word. A word moves on at a
 clk_smp edge that samples ``dac_valid`` and ``dac_ready`` high, and the data stay unchanged until then.
@@ -635,7 +637,12 @@ D's reset reaches the register file as its reset pin taken through two clk_cfg f
 clk_cfg edge after the pin falls, or the fourth if the first sample of the pin is metastable. A read performed at
 the fourth clk_cfg edge after the fall or later (the fifth with a metastable first sample) returns bit D = 0 for as
 long as the pin is low. A read at an earlier edge can return 1: the bit keeps its value until the clear, and a
-transfer whose handshake completes at the edge before the clear sets it then.
+transfer whose handshake completes at the edge before the clear sets it then. The fall of the pin drops D's
+acknowledge at D's first edge after it, and a transfer that D has not applied by then is not applied at all. The
+handshake of a transfer that started at S therefore completes only if D applied it and its acknowledge is still high
+at the clk_cfg edge that takes the first sample (S + 1, or S + 2 if that sample is metastable), and only if that
+completion comes before the clear. Otherwise the bit stays 0, and the settings go again with the first transfer
+after the reset.
 
 A write is performed at the clk_cfg edge W at which ``cfg_ack`` rises. The register file sends each domain one
 transfer at a time, and a transfer carries the values of the domain's registers written before the edge at which it
@@ -654,7 +661,9 @@ starts. A write performed at that edge itself goes with the next transfer.
 
 A transfer is in flight from its start S until the edge at which the next one can start. The domain applies the
 transfer at the third edge of its own clock after S, or the fourth if the first sample of the request is
-metastable. For the core domain this edge is called E below. At the nominal clocks, with 10.625 clk_core cycles in
+metastable, and raises its acknowledge there. The register file takes the acknowledge through two clk_cfg flops and
+completes the handshake at S + 3, or S + 4 if the first sample of the acknowledge is metastable. Bit D rises at that
+edge unless a write to D was performed at S or later, so a read performed at S + 4 or later (S + 5) returns 1. For the core domain this edge is called E below. At the nominal clocks, with 10.625 clk_core cycles in
 a clk_cfg cycle, E falls at these clk_core edges, counted after W:
 
 .. list-table::
