@@ -15,8 +15,7 @@ import simulation
 
 NAME = "late_samples"
 TOP = "tb_blowhole_duc"
-TESTS = ["workload", "capacity", "formats", "backpressure", "malformed", "registers", "carrier", "reset_alone",
-         "reset_sweep", "reset_together", "reset_transfer", "power_up"]
+EXTRA_TESTS = ["power_up"]
 RANDOM_START = ("reset_together", "blowhole_duc")
 PLUSARGS = ["+period_ns=0.941176"]
 MODEL_DEFINE = "+define+LATE_SAMPLE_MODEL"
@@ -40,6 +39,28 @@ def seed_list(text):
         low, _, high = part.partition("-")
         seeds += range(int(low), int(high or low) + 1)
     return seeds
+
+
+def bench_tests(design):
+    """Tests of the design description's bench runs, each once with its other plusargs, and the extra tests"""
+    with open(design) as stream:
+        plusargs = json.load(stream)["bench"]["plusargs"]
+    tests = []
+    for run in plusargs:
+        words = run.split()
+        names = [word[len("+test="):] for word in words if word.startswith("+test=")]
+        if len(names) != 1:
+            raise ValueError(f"bench run '{run}' in {design} names {len(names)} tests, not one")
+        others = tuple(word for word in words if not word.startswith(("+test=", "+seed=")))
+        if (names[0], others) not in tests:
+            tests.append((names[0], others))
+    if not tests:
+        raise ValueError(f"no bench runs in {design}")
+    for name in EXTRA_TESTS:
+        if name in [test for test, _ in tests]:
+            raise ValueError(f"{design} holds {name} already, which the late-sample runs add")
+        tests.append((name, ()))
+    return tests
 
 
 def bench_sources(design):
@@ -121,22 +142,29 @@ def check(args):
 
     # One run per test and seed, and the random start state per seed
     seeds = seed_list(args.seeds)
-    tests = args.tests.split(",") if args.tests else TESTS
-    unknown = [test for test in tests if test not in TESTS]
-    if unknown:
-        raise ValueError(f"no bench test named {', '.join(unknown)}")
-    runs = [(test, seed, None) for seed in seeds for test in tests]
+    known = bench_tests(args.design)
+    simulation.say(NAME, f"tests of the bench runs in {args.design}, and {', '.join(EXTRA_TESTS)}: "
+                         f"{', '.join(test for test, _ in known)}")
+    tests = known
+    if args.tests:
+        names = args.tests.split(",")
+        unknown = [name for name in names if name not in [test for test, _ in known]]
+        if unknown:
+            raise ValueError(f"no bench test named {', '.join(unknown)}")
+        tests = [(test, others) for test, others in known if test in names]
+    runs = [(test, others, seed, None) for seed in seeds for test, others in tests]
     if not args.tests:
-        runs += [(RANDOM_START[0], seed, (seed, RANDOM_START[1])) for seed in seeds]
+        runs += [(RANDOM_START[0], (), seed, (seed, RANDOM_START[1])) for seed in seeds]
     simulation.say(NAME, f"{len(runs)} runs with late samples: {len(tests)} tests"
                          f"{'' if args.tests else ' and a random start'} over seeds {args.seeds}, "
                          f"{args.jobs} at a time, logs in {work}")
 
     def one(run):
-        test, seed, random_start = run
-        label = f"test={test} seed={seed}" + (" random start" if random_start else "")
-        log = os.path.join(work, f"{test}_{seed}{'_random' if random_start else ''}.log")
-        plusargs = [f"+test={test}", f"+seed={seed}", *PLUSARGS, MODEL_DEFINE]
+        test, others, seed, random_start = run
+        label = " ".join([f"test={test}", *others, f"seed={seed}"]) + (" random start" if random_start else "")
+        tag = "".join(f"_{word.lstrip('+').replace('=', '-')}" for word in others)
+        log = os.path.join(work, f"{test}{tag}_{seed}{'_random' if random_start else ''}.log")
+        plusargs = [f"+test={test}", *others, f"+seed={seed}", *PLUSARGS, MODEL_DEFINE]
         status, seconds = simulate(args, file_list, log, plusargs, random_start)
         problems, late = judge(args, run, log, status)
         return label, seconds, problems, late
@@ -175,7 +203,7 @@ def main():
     parser.add_argument("--design", required=True, help="design description, which names the RTL and bench files")
     parser.add_argument("--work", default="build/checks/late_samples")
     parser.add_argument("--seeds", default="1-8", help="seeds as 1-8 or 1,5,9")
-    parser.add_argument("--tests", default="", help="only these tests, as carrier,registers (no random start)")
+    parser.add_argument("--tests", default="", help="only these tests of the bench runs, as carrier,registers (no random start)")
     parser.add_argument("--jobs", type=int, default=2, help="runs at a time")
     parser.add_argument("--simulate", default=simulation.SIMULATE, help="simulation script")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")

@@ -25,21 +25,14 @@ fi
 sources=$(cd "$SOURCES" 2>/dev/null && pwd) || { echo "no sources folder $SOURCES"; exit 1; }
 echo "sources from $sources"
 
-# Runs, as listed in design.json
-runs=(
-  "+test=workload"
-  "+test=capacity"
-  "+test=formats"
-  "+test=backpressure +seed=1"
-  "+test=malformed"
-  "+test=registers"
-  "+test=carrier"
-  "+test=reset_alone +seed=1"
-  "+test=reset_alone +seed=2"
-  "+test=reset_sweep"
-  "+test=reset_together"
-  "+test=reset_transfer"
-)
+# Take the runs from design.json
+mapfile -t runs < <(python3 -c 'import json, sys
+for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(run)' design.json) || true
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "no bench runs read from design.json"
+  exit 1
+fi
 
 # Model the kit cells that the RTL instantiates, from their Liberty functions
 cat > "$build/kit_cells.sv" <<'CELLS'
