@@ -148,11 +148,11 @@ base-handoff: $(BASE_COMMIT_FINAL)
 	@$(BASE_COMMIT_MAKE) HANDOFF=build/handoff HANDOFF_RUN='$(BASE_RELEASE)' $(BASE_VIEWS) \
 		> $(BASE_COMMIT_DIR)/build/handoff.log 2>&1 || { tail -n 30 $(BASE_COMMIT_DIR)/build/handoff.log; exit 1; }
 
-# Release 1.9, the last release, rebuilt from its sign-off commit the same
-# way, whose views this release's must equal. Its own make files rebuild
-# release 1.2 from its commit inside its folder.
-PREVIOUS_COMMIT ?= b6251ef
-PREVIOUS_RELEASE = release 1.9
+# Release 1.10, the last release, rebuilt from its sign-off commit the same
+# way, whose views this release's must equal. Its own make files build
+# release 1.2's layout from the tree inside its folder.
+PREVIOUS_COMMIT ?= 0e5129a
+PREVIOUS_RELEASE = release 1.10
 PREVIOUS_DIR = build/previous
 PREVIOUS_FINAL = $(PREVIOUS_DIR)/build/flow/$(FLOW_BLOCK)_final.def
 PREVIOUS_HANDOFF = $(PREVIOUS_DIR)/build/handoff
