@@ -150,8 +150,10 @@ mix for one edge. Each instance counts the late samples that it takes and prints
 ``LATE_SAMPLES <instance> <data|release> N late of M in the window``.
 
 The models enter through the file list of these simulations alone. The RTL wrappers and the runs of the
-sign-off testbench are unchanged. The check ``late-samples`` runs every testbench test and a random start state with
-the models, over seeds 1 and 2 in CI and seeds 1 to 16 in sign-off. It fails on a BENCH FAIL, an $error, a failed assertion,
+sign-off testbench are unchanged. The check ``late-samples`` runs the test of each bench run in the design
+description once, the power-up test, and a random start state with the models, over seeds 1 and 2 in CI and seeds 1
+to 16 in sign-off. It takes the tests from the design description, as ``tb/run_bench.sh`` takes its runs, so that a
+test added to a run reaches both. It fails on a BENCH FAIL, an $error, a failed assertion,
 a crash or a time-out, and on a run in which the models took no late sample. The testbench allows the extra edge of a
 bound only where the model took a late sample, so a bound that is exceeded without one still fails.
 
