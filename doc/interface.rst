@@ -469,7 +469,9 @@ The register port uses a four-phase request and acknowledge handshake (the conve
 2. You raise ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, and keep them stable until you
    see ``cfg_ack`` high.
 3. At the first clk_cfg edge that samples req = 1 with ack = 0, the block performs the access once and sets
-   ack = 1. The read data is valid on ``cfg_rdata`` with ack, and is held until the next read completes.
+   ack = 1. The read data is valid on ``cfg_rdata`` with ack, and is held until the next read completes. A read
+   returns the registers as they were before that edge, so a change made at that edge is returned by the next
+   read.
 4. You drop ``cfg_req``. At the first clk_cfg edge that samples req = 0, the block drops ack.
 5. You may raise req again once you have seen ack low.
 
@@ -634,15 +636,14 @@ while D, or the register file, is in reset or waiting for its first transfer aft
 values that you read back are the ones that D uses.
 
 D's reset reaches the register file as its reset pin taken through two clk_cfg flops, and clears bit D at the third
-clk_cfg edge after the pin falls, or the fourth if the first sample of the pin is metastable. A read performed at
-the fourth clk_cfg edge after the fall or later (the fifth with a metastable first sample) returns bit D = 0 for as
-long as the pin is low. A read at an earlier edge can return 1: the bit keeps its value until the clear, and a
-transfer whose handshake completes at the edge before the clear sets it then. The fall of the pin drops D's
-acknowledge at D's first edge after it, and a transfer that D has not applied by then is not applied at all. The
-handshake of a transfer that started at S therefore completes only if D applied it and its acknowledge is still high
-at the clk_cfg edge that takes the first sample (S + 1, or S + 2 if that sample is metastable), and only if that
-completion comes before the clear. Otherwise the bit stays 0, and the settings go again with the first transfer
-after the reset.
+clk_cfg edge after the pin falls, or the fourth if the first sample of the pin is metastable. A read performed at the
+fourth clk_cfg edge after the fall or later (the fifth with a metastable first sample) returns bit D = 0 for as long
+as the pin is low. A read at an earlier edge can return 1: the bit keeps its value until the clear, and a transfer
+whose handshake completes at the edge before the clear sets it then. The fall of the pin drops D's acknowledge at D's
+first edge after it, and a transfer that D would apply at that edge or later is not applied at all. The handshake of a
+transfer that started at S therefore completes only if D applied it and its acknowledge is still high at the clk_cfg
+edge that takes the first sample (S + 1, or S + 2 if that sample is metastable), and only if that completion comes
+before the clear. Otherwise the bit stays 0, and the settings go again with the first transfer after the reset.
 
 A write is performed at the clk_cfg edge W at which ``cfg_ack`` rises. The register file sends each domain one
 transfer at a time, and a transfer carries the values of the domain's registers written before the edge at which it
