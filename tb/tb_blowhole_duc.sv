@@ -2700,6 +2700,303 @@ module tb_blowhole_duc;
     empty_output_fifo();
   endtask
 
+  // Settings status against a domain reset
+  localparam int RACE_PHASES = 8;
+
+  longint race_edge_ps [3] = '{0, 0, 0};
+  longint race_period_ps [3] = '{1, 1, 1};
+  int race_reads = 0;
+  int race_ones = 0;
+  int race_fifth = 0;
+  int race_late = 0;
+
+  // Note the last rising edge of each domain clock and its period
+  always @(posedge clk_fh) begin
+    race_period_ps[0] = to_ps($realtime) - race_edge_ps[0];
+    race_edge_ps[0] = to_ps($realtime);
+  end
+
+  always @(posedge clk_core) begin
+    race_period_ps[1] = to_ps($realtime) - race_edge_ps[1];
+    race_edge_ps[1] = to_ps($realtime);
+  end
+
+  always @(posedge clk_smp) begin
+    race_period_ps[2] = to_ps($realtime) - race_edge_ps[2];
+    race_edge_ps[2] = to_ps($realtime);
+  end
+
+  // First edge of a domain clock after a time, the one at that time itself not counted
+  function automatic longint race_edge_after(input int domain, input longint time_ps);
+    longint period;
+    period = race_period_ps[domain];
+    return race_edge_ps[domain] + ((time_ps - race_edge_ps[domain]) / period + 1) * period;
+  endfunction
+
+  // Fall of the pin after S, by phase. Phases 3 and 5 fall 0.4 ns before a clk_cfg edge, inside the
+  // late-sample window, so that the notice's first sample can be taken late.
+  function automatic longint race_fall_offset(input int phase, input longint delay_ps, input longint period_ps);
+    longint cfg_ps;
+    cfg_ps = to_ps(cfg_period);
+    case (phase)
+      0: return -cfg_ps / 2;
+      1: return delay_ps + period_ps / 2;
+      2: return delay_ps + 2 * period_ps + period_ps / 2;
+      3: return cfg_ps - 400;
+      4: return cfg_ps + cfg_ps / 2;
+      5: return 2 * cfg_ps - 400;
+      6: return 2 * cfg_ps + cfg_ps / 2;
+      default: return 3 * cfg_ps + cfg_ps / 2;
+    endcase
+  endfunction
+
+  function automatic string race_phase_name(input int phase);
+    string names [RACE_PHASES];
+    names = '{"before S", "before the domain applies the transfer",
+              "after the domain applies it, acknowledge gone before S + 1", "0.4 ns before S + 1",
+              "between S + 1 and S + 2", "0.4 ns before S + 2", "between S + 2 and S + 3",
+              "between S + 3 and S + 4"};
+    return names[phase];
+  endfunction
+
+  // One fall: write at W, reset pin at the phase, one status read at clk_cfg edge c1 to c4 (5: the bound)
+  task automatic race_trial(input int domain, input int phase, input int read_edge, output string note);
+    string pins [3];
+    string names [3];
+    logic [7:0] address [3];
+    logic [31:0] value [3];
+    longint lowest [3];
+    longint highest [3];
+    longint cfg_ps;
+    longint period_ps;
+    longint delay_ps;
+    longint write_ps;
+    longint start_ps;
+    longint apply_ps;
+    longint fall_ps;
+    longint drop_ps;
+    longint drop_early;
+    longint first_ps;
+    longint clear_ps;
+    longint read_ps;
+    real offset;
+    logic [31:0] status;
+    bit late;
+    bit applied;
+    bit ack_high;
+    bit completes;
+    bit expected;
+    int searches;
+    int edge_index;
+    string what;
+    pins = '{"rst_fh_n", "rst_core_n", "rst_smp_n"};
+    names = '{"fh", "core", "smp"};
+    address = '{PRB_COUNT, RENORM_REF, FIFO_THRESHOLD};
+    value = '{273, 0, 32};
+    cfg_ps = to_ps(cfg_period);
+    period_ps = race_period_ps[domain];
+    note = "";
+
+    // Take the port, and let the transfer after the last reset finish
+    while (cfg_busy) begin
+      @(posedge clk_cfg);
+    end
+    cfg_busy = 1;
+    repeat (4) @(posedge clk_cfg);
+
+    // Choose W so that the domain takes the request 0.85 ns or more after S, out of the late-sample
+    // window. The upper limits for clk_fh and clk_smp keep their edges in phases 2 and 3 clear of S + 1.
+    lowest = '{900, 850, 850};
+    highest = '{1200, period_ps - 10, 1300};
+    searches = 0;
+    do begin
+      @(posedge clk_cfg);
+      start_ps = to_ps($realtime) + 2 * cfg_ps;
+      delay_ps = race_edge_after(domain, start_ps) - start_ps;
+      searches++;
+    end while ((delay_ps < lowest[domain] || delay_ps > highest[domain]) && searches < 200);
+    if (searches >= 200) begin
+      fail($sformatf("no clk_cfg edge found that times a %s transfer", names[domain]));
+      cfg_busy = 0;
+      return;
+    end
+
+    // Write at W, so that the transfer starts at S = W + 1
+    #0.1;
+    cfg_write = 1;
+    cfg_addr = address[domain];
+    cfg_wdata = value[domain];
+    cfg_req = 1;
+    cfg_requests++;
+    @(posedge clk_cfg);
+    write_ps = to_ps($realtime);
+    #0.1;
+    if (!cfg_ack || to_ps(cfg_ack_time) != write_ps) begin
+      fail($sformatf("write to 0x%02x not performed at the first edge", address[domain]));
+    end
+    cfg_req = 0;
+    cfg_write = $urandom_range(1);
+    cfg_addr = $urandom;
+    cfg_wdata = $urandom;
+    start_ps = write_ps + cfg_ps;
+
+    // Domain edges at which the transfer is applied and the acknowledge drops
+    apply_ps = race_edge_after(domain, start_ps) + 2 * period_ps;
+    fall_ps = start_ps + race_fall_offset(phase, delay_ps, period_ps);
+    drop_ps = race_edge_after(domain, fall_ps);
+    first_ps = write_ps + ((fall_ps - write_ps) / cfg_ps + 1) * cfg_ps;
+    offset = (fall_ps - start_ps) / 1000.0;
+    what = $sformatf("%s fell %s (S + %.3f ns)", pins[domain], race_phase_name(phase), offset);
+    if (offset < 0) begin
+      what = $sformatf("%s fell %s (S - %.3f ns)", pins[domain], race_phase_name(phase), -offset);
+    end
+
+    // Stay clear of cases that the rules leave open: the acknowledge dropping at the apply edge, or within
+    // 941 ps (the widest late-sample window) before S + 1. A fall on a domain edge is taken both ways.
+    drop_early = race_edge_after(domain, fall_ps - 1);
+    if (drop_ps == apply_ps || drop_early == apply_ps
+        || (drop_early <= start_ps + cfg_ps && drop_ps > start_ps + cfg_ps - 941)) begin
+      fail($sformatf("%s: the fall is too close to a %s edge that decides the outcome", what, names[domain]));
+    end
+
+    fork
+      begin
+        #((fall_ps - to_ps($realtime)) / 1000.0);
+        pulse_reset(4'b0001 << domain, RESET_NS);
+      end
+      begin
+        // Choose the read edge
+        late = 0;
+        read_ps = first_ps + (read_edge - 1) * cfg_ps;
+        if (read_edge > 1) begin
+          while (to_ps($realtime) < first_ps) begin
+            @(posedge clk_cfg);
+          end
+          #0.1;
+          late = late_allowed($sformatf("SETTINGS_STATUS after %s", what), "u_cfg_far_reset", domain,
+                              fall_ps / 1000.0, fall_ps / 1000.0);
+          if (read_edge == 5) begin
+            read_ps = first_ps + (late ? 4 : 3) * cfg_ps;
+          end
+        end
+        if (read_ps - cfg_ps < write_ps + cfg_ps) begin
+          fail($sformatf("%s: no read can be performed at clk_cfg edge %0d", what, read_edge));
+        end
+
+        // Read SETTINGS_STATUS performed at the chosen edge
+        while (to_ps($realtime) < read_ps - cfg_ps) begin
+          @(posedge clk_cfg);
+        end
+        #0.1;
+        cfg_write = 0;
+        cfg_addr = SETTINGS_STATUS;
+        cfg_req = 1;
+        cfg_requests++;
+        @(posedge clk_cfg);
+        #0.1;
+        status = cfg_rdata;
+        edge_index = int'((to_ps(cfg_ack_time) - first_ps) / cfg_ps) + 1;
+        if (!cfg_ack || to_ps(cfg_ack_time) != read_ps) begin
+          fail($sformatf("%s: SETTINGS_STATUS read not performed at clk_cfg edge %0d", what,
+                         int'((read_ps - first_ps) / cfg_ps) + 1));
+        end
+        cfg_req = 0;
+        cfg_write = $urandom_range(1);
+        cfg_addr = $urandom;
+        @(posedge clk_cfg);
+        #0.1;
+        if (cfg_ack) begin
+          fail($sformatf("%s: cfg_ack still high after the read", what));
+        end
+        cfg_busy = 0;
+        if (read_edge == 1) begin
+          late = late_allowed($sformatf("SETTINGS_STATUS after %s", what), "u_cfg_far_reset", domain,
+                              fall_ps / 1000.0, fall_ps / 1000.0);
+        end
+
+        // Check no handshake sample was late
+        if (late_allowed($sformatf("%s transfer, request", names[domain]),
+                         $sformatf("u_regs.u_%s_settings_rx.u_req_sync", names[domain]), 0,
+                         (start_ps - 1) / 1000.0, (start_ps + 1) / 1000.0)
+            || late_allowed($sformatf("%s transfer, acknowledge", names[domain]),
+                            $sformatf("u_regs.u_%s_settings_tx.u_ack_sync", names[domain]), 0,
+                            start_ps / 1000.0, (start_ps + cfg_ps) / 1000.0)) begin
+          fail($sformatf("%s: a settings handshake sample was late although timed out of the window", what));
+        end
+
+        // Predict bit D. The handshake completes at S + 3 only if the domain applied the transfer before
+        // its acknowledge dropped, the acknowledge was still high at S + 1, and S + 3 comes before the clear
+        // at c3 (c4 with the notice late). A read returns the bit as it was before its edge (interface
+        // specification, Settings).
+        clear_ps = first_ps + (late ? 3 : 2) * cfg_ps;
+        applied = apply_ps < drop_ps;
+        ack_high = drop_ps > start_ps + cfg_ps;
+        completes = applied && ack_high && start_ps + 3 * cfg_ps < clear_ps;
+        expected = completes && start_ps + 3 * cfg_ps < read_ps && read_ps <= clear_ps;
+        race_reads++;
+        race_late += late;
+        if (late) begin
+          what = {what, ", notice taken late"};
+        end
+        if (status[domain] !== expected) begin
+          fail($sformatf("SETTINGS_STATUS bit %0d read %b at clk_cfg edge %0d after %s, expected %0d", domain,
+                         status[domain], edge_index, what, expected));
+        end
+        if (status[domain] === 1'b1 && read_ps < clear_ps + cfg_ps) begin
+          race_ones++;
+        end
+        if (late && read_ps == first_ps + 4 * cfg_ps) begin
+          race_fifth++;
+        end
+        note = $sformatf("c%0d %b", edge_index, status[domain]);
+        if (late) begin
+          note = {note, " late"};
+        end
+      end
+    join
+
+    // Let the domain take its settings again
+    wait_settings(3'b111);
+  endtask
+
+  task automatic test_status_race();
+    string pins [3];
+    int cases;
+    test_mode = 0;
+    fh_enable = 0;
+    rx_pause = 1;
+    bring_up();
+    pins = '{"rst_fh_n", "rst_core_n", "rst_smp_n"};
+    cases = 0;
+    race_reads = 0;
+    race_ones = 0;
+    race_fifth = 0;
+    race_late = 0;
+    for (int domain = 0; domain < 3; domain++) begin
+      $display("%0t ns: SETTINGS_STATUS while %s falls around a settings transfer", $realtime, pins[domain]);
+      for (int phase = 0; phase < RACE_PHASES; phase++) begin
+        string reads;
+        int last_edge;
+        reads = "";
+
+        // One fall for each read edge. The write at W holds the port at S, so a fall before S is read from c2.
+        last_edge = phase == 3 || phase == 5 ? 5 : 4;
+        for (int read_edge = phase == 0 ? 2 : 1; read_edge <= last_edge; read_edge++) begin
+          string note;
+          race_trial(domain, phase, read_edge, note);
+          if (reads.len() > 0) begin
+            reads = {reads, ", "};
+          end
+          reads = {reads, note};
+        end
+        cases++;
+        $display("%0t ns: %s %s: %s", $realtime, pins[domain], race_phase_name(phase), reads);
+      end
+    end
+    $display("%0t ns: status race, %0d cases, %0d reads, %0d notices late, %0d reads of 1 before the bound, %0d fifth-edge bound reads",
+             $realtime, cases, race_reads, race_late, race_ones, race_fifth);
+  endtask
+
   // A PRB that waits for room when rst_core_n falls is written after the notice, with sos
   task automatic test_held_prb();
     logic [31:0] value;
@@ -3410,6 +3707,7 @@ module tb_blowhole_duc;
       "registers": begin
         test_registers();
         test_counter_reset();
+        test_status_race();
       end
       "carrier": begin
         test_power_up();
@@ -3427,6 +3725,7 @@ module tb_blowhole_duc;
       "carrier_reset": test_carrier_reset();
       "header_cut": test_header_cut();
       "counter_reset": test_counter_reset();
+      "status_race": test_status_race();
       "held_prb": test_held_prb();
       "power_up": test_power_up();
       "settings": test_settings();
