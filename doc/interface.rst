@@ -415,8 +415,9 @@ both carriers and apply from that transfer on.
 
 ``ifft_rx_ready`` comes from a flop and is gated only by the port-open condition (the specification, Port closing
 and opening). It is high in a cycle only if the port is open (core out of reset, settings applied and no clk_smp
-reset notice), no transfer was accepted in the previous cycle, and the output FIFO has at least one free word. Free
-words are 128 less the occupancy from the synchronized read pointer less the words in flight. Each accepted transfer
+reset notice), no transfer was accepted in the previous cycle, and the output FIFO has at least one free word.
+While the port has been open for a cycle and the FIFO has words to spare, it is high in every cycle after one
+without an acceptance. Free words are 128 less the occupancy from the synchronized read pointer less the words in flight. Each accepted transfer
 gives one FIFO word, written a fixed latency later. Because the words in flight are counted, the FIFO does not
 overflow. A word that did arrive with the FIFO full would be dropped, taken off the admission count and flagged in
 STATUS.overflow.
