@@ -3653,6 +3653,328 @@ module tb_blowhole_duc;
     $display("%0t ns: %0d segments with settings changed in traffic", $realtime, segment_index);
   endtask
 
+  // FIFO_THRESHOLD changed with words waiting. Each write, and each return transfer whose word must join
+  // at a given edge, is timed so that its synchronizer first samples the change more than the late-sample
+  // window after it. Each start then has exactly one correct clk_smp edge.
+  localparam longint PHASE_MARGIN_PS = 20;
+
+  longint smp_edge_count = 0;
+  longint smp_edge_ps [EDGE_RING];
+  longint late_window_ps = 800;
+  longint rise_mark_ps = 0;
+  longint first_rise_ps = 0;
+  int words_mark = 0;
+
+  always @(posedge clk_smp) begin
+    smp_edge_count++;
+    smp_edge_ps[smp_edge_count % EDGE_RING] = to_ps($realtime);
+  end
+
+  // First dac_valid rise after the mark
+  always @(posedge dac_valid) begin
+    if (first_rise_ps <= rise_mark_ps) begin
+      first_rise_ps = to_ps($realtime);
+    end
+  end
+
+  // First clk_smp edge after a time, the one at that time itself not counted
+  function automatic longint smp_edge_after(input longint time_ps);
+    longint index;
+    index = smp_edge_count;
+    while (index > 0 && smp_edge_ps[index % EDGE_RING] > time_ps) begin
+      index--;
+    end
+    return index + 1;
+  endfunction
+
+  // First edge after a time, from a clock's last edge and period
+  function automatic longint next_edge_ps(input longint last_ps, input longint period_ps, input longint time_ps);
+    return last_ps + ((time_ps - last_ps) / period_ps + 1) * period_ps;
+  endfunction
+
+  function automatic string edge_name(input longint offset);
+    return offset < 0 ? $sformatf("E%0d", offset) : $sformatf("E+%0d", offset);
+  endfunction
+
+  task automatic mark_threshold_case();
+    rise_mark_ps = to_ps($realtime);
+    words_mark = dac_seen;
+  endtask
+
+  // Offer return transfers and let their words join the occupancy
+  task automatic offer_waiting_words(input int count, input int waiting, input int threshold);
+    real accepted;
+    offer_burst(count, accepted);
+    #60;
+    if (first_rise_ps > rise_mark_ps) begin
+      fail($sformatf("DAC stream started with %0d words waiting at threshold %0d", waiting, threshold));
+    end
+  endtask
+
+  // Write FIFO_THRESHOLD at a clk_cfg edge W whose transfer start S = W + 1 comes more than the late-sample
+  // window before the next clk_smp edge, so that the smp domain applies it at E, the third clk_smp edge
+  // after S (interface specification, Settings). With word_join >= 0, one return transfer is accepted at a
+  // clk_core edge A whose word, written at C = A + 22 (specification, Latency), joins the occupancy at
+  // E + word_join, the third clk_smp edge after C (interface specification, DAC transport).
+  task automatic timed_threshold_write(input int value, input int word_join, input string what,
+                                       output longint apply_edge);
+    longint cfg_ps;
+    longint smp_ps;
+    longint core_ps;
+    longint now_ps;
+    longint raise_ps;
+    longint start_ps;
+    longint first_ps;
+    longint write_ps;
+    longint trigger_ps;
+    longint seen_write_ps;
+    longint seen_start_ps;
+    longint accept_edge;
+    longint write_edge;
+    longint join_edge;
+    bit found;
+
+    // Let the last smp transfer finish, so that none is in flight at W
+    wait_settings(3'b100);
+    cfg_busy = 1;
+    repeat (8) @(posedge clk_cfg);
+    cfg_ps = to_ps($realtime);
+    @(posedge clk_cfg);
+    now_ps = to_ps($realtime);
+    cfg_ps = now_ps - cfg_ps;
+    smp_ps = smp_edge_ps[smp_edge_count % EDGE_RING] - smp_edge_ps[(smp_edge_count - 1) % EDGE_RING];
+    core_ps = edge_ps[edge_count % EDGE_RING] - edge_ps[(edge_count - 1) % EDGE_RING];
+
+    // Plan W, and the offer of the joining word
+    found = 0;
+    for (int delay = 1; delay <= 40 && !found; delay++) begin
+      raise_ps = now_ps + delay * cfg_ps;
+      start_ps = raise_ps + 2 * cfg_ps;
+      first_ps = next_edge_ps(smp_edge_ps[smp_edge_count % EDGE_RING], smp_ps, start_ps);
+      if (first_ps - start_ps > late_window_ps + PHASE_MARGIN_PS
+          && first_ps - start_ps < smp_ps - PHASE_MARGIN_PS) begin
+        if (word_join < 0) begin
+          found = 1;
+        end else begin
+          first_ps += word_join * smp_ps;
+          write_ps = next_edge_ps(edge_ps[edge_count % EDGE_RING], core_ps, first_ps - smp_ps + PHASE_MARGIN_PS);
+          trigger_ps = write_ps - 24 * core_ps;
+          found = first_ps - write_ps > late_window_ps + PHASE_MARGIN_PS && trigger_ps > now_ps + PHASE_MARGIN_PS;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("%s: no clk_cfg edge in 40 gives a start clear of the late-sample window", what));
+      cfg_busy = 0;
+      apply_edge = smp_edge_count;
+      return;
+    end
+
+    // Offer the word two clk_core edges ahead of A, and raise the request one clk_cfg edge ahead of W
+    fork
+      if (word_join >= 0) begin
+        while (to_ps($realtime) < trigger_ps) begin
+          @(posedge clk_core);
+        end
+        #0.1;
+        rx_budget = 1;
+      end
+      begin
+        while (to_ps($realtime) < raise_ps) begin
+          @(posedge clk_cfg);
+        end
+        #0.1;
+        cfg_write = 1;
+        cfg_addr = FIFO_THRESHOLD;
+        cfg_wdata = value;
+        cfg_req = 1;
+        cfg_requests++;
+        @(posedge clk_cfg);
+        #0.1;
+        if (!cfg_ack) begin
+          fail($sformatf("%s: write not acknowledged at the first edge", what));
+        end
+        seen_write_ps = to_ps(cfg_ack_time);
+        cfg_req = 0;
+        cfg_write = $urandom_range(1);
+        cfg_addr = $urandom;
+        cfg_wdata = $urandom;
+        @(posedge clk_cfg);
+        seen_start_ps = to_ps($realtime);
+        #0.1;
+        if (cfg_ack) begin
+          fail($sformatf("%s: cfg_ack still high after the write", what));
+        end
+      end
+    join
+    cfg_busy = 0;
+    apply_edge = smp_edge_after(seen_start_ps) + 2;
+    if (seen_write_ps != raise_ps + cfg_ps) begin
+      fail($sformatf("%s: write performed at %.3f ns, planned for %.3f ns", what, seen_write_ps / 1000.0,
+                     (raise_ps + cfg_ps) / 1000.0));
+    end
+
+    // Find the edge at which the word joins
+    if (word_join >= 0) begin
+      wait (rx_budget == 0);
+      accept_edge = edge_after(to_ps(rx_accept_time) - 1);
+      if (accept_edge != edge_after(trigger_ps - 1) + 2) begin
+        fail($sformatf("%s: return transfer accepted at %.3f ns, %0d clk_core edges after the offer, not 2",
+                       what, rx_accept_time, accept_edge - edge_after(trigger_ps - 1)));
+      end
+      write_edge = accept_edge + 22;
+      wait (edge_count >= write_edge);
+      write_ps = edge_ps[write_edge % EDGE_RING];
+      join_edge = smp_edge_after(write_ps) + 2;
+      wait (smp_edge_count >= join_edge);
+      if (join_edge != apply_edge + word_join) begin
+        fail($sformatf("%s: word joins at clk_smp edge %s, planned for %s", what,
+                       edge_name(join_edge - apply_edge), edge_name(word_join)));
+      end
+      if (smp_edge_ps[(join_edge - 2) % EDGE_RING] - write_ps <= late_window_ps) begin
+        fail($sformatf("%s: word written %.3f ns before the next clk_smp edge, inside the late-sample window",
+                       what, (smp_edge_ps[(join_edge - 2) % EDGE_RING] - write_ps) / 1000.0));
+      end
+      if (late_allowed({what, ", write pointer"}, "u_output_fifo.u_write_pointer_sync", -1,
+                       (write_ps - core_ps / 2) / 1000.0, (write_ps + core_ps / 2) / 1000.0)) begin
+        fail($sformatf("%s: write pointer taken late, although it changed outside the late-sample window", what));
+      end
+    end
+
+    // Confirm the request was sampled clear of the window
+    wait (smp_edge_count >= apply_edge);
+    $display("%0t ns: %s: W at %.3f ns, first clk_smp edge %.3f ns after S%s", $realtime, what,
+             seen_write_ps / 1000.0, (smp_edge_ps[(apply_edge - 2) % EDGE_RING] - seen_start_ps) / 1000.0,
+             word_join < 0 ? "" : $sformatf(", and %.3f ns after C", (smp_edge_ps[(join_edge - 2) % EDGE_RING]
+                                                                       - write_ps) / 1000.0));
+    if (smp_edge_ps[(apply_edge - 2) % EDGE_RING] - seen_start_ps <= late_window_ps) begin
+      fail($sformatf("%s: transfer started %.3f ns before the next clk_smp edge, inside the late-sample window",
+                     what, (smp_edge_ps[(apply_edge - 2) % EDGE_RING] - seen_start_ps) / 1000.0));
+    end
+    if (late_allowed({what, ", settings request"}, "u_regs.u_smp_settings_rx.u_req_sync", -1,
+                     (seen_start_ps - 1) / 1000.0, (seen_start_ps + 1) / 1000.0)) begin
+      fail($sformatf("%s: settings request taken late, although it changed outside the late-sample window", what));
+    end
+  endtask
+
+  // Check the edge of the first start after the mark, relative to E. A negative offset expects none.
+  task automatic expect_start_edge(input longint apply_edge, input int offset, input string what);
+    longint rise_edge;
+    wait (first_rise_ps > rise_mark_ps || smp_edge_count >= apply_edge + 40);
+    #0.1;
+    if (first_rise_ps <= rise_mark_ps) begin
+      if (offset >= 0) begin
+        fail($sformatf("%s: DAC stream not started by clk_smp edge E+40, expected %s", what, edge_name(offset)));
+      end else begin
+        $display("%0t ns: %s: stream idle through clk_smp edge E+40", $realtime, what);
+      end
+      return;
+    end
+    rise_edge = smp_edge_after(first_rise_ps - 1);
+    if (smp_edge_ps[rise_edge % EDGE_RING] != first_rise_ps) begin
+      fail($sformatf("%s: dac_valid rose at %.3f ns, between clk_smp edges", what, first_rise_ps / 1000.0));
+    end else if (offset < 0) begin
+      fail($sformatf("%s: DAC stream started at clk_smp edge %s, expected none", what,
+                     edge_name(rise_edge - apply_edge)));
+    end else if (rise_edge - apply_edge != offset) begin
+      fail($sformatf("%s: DAC stream started at clk_smp edge %s, expected %s", what,
+                     edge_name(rise_edge - apply_edge), edge_name(offset)));
+    end else begin
+      $display("%0t ns: %s: stream started at clk_smp edge %s", $realtime, what, edge_name(offset));
+    end
+  endtask
+
+  // Let the stream drain, and check it gave every waiting word
+  task automatic drain_waiting_words(input int waiting, input string what);
+    wait_stream_idle();
+    if (dac_seen - words_mark != waiting) begin
+      fail($sformatf("%s: %0d DAC words before the stream stopped, %0d were waiting", what,
+                     dac_seen - words_mark, waiting));
+    end
+  endtask
+
+  task automatic test_threshold_change();
+    longint apply_edge;
+    int starts;
+    string what;
+
+    // Start from a reset with the return set held back
+    rx_enable = 0;
+    rx_loop = 0;
+    rx_force_sos = 0;
+    bring_up();
+    $display("%0t ns: FIFO_THRESHOLD changed with words waiting", $realtime);
+    if (!$value$plusargs("late_window_ps=%d", late_window_ps)) begin
+      late_window_ps = 800;
+    end
+    dac_gap_check = 0;
+    dac_drop_at_end = 0;
+    dac_ready_percent = 100;
+    rx_budget = 0;
+    start_rx_set("mix", 6);
+    dac_first_pending = 0;
+    uf_expected = 0;
+    uf_running = 0;
+    uf_model_on = 1;
+    starts = 0;
+
+    // Raise 6 to 8 over 5 words, then add a sixth
+    mark_threshold_case();
+    offer_waiting_words(5, 5, 6);
+    what = "threshold raised from 6 to 8 with 5 words waiting";
+    timed_threshold_write(8, -1, what, apply_edge);
+    expect_start_edge(apply_edge, -1, what);
+    offer_waiting_words(1, 6, 8);
+
+    // Lower 8 to 7 as a seventh word joins at E. The read side registers the new value at E + 1, so the
+    // first start that can use it is at E + 2 (interface specification, DAC transport).
+    what = "threshold lowered from 8 to 7 as a seventh word joins at E";
+    timed_threshold_write(7, 0, what, apply_edge);
+    expect_start_edge(apply_edge, 2, what);
+    drain_waiting_words(7, what);
+    starts++;
+
+    // Raise 7 to 9 as a seventh word joins at E, which the old value still starts on at E + 1
+    mark_threshold_case();
+    offer_waiting_words(6, 6, 7);
+    what = "threshold raised from 7 to 9 as a seventh word joins at E";
+    timed_threshold_write(9, 0, what, apply_edge);
+    expect_start_edge(apply_edge, 1, what);
+    drain_waiting_words(7, what);
+    starts++;
+
+    // Lower 9 to 4 with 5 words waiting
+    mark_threshold_case();
+    offer_waiting_words(5, 5, 9);
+    what = "threshold lowered from 9 to 4 with 5 words waiting";
+    timed_threshold_write(4, -1, what, apply_edge);
+    expect_start_edge(apply_edge, 2, what);
+    drain_waiting_words(5, what);
+    starts++;
+
+    // Lower 4 to 0, which is taken as 1, with one word waiting
+    mark_threshold_case();
+    offer_waiting_words(1, 1, 4);
+    what = "threshold lowered from 4 to 0 with 1 word waiting";
+    timed_threshold_write(0, -1, what, apply_edge);
+    expect_start_edge(apply_edge, 2, what);
+    drain_waiting_words(1, what);
+    starts++;
+
+    // Count one underflow for each drained start, and no other
+    if (uf_expected != starts) begin
+      fail($sformatf("%0d underflows seen at the pins after %0d starts", uf_expected, starts));
+    end
+    expect_status_counter(UNDERFLOW_COUNT, 16'(starts), "UNDERFLOW_COUNT after the threshold changes");
+    #150;
+    expect_register(STATUS, 32'h1);
+    uf_model_on = 0;
+    rx_pause = 1;
+    rx_budget = -1;
+    $display("%0t ns: %0d stream starts after threshold changes, %0d DAC words checked", $realtime, starts,
+             dac_pointer);
+  endtask
+
   // Watchdog
   initial begin
     string name;
@@ -3712,6 +4034,7 @@ module tb_blowhole_duc;
       "carrier": begin
         test_power_up();
         test_carrier();
+        test_threshold_change();
         test_carrier_reset();
         test_settings();
       end
@@ -3729,6 +4052,7 @@ module tb_blowhole_duc;
       "held_prb": test_held_prb();
       "power_up": test_power_up();
       "settings": test_settings();
+      "threshold_change": test_threshold_change();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();
