@@ -2420,8 +2420,11 @@ module tb_blowhole_duc;
     fh_enable = 1;
   endtask
 
-  // Append a packet to the beats on offer and wait until the port has taken it
-  task automatic send_packet(input byte_list bytes, input int user_beat = -1);
+  // Append a packet to the beats on offer. The driver stops before beat hold_beat of the packet until
+  // fh_marker_cleared names that beat.
+  task automatic offer_packet(input byte_list bytes, input int user_beat, input int hold_beat,
+                              output int first_beat);
+    first_beat = fh_total;
     for (int offset = 0; offset < bytes.size() || offset == 0; offset += 8) begin
       logic [63:0] data;
       logic [7:0] keep;
@@ -2433,9 +2436,16 @@ module tb_blowhole_duc;
         keep[b] = 1;
       end
       last = offset + 8 >= bytes.size();
-      fh_mem[fh_total + 1] = {6'b0, logic'(offset / 8 == user_beat), last, keep, data};
+      fh_mem[fh_total + 1] = {5'b0, logic'(offset / 8 == hold_beat), logic'(offset / 8 == user_beat), last, keep,
+                              data};
       fh_total++;
     end
+  endtask
+
+  // Append a packet to the beats on offer and wait until the port has taken it
+  task automatic send_packet(input byte_list bytes, input int user_beat = -1);
+    int first_beat;
+    offer_packet(bytes, user_beat, -1, first_beat);
     wait (fh_next >= fh_total);
   endtask
 
@@ -2524,6 +2534,226 @@ module tb_blowhole_duc;
     send_packet(header, 0);
     expected[3] += 1;
     expect_fh_counters(expected, "a 12-byte packet with tuser on its first beat");
+    fh_enable = 0;
+  endtask
+
+  // PRB_COUNT changed inside a section of numPrbu = 0
+  int count_frame = 0;
+  int count_free_written = 0;
+  int count_free_dropped = 0;
+
+  // BFP8 section header and PRBs, with the upper nibble of udCompParam clear
+  function automatic byte_list bfp8_section(input int start, input int number, input int prbs);
+    byte_list bytes;
+    logic [31:0] word;
+    word = (32'(start) << 8) | 32'(number);
+    bytes = '{word[31:24], word[23:16], word[15:8], word[7:0], 8'h81, 8'h00};
+    for (int i = 0; i < 25 * prbs; i++) begin
+      bytes.push_back(i % 25 == 0 ? 8'($urandom_range(15)) : 8'($urandom));
+    end
+    return bytes;
+  endfunction
+
+  // Common header with a frameId of its own, a section of numPrbu = 0 from first up to count, then a
+  // section of two PRBs from next
+  function automatic byte_list count_packet(input int first, input int count, input int next);
+    byte_list bytes;
+    count_frame++;
+    bytes = common_header(16'h0000);
+    bytes[9] = 8'(count_frame);
+    bytes = {bytes, bfp8_section(first, 0, count - first), bfp8_section(next, 2, 2)};
+    return bytes;
+  endfunction
+
+  // Byte offset of PRB k of a count packet whose first section holds prbs PRBs
+  function automatic int count_prb_offset(input int k, input int prbs);
+    return k < prbs ? 18 + 25 * k : 24 + 25 * k;
+  endfunction
+
+  // Queue the three transfers of the entry that a BFP8 PRB gives on carrier 0
+  task automatic expect_bfp8_entry(input byte_list bytes, input int offset, input int index, input bit sos);
+    logic [3:0] exponent;
+    exponent = bytes[offset][3:0];
+    for (int group = 0; group < 3; group++) begin
+      logic [127:0] data;
+      for (int value = 0; value < 8; value++) begin
+        int scaled;
+        scaled = int'($signed(bytes[offset + 1 + 8 * group + value])) * (1 << exponent);
+        scaled = scaled > 32767 ? 32767 : (scaled < -32768 ? -32768 : scaled);
+        data[16 * value +: 16] = 16'(scaled);
+      end
+      tx_total++;
+      tx_mem[tx_total] = {16'h0, 3'b0, 1'b0, sos, 2'(group), 9'(index), data};
+      tx_queue[0].push_back(tx_total);
+    end
+  endtask
+
+  // Hold the beats after six PRBs of the section, where a PRB and a beat both end (byte 168, beat 21),
+  // change PRB_COUNT while nothing is in progress, and release the rest once the change is applied
+  task automatic count_change_held(input int old_count, input int new_count, input int first, input int next,
+                                   inout logic [15:0] expected [4]);
+    byte_list bytes;
+    int prbs;
+    int first_beat;
+    bit sos;
+    cfg_write_register(PRB_COUNT, old_count);
+    wait_settings(3'b001);
+    prbs = old_count - first;
+    bytes = count_packet(first, old_count, next);
+
+    // Predict each PRB: the section ends at the old count, the first six PRBs are checked against it and
+    // the rest against the new one (interface specification, Where requests meet)
+    sos = 1;
+    for (int k = 0; k < prbs + 2; k++) begin
+      int index;
+      index = k < prbs ? first + k : next + k - prbs;
+      if (index < (k < 6 ? old_count : new_count)) begin
+        expect_bfp8_entry(bytes, count_prb_offset(k, prbs), index, sos);
+        sos = 0;
+        expected[0]++;
+      end else begin
+        expected[1]++;
+      end
+    end
+
+    // Hold at beat 21 and give the ingress time to take everything before it
+    offer_packet(bytes, -1, 21, first_beat);
+    wait (fh_next >= first_beat + 21);
+    #100;
+    $display("%0t ns: section of numPrbu = 0 from prb %0d held after prb %0d, PRB_COUNT %0d to %0d", $realtime,
+             first, first + 5, old_count, new_count);
+    cfg_write_register(PRB_COUNT, new_count);
+    wait_settings(3'b001);
+    $display("%0t ns: PRB_COUNT %0d applied, beats released", $realtime, new_count);
+    fh_marker_cleared = first_beat + 21;
+    wait (fh_next >= fh_total);
+    expect_fh_counters(expected, $sformatf("PRB_COUNT %0d to %0d inside a section of numPrbu = 0 from prb %0d",
+                                           old_count, new_count, first));
+    wait_tx_done(5000);
+  endtask
+
+  // Lower PRB_COUNT from 100 to 99 in full flow, with the apply edge aimed at the acceptance of beat target
+  // (25 to 27), while prb 99, the last of a section from prb 92, crosses the port in beats 24 to 27. Only
+  // prb 99 can go either way.
+  task automatic count_change_free(input int target, inout logic [15:0] expected [4]);
+    byte_list bytes;
+    int first_beat;
+    real origin;
+    real applied;
+    real first_seen;
+    real last_seen;
+    logic [31:0] written;
+    logic [31:0] dropped;
+    bit taken;
+    cfg_write_register(PRB_COUNT, 100);
+    wait_settings(3'b001);
+    bytes = count_packet(92, 100, 10);
+
+    // Stall the IFFT port until the outcome is known
+    tx_ready_percent = 0;
+    fh_gap_percent = 0;
+    offer_packet(bytes, -1, 0, first_beat);
+
+    // A write started after clk_cfg edge Q + 50 ns is performed at W = Q + 70 ns, its transfer starts at
+    // Q + 80 ns and is applied at the third clk_fh edge after that (interface specification, Settings). Q is
+    // taken so that this start comes at least a clk_core period before the next clk_fh edge, which keeps
+    // the request out of any late-sample window, so the fourth edge never applies.
+    do begin
+      @(posedge clk_cfg);
+      origin = $realtime;
+      @(posedge clk_fh);
+      applied = $realtime;
+      while (applied <= origin + 8 * cfg_period) begin
+        applied += fh_period;
+      end
+    end while (applied - (origin + 8 * cfg_period) < core_period);
+    applied += 2 * fh_period;
+
+    // Release beat 0 so that beat target is taken at the apply edge, the (target + 2)th clk_fh edge after
+    #(applied - (target + 2) * fh_period + 0.5 - $realtime);
+    fh_marker_cleared = first_beat;
+    #(origin + 5 * cfg_period + 0.2 - $realtime);
+    cfg_write_register(PRB_COUNT, 99);
+    if (cfg_ack_time < origin + 7 * cfg_period || cfg_ack_time >= origin + 7 * cfg_period + 1.0) begin
+      fail($sformatf("write of PRB_COUNT acknowledged at %0t ns, expected at the clk_cfg edge at %0t ns",
+                     cfg_ack_time, origin + 7 * cfg_period));
+    end
+    wait (fh_next >= fh_total);
+    first_seen = fh_accept_time[first_beat + 24];
+    last_seen = fh_accept_time[first_beat + 27];
+
+    // Read the outcome of prb 99
+    #300;
+    cfg_read_register(PRB_WRITTEN, written);
+    cfg_read_register(PRB_DROPPED, dropped);
+    taken = written[15:0] == expected[0] + 10 && dropped[15:0] == expected[1];
+    if (!taken && !(written[15:0] == expected[0] + 9 && dropped[15:0] == expected[1] + 1)) begin
+      fail($sformatf("PRB_WRITTEN %0d and PRB_DROPPED %0d after PRB_COUNT 100 to 99 in flow, expected %0d and %0d with prb 99 written or %0d and %0d with it dropped",
+                     written, dropped, expected[0] + 10, expected[1], expected[0] + 9, expected[1] + 1));
+    end
+
+    // Judge prb 99 by where the apply edge fell
+    $display("%0t ns: PRB_COUNT 99 applied at %0t ns (beat %0d aimed there), prb 99 crossed the port from %0t to %0t ns: %s",
+             $realtime, applied, target, first_seen, last_seen, taken ? "written" : "dropped");
+    if (applied < first_seen - 0.01) begin
+      if (taken) begin
+        fail($sformatf("prb 99 written, although it reached the port at %0t ns, after PRB_COUNT 99 was applied at %0t ns",
+                       first_seen, applied));
+      end
+    end else begin
+      if (applied < first_seen + 0.01 || applied > last_seen + 0.01) begin
+        $display("%0t ns: apply edge missed beats 25 to 27 of the packet, either outcome still taken", $realtime);
+      end
+      if (taken) begin
+        count_free_written++;
+      end else begin
+        count_free_dropped++;
+      end
+    end
+
+    // Check the entries and counters of the outcome seen
+    for (int k = 0; k < 10; k++) begin
+      if (k != 7 || taken) begin
+        expect_bfp8_entry(bytes, count_prb_offset(k, 8), k < 8 ? 92 + k : 2 + k, k == 0);
+        expected[0]++;
+      end else begin
+        expected[1]++;
+      end
+    end
+    expect_fh_counters(expected, "PRB_COUNT 100 to 99 in flow");
+    tx_ready_percent = 100;
+    wait_tx_done(5000);
+  endtask
+
+  // Sections of numPrbu = 0 with PRB_COUNT raised and lowered between the section header and the last PRB
+  task automatic test_prb_count_change();
+    byte_list flush;
+    logic [15:0] expected [4];
+    bring_up();
+    start_custom_beats("PRB_COUNT changes");
+    tx_ready_percent = 100;
+    fh_gap_percent = 20;
+    expected = '{0, 0, 0, 0};
+    $display("%0t ns: PRB_COUNT changed inside sections of numPrbu = 0", $realtime);
+
+    // Let the ingress leave its discard after reset
+    flush = '{8'hDE, 8'hAD, 8'hBE, 8'hEF};
+    send_packet(flush);
+
+    // Raise: the section still ends at 100, the next section is checked against 120
+    count_change_held(100, 120, 92, 100, expected);
+
+    // Lower: prbs 96 and 97 were taken before the change, 98 and 99 and the next section are dropped
+    count_change_held(100, 96, 92, 96, expected);
+
+    // Apply edge while prb 99 is in progress, with its second, third or last beat taken there
+    count_change_free(25, expected);
+    count_change_free(26, expected);
+    count_change_free(27, expected);
+    $display("%0t ns: prb 99 in progress at the apply edge, written %0d times, dropped %0d times", $realtime,
+             count_free_written, count_free_dropped);
+    #300;
+    expect_register(ENTRY_SENT, tx_total / 3);
     fh_enable = 0;
   endtask
 
@@ -4025,6 +4255,7 @@ module tb_blowhole_duc;
       "malformed": begin
         test_malformed();
         test_header_cut();
+        test_prb_count_change();
       end
       "registers": begin
         test_registers();
@@ -4047,6 +4278,7 @@ module tb_blowhole_duc;
       "reset_transfer": test_reset_transfer();
       "carrier_reset": test_carrier_reset();
       "header_cut": test_header_cut();
+      "prb_count_change": test_prb_count_change();
       "counter_reset": test_counter_reset();
       "status_race": test_status_race();
       "held_prb": test_held_prb();
