@@ -359,6 +359,12 @@ the port is open. A beat moves into the window only when at most 32 bytes remain
 and a beat of a new packet only once the previous packet has left the window. With packets sent back to back,
 ``fh_tready`` therefore falls at each packet boundary, typically for one or two beats.
 
+The parser takes an item at the second clk_fh edge after the beat that carries its last byte is accepted at the
+earliest, and later while earlier items wait in the window or the entry buffer is full. A header or PRB is in
+progress from the acceptance of its first byte until the edge that takes it, and a setting applied at that edge is
+not yet used for it. While the entry buffer has room, the parser takes one item at each edge, so every item whose
+bytes have all been accepted is taken within sixteen clk_fh edges of the last acceptance.
+
 When a completed PRB cannot be written because the entry buffer of its carrier holds 128 entries, counting writes
 in flight, parsing stalls with the PRB in the window. ``fh_tready`` falls once the window and both registers are
 full, which can be two or three beats after that PRB. No data is dropped for lack of space. Because the fill level
