@@ -1001,3 +1001,75 @@ was fetched.
 
 Noted in the plan, not a fault: releases 1.7 and 1.8 rebuilt release 1.2's final DEF byte for byte from exactly
 these stage scripts, and earlier releases from older versions of them.
+
+Findings in the plan for release 1.11
+=====================================
+
+Release 1.11 adds bench checks for three behaviours of the interface specification that no run checked: the first
+start after a new FIFO_THRESHOLD, a PRB_COUNT change inside a section of numPrbu = 0, and SETTINGS_STATUS against a
+domain reset. It changes no RTL, constraint or layout. The plan was read against the requirements, both
+specifications, the bench, the late-sample runs and design.json before any check was written, and each finding
+below was fixed in the plan. "Release 1.11 run" is the sign-off run of release 1.11 on a shallow clone, followed by
+its hand-off once the history was fetched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - Three new runs would give fifteen bench runs, and the sign-off's design check allows twelve, so CI and the
+       release run would fail as the first release 1.4 run did (H2).
+     - high
+     - Each check is a test of an existing run: the status race runs in test=registers, the PRB_COUNT change in
+       test=malformed and the threshold change in test=carrier. Each also runs alone by its own name
+       (``+test=status_race``, ``+test=prb_count_change``, ``+test=threshold_change``).
+     - the sign-off's design check (twelve runs); CI; release 1.11 run
+     - covered
+   * - T2
+     - The late-sample runs kept their own test list, which accepted no other name, so a test added to design.json
+       would never run with late samples and the fifth-edge read could not be reached.
+     - medium
+     - ``tb/run_bench.sh`` and the late-sample runs take the runs from design.json, and the late-sample runs add
+       only the power-up test, which design.json does not hold. A design.json run that names no test or two, or
+       that holds the power-up test, stops the late-sample runs.
+     - ``make late-samples`` (the tests of the twelve runs and power_up, over 16 seeds); ``make ci``
+     - covered
+   * - T3
+     - A new run that failed on the released RTL would also fail the late-sample runs and the mutants in CI, and the
+       metal-only route of release 1.9 reaches the spares of the register block alone, so a fault elsewhere could
+       not be mended in metal.
+     - high
+     - A new check lands when it passes on the released RTL. One that fails would stop the release with a run
+       record and a listed miss in signoff/pending, and its fix would be a change of its own.
+     - every new check passed on the released RTL in the four-state, two-state and late-sample runs; release 1.11
+       run
+     - covered
+   * - T4
+     - The interface specification bounded a written word's arrival in the occupancy only by "at most 6 clk_smp
+       edges", so a start at E + 1 could not be predicted, and a bench that accepted any edge within the bound
+       would also pass a design that registers the threshold one edge late.
+     - high
+     - The interface specification, DAC transport, states the clk_smp edge at which a written word joins the
+       occupancy, with its late alternative. The bench times the threshold write and the return transfers so that
+       their synchronizers sample outside the late-sample window, and each start has exactly one correct edge.
+     - test=carrier (``+test=threshold_change``), with a wrong copy that registers the threshold one edge late
+     - covered
+   * - T5
+     - The interface specification gave no edge at which a transfer's handshake completes, so the race reads before
+       the bound could only accept 0 or 1, and a copy that never clears the bit already fails test=registers.
+     - medium
+     - The interface specification, Settings, states the edge at which bit D rises after a transfer starts, when a
+       domain reset lets the handshake complete, and that a read returns the registers as they were before its
+       edge. The bench predicts every read from these rules and is shown to fail on a copy that refuses a
+       transfer once the first flop of the reset notice is set, which every older run passes.
+     - test=registers (``+test=status_race``), with that wrong copy
+     - covered
+
+Noted in the plan, not a fault: the bench's register master spaces accesses three clk_cfg edges apart, so the race
+check places each read with a fall of its own, and a change of ``tb/`` runs synthesis again, which repeats exactly.

@@ -6,8 +6,54 @@ A release of Blowhole-DUC is a commit that signs off under the release bars. ``m
 clone of the commit with an empty build folder must give SIGNOFF PASS with nothing open and every own check passed,
 and ``make handoff`` on the same build writes the views. Each release names its commit and its sign-off run, which
 is a row of the runs table with a run record of the same title. Releases 1.2 to 1.8 share one layout, and release 1.9
-changes its metal layers alone, which release 1.10 keeps, so the figures of the README, Targets and results, hold
-for all nine except the synthesized cell count.
+changes its metal layers alone, which releases 1.10 and 1.11 keep, so the figures of the README, Targets and
+results, hold for all ten except the synthesized cell count.
+
+Release 1.11
+============
+
+Release 1.11 is signed off in the run "Release 1.11 sign-off" on a shallow clone of its commit. It is test
+work on release 1.10's design: the bench now checks three settings timings of the interface specification that no
+run checked (design review, T1 to T5). The RTL, the constraints, the layout and every hand-off view are release
+1.10's, and the ID register still reads 0x0D0C_0101.
+
+Changes
+-------
+
+* The interface specification states the edges that the new checks predict, each with its late alternative: the
+  clk_smp edge at which a written word joins the DAC occupancy, the clk_cfg edge at which a settings handshake
+  completes and SETTINGS_STATUS bit D rises, when a domain reset lets that handshake complete, that a read returns
+  the registers as they were before its edge, and when the fronthaul parser takes a header or PRB.
+* test=carrier changes FIFO_THRESHOLD with words waiting and the stream idle, and checks the clk_smp edge at which
+  ``dac_valid`` rises: E + 2 for a lowered threshold, E + 1 for a start that still uses the old value, and no start
+  for a raised one. The run ``+test=threshold_change`` runs it alone.
+* test=malformed raises and lowers PRB_COUNT inside a section of numPrbu = 0 and checks every PRB on the IFFT port
+  and in the four fronthaul counters. A raised count still ends the section at the old count, and a lowered one
+  drops the PRBs at or past the new count. Where a PRB is in progress at the apply edge, either outcome is
+  accepted and counted. The run ``+test=prb_count_change`` runs it alone.
+* test=registers lets each domain's reset pin fall at eight phases around a settings transfer of that domain and
+  reads SETTINGS_STATUS at every edge from the fall to the bound, one fall for each read. The run
+  ``+test=status_race`` runs it alone.
+* ``tb/run_bench.sh`` and the late-sample runs take their runs from ``design.json``, and the late-sample runs add
+  only the power-up test.
+* ``make handoff`` compares every view with release 1.10's, rebuilt from its sign-off commit 0e5129a.
+
+Each new check was seen to fail on a copy of the RTL with one fault that only it catches, which every run of
+release 1.10's bench passes: the threshold registered one edge late, a section's PRB count taken again for each
+PRB, and a transfer refused once the first flop of the reset notice is set. None failed on the released RTL.
+
+Sign-off
+--------
+
+``make signoff RELEASE=1`` on a shallow clone with an empty build folder, then ``make handoff`` with the history
+fetched. The run record gives the figures.
+
+For integrators
+---------------
+
+Nothing changes for your top. Every view equals release 1.10's below its header, and ATPG patterns written for
+release 1.9 stay valid.
+
 
 Release 1.10
 ============

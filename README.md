@@ -10,16 +10,17 @@ CORDIC rotator on its own NCO, and the two carriers are summed into an output
 FIFO. It is one flat ASAP7 block, `blowhole_duc`, with four asynchronous clock
 domains (clk_core 1062.5 MHz, clk_fh 390.625 MHz, clk_smp 491.52 MHz, clk_cfg
 100 MHz), a scan-shift mode on scan_clk with eight chains, and ten two-clock
-SRAM macros. The current release is 1.10. Its layout is release 1.9's, which
+SRAM macros. The current release is 1.11. Its layout is release 1.9's, which
 gives the ID register its fields as a metal-only change on one spare cell of
 release 1.2's layout, with the layout's decap and the other spare cells kept.
-Release 1.10 builds release 1.2's layout from the RTL and layout stages in
-this checkout, so that the change needs no history. The
+Since release 1.10 the checkout builds release 1.2's layout from its own RTL
+and layout stages, so that the change needs no history. Release 1.11 adds
+bench checks of three settings timings and changes no RTL or layout. The
 [release notes](doc/release_notes.rst) give the changes of every release.
 
 ![Routed layout](doc/images/blowhole_duc_final.png)
 
-The picture shows the routed block of releases 1.9 and 1.10, which differs
+The picture shows the routed block of releases 1.9 to 1.11, which differs
 from release 1.2's only in the wires of four nets around one spare AND gate. The eight
 entry-buffer macros stand in the south-west corner and the two output-FIFO
 macros at the east edge, and the north band holds the port registers under the
@@ -78,16 +79,16 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the block off.
 | `make base-unchanged` | one of the own checks: the final DEF of `make base` must have the sha256 of release 1.2's final DEF, which `flow/base.mk` holds with the name of the run that gave it |
 | `make base-from-commit` | release 1.2's layout rebuilt from its commit 35c3af0 in a worktree in `build/base-commit`, with its sha256 and whether the tree-built base equals it |
 | `make base-handoff` | release 1.2's hand-off views, written in `build/base-commit` from its commit |
-| `make previous`, `make previous-handoff` | release 1.9's layout and hand-off views, rebuilt from its sign-off commit b6251ef in `build/previous` |
+| `make previous`, `make previous-handoff` | release 1.10's layout and hand-off views, rebuilt from its sign-off commit 0e5129a in `build/previous` |
 | `make netlist-difference` | the register inputs whose function differs between release 1.2's synthesis and this one, with the signals that they share |
 | `make eco-plan` | derives the ECO file again from that difference and release 1.2's layout, and fails unless it equals `eco/id_revision.eco` (`WRITE=1` rewrites it) |
 | `make equivalence-base` | release 1.2's synthesized netlist proved against `rtl/`, which holds release 1.2's RTL |
 | `make signoff` | the patched sources, synthesis, the layout, release 1.2's layout, the scan chain list, the whole sign-off run, then the own checks. `RELEASE=1` applies the release bars, and `RECORD=1` records the figures. |
 | `make signoff-scripts` | the own checks alone on the existing layout |
-| `make late-samples` | every bench test and a random start with synchronizers that can take a bit one edge late, seeds 1 to 16 |
-| `make handoff` | GDS, netlist, LEF, SPEF, Liberty of func and shift mode at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built, the spare list, a clock report, the scan chain list, the register files' models and a manifest into `build/handoff`, with each timing view checked against the block's own port timing at three drives and loads, the pin plan against the plan, the chain list against the scan shift simulation, the models against those that the gate simulations read, every view compared with release 1.2's (the views that the ECO changes declared with their reasons, the SDCs in their reference pins alone) and with release 1.9's (none may differ), and the integration notes' figures checked against the clock report and view checks. Each of these checks is also run on a planted copy, which must fail. |
+| `make late-samples` | the test of each bench run of `design.json`, the power-up test and a random start, with synchronizers that can take a bit one edge late, seeds 1 to 16 |
+| `make handoff` | GDS, netlist, LEF, SPEF, Liberty of func and shift mode at SS, TT and FF, the SDC of both modes, the reset bounds, the pin plan as built, the spare list, a clock report, the scan chain list, the register files' models and a manifest into `build/handoff`, with each timing view checked against the block's own port timing at three drives and loads, the pin plan against the plan, the chain list against the scan shift simulation, the models against those that the gate simulations read, every view compared with release 1.2's (the views that the ECO changes declared with their reasons, the SDCs in their reference pins alone) and with release 1.10's (none may differ), and the integration notes' figures checked against the clock report and view checks. Each of these checks is also run on a planted copy, which must fail. |
 | `make timing-report` | setup and hold by clock and scene, the ten worst clk_core paths, the worst hold path of each class and the worst paths through the nets of the ECO file, for run records. It fails on any path between clk_fh and clk_smp, which no constraint bounds, and is one of the own checks. |
-| `bash tb/run_bench.sh` | the testbench runs directly, with a summary line |
+| `bash tb/run_bench.sh` | the bench runs of `design.json` directly, or the runs given (for example `+test=status_race`), with a summary line |
 
 `build/` is a link, made by hand, to a folder outside the checkout, so that
 every run starts empty. Stages are redone when the content of their inputs
@@ -101,13 +102,13 @@ release 1.2 and release 1.9 rebuilt from their commits.
 
 `make layout`, `make signoff` and CI need no history and run in a shallow
 clone. `make base-from-commit`, `make base-handoff`, `make previous`,
-`make previous-handoff` and `make handoff` rebuild release 1.2 or 1.9 from
+`make previous-handoff` and `make handoff` rebuild release 1.2 or 1.10 from
 its commit in a worktree, so they need the history. In a shallow clone
 `make handoff` stops before it writes any view:
 
 ```
 history: FAIL, commit 35c3af0 is not in this checkout's history
-history: the hand-off compares with release 1.2 (35c3af0) and release 1.9 (b6251ef), each rebuilt from its commit
+history: the hand-off compares with release 1.2 (35c3af0) and release 1.10 (0e5129a), each rebuilt from its commit
 history: fetch the history (git fetch --unshallow) and run again
 ```
 
@@ -151,7 +152,12 @@ model, the RTL, the twelve bench runs checked against the model with coverage
 and mutants, the constraints, the layout with spares and decap, the metal-only
 ECO, the own checks and the checked hand-off, with its chain list and
 register-file models, are closed. No target is open, and `signoff/pending` is
-empty. The sign-off's faults check sees each of the thirteen own checks fail on a
+empty. The first start after a new FIFO_THRESHOLD, a PRB_COUNT change inside a
+section of numPrbu = 0 and SETTINGS_STATUS against a domain reset, which no run
+checked before release 1.11, are checked in `test=carrier`, `test=malformed`
+and `test=registers` (each also runs alone, as `+test=threshold_change`,
+`+test=prb_count_change` and `+test=status_race`), and in the late-sample runs.
+The sign-off's faults check sees each of the thirteen own checks fail on a
 fault planted in its input (`signoff/blowhole_duc.faults.toml`), and
 `make handoff` runs its own checks on planted copies, which must fail.
 
@@ -161,7 +167,7 @@ nothing in the run.
 | Check | Reason |
 |---|---|
 | antenna | the kit has no antenna rules, so no antenna is checked (the first row below) |
-| rebuilt | no view is committed, since the hand-off views are built from the layout and compared with release 1.2's and release 1.9's by `make handoff` |
+| rebuilt | no view is committed, since the hand-off views are built from the layout and compared with release 1.2's and release 1.10's by `make handoff` |
 | levels | the block holds no hardened block of its own, and the ten register files are the kit's macros |
 
 The rows below are open items, items that no run checks, and caveats of checks
@@ -187,12 +193,13 @@ that pass.
 | No spare flop has been put to use | 71 spare flops | a used spare flop must also keep the scan plan (integration notes, Spare cells), and none has been tried | Release 1.9 layout, Release 1.9 sign-off |
 | That only the metal layers changed rests on the frozen check and `make gds-difference`, not on the hand-off | 8 of 37 GDS layers differ, M2 to M5 and V1 to V4 | the hand-off lets the netlist, GDS and SPEF differ from release 1.2's as views that the change may move | Release 1.9 layout, Release 1.9 sign-off |
 | The patches of `eco/` reach `rtl/` and `tb/` alone | none | a patch of another folder, or a new file under `rtl/` that `design.json` does not match, would not be built | Release 1.9 layout, Release 1.10 sign-off |
-| Both hand-off compares rebuild a release from its commit, so `make handoff` needs the history | 2 commits (35c3af0, b6251ef) | release 1.2's views are kept as its own commit wrote them, and release 1.9's are not committed | Release 1.10 sign-off |
+| Both hand-off compares rebuild a release from its commit, so `make handoff` needs the history | 2 commits (35c3af0, 0e5129a) | release 1.2's views are kept as its own commit wrote them, and release 1.10's are not committed | Release 1.10 sign-off, Release 1.11 sign-off |
 | The base is held to release 1.2's by its final DEF alone | 1 sha256 | the database and netlist of `make base` are compared with the commit rebuild's only in the run record | Release 1.10 sign-off |
 | A build folder copied from another checkout redoes every stage | none | the stages' checksums hold the absolute paths of their inputs | Release 1.9 layout, Release 1.9 sign-off |
-| A new FIFO_THRESHOLD's first start at E + 2 is checked by no run | none | the bench changes the threshold only with the stream idle and the FIFO empty, and the model does not model the start | Release 1.8 sign-off |
-| A PRB_COUNT change inside a section of numPrbu = 0 is checked in the model's test only | none | no bench run changes PRB_COUNT with traffic | Release 1.8 sign-off |
-| The race in which a settings handshake sets a SETTINGS_STATUS bit one edge before a reset clears it is not produced, and the late case of the read at the bound (the fifth edge) was not reached | 48 of 48 bound reads at the fourth edge in the late-sample runs | the bench reads the bit at the bound, where it is 0 either way, and a late sample needs the fall within 800 ps of a clk_cfg edge | Release 1.8 sign-off |
+| The threshold checks time every change outside the late-sample window, so their late alternatives never occur | 0 of 56 timed changes taken late (seeds 1 to 8) | each check must have exactly one correct edge, so the apply edge and the word's join at the fourth clk_smp edge are not exercised there | Release 1.11 sign-off |
+| A PRB in progress when a lowered PRB_COUNT is applied was always dropped, never written | 48 of 48 dropped (seeds 1 to 16) | the parser takes a PRB two clk_fh edges after its last beat at the earliest, and the bench places the apply edge on the PRB's beats | Release 1.11 sign-off |
+| The PRB_COUNT checks cover one carrier, one format and one packet layout | carrier 0, BFP8, a section from PRB 92 and one of two PRBs | each case holds the beats at a PRB boundary or places the apply edge on one PRB | Release 1.11 sign-off |
+| The status race check chooses its write edges for the default late-sample window | 850 ps at least from the transfer's start to the domain's first edge | a window of 850 ps or more makes the check fail on its own timing, as it must | Release 1.11 sign-off |
 | The bench's bound after a core reset is tested only by the full-buffer cases | 8 beats | a PRB waits in the ingress only while its entry buffer is full | Release 1.2 layout |
 | A sample that stays metastable for more than a cycle is not simulated, and no MTBF is given | none | the ASAP7 flops have no metastability data | Late synchronizer samples |
 | The settings acknowledge synchronizers almost never take a late sample | 2 in 208 runs | each domain answers within 7.7 ns of the clk_cfg edge that raised the request | Late synchronizer samples |
