@@ -12,7 +12,7 @@ results, hold for all ten except the synthesized cell count.
 Release 1.11
 ============
 
-Release 1.11 is signed off in the run "Release 1.11 sign-off" on a shallow clone of its commit. It is test
+Release 1.11 is commit 5f48ccc, signed off in the run "Release 1.11 sign-off" on a shallow clone. It is test
 work on release 1.10's design: the bench now checks three settings timings of the interface specification that no
 run checked (design review, T1 to T5). The RTL, the constraints, the layout and every hand-off view are release
 1.10's, and the ID register still reads 0x0D0C_0101.
@@ -45,8 +45,14 @@ PRB, and a transfer refused once the first flop of the reset notice is set. None
 Sign-off
 --------
 
-``make signoff RELEASE=1`` on a shallow clone with an empty build folder, then ``make handoff`` with the history
-fetched. The run record gives the figures.
+``make signoff RELEASE=1`` on a shallow clone of 5f48ccc with an empty build folder gave "SIGNOFF PASS
+blowhole_duc: 31 passed; not applicable: antenna, rebuilt, levels", with frozen 7 of 7, the ECO goals 7 of 7,
+faults 13 of 13, record 16 of 16 and the 13 own checks passed, in 2,746 s. The new checks passed in the sign-off
+bench, in the gate simulations and in all 208 late-sample runs, which reached the fifth-edge read at the bound 54
+times. Coverage (99.726% of lines, 99.655% of branches) and the mutants (28 of 30, 20 of 20 in control) are
+unchanged. Synthesis ran again for the changed bench and repeated exactly, and the final DEF is byte for byte
+release 1.10's (7bff87897df49404). With the history fetched, ``make handoff`` took 1,256 s, every planted copy
+failed, and all 21 views equal release 1.10's.
 
 For integrators
 ---------------

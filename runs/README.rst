@@ -269,3 +269,12 @@ clock tree and routing.
      - 0 (4 nets routed again, final DEF byte for byte release 1.9's)
      - 0 router, 0 deck
      - 47,382 cells and 1,349 spares (1 in use), 8,101 um2 with the spares, decap 4,556 um2
+   * - `Release 1.11 sign-off <2026-12-27-release-1.11-signoff.rst>`_
+     - 5f48ccc
+     - on a shallow clone: the bench with the threshold change, PRB_COUNT change and status race checks, release 1.2 built from the tree (final DEF equal to release 1.2's sha256), metal-only ECO, GDS, sign-off with the release bars and a frozen table (SIGNOFF PASS: 31 passed, frozen 7 of 7, goals 7 of 7, faults 13 of 13, record 16 of 16 equal; own checks 13 of 13, 208 of 208 late-sample runs); with the history fetched, hand-off with each of its checks failing on a planted copy and all 21 views equal to release 1.10's
+     - +38.1 (func SS, clk_core)
+     - 0
+     - +13.0 ps (func and shift FF), hold buffers 2.25% without the unused spares
+     - 0 (4 nets routed again, final DEF byte for byte release 1.10's)
+     - 0 router, 0 deck
+     - 47,382 cells and 1,349 spares (1 in use), 8,101 um2 with the spares, decap 4,556 um2

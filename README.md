@@ -35,10 +35,12 @@ c9e8172 with an empty build folder (run "Release 1.9 layout", whose figures
 `runs/signoff.csv` holds). They equal those of release 1.2's layout (run
 "Release 1.2 layout") except the synthesized cell count, since synthesis of
 the patched RTL restructured the read multiplexer. The sign-offs of release
-1.9 on commit b6251ef (run "Release 1.9 sign-off") and of release 1.10 on
-commit 0e5129a (run "Release 1.10 sign-off", a shallow clone) found all 16
-recorded figures equal. SS is 0.63 V and 100 C,
-with 5% OCV and the specification's uncertainty. The
+1.9 on commit b6251ef (run "Release 1.9 sign-off"), of release 1.10 on
+commit 0e5129a (run "Release 1.10 sign-off") and of release 1.11 on commit
+5f48ccc (run "Release 1.11 sign-off"), the last two on shallow clones, found
+all 16 recorded figures equal. Coverage and mutants, which `runs/signoff.csv`
+does not hold, were the same in all three. SS is 0.63 V and 100 C, with 5%
+OCV and the specification's uncertainty. The
 [runs table](runs/README.rst) lists every run.
 
 | Target (the specification's) | Limit | Result | Run |
@@ -59,8 +61,8 @@ with 5% OCV and the specification's uncertainty. The
 | Size | about 50,000 cells | 40,980 synthesized at TAPS = 39, the longest allowed, 47,382 placed and 1,349 spares, one of them in use | Release 1.9 layout, Release 1.9 sign-off |
 | Signal layers | M1 to M7 | M2 to M7 | routing check, Release 1.9 layout |
 | Scan | 8 chains within 10% | 1,411 to 1,412 flops, 3 lockup latches, all shift end to end, no spare flop on a chain | own script, Release 1.9 layout |
-| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, Release 1.9 layout |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, Release 1.9 layout |
+| Coverage | 90% of lines and branches | 99.7% and 99.7% | coverage check, Release 1.9 layout, Release 1.11 sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants check, Release 1.9 layout, Release 1.11 sign-off |
 | Power in the workload at SS | (recorded) | 90.8 mW, 71.0 mW of it the macros (estimate) | Release 1.9 layout, Release 1.9 sign-off |
 
 ## Building, signing off and handing off
@@ -93,12 +95,12 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the block off.
 `build/` is a link, made by hand, to a folder outside the checkout, so that
 every run starts empty. Stages are redone when the content of their inputs
 changes. On four threads, with CI beside it, the whole `make signoff` took
-2,921 s in the run "Release 1.10 sign-off" (2,383 s of it the sign-off
-command), with another hand-off beside it for its first 20 minutes, and
-2,245 s in the run "Release 1.9 sign-off". About 300 s of each went to
+2,746 s in the run "Release 1.11 sign-off" (2,271 s of it the sign-off
+command) and 2,921 s in the run "Release 1.10 sign-off", which had another
+hand-off beside it for its first 20 minutes. About 300 s of each went to
 building release 1.2, and the metal-only ECO stage takes under a minute.
-`make handoff` then took 1,398 s in the run "Release 1.10 sign-off", with
-release 1.2 and release 1.9 rebuilt from their commits.
+`make handoff` then took 1,256 s in the run "Release 1.11 sign-off", with
+release 1.2 and release 1.10 rebuilt from their commits.
 
 `make layout`, `make signoff` and CI need no history and run in a shallow
 clone. `make base-from-commit`, `make base-handoff`, `make previous`,
@@ -196,7 +198,7 @@ that pass.
 | Both hand-off compares rebuild a release from its commit, so `make handoff` needs the history | 2 commits (35c3af0, 0e5129a) | release 1.2's views are kept as its own commit wrote them, and release 1.10's are not committed | Release 1.10 sign-off, Release 1.11 sign-off |
 | The base is held to release 1.2's by its final DEF alone | 1 sha256 | the database and netlist of `make base` are compared with the commit rebuild's only in the run record | Release 1.10 sign-off |
 | A build folder copied from another checkout redoes every stage | none | the stages' checksums hold the absolute paths of their inputs | Release 1.9 layout, Release 1.9 sign-off |
-| The threshold checks time every change outside the late-sample window, so their late alternatives never occur | 0 of 56 timed changes taken late (seeds 1 to 8) | each check must have exactly one correct edge, so the apply edge and the word's join at the fourth clk_smp edge are not exercised there | Release 1.11 sign-off |
+| The threshold checks time every change outside the late-sample window, so their late alternatives never occur | 0 of 112 timed changes taken late (seeds 1 to 16) | each check must have exactly one correct edge, so the apply edge and the word's join at the fourth clk_smp edge are not exercised there | Release 1.11 sign-off |
 | A PRB in progress when a lowered PRB_COUNT is applied was always dropped, never written | 48 of 48 dropped (seeds 1 to 16) | the parser takes a PRB two clk_fh edges after its last beat at the earliest, and the bench places the apply edge on the PRB's beats | Release 1.11 sign-off |
 | The PRB_COUNT checks cover one carrier, one format and one packet layout | carrier 0, BFP8, a section from PRB 92 and one of two PRBs | each case holds the beats at a PRB boundary or places the apply edge on one PRB | Release 1.11 sign-off |
 | The status race check chooses its write edges for the default late-sample window | 850 ps at least from the transfer's start to the domain's first edge | a window of 850 ps or more makes the check fail on its own timing, as it must | Release 1.11 sign-off |
