@@ -225,9 +225,9 @@ edge the output must stay unchanged.
      - 0
      - 10 fF
 
-In functional operation test_mode and scan_en must be 0, and scan_out is then 0. The resets are active low. While
-test_mode is 1, every reset pin must be held high, and it may change only while scan_clk is stopped (the
-specification, Scan).
+In functional operation test_mode and scan_en must be 0, scan_in is ignored, and scan_out is then 0. The resets
+are active low. While test_mode is 1, every reset pin must be held high, and it may change only while scan_clk is
+stopped (the specification, Scan).
 
 Fronthaul input
 ===============
@@ -331,9 +331,9 @@ PRB_DISCARDED. PACKET_DROPPED counts a packet at most once.
      - the rest of the packet is discarded up to and including tlast, PRBs of earlier sections stay written
      - PACKET_DROPPED
    * - tuser = 1 on any beat
-     - the PRB in progress at the start of that beat is discarded, no byte of the beat is used, and the rest of
-       the packet up to and including tlast is discarded
-     - PRB_DISCARDED (if a PRB was in progress) and PACKET_DROPPED
+     - the bytes of the earlier beats are parsed as usual and the PRB that they leave incomplete is discarded,
+       no byte of the beat is used, and the rest of the packet up to and including tlast is discarded
+     - PRB_DISCARDED (if the earlier beats leave a PRB incomplete) and PACKET_DROPPED
    * - tlast inside a PRB
      - the partial PRB is discarded, the aligner is cleared and the next beat starts a packet
      - PRB_DISCARDED
@@ -483,7 +483,8 @@ The register port uses a four-phase request and acknowledge handshake (the conve
 5. You may raise req again once you have seen ack low.
 
 Writes to read-only or unmapped addresses are ignored, reads of unmapped addresses return 0, and all accesses are
-acknowledged. Bits outside the fields of a register are not stored and read 0. ``cfg_rdata`` is 0 after rst_cfg_n.
+acknowledged. Bits outside the fields of a register are not stored and read 0. ``cfg_rdata`` is 0 from the first
+clk_cfg edge after rst_cfg_n falls until the next read completes.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +628,7 @@ metal revision 0. Releases 1.0 to 1.8 all read 0x0D0C_0001 and cannot be told ap
      - 1.0 to 1.8
      - not told apart
    * - 0x0D0C_0101
-     - 1.9
+     - 1.9 to 1.11
      - base-layer set 1 (the layout of release 1.2), metal revision 1
 
 The counters wrap and are cleared only by the reset of their domain. STATUS.underflow and STATUS.overflow stay set
@@ -638,9 +639,9 @@ Settings
 
 A read of an RW register returns the last written value at once. The value reaches its domain by a settings
 transfer, which carries all registers of that domain and is applied there at one edge. SETTINGS_STATUS bit D is 0
-from the edge of any write to a register of domain D until a transfer that carries that write has been applied, and
-while D, or the register file, is in reset or waiting for its first transfer after reset. When you read it as 1, the
-values that you read back are the ones that D uses.
+from the edge of any write to an RW register of domain D until a transfer that carries that write has been applied,
+and while D, or the register file, is in reset or waiting for its first transfer after reset. When you read it as 1,
+the values that you read back are the ones that D uses.
 
 D's reset reaches the register file as its reset pin taken through two clk_cfg flops, and clears bit D at the third
 clk_cfg edge after the pin falls, or the fourth if the first sample of the pin is metastable. A read performed at the
@@ -761,8 +762,8 @@ Where requests meet
      - The register file takes it at once, and it is applied with the first transfer to the domain after the
        reset.
    * - A counter read while it counts
-     - A recent value, as given under Status. Successive reads do not go back, except when the counter wraps or
-       its domain is reset.
+     - A recent value, as given under Status. Successive reads do not go back, except when the counter wraps,
+       its domain is reset, or rst_cfg_n has been asserted between the reads.
    * - A counter read during the reset of its domain
      - The last snapshot from before the reset, until snapshots from after the release arrive and show the cleared
        count.
@@ -817,7 +818,8 @@ Where requests meet
      - It is performed at the third clk_cfg edge after the pin rises, or the fourth if the first sample is
        metastable.
    * - tuser and tlast on the same beat
-     - As for tuser. The packet counts once in PACKET_DROPPED, and a PRB in progress counts once in PRB_DISCARDED.
+     - As for tuser. The packet counts once in PACKET_DROPPED, and a PRB left incomplete by the earlier beats
+       counts once in PRB_DISCARDED.
    * - ``ifft_rx_sos`` on a transfer while a carrier is disabled
      - The exponent of that carrier is latched anyway.
 
