@@ -202,6 +202,7 @@ that pass.
 | A PRB in progress when a lowered PRB_COUNT is applied was always dropped, never written | 48 of 48 dropped (seeds 1 to 16) | the parser takes a PRB two clk_fh edges after its last beat at the earliest, and the bench places the apply edge on the PRB's beats | Release 1.11 sign-off |
 | The PRB_COUNT checks cover one carrier, one format and one packet layout | carrier 0, BFP8, a section from PRB 92 and one of two PRBs | each case holds the beats at a PRB boundary or places the apply edge on one PRB | Release 1.11 sign-off |
 | The parser's take of a header or PRB is checked neither at its earliest edge nor at its sixteen-edge bound | pauses of 100 ns (39 clk_fh edges) | the interface specification states both edges, and the PRB_COUNT checks either hold the beats far longer or accept either outcome while a PRB is in progress | Release 1.11 sign-off |
+| Five rules of the interface specification are checked by no committed run: tuser on the beat after one that ends a PRB, a write to a read-only counter leaving SETTINGS_STATUS at 1, counters reading 0 after rst_cfg_n until the next snapshot, `cfg_rdata` cleared at the first clk_cfg edge of rst_cfg_n, and scan_in ignored in functional operation | 5 rules | the fronthaul cases put tuser inside a PRB or a header, SETTINGS_STATUS is read after those writes only once a transfer would have ended, the rst_cfg_n checks read the RW registers alone, the port monitor stops during rst_cfg_n, and the testbench ties scan_in to 0 | Release 1.11 sign-off |
 | The status race check chooses its write edges for the default late-sample window | 850 ps at least from the transfer's start to the domain's first edge | a window of 850 ps or more makes the check fail on its own timing, as it must | Release 1.11 sign-off |
 | The bench's bound after a core reset is tested only by the full-buffer cases | 8 beats | a PRB waits in the ingress only while its entry buffer is full | Release 1.2 layout |
 | A sample that stays metastable for more than a cycle is not simulated, and no MTBF is given | none | the ASAP7 flops have no metastability data | Late synchronizer samples |
